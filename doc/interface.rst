@@ -1,0 +1,573 @@
+Conversano-SMF interface
+========================
+
+Conversano-SMF feeds a matrix engine from a 128 KB shared memory. L1 fills
+128-byte rows from the north, the engine takes plain rows of operands A and B
+on the south, and a control processor sends tile descriptors and reads
+registers from the west. This document gives what you see at the ports and
+registers of ``smf_top`` and of its hardened slice ``smf_slice``, with every
+cycle count that a testbench needs.
+
+Cycle numbers count rising edges of ``core_clk``. "Accepted in cycle n" means
+that valid and ready are both high in cycle n, so the transfer is sampled at
+the edge that ends cycle n.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Meaning
+   * - ``core_clk``
+     - 943 ps in mode ``func``, 10 ns in mode ``shift``; every port but APB is
+       timed against it
+   * - ``apb_clk``
+     - 10 ns, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - active low, asserted asynchronously, released through a two-flop
+       synchronizer on ``core_clk``
+   * - ``apb_rst_n``
+     - active low, asserted asynchronously, released through a two-flop
+       synchronizer on ``apb_clk``
+
+Core reset
+~~~~~~~~~~
+
+The synchronizer output is registered once more before it reaches the logic,
+and ``u_slice0`` to ``u_slice7`` get their ``rst_n`` from registers in that
+same stage. If ``core_rst_n`` rises before rising edge E0, the first cycle out
+of reset is the cycle that starts at E2, two edges later. That cycle is called
+R0 below.
+
+While ``core_rst_n`` is low and up to the end of cycle R0 - 1:
+
+- ``fill_ready`` and ``desc_ready`` are low, and ``opa_valid``, ``opb_valid``,
+  ``opa_last`` and ``opb_last`` are low.
+- ``opa_credit`` and ``opb_credit`` are ignored.
+
+In cycle R0 every port accepts a transfer: ``fill_ready`` and ``desc_ready``
+are high, and a credit pulse in R0 is counted. The engine's own port is reset
+by the same ``core_rst_n`` and may return credits from R0 on.
+
+A core reset clears the descriptor queue, the walker, the 16 barriers (count
+0, not armed, phase 0), the credit counters, the error flags, every queue in
+the slices and every pipeline valid. SRAM contents are kept. Register values in
+the APB domain (the identification register) are not affected.
+
+APB reset
+~~~~~~~~~
+
+``apb_rst_n`` resets only the APB side of the register crossing.
+``apb_ready`` is low while the APB side is in reset. The core keeps running
+and keeps every register value. An access cut short by an APB reset may or
+may not have been applied, but is never applied twice.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Budget
+     - Meaning
+   * - ``fill_valid``
+     - in
+     - 1
+     - north, west end
+     - 380 ps
+     - a fill row is offered
+   * - ``fill_ready``
+     - out
+     - 1
+     - north, west end
+     - 380 ps
+     - registered; the fill queue has room
+   * - ``fill_row``
+     - in
+     - 10
+     - north, west end
+     - 380 ps
+     - shared-memory row, bits [9:8] bank, [7:0] bank row
+   * - ``fill_mask``
+     - in
+     - 8
+     - north, west end
+     - 380 ps
+     - bit c writes chunk c (bytes 16c to 16c+15)
+   * - ``fill_barrier``
+     - in
+     - 4
+     - north, west end
+     - 380 ps
+     - barrier that counts the written bytes
+   * - ``fill_data``
+     - in
+     - 1024
+     - north, bits 128s+127:128s above slice s
+     - 380 ps
+     - the row as stored, chunk c in bits 128c+127:128c
+   * - ``opa_valid``, ``opb_valid``
+     - out
+     - 1
+     - south, west end
+     - 425 ps
+     - an operand row is delivered
+   * - ``opa_last``, ``opb_last``
+     - out
+     - 1
+     - south, west end
+     - 425 ps
+     - with valid: the last row of a tile
+   * - ``opa_data``, ``opb_data``
+     - out
+     - 1024
+     - south, chunk s below slice s
+     - 425 ps
+     - the plain row, logical chunk c in bits 128c+127:128c
+   * - ``opa_credit``, ``opb_credit``
+     - in
+     - 1
+     - south, west end
+     - 425 ps
+     - one pulse returns one row of engine buffer
+   * - ``desc_valid``
+     - in
+     - 1
+     - west
+     - 500 ps
+     - a descriptor is offered
+   * - ``desc_data``
+     - in
+     - 64
+     - west
+     - 500 ps
+     - TILE or ARM word
+   * - ``desc_ready``
+     - out
+     - 1
+     - west
+     - 500 ps
+     - registered; the descriptor path has room
+   * - ``bar_phase``
+     - out
+     - 16
+     - west
+     - 470 ps
+     - registered phase bit of each barrier
+   * - ``apb_*``
+     - 
+     - 
+     - west
+     - 4 ns
+     - APB3 slave on ``apb_clk``: ``apb_addr[11:0]``, ``apb_sel``,
+       ``apb_enable``, ``apb_write``, ``apb_wdata[31:0]``, ``apb_rdata[31:0]``,
+       ``apb_ready``, ``apb_slverr``
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - west
+     - shift only
+     - scan shift enable; test mode forces clock gates open
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 10
+     - west
+     - shift only
+     - chain s (0 to 7) runs through the four chains of ``u_slice<s>``,
+       chain 8 holds the top's ``core_clk`` flops and chain 9 its ``apb_clk``
+       flops
+
+The scan outputs are tied low in the RTL, and the flow stitches the chains.
+
+Descriptors
+-----------
+
+Bits [63:60] give the kind. Bits that are not listed are ignored.
+
+.. list-table:: TILE, kind 1
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [9:0]
+     - A base row
+   * - [25:16]
+     - B base row
+   * - [38:32]
+     - row count, 1 to 64
+   * - [41:40]
+     - A pattern
+   * - [42]
+     - A transposed
+   * - [45:44]
+     - B pattern
+   * - [46]
+     - B transposed
+   * - [51:48]
+     - barrier
+   * - [52]
+     - parity: the tile starts once the barrier's phase differs from it
+
+.. list-table:: ARM, kind 2
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [19:0]
+     - byte count
+   * - [51:48]
+     - barrier
+
+Patterns 0, 1, 2 and 3 are none, 32-byte, 64-byte and 128-byte, with XOR
+masks 0, 1, 3 and 7. Row r of a pattern with mask M holds logical chunk c in
+physical chunk c XOR (r[2:0] AND M).
+
+A descriptor is dropped, with no other effect than its error flag, when:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Flag in ``ERROR``
+   * - kind other than 1 or 2
+     - ``bad_kind``
+   * - TILE with a row count of 0 or above 64
+     - ``bad_count``
+   * - TILE with an operand transposed whose pattern is not 3, whose row count
+       is not 64 or whose base row is not a multiple of 64
+     - ``bad_transpose``
+
+A dropped TILE never enters the queue, and both of its operands are dropped.
+
+Descriptor port
+~~~~~~~~~~~~~~~
+
+A descriptor accepted in cycle n is decoded in cycle n+1. An ARM is applied to
+its barrier in cycle n+1. A TILE enters the 8-entry tile queue at the end of
+cycle n+1. ``desc_ready`` is registered and is high when the tile queue and the
+decode register together hold fewer than 8 descriptors after cycle n's
+changes. So an ARM waits behind a full tile queue, and the producers keep two
+rules, which the testbench asserts:
+
+- the ARM of a phase is accepted before any TILE that waits on that phase;
+- the ARM of a phase is accepted before the first fill of that phase.
+
+Barriers
+--------
+
+Each of the 16 barriers holds a 20-bit pending byte count, an armed bit and a
+phase bit. ``bar_phase[b]`` is the phase bit, registered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ARM on a barrier that is not armed, count a multiple of 16 from 16 to
+       131,072
+     - count loaded, armed set
+   * - ARM with a count of 0, not a multiple of 16, or above 131,072
+     - ignored, ``arm_count`` flag
+   * - ARM on an armed barrier
+     - ignored, ``arm_armed`` flag
+   * - landing of L bytes on an armed barrier, L below the count
+     - count reduced by L
+   * - landing of L bytes equal to the count
+     - count 0, armed cleared, phase flips
+   * - landing of L bytes above the count
+     - count 0, armed cleared, phase flips, ``over_landing`` flag
+   * - landing on a barrier that is not armed
+     - no change
+   * - ARM and landing on one barrier in one cycle
+     - the landing is applied first, with its zero detect, and the ARM then
+       applies to the barrier as the landing left it
+
+A landing carries L = 16 times the number of set bits of the fill's
+``fill_mask``. A landing with L = 0 changes nothing. At most one fill lands per
+cycle. A fill accepted in cycle n lands in the slices in cycle n+2 at the
+earliest, and its landing is applied to the barrier in cycle n+4 at the
+earliest, so an ARM accepted in cycle n or earlier is always applied first.
+The phase change shows on ``bar_phase`` one cycle after it is applied.
+
+Shared memory and fills
+-----------------------
+
+Shared memory is 1,024 rows of 128 bytes in four banks of 256 rows. Slice c
+holds chunk c of every row. A fill accepted in cycle n writes chunk c of
+``fill_data`` into row ``fill_row`` of slice c when ``fill_mask[c]`` is set.
+The fill occupies its bank in every slice in the cycle that it lands, whatever
+the slice's mask bit.
+
+The fill queue holds 6 fills. ``fill_ready`` is registered and is high when
+fewer than 6 fills are accepted and not yet reported as landed after cycle n's
+changes. A fill accepted in cycle n reaches the slices in n+1, lands in n+2 if
+its bank is free, is reported by ``u_slice0`` in n+3, and frees its queue slot
+for an acceptance in n+4. The credit loop is therefore 4 cycles, and 6 entries
+carry one fill per cycle with two cycles of bank denials.
+
+Bank arbitration
+----------------
+
+In each cycle and in every slice, the head step of A, the head step of B and
+the head fill compete for the four banks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests on one bank
+     - Outcome
+   * - one request
+     - granted
+   * - A and B
+     - they alternate, A first after reset: the loser of one collision wins
+       the next collision, and the loser keeps its place and retries
+   * - a read and the fill
+     - the read wins, the fill keeps its place and retries
+   * - A, B and the fill
+     - A and B alternate, the fill waits
+
+Requests on different banks are all granted in the same cycle. A denied
+request stays at the head of its queue. Every input of the arbiter is the same
+in every slice, so every slice grants the same requests.
+
+Walker and steps
+----------------
+
+The walker takes the head TILE once ``bar_phase[barrier]`` differs from the
+tile's parity and both staging stages that the tile will use are free. Tile
+number k since reset (counting only tiles that entered the queue) uses staging
+stage k mod 2 of both operands. The walker then issues at most one A step and
+one B step per cycle, each while its step queue has room. When both operands
+have issued all their rows, the next tile can issue in the following cycle.
+
+The step queues hold 6 steps each. A step issued in cycle n lands in the step
+queues in n+1, is granted in n+2 at the earliest, is reported by ``u_slice0``
+in n+3 and frees its slot for an issue in n+4: a 4-cycle loop.
+
+Row mode
+~~~~~~~~
+
+Step i of an untransposed operand reads row base + i (modulo 1,024) in every
+slice. The crossbar gives destination chunk s the chunk of source slice
+s XOR m, with m = row[2:0] AND M. The row is written to staging row i of the
+tile's stage.
+
+Transposed mode
+~~~~~~~~~~~~~~~
+
+A transposed tile has 64 rows, pattern 3, and a base that is a multiple of 64.
+It is read in 8 blocks q of 8 steps t. In step (q, t), slice p reads row
+base + 8(p XOR t) + (p XOR q), the crossbar mask is t, and destination slice c
+writes the chunk into row (c XOR t XOR q) of a transpose set. The set then
+holds input rows 8c to 8c+7, elements 8q to 8q+7, 16 bits each, element e at
+bits 16e+15:16e of the chunk. Output row j = 8q + m of the tile is column m of
+the sets: chunk c of output row j holds input elements (8c + i, j) for i = 0
+to 7 at bits 16i+15:16i. Output rows reach staging in order of j.
+
+With ``TRANSPOSE_SETS`` of 2 or more, blocks follow one another with no gap.
+With 1 set, the walker leaves 8 idle cycles on that operand after each block,
+so a transposed operand delivers every other cycle.
+
+Transpose changes
+~~~~~~~~~~~~~~~~~
+
+A transposed row reaches staging 8 cycles later than an untransposed one.
+When an operand's transposed flag goes from 1 to 0 between two tiles, the
+walker issues no step of that operand for 8 cycles after its last transposed
+step. When it goes from 0 to 1, the port sees an 8-cycle gap. The throughput
+target applies to a stream whose flags do not change.
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Untransposed step
+   * - C0
+     - walker issues the step
+   * - C1
+     - step lands in the slice step queues
+   * - C2
+     - arbiter and address generator drive the bank inputs
+   * - C3
+     - bank read, A/B select, read register
+   * - C4
+     - crossbar, destination register beside slice s
+   * - C5
+     - staging write
+   * - C6
+     - ``u_slice0`` reports the staging write
+   * - C7
+     - the port can read the row (P0 below)
+
+Issue to staging write is 6 cycles without contention. A transposed row is
+written to staging at C13.
+
+Operand ports
+-------------
+
+Each operand has a credit counter of 8 bits, 0 after reset. A pulse on
+``opa_credit`` adds one. The engine must not hold more than 255 credits
+unreturned. In cycle P0 the port reads a staging row when one has landed and
+the counter is above zero, and the counter drops by one. Data, ``opa_valid``
+and ``opa_last`` appear at the pins in P3. Rows come out in the order that the
+walker issued their tiles, and ``opa_last`` marks the last row of each tile.
+While ``opa_valid`` is low, ``opa_data`` holds the last row delivered.
+
+Full rate needs at least 8 credits in flight.
+
+Registers
+---------
+
+The APB slave has 4 KB of space and takes word accesses. ``ID`` lives in the
+APB domain. Every other register is in the core domain and is reached through a
+four-phase request and acknowledge crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Content
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x534D_4601
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - [3:0] descriptors held (0 to 8), [4] walker busy, [10:8] fills in
+       flight (0 to 6)
+   * - 0x008
+     - ``ERROR``
+     - W1C
+     - [0] ``bad_kind``, [1] ``bad_count``, [2] ``bad_transpose``,
+       [3] ``arm_armed``, [4] ``arm_count``, [5] ``over_landing``
+   * - 0x00C
+     - ``CREDIT``
+     - RO
+     - [7:0] A credits, [15:8] B credits
+   * - 0x040 + 4b
+     - ``BARRIER[b]``
+     - RO
+     - [19:0] pending count, [24] armed, [28] phase
+
+Error flags are sticky. A write of 1 clears a flag, and when a flag is set and
+cleared in one cycle, the set wins. A write to a read-only register is ignored
+and ends normally. An access to an offset not listed returns 0 with
+``apb_slverr`` = 1 and has no effect.
+
+Crossing and resets
+~~~~~~~~~~~~~~~~~~~
+
+An APB access to a core-domain register that overlaps a core reset ends with
+``apb_slverr`` = 1 and no effect. The core side takes no request until it has
+seen the request low after its reset, and the APB side sees every core reset,
+however short, as an event that it acknowledges. The access can neither hang
+nor be applied twice.
+
+Slice ports
+-----------
+
+``smf_slice`` has one clock, ``clk``, driven from ``core_clk``, and a
+registered synchronous reset ``rst_n``. Its ports are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Edge
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - west
+     - clock and registered reset
+   * - ``slice_id[2:0]``
+     - in
+     - west
+     - tied to s in ``u_slice<s>``
+   * - ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - west
+     - four chains; outputs tied low in the RTL
+   * - ``fill_data[127:0]``
+     - in
+     - north
+     - chunk s of the top's ``fill_data``, sampled every cycle
+   * - ``fill_cmd_valid``, ``fill_cmd_row[9:0]``, ``fill_cmd_write``
+     - in
+     - west
+     - the fill accepted in the previous cycle; ``fill_cmd_write`` is
+       ``fill_mask[s]``
+   * - ``step_a_valid``, ``step_a_row[9:0]``, ``step_a_mask[2:0]``,
+       ``step_a_transpose``, ``step_a_block[2:0]``, ``step_a_cycle[2:0]``,
+       ``step_a_stage_row[6:0]``
+     - in
+     - west
+     - A step: row (base row when transposed), pattern mask, mode, q, t, and
+       staging row {stage, index}
+   * - ``step_b_*``
+     - in
+     - west
+     - B step, as A
+   * - ``xbar_a_data[127:0]``, ``xbar_b_data[127:0]``
+     - in
+     - west
+     - destination registers of the crossbar for this slice
+   * - ``pop_a_valid``, ``pop_a_row[6:0]``, ``pop_b_valid``,
+       ``pop_b_row[6:0]``
+     - in
+     - west
+     - staging reads issued by the operand ports in P0
+   * - ``rd_a_valid``, ``rd_a_mask[2:0]``, ``rd_a_data[127:0]``, and B
+     - out
+     - east
+     - read register and its crossbar mask
+   * - ``step_a_pop``, ``step_b_pop``, ``fill_pop``, ``stage_a_write``,
+       ``stage_b_write``
+     - out
+     - east
+     - registered reports of grants and staging writes
+   * - ``opa_data[127:0]``, ``opb_data[127:0]``
+     - out
+     - south
+     - output registers of chunk s
+
+Slice timing against the pipeline table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Cycle
+   * - step inputs, ``fill_cmd_*``
+     - C1, pushed at the end of C1
+   * - ``fill_data``
+     - the accept cycle n, sampled at its end and pushed with the command in
+       n+1
+   * - grant, bank inputs
+     - C2
+   * - ``step_*_pop``, ``fill_pop``
+     - C3
+   * - ``rd_*`` outputs
+     - C4
+   * - ``xbar_*_data`` inputs
+     - C5 (registered by the top at the end of C4)
+   * - staging write
+     - end of C5 (C13 when transposed)
+   * - ``stage_*_write``
+     - C6 (C14 when transposed)
+   * - ``pop_*`` inputs
+     - P1, staging read at the end of P1
+   * - ``opa_data``, ``opb_data``
+     - P3
