@@ -1,0 +1,137 @@
+// APB slave and APB side of the register crossing
+module smf_apb_slave (
+  input  logic        apb_clk,
+  input  logic        rst_n,
+  input  logic        port_enable,
+  input  logic [11:0] apb_addr,
+  input  logic        apb_sel,
+  input  logic        apb_enable,
+  input  logic        apb_write,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Only the ERROR flags can be written
+  input  logic [31:0] apb_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [31:0] apb_rdata,
+  output logic        apb_ready,
+  output logic        apb_slverr,
+  // Crossing to the core domain
+  output logic        request,
+  output logic [4:0]  request_index,
+  output logic        request_write,
+  output logic [5:0]  request_data,
+  input  logic        acknowledge,
+  input  logic [21:0] response,
+  input  logic        reset_event,
+  output logic        reset_event_ack
+);
+
+  localparam logic [31:0] IDENTIFICATION = 32'h534D_4601;
+
+  logic        access;
+  logic        aligned;
+  logic [4:0]  index;
+  logic        identification_hit;
+  logic        core_hit;
+  logic        start;
+  logic        waiting;
+  logic        ready;
+  logic        acknowledge_sync;
+  logic        event_sync;
+  logic        event_rise;
+  logic [31:0] response_word;
+
+  // Synchronize the acknowledge and the core reset event
+  smf_sync u_acknowledge_sync (
+    .clk(apb_clk),
+    .clear_n(1'b1),
+    .d(acknowledge),
+    .q(acknowledge_sync)
+  );
+
+  smf_sync u_event_sync (
+    .clk(apb_clk),
+    .clear_n(1'b1),
+    .d(reset_event),
+    .q(event_sync)
+  );
+
+  // Decode the word address
+  assign access = apb_sel & apb_enable;
+  assign aligned = (apb_addr[1:0] == 2'd0) && (apb_addr[11:7] == 5'd0);
+  assign index = apb_addr[6:2];
+  assign identification_hit = aligned && (index == 5'd0);
+  assign core_hit = aligned && (index[4] || (index[3:2] == 2'd0 && index[1:0] != 2'd0));
+  assign start = access && !waiting && !ready;
+
+  // Follow the core reset event, four-phase
+  always_ff @(posedge apb_clk) begin
+    if (!rst_n) begin
+      reset_event_ack <= 1'b0;
+    end else begin
+      reset_event_ack <= event_sync;
+    end
+  end
+
+  assign event_rise = event_sync & ~reset_event_ack;
+
+  // Unpack the core response
+  assign response_word = {3'd0, response[21], 3'd0, response[20], 4'd0, response[19:0]};
+
+  // Sequence the access
+  always_ff @(posedge apb_clk) begin
+    if (!rst_n) begin
+      waiting <= 1'b0;
+      request <= 1'b0;
+      ready <= 1'b0;
+      apb_slverr <= 1'b0;
+    end else begin
+      ready <= 1'b0;
+      if (start && !core_hit) begin
+        ready <= 1'b1;
+        apb_slverr <= !identification_hit;
+      end
+      if (start && core_hit) begin
+        waiting <= 1'b1;
+      end
+      // A core reset seen during the access ends it with an error. The core
+      // side takes no request until the event is acknowledged, so the access
+      // has had no effect.
+      if (waiting && event_rise) begin
+        waiting <= 1'b0;
+        request <= 1'b0;
+        ready <= 1'b1;
+        apb_slverr <= 1'b1;
+      end else if (waiting && request && acknowledge_sync) begin
+        waiting <= 1'b0;
+        request <= 1'b0;
+        ready <= 1'b1;
+        apb_slverr <= 1'b0;
+      end else if (waiting && !request && !acknowledge_sync && !event_sync) begin
+        request <= 1'b1;
+      end
+    end
+  end
+
+  // Hold the request fields for the crossing
+  always_ff @(posedge apb_clk) begin
+    if (start) begin
+      request_index <= index;
+      request_write <= apb_write;
+      request_data <= apb_wdata[5:0];
+    end
+  end
+
+  // Return read data with the ready pulse
+  always_ff @(posedge apb_clk) begin
+    if (start && !core_hit) begin
+      apb_rdata <= identification_hit ? IDENTIFICATION : 32'd0;
+    end else if (waiting && event_rise) begin
+      apb_rdata <= 32'd0;
+    end else if (waiting && request && acknowledge_sync) begin
+      apb_rdata <= response_word;
+    end
+  end
+
+  assign apb_ready = ready & port_enable;
+
+endmodule

@@ -1,0 +1,841 @@
+// Conversano-SMF top level
+module smf_top
+  import smf_pkg::*;
+(
+  input  logic          core_clk,
+  input  logic          core_rst_n,
+  // APB
+  input  logic          apb_clk,
+  input  logic          apb_rst_n,
+  input  logic [11:0]   apb_addr,
+  input  logic          apb_sel,
+  input  logic          apb_enable,
+  input  logic          apb_write,
+  input  logic [31:0]   apb_wdata,
+  output logic [31:0]   apb_rdata,
+  output logic          apb_ready,
+  output logic          apb_slverr,
+  // Descriptors and barrier status
+  input  logic          desc_valid,
+  input  logic [63:0]   desc_data,
+  output logic          desc_ready,
+  output logic [15:0]   bar_phase,
+  // Fill
+  input  logic          fill_valid,
+  input  logic [9:0]    fill_row,
+  input  logic [7:0]    fill_mask,
+  input  logic [3:0]    fill_barrier,
+  output logic          fill_ready,
+  input  logic [1023:0] fill_data,
+  // Operands
+  output logic          opa_valid,
+  output logic          opa_last,
+  input  logic          opa_credit,
+  output logic [1023:0] opa_data,
+  output logic          opb_valid,
+  output logic          opb_last,
+  input  logic          opb_credit,
+  output logic [1023:0] opb_data,
+  // Test
+  input  logic          scan_en,
+  input  logic          test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Chains 8 and 9 hold the top's own flops, which the flow stitches
+  input  logic [9:0]    scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [9:0]    scan_out
+);
+
+  // Resets
+  logic                core_reset_n;
+  logic                core_port_enable;
+  logic [7:0]          slice_reset_n;
+  logic                apb_reset_n;
+  logic                apb_port_enable;
+
+  // Register crossing
+  logic                request;
+  logic [4:0]          request_index;
+  logic                request_write;
+  logic [5:0]          request_data;
+  logic                acknowledge;
+  logic [21:0]         response;
+  logic                reset_event;
+  logic                reset_event_ack;
+
+  // Descriptors and barriers
+  logic                arm_valid;
+  logic                arm_count_valid;
+  logic [3:0]          arm_barrier;
+  logic [13:0]         arm_units;
+  logic                head_valid;
+  logic [9:0]          head_a_base;
+  logic [9:0]          head_b_base;
+  logic [5:0]          head_last;
+  logic [1:0]          head_a_pattern;
+  logic                head_a_transpose;
+  logic [1:0]          head_b_pattern;
+  logic                head_b_transpose;
+  logic [3:0]          head_barrier;
+  logic                head_parity;
+  logic                head_pop;
+  logic [3:0]          descriptors_held;
+  logic                bad_kind;
+  logic                bad_count;
+  logic                bad_transpose;
+  logic [15:0][13:0]   barrier_units;
+  logic [15:0]         barrier_armed;
+  logic                arm_armed;
+  logic                arm_count_bad;
+  logic                over_landing;
+
+  // Fills
+  logic                fill_cmd_valid;
+  logic [9:0]          fill_cmd_row;
+  logic [7:0]          fill_cmd_write;
+  logic [15:0]         landing_hit;
+  logic [3:0]          landing_chunks;
+  logic [2:0]          fills_in_flight;
+
+  // Walker and steps
+  logic                tile_start;
+  logic                tile_stage;
+  logic [5:0]          tile_last;
+  logic                walker_busy;
+  logic                step_a_valid;
+  logic [9:0]          step_a_row;
+  logic [2:0]          step_a_mask;
+  logic                step_a_transpose;
+  logic [2:0]          step_a_block;
+  logic [2:0]          step_a_cycle;
+  logic [6:0]          step_a_stage_row;
+  logic                step_b_valid;
+  logic [9:0]          step_b_row;
+  logic [2:0]          step_b_mask;
+  logic                step_b_transpose;
+  logic [2:0]          step_b_block;
+  logic [2:0]          step_b_cycle;
+  logic [6:0]          step_b_stage_row;
+
+  // Operand ports
+  logic [1:0]          stage_busy_a;
+  logic [1:0]          stage_busy_b;
+  logic                pop_a_valid;
+  logic [6:0]          pop_a_row;
+  logic                pop_b_valid;
+  logic [6:0]          pop_b_row;
+  logic [7:0]          credits_a;
+  logic [7:0]          credits_b;
+
+  // Slice reports and crossbar
+  logic [7:0]          rd_a_valid;
+  logic [7:0][2:0]     rd_a_mask;
+  logic [7:0][127:0]   rd_a_data;
+  logic [7:0]          rd_b_valid;
+  logic [7:0][2:0]     rd_b_mask;
+  logic [7:0][127:0]   rd_b_data;
+  logic [7:0]          step_a_pop;
+  logic [7:0]          step_b_pop;
+  logic [7:0]          fill_pop;
+  logic [7:0]          stage_a_write;
+  logic [7:0]          stage_b_write;
+  logic [7:0][127:0]   xbar_a_data;
+  logic [7:0][127:0]   xbar_b_data;
+  logic [7:0][3:0]     slice_scan_out;
+
+  // Reset synchronizers and registered resets
+  smf_reset_control u_reset (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .apb_clk(apb_clk),
+    .apb_rst_n(apb_rst_n),
+    .core_reset_n(core_reset_n),
+    .core_port_enable(core_port_enable),
+    .slice_reset_n(slice_reset_n),
+    .apb_reset_n(apb_reset_n),
+    .apb_port_enable(apb_port_enable)
+  );
+
+  // APB slave
+  smf_apb_slave u_apb (
+    .apb_clk(apb_clk),
+    .rst_n(apb_reset_n),
+    .port_enable(apb_port_enable),
+    .apb_addr(apb_addr),
+    .apb_sel(apb_sel),
+    .apb_enable(apb_enable),
+    .apb_write(apb_write),
+    .apb_wdata(apb_wdata),
+    .apb_rdata(apb_rdata),
+    .apb_ready(apb_ready),
+    .apb_slverr(apb_slverr),
+    .request(request),
+    .request_index(request_index),
+    .request_write(request_write),
+    .request_data(request_data),
+    .acknowledge(acknowledge),
+    .response(response),
+    .reset_event(reset_event),
+    .reset_event_ack(reset_event_ack)
+  );
+
+  // Core registers
+  smf_registers u_regs (
+    .clk(core_clk),
+    .rst_n(core_reset_n),
+    .request(request),
+    .request_index(request_index),
+    .request_write(request_write),
+    .request_data(request_data),
+    .acknowledge(acknowledge),
+    .response(response),
+    .reset_event(reset_event),
+    .reset_event_ack(reset_event_ack),
+    .descriptors_held(descriptors_held),
+    .walker_busy(walker_busy),
+    .fills_in_flight(fills_in_flight),
+    .credits_a(credits_a),
+    .credits_b(credits_b),
+    .barrier_units(barrier_units),
+    .barrier_armed(barrier_armed),
+    .barrier_phase(bar_phase),
+    .bad_kind(bad_kind),
+    .bad_count(bad_count),
+    .bad_transpose(bad_transpose),
+    .arm_armed(arm_armed),
+    .arm_count(arm_count_bad),
+    .over_landing(over_landing)
+  );
+
+  // Descriptor port and tile queue
+  smf_descriptor_port u_desc (
+    .clk(core_clk),
+    .rst_n(core_reset_n),
+    .port_enable(core_port_enable),
+    .desc_valid(desc_valid),
+    .desc_data(desc_data),
+    .desc_ready(desc_ready),
+    .arm_valid(arm_valid),
+    .arm_count_valid(arm_count_valid),
+    .arm_barrier(arm_barrier),
+    .arm_units(arm_units),
+    .head_valid(head_valid),
+    .head_a_base(head_a_base),
+    .head_b_base(head_b_base),
+    .head_last(head_last),
+    .head_a_pattern(head_a_pattern),
+    .head_a_transpose(head_a_transpose),
+    .head_b_pattern(head_b_pattern),
+    .head_b_transpose(head_b_transpose),
+    .head_barrier(head_barrier),
+    .head_parity(head_parity),
+    .head_pop(head_pop),
+    .descriptors_held(descriptors_held),
+    .bad_kind(bad_kind),
+    .bad_count(bad_count),
+    .bad_transpose(bad_transpose)
+  );
+
+  // Barriers
+  smf_barriers u_barriers (
+    .clk(core_clk),
+    .rst_n(core_reset_n),
+    .landing_hit(landing_hit),
+    .landing_chunks(landing_chunks),
+    .arm_valid(arm_valid),
+    .arm_count_valid(arm_count_valid),
+    .arm_barrier(arm_barrier),
+    .arm_units(arm_units),
+    .units(barrier_units),
+    .armed(barrier_armed),
+    .phase(bar_phase),
+    .arm_armed(arm_armed),
+    .arm_count_bad(arm_count_bad),
+    .over_landing(over_landing)
+  );
+
+  // Row walker
+  smf_walker u_walker (
+    .clk(core_clk),
+    .rst_n(core_reset_n),
+    .head_valid(head_valid),
+    .head_a_base(head_a_base),
+    .head_b_base(head_b_base),
+    .head_last(head_last),
+    .head_a_pattern(head_a_pattern),
+    .head_a_transpose(head_a_transpose),
+    .head_b_pattern(head_b_pattern),
+    .head_b_transpose(head_b_transpose),
+    .head_barrier(head_barrier),
+    .head_parity(head_parity),
+    .head_pop(head_pop),
+    .bar_phase(bar_phase),
+    .stage_busy_a(stage_busy_a),
+    .stage_busy_b(stage_busy_b),
+    .tile_start(tile_start),
+    .tile_stage(tile_stage),
+    .tile_last(tile_last),
+    .step_a_pop(step_a_pop[0]),
+    .step_b_pop(step_b_pop[0]),
+    .step_a_valid(step_a_valid),
+    .step_a_row(step_a_row),
+    .step_a_mask(step_a_mask),
+    .step_a_transpose(step_a_transpose),
+    .step_a_block(step_a_block),
+    .step_a_cycle(step_a_cycle),
+    .step_a_stage_row(step_a_stage_row),
+    .step_b_valid(step_b_valid),
+    .step_b_row(step_b_row),
+    .step_b_mask(step_b_mask),
+    .step_b_transpose(step_b_transpose),
+    .step_b_block(step_b_block),
+    .step_b_cycle(step_b_cycle),
+    .step_b_stage_row(step_b_stage_row),
+    .busy(walker_busy)
+  );
+
+  // Fill port
+  smf_fill_port u_fill (
+    .clk(core_clk),
+    .rst_n(core_reset_n),
+    .port_enable(core_port_enable),
+    .fill_valid(fill_valid),
+    .fill_row(fill_row),
+    .fill_mask(fill_mask),
+    .fill_barrier(fill_barrier),
+    .fill_ready(fill_ready),
+    .command_valid(fill_cmd_valid),
+    .command_row(fill_cmd_row),
+    .command_write(fill_cmd_write),
+    .fill_pop(fill_pop[0]),
+    .landing_hit(landing_hit),
+    .landing_chunks(landing_chunks),
+    .in_flight(fills_in_flight)
+  );
+
+  // Operand port A
+  smf_operand_port u_port_a (
+    .clk(core_clk),
+    .rst_n(core_reset_n),
+    .port_enable(core_port_enable),
+    .credit(opa_credit),
+    .stage_write(stage_a_write[0]),
+    .tile_start(tile_start),
+    .tile_stage(tile_stage),
+    .tile_last(tile_last),
+    .stage_busy(stage_busy_a),
+    .pop_valid(pop_a_valid),
+    .pop_row(pop_a_row),
+    .out_valid(opa_valid),
+    .out_last(opa_last),
+    .credits(credits_a)
+  );
+
+  // Operand port B
+  smf_operand_port u_port_b (
+    .clk(core_clk),
+    .rst_n(core_reset_n),
+    .port_enable(core_port_enable),
+    .credit(opb_credit),
+    .stage_write(stage_b_write[0]),
+    .tile_start(tile_start),
+    .tile_stage(tile_stage),
+    .tile_last(tile_last),
+    .stage_busy(stage_busy_b),
+    .pop_valid(pop_b_valid),
+    .pop_row(pop_b_row),
+    .out_valid(opb_valid),
+    .out_last(opb_last),
+    .credits(credits_b)
+  );
+
+  // Crossbar destinations, source m of tap s being slice (s XOR m)
+  smf_xbar_tap u_tap0 (
+    .clk(core_clk),
+    .test_mode(test_mode),
+    .a_valid(rd_a_valid[0]),
+    .a_mask(rd_a_mask[0]),
+    .a_sources({rd_a_data[7], rd_a_data[6], rd_a_data[5], rd_a_data[4], rd_a_data[3], rd_a_data[2], rd_a_data[1], rd_a_data[0]}),
+    .b_valid(rd_b_valid[0]),
+    .b_mask(rd_b_mask[0]),
+    .b_sources({rd_b_data[7], rd_b_data[6], rd_b_data[5], rd_b_data[4], rd_b_data[3], rd_b_data[2], rd_b_data[1], rd_b_data[0]}),
+    .a_data(xbar_a_data[0]),
+    .b_data(xbar_b_data[0])
+  );
+  smf_xbar_tap u_tap1 (
+    .clk(core_clk),
+    .test_mode(test_mode),
+    .a_valid(rd_a_valid[0]),
+    .a_mask(rd_a_mask[0]),
+    .a_sources({rd_a_data[6], rd_a_data[7], rd_a_data[4], rd_a_data[5], rd_a_data[2], rd_a_data[3], rd_a_data[0], rd_a_data[1]}),
+    .b_valid(rd_b_valid[0]),
+    .b_mask(rd_b_mask[0]),
+    .b_sources({rd_b_data[6], rd_b_data[7], rd_b_data[4], rd_b_data[5], rd_b_data[2], rd_b_data[3], rd_b_data[0], rd_b_data[1]}),
+    .a_data(xbar_a_data[1]),
+    .b_data(xbar_b_data[1])
+  );
+  smf_xbar_tap u_tap2 (
+    .clk(core_clk),
+    .test_mode(test_mode),
+    .a_valid(rd_a_valid[0]),
+    .a_mask(rd_a_mask[0]),
+    .a_sources({rd_a_data[5], rd_a_data[4], rd_a_data[7], rd_a_data[6], rd_a_data[1], rd_a_data[0], rd_a_data[3], rd_a_data[2]}),
+    .b_valid(rd_b_valid[0]),
+    .b_mask(rd_b_mask[0]),
+    .b_sources({rd_b_data[5], rd_b_data[4], rd_b_data[7], rd_b_data[6], rd_b_data[1], rd_b_data[0], rd_b_data[3], rd_b_data[2]}),
+    .a_data(xbar_a_data[2]),
+    .b_data(xbar_b_data[2])
+  );
+  smf_xbar_tap u_tap3 (
+    .clk(core_clk),
+    .test_mode(test_mode),
+    .a_valid(rd_a_valid[0]),
+    .a_mask(rd_a_mask[0]),
+    .a_sources({rd_a_data[4], rd_a_data[5], rd_a_data[6], rd_a_data[7], rd_a_data[0], rd_a_data[1], rd_a_data[2], rd_a_data[3]}),
+    .b_valid(rd_b_valid[0]),
+    .b_mask(rd_b_mask[0]),
+    .b_sources({rd_b_data[4], rd_b_data[5], rd_b_data[6], rd_b_data[7], rd_b_data[0], rd_b_data[1], rd_b_data[2], rd_b_data[3]}),
+    .a_data(xbar_a_data[3]),
+    .b_data(xbar_b_data[3])
+  );
+  smf_xbar_tap u_tap4 (
+    .clk(core_clk),
+    .test_mode(test_mode),
+    .a_valid(rd_a_valid[0]),
+    .a_mask(rd_a_mask[0]),
+    .a_sources({rd_a_data[3], rd_a_data[2], rd_a_data[1], rd_a_data[0], rd_a_data[7], rd_a_data[6], rd_a_data[5], rd_a_data[4]}),
+    .b_valid(rd_b_valid[0]),
+    .b_mask(rd_b_mask[0]),
+    .b_sources({rd_b_data[3], rd_b_data[2], rd_b_data[1], rd_b_data[0], rd_b_data[7], rd_b_data[6], rd_b_data[5], rd_b_data[4]}),
+    .a_data(xbar_a_data[4]),
+    .b_data(xbar_b_data[4])
+  );
+  smf_xbar_tap u_tap5 (
+    .clk(core_clk),
+    .test_mode(test_mode),
+    .a_valid(rd_a_valid[0]),
+    .a_mask(rd_a_mask[0]),
+    .a_sources({rd_a_data[2], rd_a_data[3], rd_a_data[0], rd_a_data[1], rd_a_data[6], rd_a_data[7], rd_a_data[4], rd_a_data[5]}),
+    .b_valid(rd_b_valid[0]),
+    .b_mask(rd_b_mask[0]),
+    .b_sources({rd_b_data[2], rd_b_data[3], rd_b_data[0], rd_b_data[1], rd_b_data[6], rd_b_data[7], rd_b_data[4], rd_b_data[5]}),
+    .a_data(xbar_a_data[5]),
+    .b_data(xbar_b_data[5])
+  );
+  smf_xbar_tap u_tap6 (
+    .clk(core_clk),
+    .test_mode(test_mode),
+    .a_valid(rd_a_valid[0]),
+    .a_mask(rd_a_mask[0]),
+    .a_sources({rd_a_data[1], rd_a_data[0], rd_a_data[3], rd_a_data[2], rd_a_data[5], rd_a_data[4], rd_a_data[7], rd_a_data[6]}),
+    .b_valid(rd_b_valid[0]),
+    .b_mask(rd_b_mask[0]),
+    .b_sources({rd_b_data[1], rd_b_data[0], rd_b_data[3], rd_b_data[2], rd_b_data[5], rd_b_data[4], rd_b_data[7], rd_b_data[6]}),
+    .a_data(xbar_a_data[6]),
+    .b_data(xbar_b_data[6])
+  );
+  smf_xbar_tap u_tap7 (
+    .clk(core_clk),
+    .test_mode(test_mode),
+    .a_valid(rd_a_valid[0]),
+    .a_mask(rd_a_mask[0]),
+    .a_sources({rd_a_data[0], rd_a_data[1], rd_a_data[2], rd_a_data[3], rd_a_data[4], rd_a_data[5], rd_a_data[6], rd_a_data[7]}),
+    .b_valid(rd_b_valid[0]),
+    .b_mask(rd_b_mask[0]),
+    .b_sources({rd_b_data[0], rd_b_data[1], rd_b_data[2], rd_b_data[3], rd_b_data[4], rd_b_data[5], rd_b_data[6], rd_b_data[7]}),
+    .a_data(xbar_a_data[7]),
+    .b_data(xbar_b_data[7])
+  );
+
+  // Slices, scan chain s running through the four chains of u_slice<s>
+  smf_slice u_slice0 (
+    .clk(core_clk),
+    .rst_n(slice_reset_n[0]),
+    .slice_id(3'd0),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in({slice_scan_out[0][2:0], scan_in[0]}),
+    .scan_out(slice_scan_out[0]),
+    .fill_data(fill_data[127:0]),
+    .fill_cmd_valid(fill_cmd_valid),
+    .fill_cmd_row(fill_cmd_row),
+    .fill_cmd_write(fill_cmd_write[0]),
+    .step_a_valid(step_a_valid),
+    .step_a_row(step_a_row),
+    .step_a_mask(step_a_mask),
+    .step_a_transpose(step_a_transpose),
+    .step_a_block(step_a_block),
+    .step_a_cycle(step_a_cycle),
+    .step_a_stage_row(step_a_stage_row),
+    .step_b_valid(step_b_valid),
+    .step_b_row(step_b_row),
+    .step_b_mask(step_b_mask),
+    .step_b_transpose(step_b_transpose),
+    .step_b_block(step_b_block),
+    .step_b_cycle(step_b_cycle),
+    .step_b_stage_row(step_b_stage_row),
+    .xbar_a_data(xbar_a_data[0]),
+    .xbar_b_data(xbar_b_data[0]),
+    .pop_a_valid(pop_a_valid),
+    .pop_a_row(pop_a_row),
+    .pop_b_valid(pop_b_valid),
+    .pop_b_row(pop_b_row),
+    .rd_a_valid(rd_a_valid[0]),
+    .rd_a_mask(rd_a_mask[0]),
+    .rd_a_data(rd_a_data[0]),
+    .rd_b_valid(rd_b_valid[0]),
+    .rd_b_mask(rd_b_mask[0]),
+    .rd_b_data(rd_b_data[0]),
+    .step_a_pop(step_a_pop[0]),
+    .step_b_pop(step_b_pop[0]),
+    .fill_pop(fill_pop[0]),
+    .stage_a_write(stage_a_write[0]),
+    .stage_b_write(stage_b_write[0]),
+    .opa_data(opa_data[127:0]),
+    .opb_data(opb_data[127:0])
+  );
+  smf_slice u_slice1 (
+    .clk(core_clk),
+    .rst_n(slice_reset_n[1]),
+    .slice_id(3'd1),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in({slice_scan_out[1][2:0], scan_in[1]}),
+    .scan_out(slice_scan_out[1]),
+    .fill_data(fill_data[255:128]),
+    .fill_cmd_valid(fill_cmd_valid),
+    .fill_cmd_row(fill_cmd_row),
+    .fill_cmd_write(fill_cmd_write[1]),
+    .step_a_valid(step_a_valid),
+    .step_a_row(step_a_row),
+    .step_a_mask(step_a_mask),
+    .step_a_transpose(step_a_transpose),
+    .step_a_block(step_a_block),
+    .step_a_cycle(step_a_cycle),
+    .step_a_stage_row(step_a_stage_row),
+    .step_b_valid(step_b_valid),
+    .step_b_row(step_b_row),
+    .step_b_mask(step_b_mask),
+    .step_b_transpose(step_b_transpose),
+    .step_b_block(step_b_block),
+    .step_b_cycle(step_b_cycle),
+    .step_b_stage_row(step_b_stage_row),
+    .xbar_a_data(xbar_a_data[1]),
+    .xbar_b_data(xbar_b_data[1]),
+    .pop_a_valid(pop_a_valid),
+    .pop_a_row(pop_a_row),
+    .pop_b_valid(pop_b_valid),
+    .pop_b_row(pop_b_row),
+    .rd_a_valid(rd_a_valid[1]),
+    .rd_a_mask(rd_a_mask[1]),
+    .rd_a_data(rd_a_data[1]),
+    .rd_b_valid(rd_b_valid[1]),
+    .rd_b_mask(rd_b_mask[1]),
+    .rd_b_data(rd_b_data[1]),
+    .step_a_pop(step_a_pop[1]),
+    .step_b_pop(step_b_pop[1]),
+    .fill_pop(fill_pop[1]),
+    .stage_a_write(stage_a_write[1]),
+    .stage_b_write(stage_b_write[1]),
+    .opa_data(opa_data[255:128]),
+    .opb_data(opb_data[255:128])
+  );
+  smf_slice u_slice2 (
+    .clk(core_clk),
+    .rst_n(slice_reset_n[2]),
+    .slice_id(3'd2),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in({slice_scan_out[2][2:0], scan_in[2]}),
+    .scan_out(slice_scan_out[2]),
+    .fill_data(fill_data[383:256]),
+    .fill_cmd_valid(fill_cmd_valid),
+    .fill_cmd_row(fill_cmd_row),
+    .fill_cmd_write(fill_cmd_write[2]),
+    .step_a_valid(step_a_valid),
+    .step_a_row(step_a_row),
+    .step_a_mask(step_a_mask),
+    .step_a_transpose(step_a_transpose),
+    .step_a_block(step_a_block),
+    .step_a_cycle(step_a_cycle),
+    .step_a_stage_row(step_a_stage_row),
+    .step_b_valid(step_b_valid),
+    .step_b_row(step_b_row),
+    .step_b_mask(step_b_mask),
+    .step_b_transpose(step_b_transpose),
+    .step_b_block(step_b_block),
+    .step_b_cycle(step_b_cycle),
+    .step_b_stage_row(step_b_stage_row),
+    .xbar_a_data(xbar_a_data[2]),
+    .xbar_b_data(xbar_b_data[2]),
+    .pop_a_valid(pop_a_valid),
+    .pop_a_row(pop_a_row),
+    .pop_b_valid(pop_b_valid),
+    .pop_b_row(pop_b_row),
+    .rd_a_valid(rd_a_valid[2]),
+    .rd_a_mask(rd_a_mask[2]),
+    .rd_a_data(rd_a_data[2]),
+    .rd_b_valid(rd_b_valid[2]),
+    .rd_b_mask(rd_b_mask[2]),
+    .rd_b_data(rd_b_data[2]),
+    .step_a_pop(step_a_pop[2]),
+    .step_b_pop(step_b_pop[2]),
+    .fill_pop(fill_pop[2]),
+    .stage_a_write(stage_a_write[2]),
+    .stage_b_write(stage_b_write[2]),
+    .opa_data(opa_data[383:256]),
+    .opb_data(opb_data[383:256])
+  );
+  smf_slice u_slice3 (
+    .clk(core_clk),
+    .rst_n(slice_reset_n[3]),
+    .slice_id(3'd3),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in({slice_scan_out[3][2:0], scan_in[3]}),
+    .scan_out(slice_scan_out[3]),
+    .fill_data(fill_data[511:384]),
+    .fill_cmd_valid(fill_cmd_valid),
+    .fill_cmd_row(fill_cmd_row),
+    .fill_cmd_write(fill_cmd_write[3]),
+    .step_a_valid(step_a_valid),
+    .step_a_row(step_a_row),
+    .step_a_mask(step_a_mask),
+    .step_a_transpose(step_a_transpose),
+    .step_a_block(step_a_block),
+    .step_a_cycle(step_a_cycle),
+    .step_a_stage_row(step_a_stage_row),
+    .step_b_valid(step_b_valid),
+    .step_b_row(step_b_row),
+    .step_b_mask(step_b_mask),
+    .step_b_transpose(step_b_transpose),
+    .step_b_block(step_b_block),
+    .step_b_cycle(step_b_cycle),
+    .step_b_stage_row(step_b_stage_row),
+    .xbar_a_data(xbar_a_data[3]),
+    .xbar_b_data(xbar_b_data[3]),
+    .pop_a_valid(pop_a_valid),
+    .pop_a_row(pop_a_row),
+    .pop_b_valid(pop_b_valid),
+    .pop_b_row(pop_b_row),
+    .rd_a_valid(rd_a_valid[3]),
+    .rd_a_mask(rd_a_mask[3]),
+    .rd_a_data(rd_a_data[3]),
+    .rd_b_valid(rd_b_valid[3]),
+    .rd_b_mask(rd_b_mask[3]),
+    .rd_b_data(rd_b_data[3]),
+    .step_a_pop(step_a_pop[3]),
+    .step_b_pop(step_b_pop[3]),
+    .fill_pop(fill_pop[3]),
+    .stage_a_write(stage_a_write[3]),
+    .stage_b_write(stage_b_write[3]),
+    .opa_data(opa_data[511:384]),
+    .opb_data(opb_data[511:384])
+  );
+  smf_slice u_slice4 (
+    .clk(core_clk),
+    .rst_n(slice_reset_n[4]),
+    .slice_id(3'd4),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in({slice_scan_out[4][2:0], scan_in[4]}),
+    .scan_out(slice_scan_out[4]),
+    .fill_data(fill_data[639:512]),
+    .fill_cmd_valid(fill_cmd_valid),
+    .fill_cmd_row(fill_cmd_row),
+    .fill_cmd_write(fill_cmd_write[4]),
+    .step_a_valid(step_a_valid),
+    .step_a_row(step_a_row),
+    .step_a_mask(step_a_mask),
+    .step_a_transpose(step_a_transpose),
+    .step_a_block(step_a_block),
+    .step_a_cycle(step_a_cycle),
+    .step_a_stage_row(step_a_stage_row),
+    .step_b_valid(step_b_valid),
+    .step_b_row(step_b_row),
+    .step_b_mask(step_b_mask),
+    .step_b_transpose(step_b_transpose),
+    .step_b_block(step_b_block),
+    .step_b_cycle(step_b_cycle),
+    .step_b_stage_row(step_b_stage_row),
+    .xbar_a_data(xbar_a_data[4]),
+    .xbar_b_data(xbar_b_data[4]),
+    .pop_a_valid(pop_a_valid),
+    .pop_a_row(pop_a_row),
+    .pop_b_valid(pop_b_valid),
+    .pop_b_row(pop_b_row),
+    .rd_a_valid(rd_a_valid[4]),
+    .rd_a_mask(rd_a_mask[4]),
+    .rd_a_data(rd_a_data[4]),
+    .rd_b_valid(rd_b_valid[4]),
+    .rd_b_mask(rd_b_mask[4]),
+    .rd_b_data(rd_b_data[4]),
+    .step_a_pop(step_a_pop[4]),
+    .step_b_pop(step_b_pop[4]),
+    .fill_pop(fill_pop[4]),
+    .stage_a_write(stage_a_write[4]),
+    .stage_b_write(stage_b_write[4]),
+    .opa_data(opa_data[639:512]),
+    .opb_data(opb_data[639:512])
+  );
+  smf_slice u_slice5 (
+    .clk(core_clk),
+    .rst_n(slice_reset_n[5]),
+    .slice_id(3'd5),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in({slice_scan_out[5][2:0], scan_in[5]}),
+    .scan_out(slice_scan_out[5]),
+    .fill_data(fill_data[767:640]),
+    .fill_cmd_valid(fill_cmd_valid),
+    .fill_cmd_row(fill_cmd_row),
+    .fill_cmd_write(fill_cmd_write[5]),
+    .step_a_valid(step_a_valid),
+    .step_a_row(step_a_row),
+    .step_a_mask(step_a_mask),
+    .step_a_transpose(step_a_transpose),
+    .step_a_block(step_a_block),
+    .step_a_cycle(step_a_cycle),
+    .step_a_stage_row(step_a_stage_row),
+    .step_b_valid(step_b_valid),
+    .step_b_row(step_b_row),
+    .step_b_mask(step_b_mask),
+    .step_b_transpose(step_b_transpose),
+    .step_b_block(step_b_block),
+    .step_b_cycle(step_b_cycle),
+    .step_b_stage_row(step_b_stage_row),
+    .xbar_a_data(xbar_a_data[5]),
+    .xbar_b_data(xbar_b_data[5]),
+    .pop_a_valid(pop_a_valid),
+    .pop_a_row(pop_a_row),
+    .pop_b_valid(pop_b_valid),
+    .pop_b_row(pop_b_row),
+    .rd_a_valid(rd_a_valid[5]),
+    .rd_a_mask(rd_a_mask[5]),
+    .rd_a_data(rd_a_data[5]),
+    .rd_b_valid(rd_b_valid[5]),
+    .rd_b_mask(rd_b_mask[5]),
+    .rd_b_data(rd_b_data[5]),
+    .step_a_pop(step_a_pop[5]),
+    .step_b_pop(step_b_pop[5]),
+    .fill_pop(fill_pop[5]),
+    .stage_a_write(stage_a_write[5]),
+    .stage_b_write(stage_b_write[5]),
+    .opa_data(opa_data[767:640]),
+    .opb_data(opb_data[767:640])
+  );
+  smf_slice u_slice6 (
+    .clk(core_clk),
+    .rst_n(slice_reset_n[6]),
+    .slice_id(3'd6),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in({slice_scan_out[6][2:0], scan_in[6]}),
+    .scan_out(slice_scan_out[6]),
+    .fill_data(fill_data[895:768]),
+    .fill_cmd_valid(fill_cmd_valid),
+    .fill_cmd_row(fill_cmd_row),
+    .fill_cmd_write(fill_cmd_write[6]),
+    .step_a_valid(step_a_valid),
+    .step_a_row(step_a_row),
+    .step_a_mask(step_a_mask),
+    .step_a_transpose(step_a_transpose),
+    .step_a_block(step_a_block),
+    .step_a_cycle(step_a_cycle),
+    .step_a_stage_row(step_a_stage_row),
+    .step_b_valid(step_b_valid),
+    .step_b_row(step_b_row),
+    .step_b_mask(step_b_mask),
+    .step_b_transpose(step_b_transpose),
+    .step_b_block(step_b_block),
+    .step_b_cycle(step_b_cycle),
+    .step_b_stage_row(step_b_stage_row),
+    .xbar_a_data(xbar_a_data[6]),
+    .xbar_b_data(xbar_b_data[6]),
+    .pop_a_valid(pop_a_valid),
+    .pop_a_row(pop_a_row),
+    .pop_b_valid(pop_b_valid),
+    .pop_b_row(pop_b_row),
+    .rd_a_valid(rd_a_valid[6]),
+    .rd_a_mask(rd_a_mask[6]),
+    .rd_a_data(rd_a_data[6]),
+    .rd_b_valid(rd_b_valid[6]),
+    .rd_b_mask(rd_b_mask[6]),
+    .rd_b_data(rd_b_data[6]),
+    .step_a_pop(step_a_pop[6]),
+    .step_b_pop(step_b_pop[6]),
+    .fill_pop(fill_pop[6]),
+    .stage_a_write(stage_a_write[6]),
+    .stage_b_write(stage_b_write[6]),
+    .opa_data(opa_data[895:768]),
+    .opb_data(opb_data[895:768])
+  );
+  smf_slice u_slice7 (
+    .clk(core_clk),
+    .rst_n(slice_reset_n[7]),
+    .slice_id(3'd7),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in({slice_scan_out[7][2:0], scan_in[7]}),
+    .scan_out(slice_scan_out[7]),
+    .fill_data(fill_data[1023:896]),
+    .fill_cmd_valid(fill_cmd_valid),
+    .fill_cmd_row(fill_cmd_row),
+    .fill_cmd_write(fill_cmd_write[7]),
+    .step_a_valid(step_a_valid),
+    .step_a_row(step_a_row),
+    .step_a_mask(step_a_mask),
+    .step_a_transpose(step_a_transpose),
+    .step_a_block(step_a_block),
+    .step_a_cycle(step_a_cycle),
+    .step_a_stage_row(step_a_stage_row),
+    .step_b_valid(step_b_valid),
+    .step_b_row(step_b_row),
+    .step_b_mask(step_b_mask),
+    .step_b_transpose(step_b_transpose),
+    .step_b_block(step_b_block),
+    .step_b_cycle(step_b_cycle),
+    .step_b_stage_row(step_b_stage_row),
+    .xbar_a_data(xbar_a_data[7]),
+    .xbar_b_data(xbar_b_data[7]),
+    .pop_a_valid(pop_a_valid),
+    .pop_a_row(pop_a_row),
+    .pop_b_valid(pop_b_valid),
+    .pop_b_row(pop_b_row),
+    .rd_a_valid(rd_a_valid[7]),
+    .rd_a_mask(rd_a_mask[7]),
+    .rd_a_data(rd_a_data[7]),
+    .rd_b_valid(rd_b_valid[7]),
+    .rd_b_mask(rd_b_mask[7]),
+    .rd_b_data(rd_b_data[7]),
+    .step_a_pop(step_a_pop[7]),
+    .step_b_pop(step_b_pop[7]),
+    .fill_pop(fill_pop[7]),
+    .stage_a_write(stage_a_write[7]),
+    .stage_b_write(stage_b_write[7]),
+    .opa_data(opa_data[1023:896]),
+    .opb_data(opb_data[1023:896])
+  );
+
+  // The flow stitches the top's own flops into chains 8 (core_clk) and 9 (apb_clk)
+  assign scan_out = {2'b00, slice_scan_out[7][3], slice_scan_out[6][3], slice_scan_out[5][3], slice_scan_out[4][3],
+                     slice_scan_out[3][3], slice_scan_out[2][3], slice_scan_out[1][3], slice_scan_out[0][3]};
+
+  // Check slice lockstep: the top reads every report from u_slice0 alone
+  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
+    step_a_pop == {8{step_a_pop[0]}} && step_b_pop == {8{step_b_pop[0]}} && fill_pop == {8{fill_pop[0]}})
+    else $error("slices disagree on step or fill grants");
+  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
+    stage_a_write == {8{stage_a_write[0]}} && stage_b_write == {8{stage_b_write[0]}})
+    else $error("slices disagree on staging writes");
+  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
+    rd_a_valid == {8{rd_a_valid[0]}} && rd_b_valid == {8{rd_b_valid[0]}})
+    else $error("slices disagree on read valids");
+  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
+    rd_a_valid[0] |-> rd_a_mask == {8{rd_a_mask[0]}})
+    else $error("slices disagree on the A crossbar mask");
+  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
+    rd_b_valid[0] |-> rd_b_mask == {8{rd_b_mask[0]}})
+    else $error("slices disagree on the B crossbar mask");
+
+endmodule
