@@ -21,7 +21,7 @@ Clocks and resets
    * - Port
      - Meaning
    * - ``core_clk``
-     - 943 ps in mode ``func``, 10 ns in mode ``shift``; every port but APB is
+     - on the west edge, like every clock and reset; 943 ps in mode ``func``, 10 ns in mode ``shift``; every port but APB is
        timed against it
    * - ``apb_clk``
      - 10 ns, asynchronous to ``core_clk``
@@ -462,18 +462,29 @@ four-phase request and acknowledge crossing.
      - [19:0] pending count, [24] armed, [28] phase
 
 Error flags are sticky. A write of 1 clears a flag, and when a flag is set and
-cleared in one cycle, the set wins. A write to a read-only register is ignored
-and ends normally. An access to an offset not listed returns 0 with
-``apb_slverr`` = 1 and has no effect.
+cleared in one cycle, the set wins. A descriptor with two faults sets both
+flags (an ARM with a bad count on an armed barrier sets ``arm_count`` and
+``arm_armed``). A write to a read-only register is ignored and ends normally.
+An access to an offset not listed, or with ``apb_addr[1:0]`` not zero, returns
+0 with ``apb_slverr`` = 1 and has no effect. Every access has at least one
+wait state. ``STATUS[3:0]`` counts the decode register too, so an ARM or a
+dropped descriptor shows there for one cycle.
 
 Crossing and resets
 ~~~~~~~~~~~~~~~~~~~
 
-An APB access to a core-domain register that overlaps a core reset ends with
-``apb_slverr`` = 1 and no effect. The core side takes no request until it has
-seen the request low after its reset, and the APB side sees every core reset,
-however short, as an event that it acknowledges. The access can neither hang
-nor be applied twice.
+The core sets a reset event flag while it is in reset and clears it only once
+the APB side has acknowledged it, so the APB side sees every core reset,
+however short, two to three ``apb_clk`` cycles after ``core_rst_n`` falls.
+An access to a core-domain register that is in progress when the APB side
+first sees the event ends with ``apb_slverr`` = 1 and no effect. An access that
+starts after that waits until the core has left reset and the event has been
+acknowledged, and then completes normally. The core side takes no request
+until it has seen the request low after its reset. An access can therefore
+neither hang nor be applied twice.
+
+An access cut short by ``apb_rst_n`` is dropped by the master. It may or may
+not have been applied, and it is never applied twice.
 
 Slice ports
 -----------
@@ -515,7 +526,8 @@ registered synchronous reset ``rst_n``. Its ports are:
      - in
      - west
      - A step: row (base row when transposed), pattern mask, mode, q, t, and
-       staging row {stage, index}
+       staging row {stage, index}, where the index is the output row (8q + t
+       when transposed)
    * - ``step_b_*``
      - in
      - west

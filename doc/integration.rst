@@ -1,0 +1,250 @@
+Conversano-SMF integration notes
+================================
+
+You receive Conversano-SMF as one hard block, ``smf_top``, which contains
+eight placements of the hardened slice ``smf_slice``. It belongs in the SM
+floorplan between L1, on its north edge, and the matrix engine, on its south
+edge. The control processor's descriptor and APB ports and the block's clocks
+and resets are on the west edge. The port and register behaviour is specified
+in :doc:`interface`, and the floorplan, clocking and budgets in :doc:`plan`.
+This document gives what the surrounding chip must provide and keep to.
+
+Outline and layers
+------------------
+
+The outline is 1,042.848 x 211.68 um. This figure comes from the slice width
+estimated in :doc:`plan`, and it moves with the synthesized slice area until
+the first layout run fixes it. The block routes signals on M1 to M7 and its
+power on M8 and M9, and its abstract blocks all nine layers over the whole
+outline, so route nothing of your own across it.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Position
+   * - north
+     - ``fill_data[128s+127:128s]``
+     - above ``u_slice<s>``, x from 21.168 + 128.304 s to 137.808 + 128.304 s
+   * - north
+     - ``fill_valid``, ``fill_row``, ``fill_mask``, ``fill_barrier``,
+       ``fill_ready``
+     - west end, x below 21.168
+   * - south
+     - ``opa_data[128s+127:128s]``, ``opb_data[128s+127:128s]``
+     - below ``u_slice<s>``, as for ``fill_data``
+   * - south
+     - ``opa_valid``, ``opa_last``, ``opa_credit``, and the same for B
+     - west end, x below 21.168
+   * - west
+     - ``core_clk``, ``core_rst_n``, ``apb_clk``, ``apb_rst_n``, ``apb_*``,
+       ``desc_*``, ``bar_phase``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``
+     - from south to north: test, descriptor, barrier status, core clock
+       and reset, APB
+
+Positions are in um from the lower-left corner of the outline and follow the
+estimated slice width. Every port has a buffer in the block next to its pin,
+except the two clocks, which go straight to the root of their trees.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Notes
+   * - ``core_clk``
+     - 943 ps (1.06 GHz)
+     - 10 ns
+     - timed at SS 0.63 V 100 C with 28 ps setup and 8 ps hold uncertainty
+   * - ``apb_clk``
+     - 10 ns
+     - 10 ns
+     - asynchronous to ``core_clk``
+
+Port budgets count from the mean arrival of the clock at the block's port
+registers, not at its clock pin. The Liberty view of ``smf_top`` gives the
+insertion delay from ``core_clk`` to those registers, and your tree must
+balance the logic on the other side of each port against it. In mode
+``shift`` you drive ``scan_en`` and ``test_mode`` high and shift both clocks
+at 100 MHz.
+
+.. list-table:: Time your logic may take outside the block
+   :header-rows: 1
+
+   * - Ports
+     - External delay
+   * - ``fill_*`` in and out
+     - 380 ps
+   * - ``opa_*``, ``opb_*`` in and out
+     - 425 ps
+   * - ``desc_*`` in and out
+     - 500 ps
+   * - ``bar_phase`` out
+     - 470 ps
+   * - ``apb_*`` in and out
+     - 4 ns
+
+Every port is registered inside the block, so no path runs through it from
+an input to an output. The block's constraints take a minimum external delay
+of 0 ps on every port.
+
+Resets
+------
+
+``core_rst_n`` and ``apb_rst_n`` are active low and can be asserted at any
+time and for any length, even shorter than a clock period. The block
+synchronizes their release in its own domains. You may reset either domain
+alone. The first cycle in which the core ports accept a transfer is a fixed
+number of edges after ``core_rst_n`` rises, stated in :doc:`interface`.
+
+A core reset clears queues, barriers, credits and error flags. It does not
+clear shared memory, so data that L1 filled before the reset can be read
+afterwards by a new tile. An APB access that overlaps a core reset ends with
+``apb_slverr`` and no effect. An APB reset alone leaves the core running.
+
+The engine's port
+-----------------
+
+The operand ports have no ready signal. The engine grants rows with credits
+and must keep these rules:
+
+- Its port is reset by the same ``core_rst_n`` as the feeder, and it returns
+  credits only from the first cycle after the feeder's reset ends. A credit in
+  that cycle is counted, and credits while the feeder is in reset are ignored.
+- After reset it returns its buffer depth as one pulse per row, and it never
+  holds more than 255 credits unreturned.
+- For two rows per cycle it must allow at least 8 rows in flight per operand.
+  That covers an engine that returns a row's credit at its pins within 3
+  cycles of the row reaching them. Each cycle more needs one more buffer row.
+- Rows arrive in the order of their tiles, and ``opa_last``/``opb_last``
+  marks the last row of each tile. While valid is low the data holds the last
+  row and must be ignored.
+
+The producers
+-------------
+
+L1 fills and the control processor's descriptors meet at the barriers, so
+the two producers keep the ordering rules of :doc:`interface` between them:
+
+- The ARM of a phase is accepted before any TILE that waits on that phase.
+- The ARM of a phase is accepted before the first fill of that phase.
+
+The testbench asserts both. Since ``desc_ready`` falls when the tile queue is
+full, an ARM sent after eight waiting tiles is stuck behind them, and the
+system deadlocks.
+
+The control processor also keeps these rules, or its descriptors are ignored
+with an error flag:
+
+- One ARM per phase carries all the bytes of the phase, for A and B
+  together, as a multiple of 16 from 16 to 131,072.
+- An ARM is sent only to a barrier that is not armed, which means after the
+  previous phase has completed.
+- A transposed operand uses the 128-byte pattern, 64 rows and a base row that
+  is a multiple of 64.
+
+For full throughput, place the A tile, the B tile and the rows being filled
+in three different banks, and keep the transpose flag of each operand
+unchanged along a stream. Each change of a flag costs 8 cycles on that
+operand.
+
+L1 may hold ``fill_valid`` high at any time, and a fill is taken in every
+cycle in which ``fill_ready`` is high too. ``fill_ready`` is registered. A
+fill occupies its bank in every slice for one
+cycle, whatever its mask, and the barrier counts 16 bytes for each set mask
+bit. In the base revision a fill waits as long as a read holds its bank.
+
+Power
+-----
+
+VDD and VSS are taken on the block's M9 straps at bump points, one of each
+net in every 40 x 40 um of the outline. At the typical corner the block draws
+about 461 mW, or 660 mA at 0.7 V, with 256 mW of it in the SRAMs
+(estimate). The block's 3%
+static drop is counted from these points, and the drop in your grid above
+them comes on top.
+
+Hand-off views
+--------------
+
+Each level is handed off with these views, in the base and in its ECO
+revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``smf_slice``
+     - ``smf_top``
+   * - GDS
+     - the slice
+     - the top, with the slice merged in
+   * - LEF
+     - abstract with pins, obstructing M1 to M5
+     - abstract with pins, obstructing M1 to M9
+   * - Liberty
+     - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
+     - the same three corners
+   * - netlist
+     - routed Verilog
+     - routed Verilog, instantiating ``smf_slice``
+   * - SPEF
+     - one, from the kit's single set of extraction rules
+     - the same
+   * - SDC
+     - modes ``func`` and ``shift``
+     - modes ``func`` and ``shift``
+
+The SRAMs have a typical-only timing view, which the block's timing derates
+by 10% at every corner. Liberty arcs through an SRAM path are therefore
+estimates.
+
+Revisions
+---------
+
+Two late changes were requested after netlist freeze. Each one is made as an
+ECO on the frozen database of its level, and each is delivered as a revision
+of its own beside the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Level
+     - Change
+     - Size
+   * - base
+     - both
+     - neither change
+     -
+   * - ECO 1
+     - ``smf_slice``
+     - Bank arbitration grants a fill after four consecutive denials by
+       operand reads. The read then retries in the next cycle.
+     - about 40 gates and 3 flops on the bank-enable path
+   * - ECO 2
+     - ``smf_top``
+     - A sticky over-arrival flag is set when bytes land on a barrier whose
+       phase has completed, and can be cleared over APB.
+     - about 30 gates and 2 flops
+
+The base ships without ECO 1 until L1's revised fill bandwidth model is
+approved. ECO 2 belongs to the next stepping. Both revisions keep the outline,
+macros, pins and clock tree of the base, and each changes at most 1% of its
+level's cells. New flops join existing clock leaves and scan chains, and each
+ECO is proved equivalent to its changed RTL.
+
+With ECO 1 a fill that has been denied four times in a row takes its bank,
+so L1 sees a bounded fill latency. A tile read from that bank loses one cycle
+each time, and the operand stream is no longer two rows per cycle while reads
+and fills collide on a bank. ECO 2 changes no port. Your software sees one
+more sticky flag, read and cleared like the flags in ``ERROR``.

@@ -1,0 +1,1007 @@
+Conversano-SMF specification
+============================
+
+Conversano-SMF is the shared-memory operand feeder of one streaming
+multiprocessor. It sits between L1 on its north edge and the matrix engine on
+its south edge. L1 fills 128-byte rows into a 128 KB shared memory, where tiles
+lie in XOR-swizzled layouts, and the feeder reads them back, un-swizzles and
+optionally transposes them, and streams plain rows of operands A and B to the
+engine. A control processor on the west edge sends tile descriptors and reads
+registers over APB. The target is ASAP7 at 1.06 GHz (943 ps) at SS 0.63 V
+100 C.
+
+What you see at the ports and registers, with every cycle count, is in
+:doc:`interface`. This document gives the structure behind it and derives the
+main sizes and margins. The findings of the design review and their cover are
+in :doc:`design_review`, and what the chip team needs is in :doc:`integration`.
+
+No synthesis or layout run has been made yet. Every size, delay, power and
+drop below is an estimate worked out from the numbers in this document, and is
+marked as such. Figures that rest on the SRAMs' typical-only timing view stay
+estimates after the runs too.
+
+Levels
+------
+
+The feeder is eight identical slices under one top. The slice is hardened once
+and placed eight times. Each slice holds one 16-byte column of every
+shared-memory row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Signal layers
+     - Cells (estimate)
+     - Macros
+   * - slice
+     - ``smf_slice``
+     - ``u_slice0`` to ``u_slice7``
+     - M1 to M5
+     - 22,000
+     - 4 ``fakeram_256x128``, 4 ``fakeregfile_128x64``
+   * - top
+     - ``smf_top``
+     - 1
+     - M1 to M7, power on M8 and M9
+     - 20,000 of its own
+     - the eight slices
+
+The eight slices are instantiated one by one, so that scripts find them by
+their plain names. The whole feeder has about 196,000 cells and 64 SRAMs.
+
+Units
+-----
+
+.. list-table:: Top units
+   :header-rows: 1
+
+   * - Instance
+     - Content
+     - Placed in
+   * - ``u_reset``
+     - reset synchronizers of both domains and the registered reset stage
+     - control strip
+   * - ``u_apb``
+     - APB slave, ``ID`` register, APB side of the register crossing
+     - control strip, west edge
+   * - ``u_regs``
+     - core side of the crossing, ``STATUS``, ``ERROR``, ``CREDIT``,
+       ``BARRIER``
+     - control strip
+   * - ``u_desc``
+     - descriptor port, decode register and 8-entry tile queue
+     - control strip, west edge
+   * - ``u_walker``
+     - row walker, step issue and step-queue credits
+     - control strip
+   * - ``u_barriers``
+     - 16 barriers with one shared landing update
+     - control strip
+   * - ``u_fill``
+     - fill port register, fill-queue credits, fill command broadcast
+     - control strip, north-west corner
+   * - ``u_port_a``, ``u_port_b``
+     - operand port control, credit counters, staging pops
+     - control strip, south-west corner
+   * - ``u_tap0`` to ``u_tap7``
+     - crossbar select and destination registers for one slice
+     - channel west of the slice (``u_tap0`` in the east part of the control
+       strip)
+   * - ``u_slice0`` to ``u_slice7``
+     - the slices
+     - one row, west to east
+
+.. list-table:: Slice units
+   :header-rows: 1
+
+   * - Instance
+     - Content
+   * - ``u_fill_queue``
+     - 6 fills, each a 128-bit chunk with its row and write bit
+   * - ``u_step_queue_a``, ``u_step_queue_b``
+     - 6 steps each
+   * - ``u_arbiter``
+     - grants A, B and the fill on the four banks
+   * - ``u_address``
+     - bank row of this slice from the step, ``slice_id`` and the mode
+   * - ``u_bank0`` to ``u_bank3``
+     - ``smf_bank_ram`` around one ``fakeram_256x128`` each
+   * - ``u_transpose_a``, ``u_transpose_b``
+     - ``TRANSPOSE_SETS`` sets of 8 x 128 bits, written by rows and read by
+       16-bit columns
+   * - ``u_stage_a``, ``u_stage_b``
+     - two ``smf_stage_ram``, each around one 64-bit wide
+       ``fakeregfile_128x64``, side by side for 128 rows of 128 bits, as two
+       64-row stages
+
+The read register (A and B, 128 bits each, with the crossbar mask and valid)
+and the output register (128 bits per operand) belong to the slice module
+itself. Clock gates and synchronizers sit behind ``smf_clock_gate`` and
+``smf_sync``. ``TRANSPOSE_SETS`` is 2. The accepted range is 1 to 3, and the
+slice width below is derived for each value.
+
+Data flow
+---------
+
+A row of shared memory is split into eight 16-byte chunks, and physical chunk
+c lives in ``u_slice<c>``. Row bits [9:8] select the bank and [7:0] the bank
+row, so a bank holds 256 consecutive rows. A and B tiles and the fills are
+meant to lie in different banks, and then all three proceed in the same
+cycle.
+
+Swizzle
+   In row mode every slice reads the same row. Slice c then holds physical
+   chunk c, which carries logical chunk c XOR m, with m = row[2:0] AND M and
+   M the pattern's mask. No slice needs a different address, so
+   ``u_address`` only passes the row through.
+
+Crossbar
+   Destination slice s needs logical chunk s, which sits in source slice
+   s XOR m. Each slice drives its read register (A and B, with m and a valid)
+   onto the strip, and ``u_tap<s>`` selects source s XOR m for each operand
+   and registers it beside ``u_slice<s>``. The select travels with the data,
+   so a tap needs no state of its own.
+
+Transposition
+   A transposed tile is read in eight blocks of eight steps. In step (q, t)
+   slice p reads its own row, which ``u_address`` derives from the tile base,
+   ``slice_id`` and q and t. The crossbar mask is t. Destination slice c
+   writes the chunk into row (c XOR t XOR q) of a transpose set, and after
+   eight steps the set is read out by 16-bit columns as eight output rows.
+   Because the tile base is a multiple of 64 rows, the whole tile lies in one
+   bank and every slice reads the same bank in every step.
+
+Staging
+   Untransposed rows bypass the transpose buffer and are written to staging
+   directly. Tile k uses stage k mod 2 of both operands. The operand port pops
+   rows in landing order and the slices move them into their output
+   registers, so each slice drives its own 128 bits of ``opa_data`` and
+   ``opb_data`` straight to the south edge.
+
+The slices keep in lockstep because they receive identical commands and hold
+identical state. Every input of ``u_arbiter`` is the same in every slice. The
+fill takes its bank in every slice whatever that slice's mask bit, and
+``u_address`` is the only unit that uses ``slice_id``. The top therefore reads
+step pops, fill pops and staging writes from ``u_slice0`` alone, and the
+testbench asserts in every cycle that all eight slices report the same.
+
+Pipeline
+--------
+
+The cycles are those of the pipeline table in :doc:`interface`. The table
+below adds where each stage sits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Untransposed step
+     - Where
+   * - C0
+     - ``u_walker`` issues the step
+     - control strip
+   * - C1
+     - step crosses the strip into the step queues
+     - slice, west edge
+   * - C2
+     - ``u_arbiter`` and ``u_address`` drive the bank inputs
+     - slice, bank logic channels
+   * - C3
+     - bank read, A/B select, read register
+     - slice, east edge
+   * - C4
+     - crossbar along the strip, destination register
+     - ``u_tap<s>`` in the channel
+   * - C5
+     - transpose bypass, staging write
+     - slice, south band
+   * - P0 to P3
+     - pop, staging read, output register, pins
+     - ``u_port_a``/``u_port_b``, slice, south edge
+
+Issue to staging write takes 6 cycles, against a limit of 7 in the
+specification. The spare cycle is kept for a second crossbar register. The
+crossbar estimate below leaves about 190 ps of slack, so the spare is not used. If the
+placed top shows otherwise, adding the register moves the staging write to C6
+and every later cycle in :doc:`interface` by one, so it is an interface
+change.
+
+Queues and credits
+------------------
+
+Each queue must be at least as deep as the loop that frees its entries, or it
+caps the rate. The loops are stated in :doc:`interface`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queue
+     - Loop
+     - Depth needed at one per cycle
+     - Depth
+   * - ``u_fill_queue``
+     - 4 cycles (accept n, land n+2, report n+3, reuse n+4)
+     - 4, plus 1 per cycle of bank denial
+     - 6
+   * - ``u_step_queue_a``/``b``
+     - 4 cycles (issue n, grant n+2, report n+3, reuse n+4)
+     - 4, plus 1 per cycle of bank denial
+     - 6
+   * - tile queue in ``u_desc``
+     - the specification's size
+     -
+     - 8
+   * - operand credits
+     - 8 cycles (below)
+     - 8
+     - engine buffer, counter up to 255
+
+With 6 entries a fill or step stream keeps one per cycle through two
+consecutive denials. A 4-entry queue would cover the loop exactly but lose a
+cycle at every denial.
+
+The operand credit loop has a feeder part of 5 cycles: a row read in P0 is at
+the pins in P3, and a credit pulse at the pin is sampled, added to the counter
+in the next cycle and used by the read after that. The engine's part is the
+time from a row at its pins to the credit for it at the pins. With a
+registered input, one cycle to free the entry and a registered credit output
+that is 3 cycles. The loop is therefore 8 cycles, and full rate needs 8
+credits in flight. An engine that returns credits later needs one more buffer
+row for each extra cycle.
+
+Each staging FIFO holds two 64-row stages. A tile has at most 64 rows, so the
+walker can fill one stage while the port drains the other, and the two hand
+over without a gap.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``core_clk``
+     - ``apb_clk``
+     - ``scan_en``
+     - ``test_mode``
+   * - ``func``
+     - 943 ps
+     - 10 ns
+     - 0
+     - 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 1
+     - 1
+
+Both modes use 28 ps of setup and 8 ps of hold uncertainty on every clock,
+with a 5% derate early and late on cells and nets and 10% on the SRAMs, whose
+timing view is typical-only. ``scan_en`` and ``test_mode`` are set by case
+analysis in each mode. The two clocks are asynchronous. The only paths between
+them are the register crossing and the reset synchronizers, and each is bound
+by a maximum delay of one core period, which is the specification's limit for
+crossings.
+
+The core clock enters on the west edge. The top's tree feeds its own flops in
+the control strip and the channels, and the eight slice clock pins. It treats
+each slice clock pin as a sink with the slice's insertion delay from its
+Liberty view, so that the read registers inside a slice and the destination
+registers in the channels see the same arrival. The crossbar and the
+``xbar_*_data`` inputs are the paths that depend on this balance. The APB
+clock feeds only ``u_apb`` and its side of the crossing.
+
+``u_reset`` releases each reset through a two-flop synchronizer in its own
+domain. The core synchronizer output is registered once more in one stage.
+That stage holds one register for the top's logic and one per slice, and the
+register of ``u_slice<s>`` sits in the channel west of it, where it also
+resets ``u_tap<s>``. Every flop behind these registers uses a synchronous
+reset, because no ASAP7 scan flop has an asynchronous one. The synchronizer
+flops are the only flops with an asynchronous reset. They are not scan flops
+and stay out of the chains. What each reset does at the ports, and the first
+cycle after it, is specified in :doc:`interface`.
+
+Floorplan
+---------
+
+The ASAP7 placement site is 0.054 um wide and a row is 0.27 um high. The
+slices are placed on a grid of 0.432 um in x and 2.16 um in y, so that their
+rows and their M4 and M5 tracks line up with the top's. Every outline below
+is on these grids.
+
+Slice outline
+~~~~~~~~~~~~~
+
+The slice outline is 203.04 um high, the height of the strip. Its core is
+inset by 2.16 um on every side and holds 736 rows (198.72 um), a count at
+which the banks sit flush with its north edge with their pins on the M4
+tracks. The core width follows from the specification's 46% utilization::
+
+   core width = (SRAM area + cell area) / (0.46 x core height)
+
+The core width is rounded up to a multiple of 0.432 um, and the outline adds
+the two insets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - 4 banks, 16.72 x 84 um
+     - 5,617.9
+   * - 4 staging macros, 8.36 x 33.6 um
+     - 1,123.6
+   * - SRAM area
+     - 6,741.5
+   * - cells, 22,000 (estimate)
+     - 3,520
+   * - total
+     - 10,261.5
+
+The cell area estimate counts about 5,900 flops per slice (4,096 in the
+transpose sets, 840 in the fill queue, 336 in the step queues, 512 in the
+read and output registers and about 100 in control) at the 0.36 um2 of a
+scan flop, and about 16,100 other cells at 0.085 um2. Flops count at their
+scan size because the scan flops replace them after the floorplan.
+
+With these figures the core width is 10,261.5 / (0.46 x 198.72) = 112.26 um,
+rounded up to 112.32 um, and the outline is 116.64 x 203.04 um (estimate).
+Once the slice is synthesized, put its cell area into the same formula. The
+floorplan script derives the width this way from the synthesized netlist.
+Tap and end cells, about 200 um2 at one tap every 25 um of row, are not in
+the formula and raise the utilization that sign-off reports by about 0.9%.
+
+.. list-table:: Width for each value of the sizing parameter (estimate)
+   :header-rows: 1
+
+   * - ``TRANSPOSE_SETS``
+     - Cell area (um2)
+     - Core width (um)
+     - Outline width (um)
+   * - 1
+     - 2,640
+     - 102.816
+     - 107.136
+   * - 2
+     - 3,520
+     - 112.32
+     - 116.64
+   * - 3
+     - 4,400
+     - 122.256
+     - 126.576
+
+Each step of the parameter adds or removes one set per operand, which is
+2,048 scan flops with their column muxes, about 880 um2.
+
+Inside the slice the macros sit in two bands. The four banks line the north
+edge as two mirrored pairs, ``u_bank0`` (MY) facing ``u_bank1`` (R0) and
+``u_bank2`` (MY) facing ``u_bank3`` (R0), with a logic channel between the two
+banks of each pair. The macros' pins are on M4 on their west edge in R0, so
+only R0 and MY are used. The fill queue and the bank input muxes sit in these
+two channels, and the ``fill_data`` pins are on the north edge above them. The
+staging macros line the south edge in two mirrored pairs, ``u_stage_a`` and
+``u_stage_b``, with each operand's output register between the two macros of
+its pair and the ``opa_data`` and ``opb_data`` pins below. The middle band,
+about 77 um high, holds the step queues, ``u_arbiter`` and ``u_address`` near
+the west edge, the transpose sets in the middle and the read registers near
+the east edge. Every macro keeps a 2 um halo.
+
+.. list-table:: Slice pins
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - north
+     - ``fill_data``
+   * - south
+     - ``opa_data``, ``opb_data``
+   * - west
+     - ``clk``, ``rst_n``, ``slice_id``, test pins, ``fill_cmd_*``,
+       ``step_a_*``, ``step_b_*``, ``pop_*``, ``xbar_a_data``, ``xbar_b_data``
+   * - east
+     - ``rd_a_*``, ``rd_b_*``, the five reports
+
+Bit i of ``rd_a_data`` on the east edge and bit i of ``xbar_a_data`` on the
+west edge sit at the same height, and so do the B bits. The east and west pins
+avoid the eight power drop rows described below.
+
+Die outline
+~~~~~~~~~~~
+
+From west to east the die holds the control strip, the eight slices with a
+channel between neighbouring slices, and a narrow east strip where the
+read-data pins of ``u_slice7`` turn onto M6. Rows of standard cells run along
+the north and south edges, next to the pins, and hold the port buffers. The
+slices sit between these edge rows, which run right up to them, so all 12
+rows of each edge stay available.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x or y (um)
+     - Size (um)
+   * - core inset, west and east
+     -
+     - 0.864
+   * - control strip with ``u_tap0`` in its east 10.8 um
+     - 0.864 to 21.168
+     - 20.304
+   * - ``u_slice<s>``
+     - from 21.168 + 128.304 s
+     - 116.64
+   * - channel, 7 times
+     -
+     - 11.664
+   * - east strip
+     - 1,035.936 to 1,041.984
+     - 6.048
+   * - die width
+     -
+     - 1,042.848
+   * - core inset, south and north
+     -
+     - 1.08
+   * - south edge rows, 12 rows
+     - 1.08 to 4.32
+     - 3.24
+   * - slices
+     - 4.32 to 207.36
+     - 203.04
+   * - north edge rows, 12 rows
+     - 207.36 to 210.6
+     - 3.24
+   * - die height
+     -
+     - 211.68
+
+The slice pitch is the slice width plus the 12 um channel limit, rounded down
+to 0.432 um, so the channels are 11.664 um. The die is 1,042.848 x 211.68 um,
+0.2208 mm2, with an aspect of 4.9 to 1 (estimate, from the slice width
+above). Every slice is placed in orientation R0.
+
+The channel west of ``u_slice<s>`` holds ``u_tap<s>``, the reset register of
+that slice, the joins of its four scan chains and the crossbar repeaters. A
+tap holds 256 destination flops and 256 8:1 muxes in about 240 um2, and the
+repeaters of one channel take about 270 um2, so the channel's 2,368 um2 are
+about a fifth full (estimate). The control units take about 1,200 um2 of
+cells in the 1,990 um2 of the control strip west of ``u_tap0``, so that part
+is about 60% full (estimate).
+
+The edge rows hold the buffer of every port except the two clocks, 3,289 in
+all. Each ``fill_data`` and operand data buffer sits above or below its own
+slice, within a few microns of its pin. Below one slice the south edge rows
+have 378 um2, and its 256 operand buffers of about 0.1 um2 each take less than
+a tenth of it.
+
+M6 track budget
+~~~~~~~~~~~~~~~
+
+Over the slices the top can route east to west only on M6, because the slices
+use M1 to M5 and M7 runs north to south. The technology LEF gives M6 a pitch
+of 0.064 um, so the 203.04 um of a slice offer 3,172 tracks. The platform's
+stock global-route adjustment of 0.25 leaves 2,379 of them.
+
+The crossbar carries every source chunk in both directions. Source slice j
+drives from its east edge, and ``u_tap<d>`` sits west of ``u_slice<d>``. A
+cut through ``u_slice<k>`` is crossed westward by every source j of k or more,
+which must reach ``u_tap0`` to ``u_tap<k>``, and eastward by every source j
+below k, which must reach ``u_tap<k+1>`` to ``u_tap7``. Each source bit is one
+net with repeaters, so it crosses a cut once. For cuts 0 to 6 that is all
+eight sources, 8 x 2 x 128 = 2,048 data bits plus 8 x 2 x 4 = 64 mask and
+valid bits. Over ``u_slice7`` only its own source crosses, westward.
+
+The other nets run from the control strip to the slices' west pins, so they
+cross the cuts of the slices west of their target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Tracks
+     - Crosses cuts
+   * - ``step_a_*``, ``step_b_*``
+     - 56
+     - 0 to 6
+   * - ``fill_cmd_valid``, ``fill_cmd_row``
+     - 11
+     - 0 to 6
+   * - ``pop_*``
+     - 16
+     - 0 to 6
+   * - ``scan_en``, ``test_mode``
+     - 2
+     - 0 to 6
+   * - clock trunk (3), reset to the channels (1), top scan chain 8 (2)
+     - 6
+     - 0 to 6
+   * - ``fill_cmd_write``, ``scan_in``, ``scan_out`` of ``u_slice<d>``
+     - 3 per slice
+     - 0 to d-1
+   * - reports of ``u_slice0``
+     - 5
+     - 0
+
+The power drops come down to the slices' M5 pins at eight fixed rows per
+slice, one every 25.38 um. Each row holds a VDD and a VSS stack, and each
+stack lands on an M6 pad 0.288 um high, which with its spacing blocks 6
+tracks. Because the stacks repeat along the whole row, the blocked tracks are
+lost over the whole slice, 12 per drop row and 96 per cut.
+
+.. list-table:: M6 demand per cut (estimate)
+   :header-rows: 1
+
+   * - Cut over
+     - Crossbar
+     - Other nets
+     - Power
+     - Total
+     - Of 3,172
+     - Signal over capacity at 0.25
+     - Signal over capacity at 0.10
+   * - ``u_slice0``
+     - 2,112
+     - 117
+     - 96
+     - 2,325
+     - 73.3%
+     - 96.6%
+     - 80.5%
+   * - ``u_slice1``
+     - 2,112
+     - 109
+     - 96
+     - 2,317
+     - 73.0%
+     - 96.3%
+     - 80.2%
+   * - ``u_slice2``
+     - 2,112
+     - 106
+     - 96
+     - 2,314
+     - 73.0%
+     - 96.1%
+     - 80.1%
+   * - ``u_slice3``
+     - 2,112
+     - 103
+     - 96
+     - 2,311
+     - 72.9%
+     - 96.0%
+     - 80.0%
+   * - ``u_slice4``
+     - 2,112
+     - 100
+     - 96
+     - 2,308
+     - 72.8%
+     - 95.9%
+     - 79.9%
+   * - ``u_slice5``
+     - 2,112
+     - 97
+     - 96
+     - 2,305
+     - 72.7%
+     - 95.8%
+     - 79.8%
+   * - ``u_slice6``
+     - 2,112
+     - 94
+     - 96
+     - 2,302
+     - 72.6%
+     - 95.6%
+     - 79.7%
+   * - ``u_slice7``
+     - 264
+     - 0
+     - 96
+     - 360
+     - 11.3%
+     - 11.4%
+     - 9.5%
+
+Capacity here is the 3,076 tracks left after the power drops, reduced by the
+adjustment. At the stock 0.25 the global router would see cuts 0 to 6 nearly
+full, although the bus is straight and runs on assigned tracks. The top
+therefore lowers the M6 adjustment to 0.10 over the slices only, which puts
+every cut near 80%. That is below the 85% at which the slice would have to
+leave M4 corridors in its abstract, so the slice leaves none. The top's first
+global route decides this, and its congestion report is compared with this
+table.
+
+The bus is laid out from the pin plan. Bit i of the eight sources runs on
+eight adjacent tracks at the height of pin i, so each tap selects among eight
+neighbouring wires and its register drives the slice pin at the same height.
+The 264 groups of eight, with the other nets on the spare tracks between
+them, fill the 3,076 tracks between the drop rows at a pitch of about 11.6
+tracks per group.
+
+Power
+-----
+
+.. list-table:: Power at the typical corner (estimate)
+   :header-rows: 1
+
+   * - Part
+     - Basis
+     - mW
+   * - banks
+     - 32 x 6 mW, the specification's figure
+     - 192
+   * - staging macros
+     - 32 x 2 mW, the specification's figure
+     - 64
+   * - clock
+     - about 50,600 flops (5,900 per slice, 3,400 at the top) at 1.8 uW each,
+       tree included
+     - 91
+   * - crossbar wires
+     - 2,112 nets of about 900 um at 0.176 fF/um plus 20 fF of pins, 0.7 V,
+       1.06 GHz, activity 0.25
+     - 49
+   * - logic
+     - 196,000 cells at 0.33 uW
+     - 65
+   * - total
+     -
+     - 461
+
+That is 2.1 W/mm2 over the die. One slice takes about 50 mW (32 in its
+macros, 10.6 in its clock, 7.3 in its logic) and the top's own cells about
+62 mW, most of it in the crossbar wires. At 0.7 V a slice draws 71 mA and the
+whole feeder about 660 mA.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification allows a 3% static drop per rail. The drops of the two
+levels add, so the limit is split as 0.5% inside the slice and 2.5% at the
+top, 3.5 mV and 17.5 mV at 0.7 V. The slice's share runs from its M5 supply
+pins to its cells and macro pins. Its sign-off check feeds those pins along
+their whole length, so the drop along the pins between the top's drop rows
+falls in the top's share.
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Shape
+   * - slice
+     - M1, M2
+     - rails on every row
+   * - slice
+     - M5
+     - VDD and VSS stripes 0.288 um wide at a 4.32 um pitch, running the full
+       height, over the macros too, and brought out as the supply pins
+   * - top
+     - M5 to M8
+     - stacks at 8 drop rows per slice, one every 25.38 um starting 12.69 um
+       above the slice's south edge, on every slice stripe under the row,
+       each with at least 16 cuts per via level
+   * - top
+     - M8
+     - a VDD and a VSS strap 2.0 um wide at each drop row, and a pair 0.6 um
+       wide in each band of edge rows
+   * - top
+     - M9
+     - a VDD and a VSS strap 2.0 um wide every 20 um
+   * - top
+     - M1, M2, M5
+     - rails and stripes in the channels, the control strip and the edge rows
+
+The top's supplies are fed at bump points on the M9 straps, one VDD and one
+VSS point in every 40 x 40 um of the die, 130 points per net. The estimates
+below take the platform's resistance for M5 (0.46 ohm per square), 0.4 ohm per
+square for M8 and M9, and the via resistances of the platform's RC settings.
+
+The M8 and M9 straps form a mesh of about 4.5 ohm per square. For a uniformly
+loaded mesh fed at points, the worst drop is about
+J Rs / 2 x (R\ :sup:`2` ln(R / r0) - R\ :sup:`2` / 2), where R is the radius of a
+circle as large as the area that one point feeds and r0 the radius over which
+a point spreads its current. With J = 2.98 uA/um2, R = 22.6 um (1,600 um2)
+and r0 = 2 um, that is 6.6 mV. A checkerboard of the two nets at a 40 um pitch
+would double the area per point and give 15.5 mV, which leaves no room for the
+rest of the top's share.
+
+.. list-table:: Worst static drop at 0.7 V (estimate)
+   :header-rows: 1
+
+   * - Path
+     - mV
+   * - M8 and M9 mesh from the bump points
+     - 6.6
+   * - stack into a slice, 0.34 mA through 1.76 ohm
+     - 0.6
+   * - slice M5 pin between two drop rows, over a bank
+     - 3.4
+   * - top share
+     - 10.6 (1.5%)
+   * - inside the slice, rails and vias to the cells and macro pins
+     - under 0.5 (0.07%)
+
+A slice's 71 mA is spread over 208 stacks per net (8 drop rows of 26). The
+drop along the slice's M5 pins is highest over the banks, whose current
+density is about twice the slice's average. It grows with the square of the
+drop-row spacing, and with the banks along the north edge the last drop row
+must lie within about 13 um of that edge. With fewer drop rows or narrower
+stripes this part alone would use up the top's share.
+
+Timing budgets
+--------------
+
+A register-to-register path has 943 - 28 = 915 ps. The delays below are
+estimates at SS with maximum RC. Gate delays come from the kit's SS tables,
+and wire delays use the platform's RC for M6 (11.9 ohm and 0.176 fF per um)
+with coupling left out. A large repeater every second channel (about 250 um)
+gives about 90 ps per segment, or about 400 ps for 1 mm. The SRAMs' 218 ps
+clock to output and 50 ps setup carry a 10% derate (240 ps and 55 ps). The
+5% derate is applied to the cell and wire part of each path.
+
+Ports of the top
+~~~~~~~~~~~~~~~~
+
+The external delay counts from the mean clock arrival at the port registers.
+What is left for the block is 943 - 28 ps less the external delay. The last
+column estimates what the path inside the block needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - External (ps)
+     - Left (ps)
+     - Path in the block
+     - Need (ps)
+   * - ``fill_data`` in
+     - 380
+     - 535
+     - edge-row buffer, slice input register
+     - 110
+   * - fill handshake in, ``fill_ready`` out
+     - 380
+     - 535
+     - edge-row buffer, ``u_fill`` register
+     - 110
+   * - ``opa_data``, ``opb_data`` out
+     - 425
+     - 490
+     - slice output register, edge-row buffer
+     - 150
+   * - operand valid, last out, credit in
+     - 425
+     - 490
+     - ``u_port_a``/``u_port_b`` register, edge-row buffer
+     - 110
+   * - descriptor in and ``desc_ready`` out
+     - 500
+     - 415
+     - ``u_desc`` register, buffer
+     - 100
+   * - ``bar_phase`` out
+     - 470
+     - 445
+     - ``u_barriers`` register, buffer
+     - 110
+   * - APB, on the 10 ns clock
+     - 4,000
+     - 5,972
+     - ``u_apb``
+     - 200
+
+Every port is registered inside the block, so no path runs from an input
+port to an output port. ``desc_ready`` and ``fill_ready`` must be registered
+because 500 + 500 + 28 ps and 380 + 380 + 28 ps leave no time for a
+combinational answer. The minimum external delay is 0, so the input paths
+need hold buffers at the fast corner, which the flow adds.
+
+Ports of the slice
+~~~~~~~~~~~~~~~~~~
+
+The slice is closed alone with these budgets, counted from its own mean clock
+arrival. Each is at least the estimate of what the top's path around it
+takes, and where the estimate leaves room the budget keeps it as margin. The
+minimum external delay is 0 on every pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Budget (ps)
+     - Estimate (ps)
+     - Path outside the slice
+   * - ``step_*``, ``fill_cmd_*``, ``pop_*`` in
+     - 550
+     - 483
+     - register and driver 90, 915 um to ``u_slice7`` 370, with 5%
+   * - ``xbar_*_data``, ``rst_n`` in
+     - 300
+     - 120
+     - register in the adjacent channel
+   * - ``fill_data`` in
+     - 420
+     - 420
+     - 380 outside the block, edge-row buffer and wire 40
+   * - ``rd_*`` out
+     - 640
+     - 633
+     - 1,020 um 410, select and mux 130, setup 25, with 5%, skew 40
+   * - reports out
+     - 600
+     - 300
+     - 133 um to the control strip, counter and ready logic in
+       ``u_walker``, ``u_fill`` and the ports
+   * - ``opa_data``, ``opb_data`` out
+     - 465
+     - 460
+     - 425 outside the block, edge-row buffer and wire 35
+
+The ``xbar_*_data`` inputs reach the staging macros with little delay, and
+those macros need 55 ps of hold. The slice's flow must add hold buffers there
+for the fast corner. The crossbar spans both levels, so it is also timed flat,
+from the read register in the slice to the destination register in the
+channel.
+
+Internal paths
+~~~~~~~~~~~~~~
+
+.. list-table:: Crossbar, ``u_slice7`` to ``u_tap0`` (estimate)
+   :header-rows: 1
+
+   * - Step
+     - ps
+   * - read register clock to output, route to the east pin
+     - 90
+   * - 1,020 um of M6 with repeaters
+     - 410
+   * - select s XOR m, fanout to 128 mux bits
+     - 60
+   * - 8:1 mux
+     - 70
+   * - setup of the destination register
+     - 25
+   * - sum with 5% derate
+     - 688
+   * - skew between the slice's and the channel's registers
+     - 40
+   * - total against 915
+     - 728, slack 187
+
+.. list-table:: Walker broadcast, ``u_walker`` to the step queues of ``u_slice7`` (estimate)
+   :header-rows: 1
+
+   * - Step
+     - ps
+   * - issue register clock to output and driver
+     - 90
+   * - 915 um of M6 with repeaters
+     - 370
+   * - slice input to step-queue write enable
+     - 105
+   * - setup
+     - 25
+   * - sum with 5% derate, plus 40 skew
+     - 660, slack 255
+
+The barrier update shares one subtractor, since at most one fill lands per
+cycle. The estimate takes the three steps in series.
+
+.. list-table:: Barrier update in ``u_barriers`` (estimate)
+   :header-rows: 1
+
+   * - Step
+     - ps
+   * - landing register clock to output
+     - 60
+   * - barrier select, 16:1 of 20 bits
+     - 80
+   * - 20-bit subtract with borrow
+     - 125
+   * - zero detect and over-landing
+     - 60
+   * - ARM acceptance on the result, write-back decode
+     - 30
+   * - setup
+     - 25
+   * - sum with 5% derate, plus 20 skew
+     - 419, slack 496
+
+.. list-table:: SRAM paths (estimate)
+   :header-rows: 1
+
+   * - Cycle
+     - Path
+     - ps
+     - Slack
+   * - C2
+     - step-queue head, bank compare, grant, address, bank input mux, wire,
+       setup 55
+     - 333
+     - 582
+   * - C3
+     - clock to output 240, bank select, wire, read register setup
+     - 350
+     - 565
+   * - C5
+     - ``xbar_*_data`` at 120, transpose bypass, wire, staging setup 55
+     - 244
+     - 671
+   * - P2
+     - staging clock to output 240, output register setup
+     - 287
+     - 628
+
+ECO 1 adds about 40 ps to the grant in C2 and leaves that path with over
+500 ps of slack. The barrier update and the crossbar, the two timing risks of
+the design, both fit in one cycle.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Content
+     - Flops (estimate)
+   * - 0 to 7
+     - ``u_slice<s>`` chains 0 to 3 in series
+     - about 5,900
+   * - 8
+     - the top's ``core_clk`` flops
+     - about 3,400
+   * - 9
+     - the top's ``apb_clk`` flops
+     - about 100
+
+All four scan pins of a slice are on its west edge. The top joins ``scan_out``
+of one slice chain to ``scan_in`` of the next in the channel west of the slice.
+Both ends of such a join are flops of one slice on one clock tree, so no
+lockup latch is needed. Chains never mix ``core_clk`` and
+``apb_clk`` flops. The SRAMs and the reset synchronizer flops are not on a
+chain.
+
+Shift runs at 100 MHz on both clocks. The longest chain takes about 5,900
+cycles, 59 us per load. ``test_mode`` holds every ``smf_clock_gate`` open, and
+because the resets are synchronous, the scan multiplexer ignores them while
+``scan_en`` is high.
+
+Cell counts
+-----------
+
+The synthesized count is compared with the estimate, and the run table keeps
+both the synthesized and the placed count of each level. Tap and filler cells
+are not counted.
+
+.. list-table:: Cell counts (estimate)
+   :header-rows: 1
+
+   * - Level
+     - Synthesized
+     - Added by placement
+     - Placed
+   * - ``smf_slice``
+     - 22,000
+     - a few hundred hold and repair buffers, mostly at ``xbar_*_data``
+     - about 22,500
+   * - ``smf_top``, own cells
+     - 20,000
+     - 8,400 crossbar repeaters (4 per bit), 3,289 port buffers, a few hundred
+       repair buffers
+     - about 32,000
+   * - whole feeder
+     - 196,000
+     -
+     - about 212,000
+
+Of the top's 20,000 synthesized cells about 10,500 are in the taps (2,048
+destination flops and their muxes at about four cells per bit), and the rest
+are the control units.
