@@ -1,0 +1,122 @@
+# Slice macro placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [$core xMin]
+set core_y0 [$core yMin]
+set core_x1 [$core xMax]
+set core_y1 [$core yMax]
+set row [lindex [$block getRows] 0]
+set site_width [[$row getSite] getWidth]
+set row_height [[$row getSite] getHeight]
+
+# Grid for macro origins
+# Origins sit on the site grid in x. In y they sit on rows and on the M4
+# track pitch, so that the macros' M4 pins land on tracks.
+set m4_pitch [[[ord::get_db_tech] findLayer M4] getPitchY]
+proc lcm {a b} {
+  set x $a
+  set y $b
+  while {$y} { lassign [list $y [expr {$x % $y}]] x y }
+  expr {$a / $x * $b}
+}
+set y_grid [lcm $row_height $m4_pitch]
+
+proc snap {value origin step {direction down}} {
+  set steps [expr {double($value - $origin) / $step}]
+  set steps [expr {$direction eq "up" ? int(ceil($steps - 1e-9)) : int(floor($steps + 1e-9))}]
+  expr {$origin + $steps * $step}
+}
+
+# Find macros by master
+proc macros_of {block master_name} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+}
+set banks [macros_of $block fakeram_256x128]
+set stages [macros_of $block fakeregfile_128x64]
+if {[llength $banks] != 4 || [llength $stages] != 4} {
+  utl::error FLW 901 "slice: expected 4 banks and 4 staging macros, found [llength $banks] and [llength $stages]"
+}
+
+# Each macro is flipped (MY) or not (R0). Its pins are on the west edge in R0
+# and on the east edge in MY, so a pair MY, R0 faces its pins into the channel
+# between the two.
+proc put {inst x y orientation} {
+  $inst setOrient $orientation
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  puts [format "  %-36s %-2s x %8.3f to %8.3f  y %8.3f to %8.3f" [$inst getName] $orientation \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] \
+    [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+
+# Place banks along the north edge
+# Two mirrored pairs, each facing a logic channel: MY channel R0, R0 backed
+# onto MY of the next pair. The channels share the width left over.
+set bank_width [[[lindex $banks 0] getMaster] getWidth]
+set bank_height [[[lindex $banks 0] getMaster] getHeight]
+set bank_y [snap [expr {$core_y1 - $bank_height}] $core_y0 $y_grid]
+set bank_channel [expr {($core_x1 - $core_x0 - 4 * $bank_width) / 2}]
+if {$bank_channel < 14 * $dbu} {
+  utl::error FLW 902 "slice: bank channels of [expr {double($bank_channel) / $dbu}] um are too narrow"
+}
+set bank_step [snap [expr {$core_x0 + $bank_width}] $core_x0 $site_width up]
+set bank_step [expr {$bank_step - $core_x0}]
+set x0 $core_x0
+set x1 [snap [expr {$x0 + $bank_width + $bank_channel}] $core_x0 $site_width]
+set x3 [snap [expr {$core_x1 - $bank_width}] $core_x0 $site_width]
+set x2 [expr {$x1 + $bank_step}]
+puts "Banks, channels [format %.2f [expr {double($x1 - $x0 - $bank_width) / $dbu}]] and\
+  [format %.2f [expr {double($x3 - $x2 - $bank_width) / $dbu}]] um:"
+foreach inst $banks x [list $x0 $x1 $x2 $x3] orientation {MY R0 MY R0} {
+  put $inst $x $bank_y $orientation
+}
+
+# Place staging macros along the south edge
+# Operand A's pair at the west end, B's at the east end, each MY channel R0.
+set stage_width [[[lindex $stages 0] getMaster] getWidth]
+set stage_height [[[lindex $stages 0] getMaster] getHeight]
+set stage_y [snap $core_y0 $core_y0 $y_grid up]
+set stage_channel [expr {int($::env(STAGE_CHANNEL) * $dbu)}]
+set operand_a {}
+set operand_b {}
+foreach inst $stages {
+  if {[string match *stage_a* [$inst getName]]} {
+    lappend operand_a $inst
+  } elseif {[string match *stage_b* [$inst getName]]} {
+    lappend operand_b $inst
+  } else {
+    utl::error FLW 903 "slice: [$inst getName] belongs to neither staging FIFO"
+  }
+}
+if {[llength $operand_a] != 2 || [llength $operand_b] != 2} {
+  utl::error FLW 904 "slice: expected two staging macros per operand"
+}
+set a0 $core_x0
+set a1 [snap [expr {$a0 + $stage_width + $stage_channel}] $core_x0 $site_width]
+set b1 [snap [expr {$core_x1 - $stage_width}] $core_x0 $site_width]
+set b0 [snap [expr {$b1 - $stage_channel - $stage_width}] $core_x0 $site_width]
+puts "Staging macros, channels [expr {double($stage_channel) / $dbu}] um:"
+foreach inst [concat $operand_a $operand_b] x [list $a0 $a1 $b0 $b1] orientation {MY R0 MY R0} {
+  put $inst $x $stage_y $orientation
+}
+
+# Check the result
+foreach inst [concat $banks $stages] {
+  set box [$inst getBBox]
+  if {[$box xMin] < $core_x0 || [$box xMax] > $core_x1 || [$box yMin] < $core_y0 || [$box yMax] > $core_y1} {
+    utl::error FLW 905 "slice: [$inst getName] lies outside the core"
+  }
+  if {([$box yMin] - $core_y0) % $row_height || [$box yMin] % $m4_pitch} {
+    utl::error FLW 906 "slice: [$inst getName] is off the row or M4 track grid"
+  }
+}
