@@ -256,7 +256,19 @@ changes. So an ARM waits behind a full tile queue, and the producers keep two
 rules, which the testbench asserts:
 
 - the ARM of a phase is accepted before any TILE that waits on that phase;
-- the ARM of a phase is accepted before the first fill of that phase.
+- the ARM of a phase is accepted no later than the first fill of that phase
+  (the same cycle is allowed).
+
+The barrier rules add three more, which the protocol models showed to be
+needed (:doc:`protocol_models`):
+
+- the ARM of a barrier's next phase is accepted only after ``bar_phase`` shows
+  that the previous phase has completed, or it is ignored with ``arm_armed``;
+- the first fill of a barrier's next phase is accepted only after every TILE
+  that waits on the previous phase has started, because a phase bit that flips
+  twice returns to the waiting tile's parity;
+- the TILEs that wait on one barrier enter the queue in the order of their
+  phases.
 
 Barriers
 --------
@@ -335,6 +347,14 @@ the head fill compete for the four banks:
 Requests on different banks are all granted in the same cycle. A denied
 request stays at the head of its queue. Every input of the arbiter is the same
 in every slice, so every slice grants the same requests.
+
+A transposed block writes staging in the 8 cycles after its last row. After a
+slice grants the last step (t = 7) of a transposed block of an operand, it
+holds that operand's next step for 8 cycles when the step is untransposed, or
+whatever the step is when ``TRANSPOSE_SETS`` is 1. A held step does not ask
+for its bank, so it neither blocks the fill nor flips the A/B toggle. Without
+bank contention the walker's own idle cycles keep steps out of this window,
+and the hold never acts.
 
 Walker and steps
 ----------------

@@ -1,0 +1,388 @@
+Protocol models
+===============
+
+Two rules of Conversano-SMF decide whether data reaches the engine in the
+right order: the barriers, which hold a tile until all bytes of its phase have
+landed, and the lockstep bank arbitration in the slices. Each is written as a
+small Murphi model in ``model/`` and checked exhaustively with the rumur model
+checker. Both models are cycle accurate against the latencies of the interface
+specification, and they are built at the smallest size at which requests
+collide.
+
+You run them with ``make model``, which takes about four minutes on one core.
+``make model-negative`` also runs each deliberately broken variant and passes
+only if every variant fails for its stated reason. The checks are not part of
+CI.
+
+Running the models
+------------------
+
+``model/run_models.sh`` generates C from each model with rumur, compiles it
+with ``cc -O2 -mcx16`` and runs the verifier on one pinned core. Outputs and
+logs go to ``build/model``. A run fails when the checker is missing, when a
+model does not build, when the verifier reports an error or leaves a cover
+point unhit, and when a verifier runs past its time limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Meaning
+   * - ``MODEL_CPU``
+     - 8
+     - core that every verifier is pinned to, taken from ``CPUS`` when you
+       give that to ``make``
+   * - ``MODEL_TIME_LIMIT``
+     - 300
+     - seconds before a verifier counts as failed
+
+A broken variant is selected by one constant at the top of its model
+(``FAULT`` or ``FILL_BOUND``). The script writes a copy with that constant
+changed into ``build/model`` and checks it. The counterexample trace is at the
+end of the variant's log.
+
+The verifiers run with rumur's deadlock detection off, because the idle cycle
+is always enabled. Deadlock is checked instead by a liveness property, which
+rumur proves in the form "from every reachable state, the goal state can still
+be reached". Starvation is checked by invariants on saturating wait counters,
+which is stronger than any liveness property rumur can express.
+
+Barrier model
+-------------
+
+``model/barrier.m`` holds the descriptor path, the tile queue, the walker's
+wait on parity, the fill path from acceptance to the barrier update, and the
+barriers themselves. Every cycle is one rule, and the environment chooses the
+producers' descriptor and fill, whether the head fill gets its bank, and
+whether staging has room for the head tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Design
+     - Model
+   * - barriers
+     - 16
+     - 2
+   * - phases per barrier
+     - unbounded
+     - 2
+   * - ARM count
+     - 16 to 131,072 bytes
+     - 2 chunks (32 bytes)
+   * - landing
+     - 0 to 8 chunks
+     - 0, 1 or 2 chunks
+   * - tile queue
+     - 8
+     - 2
+   * - fill credits
+     - 6
+     - 2
+   * - state vector
+     -
+     - 130 bits
+
+The timing follows the interface specification. A descriptor accepted in cycle
+n is decoded in n+1, where an ARM is applied and a TILE enters the tile queue.
+``desc_ready`` is registered and counts the decode register with the queue. A
+fill accepted in n reaches the slice in n+1, can land from n+2 on, is reported
+in n+3 and is applied to its barrier in n+4 or later. ``fill_ready`` is
+registered from the fills accepted and not yet reported. When a landing and an
+ARM meet on one barrier, the landing is applied first with its zero detect.
+The walker compares the registered ``bar_phase`` with the head tile's parity.
+
+The producer is the widest one that keeps the ordering rules, including the
+two that are added under findings below. For each barrier
+and phase it sends one ARM, then one TILE and fills of 1 or 2 chunks that add
+up to the count, in any order and interleaved with the other barrier. The ARM
+and the first fill may be accepted in the same cycle. On top of that, the
+producer may send fills with an empty mask to either barrier at any time, one
+ARM to a barrier that is still armed, and one fill one chunk larger than what
+its phase still needs.
+
+The model checks these properties:
+
+- The phase bit equals the number of completed phases modulo 2, the armed bit
+  is set exactly while a phase is open, and the pending count equals the bytes
+  of the open phase that have not landed. So no phase flip is lost or faked.
+- A fill lands while its own phase is open.
+- The walker takes a tile only when its own phase has completed and the next
+  phase has not.
+- ``arm_armed`` is set exactly when the extra ARM is applied, and the barrier
+  is unchanged by it. ``over_landing`` is set exactly when the oversize fill
+  lands.
+- The over-arrival condition of ECO 2 (bytes that reach a barrier which is not
+  armed) never occurs. It is observed, not flagged, in the model.
+- The queues never overflow.
+- From every state the producers can finish every phase and the walker can
+  take every tile, so nothing deadlocks.
+
+Cover points confirm that the run reaches a landing and an ARM on one barrier
+in one cycle, an ARM waiting behind a full tile queue, an ARM and its first
+fill in one cycle, both error flags, an empty landing on an idle barrier, and a
+full tile queue whose head waits.
+
+The model leaves out the rows of a tile, the steps, staging and the operand
+ports. Bank contention and staging room are free choices of the environment in
+every cycle. It leaves out the checks of the ARM count and the descriptor
+errors, because they are decided in one cycle and involve no ordering, and it
+leaves out the ``ERROR`` register and its clear over APB, core reset, and more
+than one TILE per phase.
+
+Bank arbiter model
+------------------
+
+``model/bank_arbiter.m`` holds the walker's issue of A and B steps with its
+credit counters, the fill port with ``fill_ready``, the commands in flight to
+the slices, and in each slice the two step queues, the fill queue, the A and B
+toggle, the arbiter and its registered pop reports. The credit counters at the
+top take their returns from slice 0 only, as in the design, so a slice that
+grants differently overflows its own queues. In every cycle the environment
+chooses whether A, B and the fill are offered and, if so, their bank, and for
+a fill its mask.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Design
+     - Model
+   * - slices
+     - 8
+     - 2
+   * - banks
+     - 4
+     - 2
+   * - step queues
+     - 6 each
+     - 2 each
+   * - fill queue
+     - 6
+     - 2
+   * - fill masks
+     - 256
+     - 3 (one slice or both)
+   * - state vector
+     -
+     - 143 bits
+
+The loops follow the interface specification. A step issued in cycle n is
+pushed into the slice queues at the end of n+1, is granted in n+2 at the
+earliest, is reported by slice 0 in n+3, and its credit allows a new issue in
+n+4. The fill loop is the same. A denied request stays at the head of its
+queue. Each step and fill carries a one-bit sequence number, which is enough
+to catch a lost, repeated or swapped entry.
+
+The model checks these properties:
+
+- Every slice grants the same requests in every cycle.
+- No bank gets two grants in one cycle.
+- A, B and the fill are granted in queue order in every slice.
+- A loses at most one collision in a row, and so does B.
+- No queue overflows.
+- From every state all queues can drain, so nothing deadlocks.
+
+Cover points confirm that A, B and the fill meet on one bank, that each of A
+and B loses a collision, that the fill is denied five times in a row, that a
+fill whose mask covers one slice waits behind a read, and that each queue
+fills.
+
+The model leaves out the row addresses, the swizzle, everything after the
+bank read (a fixed latency with no stall), staging, transposed mode with its
+holds, and ECO 1. The empty fill mask is left out because it arbitrates
+exactly as a full one. With queues of two and a loop of four cycles, one
+operand can use at most two cycles in four, so the model needs both operands
+to keep a bank busy, where the design's queues of six let one operand do it
+alone.
+
+Results
+-------
+
+These are the figures of one run of ``make model-negative`` on one core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Expected
+     - Result
+     - States
+     - Rules fired
+     - Time
+   * - ``barrier``
+     - pass
+     - pass
+     - 285,587
+     - 2,535,413
+     - 111 s
+   * - ``bank_arbiter``
+     - pass
+     - pass
+     - 708,080
+     - 4,230,032
+     - 109 s
+   * - ``barrier_fault1``
+     - fail
+     - failed in 5 cycles
+     - 11,955
+     - 52,765
+     - 0 s
+   * - ``barrier_fault2``
+     - fail
+     - failed in 9 cycles
+     - 394,975
+     - 3,755,193
+     - 143 s
+   * - ``barrier_fault3``
+     - fail
+     - failed in 4 cycles
+     - 4,519
+     - 9,141
+     - 0 s
+   * - ``bank_arbiter_fault1``
+     - fail
+     - failed in 4 cycles
+     - 59,319
+     - 118,731
+     - 1 s
+   * - ``bank_arbiter_fault2``
+     - fail
+     - failed in 3 cycles
+     - 7,227
+     - 12,492
+     - 0 s
+   * - ``bank_arbiter_fill_bound``
+     - fail
+     - failed in 7 cycles
+     - 472,464
+     - 2,225,010
+     - 24 s
+
+The state space is explored in 38 s for the barrier model and 49 s for the
+arbiter model. The rest of each passing run proves the liveness property.
+
+Findings and decisions
+----------------------
+
+The models pass with the rules below. The first two bind the producers in
+addition to the two ordering rules of the descriptor port, and without them
+the barrier model fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Why
+   * - The ARM of phase k+1 of a barrier must not be applied before the
+       landing that completes phase k. The producer cannot see that cycle, so
+       it waits until ``bar_phase`` shows phase k complete. The widest timing
+       that the model accepts is an ARM accepted in the cycle before the final
+       landing is applied, which puts both in one cycle.
+     - An earlier ARM meets an armed barrier and is ignored with
+       ``arm_armed``. The next phase then never arms, its bytes arrive at an
+       idle barrier (ECO 2's over-arrival), and its tile never starts.
+   * - The first fill of phase k+1 of a barrier is accepted only after the
+       walker has taken every TILE that waits on phase k. The producer sees
+       this as that tile's rows at the operand ports. Reusing the tile's rows
+       needs the tile's last rows (``opa_last`` and ``opb_last``) anyway.
+     - The phase is a single bit. If phase k+1 completes while a tile of
+       phase k still waits, the phase bit is back at the tile's parity and the
+       tile waits for phase k+2.
+   * - "The ARM is accepted before the first fill" includes the same cycle.
+     - The ARM is applied in n+1 and the fill lands in n+4 at the earliest.
+   * - TILEs that wait on one barrier enter the queue in phase order, and
+       the model sends the TILE of phase k before the ARM of phase k+1.
+     - A tile of phase k+1 ahead of one of phase k holds the queue while its
+       fills wait for the tile behind it.
+   * - A landing with an empty mask changes nothing and sets no flag, on an
+       armed barrier or an idle one. ECO 2's over-arrival counts bytes, not
+       fills.
+     - The port allows an empty mask, and a fill that writes nothing must not
+       raise an error.
+   * - ``desc_ready`` counts an ARM in the decode register as a held
+       descriptor.
+     - The model follows the interface specification here, and an ARM then
+       waits behind a full tile queue without harm, as long as the ARM of
+       each phase precedes its TILEs.
+   * - The toggle flips on every A and B collision on one bank and on
+       nothing else. A collision with the fill leaves it alone.
+     - The loser of a collision then waits exactly one cycle, which the model
+       proves.
+   * - A fill is denied whenever a read asks for its bank, whether or not that
+       read wins its own collision.
+     - Only one of A and B is denied in a cycle, so the bank is used by the
+       winner in any case.
+   * - The fill competes for its bank in every slice whatever the slice's mask
+       bit, and the mask only gates the write.
+     - Otherwise the slices pop the fill in different cycles, and the reports
+       of slice 0 no longer describe the others.
+
+Under continuous reads of its bank the fill is denied without bound in the
+base design. In the counterexample of ``bank_arbiter_fill_bound``, B issues
+two steps to bank 0, then A two, then B two, and so on. Each operand's credits
+return in time for its next pair, so bank 0 has a read in every cycle and the
+pattern repeats for as long as the walker issues. This is expected in the base,
+where fills are meant to go to banks that A and B do not read, and ECO 1 ends
+it by granting the fill after four consecutive denials. The base model still
+proves that the fill lands once the reads of its bank pause.
+
+Counterexamples and testbench cases
+-----------------------------------
+
+Every counterexample becomes a directed case in the testbench. Cycle numbers
+below count from the first cycle after reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Broken rule
+     - Counterexample
+     - Bench run and case
+   * - ``barrier_fault1``
+     - ARM applied before the landing in a shared cycle
+     - Cycle 1 accepts ARM 0 (32 bytes) and a 32-byte fill of barrier 0,
+       cycle 3 a TILE on barrier 0, cycle 4 the ARM of the next phase. In
+       cycle 5 the final landing and the ARM meet, and the ARM finds the
+       barrier armed.
+     - Run ``barriers``, case ``landing_then_arm``. The phase flips, the
+       barrier is armed with the new count and no flag is set.
+   * - ``barrier_fault3``
+     - producer arms the next phase once its last fill is accepted
+     - Cycle 1 accepts ARM 0, cycle 2 the TILE and a 32-byte fill, cycle 3
+       the next ARM. The fill is denied its bank in cycle 4, when the ARM is
+       applied to the armed barrier.
+     - Run ``barriers``, case ``arm_before_landing``. ``arm_armed`` is set
+       and the barrier keeps its count and phase. The producer-side assertion
+       of the new rule must fire on the same sequence.
+   * - ``barrier_fault2``
+     - producer fills the next phase before the walker took the last tile
+     - Phase 0 completes in cycle 5 while staging has no room, the next
+       phase's fill lands in cycle 8, the phase bit is back at 0 and the tile
+       of phase 0 waits for ever.
+     - Run ``barriers``, case ``parity_hold``. Staging is held full while
+       phase 0 completes, and the next phase's fills follow only once the
+       tile has started. The producer-side assertion of the rule covers the
+       rest.
+   * - ``bank_arbiter_fault1``
+     - fixed A-over-B priority
+     - A and B are issued to bank 0 in cycle 1 and A again in cycle 2. B
+       loses in cycles 3 and 4.
+     - Run ``collide``, case ``ab_alternate``. Grants alternate A, B, A on
+       one bank and no read waits two cycles in a row.
+   * - ``bank_arbiter_fault2``
+     - a slice whose mask bit is clear lets the fill go without the bank
+     - Cycle 1 issues B to bank 0 and a fill of bank 0 that writes slice 0
+       only. In cycle 3 slice 1 pops the fill while slice 0 holds it.
+     - Run ``collide``, case ``partial_mask``. Every slice reports the same
+       pops in every cycle, and only slice 0's chunk is written.
+   * - ``bank_arbiter_fill_bound``
+     - none, the base checked against ECO 1's bound
+     - B, B, A, A, B issued to bank 0 from cycle 1 with a fill of bank 0 in
+       cycle 1. The fill is denied from cycle 3 to cycle 7 and on.
+     - Run ``collide``, case ``fill_starve``. The fill lands in the first
+       cycle without a read of its bank. With ECO 1 it lands after four
+       denials.
