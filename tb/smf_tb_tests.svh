@@ -1,0 +1,872 @@
+// Conversano-SMF testbench runs
+
+  function automatic void configure_test();
+    depth[0] = 16;
+    depth[1] = 16;
+    case (test_name)
+      "patterns": begin
+        depth[0] = 12;
+        depth[1] = 12;
+        latency = 1;
+        latency_jitter = 5;
+        fill_stall = 30;
+        desc_stall = 20;
+      end
+      "transpose": latency_jitter = 3;
+      "barriers": begin
+        depth[0] = 8;
+        depth[1] = 8;
+        latency = 3;
+      end
+      "reset_core": begin
+        depth[0] = 10;
+        depth[1] = 10;
+        latency = 3;
+        rogue_credits = 1;
+      end
+      "apb": begin
+        depth[0] = 37;
+        depth[1] = 200;
+      end
+      "descriptors": begin
+        latency = 1;
+        latency_jitter = 2;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "patterns": test_patterns();
+      "transpose": test_transpose();
+      "collide": test_collide();
+      "barriers": test_barriers();
+      "reset_core": test_reset_core();
+      "reset_apb": test_reset_apb();
+      "apb": test_apb();
+      "descriptors": test_descriptors();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  task automatic wait_rows(int operand, int rows, int limit = 8000);
+    int deadline;
+    deadline = cycle + limit;
+    while (rows_delivered[operand] < rows) begin
+      @(posedge core_clk);
+      if (cycle > deadline) begin
+        fail($sformatf("operand %s: %0d rows delivered, waiting for %0d", operand_name(operand),
+                       rows_delivered[operand], rows));
+        return;
+      end
+    end
+  endtask
+
+  // Wait for a barrier's phase bit to change; return the cycle that shows it
+  task automatic wait_flip(int barrier, output int seen, input int limit = 4000);
+    logic old;
+    int deadline;
+    old = bar_phase[barrier];
+    deadline = cycle + limit;
+    seen = -1;
+    while (seen < 0) begin
+      @(posedge core_clk);
+      if (bar_phase[barrier] !== old)
+        seen = cycle;
+      else if (cycle > deadline) begin
+        fail($sformatf("bar_phase[%0d] did not flip", barrier));
+        return;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // workload: sustained 64-row tiles from banks 0 and 1, fills into banks 2 and 3
+
+  task automatic test_workload();
+    bit parity_a;
+    bit parity_b;
+    int window;
+    int rows_start [2];
+    int fills_start;
+    real operand_rate;
+    real fill_rate;
+    real start_ns;
+    tile_t tile;
+
+    $display("[%0d] preloading 256 rows in banks 0 and 1", cycle);
+    preload(14, 256, 128, parity_b);
+    preload(0, 0, 128, parity_a);
+    fork
+      tile_stream(40, 0, 256, 0, parity_a, 1);
+      fill_stream(45, 512);
+    join_none
+
+    wait_rows(0, 128);
+    wait_rows(1, 128);
+    window = 1536;
+    start_ns = $realtime;
+    rows_start = rows_delivered;
+    fills_start = fills_accepted;
+    $display("[%0d] steady window of %0d cycles starts", cycle, window);
+    wait_cycles(window);
+    operand_rate = real'(rows_delivered[0] - rows_start[0] + rows_delivered[1] - rows_start[1]) /
+                   real'(window);
+    fill_rate = real'(fills_accepted - fills_start) / real'(window);
+    $display("[%0d] window: A %0d rows, B %0d rows, %0d fills", cycle,
+             rows_delivered[0] - rows_start[0], rows_delivered[1] - rows_start[1],
+             fills_accepted - fills_start);
+    $display("FIGURE operand_rows_per_cycle %0.2f", operand_rate);
+    $display("FIGURE fill_rows_per_cycle %0.2f", fill_rate);
+    $display("FIGURE steady_start_ns %0.1f", start_ns);
+    $display("FIGURE steady_end_ns %0.1f", $realtime);
+    if (rows_delivered[0] - rows_start[0] != window || rows_delivered[1] - rows_start[1] != window)
+      fail($sformatf("operand rate %0.3f rows per cycle, the specification's full rate is 2",
+                     operand_rate));
+    if (fills_accepted - fills_start != window)
+      fail($sformatf("fill rate %0.3f rows per cycle into idle banks, expected 1", fill_rate));
+
+    while (tiles_pushed < 40 && !traffic_stop)
+      @(posedge core_clk);
+    stop_traffic();
+    wait_quiet();
+    wait_cycles(64);
+
+    // Read back rows that the stream filled in banks 2 and 3
+    $display("[%0d] reading back filled rows of banks 2 and 3", cycle);
+    tile = make_tile(512, 768, 64, 0, 0, 3, 0, 0, !model.phase[0]);
+    void'(push_tile(tile));
+    wait_quiet();
+    check_registers();
+    $display("FIGURE cycles %0d", cycle - first_r0);
+  endtask
+
+  // ==========================================================================
+  // patterns: every swizzle pattern on both operands, odd bases, wrap-around
+
+  task automatic test_patterns();
+    bit parity;
+    int count;
+    int bytes;
+    logic [7:0] masks [16];
+    tile_t tile;
+
+    $display("[%0d] preloading banks 0 and 1 and the top of bank 3", cycle);
+    preload(0, 0, 256, parity);
+    preload(1, 256, 256, parity);
+    preload(2, 960, 64, parity);
+
+    for (int a_pattern = 0; a_pattern < 4; a_pattern++)
+      for (int b_pattern = 0; b_pattern < 4; b_pattern++) begin
+        count = random_range(1, 64);
+        tile = make_tile(random_range(0, 256 - count), 256 + random_range(0, 256 - count), count,
+                         a_pattern, 0, b_pattern, 0, 2, parity);
+        void'(push_tile(tile));
+      end
+    $display("[%0d] 16 pattern pairs queued", cycle);
+    void'(push_tile(make_tile(1000, 980, 40, 3, 0, 1, 0, 2, parity)));
+    void'(push_tile(make_tile(990, 1020, 64, 2, 0, 0, 0, 2, parity)));
+    for (int pattern = 0; pattern < 4; pattern++)
+      void'(push_tile(make_tile(64 * pattern, 256 + 64 * pattern, 64, pattern, 0, pattern, 0, 2,
+                                parity)));
+    wait_quiet();
+    $display("[%0d] %0d + %0d rows checked", cycle, rows_delivered[0], rows_delivered[1]);
+
+    // Rewrite part of each row, then read the merged rows
+    bytes = 0;
+    for (int row = 0; row < 16; row++) begin
+      masks[row] = 8'(random_range(1, 254));
+      bytes += 16 * popcount8(masks[row]);
+    end
+    parity = model.phase[3];
+    arm(3, bytes);
+    for (int row = 0; row < 16; row++)
+      void'(push_fill(row, masks[row], 3));
+    void'(push_tile(make_tile(0, 0, 16, 3, 0, 2, 0, 3, parity)));
+    void'(push_tile(make_tile(4, 8, 8, 1, 0, 0, 0, 3, parity)));
+    wait_quiet();
+    $display("[%0d] partial fills merged, %0d + %0d rows checked", cycle, rows_delivered[0],
+             rows_delivered[1]);
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // transpose: transposed tiles, mode changes on each port, bad bases (DR-1, DR-2)
+
+  task automatic test_transpose();
+    bit parity;
+    bit parity_fill;
+    int bytes;
+    int start;
+    int rows_start;
+
+    $display("[%0d] preloading banks 0 and 1", cycle);
+    preload(0, 0, 256, parity);
+    preload(1, 256, 256, parity);
+
+    // A: T U T T U T, B: U T U T U U
+    void'(push_tile(make_tile(0, 256, 64, 3, 1, 3, 0, 1, parity)));
+    void'(push_tile(make_tile(64, 320, 64, 2, 0, 3, 1, 1, parity)));
+    wait_rows(0, 1);
+
+    // Partial fills into bank 0 while transposed reads hold it
+    $display("[%0d] partial fills against transposed reads of bank 0", cycle);
+    bytes = 0;
+    for (int row = 0; row < 8; row++)
+      bytes += 16 * popcount8(8'h0F << (row % 5));
+    parity_fill = model.phase[3];
+    arm(3, bytes);
+    for (int row = 0; row < 8; row++)
+      void'(push_fill(248 + row, 8'h0F << (row % 5), 3));
+    void'(push_tile(make_tile(128, 384, 64, 3, 1, 1, 0, 1, parity)));
+    void'(push_tile(make_tile(192, 448, 64, 3, 1, 3, 1, 3, parity_fill)));
+    start = cycle;
+    rows_start = rows_delivered[0];
+    void'(push_tile(make_tile(0, 256, 30, 0, 0, 3, 0, 1, parity)));
+
+    // DR-2: transposed bases that are not a multiple of 64 rows
+    void'(push_tile(make_tile(224, 0, 64, 3, 1, 0, 0, 1, parity)));
+    void'(push_tile(make_tile(0, 288, 64, 0, 0, 3, 1, 1, parity)));
+    void'(push_tile(make_tile(64, 256, 64, 3, 1, 2, 0, 1, parity)));
+    wait_quiet();
+    $display("[%0d] %0d + %0d rows checked", cycle, rows_delivered[0], rows_delivered[1]);
+    $display("[%0d] A delivered %0d rows in %0d cycles across the mode changes", cycle,
+             rows_delivered[0] - rows_start, cycle - start);
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // collide: A and B in one bank, with a fill waiting for the same bank (DR-4)
+
+  task automatic test_collide();
+    bit parity;
+    bit parity_fill;
+
+    $display("[%0d] preloading bank 0", cycle);
+    preload(0, 0, 256, parity);
+
+    lag_base = rows_delivered;
+    check_lag = 1;
+    void'(push_tile(make_tile(0, 64, 64, 3, 0, 1, 0, 0, parity)));
+    void'(push_tile(make_tile(128, 160, 64, 2, 0, 0, 0, 0, parity)));
+    void'(push_tile(make_tile(64, 0, 64, 1, 0, 3, 0, 0, parity)));
+    void'(push_tile(make_tile(100, 100, 64, 3, 0, 0, 0, 0, parity)));
+    wait_rows(0, 1);
+
+    // A fill for bank 0 waits behind the reads, and a bank 2 fill waits behind it
+    parity_fill = model.phase[5];
+    arm(5, 8 * 128);
+    for (int row = 0; row < 4; row++)
+      void'(push_fill(240 + row, 8'hFF, 5));
+    for (int row = 0; row < 4; row++)
+      void'(push_fill(600 + row, 8'hFF, 5));
+    wait_rows(0, 256);
+    wait_rows(1, 256);
+    check_lag = 0;
+    if (first_row_cycle[0] >= first_row_cycle[1])
+      fail($sformatf("first collision after reset: A row at cycle %0d, B row at %0d",
+                     first_row_cycle[0], first_row_cycle[1]));
+    $display("[%0d] 256 + 256 rows from one bank, first A at %0d, first B at %0d", cycle,
+             first_row_cycle[0], first_row_cycle[1]);
+
+    void'(push_tile(make_tile(240, 600, 4, 0, 0, 2, 0, 5, parity_fill)));
+    wait_quiet();
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // barriers: ARM timing, ARM meeting a landing, bad ARMs, walker wait (DR-5, DR-6, DR-7)
+
+  task automatic test_barriers();
+    bit parity;
+    int at;
+    int tag;
+    int arm_tag;
+    int fill_tag;
+    int seen;
+    int delay;
+    int rows_before;
+
+    preload(15, 0, 64, parity);
+    wait_quiet();
+
+    // Measure the landing delay on idle banks
+    arm(0, 16);
+    wait_quiet();
+    at = cycle + 4;
+    tag = push_fill(100, 8'h01, 0, 0, at);
+    wait_flip(0, seen);
+    delay = seen - fill_done[tag];
+    $display("[%0d] fill accepted at %0d shows on bar_phase at %0d: %0d cycles", cycle,
+             fill_done[tag], seen, delay);
+    if (delay < 5)
+      fail($sformatf("landing shows on bar_phase %0d cycles after the fill, at least 5 expected",
+                     delay));
+    land_delay = delay - 2;
+    wait_quiet();
+
+    // DR-5: ARM one cycle before its first fill, tile waiting on that phase
+    $display("[%0d] DR-5: ARM one cycle before its first fill", cycle);
+    at = cycle + 4;
+    parity = model.phase[1];
+    arm_tag = push_desc(arm_word(1, 256), at);
+    void'(push_tile(make_tile(0, 16, 16, 1, 0, 2, 0, 1, parity), at + 1));
+    fill_tag = push_fill(101, 8'hFF, 1, 0, at + 1);
+    void'(push_fill(102, 8'hFF, 1, 0, at + 2));
+    wait_quiet();
+    if (desc_done[arm_tag] != at || fill_done[fill_tag] != at + 1)
+      fail($sformatf("DR-5 set-up: ARM at %0d, fill at %0d, planned %0d and %0d",
+                     desc_done[arm_tag], fill_done[fill_tag], at, at + 1));
+    check_registers(16'h0003);
+
+    // DR-6: a completing landing and the next ARM, around the cycle they meet
+    for (int offset = -2; offset <= 1; offset++) begin
+      $display("[%0d] DR-6: next ARM %0d cycles from the completing landing", cycle, offset);
+      arm(2, 128);
+      wait_quiet();
+      at = cycle + 4;
+      fill_tag = push_fill(103 + offset, 8'hFF, 2, 0, at);
+      arm_tag = push_desc(arm_word(2, 256), at + delay - 2 + offset);
+      wait_flip(2, seen);
+      wait_quiet();
+      if (fill_done[fill_tag] != at || desc_done[arm_tag] != at + delay - 2 + offset ||
+          seen != at + delay)
+        fail($sformatf("DR-6 set-up: fill %0d, ARM %0d, flip %0d, planned %0d, %0d, %0d",
+                       fill_done[fill_tag], desc_done[arm_tag], seen, at,
+                       at + delay - 2 + offset, at + delay));
+      check_registers(16'h0004);
+      if (model.armed[2]) begin
+        void'(push_fill(110, 8'hFF, 2));
+        void'(push_fill(111, 8'hFF, 2));
+        wait_quiet();
+      end
+      clear_errors(6'h3F);
+    end
+
+    // DR-6: a second ARM on an armed barrier
+    $display("[%0d] DR-6: second ARM on an armed barrier", cycle);
+    arm(4, 512);
+    arm(4, 256);
+    wait_quiet();
+    check_registers(16'h0010);
+    for (int row = 0; row < 4; row++)
+      void'(push_fill(120 + row, 8'hFF, 4));
+    wait_quiet();
+    check_registers(16'h0010);
+    clear_errors(6'h3F);
+
+    // DR-7: bad counts, the largest count, over-landing
+    $display("[%0d] DR-7: bad ARM counts", cycle);
+    arm(5, 0);
+    arm(5, 8);
+    arm(5, 200);
+    wait_quiet();
+    check_registers(16'h0020);
+    clear_errors(6'h3F);
+    arm(5, MAX_ARM_BYTES + 16);
+    arm(5, 20'hFFFFF);
+    wait_quiet();
+    check_registers(16'h0020);
+    clear_errors(6'h3F);
+    $display("[%0d] DR-7: ARM of 131072 bytes, filled by every row", cycle);
+    arm(5, MAX_ARM_BYTES);
+    wait_quiet();
+    check_registers(16'h0020);
+    for (int row = 0; row < ROWS; row++)
+      void'(push_fill(row, 8'hFF, 5));
+    wait_quiet();
+    check_registers(16'h0020);
+
+    $display("[%0d] DR-7: over-landing", cycle);
+    arm(6, 48);
+    void'(push_fill(130, 8'hFF, 6, 1));
+    wait_quiet();
+    check_registers(16'h0040);
+    clear_errors(6'h3F);
+    arm(6, 256);
+    void'(push_fill(131, 8'h0F, 6));
+    wait_quiet();
+    check_registers(16'h0040);
+    void'(push_fill(132, 8'hFF, 6));
+    void'(push_fill(133, 8'hFF, 6, 1));
+    wait_quiet();
+    check_registers(16'h0040);
+    clear_errors(6'h3F);
+
+    // Landing on an unarmed barrier, landing of no bytes
+    $display("[%0d] landings on an unarmed barrier and of no bytes", cycle);
+    void'(push_fill(140, 8'hFF, 7, 1));
+    wait_quiet();
+    check_registers(16'h0080);
+    arm(7, 32);
+    void'(push_fill(141, 8'h00, 7));
+    wait_quiet();
+    check_registers(16'h0080);
+    void'(push_fill(142, 8'h11, 7));
+    wait_quiet();
+    check_registers(16'h0080);
+
+    // Walker waits on parity, in order, for one and for two flips
+    $display("[%0d] walker waits on parity", cycle);
+    arm(8, 128);
+    void'(push_tile(make_tile(0, 32, 16, 0, 0, 3, 0, 8, model.phase[8])));
+    void'(push_tile(make_tile(16, 48, 16, 2, 0, 1, 0, 9, !model.phase[9])));
+    rows_before = rows_delivered[0] + rows_delivered[1];
+    wait_cycles(150);
+    if (rows_delivered[0] + rows_delivered[1] != rows_before)
+      fail("rows delivered while the head tile waits on its barrier");
+    void'(push_fill(300, 8'hFF, 8));
+    wait_quiet();
+    arm(8, 16);
+    void'(push_tile(make_tile(32, 0, 8, 3, 0, 3, 0, 8, model.phase[8])));
+    rows_before = rows_delivered[0] + rows_delivered[1];
+    wait_cycles(100);
+    if (rows_delivered[0] + rows_delivered[1] != rows_before)
+      fail("rows delivered before the second flip of the barrier");
+    void'(push_fill(301, 8'h01, 8));
+    wait_quiet();
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // reset_core: core reset alone in mid-traffic, transfers in R0 (DR-8)
+
+  task automatic core_reset_traffic(bit parity);
+    fork
+      tile_stream(30, 0, 256, 0, parity, 1);
+      fill_stream(40, 512);
+    join_none
+  endtask
+
+  task automatic test_reset_core();
+    bit parity_a;
+    bit parity_b;
+    int arm_tag;
+    int stray_tag;
+    int fill_tag;
+    int tile_tag;
+    logic [31:0] data;
+    logic slverr;
+
+    preload(14, 256, 128, parity_b);
+    preload(0, 0, 128, parity_a);
+    core_reset_traffic(parity_a);
+    wait_cycles(random_range(250, 600));
+    stop_traffic();
+    $display("[%0d] traffic in flight: %0d + %0d rows expected, %0d fills queued", cycle,
+             expected[0].size(), expected[1].size(), fill_queue.size());
+
+    // Long reset with APB accesses during it
+    #(period_ns * real'(random_range(10, 90)) / 100.0);
+    core_reset_assert();
+    arm_tag = push_desc(arm_word(3, 256));
+    stray_tag = push_fill(700, 8'hFF, 9, 1);
+    fill_tag = push_fill(701, 8'hFF, 3);
+    expect_register(REG_ID, ID_VALUE, "ID during core reset");
+    apb_read(REG_ERROR, data, slverr);
+    if (slverr !== 1'b1)
+      fail($sformatf("ERROR read during core reset: slverr %b", slverr));
+    wait_cycles(10);
+    #(period_ns * real'(random_range(10, 90)) / 100.0);
+    core_rst_n = 1'b1;
+    wait_r0();
+    wait_cycles(4);
+    $display("[%0d] R0 was cycle %0d: ARM at %0d, fills at %0d and %0d", cycle, r0_cycle,
+             desc_done[arm_tag], fill_done[stray_tag], fill_done[fill_tag]);
+    if (desc_done[arm_tag] != r0_cycle || fill_done[stray_tag] != r0_cycle ||
+        fill_done[fill_tag] != r0_cycle + 1)
+      fail("transfers offered through the reset were not taken in R0 and R0 + 1");
+    wait_cycles(depth[0] + 10);
+    wait_quiet();
+    check_registers();
+    void'(push_fill(703, 8'hFF, 3));
+    wait_quiet();
+
+    // Traffic again, from rows that were filled before the reset
+    $display("[%0d] traffic from memory kept through the reset", cycle);
+    core_reset_traffic(!model.phase[0]);
+    wait_cycles(random_range(200, 500));
+    stop_traffic();
+    #(period_ns * real'(random_range(10, 60)) / 100.0);
+    core_reset_assert();
+    tile_tag = push_tile(make_tile(0, 256, 64, 3, 0, 0, 0, 0, 1));
+    stray_tag = push_fill(702, 8'hFF, 9, 1);
+    #(0.3);
+    core_rst_n = 1'b1;
+    wait_r0();
+    wait_cycles(4);
+    $display("[%0d] short reset: R0 was cycle %0d, TILE at %0d, fill at %0d", cycle, r0_cycle,
+             desc_done[tile_tag], fill_done[stray_tag]);
+    if (desc_done[tile_tag] != r0_cycle || fill_done[stray_tag] != r0_cycle)
+      fail("transfers offered through the short reset were not taken in R0");
+    wait_quiet();
+    check_registers();
+
+    // Reset of one cycle in mid-traffic
+    core_reset_traffic(!model.phase[0]);
+    wait_cycles(random_range(100, 300));
+    stop_traffic();
+    #(period_ns * 0.5);
+    core_reset_assert();
+    #(period_ns);
+    core_rst_n = 1'b1;
+    wait_r0();
+    void'(push_tile(make_tile(64, 320, 64, 1, 0, 2, 0, 0, 1)));
+    wait_quiet();
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // reset_apb: APB reset alone in mid-traffic, access in the first cycle after it
+
+  task automatic test_reset_apb();
+    bit parity_a;
+    bit parity_b;
+    logic [31:0] data;
+    logic slverr;
+    bit ended;
+    int rows_before;
+
+    preload(14, 256, 128, parity_b);
+    preload(0, 0, 128, parity_a);
+    core_reset_traffic(parity_a);
+    void'(push_desc(64'h3000_0000_0000_0000));
+    wait_rows(0, 64);
+
+    // Cut a read short, and hold the APB side in reset while rows flow
+    $display("[%0d] APB reset during a read", cycle);
+    fork
+      apb_read(REG_ERROR, data, slverr);
+      begin
+        do @(posedge apb_clk); while (!(apb_sel && apb_enable));
+        #(apb_period_ns * real'(random_range(5, 95)) / 100.0);
+        apb_rst_n = 1'b0;
+        rows_before = rows_delivered[0] + rows_delivered[1];
+        #(apb_period_ns * 3.0);
+        if (rows_delivered[0] + rows_delivered[1] == rows_before)
+          fail("no operand rows while the APB side was in reset");
+        apb_rst_n = 1'b1;
+      end
+    join
+
+    // Access in the first APB cycle after the reset
+    @(posedge apb_clk);
+    apb_access(0, REG_ERROR, '0, data, slverr, ended, 1);
+    if (!ended || slverr !== 1'b0 || data !== {26'h0, model.error})
+      fail($sformatf("first access after APB reset: ERROR %h slverr %b, expected %h", data,
+                     slverr, model.error));
+    expect_register(REG_ID, ID_VALUE, "ID after APB reset");
+    $display("[%0d] first access after APB reset ended with ERROR %h", cycle, data);
+
+    // APB reset just after apb_ready rises: the ready must drop with it
+    fork
+      apb_read(REG_ID, data, slverr);
+      begin
+        @(posedge apb_ready);
+        #(0.5);
+        apb_rst_n = 1'b0;
+        #(apb_period_ns * 2.0);
+        apb_rst_n = 1'b1;
+      end
+    join
+    expect_register(REG_ID, ID_VALUE, "ID after an APB reset at ready");
+
+    // A clear cut short by an APB reset is never applied later
+    $display("[%0d] APB reset during a clear of ERROR", cycle);
+    fork
+      apb_write_register(REG_ERROR, 32'h1, slverr);
+      begin
+        do @(posedge apb_clk); while (!(apb_sel && !apb_enable));
+        #(apb_period_ns * real'(random_range(5, 195)) / 100.0);
+        apb_rst_n = 1'b0;
+        #(apb_period_ns * 2.0);
+        apb_rst_n = 1'b1;
+      end
+    join
+    wait_cycles(20);
+    void'(push_desc(64'h0000_0000_0000_0000));
+    wait_cycles(200);
+    expect_register(REG_ERROR, {26'h0, model.error}, "ERROR after the cut clear");
+
+    stop_traffic();
+    wait_quiet();
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // apb: every register, unmapped offsets, set-wins clear, core reset in an access (DR-14)
+
+  task automatic test_apb();
+    logic [31:0] data;
+    logic slverr;
+    bit ended;
+    bit parity;
+    bit outcome;
+    int start;
+    int finish;
+    int tag;
+    int ones;
+    int apb_cycle;
+    int offsets_total;
+    int stride;
+    logic [11:0] unmapped [8];
+    real offsets [4];
+    real pulses [4];
+
+    // Identification and idle values
+    expect_register(REG_ID, ID_VALUE, "ID");
+    write_expect_ok(REG_ID, 32'hFFFF_FFFF);
+    wait_quiet();
+    check_registers();
+
+    // Writes to read-only registers end normally and change nothing
+    write_expect_ok(REG_STATUS, 32'hFFFF_FFFF);
+    write_expect_ok(REG_CREDIT, 32'hFFFF_FFFF);
+    write_expect_ok(REG_BARRIER + 12'd12, 32'hFFFF_FFFF);
+    check_registers();
+
+    // Unmapped offsets
+    unmapped = '{12'h010, 12'h014, 12'h020, 12'h03C, 12'h080, 12'h100, 12'h7FC, 12'hFFC};
+    foreach (unmapped[index]) begin
+      apb_read(unmapped[index], data, slverr);
+      if (slverr !== 1'b1 || data !== 32'h0)
+        fail($sformatf("read of unmapped 0x%03h: %h slverr %b", unmapped[index], data, slverr));
+      apb_write_register(unmapped[index], 32'h3F, slverr);
+      if (slverr !== 1'b1)
+        fail($sformatf("write to unmapped 0x%03h: slverr %b", unmapped[index], slverr));
+    end
+    $display("[%0d] unmapped offsets answer slverr", cycle);
+
+    // Every error flag, then clears of some of them
+    void'(push_desc(64'hF000_0000_0000_0000));
+    void'(push_tile(make_tile(0, 0, 0, 0, 0, 0, 0, 0, 1)));
+    void'(push_tile(make_tile(0, 0, 64, 1, 1, 0, 0, 0, 1)));
+    arm(1, 16);
+    arm(1, 32);
+    arm(2, 0);
+    void'(push_fill(10, 8'hFF, 1, 1));
+    wait_quiet();
+    check_registers(16'h0006);
+    apb_write_register(12'h010, 32'h3F, slverr);
+    apb_write_register(12'hFFC, 32'h3F, slverr);
+    clear_errors(6'h05);
+    check_registers(16'h0000);
+    clear_errors(6'h3A);
+    check_registers(16'h0000);
+
+    // A flag set around the cycle of its clear: early sets are cleared, late ones stay
+    apb_cycle = int'(apb_period_ns / period_ns);
+    offsets_total = 6 * apb_cycle < 72 ? 6 * apb_cycle : 72;
+    stride = (6 * apb_cycle + offsets_total - 1) / offsets_total;
+    $display("[%0d] ERROR clear against a new flag, %0d offsets %0d cycles apart", cycle,
+             offsets_total, stride);
+    ones = 0;
+    for (int offset = 0; offset < offsets_total; offset++) begin
+      wait_desc(push_desc(64'h3000_0000_0000_0000));
+      wait_cycles(4);
+      @(posedge apb_clk);
+      start = cycle;
+      tag = push_desc(64'h3000_0000_0000_0000, start + 2 + stride * offset);
+      apb_access(1, REG_ERROR, 32'h1, data, slverr, ended, 1);
+      finish = cycle;
+      wait_desc(tag);
+      wait_cycles(4);
+      apb_read(REG_ERROR, data, slverr);
+      outcome = data[0];
+      ones += int'(outcome);
+      if (desc_done[tag] + 1 < start + apb_cycle && outcome)
+        fail($sformatf("flag set at cycle %0d, before the clear sent at %0d could reach the core, survived it",
+                       desc_done[tag] + 1, start));
+      if (desc_done[tag] + 1 > finish && !outcome)
+        fail($sformatf("flag set at cycle %0d, after the clear ended at %0d, was lost",
+                       desc_done[tag] + 1, finish));
+      model.error[0] = outcome;
+    end
+    $display("[%0d] %0d of %0d offsets left the flag set", cycle, ones, offsets_total);
+    if (ones == 0 || ones == offsets_total)
+      fail("the offsets did not cover the cycle of the clear");
+    clear_errors(6'h01);
+    check_registers(16'h0000);
+
+    // STATUS with two waiting tiles, a busy walker and fills held by reads
+    $display("[%0d] STATUS under load", cycle);
+    preload(0, 0, 128, parity);
+    arm(3, 128);
+    void'(push_tile(make_tile(0, 64, 64, 3, 0, 2, 0, 0, parity)));
+    void'(push_tile(make_tile(0, 8, 8, 0, 0, 0, 0, 3, model.phase[3])));
+    void'(push_tile(make_tile(8, 16, 8, 0, 0, 0, 0, 3, model.phase[3])));
+    wait_rows(0, 1);
+    arm(4, 10 * 128);
+    for (int row = 0; row < 10; row++)
+      void'(push_fill(200 + row, 8'hFF, 4));
+    wait_cycles(12);
+
+    // The read must sample STATUS while the one-bank tile still issues
+    if (4.0 * apb_period_ns / period_ns < 90.0)
+      expect_register(REG_STATUS, 32'h0000_0612, "STATUS under load");
+    else
+      $display("[%0d] STATUS under load not checked: an APB access is too long at this period",
+               cycle);
+    void'(push_fill(300, 8'hFF, 3));
+    wait_quiet();
+    check_registers();
+
+    // Every barrier register
+    for (int barrier = 0; barrier < BARRIERS; barrier++)
+      arm(barrier, 16 * (barrier + 3));
+    wait_quiet();
+    check_registers();
+
+    // DR-14: short core resets inside a clear of ERROR, and inside a read
+    offsets = '{0.5, 4.5, 8.0, 9.4};
+    pulses = '{0.3, period_ns, 5.0 * period_ns, 0.2};
+    for (int variant = 0; variant < 4; variant++) begin
+      $display("[%0d] DR-14: core reset of %0.2f ns, %0.1f ns into a write", cycle,
+               pulses[variant], offsets[variant]);
+      void'(push_desc(64'h3000_0000_0000_0000));
+      wait_quiet();
+      fork
+        apb_access(1, REG_ERROR, 32'h1, data, slverr, ended);
+        begin
+          do @(posedge apb_clk); while (!(apb_sel && !apb_enable));
+          #(offsets[variant]);
+          core_reset_assert();
+          tag = push_desc(64'h0000_0000_0000_0000);
+          #(pulses[variant]);
+          core_rst_n = 1'b1;
+        end
+      join
+      if (!ended || slverr !== 1'b1)
+        fail($sformatf("write overlapping a core reset: ended %0d, slverr %b", ended, slverr));
+      wait_r0();
+      wait_desc(tag);
+      wait_cycles(150);
+      expect_register(REG_ERROR, {26'h0, model.error}, "ERROR after the reset in a write");
+    end
+    fork
+      apb_read(REG_STATUS, data, slverr);
+      begin
+        do @(posedge apb_clk); while (!(apb_sel && apb_enable));
+        #(2.0);
+        core_reset_assert();
+        #(0.3);
+        core_rst_n = 1'b1;
+      end
+    join
+    if (slverr !== 1'b1)
+      fail($sformatf("read overlapping a core reset: slverr %b", slverr));
+    wait_r0();
+    wait_cycles(depth[1] + 10);
+    wait_quiet();
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // descriptors: bad kinds, counts and transposes, ignored bits, full queue
+
+  task automatic test_descriptors();
+    bit parity;
+    int tags [16];
+    int accepted_at;
+    logic [63:0] word;
+
+    preload(14, 256, 128, parity);
+    preload(0, 0, 128, parity);
+
+    // Bad kinds back to back, valid tiles between them
+    $display("[%0d] bad kinds", cycle);
+    for (int kind = 0; kind < 16; kind++) begin
+      word = {4'(kind), 60'h0};
+      if (kind == 1)
+        word = tile_word(make_tile(0, 256, 5, 1, 0, 2, 0, 0, parity));
+      else if (kind == 2)
+        word = tile_word(make_tile(5, 261, 7, 3, 0, 3, 0, 0, parity));
+      tags[kind] = push_desc(word);
+    end
+    wait_quiet();
+    for (int kind = 1; kind < 16; kind++)
+      if (desc_done[tags[kind]] != desc_done[tags[kind - 1]] + 1)
+        fail($sformatf("descriptor %0d accepted at %0d, the one before at %0d", kind,
+                       desc_done[tags[kind]], desc_done[tags[kind - 1]]));
+    check_registers(16'h0001);
+    clear_errors(6'h3F);
+
+    // Bad counts
+    $display("[%0d] bad counts", cycle);
+    void'(push_tile(make_tile(0, 256, 0, 0, 0, 0, 0, 0, parity)));
+    void'(push_tile(make_tile(0, 256, 64, 0, 0, 1, 0, 0, parity)));
+    void'(push_tile(make_tile(0, 256, 65, 0, 0, 0, 0, 0, parity)));
+    void'(push_tile(make_tile(17, 300, 1, 2, 0, 0, 0, 0, parity)));
+    void'(push_tile(make_tile(0, 256, 127, 0, 0, 0, 0, 0, parity)));
+    wait_quiet();
+    check_registers(16'h0000);
+    clear_errors(6'h3F);
+
+    // Bad transposed tiles, with good ones between them
+    $display("[%0d] bad transposed tiles", cycle);
+    void'(push_tile(make_tile(0, 256, 64, 2, 1, 0, 0, 0, parity)));
+    void'(push_tile(make_tile(0, 256, 32, 3, 1, 0, 0, 0, parity)));
+    void'(push_tile(make_tile(64, 256, 64, 3, 1, 3, 1, 0, parity)));
+    void'(push_tile(make_tile(32, 256, 64, 3, 1, 0, 0, 0, parity)));
+    void'(push_tile(make_tile(0, 256, 64, 0, 0, 0, 1, 0, parity)));
+    void'(push_tile(make_tile(0, 264, 64, 0, 0, 3, 1, 0, parity)));
+    void'(push_tile(make_tile(0, 320, 64, 1, 0, 3, 1, 0, parity)));
+    wait_quiet();
+    check_registers(16'h0000);
+    clear_errors(6'h3F);
+
+    // Bits outside the fields are ignored
+    $display("[%0d] ignored bits", cycle);
+    word = tile_word(make_tile(3, 270, 33, 2, 0, 1, 0, 0, parity));
+    word |= 64'h0FE0_8880_FC00_FC00;
+    void'(push_desc(word));
+    word = arm_word(4, 128) | 64'h0FE0_FFFF_FFF0_0000;
+    void'(push_desc(word));
+    wait_quiet();
+    check_registers(16'h0010);
+    void'(push_fill(400, 8'hFF, 4));
+    wait_quiet();
+
+    // Full tile queue holds an ARM back
+    $display("[%0d] eight waiting tiles and an ARM behind them", cycle);
+    arm(1, 128);
+    for (int number = 0; number < 8; number++)
+      tags[number] = push_tile(make_tile(4 * number, 256 + 4 * number, 4, 0, 0, 3, 0, 1,
+                                         model.phase[1]));
+    tags[8] = push_desc(arm_word(2, 16));
+    wait_desc(tags[7]);
+    accepted_at = desc_done[tags[7]];
+    while (cycle < accepted_at + 80) begin
+      @(posedge core_clk);
+      if (cycle > accepted_at && desc_ready !== 1'b0)
+        fail($sformatf("desc_ready high at cycle %0d with eight tiles held", cycle));
+    end
+    if (desc_done.exists(tags[8]))
+      fail("ARM accepted past a full tile queue");
+    expect_register(REG_STATUS, 32'h8, "STATUS with eight tiles held");
+    void'(push_fill(500, 8'hFF, 1));
+    wait_desc(tags[8]);
+    void'(push_fill(501, 8'h01, 2));
+    wait_quiet();
+    check_registers(16'h0006);
+
+    // With seven tiles held, each ARM fills the last place for one cycle
+    $display("[%0d] seven waiting tiles and ARMs back to back", cycle);
+    arm(3, 16);
+    for (int number = 0; number < 7; number++)
+      void'(push_tile(make_tile(4 * number, 256 + 4 * number, 4, 1, 0, 1, 0, 3,
+                                model.phase[3])));
+    for (int number = 0; number < 3; number++)
+      tags[number] = push_desc(arm_word(4 + number, 16));
+    wait_desc(tags[2]);
+    if (desc_done[tags[1]] != desc_done[tags[0]] + 2 || desc_done[tags[2]] != desc_done[tags[0]] + 4)
+      fail($sformatf("ARMs behind seven tiles accepted at %0d, %0d, %0d", desc_done[tags[0]],
+                     desc_done[tags[1]], desc_done[tags[2]]));
+    void'(push_fill(502, 8'h01, 3));
+    for (int number = 0; number < 3; number++)
+      void'(push_fill(503 + number, 8'h01, 4 + number));
+    wait_quiet();
+    check_registers();
+  endtask
