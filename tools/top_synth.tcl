@@ -37,7 +37,8 @@ proc set_dont_use {args} {
 
 # Keep the units' names on their cells
 # The floorplan fences each crossbar tap into its channel by these names.
-# Logic is still optimized across the borders.
-set_keep_hierarchy -all -across
+# Logic is optimized across the borders of the other units, but the tap
+# keeps its own, or its select logic would move out of the channel.
+set_keep_hierarchy -all -across smf_xbar_tap
 
 source [file join [file dirname [info script]] synth.tcl]
