@@ -12,8 +12,10 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 include tools/flow.mk
+include tools/equiv.mk
 
-.PHONY: all slice slice-synth slice-floorplan slice-place FORCE
+.PHONY: all slice slice-synth slice-floorplan slice-place slice-place-cases slice-equiv slice-equiv-case slice-floorplan-check \
+  slice-floorplan-cases slice-cts slice-grt slice-route slice-final slice-views FORCE
 all: slice
 
 # Content hashes
@@ -101,7 +103,8 @@ $(SLICE)/2_floorplan.odb: $(SLICE)/floorplan.hash
 slice-place: $(SLICE)/3_place.odb
 
 SLICE_PLACE_INPUTS := $(SLICE)/2_floorplan.odb $(SLICE)/2_floorplan.sdc flow/slice/config.mk flow/slice/scan_stitch.tcl \
-  flow/slice/pins.tcl flow/slice/report_place.tcl tools/flow.mk
+  flow/slice/pins.tcl flow/slice/report_place.tcl flow/check_place.tcl flow/slice/floorplan.toml \
+  scripts/check_floorplan.py doc/interface.rst tools/flow.mk
 
 $(SLICE)/place.hash: FORCE | $(SLICE)/2_floorplan.odb
 	$(call update_hash,$@,$(SLICE_PLACE_INPUTS),$(SLICE_DONT_USE) $(PNR_EXE))
@@ -115,7 +118,143 @@ $(SLICE)/3_place.odb: $(SLICE)/place.hash
 	  DB_IN=$(SLICE_RESULTS)/3_place.odb DEF_OUT=$(SLICE)/3_place.def
 	$(SLICE_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/slice/report_place.tcl RUN_LOG_NAME_STEM=3_report \
 	  | tee $(SLICE)/3_place.rpt
+	for mode in flow func shift; do \
+	  SDC_MODE=$$mode CHECK_DB=$(SLICE_RESULTS)/3_place.odb $(SLICE_CHECK) RUN_LOG_NAME_STEM=3_check_$$mode; \
+	done
+	$(PYTHON) scripts/check_floorplan.py slice --def $(SLICE)/3_place.def --lef $(SLICE_LEFS)
 	cp $(SLICE_RESULTS)/3_place.odb $@
+
+# Placement checks
+# Each case breaks the placed design or its constraints in one way, and the
+# checks must fail on it with the reason given here.
+SLICE_CHECK = CHECK_SDC=$(PROJECT)/$(SLICE_SDC) CHECK_DIR=$(SLICE)/checks MACRO_ORIENTATIONS='R0 MY' \
+  $(SLICE_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/check_place.tcl
+SLICE_PLACE_CASES := unmatched_query:match.nothing unconstrained_endpoint:unconstrained macro_overlap:overlap \
+  macro_orientation:orientation supply_open:supply.pins
+$(SLICE)/checks:
+	mkdir -p $@
+$(SLICE)/3_place.odb: | $(SLICE)/checks
+
+slice-place-cases: $(SLICE)/3_place.odb
+	@passed=0; for entry in $(SLICE_PLACE_CASES); do \
+	  case=$${entry%%:*}; reason=$${entry#*:}; log=$(SLICE)/checks/case_$$case.log; \
+	  echo "case $$case: the placement checks must fail on '$$reason'"; \
+	  if SDC_MODE=flow CHECK_DB=$(SLICE)/3_place.odb CHECK_CASE=$(PROJECT)/tests/cases/place_$$case.tcl \
+	     $(SLICE_CHECK) RUN_LOG_NAME_STEM=3_case_$$case > $$log 2>&1; then \
+	    echo "  the checks passed: see $$log"; exit 1; fi; \
+	  grep '^FAILED' $$log | sed 's/^/  /'; \
+	  grep -q "^FAILED.*$$reason" $$log || { echo "  no failure for '$$reason'"; exit 1; }; \
+	  passed=$$((passed + 1)); \
+	done; echo "$$passed passed, 0 failed"
+
+# Equivalence of the placed netlist
+# Scan is held off and its outputs are taken off both sides.
+SLICE_EQUIV_FROM ?= 3_place
+SLICE_LIBERTY := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
+  $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+slice-equiv: $(SLICE)/$(SLICE_EQUIV_FROM).odb
+	mkdir -p $(SLICE)/equiv
+	DB_IN=$< NETLIST_OUT=$(SLICE)/equiv/$(SLICE_EQUIV_FROM).v NETLIST_REMOVE_PORTS='scan_out*' \
+	  NETLIST_REMOVE_CELLS='TAPCELL* FILLER* DECAP*' \
+	  $(SLICE_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=equiv_netlist
+	$(if $(SLICE_EQUIV_EDIT),sed -i -f $(SLICE_EQUIV_EDIT) $(SLICE)/equiv/$(SLICE_EQUIV_FROM).v)
+	$(call equiv_run,smf_slice,$(SLICE)/equiv/$(SLICE_EQUIV_FROM),$(SLICE_RTL),$(SLICE)/equiv/$(SLICE_EQUIV_FROM).v,\
+	  $(SLICE)/synth/stages,clk,scan_en: 0,scan_out,$(SLICE_LIBERTY))
+
+# The equivalence check must fail on a netlist with two outputs crossed
+slice-equiv-case: $(SLICE)/3_place.odb
+	@echo "case equiv_swap.sed: the equivalence check must fail"
+	@if $(MAKE) --no-print-directory slice-equiv SLICE_EQUIV_EDIT=tests/cases/equiv_swap.sed \
+	    > $(SLICE)/equiv/case_swap.log 2>&1; then echo "  it passed: see $(SLICE)/equiv/case_swap.log"; exit 1; fi
+	@grep -h -E 'Verdict' $(SLICE)/equiv/3_place/run.log | cut -c1-160 | sed 's/^/  /'
+	@echo "1 passed, 0 failed"
+
+# Floorplan and scan targets
+slice-floorplan-check: $(SLICE)/3_place.odb
+	$(PYTHON) scripts/check_floorplan.py slice --def $(SLICE)/3_place.def --lef $(SLICE_LEFS)
+
+slice-floorplan-cases: $(SLICE)/3_place.odb
+	@echo "case floorplan_pins.def: the floorplan check must fail"
+	@if $(PYTHON) scripts/check_floorplan.py slice --def tests/cases/floorplan_pins.def --lef $(SLICE_LEFS) \
+	    > $(SLICE)/checks/case_floorplan_pins.log 2>&1; then echo "  it passed"; exit 1; fi
+	@grep '^FAILED' $(SLICE)/checks/case_floorplan_pins.log | sed 's/^/  /'
+	@echo "case floorplan_layers.mk: the floorplan check must fail"
+	@if $(PYTHON) scripts/check_floorplan.py slice --def $(SLICE)/3_place.def --lef $(SLICE_LEFS) \
+	    --settings tests/cases/floorplan_layers.mk > $(SLICE)/checks/case_floorplan_layers.log 2>&1; then \
+	  echo "  it passed"; exit 1; fi
+	@grep '^FAILED' $(SLICE)/checks/case_floorplan_layers.log | sed 's/^/  /'
+	@echo "2 passed, 0 failed"
+
+# Clock tree: tree, macro clocks on the register tree, repair
+slice-cts: $(SLICE)/4_cts.odb
+
+$(SLICE)/cts.hash: FORCE | $(SLICE)/3_place.odb
+	$(call update_hash,$@,$(SLICE)/3_place.odb $(SLICE_SDC) flow/slice/config.mk flow/slice/cts_pre.tcl \
+	  flow/slice/cts_post.tcl tools/flow.mk,$(SLICE_DONT_USE) $(PNR_EXE))
+
+$(SLICE)/4_cts.odb: $(SLICE)/cts.hash
+	$(call need,PNR_EXE,the clock tree)
+	rm -f $(SLICE_RESULTS)/4_*
+	$(SLICE_FLOW) do-cts
+	$(SLICE_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/write_def.tcl RUN_LOG_NAME_STEM=4_def \
+	  DB_IN=$(SLICE_RESULTS)/4_cts.odb DEF_OUT=$(SLICE)/4_cts.def
+	STAGE=4_cts $(SLICE_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/slice/report_stage.tcl RUN_LOG_NAME_STEM=4_report \
+	  | tee $(SLICE)/4_cts.rpt
+	cp $(SLICE_RESULTS)/4_cts.sdc $(SLICE)/4_cts.sdc
+	cp $(SLICE_RESULTS)/4_cts.odb $@
+
+# Routing: global route, repair, detailed route, filler cells
+slice-route: $(SLICE)/5_route.odb
+slice-grt: $(SLICE)/5_1_grt.odb
+
+$(SLICE)/route.hash: FORCE | $(SLICE)/4_cts.odb
+	$(call update_hash,$@,$(SLICE)/4_cts.odb flow/slice/config.mk flow/slice/fastroute.tcl tools/flow.mk,$(SLICE_DONT_USE) $(PNR_EXE))
+
+$(SLICE)/5_1_grt.odb: $(SLICE)/route.hash
+	$(call need,PNR_EXE,global routing)
+	rm -f $(SLICE_RESULTS)/5_*
+	$(SLICE_FLOW) do-5_1_grt
+	STAGE=5_1_grt $(SLICE_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/slice/report_stage.tcl RUN_LOG_NAME_STEM=5_1_report \
+	  | tee $(SLICE)/5_1_grt.rpt
+	cp $(SLICE_RESULTS)/5_1_grt.odb $@
+
+$(SLICE)/5_route.odb: $(SLICE)/5_1_grt.odb
+	$(call need,PNR_EXE,detailed routing)
+	$(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(SLICE_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/write_def.tcl RUN_LOG_NAME_STEM=5_def \
+	  DB_IN=$(SLICE_RESULTS)/5_route.odb DEF_OUT=$(SLICE)/5_route.def
+	cp $(SLICE_RESULTS)/5_route.odb $@
+
+# Final: metal fill, report, DEF, netlist and GDS
+slice-final: $(SLICE)/6_final.gds
+
+$(SLICE)/6_final.gds: $(SLICE)/5_route.odb
+	$(call need,PNR_EXE,the final stage)
+	rm -f $(SLICE_RESULTS)/6_*
+	$(SLICE_FLOW) do-finish
+	$(SLICE_FLOW) do-gds
+	for file in 6_final.def 6_final.v 6_final.sdc 6_final.odb; do cp $(SLICE_RESULTS)/$$file $(SLICE)/$$file; done
+	cp $(SLICE_RESULTS)/6_final.gds $@
+
+# Hand-off views
+# Each corner is written in a session of its own, from a copy of the
+# constraints without set_driving_cell, in the functional mode.
+SLICE_VIEWS := $(SLICE)/views
+slice-views: $(SLICE_VIEWS)/smf_slice.png
+
+$(SLICE_VIEWS)/smf_slice.png: $(SLICE)/6_final.gds flow/slice/write_views.tcl flow/save_image.tcl $(SLICE_SDC)
+	$(call need,PNR_EXE,the views)
+	mkdir -p $(SLICE_VIEWS)
+	{ echo "# Generated by make slice-views from $(SLICE_SDC), without set_driving_cell"; \
+	  grep -v '^set_driving_cell' $(SLICE_SDC); } > $(SLICE_VIEWS)/smf_slice.sdc
+	for corner in slow typical fast; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(SLICE_VIEWS) SDC_MODE=func \
+	    $(SLICE_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/slice/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner; \
+	done
+	cp $(SLICE)/6_final.gds $(SLICE_VIEWS)/smf_slice.gds
+	cp $(SLICE)/6_final.def $(SLICE_VIEWS)/smf_slice.def
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(SLICE)/6_final.def IMAGE_OUT=$@ LEF_FILES='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(SLICE_LEFS)' \
+	  $(PIN) openroad -no_splash -exit flow/save_image.tcl
 
 FORCE:
 

@@ -58,9 +58,9 @@ set_timing_derate -late 1.10 -cell_delay $typical_only
 set outside [at_mean_arrival clk]
 
 # Commands from the control strip
-# Steps, fill commands, staging pops and the reset leave registers in the
-# control strip and cross up to seven slices and their channels.
-set commands [get_ports {rst_n slice_id* fill_cmd_* pop_a_* pop_b_*}]
+# Steps, fill commands and staging pops leave registers in the control strip
+# and cross up to seven slices and their channels.
+set commands [get_ports {fill_cmd_* pop_a_* pop_b_*}]
 foreach operand {a b} {
   foreach field {valid row* mask* transpose block* cycle* stage_row*} {
     lappend commands {*}[get_ports step_${operand}_$field]
@@ -69,21 +69,28 @@ foreach operand {a b} {
 set_input_delay {*}$outside -max 550 $commands
 set_input_delay {*}$outside -min 0 $commands
 
+# Slice number
+# slice_id is tied to the instance's number at the top and never switches.
+# It keeps an ordinary input delay, without an exception, of 100 ps, which
+# covers the top's tie cell and a buffer.
+set_input_delay {*}$outside -max 100 [get_ports slice_id*]
+set_input_delay {*}$outside -min 0 [get_ports slice_id*]
+
 # Fill row from the north edge
 # fill_data comes straight from the top's port and its buffer.
 set_input_delay {*}$outside -max 420 [get_ports fill_data*]
 set_input_delay {*}$outside -min 0 [get_ports fill_data*]
 
-# Crossbar destination registers
-# They sit in the channel just west of the slice.
-set crossbar [get_ports {xbar_a_data* xbar_b_data*}]
-set_input_delay {*}$outside -max 300 $crossbar
-set_input_delay {*}$outside -min 0 $crossbar
+# Crossbar destination registers and the slice's reset register
+# Both sit in the channel just west of the slice.
+set neighbours [get_ports {xbar_a_data* xbar_b_data* rst_n}]
+set_input_delay {*}$outside -max 300 $neighbours
+set_input_delay {*}$outside -min 0 $neighbours
 
 # Read registers to the crossbar
 # The crossbar muxes span the strip, so the read register drives the pin
 # with little logic in between.
-set_output_delay {*}$outside -max 600 [get_ports {rd_a_* rd_b_*}]
+set_output_delay {*}$outside -max 640 [get_ports {rd_a_* rd_b_*}]
 set_output_delay {*}$outside -min 0 [get_ports {rd_a_* rd_b_*}]
 
 # Reports to the control strip

@@ -46,11 +46,17 @@ driver = "BUFx4_ASAP7_75t_L"
 
 # Commands from the control strip, across up to seven slices
 [[timing.port]]
-name = ["rst_n", "slice_id", "fill_cmd_valid", "fill_cmd_row", "fill_cmd_write",
+name = ["fill_cmd_valid", "fill_cmd_row", "fill_cmd_write",
         "step_a_valid", "step_a_row", "step_a_mask", "step_a_transpose", "step_a_block", "step_a_cycle", "step_a_stage_row",
         "step_b_valid", "step_b_row", "step_b_mask", "step_b_transpose", "step_b_block", "step_b_cycle", "step_b_stage_row",
         "pop_a_valid", "pop_a_row", "pop_b_valid", "pop_b_row"]
 input_ns = [0.0, 0.550]
+driver = "BUFx2_ASAP7_75t_L"
+
+# Slice number, tied to a constant at the top through a tie cell and a buffer
+[[timing.port]]
+name = ["slice_id"]
+input_ns = [0.0, 0.100]
 driver = "BUFx2_ASAP7_75t_L"
 
 # Fill row, straight from the top's north port
@@ -59,16 +65,21 @@ name = ["fill_data"]
 input_ns = [0.0, 0.420]
 driver = "BUFx2_ASAP7_75t_L"
 
-# Crossbar destination registers in the channel west of the slice
+# Crossbar destination registers and the reset register, in the channel west of the slice
 [[timing.port]]
-name = ["xbar_a_data", "xbar_b_data"]
+name = ["xbar_a_data", "xbar_b_data", "rst_n"]
 input_ns = [0.0, 0.300]
 driver = "BUFx2_ASAP7_75t_L"
 
-# Read registers to the crossbar, and reports to the control strip
+# Read registers to the crossbar
 [[timing.port]]
-name = ["rd_a_valid", "rd_a_mask", "rd_a_data", "rd_b_valid", "rd_b_mask", "rd_b_data",
-        "step_a_pop", "step_b_pop", "fill_pop", "stage_a_write", "stage_b_write"]
+name = ["rd_a_valid", "rd_a_mask", "rd_a_data", "rd_b_valid", "rd_b_mask", "rd_b_data"]
+output_ns = [0.0, 0.640]
+load_ff = 5.0
+
+# Reports to the control strip
+[[timing.port]]
+name = ["step_a_pop", "step_b_pop", "fill_pop", "stage_a_write", "stage_b_write"]
 output_ns = [0.0, 0.600]
 load_ff = 5.0
 

@@ -29,7 +29,16 @@ export GDS_ALLOW_EMPTY = fake.*
 # The outline is derived from the synthesized cell area by floorplan.py.
 include $(SLICE_OUTLINE)
 export MACRO_PLACEMENT_TCL = $(SLICE_DIR)/macro_place.tcl
-export STAGE_CHANNEL = 12.96
+
+# Every bank takes the fill data, but the two bank pairs face two channels,
+# so about 150 nets cross the inner banks. Flush with the core's edge, they
+# had only the 2.16 um strip above the banks and overflowed it at global
+# route. Three macro grid steps of rows above the banks carry them.
+export BANK_TOP_GAP = 6.48
+# The channel between the staging macros of an operand holds its output
+# register and, below it, its 128 pins at two M5 tracks each, which take
+# 12.3 um and about 15 um between the supply stripes.
+export STAGE_CHANNEL = 19.44
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -50,7 +59,30 @@ export IO_PLACER_V = M5
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_DIR)/scan_stitch.tcl
 export SCAN_NOT_LAST = *_sync.first*
 export PRE_IO_PLACEMENT_TCL = $(SLICE_DIR)/pins.tcl
+
+# Drop rows of the top's grid, counted from the slice's south edge. East and
+# west pins keep this far from each.
+export DROP_ROW_FIRST = 12.69
+export DROP_ROW_PITCH = 25.38
+export DROP_ROW_COUNT = 8
+export DROP_ROW_KEEPOUT = 0.5
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.20
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# The tree is bounded in skew so that port registers stay near the mean
+# arrival, and in slew at the slow corner so that the typical corner stays
+# under the kit's clock slew limit. Timing is repaired in POST_CTS_TCL, once
+# the constraints are read again against the built tree.
+export PRE_CTS_TCL = $(SLICE_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(SLICE_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SLICE_SDC_PATH = $(PROJECT_DIR)/constraints/smf_slice.sdc
+export CTS_ARGS = -max_skew 25 -max_slew 65
+export HOLD_SLACK_MARGIN = 5
+export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+
+# Routing
+export FASTROUTE_TCL = $(SLICE_DIR)/fastroute.tcl

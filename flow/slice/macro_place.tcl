@@ -23,6 +23,16 @@ proc lcm {a b} {
 }
 set y_grid [lcm $row_height $m4_pitch]
 
+# In x they sit on the sites and on the M5 track pitch, so that every macro
+# meets the vertical tracks alike. The router reaches the staging macros'
+# M4 pins cleanly only where the pin edge lies 8 nm past an M5 pitch (MY) or
+# 30 nm past it (R0); at 0 and 20 nm it left spacing faults and shorts
+# against their supply bars. R0 staging macros therefore sit five sites
+# east of the grid.
+set m5_pitch [[[ord::get_db_tech] findLayer M5] getPitchX]
+set x_grid [lcm $site_width $m5_pitch]
+set r0_shift [expr {5 * $site_width}]
+
 proc snap {value origin step {direction down}} {
   set steps [expr {double($value - $origin) / $step}]
   set steps [expr {$direction eq "up" ? int(ceil($steps - 1e-9)) : int(floor($steps + 1e-9))}]
@@ -61,19 +71,23 @@ proc put {inst x y orientation} {
 
 # Place banks along the north edge
 # Two mirrored pairs, each facing a logic channel: MY channel R0, R0 backed
-# onto MY of the next pair. The channels share the width left over.
+# onto MY of the next pair. The channels share the width left over. A band
+# of rows above the banks carries the fill data between the two channels.
 set bank_width [[[lindex $banks 0] getMaster] getWidth]
 set bank_height [[[lindex $banks 0] getMaster] getHeight]
-set bank_y [snap [expr {$core_y1 - $bank_height}] $core_y0 $y_grid]
+set bank_gap [expr {round($::env(BANK_TOP_GAP) * $dbu)}]
+set bank_y [snap [expr {$core_y1 - $bank_gap - $bank_height}] $core_y0 $y_grid]
 set bank_channel [expr {($core_x1 - $core_x0 - 4 * $bank_width) / 2}]
 if {$bank_channel < 14 * $dbu} {
   utl::error FLW 902 "slice: bank channels of [expr {double($bank_channel) / $dbu}] um are too narrow"
 }
-set bank_step [snap [expr {$core_x0 + $bank_width}] $core_x0 $site_width up]
+# The backs of the two inner banks carry M4 to their edges, so they keep at
+# least two sites apart, more than the M4 spacing.
+set bank_step [snap [expr {$core_x0 + $bank_width + 2 * $site_width}] $core_x0 $x_grid up]
 set bank_step [expr {$bank_step - $core_x0}]
 set x0 $core_x0
-set x1 [snap [expr {$x0 + $bank_width + $bank_channel}] $core_x0 $site_width]
-set x3 [snap [expr {$core_x1 - $bank_width}] $core_x0 $site_width]
+set x1 [snap [expr {$x0 + $bank_width + $bank_channel}] $core_x0 $x_grid]
+set x3 [snap [expr {$core_x1 - $bank_width}] $core_x0 $x_grid]
 set x2 [expr {$x1 + $bank_step}]
 puts "Banks, channels [format %.2f [expr {double($x1 - $x0 - $bank_width) / $dbu}]] and\
   [format %.2f [expr {double($x3 - $x2 - $bank_width) / $dbu}]] um:"
@@ -102,9 +116,9 @@ if {[llength $operand_a] != 2 || [llength $operand_b] != 2} {
   utl::error FLW 904 "slice: expected two staging macros per operand"
 }
 set a0 $core_x0
-set a1 [snap [expr {$a0 + $stage_width + $stage_channel}] $core_x0 $site_width]
-set b1 [snap [expr {$core_x1 - $stage_width}] $core_x0 $site_width]
-set b0 [snap [expr {$b1 - $stage_channel - $stage_width}] $core_x0 $site_width]
+set a1 [expr {[snap [expr {$a0 + $stage_width + $stage_channel}] $core_x0 $x_grid] + $r0_shift}]
+set b1 [expr {[snap [expr {$core_x1 - $stage_width - $r0_shift}] $core_x0 $x_grid] + $r0_shift}]
+set b0 [snap [expr {$b1 - $stage_channel - $stage_width}] $core_x0 $x_grid]
 puts "Staging macros, channels [expr {double($stage_channel) / $dbu}] um:"
 foreach inst [concat $operand_a $operand_b] x [list $a0 $a1 $b0 $b1] orientation {MY R0 MY R0} {
   put $inst $x $stage_y $orientation

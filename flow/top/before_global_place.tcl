@@ -1,0 +1,4 @@
+# Before global placement
+
+source $::env(FASTROUTE_TCL)
+source $::env(FLOW_TOP_DIR)/port_buffers.tcl

@@ -1,0 +1,61 @@
+# Top flow settings
+
+TOP_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(TOP_DIR)/../..)
+
+# Design
+# The layout is timed in mode both, with functional and shift paths at the
+# functional period, so that shift paths get hold repair too.
+export PLATFORM = asap7
+export DESIGN_NAME = smf_top
+export DESIGN_NICKNAME = smf_top
+export SDC_FILE = $(PROJECT_DIR)/constraints/smf_top.sdc
+export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
+export SDC_MODE = both
+export FLOW_TOP_DIR = $(abspath $(TOP_DIR))
+
+# Libraries
+# Flops and clock buffers are LVT. The slice comes as a hardened macro with
+# a view for each corner, from SLICE_LEF and SLICE_LIB_SLOW and _FAST.
+export ASAP7_USE_VT = LVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(SLICE_LEF)
+export ADDITIONAL_LIBS = $(SLICE_LIB_SLOW)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_LIB_FAST)
+export LAYER_PARASITICS_FILE = $(TOP_DIR)/layer_rc.tcl
+
+# Floorplan
+# Outline, slice places, pins and regions come from floorplan.py.
+include $(FLOORPLAN_DIR)/floorplan.mk
+export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
+export PRE_FLOORPLAN_TCL = $(TOP_DIR)/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.27
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export REMOVE_ABC_BUFFERS = 0
+
+# Routing layers
+# M8 and M9 carry the power grid alone.
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
+
+# Placement
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/before_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/after_global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/join_regions.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Keep buffering out of global placement
+# Its own repair grew branching repeater trees along the crossbar, with
+# nearly twice the buffers and M6 over the worst cut at 108% of its tracks.
+# The next stage buffers the long nets in plain chains, and timing repair
+# follows the clock tree.
+export GPL_KEEP_OVERFLOW = 0
+export PLACE_DENSITY = 0.45
+export SKIP_REPORT_METRICS = 1

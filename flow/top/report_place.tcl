@@ -1,0 +1,100 @@
+# Top placement report
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+estimate_parasitics -placement
+
+# Count cells
+set block [ord::get_db_block]
+set kinds {logic buffers flops clock_gates taps macros}
+set counts [dict create]
+set area [dict create]
+foreach kind $kinds {
+    dict set counts $kind 0
+    dict set area $kind 0.0
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+        set kind macros
+    } elseif {[$master getType] in {CORE_WELLTAP ENDCAP}} {
+        set kind taps
+    } elseif {[string match SDFH* $name] || [string match DFF* $name]} {
+        set kind flops
+    } elseif {[string match ICG* $name]} {
+        set kind clock_gates
+    } elseif {[string match BUF* $name]} {
+        set kind buffers
+    } else {
+        set kind logic
+    }
+    dict incr counts $kind
+    dict set area $kind [expr {[dict get $area $kind] + double([$master getWidth]) * [$master getHeight]}]
+}
+set dbu [$block getDbUnitsPerMicron]
+puts "\nCells"
+set total 0
+foreach kind $kinds {
+    puts [format "  %-12s %7d  %10.1f um2" $kind [dict get $counts $kind] \
+        [expr {[dict get $area $kind] / $dbu / $dbu}]]
+    if {$kind ni {taps macros}} {
+        incr total [dict get $counts $kind]
+    }
+}
+puts "  placed standard cells without taps: $total"
+report_design_area
+
+# Check that scan_en has a buffer tree
+set nets [list [[$block findBTerm scan_en] getNet]]
+set buffers 0
+set sinks 0
+set widest 0
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        incr loads
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] || [string match INV* $master]} {
+            incr buffers
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend nets [$output getNet]
+                }
+            }
+        } else {
+            incr sinks
+        }
+    }
+    set widest [expr {max($widest, $loads)}]
+}
+puts [format "\nscan_en: %d buffers and inverters reach %d pins, at most %d loads on a net" $buffers $sinks $widest]
+
+# Report timing at each corner
+foreach corner {slow fast} {
+    puts "\nCorner $corner"
+    puts [format "  setup worst %.1f ps, total %.1f ps" \
+        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner]]
+    puts [format "  hold worst %.1f ps, total %.1f ps" \
+        [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
+
+# Report the paths of the known risks at the slow corner
+proc report_risk {title args} {
+    puts "\n$title"
+    if {[catch {report_checks -path_delay max -scenes slow -fields {fanout capacitance slew} {*}$args} message]} {
+        puts "no such path: $message"
+    }
+}
+report_risk "Crossbar from the read register of u_slice7 to u_tap0" \
+    -from [get_pins u_slice7/rd_*] -to [get_cells u_tap0/*]
+report_risk "Walker broadcast to the slices" -from [get_cells u_walker/*] -to [get_pins u_slice*/step_*]
+report_risk "Barrier update" -to [get_cells u_barriers/*]
+puts "\nWorst setup paths at the slow corner"
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end
+report_checks -path_delay max -scenes slow -group_path_count 2 -fields {fanout capacitance slew}

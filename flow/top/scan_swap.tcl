@@ -1,0 +1,63 @@
+# Scan flop swap at the top
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Find the scan enable
+set enable_port [$block findBTerm scan_en]
+if {$enable_port eq "NULL"} {
+    utl::error FLW 941 "scan: the design has no port scan_en"
+}
+set enable [$enable_port getNet]
+if {$enable eq "NULL"} {
+    set enable [odb::dbNet_create $block scan_en]
+    $enable_port connect $enable
+}
+
+# Swap every flop for its scan twin
+# SDFH has the pins of DFFHQN plus SE and SI, and the same inverted output.
+# The twin has more pins, so each flop is made anew under its own name. The
+# swap runs before the regions are made, which it would otherwise empty.
+set swapped 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|SL|R)$} [$master getName] -> drive flavour]} {
+        continue
+    }
+    set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+    if {$twin eq "NULL"} {
+        utl::error FLW 942 "scan: no SDFHx${drive}_ASAP7_75t_$flavour for [$inst getName]"
+    }
+    set name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} {
+        dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $twin $name]
+    dict for {pin net} $nets {
+        if {$net ne "NULL"} {
+            [$inst findITerm $pin] connect $net
+        }
+    }
+    [$inst findITerm SE] connect $enable
+    incr swapped
+}
+
+# Check the flops left out
+# Only the two reset synchronizers may stay, since their asynchronous clear
+# has no scan twin.
+set kept 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![string match DFF* $name] && ![string match DHL* $name] && ![string match DLL* $name]} {
+        continue
+    }
+    if {[string match DFFASRHQN* $name] && [string match {u_reset[./]u_*_sync[./]*} [$inst getName]]} {
+        puts "scan: [$inst getName] stays out of the chains"
+        incr kept
+        continue
+    }
+    utl::error FLW 943 "scan: [$inst getName] ($name) has no scan twin"
+}
+puts "scan: $swapped flops swapped, $kept left out"

@@ -1,0 +1,111 @@
+# Top build
+
+TOP := $(BUILD)/smf_top
+TOP_SDC := constraints/smf_top.sdc
+TOP_VT ?= L
+
+# RTL of the top's own units; the slice comes as a hardened macro
+TOP_SYNTH_RTL := rtl/smf_pkg.sv rtl/smf_top.sv rtl/smf_reset_control.sv rtl/smf_sync.sv \
+  rtl/smf_apb_slave.sv rtl/smf_registers.sv rtl/smf_descriptor_port.sv rtl/smf_barriers.sv \
+  rtl/smf_walker.sv rtl/smf_step_issue.sv rtl/smf_fill_port.sv rtl/smf_operand_port.sv \
+  rtl/smf_xbar_tap.sv rtl/smf_clock_gate.sv
+TOP_SYNTH = $(SYNTH_EXE) $(PROJECT)/tools/top_synth.tcl
+
+# Slice views
+# The abstract and one timing view a corner, from the slice's own build.
+SLICE_VIEWS ?= $(BUILD)/smf_slice/views
+SLICE_LEF ?= $(SLICE_VIEWS)/smf_slice.lef
+SLICE_LIB_SLOW ?= $(SLICE_VIEWS)/smf_slice_slow.lib
+SLICE_LIB_FAST ?= $(SLICE_VIEWS)/smf_slice_fast.lib
+TOP_SLICE_VIEWS := $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
+
+TOP_ORFS := $(TOP)/orfs
+TOP_RESULTS := $(TOP_ORFS)/results/asap7/smf_top/base
+TOP_FLOORPLAN := $(TOP)/floorplan
+TOP_FLOW = $(PIN) $(FLOW) DESIGN_CONFIG=$(PROJECT)/flow/top/config.mk WORK_HOME=$(TOP_ORFS) \
+           FLOORPLAN_DIR=$(TOP_FLOORPLAN) SLICE_LEF=$(abspath $(SLICE_LEF)) \
+           SLICE_LIB_SLOW=$(abspath $(SLICE_LIB_SLOW)) SLICE_LIB_FAST=$(abspath $(SLICE_LIB_FAST))
+
+.PHONY: top top-views top-synth top-floorplan top-place top-report top-m6-budget
+top: top-report top-m6-budget
+
+# Check that the slice views exist
+top-views:
+	@for view in $(TOP_SLICE_VIEWS); do \
+	  if [ ! -f $$view ]; then echo "top: slice view $$view is missing; build the slice first"; exit 1; fi; \
+	done
+
+# Synthesis
+top-synth: $(TOP)/synth/smf_top.v
+
+$(TOP)/synth.hash: FORCE | top-views
+	$(call update_hash,$@,$(TOP_SYNTH_RTL) $(TOP_SDC) $(SLICE_LIB_SLOW) $(SLICE_LEF) tools/synth.tcl \
+	  tools/top_synth.tcl tools/flow.mk,$(TOP_VT) $(SYNTH_EXE))
+
+$(TOP)/synth/smf_top.v: $(TOP)/synth.hash
+	$(call need,SYNTH_EXE,synthesis)
+	@echo "top synthesis: $(words $(TOP_SYNTH_RTL)) RTL files, slice views from $(SLICE_VIEWS)"
+	@mkdir -p $(TOP)/synth
+	SLICE_LIB=$(abspath $(SLICE_LIB_SLOW)) SLICE_LEF=$(abspath $(SLICE_LEF)) SDC_MODE=func \
+	$(PIN) $(TOP_SYNTH) -top smf_top -out $(TOP)/synth -sdc $(TOP_SDC) -reset "core_rst_n apb_rst_n" \
+	  -macros smf_slice -vt "$(TOP_VT)" -threads $(THREADS) $(TOP_SYNTH_RTL) \
+	  2>&1 | tee $(TOP)/synth/synth.log
+
+# Floorplan: outline, slices, pins, regions, taps, grid and the scan swap
+top-floorplan: $(TOP)/2_floorplan.odb
+
+TOP_FLOORPLAN_INPUTS := $(TOP)/synth/smf_top.v $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) \
+  flow/top/config.mk flow/top/floorplan.py flow/top/floorplan.tcl flow/top/scan_swap.tcl flow/top/pdn.tcl \
+  flow/top/fastroute.tcl flow/top/layer_rc.tcl flow/write_def.tcl tools/flow.mk
+
+$(TOP)/floorplan.hash: FORCE | $(TOP)/synth/smf_top.v
+	$(call update_hash,$@,$(TOP_FLOORPLAN_INPUTS),$(PNR_EXE))
+
+$(TOP)/2_floorplan.odb: $(TOP)/floorplan.hash
+	$(call need,PNR_EXE,the floorplan)
+	rm -rf $(TOP_ORFS)
+	mkdir -p $(TOP_RESULTS)
+	$(PYTHON) flow/top/floorplan.py --slice-lef $(SLICE_LEF) --out $(TOP_FLOORPLAN)
+	cp $(TOP)/synth/smf_top.v $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_FLOW) do-1_synth do-floorplan
+	cp $(TOP_RESULTS)/2_floorplan.sdc $(TOP)/2_floorplan.sdc
+	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/write_def.tcl RUN_LOG_NAME_STEM=2_def \
+	  DB_IN=$(TOP_RESULTS)/2_floorplan.odb DEF_OUT=$(TOP)/2_floorplan.def
+	cp $(TOP_RESULTS)/2_floorplan.odb $@
+
+# Placement: port buffers, timing-driven global placement at both corners,
+# scan stitch, repair and legalization
+top-place: $(TOP)/3_place.odb
+
+TOP_PLACE_INPUTS := $(TOP)/2_floorplan.odb flow/top/config.mk flow/top/layer_rc.tcl flow/top/fastroute.tcl \
+  flow/top/before_global_place.tcl flow/top/port_buffers.tcl flow/top/after_global_place.tcl \
+  flow/top/scan_stitch.tcl flow/top/join_regions.tcl tools/flow.mk
+
+$(TOP)/place.hash: FORCE | $(TOP)/2_floorplan.odb
+	$(call update_hash,$@,$(TOP_PLACE_INPUTS),$(PNR_EXE))
+
+$(TOP)/3_place.odb: $(TOP)/place.hash
+	$(call need,PNR_EXE,placement)
+	rm -f $(TOP_RESULTS)/3_*
+	$(TOP_FLOW) do-place
+	cp $(TOP_RESULTS)/3_place.sdc $(TOP)/3_place.sdc
+	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/write_def.tcl RUN_LOG_NAME_STEM=3_def \
+	  DB_IN=$(TOP_RESULTS)/3_place.odb DEF_OUT=$(TOP)/3_place.def
+	cp $(TOP_RESULTS)/3_place.odb $@
+
+# Placement report: cells, timing at both corners, the paths of the known risks
+top-report: $(TOP)/3_place.rpt
+
+$(TOP)/3_place.rpt: $(TOP)/3_place.odb flow/top/report_place.tcl
+	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/top/report_place.tcl RUN_LOG_NAME_STEM=3_report \
+	  | tee $@.new
+	mv $@.new $@
+
+# M6 track budget over the slices
+top-m6-budget: $(TOP)/m6_budget.txt
+
+$(TOP)/m6_budget.txt: $(TOP)/3_place.odb scripts/m6_budget.py
+	$(PYTHON) scripts/m6_budget.py --def $(TOP)/3_place.def --slice-lef $(SLICE_LEF) \
+	  --geometry $(TOP_FLOORPLAN)/geometry.tcl | tee $@.new
+	mv $@.new $@
