@@ -13,6 +13,7 @@ SHELL := bash
 
 include tools/flow.mk
 include tools/equiv.mk
+include model/model.mk
 
 .PHONY: all slice slice-synth slice-floorplan slice-place slice-place-cases slice-equiv slice-equiv-case slice-floorplan-check \
   slice-floorplan-cases slice-cts slice-grt slice-route slice-final slice-views FORCE
@@ -260,3 +261,5 @@ FORCE:
 
 # Top level
 -include flow/top/top.mk
+
+include ci.mk

@@ -13,8 +13,18 @@
     "rtl/smf_slice.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.943, "target_ns": 0.943}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "smf_tb",
     "files": [
@@ -33,15 +43,46 @@
       "tb/smf_tb_pkg.sv",
       "tb/smf_tb.sv"
     ],
-    "inc": ["tb", "tests/cases"],
+    "inc": [
+      "tb",
+      "tests/cases"
+    ],
     "instance": "dut.u_slice0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=patterns",
+      "+test=transpose",
+      "+test=collide",
+      "+test=barriers",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=apb",
+      "+test=descriptors",
+      "+test=patterns +seed=2",
+      "+test=reset_core +seed=3",
+      "+test=reset_apb +seed=4"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
-  "model": null,
-  "macros": ["fakeram_256x128", "fakeregfile_128x64"],
+  "model": "model/smf_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/slice/config.mk", "sdc": ["constraints/smf_slice.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/slice/config.mk",
+    "sdc": [
+      "constraints/smf_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

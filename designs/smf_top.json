@@ -26,22 +26,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "smf_tb",
-    "files": ["tb/smf_tb_pkg.sv", "tb/smf_tb.sv"],
-    "inc": ["tb", "tests/cases"],
-    "plusargs": ["+test=workload"]
+    "files": [
+      "tb/smf_tb_pkg.sv",
+      "tb/smf_tb.sv"
+    ],
+    "inc": [
+      "tb",
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=patterns",
+      "+test=transpose",
+      "+test=collide",
+      "+test=barriers",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=apb",
+      "+test=descriptors",
+      "+test=patterns +seed=2",
+      "+test=reset_core +seed=3",
+      "+test=reset_apb +seed=4"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
-  "model": null,
-  "macros": ["fakeram_256x128", "fakeregfile_128x64", "smf_slice"],
+  "model": "model/smf_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "smf_slice"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/smf_top.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/smf_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
