@@ -262,4 +262,17 @@ FORCE:
 # Top level
 -include flow/top/top.mk
 
+# Pictures for the documents
+# The README's small pictures, drawn from the final slice and the latest top.
+.PHONY: pictures
+pictures: $(SLICE)/6_final.gds
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(SLICE)/6_final.def IMAGE_OUT=doc/images/smf_slice.png IMAGE_RESOLUTION=0.4 \
+	  LEF_FILES='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(SLICE_LEFS)' $(PIN) openroad -no_splash -exit flow/save_image.tcl
+	top_def=$$(for def in $(TOP)/6_final.def $(TOP)/5_route.def $(TOP)/4_cts.def $(TOP)/3_place.def; do \
+	  if [ -f $$def ]; then echo $$def; break; fi; done); \
+	test -n "$$top_def" || { echo "pictures: no layout of the top yet"; exit 1; }; \
+	QT_QPA_PLATFORM=offscreen DEF_IN=$$top_def IMAGE_OUT=doc/images/smf_top.png IMAGE_RESOLUTION=2.0 \
+	  LEF_FILES='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(SLICE_LEFS) $(SLICE_LEF)' $(PIN) openroad -no_splash -exit flow/save_image.tcl
+
 include ci.mk
