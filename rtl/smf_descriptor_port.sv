@@ -172,10 +172,4 @@ module smf_descriptor_port
   assign head_barrier = head.barrier;
   assign head_parity = head.parity;
 
-  // Check the queue bounds
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && queue_count == 4'(TILE_QUEUE_DEPTH) && !head_pop))
-    else $error("tile queue overflow");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(head_pop && queue_count == 4'd0))
-    else $error("tile queue underflow");
-
 endmodule

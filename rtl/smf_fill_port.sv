@@ -117,8 +117,4 @@ module smf_fill_port
     landing_chunks <= head.chunks;
   end
 
-  // Check the slices' landing reports
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(fill_pop && in_flight == 3'd0))
-    else $error("fill landing reported with no fill in flight");
-
 endmodule

@@ -125,10 +125,4 @@ module smf_operand_port
   assign out_valid = valid_p3 & port_enable;
   assign out_last = last_p3 & port_enable;
 
-  // Check the staging bounds
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(stage_write && landed == 8'd128))
-    else $error("staging row written with both stages full");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(tile_start && stage_busy[tile_stage]))
-    else $error("tile started on a busy stage");
-
 endmodule

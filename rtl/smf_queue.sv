@@ -113,10 +113,4 @@ module smf_queue #(
     assign head_data = head_copy;
   end
 
-  // Check the producer's credit count and the head register
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && (entry_valid & write_pointer) != '0));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && !head_valid));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_valid == |(entry_valid & read_pointer));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !head_valid || head_copy == head_entry[WIDTH-1 -: HEAD_WIDTH]);
-
 endmodule

@@ -371,8 +371,4 @@ module smf_slice
     .read_data(opb_data)
   );
 
-  // Check that a transposed step stages output row 8q + t
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(step_a_valid && step_a_transpose && step_a_stage_row[2:0] != step_a_cycle));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(step_b_valid && step_b_transpose && step_b_stage_row[2:0] != step_b_cycle));
-
 endmodule

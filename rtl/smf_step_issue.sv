@@ -131,10 +131,4 @@ module smf_step_issue
     step_stage_row <= {stage, index};
   end
 
-  // Check the step credits
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(step_pop && credits == 3'(STEP_DEPTH)))
-    else $error("step queue report with no step outstanding");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(issue && credits == 3'd0))
-    else $error("step issued to a full step queue");
-
 endmodule

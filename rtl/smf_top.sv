@@ -350,6 +350,9 @@ module smf_top
   );
 
   // Crossbar destinations, source m of tap s being slice (s XOR m)
+  // Each tap takes its mask and valid from the slice just west of it, whose
+  // read pins face the tap's channel (u_tap0 from u_slice0), to keep the
+  // select off the length of the strip. The slices run in lockstep.
   smf_xbar_tap u_tap0 (
     .clk(core_clk),
     .test_mode(test_mode),
@@ -377,11 +380,11 @@ module smf_top
   smf_xbar_tap u_tap2 (
     .clk(core_clk),
     .test_mode(test_mode),
-    .a_valid(rd_a_valid[0]),
-    .a_mask(rd_a_mask[0]),
+    .a_valid(rd_a_valid[1]),
+    .a_mask(rd_a_mask[1]),
     .a_sources({rd_a_data[5], rd_a_data[4], rd_a_data[7], rd_a_data[6], rd_a_data[1], rd_a_data[0], rd_a_data[3], rd_a_data[2]}),
-    .b_valid(rd_b_valid[0]),
-    .b_mask(rd_b_mask[0]),
+    .b_valid(rd_b_valid[1]),
+    .b_mask(rd_b_mask[1]),
     .b_sources({rd_b_data[5], rd_b_data[4], rd_b_data[7], rd_b_data[6], rd_b_data[1], rd_b_data[0], rd_b_data[3], rd_b_data[2]}),
     .a_data(xbar_a_data[2]),
     .b_data(xbar_b_data[2])
@@ -389,11 +392,11 @@ module smf_top
   smf_xbar_tap u_tap3 (
     .clk(core_clk),
     .test_mode(test_mode),
-    .a_valid(rd_a_valid[0]),
-    .a_mask(rd_a_mask[0]),
+    .a_valid(rd_a_valid[2]),
+    .a_mask(rd_a_mask[2]),
     .a_sources({rd_a_data[4], rd_a_data[5], rd_a_data[6], rd_a_data[7], rd_a_data[0], rd_a_data[1], rd_a_data[2], rd_a_data[3]}),
-    .b_valid(rd_b_valid[0]),
-    .b_mask(rd_b_mask[0]),
+    .b_valid(rd_b_valid[2]),
+    .b_mask(rd_b_mask[2]),
     .b_sources({rd_b_data[4], rd_b_data[5], rd_b_data[6], rd_b_data[7], rd_b_data[0], rd_b_data[1], rd_b_data[2], rd_b_data[3]}),
     .a_data(xbar_a_data[3]),
     .b_data(xbar_b_data[3])
@@ -401,11 +404,11 @@ module smf_top
   smf_xbar_tap u_tap4 (
     .clk(core_clk),
     .test_mode(test_mode),
-    .a_valid(rd_a_valid[0]),
-    .a_mask(rd_a_mask[0]),
+    .a_valid(rd_a_valid[3]),
+    .a_mask(rd_a_mask[3]),
     .a_sources({rd_a_data[3], rd_a_data[2], rd_a_data[1], rd_a_data[0], rd_a_data[7], rd_a_data[6], rd_a_data[5], rd_a_data[4]}),
-    .b_valid(rd_b_valid[0]),
-    .b_mask(rd_b_mask[0]),
+    .b_valid(rd_b_valid[3]),
+    .b_mask(rd_b_mask[3]),
     .b_sources({rd_b_data[3], rd_b_data[2], rd_b_data[1], rd_b_data[0], rd_b_data[7], rd_b_data[6], rd_b_data[5], rd_b_data[4]}),
     .a_data(xbar_a_data[4]),
     .b_data(xbar_b_data[4])
@@ -413,11 +416,11 @@ module smf_top
   smf_xbar_tap u_tap5 (
     .clk(core_clk),
     .test_mode(test_mode),
-    .a_valid(rd_a_valid[0]),
-    .a_mask(rd_a_mask[0]),
+    .a_valid(rd_a_valid[4]),
+    .a_mask(rd_a_mask[4]),
     .a_sources({rd_a_data[2], rd_a_data[3], rd_a_data[0], rd_a_data[1], rd_a_data[6], rd_a_data[7], rd_a_data[4], rd_a_data[5]}),
-    .b_valid(rd_b_valid[0]),
-    .b_mask(rd_b_mask[0]),
+    .b_valid(rd_b_valid[4]),
+    .b_mask(rd_b_mask[4]),
     .b_sources({rd_b_data[2], rd_b_data[3], rd_b_data[0], rd_b_data[1], rd_b_data[6], rd_b_data[7], rd_b_data[4], rd_b_data[5]}),
     .a_data(xbar_a_data[5]),
     .b_data(xbar_b_data[5])
@@ -425,11 +428,11 @@ module smf_top
   smf_xbar_tap u_tap6 (
     .clk(core_clk),
     .test_mode(test_mode),
-    .a_valid(rd_a_valid[0]),
-    .a_mask(rd_a_mask[0]),
+    .a_valid(rd_a_valid[5]),
+    .a_mask(rd_a_mask[5]),
     .a_sources({rd_a_data[1], rd_a_data[0], rd_a_data[3], rd_a_data[2], rd_a_data[5], rd_a_data[4], rd_a_data[7], rd_a_data[6]}),
-    .b_valid(rd_b_valid[0]),
-    .b_mask(rd_b_mask[0]),
+    .b_valid(rd_b_valid[5]),
+    .b_mask(rd_b_mask[5]),
     .b_sources({rd_b_data[1], rd_b_data[0], rd_b_data[3], rd_b_data[2], rd_b_data[5], rd_b_data[4], rd_b_data[7], rd_b_data[6]}),
     .a_data(xbar_a_data[6]),
     .b_data(xbar_b_data[6])
@@ -437,11 +440,11 @@ module smf_top
   smf_xbar_tap u_tap7 (
     .clk(core_clk),
     .test_mode(test_mode),
-    .a_valid(rd_a_valid[0]),
-    .a_mask(rd_a_mask[0]),
+    .a_valid(rd_a_valid[6]),
+    .a_mask(rd_a_mask[6]),
     .a_sources({rd_a_data[0], rd_a_data[1], rd_a_data[2], rd_a_data[3], rd_a_data[4], rd_a_data[5], rd_a_data[6], rd_a_data[7]}),
-    .b_valid(rd_b_valid[0]),
-    .b_mask(rd_b_mask[0]),
+    .b_valid(rd_b_valid[6]),
+    .b_mask(rd_b_mask[6]),
     .b_sources({rd_b_data[0], rd_b_data[1], rd_b_data[2], rd_b_data[3], rd_b_data[4], rd_b_data[5], rd_b_data[6], rd_b_data[7]}),
     .a_data(xbar_a_data[7]),
     .b_data(xbar_b_data[7])
@@ -821,21 +824,82 @@ module smf_top
   assign scan_out = {2'b00, slice_scan_out[7][3], slice_scan_out[6][3], slice_scan_out[5][3], slice_scan_out[4][3],
                      slice_scan_out[3][3], slice_scan_out[2][3], slice_scan_out[1][3], slice_scan_out[0][3]};
 
-  // Check slice lockstep: the top reads every report from u_slice0 alone
-  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
+  // Disable the checks while core_rst_n is low as well as while the
+  // registered reset is low, because the registered resets hold any value
+  // until the first clock edges of a reset. The slices see only their
+  // registered rst_n and hold no checks, so what they do is checked here.
+
+  // Waive the second use of core_rst_n, which the synchronizer takes as its clear
+  /* verilator lint_off SYNCASYNCNET */
+
+  // Check slice lockstep
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
     step_a_pop == {8{step_a_pop[0]}} && step_b_pop == {8{step_b_pop[0]}} && fill_pop == {8{fill_pop[0]}})
     else $error("slices disagree on step or fill grants");
-  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
     stage_a_write == {8{stage_a_write[0]}} && stage_b_write == {8{stage_b_write[0]}})
     else $error("slices disagree on staging writes");
-  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
     rd_a_valid == {8{rd_a_valid[0]}} && rd_b_valid == {8{rd_b_valid[0]}})
     else $error("slices disagree on read valids");
-  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
     rd_a_valid[0] |-> rd_a_mask == {8{rd_a_mask[0]}})
     else $error("slices disagree on the A crossbar mask");
-  assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
     rd_b_valid[0] |-> rd_b_mask == {8{rd_b_mask[0]}})
     else $error("slices disagree on the B crossbar mask");
+
+  // Check the tile queue bounds
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+    !(u_desc.push && u_desc.queue_count == 4'(TILE_QUEUE_DEPTH) && !head_pop))
+    else $error("tile queue overflow");
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+    !(head_pop && !head_valid))
+    else $error("tile queue underflow");
+
+  // Check the step queue credits
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+    !(step_a_pop[0] && u_walker.u_issue_a.credits == 3'(STEP_DEPTH)))
+    else $error("A step queue report with no step outstanding");
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+    !(u_walker.u_issue_a.issue && u_walker.u_issue_a.credits == 3'd0))
+    else $error("A step issued to a full step queue");
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+    !(step_b_pop[0] && u_walker.u_issue_b.credits == 3'(STEP_DEPTH)))
+    else $error("B step queue report with no step outstanding");
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+    !(u_walker.u_issue_b.issue && u_walker.u_issue_b.credits == 3'd0))
+    else $error("B step issued to a full step queue");
+
+  // Check the fill queue credits
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+    !(fill_pop[0] && fills_in_flight == 3'd0))
+    else $error("fill landing reported with no fill in flight");
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+    !(fill_valid && fill_ready && fills_in_flight == 3'(FILL_DEPTH)))
+    else $error("fill accepted with the fill queues full");
+
+  // Check the staging bounds
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+    !(stage_a_write[0] && u_port_a.landed == 8'd128))
+    else $error("A staging row written with both stages full");
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+    !(tile_start && stage_busy_a[tile_stage]))
+    else $error("tile started on a busy A stage");
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+    !(stage_b_write[0] && u_port_b.landed == 8'd128))
+    else $error("B staging row written with both stages full");
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+    !(tile_start && stage_busy_b[tile_stage]))
+    else $error("tile started on a busy B stage");
+
+  // Check that a transposed step stages output row 8q + t
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+    !(step_a_valid && step_a_transpose && step_a_stage_row[2:0] != step_a_cycle))
+    else $error("transposed A step with a staging row other than 8q + t");
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+    !(step_b_valid && step_b_transpose && step_b_stage_row[2:0] != step_b_cycle))
+    else $error("transposed B step with a staging row other than 8q + t");
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

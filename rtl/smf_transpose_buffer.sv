@@ -105,8 +105,4 @@ module smf_transpose_buffer
   assign stage_row = drain_active ? {drain_base, drain_column} : write_tag.stage_row;
   assign stage_data = drain_active ? column : write_data;
 
-  // Check the spacing that the walker and the arbiter keep
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_valid && !write_tag.transpose && drain_active));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(block_done && drain_active && drain_column != 3'd7));
-
 endmodule
