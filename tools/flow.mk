@@ -10,9 +10,15 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
        OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 
+# A Tcl script of OpenROAD commands in the router, outside the flow
+PNR_RUN = $(PNR_EXE) -no_splash -exit
+
 # Simulation
 SIM_EXE := $(shell command -v poppy)
 SIM = $(SIM_EXE) sim
+
+# Four-state run of a file list: list, top module, plusargs
+SIM_RUN = $(PROJECT)/tools/sim_run.sh
 
 # Equivalence
 EQUIV_EXE := $(shell command -v eqcheck)
