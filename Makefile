@@ -276,3 +276,4 @@ pictures: $(SLICE)/6_final.gds
 	  LEF_FILES='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(SLICE_LEFS) $(SLICE_LEF)' $(PIN) openroad -no_splash -exit flow/save_image.tcl
 
 include ci.mk
+include signoff.mk

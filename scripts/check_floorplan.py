@@ -11,6 +11,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 BUFFERS = ("BUF", "INV", "HB", "CKINV", "CKBUF")
+CHECKS = ("utilization", "macros", "pins", "layers", "scan")
 
 
 class Report:
@@ -167,6 +168,7 @@ def main():
     parser.add_argument("--settings", help="the level's flow settings (default flow/LEVEL/config.mk)")
     parser.add_argument("--targets", help="the level's targets (default flow/LEVEL/floorplan.toml)")
     parser.add_argument("--interface", default=str(ROOT / "doc" / "interface.rst"))
+    parser.add_argument("--only", nargs="+", choices=CHECKS, default=CHECKS, help="run only these checks")
     args = parser.parse_args()
 
     report = Report()
@@ -207,101 +209,107 @@ def main():
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = (cell_area + macro_area) / core_area
     goal, tolerance = targets["utilization"], targets["utilization_tolerance"]
-    report.step(f"  utilization {100 * utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
-                f"core {core_area:.0f} um2), target {100 * goal:.0f}% +- {100 * tolerance:.0f}")
-    if abs(utilization - goal) > tolerance:
-        report.fail(f"utilization {100 * utilization:.1f}% is more than {100 * tolerance:.0f} points off {100 * goal:.0f}%")
+    if "utilization" in args.only:
+        report.step(f"  utilization {100 * utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
+                    f"core {core_area:.0f} um2), target {100 * goal:.0f}% +- {100 * tolerance:.0f}")
+        if abs(utilization - goal) > tolerance:
+            report.fail(f"utilization {100 * utilization:.1f}% is more than {100 * tolerance:.0f} points off "
+                        f"{100 * goal:.0f}%")
 
     # Macros: orientation, inside the core, on the site grid and behind a keep-out
-    site = min(row[4] for row in design["rows"])
-    row_height = masters_height(masters, design["rows"][0][0])
-    halo = targets["halo_um"]
-    boxes = {}
-    for name, macro in macros.items():
-        width, height = macro["size"]
-        if macro["orient"] in ("E", "W", "FE", "FW"):
-            width, height = height, width
-        box = (macro["x"], macro["y"], macro["x"] + width, macro["y"] + height)
-        boxes[name] = box
-        orient = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "E": "R270", "W": "R90"}.get(macro["orient"], macro["orient"])
-        if orient not in targets["orientations"]:
-            report.fail(f"macro {name} is {orient}, not one of {', '.join(targets['orientations'])}")
-        if macro["status"] not in ("FIXED", "COVER"):
-            report.fail(f"macro {name} is {macro['status']}, not fixed")
-        if box[0] < core[0] - 1e-6 or box[1] < core[1] - 1e-6 or box[2] > core[2] + 1e-6 or box[3] > core[3] + 1e-6:
-            report.fail(f"macro {name} at ({box[0]:.3f}, {box[1]:.3f}) lies outside the core")
-        for offset, step, axis in ((box[0] - core[0], site, "x"), (box[1] - core[1], row_height, "y")):
-            if abs(offset / step - round(offset / step)) > 1e-6:
-                report.fail(f"macro {name} is off the {axis} grid of {step} um")
-    names = sorted(boxes)
-    for i, first in enumerate(names):
-        for second in names[i + 1:]:
-            a, b = boxes[first], boxes[second]
-            if a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]:
-                report.fail(f"macros {first} and {second} overlap")
-    intruders = 0
-    for name, component in components.items():
-        master = masters.get(component["master"])
-        if name in macros or not master or not master["size"]:
-            continue
-        width, height = master["size"]
-        for macro, box in boxes.items():
-            if (component["x"] < box[2] + halo and box[0] - halo < component["x"] + width
-                    and component["y"] < box[3] + halo and box[1] - halo < component["y"] + height):
-                intruders += 1
-                if intruders <= 10:
-                    report.step(f"  {name} lies within {halo} um of {macro}")
-    report.step(f"  {len(macros)} macros, {intruders} cells inside their keep-outs")
-    if intruders:
-        report.fail(f"{intruders} cells lie inside the {halo} um macro keep-outs")
-    for setting in ("MACRO_PLACE_HALO", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y"):
-        values = settings.get(setting, "").split()
-        if not values or any(float(value) < halo for value in values):
-            report.fail(f"setting {setting} = '{settings.get(setting, '')}' keeps less than {halo} um")
+    if "macros" in args.only:
+        site = min(row[4] for row in design["rows"])
+        row_height = masters_height(masters, design["rows"][0][0])
+        halo = targets["halo_um"]
+        boxes = {}
+        for name, macro in macros.items():
+            width, height = macro["size"]
+            if macro["orient"] in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            box = (macro["x"], macro["y"], macro["x"] + width, macro["y"] + height)
+            boxes[name] = box
+            orient = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "E": "R270", "W": "R90"}.get(macro["orient"], macro["orient"])
+            if orient not in targets["orientations"]:
+                report.fail(f"macro {name} is {orient}, not one of {', '.join(targets['orientations'])}")
+            if macro["status"] not in ("FIXED", "COVER"):
+                report.fail(f"macro {name} is {macro['status']}, not fixed")
+            if box[0] < core[0] - 1e-6 or box[1] < core[1] - 1e-6 or box[2] > core[2] + 1e-6 or box[3] > core[3] + 1e-6:
+                report.fail(f"macro {name} at ({box[0]:.3f}, {box[1]:.3f}) lies outside the core")
+            for offset, step, axis in ((box[0] - core[0], site, "x"), (box[1] - core[1], row_height, "y")):
+                if abs(offset / step - round(offset / step)) > 1e-6:
+                    report.fail(f"macro {name} is off the {axis} grid of {step} um")
+        names = sorted(boxes)
+        for i, first in enumerate(names):
+            for second in names[i + 1:]:
+                a, b = boxes[first], boxes[second]
+                if a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]:
+                    report.fail(f"macros {first} and {second} overlap")
+        intruders = 0
+        for name, component in components.items():
+            master = masters.get(component["master"])
+            if name in macros or not master or not master["size"]:
+                continue
+            width, height = master["size"]
+            for macro, box in boxes.items():
+                if (component["x"] < box[2] + halo and box[0] - halo < component["x"] + width
+                        and component["y"] < box[3] + halo and box[1] - halo < component["y"] + height):
+                    intruders += 1
+                    if intruders <= 10:
+                        report.step(f"  {name} lies within {halo} um of {macro}")
+        report.step(f"  {len(macros)} macros, {intruders} cells inside their keep-outs")
+        if intruders:
+            report.fail(f"{intruders} cells lie inside the {halo} um macro keep-outs")
+        for setting in ("MACRO_PLACE_HALO", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y"):
+            values = settings.get(setting, "").split()
+            if not values or any(float(value) < halo for value in values):
+                report.fail(f"setting {setting} = '{settings.get(setting, '')}' keeps less than {halo} um")
 
     # Pins on their edges
-    edges = read_interface(args.interface, targets["interface_section"])
-    seen = {pattern: False for pattern, _ in edges}
-    misplaced = 0
-    for pin, data in sorted(design["pins"].items()):
-        if data["use"] in ("POWER", "GROUND"):
-            continue
-        base = re.sub(r"\[\d+\]$", "", pin)
-        exact = [side for pattern, side in edges if pattern == base]
-        wanted = exact[0] if exact else next((side for pattern, side in edges if fnmatch.fnmatchcase(base, pattern)), None)
-        if wanted is None:
-            report.fail(f"pin {pin} has no edge in the interface table")
-            continue
-        for pattern, _ in edges:
-            if fnmatch.fnmatchcase(base, pattern):
-                seen[pattern] = True
-        side = edge_of(data["place"], design["die"]) if data["place"] else None
-        if side != wanted:
-            misplaced += 1
-            if misplaced <= 10:
-                report.step(f"  pin {pin} is on the {side or 'no'} edge, not {wanted}")
-    missing = [pattern for pattern, found in seen.items() if not found]
-    report.step(f"  {len(design['pins'])} pins, {misplaced} off their edge")
-    if misplaced:
-        report.fail(f"{misplaced} pins are off the edge that the interface gives")
-    if missing:
-        report.fail(f"ports of the interface table missing from the layout: {', '.join(missing)}")
+    if "pins" in args.only:
+        edges = read_interface(args.interface, targets["interface_section"])
+        seen = {pattern: False for pattern, _ in edges}
+        misplaced = 0
+        for pin, data in sorted(design["pins"].items()):
+            if data["use"] in ("POWER", "GROUND"):
+                continue
+            base = re.sub(r"\[\d+\]$", "", pin)
+            exact = [side for pattern, side in edges if pattern == base]
+            wanted = exact[0] if exact else next((side for pattern, side in edges if fnmatch.fnmatchcase(base, pattern)), None)
+            if wanted is None:
+                report.fail(f"pin {pin} has no edge in the interface table")
+                continue
+            for pattern, _ in edges:
+                if fnmatch.fnmatchcase(base, pattern):
+                    seen[pattern] = True
+            side = edge_of(data["place"], design["die"]) if data["place"] else None
+            if side != wanted:
+                misplaced += 1
+                if misplaced <= 10:
+                    report.step(f"  pin {pin} is on the {side or 'no'} edge, not {wanted}")
+        missing = [pattern for pattern, found in seen.items() if not found]
+        report.step(f"  {len(design['pins'])} pins, {misplaced} off their edge")
+        if misplaced:
+            report.fail(f"{misplaced} pins are off the edge that the interface gives")
+        if missing:
+            report.fail(f"ports of the interface table missing from the layout: {', '.join(missing)}")
 
     # Routing layers
-    top = layer_number(targets["top_layer"])
-    if layer_number(settings.get("MAX_ROUTING_LAYER", "M99")) > top:
-        report.fail(f"setting MAX_ROUTING_LAYER = {settings.get('MAX_ROUTING_LAYER')} is above {targets['top_layer']}")
-    for setting in ("IO_PLACER_H", "IO_PLACER_V", "MIN_CLK_ROUTING_LAYER"):
-        if setting in settings and layer_number(settings[setting]) > top:
-            report.fail(f"setting {setting} = {settings[setting]} is above {targets['top_layer']}")
-    above = sorted({layer for data in design["pins"].values() for layer in data["layers"] if layer_number(layer) > top}
-                   | {layer for layer in design["wire_layers"] if layer_number(layer) > top})
-    report.step(f"  layers of pins and wires: nothing above {targets['top_layer']}" if not above
-                else f"  layers above {targets['top_layer']}: {', '.join(above)}")
-    if above:
-        report.fail(f"pins or wires on {', '.join(above)}, above {targets['top_layer']}")
+    if "layers" in args.only:
+        top = layer_number(targets["top_layer"])
+        if layer_number(settings.get("MAX_ROUTING_LAYER", "M99")) > top:
+            report.fail(f"setting MAX_ROUTING_LAYER = {settings.get('MAX_ROUTING_LAYER')} is above {targets['top_layer']}")
+        for setting in ("IO_PLACER_H", "IO_PLACER_V", "MIN_CLK_ROUTING_LAYER"):
+            if setting in settings and layer_number(settings[setting]) > top:
+                report.fail(f"setting {setting} = {settings[setting]} is above {targets['top_layer']}")
+        above = sorted({layer for data in design["pins"].values() for layer in data["layers"] if layer_number(layer) > top}
+                       | {layer for layer in design["wire_layers"] if layer_number(layer) > top})
+        report.step(f"  layers of pins and wires: nothing above {targets['top_layer']}" if not above
+                    else f"  layers above {targets['top_layer']}: {', '.join(above)}")
+        if above:
+            report.fail(f"pins or wires on {', '.join(above)}, above {targets['top_layer']}")
 
-    check_chains(report, design, targets["scan"])
+    if "scan" in args.only:
+        check_chains(report, design, targets["scan"])
     return finish(report)
 
 

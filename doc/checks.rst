@@ -1,0 +1,258 @@
+Conversano-SMF project checks
+=============================
+
+Conversano-SMF is signed off level by level. The machine's ``signoff``
+command judges the slice and the top on their own: the testbench, coverage
+and mutants, equivalence, crossings, timing in every mode and corner, the
+clock tree, electrical limits, the layout, power and IR drop. A few targets of
+the specification lie outside what it measures, and some questions only arise
+across the two levels. The project checks those with its own scripts, and
+``make signoff`` runs them after both levels' sign-off.
+
+Running the sign-off
+--------------------
+
+``make signoff`` builds the slice to its hand-off views and the top to its
+final stage, then runs ``signoff run signoff/smf_slice.toml`` and
+``signoff run signoff/smf_top.toml``, each whole and one after the other, and
+then every check below. From a clean checkout it builds everything. In a used
+tree the content hashes of the flow decide what is redone. The target stops
+where a level can't be built. Past that point it keeps every result, so one
+run shows every miss, and it ends with a summary such as::
+
+   Summary
+     smf_slice                SIGNOFF PASS
+     smf_top                  SIGNOFF OPEN (not signed off)
+     scan-shift-slice         pass
+     ...
+   make signoff: not signed off, 1 of 10 failed
+
+The design is signed off only when both levels give SIGNOFF PASS and every
+check passes. A level whose misses all stand in ``signoff/pending`` gives
+SIGNOFF OPEN, which the summary lists as not signed off. The logs are in
+``build/checks/signoff``, and each check is also a make target of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it checks
+     - Bar
+   * - ``make scan-shift`` (``LEVEL=slice`` or ``LEVEL=top``)
+     - a pattern shifts through every scan chain of the routed netlist
+     - every chain has the length and polarity traced from the netlist
+   * - ``make xcheck``
+     - four-state run of the top from an unknown start through both resets
+     - no control output unknown from the first cycle out of reset
+   * - ``make flat-timing``
+     - setup and hold of the top with its eight slices flat
+     - no negative slack at the slow and fast corners in either mode
+   * - ``make clock-skew``
+     - clock insertion delay to every register, and the spread of the
+       registers on port paths across the levels
+     - within 5% of the period or 30 ps of the mean arrival, whichever is
+       larger
+   * - ``make slvt-share``
+     - share of SLVT cells in the slice, the top and the whole chip
+     - at most 28%
+   * - ``make strip-utilization``
+     - the top's cells and the slices over the top's core
+     - 90% within two points
+   * - ``make slice-floorplan-check``
+     - the slice's own floorplan and scan targets, as in CI
+     - 46% within two points, and the rest of ``flow/slice/floorplan.toml``
+
+The scan and four-state checks need the simulator, and flat timing and clock
+skew need the router's timer, both through ``tools/``. They take a few
+seconds to a minute each, and flat timing about 40 s for each mode and corner
+at the full size of 240,000 instances.
+
+Scan shift
+----------
+
+The check traces each chain in the netlist from ``scan_in`` to ``scan_out``
+through buffers, inverters and scan flops, and at the top through the four
+chains of each slice. It then simulates the netlist with ``scan_en`` and
+``test_mode`` held at 1 and a 10 ns clock, the shift mode of the
+specification, and drives a random pattern into every chain. The run starts
+with every flop unknown, so the cycle at which ``scan_out`` first carries a
+known bit gives the chain's length. Every later bit must follow the pattern.
+A chain fails when it is cut, forks, loops, is longer or shorter than the
+trace, or comes out with another polarity than the trace predicts. At the
+top, chain s must pass the four chains of ``u_slice<s>`` in order. To try
+the check on another netlist of the top, such as one written from its placed
+layout, give its path as ``TOP_NETLIST``.
+
+The ASAP7 scan flop (SDFH) has only an inverted output, so every flop inverts
+the pattern. The expected polarity of a chain is therefore the parity of its
+flops plus the inverters on it, and the check states it for each chain. In
+the slice, chains 0 and 1 come out uninverted and chains 2 and 3 inverted. At
+the top, chains 0 to 7 each pass two inverting slice chains and come out
+uninverted.
+
+The kit ships Verilog models of its RVT cells only. The check derives the LVT
+and SLVT models from them at run time in ``build/checks/cells``, without
+their timing blocks. The models' timing wires are tied to their pins, since
+only the timing checks drive them. Each flop also gets a 10 ps clock to
+output, because in a zero-delay run a flop deeper in the clock tree would
+otherwise take its neighbour's new value.
+
+Four-state reset check
+----------------------
+
+The testbench ``tb/smf_xcheck_tb.sv`` starts the top's RTL with every register
+unknown, runs both clocks at their functional periods and holds both resets
+for 120 ns. It then releases ``core_rst_n``, and ``apb_rst_n`` 5 ns later,
+and from the first cycle out of reset (R0 in :doc:`interface`) checks in
+every cycle that ``fill_ready``, ``desc_ready``, ``opa_valid``, ``opa_last``,
+``opb_valid``, ``opb_last`` and ``bar_phase`` are neither X nor Z. It checks
+``apb_ready`` and ``apb_slverr`` from the first APB cycle out of both resets,
+and reads ``STATUS`` once, which must complete. The same testbench runs on the
+synthesized netlists and on the final ones where they exist, and the check
+says which were not run.
+
+The reset length matters. The reset event handshake of the register crossing
+runs through synchronizers without reset on both sides, and becomes known
+only after about 5 APB cycles and 3 core cycles of reset. With a 10 ns core
+clock, a 15 ns core reset left it unknown and the first APB read never ended.
+That is a property of a four-state run, since real synchronizers settle to 0
+or 1.
+
+Flat timing and clock skew
+--------------------------
+
+Both checks link the top's final netlist with the slice's netlist for each of
+the eight instances, read the top's parasitics and each slice's under its
+instance (``read_spef -path u_slice<s>``), and read ``constraints/smf_top.sdc``
+in each mode with the clock tree built. They take the netlists and parasitics
+that sign-off extracted for each level, so they follow a whole sign-off run
+of the routed top, and they fail when sign-off's files are from another
+layout than the current one. A net left without parasitics fails the check.
+The sequential libraries are read from run-time copies in which each clock
+gate passes the clock whatever its enables, as in sign-off, because the
+timer otherwise leaves the registers behind a held enable untimed.
+
+Flat timing reports the worst setup and hold path in each mode at the slow
+and fast corners, and the worst path through each kind of slice pin: the
+crossbar out of the slices and into them, the walker's commands, the reports
+back to the control strip, the fill and operand rows, and the slice resets.
+The full reports are in ``build/checks/flat_timing``.
+
+Clock skew reports, at the slow, typical and fast corners in the functional
+mode, the insertion delay to the top's registers and to those of each slice,
+and the arrival of the registers on port paths against the mean arrival of
+all registers on their clock. It does this for three groups: the registers on
+the top's ports, the read registers of the slices with the tap registers that
+they feed, and the walker's issue registers with the slice registers that
+take their commands. The bar is the one that sign-off applies to the port
+registers of one level on ASAP7, so the flat figures can be compared with the
+slice's own. Every register's arrival is written to ``arrivals.tsv`` in
+``build/checks/clock_skew``.
+
+SLVT share and strip utilization
+--------------------------------
+
+The SLVT share counts standard cells by their name (``_SL`` for SLVT) in the
+final netlists, without tap, filler and decap cells. The chip counts the
+top's own cells and eight times the slice's.
+
+The strip utilization is that of the top's placed layout, with the slices as
+macros, over the core that the floorplan derives from the slice width. The
+target and its derivation are in ``flow/top/floorplan.toml``. The floorplan
+check runs only its utilization part on the top, because its other parts do
+not fit the top yet. The top's clock and reset pins stand in another table of
+:doc:`interface`, its supply straps lie on M8 and M9 above its signal layers,
+its keep-out beside the slices differs in x and y, and its chains 0 to 7 pass
+through the slices, which that script's chain trace does not follow. The scan
+shift check covers the top's chains.
+
+Bad inputs
+----------
+
+Each check is seen to fail once on a broken input kept in ``tests/cases``.
+``make checks-cases`` runs all of them, and each passes only when its check
+fails for the stated reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Input
+     - Failure
+   * - ``scan-shift-case``
+     - ``scan_cut.sed`` ties one flop's scan input low in a copy of the
+       slice netlist
+     - chain 3 is cut after 395 flops, and ``scan_out[3]`` does not follow
+       the pattern from cycle 1,670
+   * - ``xcheck-case``
+     - ``xcheck_fill_reset.sed`` takes the fill port's count of fills in
+       flight out of reset in a copy of the RTL
+     - ``fill_ready`` unknown from R0 + 1 to the end of the run
+   * - ``flat-timing-case``
+     - the slice's parasitics given as the top's
+     - the parasitics are of ``smf_slice``, not ``smf_top``
+   * - ``clock-skew-case``
+     - a folder without parasitics given as the top's
+     - the parasitics are missing
+   * - ``slvt-share-case``
+     - ``slvt_swap.sed`` makes every single-drive scan flop of the slice SLVT
+     - 34.05% SLVT, above 28%
+   * - ``strip-utilization-case``
+     - ``strip_no_slices.sed`` deletes the slices from a copy of the placed
+       top
+     - 3.5%, more than two points off 90%
+
+Results on the current build
+----------------------------
+
+The slice is routed and the top is placed. Each check was run on what
+exists, and the checks of the top fail because its final netlist and
+parasitics do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figures
+   * - scan shift, slice
+     - pass
+     - 4 chains of 2,064, 2,064, 2,063 and 2,063 flops, lengths and
+       polarities as traced, 2,192 cycles simulated in 2 s
+   * - scan shift, top
+     - fail
+     - no final netlist of the top
+   * - four-state reset
+     - pass
+     - RTL and synthesized netlists: nothing unknown in 200 core and 20 APB
+       cycles from R0, ``STATUS`` read in 6 APB cycles; final netlists not
+       built
+   * - flat timing
+     - fail
+     - the top is not routed
+   * - clock skew
+     - fail
+     - the top is not routed
+   * - SLVT share
+     - fail
+     - slice 0.00% of 24,132 cells; no final netlist of the top
+   * - strip utilization
+     - pass
+     - 90.5% at placement (cells 7,730 um2, slices 192,969 um2, core
+       221,756 um2)
+   * - slice floorplan
+     - pass
+     - 47.0% at placement
+
+Some parts were tried on what exists, to see that they work at full size.
+These figures are no results. The scan shift check passed on a netlist written
+from the placed top, with chains 0 to 7 of 8,254 flops each through their
+slices, chain 8 of 3,040 and chain 9 of 54, all uninverted, in 8,382 cycles
+simulated in 7 s. The SLVT share of that netlist is 0% of 52,040 cells, and of
+the chip 0% of 245,096. Flat timing linked an earlier placement of the top
+with the eight slices (239,846 instances) in about 40 s for each mode and
+corner, but without the top's parasitics or clock tree its slacks mean
+nothing. On the slice alone, the same timing session gave 33.7 ps of setup and
+10.0 ps of hold slack at the slow corner in the functional mode, and the same
+7,386 port registers with the worst 25.6 ps from the mean, as the slice's
+sign-off did.

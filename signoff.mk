@@ -1,0 +1,155 @@
+# Sign-off and the project's own checks
+
+CHECKS := $(BUILD)/checks
+SIGNOFF_OUT := $(BUILD)/signoff
+TOP_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/smf_top.json"))["files"]))')
+STD_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+
+.PHONY: signoff checks-cases scan-shift scan-shift-slice scan-shift-top scan-shift-case xcheck xcheck-case \
+  flat-timing flat-timing-case clock-skew clock-skew-case slvt-share slvt-share-case strip-utilization \
+  strip-utilization-case
+
+# Bad inputs
+# Each case hands a check a broken input, which it must fail with the reason
+# given. Arguments: case name, command, reason.
+define expect_failure
+	@echo "case $(1): the check must fail on '$(3)'"
+	@if $(2) > $(CHECKS)/case_$(1).log 2>&1; then echo "  it passed: see $(CHECKS)/case_$(1).log"; exit 1; fi
+	@grep '^FAILED' $(CHECKS)/case_$(1).log | head -4 | cut -c1-160 | sed 's/^/  /'
+	@grep -q "^FAILED.*$(3)" $(CHECKS)/case_$(1).log || { echo "  no failure for '$(3)'"; exit 1; }
+	@echo "1 passed, 0 failed"
+endef
+
+checks-cases: scan-shift-case xcheck-case flat-timing-case clock-skew-case slvt-share-case strip-utilization-case
+
+$(CHECKS):
+	mkdir -p $@
+
+# Cell models for gate-level runs, derived from the kit's at run time
+CHECK_CELLS := $(CHECKS)/cells/asap7_cells.v
+CHECK_MODELS := $(CHECK_CELLS) models/fakeram_256x128.v models/fakeregfile_128x64.v
+
+$(CHECK_CELLS): scripts/sim_cells.py
+	$(PYTHON) scripts/sim_cells.py --kit $(PLATFORM_DIR)/verilog/stdcell --out $@
+
+# Scan shift through every chain of the routed netlists
+LEVEL ?= slice top
+TOP_NETLIST ?= $(TOP)/6_final.v
+scan-shift: $(addprefix scan-shift-,$(LEVEL))
+
+scan-shift-slice: $(CHECK_CELLS)
+	$(call need,SIM_EXE,the scan shift simulation)
+	$(PIN) $(PYTHON) scripts/scan_shift.py --level slice --top smf_slice --netlist $(SLICE)/6_final.v \
+	  --models $(CHECK_MODELS) --simulator '$(SIM_RUN)' --out $(CHECKS)/scan_shift_slice
+
+scan-shift-top: $(CHECK_CELLS)
+	$(call need,SIM_EXE,the scan shift simulation)
+	$(PIN) $(PYTHON) scripts/scan_shift.py --level top --top smf_top --netlist $(TOP_NETLIST) $(SLICE)/6_final.v \
+	  --models $(CHECK_MODELS) --simulator '$(SIM_RUN)' --out $(CHECKS)/scan_shift_top
+
+scan-shift-case: $(CHECK_CELLS) | $(CHECKS)
+	mkdir -p $(CHECKS)/scan_shift_case
+	sed -f tests/cases/scan_cut.sed $(SLICE)/6_final.v > $(CHECKS)/scan_shift_case/smf_slice.v
+	! cmp -s $(SLICE)/6_final.v $(CHECKS)/scan_shift_case/smf_slice.v
+	$(call expect_failure,scan_cut,$(PIN) $(PYTHON) scripts/scan_shift.py --level slice --top smf_slice \
+	  --netlist $(CHECKS)/scan_shift_case/smf_slice.v --models $(CHECK_MODELS) --simulator '$(SIM_RUN)' \
+	  --out $(CHECKS)/scan_shift_case,does not follow the pattern)
+
+# Four-state reset check of the top's RTL and netlists
+XCHECK = $(PIN) $(PYTHON) scripts/xcheck.py --bench tb/smf_xcheck_tb.sv --models $(CHECK_MODELS) --simulator '$(SIM_RUN)'
+
+xcheck: $(CHECK_CELLS)
+	$(call need,SIM_EXE,the four-state reset check)
+	$(XCHECK) --out $(CHECKS)/xcheck --view rtl $(TOP_RTL) \
+	  --optional-view synthesized $(TOP)/synth/smf_top.v $(SLICE)/synth/smf_slice.v \
+	  --optional-view final $(TOP)/6_final.v $(SLICE)/6_final.v
+
+xcheck-case: $(CHECK_CELLS) | $(CHECKS)
+	rm -rf $(CHECKS)/xcheck_case
+	mkdir -p $(CHECKS)/xcheck_case/rtl
+	cp rtl/*.sv $(CHECKS)/xcheck_case/rtl/
+	sed -i -f tests/cases/xcheck_fill_reset.sed $(CHECKS)/xcheck_case/rtl/*.sv
+	! diff -rq rtl $(CHECKS)/xcheck_case/rtl > /dev/null
+	$(call expect_failure,xcheck_fill_reset,$(XCHECK) --out $(CHECKS)/xcheck_case \
+	  --view rtl $(addprefix $(CHECKS)/xcheck_case/,$(TOP_RTL)),fill_ready)
+
+# Flat timing and clock skew across the levels
+# Both read sign-off's netlist and parasitics of each level, so they follow
+# a whole sign-off run of the routed top.
+FLAT = $(PIN) $(PYTHON) scripts/flat_timing.py --top-layout $(TOP)/6_final.def --top-signoff $(SIGNOFF_OUT)/smf_top \
+  --slice-layout $(SLICE)/6_final.def --slice-signoff $(SIGNOFF_OUT)/smf_slice --platform-lib $(PLATFORM_DIR)/lib/NLDM \
+  --derived-lib $(CHECKS)/liberty --runner '$(PNR_RUN)'
+
+flat-timing:
+	$(call need,PNR_EXE,flat timing)
+	$(FLAT) timing --out $(CHECKS)/flat_timing
+
+clock-skew:
+	$(call need,PNR_EXE,the clock skew check)
+	$(FLAT) skew --out $(CHECKS)/clock_skew
+
+flat-timing-case: | $(CHECKS)
+	$(call expect_failure,flat_wrong_spef,$(FLAT) timing --top-spef $(SIGNOFF_OUT)/smf_slice/parasitics \
+	  --out $(CHECKS)/flat_timing_case,holds the parasitics of smf_slice)
+
+clock-skew-case: | $(CHECKS)
+	$(call expect_failure,skew_no_spef,$(FLAT) skew --top-spef $(CHECKS)/clock_skew_case \
+	  --out $(CHECKS)/clock_skew_case,TT.spef is missing)
+
+# SLVT share of each level and of the chip
+SLVT_LIMIT := 28
+
+slvt-share:
+	$(PYTHON) scripts/vt_share.py --slice $(SLICE)/6_final.v --top $(TOP)/6_final.v --limit $(SLVT_LIMIT)
+
+slvt-share-case: | $(CHECKS)
+	mkdir -p $(CHECKS)/slvt_case
+	sed -f tests/cases/slvt_swap.sed $(SLICE)/6_final.v > $(CHECKS)/slvt_case/smf_slice.v
+	$(call expect_failure,slvt_swap,$(PYTHON) scripts/vt_share.py --slice $(CHECKS)/slvt_case/smf_slice.v \
+	  --limit $(SLVT_LIMIT),above $(SLVT_LIMIT)%)
+
+# Utilization of the strip: the top's cells and the slices over its core
+STRIP_LEFS := $(STD_LEFS) $(SLICE_LEF)
+
+strip-utilization:
+	$(PYTHON) scripts/check_floorplan.py top --only utilization --def $(TOP)/3_place.def --lef $(STRIP_LEFS)
+
+strip-utilization-case: | $(CHECKS)
+	mkdir -p $(CHECKS)/strip_case
+	sed -f tests/cases/strip_no_slices.sed $(TOP)/3_place.def > $(CHECKS)/strip_case/smf_top.def
+	$(call expect_failure,strip_no_slices,$(PYTHON) scripts/check_floorplan.py top --only utilization \
+	  --def $(CHECKS)/strip_case/smf_top.def --lef $(STRIP_LEFS),points off)
+
+# Whole sign-off
+# Every level is built to GDS first, and the run stops where a level can't be
+# built. Each level's sign-off then runs whole, one after the other, and the
+# project's own checks follow. Every result is kept for the summary, so one
+# run shows every miss.
+SIGNOFF_LOGS := $(CHECKS)/signoff
+SIGNOFF_CHECKS := scan-shift-slice scan-shift-top xcheck flat-timing clock-skew slvt-share slice-floorplan-check \
+  strip-utilization
+
+signoff:
+	$(MAKE) --no-print-directory slice-views
+	$(MAKE) --no-print-directory top-final || { echo "signoff: the top is not built to its final stage"; exit 1; }
+	rm -rf $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
+	@for design in smf_slice smf_top; do \
+	  echo "sign-off of $$design"; \
+	  $(SIGNOFF) run signoff/$$design.toml > $(SIGNOFF_LOGS)/$$design.log 2>&1 || true; \
+	  verdict=$$(grep -oE '^SIGNOFF [A-Z]+' $(SIGNOFF_LOGS)/$$design.log | tail -1); \
+	  echo "$$design|$${verdict:-no verdict}" >> $(SIGNOFF_LOGS)/results; \
+	  echo "  $${verdict:-no verdict}: see $(SIGNOFF_LOGS)/$$design.log"; \
+	done
+	@for check in $(SIGNOFF_CHECKS); do \
+	  echo "check $$check"; \
+	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1; then result=pass; else result=FAIL; fi; \
+	  echo "$$check|$$result" >> $(SIGNOFF_LOGS)/results; \
+	  echo "  $$result: see $(SIGNOFF_LOGS)/$$check.log"; \
+	done
+	@echo "Summary"
+	@awk -F'|' '{ good = ($$2 == "pass" || $$2 == "SIGNOFF PASS"); failed += !good; \
+	    printf "  %-24s %s%s\n", $$1, $$2, ($$2 == "SIGNOFF OPEN" ? " (not signed off)" : "") } \
+	  END { if (failed) print "make signoff: not signed off, " failed " of " NR " failed"; \
+	        else print "make signoff: signed off"; exit failed > 0 }' $(SIGNOFF_LOGS)/results

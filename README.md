@@ -65,6 +65,8 @@ is the project's sign-off. Build outputs go to `build/`.
 | `make ci` | the test command: model self-test, function sign-off of both levels, the slice through placement with its own checks and equivalence, early sign-off of both levels |
 | `make slice-views` | the slice from RTL to GDS and its hand-off views |
 | `make top` | the top through placement, on the slice's views |
+| `make signoff` | every level to GDS, sign-off of both levels and the project's own checks, with a summary (outside CI) |
+| `make checks-cases` | the project's own checks on their bad inputs, each of which must fail |
 | `make model` | the Murphi protocol models (outside CI) |
 | `bash tb/run_bench.sh` | the nine bench runs in Verilator |
 | `make pictures` | the layout pictures of this page |
@@ -76,4 +78,5 @@ is the project's sign-off. Build outputs go to `build/`.
 - [doc/protocol_models.rst](doc/protocol_models.rst): the Murphi models
 - [doc/design_review.rst](doc/design_review.rst): the review findings
 - [doc/integration.rst](doc/integration.rst): integration notes
+- [doc/checks.rst](doc/checks.rst): the project's own sign-off checks
 - [tb/README.rst](tb/README.rst): the testbench runs
