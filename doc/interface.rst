@@ -350,7 +350,8 @@ in every slice, so every slice grants the same requests.
 
 A transposed block writes staging in the 8 cycles after its last row. After a
 slice grants the last step (t = 7) of a transposed block of an operand, it
-holds that operand's next step for 8 cycles when the step is untransposed, or
+holds that operand's next step for the 8 cycles after that grant when the
+step is untransposed, or
 whatever the step is when ``TRANSPOSE_SETS`` is 1. A held step does not ask
 for its bank, so it neither blocks the fill nor flips the A/B toggle. Without
 bank contention the walker's own idle cycles keep steps out of this window,
@@ -364,7 +365,8 @@ tile's parity and both staging stages that the tile will use are free. Tile
 number k since reset (counting only tiles that entered the queue) uses staging
 stage k mod 2 of both operands. The walker then issues at most one A step and
 one B step per cycle, each while its step queue has room. When both operands
-have issued all their rows, the next tile can issue in the following cycle.
+have issued all their rows, the next tile issues in the following cycle if
+its barrier and stages allow it.
 
 The step queues hold 6 steps each. A step issued in cycle n lands in the step
 queues in n+1, is granted in n+2 at the earliest, is reported by ``u_slice0``
@@ -428,7 +430,8 @@ Pipeline
    * - C7
      - the port can read the row (P0 below)
 
-Issue to staging write is 6 cycles without contention. A transposed row is
+Without contention the staging write happens at the end of C5, so issue to
+staging write takes 6 cycles counted from the start of C0. A transposed row is
 written to staging at C13.
 
 Operand ports
@@ -441,6 +444,10 @@ the counter is above zero, and the counter drops by one. Data, ``opa_valid``
 and ``opa_last`` appear at the pins in P3. Rows come out in the order that the
 walker issued their tiles, and ``opa_last`` marks the last row of each tile.
 While ``opa_valid`` is low, ``opa_data`` holds the last row delivered.
+
+A core reset can leave in ``opa_data`` and ``opb_data`` a row that was read
+from staging but not delivered. From R0 on they change only with a delivered
+row.
 
 Full rate needs at least 8 credits in flight.
 
@@ -480,6 +487,9 @@ four-phase request and acknowledge crossing.
      - ``BARRIER[b]``
      - RO
      - [19:0] pending count, [24] armed, [28] phase
+
+Outside APB reset, ``apb_rdata`` changes only in a cycle in which
+``apb_ready`` is high, and holds its value between accesses.
 
 Error flags are sticky. A write of 1 clears a flag, and when a flag is set and
 cleared in one cycle, the set wins. A descriptor with two faults sets both

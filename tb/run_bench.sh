@@ -8,7 +8,7 @@ runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
   runs=(workload patterns transpose collide barriers reset_core reset_apb apb descriptors)
 fi
-build=build/tb
+build=${BUILD:-build/tb}
 period=${PERIOD_NS:-0.943}
 pin=${BENCH_CPUS:+taskset -c $BENCH_CPUS}
 mkdir -p "$build"

@@ -406,6 +406,8 @@ module smf_tb;
   bit held_valid [2];
   bit check_lag = 0;
   int lag_base [2];
+  bit log_rows = 0;
+  int row_cycles [2][$];
 
   function automatic void engine_reset();
     for (int operand = 0; operand < 2; operand++) begin
@@ -451,13 +453,13 @@ module smf_tb;
     model.expected_row(tile, operand, entry.index, expected_data, known);
     for (int chunk = 0; chunk < CHUNKS; chunk++)
       if (known[chunk] && data[128*chunk +: 128] !== expected_data[128*chunk +: 128]) begin
-        fail($sformatf({"operand %s tile %0d row %0d chunk %0d: expected %h, seen %h",
-                        " (base %0d, pattern %0d, transposed %0d)"},
-                       operand_name(operand), entry.tile, entry.index, chunk,
-                       expected_data[128*chunk +: 128], data[128*chunk +: 128],
-                       operand == 0 ? tile.a_base : tile.b_base,
-                       operand == 0 ? tile.a_pattern : tile.b_pattern,
-                       operand == 0 ? tile.a_transposed : tile.b_transposed));
+        fail({$sformatf("operand %s tile %0d row %0d chunk %0d: expected %h, seen %h",
+                        operand_name(operand), entry.tile, entry.index, chunk,
+                        expected_data[128*chunk +: 128], data[128*chunk +: 128]),
+              $sformatf(" (base %0d, pattern %0d, transposed %0d)",
+                        operand == 0 ? tile.a_base : tile.b_base,
+                        operand == 0 ? tile.a_pattern : tile.b_pattern,
+                        operand == 0 ? tile.a_transposed : tile.b_transposed)});
         break;
       end
     if (last !== entry.last)
@@ -477,6 +479,7 @@ module smf_tb;
 
   function automatic void engine_receive(int operand, bit window, logic valid, logic last,
                                          logic [1023:0] data);
+    int chunk;
     if (window) begin
       if (start_edges >= 4 && (valid !== 1'b0 || last !== 1'b0))
         fail($sformatf("operand %s: valid or last high in reset", operand_name(operand)));
@@ -485,6 +488,8 @@ module smf_tb;
     if (valid === 1'b1) begin
       rows_received[operand]++;
       rows_delivered[operand]++;
+      if (log_rows)
+        row_cycles[operand].push_back(cycle);
       if (rows_received[operand] > credits_mature[operand])
         fail($sformatf("operand %s: row %0d delivered with %0d credits returned by cycle %0d",
                        operand_name(operand), rows_received[operand], credits_mature[operand],
@@ -499,8 +504,23 @@ module smf_tb;
         fail($sformatf("operand %s: valid is %b", operand_name(operand), valid));
       if (last !== 1'b0)
         fail($sformatf("operand %s: last high while valid is low", operand_name(operand)));
-      if (held_valid[operand] && data !== held_data[operand])
-        fail($sformatf("operand %s: data changed while valid is low", operand_name(operand)));
+
+      // Hold from R0 on. A reset can leave a row that was read but never
+      // delivered in the output register, so the value held is the one seen in R0.
+      if (!held_valid[operand]) begin
+        held_data[operand] = data;
+        held_valid[operand] = 1;
+      end
+      else if (data !== held_data[operand]) begin
+        chunk = 0;
+        while (chunk < CHUNKS - 1 &&
+               data[128*chunk +: 128] === held_data[operand][128*chunk +: 128])
+          chunk++;
+        fail($sformatf("operand %s: data changed while valid is low, chunk %0d from %h to %h",
+                       operand_name(operand), chunk, held_data[operand][128*chunk +: 128],
+                       data[128*chunk +: 128]));
+        held_data[operand] = data;
+      end
     end
   endfunction
 
@@ -699,12 +719,25 @@ module smf_tb;
     end
   end
 
+  logic [31:0] rdata_seen;
+  int apb_settled = 0;
+
   // APB ready must stay low while the APB side is in reset
   always @(posedge apb_clk) begin
     if (apb_start_edges < 4)
       apb_start_edges <= apb_start_edges + 1;
     else if (!apb_rst_n && apb_ready !== 1'b0)
       fail("apb_ready high while apb_rst_n is low");
+
+    // Read data changes only with ready, once the APB side is out of reset
+    if (!apb_rst_n)
+      apb_settled <= 0;
+    else if (apb_settled < 5)
+      apb_settled <= apb_settled + 1;
+    if (apb_settled >= 5 && apb_ready !== 1'b1 && apb_rdata !== rdata_seen)
+      fail($sformatf("apb_rdata changed from %h to %h while apb_ready is low", rdata_seen,
+                     apb_rdata));
+    rdata_seen <= apb_rdata;
   end
 
   // --------------------------------------------------------------------------

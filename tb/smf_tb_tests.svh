@@ -64,6 +64,24 @@
     end
   endtask
 
+  // Wait until an operand has delivered a row in each of four cycles, with more to come
+  task automatic wait_streaming(int operand, int limit = 4000);
+    int streak;
+    int earlier;
+    int deadline;
+    streak = 0;
+    deadline = cycle + limit;
+    while (streak < 4 || expected[operand].size() < 16) begin
+      earlier = rows_delivered[operand];
+      @(posedge core_clk);
+      streak = rows_delivered[operand] > earlier ? streak + 1 : 0;
+      if (cycle > deadline) begin
+        fail($sformatf("operand %s did not stream", operand_name(operand)));
+        return;
+      end
+    end
+  endtask
+
   // Wait for a barrier's phase bit to change; return the cycle that shows it
   task automatic wait_flip(int barrier, output int seen, input int limit = 4000);
     logic old;
@@ -148,24 +166,36 @@
 
   task automatic test_patterns();
     bit parity;
+    int swap;
     int count;
     int bytes;
     logic [7:0] masks [16];
     tile_t tile;
 
-    $display("[%0d] preloading banks 0 and 1 and the top of bank 3", cycle);
+    $display("[%0d] preloading banks 0 and 1, the bottom of bank 2 and the top of bank 3",
+             cycle);
     preload(0, 0, 256, parity);
     preload(1, 256, 256, parity);
+    preload(4, 512, 64, parity);
     preload(2, 960, 64, parity);
 
+    // Alternate the banks of A and B, so that each operand reads banks 0 and 1
     for (int a_pattern = 0; a_pattern < 4; a_pattern++)
       for (int b_pattern = 0; b_pattern < 4; b_pattern++) begin
+        swap = (a_pattern + b_pattern) % 2;
         count = random_range(1, 64);
-        tile = make_tile(random_range(0, 256 - count), 256 + random_range(0, 256 - count), count,
-                         a_pattern, 0, b_pattern, 0, 2, parity);
+        tile = make_tile(256 * swap + random_range(0, 256 - count),
+                         256 * (1 - swap) + random_range(0, 256 - count), count, a_pattern, 0,
+                         b_pattern, 0, 2, parity);
         void'(push_tile(tile));
       end
     $display("[%0d] 16 pattern pairs queued", cycle);
+
+    // Banks 2 and 3 on both operands, and bases that wrap past row 1,023
+    void'(push_tile(make_tile(512 + random_range(0, 32), 960 + random_range(0, 32), 32, 1, 0, 2, 0,
+                              2, parity)));
+    void'(push_tile(make_tile(960 + random_range(0, 32), 512 + random_range(0, 32), 32, 3, 0, 0, 0,
+                              2, parity)));
     void'(push_tile(make_tile(1000, 980, 40, 3, 0, 1, 0, 2, parity)));
     void'(push_tile(make_tile(990, 1020, 64, 2, 0, 0, 0, 2, parity)));
     for (int pattern = 0; pattern < 4; pattern++)
@@ -190,6 +220,179 @@
     $display("[%0d] partial fills merged, %0d + %0d rows checked", cycle, rows_delivered[0],
              rows_delivered[1]);
     check_registers();
+  endtask
+
+  // ==========================================================================
+  // Cycle model of tiles that run back to back from an idle design: the walker,
+  // the step queues, A/B arbitration, the transpose drain and the port reads.
+  // It holds while no fill is queued, credits never run out and every stage
+  // is free when its tile starts.
+
+  typedef struct {
+    int index;
+    int bank;
+    bit transposed;
+    int ready;
+  } step_model_t;
+
+  tile_t timed_tiles [$];
+  int timed_pins [2][$];
+  int timed_tile [2][$];
+  int timed_index [2][$];
+
+  function automatic void predict_pins(bit b_first_at_start);
+    step_model_t queue [2][$];
+    step_model_t step;
+    int credit_back [2][$];
+    int credits [2];
+    int tile_start [$];
+    int issued [2];
+    int finished [2];
+    int quiet_until [2];
+    int hold_until [2];
+    int writes [2][$];
+    int tile_number [2];
+    int read_at;
+    int limit;
+    bit transposed;
+    bit a_request;
+    bit b_request;
+    bit collision;
+    bit grant [2];
+    bit b_first;
+    tile_t tile;
+
+    for (int operand = 0; operand < 2; operand++) begin
+      credits[operand] = 6;
+      issued[operand] = 0;
+      quiet_until[operand] = 0;
+      hold_until[operand] = -1;
+      tile_number[operand] = 0;
+      timed_pins[operand].delete();
+      timed_tile[operand].delete();
+      timed_index[operand].delete();
+    end
+    b_first = b_first_at_start;
+    tile_start.push_back(0);
+    limit = 200 * timed_tiles.size();
+
+    for (int now = 0; now < limit; now++) begin
+      // Arbitrate the heads of the step queues
+      a_request = queue[0].size() > 0 && queue[0][0].ready <= now &&
+                  !(!queue[0][0].transposed && now <= hold_until[0]);
+      b_request = queue[1].size() > 0 && queue[1][0].ready <= now &&
+                  !(!queue[1][0].transposed && now <= hold_until[1]);
+      collision = a_request && b_request && queue[0][0].bank == queue[1][0].bank;
+      grant[0] = a_request && !(collision && b_first);
+      grant[1] = b_request && !(collision && !b_first);
+      if (collision)
+        b_first = !b_first;
+      for (int operand = 0; operand < 2; operand++) begin
+        if (!grant[operand])
+          continue;
+        step = queue[operand].pop_front();
+        credit_back[operand].push_back(now + 2);
+        if (!step.transposed)
+          writes[operand].push_back(now + 3);
+        else if (step.index % 8 == 7) begin
+          hold_until[operand] = now + 8;
+          for (int column = 0; column < 8; column++)
+            writes[operand].push_back(now + 4 + column);
+        end
+      end
+
+      // Issue one step per operand while the queue has room
+      for (int operand = 0; operand < 2; operand++) begin
+        while (credit_back[operand].size() > 0 && credit_back[operand][0] <= now) begin
+          void'(credit_back[operand].pop_front());
+          credits[operand]++;
+        end
+        if (tile_number[operand] >= timed_tiles.size() ||
+            tile_start.size() <= tile_number[operand] || tile_start[tile_number[operand]] > now)
+          continue;
+        tile = timed_tiles[tile_number[operand]];
+        transposed = operand == 0 ? tile.a_transposed : tile.b_transposed;
+        if (credits[operand] == 0 || (!transposed && now < quiet_until[operand]))
+          continue;
+        step.index = issued[operand];
+        step.transposed = transposed;
+        step.bank = (operand == 0 ? int'(tile.a_base) : int'(tile.b_base)) / 256;
+        if (!transposed)
+          step.bank = operand_row(tile, operand, step.index) / 256;
+        step.ready = now + 2;
+        queue[operand].push_back(step);
+        credits[operand]--;
+        timed_tile[operand].push_back(tile_number[operand]);
+        timed_index[operand].push_back(step.index);
+        if (transposed && step.index % 8 == 7)
+          quiet_until[operand] = now + 9;
+        issued[operand]++;
+        if (issued[operand] == int'(tile.count)) begin
+          finished[operand] = now;
+          issued[operand] = 0;
+          tile_number[operand]++;
+        end
+      end
+
+      // Start the next tile once both operands have issued the current one
+      if (tile_number[0] == tile_start.size() && tile_number[1] == tile_start.size())
+        tile_start.push_back((finished[0] > finished[1] ? finished[0] : finished[1]) + 1);
+    end
+
+    if (tile_number[0] < timed_tiles.size() || tile_number[1] < timed_tiles.size())
+      fail("timing model: the chain did not finish");
+
+    // Read each landed row in order, one per cycle, and show it three cycles later
+    for (int operand = 0; operand < 2; operand++) begin
+      read_at = -1000;
+      for (int row = 0; row < writes[operand].size(); row++) begin
+        read_at = writes[operand][row] + 2 > read_at + 1 ? writes[operand][row] + 2 : read_at + 1;
+        timed_pins[operand].push_back(read_at + 3);
+      end
+    end
+  endfunction
+
+  // Run the tiles from idle and compare every row's cycle at the pins with the model
+  task automatic check_timing(bit b_first, string name);
+    int offset;
+    int misses;
+
+    if (depth[0] < 16 || depth[1] < 16 || latency + latency_jitter > 5)
+      fail($sformatf("%s: the timing check needs 16 credits and a credit latency of 5 at most",
+                     name));
+    wait_quiet();
+    predict_pins(b_first);
+    for (int operand = 0; operand < 2; operand++)
+      row_cycles[operand].delete();
+    log_rows = 1;
+    foreach (timed_tiles[number])
+      void'(push_tile(timed_tiles[number]));
+    wait_quiet();
+    log_rows = 0;
+
+    offset = row_cycles[0].size() > 0 ? row_cycles[0][0] - timed_pins[0][0] : 0;
+    for (int operand = 0; operand < 2; operand++) begin
+      misses = 0;
+      if (row_cycles[operand].size() != timed_pins[operand].size())
+        fail($sformatf("%s: operand %s delivered %0d rows, the model %0d", name,
+                       operand_name(operand), row_cycles[operand].size(),
+                       timed_pins[operand].size()));
+      foreach (row_cycles[operand][row]) begin
+        if (row >= timed_pins[operand].size())
+          break;
+        if (row_cycles[operand][row] - offset == timed_pins[operand][row])
+          continue;
+        if (misses == 0)
+          fail({$sformatf("%s: operand %s, tile %0d of the chain, row %0d", name,
+                          operand_name(operand), timed_tile[operand][row],
+                          timed_index[operand][row]),
+                $sformatf(" at the pins in cycle %0d, expected %0d", row_cycles[operand][row],
+                          timed_pins[operand][row] + offset)});
+        misses++;
+      end
+      $display("[%0d] %s: %0d %s rows checked to the cycle, %0d off", cycle, name,
+               row_cycles[operand].size(), operand_name(operand), misses);
+    end
   endtask
 
   // ==========================================================================
@@ -234,6 +437,30 @@
     $display("[%0d] %0d + %0d rows checked", cycle, rows_delivered[0], rows_delivered[1]);
     $display("[%0d] A delivered %0d rows in %0d cycles across the mode changes", cycle,
              rows_delivered[0] - rows_start, cycle - start);
+    check_registers();
+
+    // Mode changes on each port without bank contention. So far A and B have
+    // never met on a bank, so A wins the first collision below.
+    $display("[%0d] mode changes on idle banks, to the cycle", cycle);
+    timed_tiles = '{make_tile(0, 256, 64, 2, 0, 3, 1, 1, parity),
+                    make_tile(64, 320, 64, 1, 0, 1, 0, 1, parity),
+                    make_tile(128, 384, 64, 3, 0, 0, 0, 1, parity),
+                    make_tile(192, 448, 64, 0, 0, 3, 1, 1, parity),
+                    make_tile(0, 256, 64, 3, 1, 2, 0, 1, parity),
+                    make_tile(64, 320, 64, 0, 0, 3, 0, 1, parity),
+                    make_tile(128, 384, 64, 1, 0, 1, 0, 1, parity),
+                    make_tile(192, 448, 64, 3, 1, 0, 0, 1, parity)};
+    check_timing(0, "idle banks");
+
+    // Mode changes on one port while the other port reads the same bank
+    $display("[%0d] mode changes with A and B in bank 0, to the cycle", cycle);
+    timed_tiles = '{make_tile(0, 64, 64, 3, 1, 1, 0, 1, parity),
+                    make_tile(128, 192, 64, 2, 0, 0, 0, 1, parity),
+                    make_tile(0, 64, 64, 0, 0, 3, 1, 1, parity),
+                    make_tile(128, 192, 64, 3, 0, 2, 0, 1, parity),
+                    make_tile(128, 0, 64, 3, 1, 3, 1, 1, parity),
+                    make_tile(64, 192, 64, 1, 0, 3, 0, 1, parity)};
+    check_timing(0, "one bank");
     check_registers();
   endtask
 
@@ -504,10 +731,11 @@
     wait_quiet();
     check_registers();
 
-    // Reset of one cycle in mid-traffic
+    // Reset of one cycle while B streams, so that a staging read is cut short
     core_reset_traffic(!model.phase[0]);
     wait_cycles(random_range(100, 300));
     stop_traffic();
+    wait_streaming(1);
     #(period_ns * 0.5);
     core_reset_assert();
     #(period_ns);
