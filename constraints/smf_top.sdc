@@ -118,6 +118,15 @@ set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[9]}]
 set_output_delay {*}$apb_outside -max 2000 [get_ports {scan_out[9]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[9]}]
 
+# Mode both times the test ports at the functional period, which no mode of
+# the chip does: the chains shift at 10 ns, and the functional mode holds
+# scan_en and test_mode constant. Their setup is left to the shift mode, and
+# their hold checks stay for repair.
+if {$mode eq "both"} {
+    set_false_path -setup -from [get_ports {scan_en test_mode scan_in[*]}]
+    set_false_path -setup -to [get_ports {scan_out[*]}]
+}
+
 # Clock crossings
 # core_clk and apb_clk are asynchronous. Every signal between them is either
 # a four-phase handshake into a two-flop synchronizer or a field held stable

@@ -1,9 +1,9 @@
 Runs
 ====
 
-Each row is one run of the slice flow that decided something. Setup and hold
-are the worst slacks at the slow corner, on estimated wires before routing and
-on extracted parasitics after it. Overflow is that of the global route after
+Each row is one run of the slice or top flow that decided something. Setup
+is the worst slack at the slow corner and hold the worst at the fast corner,
+on estimated wires before routing and on extracted parasitics after it. Overflow is that of the global route after
 its repairs, and DRC counts the router's markers after detailed routing.
 Area is that of the standard cells, taps and fill left out.
 
@@ -46,3 +46,30 @@ Area is that of the standard cells, taps and fill left out.
      - 0
      - 4,612
      - :doc:`slice_three_sets`
+   * - top, slew repair only at placement
+     - placement
+     - -503
+     - -563,557
+     - not judged
+     - not run
+     - not run
+     - 5,026
+     - :doc:`top_first_placement`
+   * - top, timing repair at placement, command registers in the middle
+     - placement
+     - -19.9
+     - -148.6
+     - not judged
+     - not run
+     - not run
+     - 7,320
+     - :doc:`top_placement_timing`
+   * - top, clock tree without data-path timing, first global route
+     - clock tree (global route fails)
+     - -21.9
+     - -1,342.9
+     - +6.4
+     - 634,086
+     - not run
+     - 7,186
+     - :doc:`top_clock_tree_and_route`

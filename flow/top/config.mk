@@ -47,7 +47,10 @@ export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/before_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/after_global_place.tcl
+export PRE_RESIZE_TCL = $(TOP_DIR)/placement_latency.tcl
+export POST_RESIZE_TCL = $(TOP_DIR)/after_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/join_regions.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/after_detail_place.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
@@ -59,3 +62,25 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_KEEP_OVERFLOW = 0
 export PLACE_DENSITY = 0.45
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# The tree balances the slices' clock pins against the top's registers by
+# the insertion that the slice view gives. Timing is repaired in
+# POST_CTS_TCL, once the constraints are read again against the built tree.
+export PRE_CTS_TCL = $(TOP_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(TOP_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC_PATH = $(PROJECT_DIR)/constraints/smf_top.sdc
+export HOLD_SLACK_MARGIN = 5
+
+# Build the tree without looking at the data paths. The timing-aware tree
+# put the slice clock pins at 610 to 645 ps and the taps only about 205 ps
+# after them, the early end of the slices' insertion, and left 8.7 ns of
+# setup TNS that repair did not take on. The plain tree puts the slice pins
+# at 466 to 494 ps and left 0.3 ns.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_timing
+
+# Final
+# The slices' GDS is merged in. Their SRAMs have no layout of their own.
+export ADDITIONAL_GDS = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY = fake.*

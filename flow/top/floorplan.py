@@ -19,12 +19,16 @@ SLICE_STEP_Y = 2.160
 SLICE_COUNT = 8
 CONTROL_WIDTH = 20.0
 TAP_WIDTH = 6.48
+COMMAND_WIDTH = 2.16
 PORT_ROWS = 6
 CHANNEL_WIDTH = 12.0
 EAST_WIDTH = 6.0
 EDGE_ROWS = 12
 CORE_MARGIN_X = 0.864
 CORE_MARGIN_Y = 1.080
+
+# Rows keep this far from the slices, as MACRO_ROWS_HALO_X in config.mk
+MACRO_HALO_X = 0.54
 
 # Power grid
 # M5 stripes feed the rows of the channels, the control strip and the edge
@@ -108,6 +112,20 @@ def derive(slice_width, slice_height):
         x1 = slices[s][0]
         taps.append((x1 - TAP_WIDTH, slice_y0, x1, slice_top))
     geometry['taps'] = taps
+
+    # The step, pop and fill command registers each drive all eight slices.
+    # They are fenced into the free part of a channel, beside the middle
+    # third of the slice's west edge where their pins are, so that the
+    # farthest slice is about half the strip away and not all of it. The fill
+    # command is taken one channel west of the middle, because its input comes
+    # from the fill pins at the west end within the fill port's budget.
+    def command_box(slice_index):
+        x0 = snap_up(slices[slice_index - 1][0] + slice_width + MACRO_HALO_X, SITE_WIDTH)
+        y0 = slice_y0 + snap_down(slice_height / 3, ROW_HEIGHT)
+        y1 = slice_y0 + snap_down(2 * slice_height / 3, ROW_HEIGHT)
+        return (x0, y0, x0 + COMMAND_WIDTH, y1)
+    geometry['broadcast'] = command_box(SLICE_COUNT // 2)
+    geometry['fill_command'] = command_box(SLICE_COUNT // 2 - 1)
     port_band = PORT_ROWS * ROW_HEIGHT
     geometry['south_rows'] = (first_x, core_y0, last_x1, core_y0 + port_band)
     geometry['north_rows'] = (first_x, core_y1 - port_band, last_x1, core_y1)
@@ -124,6 +142,14 @@ def derive(slice_width, slice_height):
         bands.append((name, y + span * 1 / total, y + height - span * 1 / total))
         y += height
     geometry['west_bands'] = bands
+
+    # The top's registered reset gates desc_ready and fill_ready on their way
+    # out, so its register is fenced at the west edge beside core_rst_n,
+    # within about 100 um of both pins.
+    core_band = next(band for band in bands if band[0] == 'core')
+    reset_y = (core_band[1] + core_band[2]) / 2 - core_y0
+    geometry['reset'] = (core_x0, core_y0 + snap_down(reset_y - 9.0, ROW_HEIGHT),
+                         core_x0 + COMMAND_WIDTH, core_y0 + snap_down(reset_y + 9.0, ROW_HEIGHT))
     geometry['north_west_end'] = (core_x0 + 1.0, first_x - 1.0)
     geometry['south_west_end'] = (core_x0 + 1.0, first_x - 1.0)
 
@@ -181,6 +207,9 @@ def write_tcl(geometry, path):
     lines.append(f'set ::floorplan(slices) {{{origins}}}')
     taps = ' '.join(f'{{{box(t)}}}' for t in geometry['taps'])
     lines.append(f'set ::floorplan(taps) {{{taps}}}')
+    lines.append(f'set ::floorplan(broadcast) {{{box(geometry["broadcast"])}}}')
+    lines.append(f'set ::floorplan(fill_command) {{{box(geometry["fill_command"])}}}')
+    lines.append(f'set ::floorplan(reset) {{{box(geometry["reset"])}}}')
     lines.append(f'set ::floorplan(south_rows) {{{box(geometry["south_rows"])}}}')
     lines.append(f'set ::floorplan(north_rows) {{{box(geometry["north_rows"])}}}')
     bands = ' '.join(f'{{{name} {low:.3f} {high:.3f}}}' for name, low, high in geometry['west_bands'])

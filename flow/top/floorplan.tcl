@@ -162,7 +162,7 @@ foreach bterm [$block getBTerms] {
 puts "floorplan.tcl: placed 8 slices and [dict size $placed] pins"
 
 # Fence a group of instances into a box
-proc fence {name box prefixes} {
+proc fence {name box patterns} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set region [odb::dbRegion_create $block $name]
@@ -173,8 +173,8 @@ proc fence {name box prefixes} {
     set members 0
     foreach inst [$block getInsts] {
         set inst_name [$inst getName]
-        foreach prefix $prefixes {
-            if {[string match "$prefix\[./\]*" $inst_name]} {
+        foreach pattern $patterns {
+            if {[string match $pattern $inst_name]} {
                 $group addInst $inst
                 incr members
                 break
@@ -182,7 +182,7 @@ proc fence {name box prefixes} {
         }
     }
     if {$members == 0} {
-        error "floorplan.tcl: region $name has no instances of $prefixes"
+        error "floorplan.tcl: region $name has no instances of $patterns"
     }
     puts "floorplan.tcl: region $name holds $members instances"
 }
@@ -190,6 +190,13 @@ proc fence {name box prefixes} {
 # Keep each crossbar tap in the channel west of its slice
 set tap_index 0
 foreach box $::floorplan(taps) {
-    fence tap$tap_index $box u_tap$tap_index
+    fence tap$tap_index $box [list u_tap$tap_index/* u_tap$tap_index.*]
     incr tap_index
 }
+
+# Keep the broadcast registers near the middle of the strip
+fence broadcast $::floorplan(broadcast) {u_walker?u_issue_??step_* u_port_??pop_*}
+fence fill_command $::floorplan(fill_command) {u_fill?command_*}
+
+# Keep the top's registered reset beside the west pins that it gates
+fence reset $::floorplan(reset) {u_reset?core_reset_n*}

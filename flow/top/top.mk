@@ -17,6 +17,7 @@ SLICE_VIEWS ?= $(BUILD)/smf_slice/views
 SLICE_LEF ?= $(SLICE_VIEWS)/smf_slice.lef
 SLICE_LIB_SLOW ?= $(SLICE_VIEWS)/smf_slice_slow.lib
 SLICE_LIB_FAST ?= $(SLICE_VIEWS)/smf_slice_fast.lib
+SLICE_GDS ?= $(SLICE_VIEWS)/smf_slice.gds
 TOP_SLICE_VIEWS := $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
 
 TOP_ORFS := $(TOP)/orfs
@@ -24,9 +25,11 @@ TOP_RESULTS := $(TOP_ORFS)/results/asap7/smf_top/base
 TOP_FLOORPLAN := $(TOP)/floorplan
 TOP_FLOW = $(PIN) $(FLOW) DESIGN_CONFIG=$(PROJECT)/flow/top/config.mk WORK_HOME=$(TOP_ORFS) \
            FLOORPLAN_DIR=$(TOP_FLOORPLAN) SLICE_LEF=$(abspath $(SLICE_LEF)) \
-           SLICE_LIB_SLOW=$(abspath $(SLICE_LIB_SLOW)) SLICE_LIB_FAST=$(abspath $(SLICE_LIB_FAST))
+           SLICE_LIB_SLOW=$(abspath $(SLICE_LIB_SLOW)) SLICE_LIB_FAST=$(abspath $(SLICE_LIB_FAST)) \
+           SLICE_GDS=$(abspath $(SLICE_GDS))
 
-.PHONY: top top-views top-synth top-floorplan top-place top-report top-m6-budget
+.PHONY: top top-views top-synth top-floorplan top-place top-report top-m6-budget top-cts top-grt top-route \
+  top-final top-image
 top: top-report top-m6-budget
 
 # Check that the slice views exist
@@ -79,8 +82,10 @@ $(TOP)/2_floorplan.odb: $(TOP)/floorplan.hash
 top-place: $(TOP)/3_place.odb
 
 TOP_PLACE_INPUTS := $(TOP)/2_floorplan.odb flow/top/config.mk flow/top/layer_rc.tcl flow/top/fastroute.tcl \
-  flow/top/before_global_place.tcl flow/top/port_buffers.tcl flow/top/after_global_place.tcl \
-  flow/top/scan_stitch.tcl flow/top/join_regions.tcl tools/flow.mk
+  flow/top/before_global_place.tcl flow/top/port_buffers.tcl flow/top/placement_latency.tcl \
+  flow/top/after_global_place.tcl flow/top/after_resize.tcl flow/top/after_detail_place.tcl \
+  flow/top/scan_stitch.tcl flow/top/join_regions.tcl \
+  tools/flow.mk
 
 $(TOP)/place.hash: FORCE | $(TOP)/2_floorplan.odb
 	$(call update_hash,$@,$(TOP_PLACE_INPUTS),$(PNR_EXE))
@@ -97,8 +102,8 @@ $(TOP)/3_place.odb: $(TOP)/place.hash
 # Placement report: cells, timing at both corners, the paths of the known risks
 top-report: $(TOP)/3_place.rpt
 
-$(TOP)/3_place.rpt: $(TOP)/3_place.odb flow/top/report_place.tcl
-	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/top/report_place.tcl RUN_LOG_NAME_STEM=3_report \
+$(TOP)/3_place.rpt: $(TOP)/3_place.odb flow/top/report_stage.tcl flow/top/placement_latency.tcl
+	STAGE=3_place $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/top/report_stage.tcl RUN_LOG_NAME_STEM=3_report \
 	  | tee $@.new
 	mv $@.new $@
 
@@ -109,3 +114,64 @@ $(TOP)/m6_budget.txt: $(TOP)/3_place.odb scripts/m6_budget.py
 	$(PYTHON) scripts/m6_budget.py --def $(TOP)/3_place.def --slice-lef $(SLICE_LEF) \
 	  --geometry $(TOP_FLOORPLAN)/geometry.tcl | tee $@.new
 	mv $@.new $@
+
+# Clock tree: the tree against the slices' insertion, repair after it
+top-cts: $(TOP)/4_cts.odb
+
+$(TOP)/cts.hash: FORCE | $(TOP)/3_place.odb
+	$(call update_hash,$@,$(TOP)/3_place.odb $(TOP_SDC) flow/top/config.mk flow/top/cts_pre.tcl \
+	  flow/top/cts_post.tcl flow/top/join_regions.tcl tools/flow.mk,$(PNR_EXE))
+
+$(TOP)/4_cts.odb: $(TOP)/cts.hash
+	$(call need,PNR_EXE,the clock tree)
+	rm -f $(TOP_RESULTS)/4_*
+	$(TOP_FLOW) do-cts
+	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/write_def.tcl RUN_LOG_NAME_STEM=4_def \
+	  DB_IN=$(TOP_RESULTS)/4_cts.odb DEF_OUT=$(TOP)/4_cts.def
+	cp $(TOP_RESULTS)/4_cts.sdc $(TOP)/4_cts.sdc
+	STAGE=4_cts $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/top/report_stage.tcl RUN_LOG_NAME_STEM=4_report \
+	  | tee $(TOP)/4_cts.rpt
+	cp $(TOP_RESULTS)/4_cts.odb $@
+
+# Routing: global route, repair, detailed route, filler cells
+top-grt: $(TOP)/5_1_grt.odb
+top-route: $(TOP)/5_route.odb
+
+$(TOP)/route.hash: FORCE | $(TOP)/4_cts.odb
+	$(call update_hash,$@,$(TOP)/4_cts.odb flow/top/config.mk flow/top/fastroute.tcl tools/flow.mk,$(PNR_EXE))
+
+$(TOP)/5_1_grt.odb: $(TOP)/route.hash
+	$(call need,PNR_EXE,global routing)
+	rm -f $(TOP_RESULTS)/5_*
+	$(TOP_FLOW) do-5_1_grt
+	STAGE=5_1_grt $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/top/report_stage.tcl RUN_LOG_NAME_STEM=5_1_report \
+	  | tee $(TOP)/5_1_grt.rpt
+	cp $(TOP_RESULTS)/5_1_grt.odb $@
+
+$(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
+	$(call need,PNR_EXE,detailed routing)
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/write_def.tcl RUN_LOG_NAME_STEM=5_def \
+	  DB_IN=$(TOP_RESULTS)/5_route.odb DEF_OUT=$(TOP)/5_route.def
+	cp $(TOP_RESULTS)/5_route.odb $@
+
+# Final: report, DEF, netlist and GDS with the slices merged in
+top-final: $(TOP)/6_final.gds
+
+$(TOP)/6_final.gds: $(TOP)/5_route.odb $(SLICE_GDS)
+	$(call need,PNR_EXE,the final stage)
+	rm -f $(TOP_RESULTS)/6_*
+	$(TOP_FLOW) do-finish
+	$(TOP_FLOW) do-gds
+	for file in 6_final.def 6_final.v 6_final.sdc 6_final.odb; do cp $(TOP_RESULTS)/$$file $(TOP)/$$file; done
+	STAGE=6_final $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/top/report_stage.tcl RUN_LOG_NAME_STEM=6_report \
+	  | tee $(TOP)/6_final.rpt
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+# Layout picture
+top-image: $(TOP)/smf_top.png
+
+$(TOP)/smf_top.png: $(TOP)/6_final.gds flow/save_image.tcl
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(TOP)/6_final.def IMAGE_OUT=$@ IMAGE_RESOLUTION=0.5 \
+	  LEF_FILES='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(SLICE_LEFS) $(SLICE_LEF)' \
+	  $(PIN) openroad -no_splash -exit flow/save_image.tcl

@@ -1,12 +1,24 @@
-# Top placement report
+# Top stage report
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-estimate_parasitics -placement
+set stage $::env(STAGE)
+load_design $stage.odb $stage.sdc
+if {$stage eq "3_place"} {
+    source $::env(FLOW_TOP_DIR)/placement_latency.tcl
+} else {
+    set_propagated_clock [all_clocks]
+}
+if {[string match 6_* $stage]} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+} elseif {[string match 5_* $stage]} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
 
 # Count cells
 set block [ord::get_db_block]
-set kinds {logic buffers flops clock_gates taps macros}
+set kinds {logic buffers clock flops clock_gates taps macros}
 set counts [dict create]
 set area [dict create]
 foreach kind $kinds {
@@ -18,12 +30,14 @@ foreach inst [$block getInsts] {
     set name [$master getName]
     if {[$master isBlock]} {
         set kind macros
-    } elseif {[$master getType] in {CORE_WELLTAP ENDCAP}} {
+    } elseif {[$master getType] in {CORE_WELLTAP ENDCAP} || [$master isFiller]} {
         set kind taps
     } elseif {[string match SDFH* $name] || [string match DFF* $name]} {
         set kind flops
     } elseif {[string match ICG* $name]} {
         set kind clock_gates
+    } elseif {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+        set kind clock
     } elseif {[string match BUF* $name]} {
         set kind buffers
     } else {
@@ -33,7 +47,7 @@ foreach inst [$block getInsts] {
     dict set area $kind [expr {[dict get $area $kind] + double([$master getWidth]) * [$master getHeight]}]
 }
 set dbu [$block getDbUnitsPerMicron]
-puts "\nCells"
+puts "\nCells at $stage"
 set total 0
 foreach kind $kinds {
     puts [format "  %-12s %7d  %10.1f um2" $kind [dict get $counts $kind] \
@@ -42,7 +56,7 @@ foreach kind $kinds {
         incr total [dict get $counts $kind]
     }
 }
-puts "  placed standard cells without taps: $total"
+puts "  placed standard cells without taps and fill: $total"
 report_design_area
 
 # Check that scan_en has a buffer tree
@@ -75,6 +89,18 @@ while {[llength $nets]} {
 }
 puts [format "\nscan_en: %d buffers and inverters reach %d pins, at most %d loads on a net" $buffers $sinks $widest]
 
+# Report the clock tree
+# The slices' clock pins are compared with the top's own registers, which
+# the tree should reach later by about the slices' own insertion.
+if {$stage ne "3_place"} {
+    puts "\nClock tree"
+    report_clock_skew
+    set slice_arrivals [lmap pin [get_pins u_slice*/clk] {get_property $pin arrival_max_rise}]
+    puts [format "  slice clock pins, latest arrival: %.1f to %.1f ps" \
+        [tcl::mathfunc::min {*}$slice_arrivals] [tcl::mathfunc::max {*}$slice_arrivals]]
+    report_clock_latency
+}
+
 # Report timing at each corner
 foreach corner {slow fast} {
     puts "\nCorner $corner"
@@ -93,8 +119,15 @@ proc report_risk {title args} {
 }
 report_risk "Crossbar from the read register of u_slice7 to u_tap0" \
     -from [get_pins u_slice7/rd_*] -to [get_cells u_tap0/*]
-report_risk "Walker broadcast to the slices" -from [get_cells u_walker/*] -to [get_pins u_slice*/step_*]
+report_risk "Walker broadcast to u_slice7" -from [get_cells u_walker/*] -to [get_pins u_slice7/step_*]
+report_risk "Fill command to u_slice7" -to [get_pins u_slice7/fill_cmd_*]
+report_risk "Pop commands to u_slice7" -to [get_pins u_slice7/pop_*]
 report_risk "Barrier update" -to [get_cells u_barriers/*]
 puts "\nWorst setup paths at the slow corner"
 report_checks -path_delay max -scenes slow -group_path_count 20 -format end
 report_checks -path_delay max -scenes slow -group_path_count 2 -fields {fanout capacitance slew}
+if {$stage ne "3_place"} {
+    puts "\nWorst hold paths at the fast corner"
+    report_checks -path_delay min -scenes fast -group_path_count 10 -format end
+    report_checks -path_delay min -scenes fast -group_path_count 2 -fields {fanout capacitance slew}
+}
