@@ -5,16 +5,21 @@ Before design work began, the plan was reviewed against the requirements
 alone. The review worked concrete cases through the plan and recomputed its
 budgets, and kept only faults that it could show with a failing case. The
 plan was then fixed, and :doc:`plan` and :doc:`interface` carry every fix
-below.
+below. Findings DR-15 to DR-18 record later changes to the architecture in
+the same form, each with the case that required it.
 
 A finding is high when the failing case loses data, deadlocks or makes a
 target unreachable, and medium when it costs throughput, margin or an
-estimate. Bench runs are named by their ``+test`` argument. The status says
-whether the test or run that covers a finding exists yet.
+estimate. Bench runs are named by their ``+test`` argument. All nine runs,
+and three more seeds, pass in the function sign-off of both levels (lock,
+design, bench, coverage and mutants) at commit ``78fe094``. The ``transpose``
+run checks its chains of tiles to the cycle from commit ``d3ef6a7`` on. The
+protocol models run with ``make model``. The status says whether the cover
+passes, or why the finding is still open.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 25 7 28 28 7
+   :widths: 5 22 7 24 22 20
 
    * - Finding
      - Failing case
@@ -33,7 +38,7 @@ whether the test or run that covers a finding exists yet.
        change.
      - ``+test=transpose``: transposed, plain, transposed on each port,
        checking every row and ``opa_last``/``opb_last``
-     - planned
+     - passes, ``+test=transpose`` at both levels
    * - DR-2
      - A transposed tile at base 224 spans banks 0 and 1. Slices disagree on
        B's grant in bank 1, chunks of two B rows are joined, and the reports
@@ -43,10 +48,13 @@ whether the test or run that covers a finding exists yet.
        dropped with ``bad_transpose``. Every arbiter input is the same in
        every slice. The fill takes its bank whatever its mask bit, and the
        ECO 1 denial counter is cleared by the core reset.
-     - ``+test=descriptors`` (base 224 gives the flag and no rows),
-       ``+test=collide`` (fill with a partial mask against a read of its
-       bank), lockstep assertion in every run
-     - planned
+     - ``+test=descriptors`` and ``+test=transpose`` (bases 224 and 288 give
+       the flag and no rows), ``+test=collide`` (fill with a partial mask
+       against a read of its bank), the lockstep assertions in ``smf_top``
+       in every run, the bank arbiter model
+     - passes, on RTL in every bench run, and in the model with its fault
+       variant caught. The lockstep assertions are in the RTL, because the
+       testbench reaches only the ports.
    * - DR-3
      - A 2-entry fill queue against its 4-cycle loop caps fills at half a row
        per cycle. 4-entry step queues lose a cycle at every bank denial.
@@ -55,7 +63,8 @@ whether the test or run that covers a finding exists yet.
        cycles.
      - ``+test=workload``: fills every cycle into idle banks, printing the
        operand and fill rates against 2 rows per cycle
-     - planned
+     - passes, ``+test=workload`` gives 2.00 operand rows and 1.00 fill row
+       per cycle
    * - DR-4
      - A and B tiles both lie in bank 0. With A always first, A wins every
        cycle until its queue empties and B stalls.
@@ -63,8 +72,9 @@ whether the test or run that covers a finding exists yet.
      - A and B alternate on a collision, A first after reset, and the loser
        of one collision wins the next.
      - ``+test=collide``: both tiles in one bank, checking the alternation
-       and every row
-     - planned
+       and every row, and the bank arbiter model
+     - passes, ``+test=collide``, and the model proves that neither A nor B
+       loses two collisions in a row
    * - DR-5
      - Nine tiles wait on barrier 5 and its ARM comes after them. The full
        tile queue holds ``desc_ready`` low, the ARM never enters, and the
@@ -75,8 +85,10 @@ whether the test or run that covers a finding exists yet.
        it and before the first fill of that phase. An ARM accepted in cycle n
        applies in n+1, before any later fill lands.
      - producer-rule assertions in every run, ``+test=barriers`` with the ARM
-       one cycle before its first fill
-     - planned
+       one cycle before its first fill, ``+test=descriptors`` with eight
+       waiting tiles holding an ARM back, the barrier model
+     - passes, ``+test=barriers``, ``+test=descriptors`` and the barrier
+       model
    * - DR-6
      - Barrier 3 has 128 bytes pending and its last row lands in the cycle of
        the next phase's ARM of 256. Summed, the count never reaches zero and
@@ -85,9 +97,10 @@ whether the test or run that covers a finding exists yet.
      - One ARM per phase, and an ARM on an armed barrier is ignored with
        ``arm_armed``. In a shared cycle the landing applies first with its
        zero detect, then the ARM.
-     - ``+test=barriers``: completing landing and ARM in one cycle, second
-       ARM on an armed barrier
-     - planned
+     - ``+test=barriers``: next ARM from 2 cycles before to 1 cycle after
+       the completing landing, second ARM on an armed barrier, and the
+       barrier model
+     - passes, ``+test=barriers`` and the barrier model
    * - DR-7
      - ARM of 200, one row lands and leaves 72, and the next row wraps the
        count to 1,048,520. An ARM of 0 never completes.
@@ -95,8 +108,9 @@ whether the test or run that covers a finding exists yet.
      - An ARM of 0, not a multiple of 16 or above 131,072 is ignored with
        ``arm_count``. A landing above the count clears it, flips the phase
        and sets ``over_landing``.
-     - ``+test=barriers``: each bad ARM and the over-landing
-     - planned
+     - ``+test=barriers``: each bad ARM, an ARM of 131,072 bytes and the
+       over-landing
+     - passes, ``+test=barriers``
    * - DR-8
      - The engine drains 8 rows during a 20-cycle core reset and returns 8
        credits that the held counter drops, so the feeder never sends again.
@@ -107,19 +121,20 @@ whether the test or run that covers a finding exists yet.
        ``core_rst_n`` rises. Credits in that cycle are counted.
      - ``+test=reset_core``: core reset alone in mid-traffic, a credit in the
        first cycle after it
-     - planned
+     - passes, ``+test=reset_core``
    * - DR-9
      - Over ``u_slice3``, M6 offers 3,172 tracks and 2,379 at the stock
        adjustment. The crossbar needs 2,112, other nets about 100, and wide
        stacks under 14 M8 straps would block about 350 more.
      - high
-     - An M6 budget per cut in :doc:`plan`. The bus runs on assigned tracks,
-       the drops use narrow stacks at 8 fixed rows per slice (96 tracks), and
-       the adjustment is lowered to 0.10 over the slices only. Above 85%
-       demand the slice would leave M4 corridors.
-     - top placement and global route against the per-cut table, floorplan
-       check of the drop rows and the adjustment
-     - planned
+     - An M6 budget per cut in :doc:`plan`. The drops use narrow stacks at a
+       few fixed rows, and the adjustment is lowered to 0.10 over the slices
+       only. Above 85% demand the slice would leave M4 corridors.
+     - ``make top-m6-budget`` on the placed top, the top's global route and
+       its congestion report
+     - open. The budget script passes at placement, with 80.7% at the worst
+       cut. The first global route of the top failed with congestion, most
+       of it on M6, so the budget is not yet shown to hold.
    * - DR-10
      - With the slices touching both core edges, the buffer of
        ``fill_data[128s+64]`` sits a channel away, about 55 um from its pin.
@@ -128,7 +143,9 @@ whether the test or run that covers a finding exists yet.
        port buffer next to its pin.
      - floorplan check (buffer-to-pin distance), top placement, sign-off
        electrical check
-     - planned
+     - open. The edge rows are built and the port buffers are placed in
+       them, but the top is not routed, and neither its floorplan check of
+       buffer distances nor its electrical sign-off has run.
    * - DR-11
      - Destination flops, their muxes, the crossbar repeaters and the port
        buffers give 25,600 to 31,800 top cells after placement, against
@@ -137,8 +154,11 @@ whether the test or run that covers a finding exists yet.
      - The estimate is compared with synthesized cells, the run table keeps
        synthesized and placed counts, and :doc:`plan` estimates about 32,000
        placed.
-     - top synthesis and top placement
-     - planned
+     - ``make top-synth``, ``make top-report``
+     - open. The top synthesizes to 17,178 cells, but placement gives
+       44,376 (46,718 in the first placement) and the clock tree 49,542,
+       well above the predicted range, because timing repair of the long
+       nets adds 26,675 buffers.
    * - DR-12
      - Three transpose sets add about 880 um2 and put a fixed 110 x 203 um
        slice near 50%.
@@ -146,8 +166,10 @@ whether the test or run that covers a finding exists yet.
      - The width is derived from the synthesized area at 46% for the chosen
        parameter (outlines of 107.136, 116.64 and 126.576 um for 1, 2 and 3
        sets, estimate).
-     - slice synthesis and placement, floorplan check of the utilization
-     - planned
+     - ``make slice-synth``, the floorplan and its check
+       (``make slice-floorplan-check``)
+     - passes. With 3 sets the outline is 118.8 um at 45.9%, 47.0% at
+       placement within two points of the target.
    * - DR-13
      - A budget of the SRAMs alone misses the clock and the crossbar wires.
        With them the feeder takes about 460 mW, 2.1 W/mm2, and the split of
@@ -158,7 +180,10 @@ whether the test or run that covers a finding exists yet.
        from their current, and the top is fed at bump points, one per net in
        every 40 x 40 um.
      - sign-off power and IR at both levels
-     - planned
+     - open. The slice passes with 74.9 mW and 0.447% (estimates, commit
+       ``aa1f144``). The top is not analysed, and its grid as built has half
+       the bump points per net and drop rows 40 um apart, which on the
+       plan's estimates exceeds the top's 2.5%.
    * - DR-14
      - A core reset while the four-phase request is high clears the
        acknowledge, and the core repeats the write. A reset shorter than the
@@ -168,9 +193,67 @@ whether the test or run that covers a finding exists yet.
        its reset. The APB side sees every core reset as a stretched event and
        ends the access with ``apb_slverr``.
      - ``+test=reset_core``: a short core reset in the middle of an APB
-       write, applied at most once and ended
-     - planned
+       write, applied at most once and ended. ``+test=apb``: core resets of
+       0.2 ns to 5 cycles inside writes and a read
+     - passes, ``+test=reset_core`` and ``+test=apb``
+   * - DR-15
+     - A and B read one bank while A goes from transposed to plain. The
+       collisions delay A's last transposed grants, so the first plain step,
+       issued 8 cycles after the last transposed issue, is granted while the
+       block still drains, and both write A's staging port. With 1 set the
+       next block overwrites rows still being drained.
+     - high
+     - Each slice holds an operand's next step for the 8 cycles after it
+       grants the last step of a transposed block, when that step is
+       untransposed, or any step with 1 set. A held step does not ask for its
+       bank.
+     - ``+test=transpose``: six tiles with A and B in bank 0, changing one
+       port's flag while the other collides with it, checked to the cycle
+     - passes, ``+test=transpose``. A mutant of the hold that survived the
+       function sign-off is caught by this chain, shown on a mutated copy.
+   * - DR-16
+     - The producer sends the next phase's ARM once the last fill of the
+       phase is accepted. The fill is denied its bank, the ARM finds the
+       barrier armed and is ignored, and the next phase never arms. Or the
+       next phase's first fill lands before the walker took the last tile of
+       the phase, the phase bit flips twice, and that tile waits for ever.
+     - high
+     - Three more producer rules in :doc:`interface`: the next phase's ARM
+       only after ``bar_phase`` shows the phase complete, its first fill only
+       after every tile of the phase has started, and the tiles of one
+       barrier in phase order.
+     - the barrier model, whose fault variants fail on these cases,
+       ``+test=barriers`` with the next ARM around the completing landing and
+       the walker waiting for two flips
+     - passes, the barrier model and ``+test=barriers``. The testbench
+       asserts only the first two producer rules, not these three.
+   * - DR-17
+     - Every crossbar tap took its mask and valid from ``u_slice0``, so the
+       select of ``u_tap7`` crossed the whole strip before it fanned out to
+       its 256 muxes.
+     - medium
+     - Each tap takes the mask and valid from the slice just west of it
+       (``u_tap0`` from ``u_slice0``). The slices run in lockstep, and the
+       assertions in ``smf_top`` check that all eight drive the same valids
+       and masks.
+     - every bench run at both levels, top placement
+     - passes on RTL in every bench run. The crossbar's timing stays open
+       with the top (-12.4 ps after the clock tree).
+   * - DR-18
+     - Placement left the step, pop and fill command registers beside their
+       inputs in the control strip, about 1 mm from ``u_slice7``, and the
+       walker broadcast missed by 338 ps. The top's registered reset, placed
+       about 600 um from ``desc_ready``, missed that port's budget by 53 ps.
+     - high
+     - The step and pop registers are fenced in the channel west of
+       ``u_slice4``, the fill command registers one channel further west, and
+       the top's reset register at the west edge beside ``core_rst_n``.
+     - ``make top-report`` and ``make top-cts``, the paths to ``u_slice7``
+     - open. At placement the walker broadcast has +60.4 ps, the fill
+       command +36.5 ps and the pops +203.3 ps, but after the clock tree the
+       walker broadcast misses by 4.8 ps, and the top is not routed.
 
 The other bench runs cover the rest of :doc:`interface`: ``+test=patterns``
 the four swizzle patterns, ``+test=reset_apb`` the APB reset alone and
-``+test=apb`` the register map and the crossing.
+``+test=apb`` the register map and the crossing. All three pass at both
+levels. The gate-level runs of the whole sign-off have not passed yet.

@@ -12,11 +12,11 @@ This document gives what the surrounding chip must provide and keep to.
 Outline and layers
 ------------------
 
-The outline is 1,042.848 x 211.68 um. This figure comes from the slice width
-estimated in :doc:`plan`, and it moves with the synthesized slice area until
-the first layout run fixes it. The block routes signals on M1 to M7 and its
-power on M8 and M9, and its abstract blocks all nine layers over the whole
-outline, so route nothing of your own across it.
+The outline is 1,060.128 x 211.68 um. It is derived in :doc:`plan` from the
+routed slice, which is 118.8 x 203.04 um, and stays as it is unless the slice
+changes. The block routes signals on M1 to M7 and its power on M8 and M9, and
+its abstract will block all nine layers over the whole outline, so route
+nothing of your own across it.
 
 Pins
 ----
@@ -29,7 +29,7 @@ Pins
      - Position
    * - north
      - ``fill_data[128s+127:128s]``
-     - above ``u_slice<s>``, x from 21.168 + 128.304 s to 137.808 + 128.304 s
+     - above ``u_slice<s>``, x from 21.168 + 130.464 s to 139.968 + 130.464 s
    * - north
      - ``fill_valid``, ``fill_row``, ``fill_mask``, ``fill_barrier``,
        ``fill_ready``
@@ -44,12 +44,14 @@ Pins
      - ``core_clk``, ``core_rst_n``, ``apb_clk``, ``apb_rst_n``, ``apb_*``,
        ``desc_*``, ``bar_phase``, ``scan_en``, ``test_mode``, ``scan_in``,
        ``scan_out``
-     - from south to north: test, descriptor, barrier status, core clock
-       and reset, APB
+     - from south to north: test (y 5.0 to 27.5), descriptor (29.6 to
+       97.1), barrier status (99.2 to 115.6), core clock and reset (117.6
+       to 119.7), APB (121.7 to 206.7)
 
-Positions are in um from the lower-left corner of the outline and follow the
-estimated slice width. Every port has a buffer in the block next to its pin,
-except the two clocks, which go straight to the root of their trees.
+Positions are in um from the lower-left corner of the outline. Pins on the
+north and south edges are on M7, and pins on the west edge on M4. Every port
+has a buffer in the block next to its pin, except the two clocks, which go
+straight to the root of their trees.
 
 Clocks
 ------
@@ -71,7 +73,7 @@ Clocks
      - asynchronous to ``core_clk``
 
 Port budgets count from the mean arrival of the clock at the block's port
-registers, not at its clock pin. The Liberty view of ``smf_top`` gives the
+registers, not at its clock pin. The Liberty view of ``smf_top`` will give the
 insertion delay from ``core_clk`` to those registers, and your tree must
 balance the logic on the other side of each port against it. In mode
 ``shift`` you drive ``scan_en`` and ``test_mode`` high and shift both clocks
@@ -136,11 +138,25 @@ L1 fills and the control processor's descriptors meet at the barriers, so
 the two producers keep the ordering rules of :doc:`interface` between them:
 
 - The ARM of a phase is accepted before any TILE that waits on that phase.
-- The ARM of a phase is accepted before the first fill of that phase.
+- The ARM of a phase is accepted no later than the first fill of that phase.
+  The same cycle is allowed.
 
 The testbench asserts both. Since ``desc_ready`` falls when the tile queue is
 full, an ARM sent after eight waiting tiles is stuck behind them, and the
 system deadlocks.
+
+The protocol models (:doc:`protocol_models`) showed that three more rules are
+needed, or a phase is lost:
+
+- The ARM of a barrier's next phase is sent only once ``bar_phase`` shows that
+  the previous phase has completed. An earlier ARM finds the barrier still
+  armed, is ignored with ``arm_armed``, and the next phase never arms.
+- The first fill of a barrier's next phase is sent only after every TILE that
+  waits on the previous phase has started, which you see as that tile's rows
+  at the operand ports. Otherwise the phase bit can flip twice, back to the
+  waiting tile's parity, and the tile waits for ever.
+- The TILEs that wait on one barrier enter the queue in the order of their
+  phases.
 
 The control processor also keeps these rules, or its descriptors are ignored
 with an error flag:
@@ -166,47 +182,71 @@ bit. In the base revision a fill waits as long as a read holds its bank.
 Power
 -----
 
-VDD and VSS are taken on the block's M9 straps at bump points, one of each
-net in every 40 x 40 um of the outline. At the typical corner the block draws
-about 461 mW, or 660 mA at 0.7 V, with 256 mW of it in the SRAMs
-(estimate). The block's 3%
-static drop is counted from these points, and the drop in your grid above
-them comes on top.
+VDD and VSS are taken on the block's M9 straps at bump points on a 40 um
+grid, alternating between the two nets in a checkerboard. The grid has 27
+columns from x = 10.064 um and 5 rows from y = 25.84 um, with VDD at the
+lower-left point, 68 VDD and 67 VSS points in all. The block's 3% static drop
+is counted from these points, and the drop in your grid above them comes on
+top.
+
+At the typical corner the block was estimated to draw about 461 mW, or
+660 mA at 0.7 V, with 256 mW of it in the SRAMs. The slice's sign-off gives
+74.9 mW per slice on the testbench's workload, of which 67.6 mW is counted
+in the macros, and the top's own power has not been analysed. These figures
+rest on the SRAMs' stated power and are estimates.
 
 Hand-off views
 --------------
 
-Each level is handed off with these views, in the base and in its ECO
-revision.
+``make slice-views`` builds the slice's views from its routed layout into
+``build/smf_slice/views``. Each corner is written in a session of its own
+with that corner's libraries alone, in the functional mode.
 
-.. list-table::
+.. list-table:: Views of ``smf_slice``, base revision
    :header-rows: 1
 
    * - View
-     - ``smf_slice``
-     - ``smf_top``
-   * - GDS
-     - the slice
-     - the top, with the slice merged in
+     - File
+     - Content
    * - LEF
-     - abstract with pins, obstructing M1 to M5
-     - abstract with pins, obstructing M1 to M9
+     - ``smf_slice.lef``
+     - abstract with the pins, obstructing M1 to M5 over the outline
    * - Liberty
-     - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
-     - the same three corners
+     - ``smf_slice_slow.lib``, ``smf_slice_typical.lib``,
+       ``smf_slice_fast.lib``
+     - timing model at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C,
+       with the built clock tree and its insertion
    * - netlist
-     - routed Verilog
-     - routed Verilog, instantiating ``smf_slice``
+     - ``smf_slice.v``
+     - routed Verilog without tap, filler and decap cells
    * - SPEF
-     - one, from the kit's single set of extraction rules
-     - the same
+     - ``smf_slice_slow.spef``, ``smf_slice_typical.spef``,
+       ``smf_slice_fast.spef``
+     - parasitics of each corner, extracted with the kit's single set of
+       rules
    * - SDC
-     - modes ``func`` and ``shift``
-     - modes ``func`` and ``shift``
+     - ``smf_slice.sdc``
+     - the slice's constraints without ``set_driving_cell``, which select
+       mode ``func`` or ``shift`` by ``SDC_MODE``
+   * - GDS
+     - ``smf_slice.gds``
+     - the slice, with empty cells for the SRAMs, whose kit views carry no
+       layout
+   * - DEF
+     - ``smf_slice.def``
+     - the routed slice
 
-The SRAMs have a typical-only timing view, which the block's timing derates
-by 10% at every corner. Liberty arcs through an SRAM path are therefore
-estimates.
+The top reads the slice's LEF and its slow and fast Liberty views. The SRAMs
+have a typical-only timing view, which the block's timing derates by 10% at
+every corner. Liberty arcs through an SRAM path are therefore estimates.
+
+The top's views are not built yet. The top has been placed and taken through
+its clock tree, and its first global route failed with congestion.
+``make top-final`` writes its GDS, with the slice merged in, its DEF, its
+routed netlist and its SDC. No target writes the top's LEF, Liberty or SPEF
+yet. They will follow the slice's views: an abstract obstructing M1 to M9,
+Liberty at the same three corners, a netlist that instantiates
+``smf_slice``, and modes ``func`` and ``shift``.
 
 Revisions
 ---------
@@ -238,7 +278,8 @@ of its own beside the base.
      - about 30 gates and 2 flops
 
 The base ships without ECO 1 until L1's revised fill bandwidth model is
-approved. ECO 2 belongs to the next stepping. Both revisions keep the outline,
+approved. ECO 2 belongs to the next stepping. Neither ECO revision has been
+built yet. Both revisions keep the outline,
 macros, pins and clock tree of the base, and each changes at most 1% of its
 level's cells. New flops join existing clock leaves and scan chains, and each
 ECO is proved equivalent to its changed RTL.

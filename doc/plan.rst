@@ -15,10 +15,13 @@ What you see at the ports and registers, with every cycle count, is in
 main sizes and margins. The findings of the design review and their cover are
 in :doc:`design_review`, and what the chip team needs is in :doc:`integration`.
 
-No synthesis or layout run has been made yet. Every size, delay, power and
-drop below is an estimate worked out from the numbers in this document, and is
-marked as such. Figures that rest on the SRAMs' typical-only timing view stay
-estimates after the runs too.
+The sizes, delays, power and drops were first derived as estimates, and the
+derivations are kept below. The slice has since been taken through synthesis,
+layout and the timing and layout checks of sign-off, and the top through
+placement and its clock tree. Each measured figure stands next to its
+estimate and names the run that made it. Figures that rest on the SRAMs'
+typical-only timing view or on their stated power are estimates, and so is
+every timing figure of the top, because it rests on the slice's views.
 
 Levels
 ------
@@ -35,22 +38,28 @@ shared-memory row.
      - Instances
      - Signal layers
      - Cells (estimate)
+     - Cells (synthesized)
      - Macros
    * - slice
      - ``smf_slice``
      - ``u_slice0`` to ``u_slice7``
      - M1 to M5
      - 22,000
+     - 14,022
      - 4 ``fakeram_256x128``, 4 ``fakeregfile_128x64``
    * - top
      - ``smf_top``
      - 1
      - M1 to M7, power on M8 and M9
      - 20,000 of its own
+     - 17,178 of its own
      - the eight slices
 
-The eight slices are instantiated one by one, so that scripts find them by
-their plain names. The whole feeder has about 196,000 cells and 64 SRAMs.
+The synthesized counts are those of ``make slice-synth`` and
+``make top-synth``. The eight slices are instantiated one by one, so that
+scripts find them by their plain names. The whole feeder was estimated at
+about 196,000 cells and synthesizes to 129,354, with 64 SRAMs. Placement adds
+many more cells than estimated (see `Cell counts`_).
 
 Units
 -----
@@ -76,16 +85,18 @@ Units
      - control strip, west edge
    * - ``u_walker``
      - row walker, step issue and step-queue credits
-     - control strip
+     - control strip, step registers in the channel west of ``u_slice4``
    * - ``u_barriers``
      - 16 barriers with one shared landing update
      - control strip
    * - ``u_fill``
      - fill port register, fill-queue credits, fill command broadcast
-     - control strip, north-west corner
+     - control strip, north-west corner, command registers in the channel
+       west of ``u_slice3``
    * - ``u_port_a``, ``u_port_b``
      - operand port control, credit counters, staging pops
-     - control strip, south-west corner
+     - control strip, south-west corner, pop registers in the channel west
+       of ``u_slice4``
    * - ``u_tap0`` to ``u_tap7``
      - crossbar select and destination registers for one slice
      - channel west of the slice (``u_tap0`` in the east part of the control
@@ -104,7 +115,8 @@ Units
    * - ``u_step_queue_a``, ``u_step_queue_b``
      - 6 steps each
    * - ``u_arbiter``
-     - grants A, B and the fill on the four banks
+     - grants A, B and the fill on the four banks, and holds an operand's
+       step after a transposed block
    * - ``u_address``
      - bank row of this slice from the step, ``slice_id`` and the mode
    * - ``u_bank0`` to ``u_bank3``
@@ -120,8 +132,16 @@ Units
 The read register (A and B, 128 bits each, with the crossbar mask and valid)
 and the output register (128 bits per operand) belong to the slice module
 itself. Clock gates and synchronizers sit behind ``smf_clock_gate`` and
-``smf_sync``. ``TRANSPOSE_SETS`` is 2. The accepted range is 1 to 3, and the
-slice width below is derived for each value.
+``smf_sync``.
+
+``TRANSPOSE_SETS`` is 3, of the accepted range of 1 to 3. With 2 or 3 sets a
+transposed stream runs at full rate, so the choice was made on size. A trial
+synthesis of the slice for each value, with the slow-corner libraries and
+without the flow's scan and cell restrictions, gave 8,820 cells for 1 set,
+12,273 for 2 and 15,663 for 3. The slice came out well below its 22,000-cell
+estimate at every value, and 3 sets came nearest to it. The slice is still
+smaller than estimated, and nothing was added to make up the difference. The
+outline follows from the synthesized area (see `Slice outline`_).
 
 Data flow
 ---------
@@ -143,7 +163,10 @@ Crossbar
    s XOR m. Each slice drives its read register (A and B, with m and a valid)
    onto the strip, and ``u_tap<s>`` selects source s XOR m for each operand
    and registers it beside ``u_slice<s>``. The select travels with the data,
-   so a tap needs no state of its own.
+   so a tap needs no state of its own. Every slice carries the same m and
+   valid, so each tap takes them from the slice just west of it, and
+   ``u_tap0``, which has none, from ``u_slice0``. The select then never
+   crosses the length of the strip.
 
 Transposition
    A transposed tile is read in eight blocks of eight steps. In step (q, t)
@@ -161,12 +184,24 @@ Staging
    registers, so each slice drives its own 128 bits of ``opa_data`` and
    ``opb_data`` straight to the south edge.
 
+A transposed block drains into staging in the 8 cycles after its last row.
+The walker leaves 8 idle cycles on an operand after such a block when its
+next tile is untransposed, and after every block with 1 set. It counts them
+from issue, and bank collisions can delay the block's last grants until that
+gap has closed. ``u_arbiter`` therefore holds an operand's next step for the
+8 cycles after it grants the last step of a transposed block, when that step
+is untransposed, or whatever it is with 1 set. A held step does not ask for
+its bank. The hold is specified under bank arbitration in :doc:`interface`.
+
 The slices keep in lockstep because they receive identical commands and hold
 identical state. Every input of ``u_arbiter`` is the same in every slice. The
 fill takes its bank in every slice whatever that slice's mask bit, and
 ``u_address`` is the only unit that uses ``slice_id``. The top therefore reads
-step pops, fill pops and staging writes from ``u_slice0`` alone, and the
-testbench asserts in every cycle that all eight slices report the same.
+step pops, fill pops and staging writes from ``u_slice0`` alone. Assertions in
+``smf_top`` check in every cycle that all eight slices report the same grants
+and staging writes and drive the same read valids and masks. They are RTL
+assertions, because the testbench drives and reads only the ports, and they
+are disabled while ``core_rst_n`` or the registered reset is low.
 
 Pipeline
 --------
@@ -182,7 +217,7 @@ below adds where each stage sits.
      - Where
    * - C0
      - ``u_walker`` issues the step
-     - control strip
+     - step registers in the channel west of ``u_slice4``
    * - C1
      - step crosses the strip into the step queues
      - slice, west edge
@@ -204,10 +239,10 @@ below adds where each stage sits.
 
 Issue to staging write takes 6 cycles, against a limit of 7 in the
 specification. The spare cycle is kept for a second crossbar register. The
-crossbar estimate below leaves about 190 ps of slack, so the spare is not used. If the
-placed top shows otherwise, adding the register moves the staging write to C6
-and every later cycle in :doc:`interface` by one, so it is an interface
-change.
+crossbar was estimated with about 190 ps of slack, and the placed top misses
+it by 5.4 ps, 12.4 ps after its clock tree (see `Measured paths`_). The spare
+cycle is still unused. Adding the register moves the staging write to C6 and
+every later cycle in :doc:`interface` by one, so it is an interface change.
 
 Queues and credits
 ------------------
@@ -294,15 +329,51 @@ registers in the channels see the same arrival. The crossbar and the
 ``xbar_*_data`` inputs are the paths that depend on this balance. The APB
 clock feeds only ``u_apb`` and its side of the crossing.
 
+The slice view gives its insertion as a range, 205 to 282 ps at SS, from its
+earliest to its latest internal clock pin, and the tree builder balances the
+slice clock pins by about the middle of it. With ideal clocks the timer takes
+the late value off every launch from a slice and the early value off every
+capture in one, which favours both kinds of path by up to 77 ps. Before the
+tree is built, the flow therefore gives the top's own registers an early
+latency of -38.5 ps and a late latency of +38.5 ps, so that paths out of the
+slices and into them are timed as the built tree will time them.
+
+The slice's own tree is built for a skew of 25 ps and a slew of 65 ps at SS.
+The SRAM clock pins get a buffer of their own, fed one level above the
+nearest leaf, because hung on a leaf they loaded it with up to 60 um of wire
+and made its registers 120 ps late. The slice's timing sign-off at commit
+``aa1f144`` measured the tree on the routed slice:
+
+.. list-table:: Slice clock tree
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Limit
+   * - mean arrival at the registers, SS
+     - 255 ps
+     -
+   * - skew, SS
+     - 34 ps
+     -
+   * - port registers from their mean arrival, SS
+     - 25.6 ps
+     - 47.2 ps
+   * - clock slew, TT
+     - 41.4 ps
+     - 60 ps
+
 ``u_reset`` releases each reset through a two-flop synchronizer in its own
 domain. The core synchronizer output is registered once more in one stage.
 That stage holds one register for the top's logic and one per slice, and the
 register of ``u_slice<s>`` sits in the channel west of it, where it also
-resets ``u_tap<s>``. Every flop behind these registers uses a synchronous
-reset, because no ASAP7 scan flop has an asynchronous one. The synchronizer
-flops are the only flops with an asynchronous reset. They are not scan flops
-and stay out of the chains. What each reset does at the ports, and the first
-cycle after it, is specified in :doc:`interface`.
+resets ``u_tap<s>``. The top's own register gates ``desc_ready`` and
+``fill_ready``, so it is fenced at the west edge beside ``core_rst_n``. Every
+flop behind these registers uses a synchronous reset, because no ASAP7 scan
+flop has an asynchronous one. The synchronizer flops are the only flops with
+an asynchronous reset. They are not scan flops and stay out of the chains.
+What each reset does at the ports, and the first cycle after it, is specified
+in :doc:`interface`.
 
 Floorplan
 ---------
@@ -316,43 +387,53 @@ Slice outline
 ~~~~~~~~~~~~~
 
 The slice outline is 203.04 um high, the height of the strip. Its core is
-inset by 2.16 um on every side and holds 736 rows (198.72 um), a count at
-which the banks sit flush with its north edge with their pins on the M4
-tracks. The core width follows from the specification's 46% utilization::
+inset by 2.16 um on every side and holds 736 rows (198.72 um). The core width
+follows from the specification's 46% utilization::
 
    core width = (SRAM area + cell area) / (0.46 x core height)
 
 The core width is rounded up to a multiple of 0.432 um, and the outline adds
-the two insets.
+the two insets. The floorplan script derives the width this way from the
+synthesized netlist, with every flop counted at the size of the scan flop
+that replaces it after the floorplan.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Area (um2)
+     - Estimate, 2 sets (um2)
+     - Synthesized, 3 sets (um2)
    * - 4 banks, 16.72 x 84 um
+     - 5,617.9
      - 5,617.9
    * - 4 staging macros, 8.36 x 33.6 um
      - 1,123.6
-   * - SRAM area
-     - 6,741.5
-   * - cells, 22,000 (estimate)
-     - 3,520
+     - 1,123.6
+   * - cells
+     - 3,520 (22,000 cells)
+     - 3,707.1 (14,022 cells)
    * - total
      - 10,261.5
+     - 10,448.6
+   * - core width
+     - 112.32 um
+     - 114.48 um
+   * - outline
+     - 116.64 x 203.04 um
+     - 118.8 x 203.04 um
 
-The cell area estimate counts about 5,900 flops per slice (4,096 in the
+The cell area estimate counts about 5,900 flops per slice (4,096 in two
 transpose sets, 840 in the fill queue, 336 in the step queues, 512 in the
 read and output registers and about 100 in control) at the 0.36 um2 of a
-scan flop, and about 16,100 other cells at 0.085 um2. Flops count at their
-scan size because the scan flops replace them after the floorplan.
-
-With these figures the core width is 10,261.5 / (0.46 x 198.72) = 112.26 um,
-rounded up to 112.32 um, and the outline is 116.64 x 203.04 um (estimate).
-Once the slice is synthesized, put its cell area into the same formula. The
-floorplan script derives the width this way from the synthesized netlist.
-Tap and end cells, about 200 um2 at one tap every 25 um of row, are not in
-the formula and raise the utilization that sign-off reports by about 0.9%.
+scan flop, and about 16,100 other cells at 0.085 um2. With 3 sets the slice
+synthesizes (``make slice-synth``) to 8,254 registers and 5,768 other cells.
+The estimate gave a core width of 10,261.5 / (0.46 x 198.72) = 112.26 um,
+rounded up to 112.32 um. The synthesized slice gives 10,448.6 / (0.46 x
+198.72) = 114.30 um, rounded up to 114.48 um, and the floorplan reports
+45.9%. Tap and end cells, hold buffers
+and repair raise the utilization after the floorplan. The floorplan check
+(``make slice-floorplan-check``) gives 47.0% at placement, within its two
+points, and sign-off gives 50.3% on the routed slice.
 
 .. list-table:: Width for each value of the sizing parameter (estimate)
    :header-rows: 1
@@ -375,20 +456,82 @@ the formula and raise the utilization that sign-off reports by about 0.9%.
      - 126.576
 
 Each step of the parameter adds or removes one set per operand, which is
-2,048 scan flops with their column muxes, about 880 um2.
+2,048 scan flops with their column muxes, about 880 um2. The built slice with
+3 sets is 7.8 um narrower than this table's estimate for 3 sets, because its
+other cells came out below the estimate.
 
-Inside the slice the macros sit in two bands. The four banks line the north
-edge as two mirrored pairs, ``u_bank0`` (MY) facing ``u_bank1`` (R0) and
-``u_bank2`` (MY) facing ``u_bank3`` (R0), with a logic channel between the two
-banks of each pair. The macros' pins are on M4 on their west edge in R0, so
-only R0 and MY are used. The fill queue and the bank input muxes sit in these
-two channels, and the ``fill_data`` pins are on the north edge above them. The
-staging macros line the south edge in two mirrored pairs, ``u_stage_a`` and
-``u_stage_b``, with each operand's output register between the two macros of
-its pair and the ``opa_data`` and ``opb_data`` pins below. The middle band,
-about 77 um high, holds the step queues, ``u_arbiter`` and ``u_address`` near
-the west edge, the transpose sets in the middle and the read registers near
-the east edge. Every macro keeps a 2 um halo.
+Inside the slice the macros sit in two bands. The four banks sit below the
+north edge as two mirrored pairs, ``u_bank0`` (MY) facing ``u_bank1`` (R0)
+and ``u_bank2`` (MY) facing ``u_bank3`` (R0), with a logic channel of about
+23.5 um between the two banks of each pair. The macros' pins are on M4 on
+their west edge in R0, so only R0 and MY are used. The fill queue and the
+bank input muxes sit in these two channels, and ``fill_data`` is split over
+them, bits 0 to 63 above the west channel and 64 to 127 above the east one.
+The staging macros line the south edge in two mirrored pairs, ``u_stage_a``
+at the west end and ``u_stage_b`` at the east end, each with its operand's
+output register in a channel of 19.44 um between its two macros and its 128
+``opa_data`` or ``opb_data`` pins below that channel. The middle band, 74.4 um
+high, holds the step queues, ``u_arbiter`` and ``u_address`` near the west
+edge, the transpose sets in the middle and the read registers near the east
+edge. Every macro keeps a 2 um halo.
+
+.. list-table:: Slice macros in the final layout (commit ``aa1f144``)
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - x (um)
+     - y (um)
+   * - ``u_bank0``
+     - MY
+     - 2.160 to 18.880
+     - 110.16 to 194.16
+   * - ``u_bank1``
+     - R0
+     - 42.336 to 59.056
+     - 110.16 to 194.16
+   * - ``u_bank2``
+     - MY
+     - 59.184 to 75.904
+     - 110.16 to 194.16
+   * - ``u_bank3``
+     - R0
+     - 99.792 to 116.512
+     - 110.16 to 194.16
+   * - ``u_stage_a`` high, low
+     - MY, R0
+     - 2.160 to 10.520, 30.078 to 38.438
+     - 2.16 to 35.76
+   * - ``u_stage_b`` high, low
+     - MY, R0
+     - 80.352 to 88.712, 108.270 to 116.630
+     - 2.16 to 35.76
+
+The first plan put the banks flush with the core's north edge, the fill data
+along the whole north edge and the operand pins along the whole south edge.
+The slice's first run with three sets showed why this fails (run record
+*Slice with three transpose sets*). Every bank takes the fill data, and with
+the banks facing two channels the fill data crosses the two inner banks.
+Pins over a macro can only be reached along the 2.16 um strip between the
+macro and the die edge. Global route overflowed by 1,774 tracks there, and
+setup missed by 65.5 ps on the bank write data. The slice as built differs
+from the first plan in these points:
+
+- The banks sit 6.72 um below the core's north edge (6.48 um asked, on the
+  2.16 um macro grid), with rows above them that carry the fill data between
+  the two channels.
+- ``fill_data`` is split over the two bank channels, and each operand's pins
+  sit below the channel of its staging pair, which is 19.44 um wide for its
+  128 pins.
+- Macros sit on a 0.432 um grid in x. The two inner banks keep two sites
+  apart, because at 20 nm the router left an M4 spacing fault between their
+  backs. The R0 staging macros sit five sites east of the grid, because the
+  router left spacing faults and shorts at their pins where the pin edge fell
+  on other offsets against the M5 pitch.
+- The global-route adjustment of the slice's layers is 0.15 instead of the
+  stock 0.25, which cleared the last overflowing gcells at the foot of the
+  bank channels. Global route still ended with 3 tracks of overflow, and
+  detailed routing, started with timing met, finished with no violation.
 
 .. list-table:: Slice pins
    :header-rows: 1
@@ -396,18 +539,24 @@ the east edge. Every macro keeps a 2 um halo.
    * - Edge
      - Pins
    * - north
-     - ``fill_data``
+     - ``fill_data``, above the two bank channels
    * - south
-     - ``opa_data``, ``opb_data``
+     - ``opa_data`` below the ``u_stage_a`` channel, ``opb_data`` below the
+       ``u_stage_b`` channel
    * - west
      - ``clk``, ``rst_n``, ``slice_id``, test pins, ``fill_cmd_*``,
        ``step_a_*``, ``step_b_*``, ``pop_*``, ``xbar_a_data``, ``xbar_b_data``
    * - east
      - ``rd_a_*``, ``rd_b_*``, the five reports
 
-Bit i of ``rd_a_data`` on the east edge and bit i of ``xbar_a_data`` on the
-west edge sit at the same height, and so do the B bits. The east and west pins
-avoid the eight power drop rows described below.
+East and west pins stay in the middle band on M4. Bit i of ``rd_a_data`` on
+the east edge and bit i of ``xbar_a_data`` on the west edge sit at the same
+height, and so do the B bits, as 256 pairs spread over the band's M4 tracks
+with A and B alternating. The east and west pins also keep 0.5 um clear of
+eight rows at a 25.38 um pitch from 12.69 um, which were the planned power
+drop rows. The top as built drops its supplies at other rows (see
+`Power grid as built`_), so these keep-outs are no longer needed but do no
+harm.
 
 Die outline
 ~~~~~~~~~~~
@@ -415,9 +564,10 @@ Die outline
 From west to east the die holds the control strip, the eight slices with a
 channel between neighbouring slices, and a narrow east strip where the
 read-data pins of ``u_slice7`` turn onto M6. Rows of standard cells run along
-the north and south edges, next to the pins, and hold the port buffers. The
-slices sit between these edge rows, which run right up to them, so all 12
-rows of each edge stay available.
+the north and south edges, next to the pins, and hold the port buffers in
+their outer six rows. The slices sit between these edge rows, which run right
+up to them, so all 12 rows of each edge stay available. The table gives the
+outline as the floorplan script derives it from the 118.8 um slice.
 
 .. list-table::
    :header-rows: 1
@@ -428,21 +578,21 @@ rows of each edge stay available.
    * - core inset, west and east
      -
      - 0.864
-   * - control strip with ``u_tap0`` in its east 10.8 um
+   * - control strip with ``u_tap0`` in its east 6.48 um
      - 0.864 to 21.168
      - 20.304
    * - ``u_slice<s>``
-     - from 21.168 + 128.304 s
-     - 116.64
+     - from 21.168 + 130.464 s
+     - 118.8
    * - channel, 7 times
      -
      - 11.664
    * - east strip
-     - 1,035.936 to 1,041.984
+     - 1,053.216 to 1,059.264
      - 6.048
    * - die width
      -
-     - 1,042.848
+     - 1,060.128
    * - core inset, south and north
      -
      - 1.08
@@ -460,22 +610,35 @@ rows of each edge stay available.
      - 211.68
 
 The slice pitch is the slice width plus the 12 um channel limit, rounded down
-to 0.432 um, so the channels are 11.664 um. The die is 1,042.848 x 211.68 um,
-0.2208 mm2, with an aspect of 4.9 to 1 (estimate, from the slice width
-above). Every slice is placed in orientation R0.
+to 0.432 um, so the channels are 11.664 um. The die is 1,060.128 x 211.68 um,
+0.2244 mm2, with an aspect of 5.0 to 1. Every slice is placed in orientation
+R0.
 
-The channel west of ``u_slice<s>`` holds ``u_tap<s>``, the reset register of
-that slice, the joins of its four scan chains and the crossbar repeaters. A
-tap holds 256 destination flops and 256 8:1 muxes in about 240 um2, and the
-repeaters of one channel take about 270 um2, so the channel's 2,368 um2 are
-about a fifth full (estimate). The control units take about 1,200 um2 of
-cells in the 1,990 um2 of the control strip west of ``u_tap0``, so that part
-is about 60% full (estimate).
+The channel west of ``u_slice<s>`` holds ``u_tap<s>``, fenced into the 6.48 um
+next to the slice, the reset register of that slice, the joins of its four
+scan chains and the crossbar repeaters. The first plan estimated a tap at
+about 240 um2 and the repeaters of one channel at about 270 um2, so that a
+channel would be about a fifth full, and the control units at about 1,200 um2
+in the control strip. The placed top holds far more repeaters than that (see
+`Cell counts`_). The strip utilization check (``make strip-utilization``)
+gives 90.5% at placement for the top's cells and the slices over the top's
+core, against 90% within two points.
+
+The step registers of the walker and the pop registers of the operand ports
+drive all eight slices. They are fenced into a box 2.16 um wide in the free
+part of the channel west of ``u_slice4``, beside the middle third of the
+slice's west edge where the command pins are, so that no slice is more than
+about 530 um from them. The fill command registers have the same kind of box
+one channel further west, because their inputs come from the fill pins at
+the west end within the fill port's budget. In the first placement these
+registers stayed in the control strip, and the walker broadcast to
+``u_slice7`` missed by 338 ps (run record *Top placement without buffering
+in global placement*).
 
 The edge rows hold the buffer of every port except the two clocks, 3,289 in
 all. Each ``fill_data`` and operand data buffer sits above or below its own
 slice, within a few microns of its pin. Below one slice the south edge rows
-have 378 um2, and its 256 operand buffers of about 0.1 um2 each take less than
+have 385 um2, and its 256 operand buffers of about 0.1 um2 each take less than
 a tenth of it.
 
 M6 track budget
@@ -493,7 +656,11 @@ which must reach ``u_tap0`` to ``u_tap<k>``, and eastward by every source j
 below k, which must reach ``u_tap<k+1>`` to ``u_tap7``. Each source bit is one
 net with repeaters, so it crosses a cut once. For cuts 0 to 6 that is all
 eight sources, 8 x 2 x 128 = 2,048 data bits plus 8 x 2 x 4 = 64 mask and
-valid bits. Over ``u_slice7`` only its own source crosses, westward.
+valid bits. Over ``u_slice7`` only its own source crosses, westward. The
+estimate below was made while every tap took its select from ``u_slice0``.
+Since each tap takes it from its western neighbour, only the 8 select bits
+of ``u_tap0`` cross a cut, over ``u_slice0``, and the other 56 bits of each
+cut are freed.
 
 The other nets run from the control strip to the slices' west pins, so they
 cross the cuts of the slices west of their target.
@@ -526,11 +693,11 @@ cross the cuts of the slices west of their target.
      - 5
      - 0
 
-The power drops come down to the slices' M5 pins at eight fixed rows per
-slice, one every 25.38 um. Each row holds a VDD and a VSS stack, and each
-stack lands on an M6 pad 0.288 um high, which with its spacing blocks 6
-tracks. Because the stacks repeat along the whole row, the blocked tracks are
-lost over the whole slice, 12 per drop row and 96 per cut.
+The plan brought the power down to the slices' M5 pins at eight fixed rows per
+slice, one every 25.38 um. Each row held a VDD and a VSS stack, each landing
+on an M6 pad 0.288 um high, which with its spacing blocks 6 tracks. Because
+the stacks repeat along the whole row, the blocked tracks are lost over the
+whole slice, 12 per drop row and 96 per cut.
 
 .. list-table:: M6 demand per cut (estimate)
    :header-rows: 1
@@ -610,19 +777,71 @@ lost over the whole slice, 12 per drop row and 96 per cut.
 
 Capacity here is the 3,076 tracks left after the power drops, reduced by the
 adjustment. At the stock 0.25 the global router would see cuts 0 to 6 nearly
-full, although the bus is straight and runs on assigned tracks. The top
-therefore lowers the M6 adjustment to 0.10 over the slices only, which puts
-every cut near 80%. That is below the 85% at which the slice would have to
-leave M4 corridors in its abstract, so the slice leaves none. The top's first
-global route decides this, and its congestion report is compared with this
-table.
+full. The top therefore lowers the M6 adjustment to 0.10 over the slices
+only, which puts every cut near 80%. That is below the 85% at which the slice
+would have to leave M4 corridors in its abstract, so the slice leaves none.
 
-The bus is laid out from the pin plan. Bit i of the eight sources runs on
-eight adjacent tracks at the height of pin i, so each tap selects among eight
-neighbouring wires and its register drives the slice pin at the same height.
-The 264 groups of eight, with the other nets on the spare tracks between
-them, fill the 3,076 tracks between the drop rows at a pitch of about 11.6
-tracks per group.
+The budget script (``make top-m6-budget``) counts the nets that cross each
+cut in the placed top, and the drops that the grid as built puts on M6. The
+grid drops into the slices only under its five M8 rows (see
+`Power grid as built`_), which block 70 tracks per cut instead of 96, so
+2,791 tracks are usable at 0.10. The flow does not assign tracks to the bus,
+and the repeated nets are placed and routed like any other.
+
+.. list-table:: M6 per cut at placement, after timing repair
+   :header-rows: 1
+
+   * - Cut over
+     - Nets crossing
+     - Used of 2,791
+     - Estimate at 0.10
+   * - ``u_slice0``
+     - 2,240
+     - 80.3%
+     - 80.5%
+   * - ``u_slice1``
+     - 2,235
+     - 80.1%
+     - 80.2%
+   * - ``u_slice2``
+     - 2,252
+     - 80.7%
+     - 80.1%
+   * - ``u_slice3``
+     - 2,220
+     - 79.5%
+     - 80.0%
+   * - ``u_slice4``
+     - 2,150
+     - 77.0%
+     - 79.9%
+   * - ``u_slice5``
+     - 2,146
+     - 76.9%
+     - 79.8%
+   * - ``u_slice6``
+     - 2,168
+     - 77.7%
+     - 79.7%
+   * - ``u_slice7``
+     - 256
+     - 9.2%
+     - 9.5%
+
+The worst cut uses 80.7% of its usable tracks, which passes the script's 85%
+bar. The first placement, with slew repair alone, gave 78.0%. With buffering
+inside global placement every crossbar bit grew into a tree of repeaters
+whose branches crossed the same cut, and the worst cut reached 108.2%, so the
+flow keeps buffering out of global placement (run record *Top placement
+without buffering in global placement*).
+
+The first global route of the top (``make top-grt``, on the placement of the
+table) failed with congestion. It ended with 573,184 tracks of overflow, of
+which 432,061 were on M6, with M6 at 81.6% of its resources over the whole
+die. The router found the channel between ``u_slice2`` and ``u_slice3``
+short, with 4,369 nets to cross it over 3,986 tracks. The per-cut
+count at placement therefore does not show whether the top can be routed,
+and the M6 budget stays open until a global route of the top completes.
 
 Power
 -----
@@ -659,6 +878,36 @@ macros, 10.6 in its clock, 7.3 in its logic) and the top's own cells about
 62 mW, most of it in the crossbar wires. At 0.7 V a slice draws 71 mA and the
 whole feeder about 660 mA.
 
+The slice's power sign-off at commit ``aa1f144`` takes its activity from the
+bench's ``+test=workload`` run, in which the feeder delivers 2.00 operand rows
+and 1.00 fill row per cycle, and computes the routed slice at TT.
+
+.. list-table:: Slice power at TT (estimate, SRAM power as stated)
+   :header-rows: 1
+
+   * - Part
+     - Estimate (mW)
+     - Sign-off (mW)
+   * - macros
+     - 32
+     - 67.6
+   * - clock network
+     - 10.6
+     - 1.1
+   * - flops and logic
+     - 7.3
+     - 6.2
+   * - total
+     - 50
+     - 74.9
+
+The check counts each macro twice over. It takes the power of the macros'
+Liberty views on the workload's activity, 35.6 mW for the eight, and adds
+the specification's 6 and 2 mW per macro, 32 mW, on top. With the
+specification's figures alone a slice takes 39.3 mW. The cells take
+7.3 mW, against 17.9 mW estimated, because the clock part came out at a tenth
+of its estimate. The top's power has not been analysed.
+
 Static IR drop
 ~~~~~~~~~~~~~~
 
@@ -669,7 +918,7 @@ pins to its cells and macro pins. Its sign-off check feeds those pins along
 their whole length, so the drop along the pins between the top's drop rows
 falls in the top's share.
 
-.. list-table:: Power grid
+.. list-table:: Power grid as planned
    :header-rows: 1
 
    * - Level
@@ -698,10 +947,11 @@ falls in the top's share.
      - M1, M2, M5
      - rails and stripes in the channels, the control strip and the edge rows
 
-The top's supplies are fed at bump points on the M9 straps, one VDD and one
-VSS point in every 40 x 40 um of the die, 130 points per net. The estimates
-below take the platform's resistance for M5 (0.46 ohm per square), 0.4 ohm per
-square for M8 and M9, and the via resistances of the platform's RC settings.
+The plan fed the top's supplies at bump points on the M9 straps, one VDD and
+one VSS point in every 40 x 40 um of the die, 130 points per net. The
+estimates below take the platform's resistance for M5 (0.46 ohm per square),
+0.4 ohm per square for M8 and M9, and the via resistances of the platform's
+RC settings.
 
 The M8 and M9 straps form a mesh of about 4.5 ohm per square. For a uniformly
 loaded mesh fed at points, the worst drop is about
@@ -716,24 +966,74 @@ rest of the top's share.
    :header-rows: 1
 
    * - Path
-     - mV
+     - Planned grid (mV)
+     - Grid as built (mV)
    * - M8 and M9 mesh from the bump points
      - 6.6
-   * - stack into a slice, 0.34 mA through 1.76 ohm
+     - 15.5
+   * - stack into a slice, planned 0.34 mA through 1.76 ohm
      - 0.6
+     - not estimated
    * - slice M5 pin between two drop rows, over a bank
      - 3.4
-   * - top share
+     - 8.4
+   * - top share, 17.5 mV
      - 10.6 (1.5%)
+     - above 23.9 (3.4%)
    * - inside the slice, rails and vias to the cells and macro pins
      - under 0.5 (0.07%)
+     - 3.13 (0.447%) measured
 
-A slice's 71 mA is spread over 208 stacks per net (8 drop rows of 26). The
-drop along the slice's M5 pins is highest over the banks, whose current
+A slice's 71 mA was to be spread over 208 stacks per net (8 drop rows of 26).
+The drop along the slice's M5 pins is highest over the banks, whose current
 density is about twice the slice's average. It grows with the square of the
 drop-row spacing, and with the banks along the north edge the last drop row
 must lie within about 13 um of that edge. With fewer drop rows or narrower
 stripes this part alone would use up the top's share.
+
+The slice's IR sign-off at commit ``aa1f144`` gives 0.447% on VSS (3.13 mV)
+and 0.255% on VDD (1.79 mV), against 0.5%, with the worst point at the
+macros' clock buffer near ``u_stage_b``. It uses the 74.9 mW of the power
+check, so it carries the macros' power twice over, and it rests on their
+stated power, so it is an estimate. The drop inside the slice came out more
+than six times the estimate and leaves 0.05 points of margin.
+
+Power grid as built
+~~~~~~~~~~~~~~~~~~~
+
+The slice's grid is built as planned, except that its M5 stripes are
+0.312 um wide, because 0.288 um is not a legal M5 width. The top's grid
+differs from the plan:
+
+.. list-table:: Top power grid as built
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+   * - bumps
+     - a checkerboard of VDD and VSS on a 40 um pitch, 27 columns by 5 rows,
+       68 VDD and 67 VSS points, each feeding its M9 strap at three points
+   * - M9
+     - a VDD and a VSS strap 2.0 um wide every 20 um, with a pair centred
+       under each bump column
+   * - M8
+     - under each of the five bump rows, two pairs of straps 2.0 um wide at
+       1.5 um spacing, and a pair 0.6 um wide in each band of edge rows
+   * - M5 to M8 into the slices
+     - stacks only where an M8 row crosses a slice stripe, with at most two
+       rows of cuts, so that each blocks few M6 tracks
+   * - M1, M2, M5
+     - rails, and M5 stripes 0.12 um wide at a 2.16 um pitch, in the
+       channels, the control strip and the edge rows
+
+The drop rows into the slices are therefore the five M8 rows, 40 um apart,
+and the last one ends about 15 um below the slices' north edge. On the
+plan's own estimates, the checkerboard gives 15.5 mV in the mesh and the
+40 um spacing about 8.4 mV along the slices' M5 pins, 3.4 mV scaled by
+(40 / 25.38)\ :sup:`2`, with the mesh resistance of the plan. Together they
+exceed the top's 17.5 mV share before the stacks are counted. The top's IR
+drop has not been analysed, so this is the first figure its sign-off must
+settle.
 
 Timing budgets
 --------------
@@ -809,7 +1109,10 @@ Ports of the slice
 The slice is closed alone with these budgets, counted from its own mean clock
 arrival. Each is at least the estimate of what the top's path around it
 takes, and where the estimate leaves room the budget keeps it as margin. The
-minimum external delay is 0 on every pin.
+minimum external delay is 0 on every pin. The slice's constraints and its
+sign-off configuration apply the table as it stands. ``slice_id``, which the
+table leaves out, gets 100 ps, because it is tied to a constant at the top
+through a tie cell and a buffer.
 
 .. list-table::
    :header-rows: 1
@@ -848,7 +1151,35 @@ The ``xbar_*_data`` inputs reach the staging macros with little delay, and
 those macros need 55 ps of hold. The slice's flow must add hold buffers there
 for the fast corner. The crossbar spans both levels, so it is also timed flat,
 from the read register in the slice to the destination register in the
-channel.
+channel. Flat timing needs the routed top and has not been run.
+
+The slice's timing sign-off at commit ``aa1f144`` on the routed slice with
+extracted parasitics, in both modes at SS, TT and FF, gives these worst
+slacks against the budgets:
+
+.. list-table:: Slice slacks (estimate, SRAM timing typical-only)
+   :header-rows: 1
+
+   * - Check
+     - Slack (ps)
+     - Path
+   * - setup, SS
+     - +33.7
+     - ``pop_a_valid`` to the read enable of a ``u_stage_a`` macro
+   * - output setup, SS
+     - +99.0
+     - read register to ``rd_a_data``
+   * - hold, SS
+     - +10.0
+     - ``xbar_b_data`` to a transpose row
+   * - hold, FF
+     - +2.1
+     - scan link between two transpose rows
+
+The hold margins are held by about 6,570 hold buffers, most of them on the
+``xbar_*_data`` inputs, which have a minimum input delay of 0 and feed 24
+gated transpose rows each, and on scan links between gated and free clock
+branches.
 
 Internal paths
 ~~~~~~~~~~~~~~
@@ -940,8 +1271,62 @@ cycle. The estimate takes the three steps in series.
      - 628
 
 ECO 1 adds about 40 ps to the grant in C2 and leaves that path with over
-500 ps of slack. The barrier update and the crossbar, the two timing risks of
-the design, both fit in one cycle.
+500 ps of slack. On these estimates the barrier update and the crossbar, the
+two timing risks of the design, both fit in one cycle.
+
+Measured paths
+~~~~~~~~~~~~~~
+
+The top has been placed (``make top-report``) and taken through its clock
+tree (``make top-cts``). Both stages time on estimated wires and on the
+slice's views, so their slacks are estimates. At placement the clocks are
+ideal, with the latency described under clocks, and after the tree they are
+propagated.
+
+.. list-table:: Top paths at the slow corner
+   :header-rows: 1
+
+   * - Path
+     - Estimate (ps)
+     - Placement (ps)
+     - Clock tree (ps)
+   * - crossbar, ``u_slice7`` to ``u_tap0``
+     - +187
+     - -5.4
+     - -12.4
+   * - walker broadcast to ``u_slice7``
+     - +255
+     - +60.4
+     - -4.8
+   * - fill command to ``u_slice7``
+     -
+     - +36.5
+     - +2.1
+   * - pop commands to ``u_slice7``
+     -
+     - +203.3
+     - +139.1
+   * - barrier update
+     - +496
+     - +46.2
+     - +115.9
+   * - worst setup, whole top
+     -
+     - -19.9 (total -148.6)
+     - -21.9 (total -1,342.9)
+   * - worst hold, fast corner
+     -
+     - not repaired before the tree
+     - +6.4
+
+The crossbar estimate missed by about 190 ps. In the placement report the
+data leaves the slice pin 115 ps after the clock edge and takes 650 ps of
+repeated wire to ``u_tap0``, where 90 and 410 ps were estimated. The first
+placement, with slew repair alone, missed the crossbar by 503 ps and the
+walker broadcast by 338 ps (run record *Top placement without buffering in
+global placement*). Timing repair with large buffers and the fenced command
+registers brought both back (run record *Top placement timing*). The top is
+not yet routed, and its port budgets and flat timing have not been checked.
 
 Scan
 ----
@@ -952,15 +1337,24 @@ Scan
    * - Chain
      - Content
      - Flops (estimate)
+     - Flops (built)
    * - 0 to 7
      - ``u_slice<s>`` chains 0 to 3 in series
      - about 5,900
+     - 8,254 (2,064, 2,064, 2,063 and 2,063)
    * - 8
      - the top's ``core_clk`` flops
      - about 3,400
+     - 3,040
    * - 9
      - the top's ``apb_clk`` flops
      - about 100
+     - 54
+
+The slice's chains are those of its routed netlist, which the scan shift
+check (``make scan-shift LEVEL=slice``) passes with the traced lengths and
+polarities. The top's chains were traced in a netlist written from the
+placed top, and the top's final netlist has not been checked yet.
 
 All four scan pins of a slice are on its west edge. The top joins ``scan_out``
 of one slice chain to ``scan_in`` of the next in the channel west of the slice.
@@ -969,8 +1363,8 @@ lockup latch is needed. Chains never mix ``core_clk`` and
 ``apb_clk`` flops. The SRAMs and the reset synchronizer flops are not on a
 chain.
 
-Shift runs at 100 MHz on both clocks. The longest chain takes about 5,900
-cycles, 59 us per load. ``test_mode`` holds every ``smf_clock_gate`` open, and
+Shift runs at 100 MHz on both clocks. The longest chain takes 8,254 cycles,
+83 us per load. ``test_mode`` holds every ``smf_clock_gate`` open, and
 because the resets are synchronous, the scan multiplexer ignores them while
 ``scan_en`` is high.
 
@@ -981,27 +1375,43 @@ The synthesized count is compared with the estimate, and the run table keeps
 both the synthesized and the placed count of each level. Tap and filler cells
 are not counted.
 
-.. list-table:: Cell counts (estimate)
+.. list-table:: Cell counts
    :header-rows: 1
 
    * - Level
+     - Synthesized, estimate
      - Synthesized
-     - Added by placement
-     - Placed
+     - Placed, estimate
+     - Placed or routed
    * - ``smf_slice``
      - 22,000
-     - a few hundred hold and repair buffers, mostly at ``xbar_*_data``
+     - 14,022
      - about 22,500
+     - 24,132 routed
    * - ``smf_top``, own cells
      - 20,000
-     - 8,400 crossbar repeaters (4 per bit), 3,289 port buffers, a few hundred
-       repair buffers
+     - 17,178
      - about 32,000
+     - 44,376 placed, 49,542 after the clock tree
    * - whole feeder
      - 196,000
-     -
+     - 129,354
      - about 212,000
+     - about 242,600
 
-Of the top's 20,000 synthesized cells about 10,500 are in the taps (2,048
-destination flops and their muxes at about four cells per bit), and the rest
-are the control units.
+The counts come from ``make slice-synth``, the slice's layout sign-off at
+commit ``aa1f144``, ``make top-synth``, ``make top-report`` and
+``make top-cts``. The whole feeder counts eight routed slices and the top
+after its clock tree.
+
+The slice gains about 10,100 cells in layout. About 6,570 of them are hold
+buffers, most on the ``xbar_*_data`` inputs and on scan links, where the plan
+expected a few hundred. The rest are the clock tree (821 cells) and repair
+buffers.
+
+The top was estimated to add 8,400 crossbar repeaters, 3,289 port buffers and
+a few hundred repair buffers, and the design review put it at 25,600 to
+31,800 placed cells. It holds 26,675 buffers at placement, because the timing
+repair of the long nets uses far more than four repeaters per bit, and the
+placed count is well above the reviewed range. Of the top's 17,178
+synthesized cells, 3,098 are registers.
