@@ -3,7 +3,7 @@
 # placement, so the whole target takes about as long as the longest of them.
 
 SIGNOFF ?= signoff
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_OUT := build/signoff
 
 .PHONY: ci ci-model ci-function-slice ci-function-top ci-slice ci-slice-early ci-top-early
@@ -15,7 +15,8 @@ ci: ci-model ci-function-slice ci-function-top ci-slice ci-slice-early ci-top-ea
 ci-model:
 	$(PYTHON) model/smf_model.py --self-test
 
-# Function checks of each level: lock, design, bench and mutants
+# Function checks of each level: lock, design, bench, coverage (from RTL
+# freeze on) and mutants
 ci-function-slice:
 	$(SIGNOFF) run signoff/smf_slice.toml --only $(CI_CHECKS) --out $(CI_OUT)/ci.smf_slice.function
 

@@ -553,3 +553,16 @@ sources.VSS = [
   ["M9", 1012.564, 185.840],
   ["M9", 1012.564, 191.173],
 ]
+
+# Unread inputs
+# Only the six ERROR flags can be written over APB, and the descriptor word
+# has bits that neither TILE nor ARM uses; the interface document lists both.
+[[allow]]
+what = "unread_input"
+names = ["apb_wdata[6]", "apb_wdata[7]", "apb_wdata[8]", "apb_wdata[9]", "apb_wdata[1*]", "apb_wdata[2*]",
+         "apb_wdata[30]", "apb_wdata[31]",
+         "desc_data[26]", "desc_data[27]", "desc_data[28]", "desc_data[29]", "desc_data[30]", "desc_data[31]",
+         "desc_data[39]", "desc_data[43]", "desc_data[47]",
+         "desc_data[53]", "desc_data[54]", "desc_data[55]", "desc_data[56]", "desc_data[57]", "desc_data[58]",
+         "desc_data[59]"]
+reason = "the bits carry no field: APB writes only ERROR[5:0], and TILE and ARM leave these descriptor bits unused"

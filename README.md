@@ -11,60 +11,71 @@ SS 0.63 V 100 C, with 64 SRAMs.
 
 ![The routed slice: banks north, staging south](doc/images/smf_slice.png)
 
-The design is not signed off. The slice is routed to GDS and passes sign-off's
-timing and layout checks; the top is placed and misses setup.
+**The design is not signed off.** The slice passes its whole sign-off run
+(SIGNOFF PASS). The top is placed and has a clock tree, but its global route
+overflows on M6, so it has no routed database, GDS or sign-off verdict yet.
 
 ## Targets and results
 
 Each figure names the run and the commit that made it. The run records are in
-[runs/](runs/README.rst).
+[runs/](runs/README.rst), and [runs/signoff.csv](runs/signoff.csv) holds the
+slice's recorded sign-off figures.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput | 2 rows per cycle with fills landing | 2.00 operand rows and 1.00 fill row per cycle | bench `+test=workload` | `78fe094` |
-| Slice setup at SS, 943 ps | slack >= 0 | +33.7 ps (extracted) | sign-off timing, slice | `aa1f144` |
-| Slice hold at FF | slack >= 0 | +2.1 ps (extracted) | sign-off timing, slice | `aa1f144` |
-| Slice static IR drop | 0.5% (slice share of 3%) | 0.447% (estimate, SRAM power as stated) | sign-off ir, slice | `aa1f144` |
-| Slice utilization | 46% | 45.9% at the floorplan, 50.3% routed | floorplan check, sign-off placement | `aa1f144` |
-| Slice outline | height fixed by the strip | 118.8 x 203.04 um | slice flow | `aa1f144` |
-| Slice cells | 22,000 estimated | 14,022 synthesized, 24,132 routed | slice flow | `aa1f144` |
-| Top cells | 20,000 estimated | 17,170 synthesized, 46,718 placed | top flow, first placement | `aa1f144` |
-| Top setup at SS, placed | slack >= 0 at sign-off; -47 ps aimed at placement | -502.6 ps (crossbar, `u_slice7` to `u_tap0`) | [top first placement](runs/top_first_placement.rst) | `aa1f144` |
-| M6 over the slices | below 85% of usable tracks | 78.0% at the worst cut | `scripts/m6_budget.py` | `aa1f144` |
-| SLVT share | at most 28% | 0% (LVT only) | synthesis | `aa1f144` |
-| Slice function checks | sign-off lock, design, bench, coverage, mutants | all pass | `signoff run --only` on the slice | `78fe094` |
-
-Timing figures rest on the SRAMs' typical-only views with a 10% derate, so
-they are estimates.
+| Throughput | 2 rows per cycle with fills landing | 2.00 operand rows and 1.00 fill row per cycle | bench `+test=workload` | `d3ef6a7` |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | [slice sign-off](runs/slice_signoff.rst) | `d3ef6a7` |
+| Slice setup at SS, 943 ps | slack >= 0, 5% OCV, 28 ps uncertainty | +33.7 ps (extracted, estimate: typical-only SRAM views) | slice sign-off | `d3ef6a7` |
+| Slice hold at FF | slack >= 0, 8 ps uncertainty | +2.1 ps | slice sign-off | `d3ef6a7` |
+| Slice static IR drop | 0.5% (its share of 3%) | 0.447% (estimate) | slice sign-off | `d3ef6a7` |
+| Slice utilization | 46% | 45.9% at the floorplan, 50.3% routed | `make slice-floorplan-check`, slice sign-off | `d3ef6a7` |
+| Slice outline | height fixed by the strip | 118.8 x 203.04 um | `make slice-floorplan` | `d3ef6a7` |
+| Slice cells | 22,000 estimated | 14,014 synthesized, 24,132 routed | slice sign-off | `d3ef6a7` |
+| `TRANSPOSE_SETS` | 1 to 3, nearest the cell estimate | 3 (15,663 cells at first synthesis; 2 sets gave 12,273) | first synthesis | `875dc08` |
+| Top cells | 20,000 estimated | 17,355 synthesized, 44,376 placed | top placement | `fa41818` |
+| Top setup at SS, placed | slack >= 0 at sign-off | -19.9 ps placed, -21.9 ps after the clock tree | [top placement](runs/top_placement_timing.rst) | `fa41818` |
+| Top global route | no overflow | 634,086 tracks of overflow, 432,061 on M6 | [top route](runs/top_clock_tree_and_route.rst) | `fa41818` |
+| M6 over the slices | below 85% of usable tracks | 80.7% at the worst cut (crossing nets only) | `scripts/m6_budget.py` | `fa41818` |
+| SLVT share | at most 28% | 0% of 24,132 slice cells (LVT only) | `make slvt-share` | `d3ef6a7` |
+| Top IR drop, flat timing, scan shift of the top | 2.5%, slack >= 0, every chain | not run: the top is not routed | | |
 
 ## What is closed and what is open
+
+RTL freeze is at commit `41df7b9`. From then on an RTL change needs a reason
+from a report, a review or a failing test, and CI runs coverage.
 
 Closed:
 
 - the specification (doc/), the protocol models, the reference model, the RTL
-  of both levels and the testbench with nine runs;
-- the slice's flow from synthesis to GDS and hand-off views, with its timing
-  and layout sign-off checks passing.
+  of both levels and the testbench with nine runs (twelve entries with seeds);
+- the slice from RTL to GDS with its hand-off views, signed off;
+- the top's placement at -19.9 ps and its clock tree;
+- the project's own checks on the slice: scan shift through its four chains,
+  the four-state reset simulation, its SLVT share and utilization.
 
-Open:
+Open, with each miss in [signoff/pending](signoff/pending):
 
-- the top's timing at placement, and its clock tree, routing and GDS;
-- whole sign-off runs of both levels, the scan shift simulation, the
-  four-state reset simulation and flat timing across the hierarchy;
+- the top's global route (M6 congestion over the slices and in the channels),
+  and with it its routing, GDS, hand-off views and whole sign-off run;
+- flat timing and clock skew across the levels, and the scan shift of the top,
+  which need the routed top;
 - the two ECO revisions.
 
 ## Building
 
 You need the tools listed in [tools/](tools/README.rst) (synthesis, place and
-route, simulator, equivalence checker), OpenROAD-flow-scripts with the ASAP7
-platform at `$FLOW_HOME`, Verilator, and the machine's `signoff` command, which
-is the project's sign-off. Build outputs go to `build/`.
+route, simulator, equivalence checker), OpenROAD-flow-scripts with its ASAP7
+platform at `$FLOW_HOME`, OpenROAD, Verilator, and the machine's `signoff`
+command, which is the project's sign-off. Build outputs go to `build/`.
+
+The test command, which CI runs, is `make -j4 ci THREADS=4`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, function sign-off of both levels, the slice through placement with its own checks and equivalence, early sign-off of both levels |
+| `make -j4 ci THREADS=4` | the model's self-test, function sign-off of both levels (lock, design, bench, coverage, mutants), the slice through placement with its own checks and equivalence, early sign-off of both levels |
 | `make slice-views` | the slice from RTL to GDS and its hand-off views |
 | `make top` | the top through placement, on the slice's views |
+| `make top-cts` | the top's clock tree |
 | `make signoff` | every level to GDS, sign-off of both levels and the project's own checks, with a summary (outside CI) |
 | `make checks-cases` | the project's own checks on their bad inputs, each of which must fail |
 | `make model` | the Murphi protocol models (outside CI) |
