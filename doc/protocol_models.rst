@@ -348,41 +348,42 @@ below count from the first cycle after reset.
        cycle 3 a TILE on barrier 0, cycle 4 the ARM of the next phase. In
        cycle 5 the final landing and the ARM meet, and the ARM finds the
        barrier armed.
-     - Run ``barriers``, case ``landing_then_arm``. The phase flips, the
-       barrier is armed with the new count and no flag is set.
+     - Run ``barriers``, the DR-6 case of a completing landing and the next
+       ARM around the cycle in which they meet. The phase flips, the barrier
+       is armed with the new count and no flag is set.
    * - ``barrier_fault3``
      - producer arms the next phase once its last fill is accepted
      - Cycle 1 accepts ARM 0, cycle 2 the TILE and a 32-byte fill, cycle 3
        the next ARM. The fill is denied its bank in cycle 4, when the ARM is
        applied to the armed barrier.
-     - Run ``barriers``, case ``arm_before_landing``. ``arm_armed`` is set
-       and the barrier keeps its count and phase. The producer-side assertion
-       of the new rule must fire on the same sequence.
+     - Run ``barriers``, the DR-6 case of a second ARM on an armed barrier.
+       ``arm_armed`` is set and the barrier keeps its count and phase. The
+       bench asserts only the first two producer rules, not this one.
    * - ``barrier_fault2``
      - producer fills the next phase before the walker took the last tile
      - Phase 0 completes in cycle 5 while staging has no room, the next
        phase's fill lands in cycle 8, the phase bit is back at 0 and the tile
        of phase 0 waits for ever.
-     - Run ``barriers``, case ``parity_hold``. Staging is held full while
-       phase 0 completes, and the next phase's fills follow only once the
-       tile has started. The producer-side assertion of the rule covers the
-       rest.
+     - Run ``barriers``, the walker's wait on parity for one and for two
+       flips. The bench does not hold staging full while a phase completes,
+       so the deadlock itself is shown by the model alone.
    * - ``bank_arbiter_fault1``
      - fixed A-over-B priority
      - A and B are issued to bank 0 in cycle 1 and A again in cycle 2. B
        loses in cycles 3 and 4.
-     - Run ``collide``, case ``ab_alternate``. Grants alternate A, B, A on
-       one bank and no read waits two cycles in a row.
+     - Run ``collide``, A and B on one bank. Both progress and every row is
+       checked. The exact alternation is checked to the cycle in the
+       one-bank chain of run ``transpose``.
    * - ``bank_arbiter_fault2``
      - a slice whose mask bit is clear lets the fill go without the bank
      - Cycle 1 issues B to bank 0 and a fill of bank 0 that writes slice 0
        only. In cycle 3 slice 1 pops the fill while slice 0 holds it.
-     - Run ``collide``, case ``partial_mask``. Every slice reports the same
-       pops in every cycle, and only slice 0's chunk is written.
+     - Run ``transpose``, the DR-2 case of a fill with a partial mask against
+       a read of the same bank. The top's lockstep assertion checks that every
+       slice reports the same pops in every cycle.
    * - ``bank_arbiter_fill_bound``
      - none, the base checked against ECO 1's bound
      - B, B, A, A, B issued to bank 0 from cycle 1 with a fill of bank 0 in
        cycle 1. The fill is denied from cycle 3 to cycle 7 and on.
-     - Run ``collide``, case ``fill_starve``. The fill lands in the first
-       cycle without a read of its bank. With ECO 1 it lands after four
-       denials.
+     - Run ``collide``, a fill waiting for the bank that A and B read. It
+       lands once the reads pause. The bench does not count its denials.
