@@ -777,9 +777,20 @@ whole slice, 12 per drop row and 96 per cut.
 
 Capacity here is the 3,076 tracks left after the power drops, reduced by the
 adjustment. At the stock 0.25 the global router would see cuts 0 to 6 nearly
-full. The top therefore lowers the M6 adjustment to 0.10 over the slices
-only, which puts every cut near 80%. That is below the 85% at which the slice
-would have to leave M4 corridors in its abstract, so the slice leaves none.
+full. The top therefore lowers the M6 adjustment to 0.10, which puts every
+cut near 80%. That is below the 85% at which the slice would have to leave
+M4 corridors in its abstract, so the slice leaves none.
+
+The adjustment is set for the whole layer, not for the slices alone. The
+global router counts whole tracks in gcells of 0.57 um, 8 of the 8.9 M6
+tracks, and takes the adjustment off those, rounded down, so 0.25 leaves 6
+tracks and 0.10 leaves all 8. A region adjustment takes its share off what
+the layer adjustment left, so it can only cut further, and 0.10 of 6 tracks
+rounds to nothing. The first global route was run that way and saw 6 tracks
+a gcell over the slices, about 2,140 per cut, which is less than the
+crossbar alone needs. M7 is lowered to 0.10 as well, because it carries the
+crossbar's jogs out of the slices' pin band (run record *Top global route:
+M6 capacity and the edge bands*).
 
 The budget script (``make top-m6-budget``) counts the nets that cross each
 cut in the placed top, and the drops that the grid as built puts on M6. The
@@ -842,6 +853,9 @@ die. The router found the channel between ``u_slice2`` and ``u_slice3``
 short, with 4,369 nets to cross it over 3,986 tracks. The per-cut
 count at placement therefore does not show whether the top can be routed,
 and the M6 budget stays open until a global route of the top completes.
+With M6 and M7 at 0.10 over the whole layer the global route ends with
+159,907 tracks of overflow, 80,856 on M6, and still fails (run record *Top
+global route: M6 capacity and the edge bands*).
 
 Power
 -----

@@ -73,3 +73,30 @@ Area is that of the standard cells, taps and fill left out.
      - not run
      - 7,186
      - :doc:`top_clock_tree_and_route`
+   * - top, M6 and M7 at 0.10, edge bands blocked
+     - clock tree (global route fails)
+     - -120.9
+     - -12,309.7
+     - -88.5
+     - 112,388
+     - not run
+     - 7,603
+     - :doc:`top_route_capacity`
+   * - top, M6 and M7 at 0.10, edge bands blocked but under ``u_slice0``
+     - placement (M6 budget fails)
+     - -180.0
+     - -47,672.0
+     - not judged
+     - not run
+     - not run
+     - 7,640
+     - :doc:`top_route_capacity`
+   * - top, M6 and M7 at 0.10
+     - clock tree (global route fails)
+     - -54.4
+     - -3,174.2
+     - -44.8
+     - 159,907
+     - not run
+     - 8,218
+     - :doc:`top_route_capacity`

@@ -15,7 +15,6 @@ operand pins spread along whole edges, the first global route ended with
 1,774 tracks of overflow, all horizontal, in the 2.16 um strip between the
 banks and the die edge, and setup at -65.5 ps on the bank write data::
 
-   [INFO GRT-9038] Overflow: 1774 tracks on 519 gcell edges, 0 edges short of tracks.
    u_bank1.u_macro/wd_in[51] (fakeram_256x128) 1115.93 1181.39  -65.46 (VIOLATED)
 
 Every bank takes the fill data, but the two bank pairs face two channels, so

@@ -15,10 +15,8 @@ The tree builder's default tree looks at the data paths. On this design it
 put the slice clock pins at 610 to 645 ps and the registers of ``u_tap0``
 only about 205 ps after ``u_slice6``, the early end of the slices' insertion,
 and 432 endpoints missed setup by up to 71 ps before repair. Repair gave up
-on them::
+on them, judging the target out of reach::
 
-   [INFO RSZ-9960] The target was taken to be out of reach: at the pace of
-   the first steps over 10 % of the period would stay missed.
    u_tap0/b_data[17]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1710.91 1767.82  -56.92 (VIOLATED)
 
 A tree built without looking at the data paths (``-no_timing``) put the
@@ -92,11 +90,11 @@ The first global route did not converge. Overflow fell from 1.5 million
 tracks to 634,000 and stayed there from the 21st pass on::
 
    M6   4076963   3328460   81.64%   5 /  0 / 432061
-   [WARNING GRT-9012] 45% of the die asks for more than detailed routing can fill,
-   up to 201% near (151.6, 33.1) um.
-   [WARNING GRT-1285] 4369 nets must cross the edge of the area from (400.1, 0.0)
-   to (412.7, 156.2) um, but at these settings the router counts 3986 tracks
-   [ERROR GRT-0116] Global routing finished with congestion.
+
+The router found 45% of the die asking for more than detailed routing can
+fill, up to 201%, and 4,369 nets that must cross the channel between
+``u_slice2`` and ``u_slice3`` where it counts 3,986 tracks. Its own lines are
+in the tool layer's excerpts.
 
 The 20,000 worst gcells of the congestion report fall in three places:
 

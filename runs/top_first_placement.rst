@@ -16,7 +16,6 @@ crossed the same slice on M6:
 
 ::
 
-   [INFO GPL-1013] Total timing-driven delta area: 4705.64 (+632.08%)
    u_slice0      80.6   3019      1559   1460    3172     70   3102    2791 108.2%
    m6_budget: FAIL, the worst cut uses 108.2% of its usable tracks, above 85%
 

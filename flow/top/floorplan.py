@@ -48,7 +48,7 @@ M8_EDGE_WIDTH = 0.6
 M8_EDGE_SPACING = 1.0
 DROP_CUT_ROWS = 2
 
-# Global-route adjustment of M6 over the slices
+# Global-route adjustment of M6
 M6_ADJUSTMENT = 0.10
 
 
