@@ -7,13 +7,15 @@ XOR-swizzled tiles into plain 128-byte rows of operands A and B, transposing
 K-major 16-bit tiles on the way. The target is ASAP7 at 943 ps (1.06 GHz) at
 SS 0.63 V 100 C, with 64 SRAMs.
 
-![The top after placement: control strip west, eight slices in one row](doc/images/smf_top.png)
+![The top with its clock tree: control strip west, eight slices in one row, the M8 and M9 grid over them](doc/images/smf_top.png)
 
 ![The routed slice: banks north, staging south](doc/images/smf_slice.png)
 
 **The design is not signed off.** The slice passes its whole sign-off run
 (SIGNOFF PASS). The top is placed and has a clock tree, but its global route
-overflows on M6, so it has no routed database, GDS or sign-off verdict yet.
+overflows, so it has no routed database or GDS, and its whole sign-off run on
+the clock-tree database ([record](runs/top_signoff_cts.rst)) ends SIGNOFF FAIL
+on every check that needs a routed layout.
 
 ## Targets and results
 
@@ -32,10 +34,11 @@ slice's recorded sign-off figures.
 | Slice outline | height fixed by the strip | 118.8 x 203.04 um | `make slice-floorplan` | `d3ef6a7` |
 | Slice cells | 22,000 estimated | 14,014 synthesized, 24,132 routed | slice sign-off | `d3ef6a7` |
 | `TRANSPOSE_SETS` | 1 to 3, nearest the cell estimate | 3 (15,663 cells at first synthesis; 2 sets gave 12,273) | first synthesis | `875dc08` |
-| Top cells | 20,000 estimated | 17,355 synthesized, 44,376 placed | top placement | `fa41818` |
-| Top setup at SS, placed | slack >= 0 at sign-off | -19.9 ps placed, -21.9 ps after the clock tree | [top placement](runs/top_placement_timing.rst) | `fa41818` |
-| Top global route | no overflow | 634,086 tracks of overflow, 432,061 on M6 | [top route](runs/top_clock_tree_and_route.rst) | `fa41818` |
-| M6 over the slices | below 85% of usable tracks | 80.7% at the worst cut (crossing nets only) | `scripts/m6_budget.py` | `fa41818` |
+| Top cells | 20,000 estimated | 17,355 synthesized, 44,649 placed, 53,312 with the clock tree | [top route capacity](runs/top_route_capacity.rst) | `9c69540` |
+| Top setup at SS, placed | slack >= 0 at sign-off | -40.8 ps placed (crossbar, `u_slice0` to `u_tap7`), -54.4 ps after the clock tree; -19.9 and -21.9 ps at `fa41818` with a shallower tree | [top route capacity](runs/top_route_capacity.rst) | `9c69540` |
+| Top hold at FF, after the clock tree | slack >= 0 at sign-off | -44.8 ps (one endpoint, `u_desc/arm_count_valid`) | [top route capacity](runs/top_route_capacity.rst) | `9c69540` |
+| Top global route | no overflow | 159,907 tracks of overflow, 80,856 on M6 (573,184 at `fa41818`) | [top route capacity](runs/top_route_capacity.rst) | `9c69540` |
+| M6 over the slices | below 85% of usable tracks | 80.6% at the worst cut (crossing nets only) | `scripts/m6_budget.py` | `9c69540` |
 | SLVT share | at most 28% | 0% of 24,132 slice cells (LVT only) | `make slvt-share` | `d3ef6a7` |
 | Top IR drop, flat timing, scan shift of the top | 2.5%, slack >= 0, every chain | not run: the top is not routed | | |
 
@@ -49,14 +52,18 @@ Closed:
 - the specification (doc/), the protocol models, the reference model, the RTL
   of both levels and the testbench with nine runs (twelve entries with seeds);
 - the slice from RTL to GDS with its hand-off views, signed off;
-- the top's placement at -19.9 ps and its clock tree;
+- the top's placement within the -47 ps aimed at, and its clock tree;
 - the project's own checks on the slice: scan shift through its four chains,
   the four-state reset simulation, its SLVT share and utilization.
 
 Open, with each miss in [signoff/pending](signoff/pending):
 
-- the top's global route (M6 congestion over the slices and in the channels),
-  and with it its routing, GDS, hand-off views and whole sign-off run;
+- the top's global route: the slices' crossbar pins sit in a 66 um band, so
+  about 1,300 nets per cut leave it over the slices and return at every tap;
+  spreading them over 160 um of the slice edge needs a slice rebuild, and the
+  plan's M4 corridors are the fallback;
+- with it the top's routing, GDS, hand-off views and sign-off, and the timing
+  after its clock tree, which came out deeper in the last run;
 - flat timing and clock skew across the levels, and the scan shift of the top,
   which need the routed top;
 - the two ECO revisions.
