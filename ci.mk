@@ -24,7 +24,13 @@ ci-function-top:
 	$(SIGNOFF) run signoff/smf_top.toml --only $(CI_CHECKS) --out $(CI_OUT)/ci.smf_top.function
 
 # Slice through placement, its own checks, and equivalence to the RTL
-ci-slice: slice-place slice-place-cases slice-floorplan-check slice-floorplan-cases slice-equiv slice-equiv-case
+# The checks share their folders, so they run one after another.
+ci-slice: slice-place
+	$(MAKE) --no-print-directory slice-place-cases
+	$(MAKE) --no-print-directory slice-floorplan-check
+	$(MAKE) --no-print-directory slice-floorplan-cases
+	$(MAKE) --no-print-directory slice-equiv
+	$(MAKE) --no-print-directory slice-equiv-case
 
 # Constraints and taps of each level before routing
 ci-slice-early: slice-place

@@ -182,6 +182,9 @@ foreach {chain clock} $chains {
         [llength $ordered] [expr {double($wire) / $dbu}] [[lindex $ordered end] getName]]
 }
 
+# Tie the new port buffers to the supplies
+global_connect
+
 # Follow a net through buffers and inverters to its loads, with the number
 # of inversions on the way
 proc loads_of {net {inversions 0} {depth 0}} {
