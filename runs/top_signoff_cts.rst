@@ -47,3 +47,8 @@ routing and what waits for it. It ended::
 The structure miss is closed in the configuration. The grid miss needs a
 global connection after the scan stitch. Every other miss waits for a routed
 top and stands in ``signoff/pending``.
+
+After both fixes, a run of the structure and grid checks on the rebuilt
+clock-tree database of commit ``b8d757b`` (``--only grid,structure``) passed
+both, 7 of 7 and 8 of 8 items, and its only miss was the pending row of the
+mended grid item, which is now removed.
