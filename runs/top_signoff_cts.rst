@@ -50,5 +50,5 @@ top and stands in ``signoff/pending``.
 
 After both fixes, a run of the structure and grid checks on the rebuilt
 clock-tree database of commit ``b8d757b`` (``--only grid,structure``) passed
-both, 7 of 7 and 8 of 8 items, and its only miss was the pending row of the
-mended grid item, which is now removed.
+every item of both checks. Its only miss was the pending row of the mended
+grid item, which is now removed.
