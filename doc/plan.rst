@@ -386,6 +386,12 @@ is on these grids.
 Slice outline
 ~~~~~~~~~~~~~
 
+.. figure:: images/smf_slice.png
+   :width: 240
+
+   The routed slice (``make pictures``): banks along the north edge, staging
+   along the south edge, transpose buffers and queues between them.
+
 The slice outline is 203.04 um high, the height of the strip. Its core is
 inset by 2.16 um on every side and holds 736 rows (198.72 um). The core width
 follows from the specification's 46% utilization::

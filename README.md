@@ -9,8 +9,6 @@ SS 0.63 V 100 C, with 64 SRAMs.
 
 ![The top with its clock tree: control strip west, eight slices in one row, the M8 and M9 grid over them](doc/images/smf_top.png)
 
-![The routed slice: banks north, staging south](doc/images/smf_slice.png)
-
 **The design is not signed off.** The slice passes its whole sign-off run
 (SIGNOFF PASS). The top is placed and has a clock tree, but its global route
 overflows, so it has no routed database or GDS, and its whole sign-off run on
