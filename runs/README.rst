@@ -100,3 +100,21 @@ Area is that of the standard cells, taps and fill left out.
      - not run
      - 8,218
      - :doc:`top_route_capacity`
+   * - slice, whole sign-off at ``d3ef6a7``
+     - SIGNOFF PASS
+     - +33.7
+     - 0
+     - +2.1
+     - 3
+     - 0
+     - 4,612
+     - :doc:`slice_signoff`
+   * - top, whole sign-off on the clock-tree database at ``fa41818``
+     - SIGNOFF FAIL (no routed layout)
+     - not extracted
+     - not extracted
+     - not extracted
+     - 634,086
+     - no GDS
+     - 7,186
+     - :doc:`top_signoff_cts`
