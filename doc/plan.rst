@@ -555,14 +555,19 @@ from the first plan in these points:
    * - east
      - ``rd_a_*``, ``rd_b_*``, the five reports
 
-East and west pins stay in the middle band on M4. Bit i of ``rd_a_data`` on
-the east edge and bit i of ``xbar_a_data`` on the west edge sit at the same
-height, and so do the B bits, as 256 pairs spread over the band's M4 tracks
-with A and B alternating. The east and west pins also keep 0.5 um clear of
-eight rows at a 25.38 um pitch from 12.69 um, which were the planned power
-drop rows. The top as built drops its supplies at other rows (see
-`Power grid as built`_), so these keep-outs are no longer needed but do no
-harm.
+East and west pins are on M4. Bit i of ``rd_a_data`` on the east edge and
+bit i of ``xbar_a_data`` on the west edge sit at the same height, and so do
+the B bits, as 256 pairs spread over the M4 tracks of the whole core height
+with A and B alternating. The top's crossbar therefore runs straight along
+the strip and uses the M6 tracks over the whole slice. The first top built
+on pins confined to the middle band, 66 um of the edge, overflowed M6 there
+at global route (run record "Top global route: M6 capacity and the edge
+bands"). The banks and staging macros keep 4.32 um clear of the core's west
+and east edges, and the pins beside them reach the middle band through that
+column on M3 and M5. The other east and west pins stay in the middle band.
+Every east and west pin keeps 0.5 um clear of the top's 20 drop straps,
+which lie in five rows 40 um apart from 16.27 um above the slice's south
+edge, four straps 3.5 um apart in each row.
 
 Die outline
 ~~~~~~~~~~~

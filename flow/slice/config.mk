@@ -39,6 +39,10 @@ export BANK_TOP_GAP = 6.48
 # register and, below it, its 128 pins at two M5 tracks each, which take
 # 12.3 um and about 15 um between the supply stripes.
 export STAGE_CHANNEL = 19.44
+# The outer macros keep this far from the core's west and east edges. The
+# column carries the crossbar pins beside the macros on M3 and M5 to the
+# middle band, about 110 nets on each edge beside the banks.
+export MACRO_EDGE_GAP = 4.32
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -60,11 +64,15 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_DIR)/scan_stitch.tcl
 export SCAN_NOT_LAST = *_sync.first*
 export PRE_IO_PLACEMENT_TCL = $(SLICE_DIR)/pins.tcl
 
-# Drop rows of the top's grid, counted from the slice's south edge. East and
-# west pins keep this far from each.
-export DROP_ROW_FIRST = 12.69
-export DROP_ROW_PITCH = 25.38
-export DROP_ROW_COUNT = 8
+# Drop rows of the top's grid, counted from the slice's south edge: one row
+# under each bump row of the top, 40 um apart, each of four M8 straps (VDD,
+# VSS, VDD, VSS) 3.5 um apart whose via stacks land on the M5 stripes. East
+# and west pins keep this far from each strap.
+export DROP_ROW_FIRST = 16.27
+export DROP_ROW_PITCH = 40.0
+export DROP_ROW_COUNT = 5
+export DROP_STRAP_PITCH = 3.5
+export DROP_STRAP_COUNT = 4
 export DROP_ROW_KEEPOUT = 0.5
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

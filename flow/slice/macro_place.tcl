@@ -77,7 +77,8 @@ set bank_width [[[lindex $banks 0] getMaster] getWidth]
 set bank_height [[[lindex $banks 0] getMaster] getHeight]
 set bank_gap [expr {round($::env(BANK_TOP_GAP) * $dbu)}]
 set bank_y [snap [expr {$core_y1 - $bank_gap - $bank_height}] $core_y0 $y_grid]
-set bank_channel [expr {($core_x1 - $core_x0 - 4 * $bank_width) / 2}]
+set edge_gap [expr {round($::env(MACRO_EDGE_GAP) * $dbu)}]
+set bank_channel [expr {($core_x1 - $core_x0 - 2 * $edge_gap - 4 * $bank_width) / 2}]
 if {$bank_channel < 14 * $dbu} {
   utl::error FLW 902 "slice: bank channels of [expr {double($bank_channel) / $dbu}] um are too narrow"
 }
@@ -85,9 +86,9 @@ if {$bank_channel < 14 * $dbu} {
 # least two sites apart, more than the M4 spacing.
 set bank_step [snap [expr {$core_x0 + $bank_width + 2 * $site_width}] $core_x0 $x_grid up]
 set bank_step [expr {$bank_step - $core_x0}]
-set x0 $core_x0
+set x0 [snap [expr {$core_x0 + $edge_gap}] $core_x0 $x_grid up]
 set x1 [snap [expr {$x0 + $bank_width + $bank_channel}] $core_x0 $x_grid]
-set x3 [snap [expr {$core_x1 - $bank_width}] $core_x0 $x_grid]
+set x3 [snap [expr {$core_x1 - $edge_gap - $bank_width}] $core_x0 $x_grid]
 set x2 [expr {$x1 + $bank_step}]
 puts "Banks, channels [format %.2f [expr {double($x1 - $x0 - $bank_width) / $dbu}]] and\
   [format %.2f [expr {double($x3 - $x2 - $bank_width) / $dbu}]] um:"
@@ -115,9 +116,9 @@ foreach inst $stages {
 if {[llength $operand_a] != 2 || [llength $operand_b] != 2} {
   utl::error FLW 904 "slice: expected two staging macros per operand"
 }
-set a0 $core_x0
+set a0 [snap [expr {$core_x0 + $edge_gap}] $core_x0 $x_grid up]
 set a1 [expr {[snap [expr {$a0 + $stage_width + $stage_channel}] $core_x0 $x_grid] + $r0_shift}]
-set b1 [expr {[snap [expr {$core_x1 - $stage_width - $r0_shift}] $core_x0 $x_grid] + $r0_shift}]
+set b1 [expr {[snap [expr {$core_x1 - $edge_gap - $stage_width - $r0_shift}] $core_x0 $x_grid] + $r0_shift}]
 set b0 [snap [expr {$b1 - $stage_channel - $stage_width}] $core_x0 $x_grid]
 puts "Staging macros, channels [expr {double($stage_channel) / $dbu}] um:"
 foreach inst [concat $operand_a $operand_b] x [list $a0 $a1 $b0 $b1] orientation {MY R0 MY R0} {

@@ -102,10 +102,12 @@ set keepout $::env(DROP_ROW_KEEPOUT)
 set drop_rows {}
 set exclusions {}
 for {set row 0} {$row < $::env(DROP_ROW_COUNT)} {incr row} {
-  set y [expr {$::env(DROP_ROW_FIRST) + $row * $::env(DROP_ROW_PITCH)}]
-  lappend drop_rows $y
-  foreach edge {left right} {
-    lappend exclusions -exclude [format "%s:%.3f-%.3f" $edge [expr {$y - $keepout}] [expr {$y + $keepout}]]
+  for {set strap 0} {$strap < $::env(DROP_STRAP_COUNT)} {incr strap} {
+    set y [expr {$::env(DROP_ROW_FIRST) + $row * $::env(DROP_ROW_PITCH) + $strap * $::env(DROP_STRAP_PITCH)}]
+    lappend drop_rows $y
+    foreach edge {left right} {
+      lappend exclusions -exclude [format "%s:%.3f-%.3f" $edge [expr {$y - $keepout}] [expr {$y + $keepout}]]
+    }
   }
 }
 set ::env(PLACE_PINS_ARGS) [concat [env_var_or_empty PLACE_PINS_ARGS] $exclusions]
@@ -113,14 +115,19 @@ set ::env(PLACE_PINS_ARGS) [concat [env_var_or_empty PLACE_PINS_ARGS] $exclusion
 # Pair the crossbar pins
 # Bit i of rd_a_data leaves east at the height at which bit i of xbar_a_data
 # enters west, and so for B, so that the top's bus runs straight along the
-# strip. The pairs are spread evenly over the M4 tracks of the middle band,
-# A and B alternating, and are fixed before the other pins are placed.
+# strip. The pairs are spread evenly over the M4 tracks of the whole core
+# height, A and B alternating, and are fixed before the other pins are
+# placed. Over the full height the bus uses the top's M6 tracks across the
+# whole slice. Confined to the middle band it needed more tracks than the
+# band has, and the top's global route overflowed. Pins beside a macro are
+# reached through the column that MACRO_EDGE_GAP keeps free of macros.
 set m4 [[ord::get_db_tech] findLayer M4]
 set track_grid [$block findTrackGrid $m4]
+set core [$block getCoreArea]
 set tracks {}
 foreach y [$track_grid getGridY] {
   set y_um [expr {double($y) / $dbu}]
-  if {$y < $band_low + $halo || $y > $band_high - $halo} {
+  if {$y < [$core yMin] + $halo || $y > [$core yMax] - $halo} {
     continue
   }
   set clear 1
@@ -136,7 +143,7 @@ foreach y [$track_grid getGridY] {
 }
 set pair_count 256
 if {[llength $tracks] < 2 * $pair_count} {
-  utl::error FLW 943 "pins: [llength $tracks] free M4 tracks in the middle band, too few for $pair_count crossbar pairs"
+  utl::error FLW 943 "pins: [llength $tracks] free M4 tracks on the edge, too few for $pair_count crossbar pairs"
 }
 set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
 for {set slot 0} {$slot < $pair_count} {incr slot} {
@@ -146,7 +153,7 @@ for {set slot 0} {$slot < $pair_count} {incr slot} {
   place_pin -pin_name "xbar_${operand}_data\[$bit\]" -layer M4 -location [list 0 $y] -force_to_die_boundary
   place_pin -pin_name "rd_${operand}_data\[$bit\]" -layer M4 -location [list $die_width $y] -force_to_die_boundary
 }
-puts "Pins: $pair_count crossbar pairs fixed at equal heights, [llength $drop_rows] drop rows kept clear"
+puts "Pins: $pair_count crossbar pairs fixed at equal heights, [llength $drop_rows] drop straps kept clear"
 
 # Split fill_data over the two bank channels
 set north [dict get $members north]
