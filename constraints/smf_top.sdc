@@ -71,7 +71,7 @@ set_output_delay {*}$core_outside -min 0 [get_ports fill_ready]
 
 # Operand ports, south edge
 set operand_inputs [get_ports {opa_credit opb_credit}]
-set operand_outputs [get_ports {opa_valid opa_last opa_data[*] opb_valid opb_last opb_data[*]}]
+set operand_outputs [get_ports {opa_valid opa_last opa_data[*] opb_valid opb_last opb_data[*] opa_ready opb_ready}]
 set_input_delay {*}$core_outside -max 425 $operand_inputs
 set_input_delay {*}$core_outside -min 0 $operand_inputs
 set_output_delay {*}$core_outside -max 425 $operand_outputs

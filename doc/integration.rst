@@ -151,12 +151,17 @@ needed, or a phase is lost:
 - The ARM of a barrier's next phase is sent only once ``bar_phase`` shows that
   the previous phase has completed. An earlier ARM finds the barrier still
   armed, is ignored with ``arm_armed``, and the next phase never arms.
-- The first fill of a barrier's next phase is sent only after every TILE that
-  waits on the previous phase has started, which you see as that tile's rows
-  at the operand ports. Otherwise the phase bit can flip twice, back to the
-  waiting tile's parity, and the tile waits for ever.
+- Every TILE that waits on a phase is sent before the ARM of the barrier's
+  next phase. A TILE that arrives after the phase bit has flipped twice finds
+  it back at its parity and waits for a third flip.
 - The TILEs that wait on one barrier enter the queue in the order of their
   phases.
+
+A TILE that is already queued is released by its phase and stays released,
+so the barrier may run through later phases while the tile waits behind
+others. The rows that a TILE reads must therefore not be filled again before
+its last A and B rows have reached the engine (``opa_last`` and
+``opb_last``).
 
 The control processor also keeps these rules, or its descriptors are ignored
 with an error flag:

@@ -45,11 +45,17 @@ While ``core_rst_n`` is low and up to the end of cycle R0 - 1:
 
 - ``fill_ready`` and ``desc_ready`` are low, and ``opa_valid``, ``opb_valid``,
   ``opa_last`` and ``opb_last`` are low.
-- ``opa_credit`` and ``opb_credit`` are ignored.
+- ``opa_credit`` and ``opb_credit`` are ignored, and ``opa_ready`` and
+  ``opb_ready`` are low.
 
 In cycle R0 every port accepts a transfer: ``fill_ready`` and ``desc_ready``
-are high, and a credit pulse in R0 is counted. The engine's own port is reset
-by the same ``core_rst_n`` and may return credits from R0 on.
+are high, ``opa_ready`` and ``opb_ready`` are high, and a credit pulse in R0 is
+counted. ``opa_ready`` and ``opb_ready`` fall as soon as ``core_rst_n`` is
+asserted, without waiting for a clock edge. The engine returns a credit only in
+a cycle in which the port's ready is high. Its own copy of the reset may end a
+cycle earlier or later than the feeder's, because each synchronizer resolves
+``core_rst_n`` on its own, so it waits for ready before it returns its buffer
+depth. A pulse in a cycle in which ready is low is lost.
 
 A core reset clears the descriptor queue, the walker, the 16 barriers (count
 0, not armed, phase 0), the credit counters, the error flags, every queue in
@@ -136,6 +142,13 @@ Top ports
      - south, west end
      - 425 ps
      - one pulse returns one row of engine buffer
+   * - ``opa_ready``, ``opb_ready``
+     - out
+     - 1
+     - south, west end
+     - 425 ps
+     - high while the port counts credits, from cycle R0 until a core reset
+       is asserted
    * - ``desc_valid``
      - in
      - 1
@@ -264,11 +277,18 @@ needed (:doc:`protocol_models`):
 
 - the ARM of a barrier's next phase is accepted only after ``bar_phase`` shows
   that the previous phase has completed, or it is ignored with ``arm_armed``;
-- the first fill of a barrier's next phase is accepted only after every TILE
-  that waits on the previous phase has started, because a phase bit that flips
-  twice returns to the waiting tile's parity;
+- every TILE that waits on a phase is accepted before the ARM of the
+  barrier's next phase, because a TILE that enters the queue after the phase
+  bit has flipped twice finds it at its parity again and waits for a third
+  flip;
 - the TILEs that wait on one barrier enter the queue in the order of their
   phases.
+
+The rows that a TILE reads may be filled again only after the engine has
+received that tile's last A and B rows (``opa_last`` and ``opb_last``). A
+released TILE can wait in the queue while its barrier runs through later
+phases, so the landing of a later phase says nothing about whether the rows
+of an earlier tile have been read.
 
 Barriers
 --------
@@ -360,8 +380,12 @@ and the hold never acts.
 Walker and steps
 ----------------
 
-The walker takes the head TILE once ``bar_phase[barrier]`` differs from the
-tile's parity and both staging stages that the tile will use are free. Tile
+A TILE accepted in cycle n is released in the first cycle, from its decode
+cycle n+1 on, in which ``bar_phase[barrier]`` differs from the tile's parity,
+and it stays released. A TILE whose phase completes and whose barrier
+then runs through its next phase while the TILE waits behind others therefore
+starts as soon as it reaches the head. The walker takes the head TILE once it
+is released and both staging stages that the tile will use are free. Tile
 number k since reset (counting only tiles that entered the queue) uses staging
 stage k mod 2 of both operands. The walker then issues at most one A step and
 one B step per cycle, each while its step queue has room. When both operands
@@ -402,7 +426,9 @@ Transpose changes
 A transposed row reaches staging 8 cycles later than an untransposed one.
 When an operand's transposed flag goes from 1 to 0 between two tiles, the
 walker issues no step of that operand for 8 cycles after its last transposed
-step. When it goes from 0 to 1, the port sees an 8-cycle gap. The throughput
+step, and the slices hold its first untransposed step for 8 cycles after the
+bank grant of the last transposed step (see Bank arbitration), which covers
+steps that waited in the step queues for their bank. When it goes from 0 to 1, the port sees an 8-cycle gap. The throughput
 target applies to a stream whose flags do not change.
 
 Pipeline
@@ -438,7 +464,7 @@ Operand ports
 -------------
 
 Each operand has a credit counter of 8 bits, 0 after reset. A pulse on
-``opa_credit`` adds one. The engine must not hold more than 255 credits
+``opa_credit`` in a cycle in which ``opa_ready`` is high adds one. The engine must not hold more than 255 credits
 unreturned. In cycle P0 the port reads a staging row when one has landed and
 the counter is above zero, and the counter drops by one. Data, ``opa_valid``
 and ``opa_last`` appear at the pins in P3. Rows come out in the order that the
@@ -510,7 +536,10 @@ An access to a core-domain register that is in progress when the APB side
 first sees the event ends with ``apb_slverr`` = 1 and no effect. An access that
 starts after that waits until the core has left reset and the event has been
 acknowledged, and then completes normally. The core side takes no request
-until it has seen the request low after its reset. An access can therefore
+until the APB side has acknowledged the reset event and the core has seen the
+request low after that acknowledgement. A request that the core's synchronizer
+still shows low just after a short reset is therefore not taken early, even
+when the APB side raised it before it saw the event. An access can therefore
 neither hang nor be applied twice.
 
 An access cut short by ``apb_rst_n`` is dropped by the master. It may or may

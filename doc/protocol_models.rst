@@ -19,9 +19,10 @@ Running the models
 
 ``model/run_models.sh`` generates C from each model with rumur, compiles it
 with ``cc -O2 -mcx16`` and runs the verifier on one pinned core. Outputs and
-logs go to ``build/model``. A run fails when the checker is missing, when a
-model does not build, when the verifier reports an error or leaves a cover
-point unhit, and when a verifier runs past its time limit.
+logs go to ``build/model`` unless you set ``MODEL_BUILD``. A run fails when
+the checker is missing, when a model does not build, when the verifier reports
+an error or leaves a cover point unhit, and when a verifier runs past its time
+limit.
 
 .. list-table::
    :header-rows: 1
@@ -36,10 +37,13 @@ point unhit, and when a verifier runs past its time limit.
    * - ``MODEL_TIME_LIMIT``
      - 300
      - seconds before a verifier counts as failed
+   * - ``MODEL_BUILD``
+     - ``build/model``
+     - directory for the generated C, the verifiers and their logs
 
 A broken variant is selected by one constant at the top of its model
 (``FAULT`` or ``FILL_BOUND``). The script writes a copy with that constant
-changed into ``build/model`` and checks it. The counterexample trace is at the
+changed into that directory and checks it. The counterexample trace is at the
 end of the variant's log.
 
 The verifiers run with rumur's deadlock detection off, because the idle cycle
@@ -51,9 +55,9 @@ which is stronger than any liveness property rumur can express.
 Barrier model
 -------------
 
-``model/barrier.m`` holds the descriptor path, the tile queue, the walker's
-wait on parity, the fill path from acceptance to the barrier update, and the
-barriers themselves. Every cycle is one rule, and the environment chooses the
+``model/barrier.m`` holds the descriptor path, the tile queue with the release
+of each queued tile, the walker, the fill path from acceptance to the barrier
+update, and the barriers themselves. Every cycle is one rule, and the environment chooses the
 producers' descriptor and fill, whether the head fill gets its bank, and
 whether staging has room for the head tile.
 
@@ -83,7 +87,7 @@ whether staging has room for the head tile.
      - 2
    * - state vector
      -
-     - 130 bits
+     - 134 bits
 
 The timing follows the interface specification. A descriptor accepted in cycle
 n is decoded in n+1, where an ARM is applied and a TILE enters the tile queue.
@@ -92,13 +96,17 @@ fill accepted in n reaches the slice in n+1, can land from n+2 on, is reported
 in n+3 and is applied to its barrier in n+4 or later. ``fill_ready`` is
 registered from the fills accepted and not yet reported. When a landing and an
 ARM meet on one barrier, the landing is applied first with its zero detect.
-The walker compares the registered ``bar_phase`` with the head tile's parity.
+A queued tile is released in its decode cycle, or in any later cycle, in which
+the registered ``bar_phase`` differs from its parity, and it keeps the release.
+The walker takes the head tile once it is released and staging has room.
 
 The producer is the widest one that keeps the ordering rules, including the
-two that are added under findings below. For each barrier
-and phase it sends one ARM, then one TILE and fills of 1 or 2 chunks that add
-up to the count, in any order and interleaved with the other barrier. The ARM
-and the first fill may be accepted in the same cycle. On top of that, the
+two that are added under findings below. For each barrier and phase it sends
+one ARM, then one TILE and fills of 1 or 2 chunks that add up to the count, in
+any order and interleaved with the other barrier. The ARM and the first fill
+may be accepted in the same cycle. The TILE of a phase is accepted before the
+ARM of the next phase, and nothing else holds back the next phase, so its
+fills can land while that TILE still waits in the queue. On top of that, the
 producer may send fills with an empty mask to either barrier at any time, one
 ARM to a barrier that is still armed, and one fill one chunk larger than what
 its phase still needs.
@@ -109,8 +117,10 @@ The model checks these properties:
   is set exactly while a phase is open, and the pending count equals the bytes
   of the open phase that have not landed. So no phase flip is lost or faked.
 - A fill lands while its own phase is open.
-- The walker takes a tile only when its own phase has completed and the next
-  phase has not.
+- A tile is released, and taken by the walker, only once its own phase has
+  completed.
+- No tile waits for a third flip. A queued tile whose barrier has completed
+  both its phase and the next one is released.
 - ``arm_armed`` is set exactly when the extra ARM is applied, and the barrier
   is unchanged by it. ``over_landing`` is set exactly when the oversize fill
   lands.
@@ -122,15 +132,22 @@ The model checks these properties:
 
 Cover points confirm that the run reaches a landing and an ARM on one barrier
 in one cycle, an ARM waiting behind a full tile queue, an ARM and its first
-fill in one cycle, both error flags, an empty landing on an idle barrier, and a
-full tile queue whose head waits.
+fill in one cycle, both error flags, an empty landing on an idle barrier, a
+full tile queue whose head waits, and a tile that still waits when its barrier
+has completed the next phase as well.
 
 The model leaves out the rows of a tile, the steps, staging and the operand
 ports. Bank contention and staging room are free choices of the environment in
 every cycle. It leaves out the checks of the ARM count and the descriptor
 errors, because they are decided in one cycle and involve no ordering, and it
 leaves out the ``ERROR`` register and its clear over APB, core reset, and more
-than one TILE per phase.
+than one TILE per phase. A queue of two entries that holds two tiles keeps
+``desc_ready`` low, so the next ARM cannot be accepted. A tile that waits while
+its barrier runs the next phase is therefore reached only at the head of the
+queue, held there by staging, and never behind another tile. The release works
+the same in every entry. With a queue of three entries the model reaches the
+case behind another tile and passes, but the run takes 296 s (667,251 states),
+too close to the five-minute limit to be the regular model.
 
 Bank arbiter model
 ------------------
@@ -215,39 +232,45 @@ These are the figures of one run of ``make model-negative`` on one core.
    * - ``barrier``
      - pass
      - pass
-     - 285,587
-     - 2,535,413
-     - 111 s
+     - 394,975
+     - 3,868,357
+     - 147 s
    * - ``bank_arbiter``
      - pass
      - pass
      - 708,080
      - 4,230,032
-     - 109 s
+     - 103 s
    * - ``barrier_fault1``
      - fail
      - failed in 5 cycles
-     - 11,955
-     - 52,765
-     - 0 s
+     - 12,017
+     - 52,893
+     - 1 s
    * - ``barrier_fault2``
      - fail
      - failed in 9 cycles
-     - 394,975
-     - 3,755,193
-     - 143 s
+     - 247,106
+     - 1,484,877
+     - 23 s
    * - ``barrier_fault3``
      - fail
      - failed in 4 cycles
-     - 4,519
-     - 9,141
+     - 4,535
+     - 9,171
      - 0 s
+   * - ``barrier_fault4``
+     - fail
+     - failed in 8 cycles
+     - 104,626
+     - 550,958
+     - 9 s
    * - ``bank_arbiter_fault1``
      - fail
      - failed in 4 cycles
      - 59,319
      - 118,731
-     - 1 s
+     - 2 s
    * - ``bank_arbiter_fault2``
      - fail
      - failed in 3 cycles
@@ -259,17 +282,25 @@ These are the figures of one run of ``make model-negative`` on one core.
      - failed in 7 cycles
      - 472,464
      - 2,225,010
-     - 24 s
+     - 28 s
 
-The state space is explored in 38 s for the barrier model and 49 s for the
-arbiter model. The rest of each passing run proves the liveness property.
+The state space is explored in about 62 s for the barrier model and 47 s for
+the arbiter model. The rest of each passing run proves the liveness property.
+The whole negative run takes 6 minutes.
+
+``barrier_fault2`` and ``barrier_fault4`` fail on the invariant "no tile waits
+for a third flip". With that invariant taken out, both break the liveness
+property instead, which is the deadlock itself, but only after the full search
+(688,941 states in 447 s and 394,975 states in 271 s, measured while other
+verifiers shared the machine). The invariant gives the short trace within the
+time limit.
 
 Findings and decisions
 ----------------------
 
 The models pass with the rules below. The first two bind the producers in
-addition to the two ordering rules of the descriptor port, and without them
-the barrier model fails.
+addition to the two ordering rules of the descriptor port, and the third binds
+the walker. Without any one of them the barrier model fails.
 
 .. list-table::
    :header-rows: 1
@@ -284,19 +315,25 @@ the barrier model fails.
      - An earlier ARM meets an armed barrier and is ignored with
        ``arm_armed``. The next phase then never arms, its bytes arrive at an
        idle barrier (ECO 2's over-arrival), and its tile never starts.
-   * - The first fill of phase k+1 of a barrier is accepted only after the
-       walker has taken every TILE that waits on phase k. The producer sees
-       this as that tile's rows at the operand ports. Reusing the tile's rows
-       needs the tile's last rows (``opa_last`` and ``opb_last``) anyway.
-     - The phase is a single bit. If phase k+1 completes while a tile of
-       phase k still waits, the phase bit is back at the tile's parity and the
-       tile waits for phase k+2.
+   * - Every TILE that waits on phase k of a barrier is accepted before the
+       ARM of phase k+1. The fills of phase k+1 may then land while that TILE
+       still waits.
+     - The phase is a single bit. A TILE that enters the queue after phases k
+       and k+1 have both completed finds the bit at its parity and waits for
+       phase k+2.
+   * - A queued tile is released in its decode cycle, or in any later cycle,
+       in which ``bar_phase`` differs from its parity, and it keeps the
+       release until the walker takes it.
+     - A tile held behind other tiles or by staging can see phase k and phase
+       k+1 complete before it starts. A compare at the head alone then finds
+       the bit back at the tile's parity, and the tile waits for phase k+2.
    * - "The ARM is accepted before the first fill" includes the same cycle.
      - The ARM is applied in n+1 and the fill lands in n+4 at the earliest.
-   * - TILEs that wait on one barrier enter the queue in phase order, and
-       the model sends the TILE of phase k before the ARM of phase k+1.
-     - A tile of phase k+1 ahead of one of phase k holds the queue while its
-       fills wait for the tile behind it.
+   * - TILEs that wait on one barrier enter the queue in phase order. The
+       second rule, with the ARM of a phase ahead of its TILEs, already
+       implies this.
+     - A TILE of phase k+1 that entered while phase k is open would find the
+       bit away from its parity and start before its bytes land.
    * - A landing with an empty mask changes nothing and sets no flag, on an
        armed barrier or an idle one. ECO 2's over-arrival counts bytes, not
        fills.
@@ -329,6 +366,27 @@ where fills are meant to go to banks that A and B do not read, and ECO 1 ends
 it by granting the fill after four consecutive denials. The base model still
 proves that the fill lands once the reads of its bank pause.
 
+Release of waiting tiles
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The walker used to compare ``bar_phase`` with the parity of the head tile
+only, and the producers had to hold the first fill of a barrier's next phase
+until every TILE of the previous phase had started, which it sees only at the
+operand ports. Without that rule, a tile that waits behind others or for
+staging while its barrier runs through its own phase and the next one finds
+the bit back at its parity when it reaches the head, and hangs
+(``barrier_fault4``). The release bit of each queued tile cures this, and the
+fill rule is replaced by the second rule above, which only orders
+descriptors. Under that rule every TILE is queued while the bit is away from
+its parity for at least one cycle, so the release is never missed. The model
+finds no error or deadlock with these rules, and it fails when either the
+producer rule (``barrier_fault2``) or the kept release (``barrier_fault4``) is
+taken out.
+
+Note that the fills of the next phase can now land before a waiting tile has
+read its rows. A producer that reuses the same rows for the next phase must
+still wait for that tile's last rows (``opa_last`` and ``opb_last``).
+
 Counterexamples and testbench cases
 -----------------------------------
 
@@ -360,13 +418,24 @@ below count from the first cycle after reset.
        ``arm_armed`` is set and the barrier keeps its count and phase. The
        bench asserts only the first two producer rules, not this one.
    * - ``barrier_fault2``
-     - producer fills the next phase before the walker took the last tile
-     - Phase 0 completes in cycle 5 while staging has no room, the next
-       phase's fill lands in cycle 8, the phase bit is back at 0 and the tile
-       of phase 0 waits for ever.
+     - producer arms the next phase before the TILE of this one
+     - Cycle 1 accepts ARM 0 (32 bytes) and a 32-byte fill of barrier 0,
+       cycle 4 the ARM of the next phase and its 32-byte fill, cycle 8 the
+       TILE of phase 0. The phase bit flips in cycle 5 and back in cycle 8,
+       so the TILE is decoded in cycle 9 at its parity and waits for a third
+       flip.
      - Run ``barriers``, the walker's wait on parity for one and for two
-       flips. The bench does not hold staging full while a phase completes,
-       so the deadlock itself is shown by the model alone.
+       flips. The bench asserts only the first two producer rules, so the
+       hang itself is shown by the model alone.
+   * - ``barrier_fault4``
+     - walker compares the phase at the head only
+     - Cycle 1 accepts ARM 0 and a 32-byte fill of barrier 0, cycle 3 the
+       TILE, cycle 4 the next ARM and its 32-byte fill. Phase 0 completes in
+       cycle 5, staging has no room in cycles 6 to 8, and phase 1 completes
+       in cycle 8. From cycle 9 the head tile sees its parity again.
+     - No directed case in the bench yet. The reference model's vectors hold
+       the same case with the tile behind another tile, and the bench model
+       replays them.
    * - ``bank_arbiter_fault1``
      - fixed A-over-B priority
      - A and B are issued to bank 0 in cycle 1 and A again in cycle 2. B

@@ -10,8 +10,9 @@ const
   -- Select a broken rule for the negative runs
   --   0  none
   --   1  ARM applied before the landing in a shared cycle
-  --   2  producer fills the next phase before the walker took the last tile
+  --   2  producer arms the next phase before the TILE of this one
   --   3  producer arms the next phase once its last fill is accepted
+  --   4  walker compares the phase at the head only, with no kept release
   FAULT: 0;
 
 type
@@ -34,6 +35,7 @@ type
     valid: boolean;
     barrier: barrier_t;
     phase: phase_t;
+    released: boolean;
   end;
 
   fill_t: record
@@ -53,7 +55,7 @@ type
   producer_t: record
     arms: phase_count_t;
     sent: chunks_t;
-    tile: boolean;
+    tiles: phase_count_t;
   end;
 
   tracker_t: record
@@ -144,10 +146,16 @@ begin
   return false;
 end;
 
+-- True while bar_phase differs from the tile's parity
+function phase_left(b: barrier_t; phase: phase_t): boolean;
+begin
+  return bar[b].phase != phase % 2;
+end;
+
 -- True when the walker would take the head tile if staging has room
 function tile_ready(): boolean;
 begin
-  return tiles[0].valid & bar[tiles[0].barrier].phase != tiles[0].phase % 2;
+  return tiles[0].valid & (tiles[0].released | phase_left(tiles[0].barrier, tiles[0].phase));
 end;
 
 -- Producer rules
@@ -164,13 +172,14 @@ begin
   case 1:
     if p.arms = PHASES then return false; end;
     if p.arms = 0 then return true; end;
-    if p.sent != PHASE_CHUNKS | !p.tile then return false; end;
+    if p.sent != PHASE_CHUNKS then return false; end;
+    if FAULT != 2 & p.tiles < p.arms then return false; end;
     -- The ARM is applied one cycle after it is accepted, so it may not come
     -- before the final landing of the previous phase is one cycle from being
     -- applied. The fill report stage is that point.
     return FAULT = 3 | !fill_before_landing(b);
   case 2:
-    return p.arms > 0 & !p.tile;
+    return p.tiles < p.arms;
   case 3:
     -- Send it only while bytes of the phase are still unsent, so the barrier
     -- is certain to be armed when the ARM is applied.
@@ -198,9 +207,6 @@ begin
     sent := 0;
   end;
   if arms = 0 then return false; end;
-
-  -- Wait for the walker to take the previous phase's tile
-  if FAULT != 2 & arms > 1 & tracker[b].taken < arms - 1 then return false; end;
 
   if fill_kind <= 2 then
     return sent + fill_kind <= PHASE_CHUNKS;
@@ -268,12 +274,17 @@ var
   granted: fill_t;
   count: 0..TILE_DEPTH + 1;
   in_flight: 0..FILL_DEPTH + 2;
+  entering: boolean;
 begin
-  -- Take the head tile against the registered phase
+  -- Compare a decoded TILE with the registered phase
+  entering := FAULT != 4 & decode.valid & decode.kind = TILE &
+              phase_left(decode.barrier, decode.phase);
+
+  -- Take the head tile
   head := tiles[0];
   if tile_ready() & stage_free then
-    assert tracker[head.barrier].done = head.phase + 1
-      "tile starts once its own phase has landed, before the next";
+    assert tracker[head.barrier].done > head.phase
+      "tile starts only once its own phase has landed";
     tracker[head.barrier].taken := tracker[head.barrier].taken + 1;
     for i: 0..TILE_DEPTH-2 do
       tiles[i] := tiles[i + 1];
@@ -301,6 +312,19 @@ begin
     tiles[count].valid := true;
     tiles[count].barrier := decode.barrier;
     tiles[count].phase := decode.phase;
+    tiles[count].released := entering;
+  end;
+
+  -- Keep each release
+  -- This compares with bar_phase as the next cycle will see it. That cycle
+  -- would set the same bits before its walker looks, and setting them here
+  -- saves states that differ only in such a bit.
+  if FAULT != 4 then
+    for i: 0..TILE_DEPTH-1 do
+      if tiles[i].valid & phase_left(tiles[i].barrier, tiles[i].phase) then
+        tiles[i].released := true;
+      end;
+    end;
   end;
 
   -- Advance the fill pipeline
@@ -331,12 +355,11 @@ begin
       decode.phase := producer[desc_barrier].arms;
       producer[desc_barrier].arms := producer[desc_barrier].arms + 1;
       producer[desc_barrier].sent := 0;
-      producer[desc_barrier].tile := false;
+    elsif desc_kind = 2 then
+      decode.phase := producer[desc_barrier].tiles;
+      producer[desc_barrier].tiles := producer[desc_barrier].tiles + 1;
     else
       decode.phase := producer[desc_barrier].arms - 1;
-    end;
-    if desc_kind = 2 then
-      producer[desc_barrier].tile := true;
     end;
     if desc_kind = 3 then
       stray_arm_sent := true;
@@ -404,7 +427,7 @@ begin
     bar[b].phase := 0;
     producer[b].arms := 0;
     producer[b].sent := 0;
-    producer[b].tile := false;
+    producer[b].tiles := 0;
     tracker[b].applied := 0;
     tracker[b].done := 0;
     tracker[b].landed := 0;
@@ -438,12 +461,26 @@ invariant "over_landing only for an oversize fill" over_landing = oversize_appli
 
 invariant "no bytes reach a completed phase" !over_arrival;
 
+invariant "tile released only once its phase has landed"
+  forall i: 0..TILE_DEPTH-1 do
+    tiles[i].valid & tiles[i].released -> tracker[tiles[i].barrier].done > tiles[i].phase
+  end;
+
+-- A tile at its parity again after two flips would need a third one. The
+-- model has no third phase, so such a tile would also break the liveness
+-- property below, but only after the full search.
+invariant "no tile waits for a third flip"
+  forall i: 0..TILE_DEPTH-1 do
+    tiles[i].valid & tracker[tiles[i].barrier].done > tiles[i].phase + 1 ->
+    tiles[i].released | phase_left(tiles[i].barrier, tiles[i].phase)
+  end;
+
 -- Deadlock
 
 liveness "every phase completes and every tile starts"
   forall b: barrier_t do
     producer[b].arms = PHASES & producer[b].sent = PHASE_CHUNKS &
-    producer[b].tile & tracker[b].taken = PHASES
+    producer[b].tiles = PHASES & tracker[b].taken = PHASES
   end;
 
 -- Cases that must be reached
@@ -458,7 +495,8 @@ cover "landing and ARM on one barrier in one cycle"
 cover "ARM waits behind a full tile queue"
   !desc_ready & tiles[TILE_DEPTH-1].valid &
   exists b: barrier_t do
-    producer[b].arms < PHASES & producer[b].arms > 0 & producer[b].tile &
+    producer[b].arms < PHASES & producer[b].arms > 0 &
+    producer[b].tiles = producer[b].arms &
     producer[b].sent = PHASE_CHUNKS
   end;
 
@@ -477,6 +515,12 @@ cover "landing with an empty mask on an idle barrier"
     fill_apply.valid & fill_apply.barrier = b & fill_apply.chunks = 0 & !bar[b].armed
   end;
 
+-- With two entries the queue cannot take the next ARM behind a second tile,
+-- so the waiting tile is reached at the head, held there by staging.
+cover "tile waits while its barrier runs the next phase too"
+  exists i: 0..TILE_DEPTH-1 do
+    tiles[i].valid & tracker[tiles[i].barrier].done > tiles[i].phase + 1
+  end;
+
 cover "tile queue full while its head waits"
-  tiles[TILE_DEPTH-1].valid &
-  bar[tiles[0].barrier].phase = tiles[0].phase % 2;
+  tiles[TILE_DEPTH-1].valid & !tile_ready();

@@ -3,7 +3,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=$root/build/model
+out=${MODEL_BUILD:-$root/build/model}
 limit=${MODEL_TIME_LIMIT:-300}
 cpu=${MODEL_CPU:-8}
 
@@ -115,8 +115,9 @@ if [ "$negative" -eq 1 ]; then
         fi
     done <<'EOF'
 barrier|FAULT: 1|only a second ARM meets an armed barrier
-barrier|FAULT: 2|liveness property "every phase completes and every tile starts" violated
+barrier|FAULT: 2|invariant "no tile waits for a third flip" failed
 barrier|FAULT: 3|only a second ARM meets an armed barrier
+barrier|FAULT: 4|invariant "no tile waits for a third flip" failed
 bank_arbiter|FAULT: 1|invariant "B loses at most one collision in a row" failed
 bank_arbiter|FAULT: 2|slices grant differently
 bank_arbiter|FILL_BOUND: true|invariant "fill denied at most four times in a row" failed

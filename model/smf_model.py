@@ -231,6 +231,13 @@ class Barrier:
 # Feeder
 
 @dataclasses.dataclass
+class QueuedTile:
+    number: int
+    tile: Tile
+    released: bool = False
+
+
+@dataclasses.dataclass
 class Row:
     chunks: list
     last: bool
@@ -278,6 +285,7 @@ class Feeder:
             state.phase ^= 1
         else:
             state.count -= landed
+        self.release()
 
     def arm(self, barrier, count):
         state = self.barriers[barrier]
@@ -302,8 +310,9 @@ class Feeder:
             tile = decode_tile(word)
             problem = tile_check(tile)
             if problem is None:
-                self.queue.append((self.tiles, tile))
+                self.queue.append(QueuedTile(self.tiles, tile))
                 self.tiles += 1
+                self.release()
             else:
                 self.flag(problem)
         else:
@@ -313,14 +322,16 @@ class Feeder:
         self.walk()
         return True
 
+    def release(self):
+        for entry in self.queue:
+            if self.barriers[entry.tile.barrier].phase != entry.tile.parity:
+                entry.released = True
+
     def walk(self):
-        while self.queue:
-            number, tile = self.queue[0]
-            if self.barriers[tile.barrier].phase == tile.parity:
-                return
-            self.queue.popleft()
+        while self.queue and self.queue[0].released:
+            entry = self.queue.popleft()
             for operand in ("A", "B"):
-                self.streams[operand].extend(self.operand_rows(number, tile, operand))
+                self.streams[operand].extend(self.operand_rows(entry.number, entry.tile, operand))
 
     def operand_rows(self, number, tile, operand):
         base = tile.base(operand)
@@ -376,6 +387,14 @@ class Feeder:
         return slverr
 
 
+class HeadCompareFeeder(Feeder):
+    """Walker that compares the phase at the head only and keeps no release."""
+
+    def release(self):
+        for entry in self.queue:
+            entry.released = self.barriers[entry.tile.barrier].phase != entry.tile.parity
+
+
 # Stream hash shared with the testbench
 
 def fnv_start():
@@ -411,6 +430,19 @@ OP_FILL_ALL = 7
 
 def fill_op(row, mask, barrier, generation):
     return OP_FILL, (generation << 22) | (barrier << 18) | (mask << 10) | row
+
+
+def requeue_ops(generation):
+    """Tile 1 (barrier 10) waits behind tile 0 (barrier 11) while barrier 10 runs two phases."""
+    return [(OP_DESC, arm_word(11, 16)),
+            (OP_DESC, tile_word(Tile(0, 256, 4, 0, False, 0, False, 11, 0))),
+            (OP_DESC, arm_word(10, 16)),
+            (OP_DESC, tile_word(Tile(32, 288, 4, 1, False, 2, False, 10, 0))),
+            fill_op(710, 0x01, 10, generation),
+            (OP_DESC, arm_word(10, 16)),
+            fill_op(711, 0x01, 10, generation),
+            (OP_CHECK_BARRIER, (10 << 32) | Barrier(0, False, 0).register()),
+            fill_op(712, 0x01, 11, generation)]
 
 
 def scenario(seed):
@@ -465,6 +497,10 @@ def scenario(seed):
     ops.append(fill_op(302, 0x11, 9, generation))
     generation += 1
     ops.append((OP_CHECK_BARRIER, (9 << 32) | Barrier(0, False, 1).register()))
+
+    # Tile released by a phase that completes while it waits behind another
+    ops.extend(requeue_ops(generation))
+    generation += 1
 
     # Random traffic, with tiles whose parity lets them start at once
     live, _ = run_scenario(ops, seed)
@@ -530,9 +566,9 @@ def apply_op(model, number, op, argument, seed):
     return None
 
 
-def run_scenario(ops, seed):
+def run_scenario(ops, seed, model=None):
     """Apply the scenario to a new model; return the model and the first failed check."""
-    model = Feeder()
+    model = model or Feeder()
     failure = None
     for number, (op, argument) in enumerate(ops):
         failure = failure or apply_op(model, number, op, argument, seed)
@@ -713,6 +749,15 @@ def test_walker(check):
     model.fill(701, 0x01, 1, fill_row(3, 701, 1))
     check.expect("second flip releases it", (len(model.queue), len(model.streams["A"])), (0, 16))
 
+    # Barrier 10 goes back to the waiting tile's parity before it reaches the head
+    ops = requeue_ops(1)
+    model, failure = run_scenario(ops[:-1], 3)
+    check.expect("requeue checkpoints", failure, None)
+    check.expect("tile 1 held but released at parity",
+                 (len(model.queue), model.queue[-1].released, model.barriers[10].phase),
+                 (2, True, 0))
+    check_requeue_start(check, Feeder(), "")
+
     # DR-5: an ARM behind nine waiting tiles is never accepted
     model = Feeder()
     for number in range(9):
@@ -730,6 +775,12 @@ def test_walker(check):
     stored = fill_row(3, 9, 2)
     check.expect("reset keeps memory", model.memory[9],
                  [stored[0]] + [None] * 6 + [stored[7]])
+
+
+def check_requeue_start(check, model, label):
+    run_scenario(requeue_ops(1), 3, model)
+    rows = [sum(row.tile == 1 for row in model.streams[operand]) for operand in ("A", "B")]
+    check.expect("tile 1 starts once at the head" + label, (len(model.queue), rows), (0, [4, 4]))
 
 
 def test_ports(check):
@@ -766,15 +817,23 @@ def test_vectors(check, path):
     check.expect("vectors file is current", text == vectors_text(), True)
 
 
-def test_wrong_expectation():
-    # Feed the checker a deliberately wrong expectation; it must report a failure.
+def test_wrong_expectations():
+    # Feed the checker deliberately wrong cases; each must report one failure.
+    caught = []
     check = Checker()
     model = Feeder()
     model.arm(0, 32)
     model.land(0, 32)
     print("  deliberate wrong expectation follows:")
     check.expect("phase after completion (wrong on purpose)", model.barriers[0].phase, 0)
-    return check.failures == 1
+    caught.append(check.failures == 1)
+
+    # Run the requeue case on a walker that keeps no release
+    check = Checker()
+    print("  walker without a kept release follows:")
+    check_requeue_start(check, HeadCompareFeeder(), " (wrong on purpose)")
+    caught.append(check.failures == 1)
+    return caught
 
 
 def self_test(vectors_path):
@@ -787,10 +846,10 @@ def self_test(vectors_path):
         before = check.failures
         step(check)
         print("self-test %-30s %s" % (name, "ok" if check.failures == before else "FAILED"))
-    caught = test_wrong_expectation()
-    print("self-test %-30s %s" % ("wrong expectation caught", "ok" if caught else "FAILED"))
-    passed = check.checks - check.failures + int(caught)
-    failed = check.failures + int(not caught)
+    caught = test_wrong_expectations()
+    print("self-test %-30s %s" % ("wrong cases caught", "ok" if all(caught) else "FAILED"))
+    passed = check.checks - check.failures + sum(caught)
+    failed = check.failures + caught.count(False)
     print("%d passed, %d failed" % (passed, failed))
     return failed == 0
 

@@ -25,9 +25,10 @@ module smf_descriptor_port
   output logic        head_a_transpose,
   output logic [1:0]  head_b_pattern,
   output logic        head_b_transpose,
-  output logic [3:0]  head_barrier,
-  output logic        head_parity,
+  output logic        head_released,
   input  logic        head_pop,
+  // Barrier phases
+  input  logic [15:0] bar_phase,
   // Status and errors
   output logic [3:0]  descriptors_held,
   output logic        bad_kind,
@@ -70,6 +71,7 @@ module smf_descriptor_port
   logic [3:0]  queue_count_next;
   logic [3:0]  queue_pushed;
   tile_t       head;
+  logic [TILE_QUEUE_DEPTH-1:0] released;
 
   // Accept into the decode register
   assign accept = desc_valid && ready;
@@ -129,6 +131,21 @@ module smf_descriptor_port
     end
   end
 
+  // Release each queued tile once its barrier's phase has left the tile's
+  // parity. The release is kept, so a phase that flips again before the tile
+  // reaches the head does not hold it back.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < TILE_QUEUE_DEPTH; i++) begin
+      if (!rst_n) begin
+        released[i] <= 1'b0;
+      end else if (push && write_pointer == 3'(i)) begin
+        released[i] <= bar_phase[push_entry.barrier] != push_entry.parity;
+      end else begin
+        released[i] <= released[i] || bar_phase[entries[i].barrier] != entries[i].parity;
+      end
+    end
+  end
+
   // Count what the queue and the decode register hold. The accept and the
   // pop arrive late, so they only select between precomputed results.
   assign queue_pushed = queue_count + {3'd0, push};
@@ -169,7 +186,6 @@ module smf_descriptor_port
   assign head_a_transpose = head.a_transpose;
   assign head_b_pattern = head.b_pattern;
   assign head_b_transpose = head.b_transpose;
-  assign head_barrier = head.barrier;
-  assign head_parity = head.parity;
+  assign head_released = released[read_pointer] || bar_phase[head.barrier] != head.parity;
 
 endmodule

@@ -36,6 +36,8 @@ module smf_top
   output logic          opb_last,
   input  logic          opb_credit,
   output logic [1023:0] opb_data,
+  output logic          opa_ready,
+  output logic          opb_ready,
   // Test
   input  logic          scan_en,
   input  logic          test_mode,
@@ -76,8 +78,7 @@ module smf_top
   logic                head_a_transpose;
   logic [1:0]          head_b_pattern;
   logic                head_b_transpose;
-  logic [3:0]          head_barrier;
-  logic                head_parity;
+  logic                head_released;
   logic                head_pop;
   logic [3:0]          descriptors_held;
   logic                bad_kind;
@@ -227,9 +228,9 @@ module smf_top
     .head_a_transpose(head_a_transpose),
     .head_b_pattern(head_b_pattern),
     .head_b_transpose(head_b_transpose),
-    .head_barrier(head_barrier),
-    .head_parity(head_parity),
+    .head_released(head_released),
     .head_pop(head_pop),
+    .bar_phase(bar_phase),
     .descriptors_held(descriptors_held),
     .bad_kind(bad_kind),
     .bad_count(bad_count),
@@ -266,10 +267,8 @@ module smf_top
     .head_a_transpose(head_a_transpose),
     .head_b_pattern(head_b_pattern),
     .head_b_transpose(head_b_transpose),
-    .head_barrier(head_barrier),
-    .head_parity(head_parity),
+    .head_released(head_released),
     .head_pop(head_pop),
-    .bar_phase(bar_phase),
     .stage_busy_a(stage_busy_a),
     .stage_busy_b(stage_busy_b),
     .tile_start(tile_start),
@@ -312,6 +311,10 @@ module smf_top
     .landing_chunks(landing_chunks),
     .in_flight(fills_in_flight)
   );
+
+  // Tell the engine when credits are counted
+  assign opa_ready = core_port_enable;
+  assign opb_ready = core_port_enable;
 
   // Operand port A
   smf_operand_port u_port_a (

@@ -11,10 +11,8 @@ module smf_walker (
   input  logic        head_a_transpose,
   input  logic [1:0]  head_b_pattern,
   input  logic        head_b_transpose,
-  input  logic [3:0]  head_barrier,
-  input  logic        head_parity,
+  input  logic        head_released,
   output logic        head_pop,
-  input  logic [15:0] bar_phase,
   // Staging stages
   input  logic [1:0]  stage_busy_a,
   input  logic [1:0]  stage_busy_b,
@@ -48,15 +46,13 @@ module smf_walker (
   logic a_finishing;
   logic b_finishing;
   logic tile_ending;
-  logic phase_ready;
   logic stage_free;
 
   // Start the head tile in the cycle that the current one issues its last
   // steps, so that consecutive tiles issue without a gap
   assign tile_ending = (!a_active || a_finishing) && (!b_active || b_finishing);
-  assign phase_ready = bar_phase[head_barrier] != head_parity;
   assign stage_free = !stage_busy_a[next_stage] && !stage_busy_b[next_stage];
-  assign tile_start = head_valid && phase_ready && stage_free && tile_ending;
+  assign tile_start = head_valid && head_released && stage_free && tile_ending;
   assign head_pop = tile_start;
   assign tile_stage = next_stage;
   assign tile_last = head_last;

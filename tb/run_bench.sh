@@ -33,8 +33,24 @@ if ! grep -q "delayed_CLK = CLK" "$build/icg_cell.v"; then
   exit 1
 fi
 
+# Apply a bad-input case to a copy of the RTL
+source_dir=rtl
+if [ -n "${MUTATE:-}" ]; then
+  source_dir=$build/rtl
+  rm -rf "$source_dir"
+  mkdir -p "$source_dir"
+  cp rtl/*.sv "$source_dir/"
+  sed -i -f "$MUTATE" "$source_dir"/*.sv
+  if diff -rq rtl "$source_dir" > /dev/null; then
+    echo "$MUTATE changes nothing in rtl/"
+    exit 1
+  fi
+  echo "building against rtl/ changed by $MUTATE:"
+  diff -r rtl "$source_dir" | grep '^>' | sed 's/^/  /' || true
+fi
+
 # Build
-rtl=(rtl/smf_pkg.sv $(ls rtl/*.sv | grep -v smf_pkg.sv))
+rtl=($source_dir/smf_pkg.sv $(ls $source_dir/*.sv | grep -v smf_pkg.sv))
 echo "building the bench with ${#rtl[@]} RTL files"
 $pin verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module smf_tb -Itb -Itests/cases --Mdir "$build/obj" -o smf_tb \
@@ -47,7 +63,7 @@ failed=0
 for run in "${runs[@]}"; do
   log="$build/$run.log"
   start=$(date +%s%N)
-  $pin "$build/obj/smf_tb" +test="$run" +period_ns="$period" > "$log" 2>&1 || true
+  $pin "$build/obj/smf_tb" +test="$run" +period_ns="$period" ${BENCH_ARGS:-} > "$log" 2>&1 || true
   seconds=$(awk -v ns=$(( $(date +%s%N) - start )) 'BEGIN { print ns / 1e9 }')
   last=$(grep -v '^- ' "$log" | tail -1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then

@@ -16,6 +16,9 @@ module smf_tb;
   int fill_stall = 0;
   int desc_stall = 0;
   bit rogue_credits = 0;
+  int engine_lead = 0;
+  bit engine_ignores_ready = 0;
+  string break_case = "";
   int land_delay = 3;
   int watchdog_cycles = 60000;
 
@@ -50,10 +53,12 @@ module smf_tb;
   wire opa_last;
   wire [1023:0] opa_data;
   logic opa_credit = 1'b0;
+  wire opa_ready;
   wire opb_valid;
   wire opb_last;
   wire [1023:0] opb_data;
   logic opb_credit = 1'b0;
+  wire opb_ready;
 
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
@@ -91,6 +96,8 @@ module smf_tb;
     .opb_last     (opb_last),
     .opb_data     (opb_data),
     .opb_credit   (opb_credit),
+    .opa_ready    (opa_ready),
+    .opb_ready    (opb_ready),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .scan_in      (scan_in),
@@ -170,6 +177,7 @@ module smf_tb;
   typedef struct {
     logic [63:0] word;
     int at;
+    bit deliberate;
     int tag;
   } desc_item_t;
 
@@ -195,10 +203,12 @@ module smf_tb;
     return item.tag;
   endfunction
 
-  function automatic int push_desc(logic [63:0] word, int at = 0);
+  // A deliberate descriptor breaks a producer rule on purpose and is not asserted
+  function automatic int push_desc(logic [63:0] word, int at = 0, bit deliberate = 0);
     desc_item_t item;
     item.word = word;
     item.at = at;
+    item.deliberate = deliberate;
     item.tag = next_tag++;
     desc_queue.push_back(item);
     if (word[63:60] == 4'd1)
@@ -260,6 +270,36 @@ module smf_tb;
   int fills_accepted = 0;
   int first_row_cycle [2];
 
+  // Producer view of each barrier: ARMs applied since reset, the state of the
+  // last one as bar_phase shows it, and the last phase that a TILE waited on
+  localparam int ARM_CLOSED = 0;
+  localparam int ARM_APPLIED = 1;
+  localparam int ARM_SHOWN = 2;
+
+  int arms_applied [BARRIERS];
+  int arm_state [BARRIERS];
+  logic arm_phase [BARRIERS];
+  int tile_phase_last [BARRIERS];
+
+  function automatic void producer_reset();
+    for (int barrier = 0; barrier < BARRIERS; barrier++) begin
+      arms_applied[barrier] = 0;
+      arm_state[barrier] = ARM_CLOSED;
+      arm_phase[barrier] = 1'b0;
+      tile_phase_last[barrier] = -2;
+    end
+  endfunction
+
+  // Close an ARM once bar_phase has shown the phase bit that it opened and then left it.
+  // An ARM that met its previous phase's landing is applied before bar_phase shows that flip.
+  function automatic void producer_watch(logic [15:0] phases);
+    for (int barrier = 0; barrier < BARRIERS; barrier++)
+      if (arm_state[barrier] == ARM_APPLIED && phases[barrier] === arm_phase[barrier])
+        arm_state[barrier] = ARM_SHOWN;
+      else if (arm_state[barrier] == ARM_SHOWN && phases[barrier] !== arm_phase[barrier])
+        arm_state[barrier] = ARM_CLOSED;
+  endfunction
+
   // Project a barrier over the landings that the model has not applied yet
   function automatic void projected(int barrier, output bit phase, output bit armed,
                                     output int count);
@@ -305,16 +345,40 @@ module smf_tb;
     return (base + index) % ROWS;
   endfunction
 
-  function automatic void accept_tile(tile_t tile);
+  function automatic void accept_tile(tile_t tile, bit deliberate);
     bit phase;
     bit armed;
     int count;
     int id;
     int row;
-    projected(int'(tile.barrier), phase, armed, count);
-    if (phase == tile.parity && !armed)
+    int barrier;
+    int last_arm;
+    int waits_on;
+    barrier = int'(tile.barrier);
+    projected(barrier, phase, armed, count);
+    if (phase == tile.parity && !armed && !deliberate)
       fail($sformatf("producer rule: TILE on barrier %0d accepted before the ARM of its phase",
                      tile.barrier));
+
+    // Find the phase that the tile waits on. Phase k opens with the k-th ARM
+    // since reset (from 0) and is waited on with parity k mod 2; phase -1 stands
+    // for the reset state, which has already completed.
+    last_arm = arms_applied[barrier] - 1;
+    if (tile.parity == ((last_arm % 2) != 0))
+      waits_on = last_arm;
+    else if (phase != tile.parity)
+      waits_on = last_arm - 1;
+    else
+      waits_on = last_arm + 1;
+    if (!deliberate && waits_on < tile_phase_last[barrier])
+      fail($sformatf("producer rule: TILE of phase %0d on barrier %0d accepted after a TILE of phase %0d",
+                     waits_on, barrier, tile_phase_last[barrier]));
+    if (!deliberate && waits_on == last_arm - 1)
+      fail($sformatf("producer rule: TILE of phase %0d on barrier %0d accepted after the ARM of phase %0d",
+                     waits_on, barrier, last_arm));
+    if (waits_on > tile_phase_last[barrier])
+      tile_phase_last[barrier] = waits_on;
+
     id = tiles_accepted++;
     tile_of[id] = tile;
     tile_accept[id] = cycle;
@@ -332,18 +396,34 @@ module smf_tb;
       end
   endfunction
 
-  function automatic void apply_descriptor(logic [63:0] word);
+  function automatic void apply_arm(int barrier, int bytes, bit deliberate);
+    bit was_armed;
+    bit valid_count;
+    valid_count = bytes != 0 && bytes % 16 == 0 && bytes <= MAX_ARM_BYTES;
+    if (valid_count && arm_state[barrier] != ARM_CLOSED && !deliberate)
+      fail($sformatf("producer rule: ARM on barrier %0d accepted while bar_phase[%0d] still shows its previous phase open",
+                     barrier, barrier));
+    was_armed = model.armed[barrier];
+    model.arm(barrier, bytes);
+    if (!was_armed && model.armed[barrier]) begin
+      arms_applied[barrier]++;
+      arm_state[barrier] = ARM_APPLIED;
+      arm_phase[barrier] = model.phase[barrier];
+    end
+  endfunction
+
+  function automatic void apply_descriptor(logic [63:0] word, bit deliberate);
     tile_t tile;
     int problem;
     case (word[63:60])
-      4'd2: model.arm(int'(word[51:48]), int'(word[19:0]));
+      4'd2: apply_arm(int'(word[51:48]), int'(word[19:0]), deliberate);
       4'd1: begin
         tile = decode_tile(word);
         problem = tile_check(tile);
         if (problem >= 0)
           model.flag(problem);
         else
-          accept_tile(tile);
+          accept_tile(tile, deliberate);
       end
       default: model.flag(BAD_KIND);
     endcase
@@ -355,12 +435,13 @@ module smf_tb;
     return (row - base + ROWS) % ROWS < int'(tile.count);
   endfunction
 
-  // A fill may rewrite the rows of a tile only while the tile still waits for its barrier
+  // A fill may rewrite the rows of a tile only while the tile still waits for its barrier.
+  // A released tile stays released, even after its barrier's phase comes back to its parity.
   function automatic void check_fill_row(int row);
     foreach (tile_of[id])
       for (int operand = 0; operand < 2; operand++)
         if (tile_reads(tile_of[id], operand, row) &&
-            (tile_started[id] ||
+            (tile_started[id] || tile_ok[id] >= 0 ||
              !covered(int'(tile_of[id].barrier), tile_of[id].parity, landing_sequence)))
           fail($sformatf("bench discipline: fill of row %0d while tile %0d reads it", row, id));
   endfunction
@@ -395,7 +476,14 @@ module smf_tb;
   // --------------------------------------------------------------------------
   // Matrix engine
 
+  localparam int PULSE_NONE = 0;
+  localparam int PULSE_OWN = 1;
+  localparam int PULSE_EXTRA = 2;
+
   int credit_pending [2];
+  int pulse_kind [2];
+  bit engine_started [2];
+  bit probe_credits = 0;
   int credits_returned [2];
   int credits_mature [2];
   int rows_received [2];
@@ -412,6 +500,8 @@ module smf_tb;
   function automatic void engine_reset();
     for (int operand = 0; operand < 2; operand++) begin
       credit_pending[operand] = 0;
+      pulse_kind[operand] = PULSE_NONE;
+      engine_started[operand] = 0;
       credits_returned[operand] = 0;
       credits_mature[operand] = 0;
       rows_received[operand] = 0;
@@ -524,25 +614,59 @@ module smf_tb;
     end
   endfunction
 
+  // Count the pulse of the cycle that ends now; the port takes it only while ready is high
+  function automatic void settle_credit(int operand, logic ready);
+    if (pulse_kind[operand] == PULSE_NONE)
+      return;
+    if (ready === 1'b1) begin
+      credits_returned[operand]++;
+      pulse_cycles[operand].push_back(cycle);
+    end
+    else if (pulse_kind[operand] == PULSE_OWN)
+      fail($sformatf("engine: credit on %s returned in a cycle where op%s_ready is %b",
+                     operand_name(operand), operand == 0 ? "a" : "b", ready));
+    pulse_kind[operand] = PULSE_NONE;
+  endfunction
+
   // Return the credit pulse for the next cycle
-  function automatic logic engine_credit(int operand, bit next_active, bit starts_r0);
-    if (starts_r0)
-      credit_pending[operand] = depth[operand];
+  function automatic logic engine_credit(int operand, logic ready);
+    bit active;
+    settle_credit(operand, ready);
     while (pulse_cycles[operand].size() > 0 && pulse_cycles[operand][0] <= cycle - 4) begin
       void'(pulse_cycles[operand].pop_front());
       credits_mature[operand]++;
     end
-    if (!next_active)
-      return rogue_credits ? logic'(random_range(0, 1)) : 1'b0;
+
+    // Probe pulses in R0 - 1 and R0, outside the engine's own count
+    if (probe_credits && core_rst_n && (rise_edges == 1 || rise_edges == 2)) begin
+      pulse_kind[operand] = PULSE_EXTRA;
+      return 1'b1;
+    end
+
+    // The engine's own reset ends engine_lead cycles before R0
+    active = core_rst_n && rise_edges >= 2 - engine_lead;
+    if (!active) begin
+      if (rogue_credits && random_range(0, 1) == 1) begin
+        pulse_kind[operand] = PULSE_EXTRA;
+        return 1'b1;
+      end
+      return 1'b0;
+    end
+    if (!engine_started[operand]) begin
+      engine_started[operand] = 1;
+      credit_pending[operand] = depth[operand];
+    end
     while (free_at[operand].size() > 0 && free_at[operand][0] <= cycle + 1) begin
       void'(free_at[operand].pop_front());
       credit_pending[operand]++;
     end
-    if (engine_paused[operand] || credit_pending[operand] == 0)
+
+    // Return a credit only after a cycle with ready high, so never into a closed port
+    if (engine_paused[operand] || credit_pending[operand] == 0 ||
+        (ready !== 1'b1 && !engine_ignores_ready))
       return 1'b0;
     credit_pending[operand]--;
-    credits_returned[operand]++;
-    pulse_cycles[operand].push_back(cycle + 1);
+    pulse_kind[operand] = PULSE_OWN;
     return 1'b1;
   endfunction
 
@@ -608,7 +732,6 @@ module smf_tb;
 
   always @(posedge core_clk) begin
     bit window;
-    bit next_active;
     bit starts_r0;
     bit fill_accepted;
     bit desc_accepted;
@@ -617,7 +740,6 @@ module smf_tb;
     int difference;
 
     window = !core_rst_n || rise_edges < 3;
-    next_active = core_rst_n && rise_edges >= 2;
     starts_r0 = core_rst_n && rise_edges == 2;
 
     // Check the ports in reset and in R0
@@ -629,6 +751,11 @@ module smf_tb;
     end
     if (!window && cycle == r0_cycle && (fill_ready !== 1'b1 || desc_ready !== 1'b1))
       fail($sformatf("R0: fill_ready %b, desc_ready %b", fill_ready, desc_ready));
+    if (window && start_edges >= 4 && (opa_ready !== 1'b0 || opb_ready !== 1'b0))
+      fail($sformatf("opa_ready %b, opb_ready %b before R0", opa_ready, opb_ready));
+    if (!window && (opa_ready !== 1'b1 || opb_ready !== 1'b1))
+      fail($sformatf("opa_ready %b, opb_ready %b from R0 on (R0 was cycle %0d)", opa_ready,
+                     opb_ready, r0_cycle));
 
     // Take the transfers of the cycle that ends now
     fill_accepted = fill_valid && fill_ready === 1'b1;
@@ -652,8 +779,9 @@ module smf_tb;
         if (model.land(landing.barrier, landing.bytes))
           flips[landing.barrier].push_back('{landing.accept, landing.order});
       end
+      producer_watch(bar_phase);
       if (desc_accepted)
-        apply_descriptor(desc_item.word);
+        apply_descriptor(desc_item.word, desc_item.deliberate);
       if (fill_accepted)
         apply_fill(fill_item);
     end
@@ -664,8 +792,8 @@ module smf_tb;
     // Engine side
     engine_receive(0, window, opa_valid, opa_last, opa_data);
     engine_receive(1, window, opb_valid, opb_last, opb_data);
-    opa_credit <= engine_credit(0, next_active, starts_r0);
-    opb_credit <= engine_credit(1, next_active, starts_r0);
+    opa_credit <= engine_credit(0, opa_ready);
+    opb_credit <= engine_credit(1, opb_ready);
     if (check_lag) begin
       difference = (rows_delivered[0] - lag_base[0]) - (rows_delivered[1] - lag_base[1]);
       if (difference > 4 || difference < -4)
@@ -719,6 +847,14 @@ module smf_tb;
     end
   end
 
+  // The ready outputs fall with core_rst_n, not at the next edge
+  always @(negedge core_rst_n) begin
+    #(0.001);
+    if (start_edges >= 4 && (opa_ready !== 1'b0 || opb_ready !== 1'b0))
+      fail($sformatf("opa_ready %b, opb_ready %b 1 ps after core_rst_n fell", opa_ready,
+                     opb_ready));
+  end
+
   logic [31:0] rdata_seen;
   int apb_settled = 0;
 
@@ -749,6 +885,7 @@ module smf_tb;
     recent_fills.delete();
     landings.delete();
     model.reset();
+    producer_reset();
     for (int barrier = 0; barrier < BARRIERS; barrier++)
       flips[barrier].delete();
     for (int operand = 0; operand < 2; operand++)
@@ -890,8 +1027,8 @@ module smf_tb;
     end
   endtask
 
-  task automatic arm(int barrier, int bytes);
-    wait_desc(push_desc(arm_word(barrier, bytes)));
+  task automatic arm(int barrier, int bytes, bit deliberate = 0);
+    wait_desc(push_desc(arm_word(barrier, bytes), 0, deliberate));
   endtask
 
   // Fill rows on a barrier; return the parity that a tile waiting for them uses
@@ -1106,12 +1243,17 @@ module smf_tb;
     void'($value$plusargs("latency=%d", latency));
     void'($value$plusargs("jitter=%d", latency_jitter));
     void'($value$plusargs("fill_stall=%d", fill_stall));
+    void'($value$plusargs("engine_lead=%d", engine_lead));
+    void'($value$plusargs("break=%s", break_case));
+    if (break_case == "ready")
+      engine_ignores_ready = 1;
     random_state = mix32(seed) | 32'h1;
     $display("[0] test %s, seed %0d, core period %0.3f ns, engine depth %0d/%0d, latency %0d",
              test_name, seed, period_ns, depth[0], depth[1], latency);
 
     model = new();
     engine_reset();
+    producer_reset();
     for (int row = 0; row < ROWS; row++)
       last_fill_cycle[row] = -1000;
     for (int operand = 0; operand < 2; operand++) begin

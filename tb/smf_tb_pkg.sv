@@ -163,6 +163,7 @@ package smf_tb_pkg;
 
     // Replay of the reference model's vectors
     tile_t queue [$];
+    bit released [$];
     int rows_out [2];
     logic [63:0] hash [2];
 
@@ -187,6 +188,7 @@ package smf_tb_pkg;
       end
       error = '0;
       queue.delete();
+      released.delete();
     endfunction
 
     function void flag(int bit_index);
@@ -291,7 +293,9 @@ package smf_tb_pkg;
       return int'(tile.count);
     endfunction
 
-    // Replay: descriptors and fills applied at once, tiles released in order
+    // Replay: descriptors and fills applied at once. A queued tile is released
+    // once its barrier's phase leaves its parity and stays released, and the
+    // walker takes released tiles in queue order.
 
     function bit descriptor(logic [63:0] word);
       tile_t tile;
@@ -303,8 +307,11 @@ package smf_tb_pkg;
       else if (word[63:60] == 4'd1) begin
         tile = decode_tile(word);
         problem = tile_check(tile);
-        if (problem < 0)
+        if (problem < 0) begin
           queue.push_back(tile);
+          released.push_back(0);
+          release_waiting();
+        end
         else
           flag(problem);
       end
@@ -316,15 +323,23 @@ package smf_tb_pkg;
 
     function void fill(int row, logic [7:0] mask, int barrier, logic [1023:0] data);
       void'(land(barrier, 16 * popcount8(mask)));
+      release_waiting();
       write_row(row, mask, data);
       walk();
+    endfunction
+
+    function void release_waiting();
+      foreach (queue[index])
+        if (phase[queue[index].barrier] != queue[index].parity)
+          released[index] = 1;
     endfunction
 
     function void walk();
       tile_t tile;
       logic [1023:0] data;
       logic [7:0] row_known;
-      while (queue.size() > 0 && phase[queue[0].barrier] != queue[0].parity) begin
+      while (queue.size() > 0 && released[0]) begin
+        void'(released.pop_front());
         tile = queue.pop_front();
         for (int operand = 0; operand < 2; operand++)
           for (int index = 0; index < tile_rows(tile); index++) begin

@@ -12,19 +12,19 @@
         fill_stall = 30;
         desc_stall = 20;
       end
-      "transpose": latency_jitter = 3;
-      "barriers": begin
+      "transpose", "transpose_change": latency_jitter = 3;
+      "barriers", "barrier_reuse": begin
         depth[0] = 8;
         depth[1] = 8;
         latency = 3;
       end
-      "reset_core": begin
+      "reset_core", "credit_release": begin
         depth[0] = 10;
         depth[1] = 10;
         latency = 3;
         rogue_credits = 1;
       end
-      "apb": begin
+      "apb", "apb_reset_write": begin
         depth[0] = 37;
         depth[1] = 200;
       end
@@ -40,12 +40,28 @@
     case (test_name)
       "workload": test_workload();
       "patterns": test_patterns();
-      "transpose": test_transpose();
+      "transpose": begin
+        test_transpose();
+        case_transpose_change();
+      end
       "collide": test_collide();
-      "barriers": test_barriers();
-      "reset_core": test_reset_core();
+      "barriers": begin
+        test_barriers();
+        case_barrier_reuse();
+      end
+      "reset_core": begin
+        test_reset_core();
+        case_credit_release();
+      end
       "reset_apb": test_reset_apb();
-      "apb": test_apb();
+      "apb": begin
+        test_apb();
+        case_apb_reset_write();
+      end
+      "transpose_change": case_transpose_change();
+      "barrier_reuse": case_barrier_reuse();
+      "credit_release": case_credit_release();
+      "apb_reset_write": case_apb_reset_write();
       "descriptors": test_descriptors();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
@@ -235,10 +251,24 @@
     int ready;
   } step_model_t;
 
+  // A change of an operand from transposed to untransposed steps, as the model sees it
+  typedef struct {
+    int operand;
+    int last_grant;
+    bit grant_met;
+    bit queue_full;
+    int first_request;
+    bit request_met;
+    bit request_won;
+  } change_t;
+
   tile_t timed_tiles [$];
   int timed_pins [2][$];
   int timed_tile [2][$];
   int timed_index [2][$];
+  change_t timed_changes [$];
+  bit timed_b_first_end;
+  bit toggle_b_first = 0;
 
   function automatic void predict_pins(bit b_first_at_start);
     step_model_t queue [2][$];
@@ -260,9 +290,22 @@
     bit collision;
     bit grant [2];
     bit b_first;
+    bit requesting;
+    bit change_open [2];
+    bit full_tile [2];
+    bit full_last [2];
+    int last_grant [2];
+    bit grant_met [2];
+    change_t change;
     tile_t tile;
 
+    timed_changes.delete();
     for (int operand = 0; operand < 2; operand++) begin
+      change_open[operand] = 0;
+      full_tile[operand] = 0;
+      full_last[operand] = 0;
+      last_grant[operand] = -1;
+      grant_met[operand] = 0;
       credits[operand] = 6;
       issued[operand] = 0;
       quiet_until[operand] = 0;
@@ -287,6 +330,23 @@
       grant[1] = b_request && !(collision && !b_first);
       if (collision)
         b_first = !b_first;
+
+      // Record the first request of an untransposed step after a transposed block
+      for (int operand = 0; operand < 2; operand++) begin
+        requesting = operand == 0 ? a_request : b_request;
+        if (change_open[operand] && requesting && !queue[operand][0].transposed) begin
+          change.operand = operand;
+          change.last_grant = last_grant[operand];
+          change.grant_met = grant_met[operand];
+          change.queue_full = full_last[operand];
+          change.first_request = now;
+          change.request_met = collision;
+          change.request_won = grant[operand];
+          timed_changes.push_back(change);
+          change_open[operand] = 0;
+        end
+      end
+
       for (int operand = 0; operand < 2; operand++) begin
         if (!grant[operand])
           continue;
@@ -295,6 +355,9 @@
         if (!step.transposed)
           writes[operand].push_back(now + 3);
         else if (step.index % 8 == 7) begin
+          last_grant[operand] = now;
+          grant_met[operand] = collision;
+          change_open[operand] = 1;
           hold_until[operand] = now + 8;
           for (int column = 0; column < 8; column++)
             writes[operand].push_back(now + 4 + column);
@@ -312,6 +375,8 @@
           continue;
         tile = timed_tiles[tile_number[operand]];
         transposed = operand == 0 ? tile.a_transposed : tile.b_transposed;
+        if (transposed && credits[operand] == 0)
+          full_tile[operand] = 1;
         if (credits[operand] == 0 || (!transposed && now < quiet_until[operand]))
           continue;
         step.index = issued[operand];
@@ -328,6 +393,9 @@
           quiet_until[operand] = now + 9;
         issued[operand]++;
         if (issued[operand] == int'(tile.count)) begin
+          if (transposed)
+            full_last[operand] = full_tile[operand];
+          full_tile[operand] = 0;
           finished[operand] = now;
           issued[operand] = 0;
           tile_number[operand]++;
@@ -341,6 +409,7 @@
 
     if (tile_number[0] < timed_tiles.size() || tile_number[1] < timed_tiles.size())
       fail("timing model: the chain did not finish");
+    timed_b_first_end = b_first;
 
     // Read each landed row in order, one per cycle, and show it three cycles later
     for (int operand = 0; operand < 2; operand++) begin
@@ -393,6 +462,7 @@
       $display("[%0d] %s: %0d %s rows checked to the cycle, %0d off", cycle, name,
                row_cycles[operand].size(), operand_name(operand), misses);
     end
+    toggle_b_first = timed_b_first_end;
   endtask
 
   // ==========================================================================
@@ -555,7 +625,7 @@
       wait_quiet();
       at = cycle + 4;
       fill_tag = push_fill(103 + offset, 8'hFF, 2, 0, at);
-      arm_tag = push_desc(arm_word(2, 256), at + delay - 2 + offset);
+      arm_tag = push_desc(arm_word(2, 256), at + delay - 2 + offset, 1);
       wait_flip(2, seen);
       wait_quiet();
       if (fill_done[fill_tag] != at || desc_done[arm_tag] != at + delay - 2 + offset ||
@@ -575,7 +645,7 @@
     // DR-6: a second ARM on an armed barrier
     $display("[%0d] DR-6: second ARM on an armed barrier", cycle);
     arm(4, 512);
-    arm(4, 256);
+    arm(4, 256, 1);
     wait_quiet();
     check_registers(16'h0010);
     for (int row = 0; row < 4; row++)
@@ -872,7 +942,7 @@
     void'(push_tile(make_tile(0, 0, 0, 0, 0, 0, 0, 0, 1)));
     void'(push_tile(make_tile(0, 0, 64, 1, 1, 0, 0, 0, 1)));
     arm(1, 16);
-    arm(1, 32);
+    arm(1, 32, 1);
     arm(2, 0);
     void'(push_fill(10, 8'hFF, 1, 1));
     wait_quiet();
@@ -1095,6 +1165,316 @@
     void'(push_fill(502, 8'h01, 3));
     for (int number = 0; number < 3; number++)
       void'(push_fill(503 + number, 8'h01, 4 + number));
+    wait_quiet();
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // barrier_reuse: a released tile waits behind stalled tiles while its barrier
+  // runs through the next phase
+
+  task automatic case_barrier_reuse();
+    bit parity_stall;
+    bit parity_reuse;
+    int first;
+    int reuse_tag;
+    int seen;
+    int stalled_rows;
+    int gap;
+    int widest;
+    int delivered;
+
+    $display("[%0d] barrier reuse: bring barrier 0 to phase 0", cycle);
+    wait_quiet();
+    if (model.phase[0]) begin
+      arm(0, 16);
+      void'(push_fill(1000, 8'h01, 0));
+      wait_quiet();
+    end
+
+    // Three tiles that stall on credits, from rows of bank 1
+    preload(14, 256, 128, parity_stall);
+    wait_quiet();
+    for (int operand = 0; operand < 2; operand++)
+      row_cycles[operand].delete();
+    log_rows = 1;
+    engine_paused = '{1, 1};
+    first = tiles_accepted;
+    for (int number = 0; number < 3; number++)
+      void'(push_tile(make_tile(256 + 64 * (number % 2), 320 - 64 * (number % 2), 64, number % 4,
+                                0, 3 - number % 4, 0, 14, parity_stall)));
+
+    // Phase 0 of barrier 0 and the tile that waits on it
+    parity_reuse = model.phase[0];
+    arm(0, 32 * 128);
+    if (break_case != "tile_late") begin
+      reuse_tag = push_tile(make_tile(512, 528, 16, 2, 0, 1, 0, 0, parity_reuse));
+      wait_desc(reuse_tag);
+    end
+    for (int row = 0; row < 32; row++)
+      void'(push_fill(512 + row, 8'hFF, 0));
+    if (break_case != "arm_early")
+      wait_flip(0, seen);
+    $display("[%0d] barrier reuse: phase 0 complete, bar_phase[0] = %b", cycle, bar_phase[0]);
+
+    // Phase 1 on other rows, with a tile that waits on it
+    arm(0, 16 * 128);
+    if (break_case == "tile_late")
+      void'(push_tile(make_tile(512, 528, 16, 2, 0, 1, 0, 0, parity_reuse)));
+    void'(push_tile(make_tile(600, 608, 8, 3, 0, 0, 0, 0, !parity_reuse)));
+    if (break_case == "tile_order")
+      void'(push_tile(make_tile(512, 528, 16, 2, 0, 1, 0, 0, parity_reuse)));
+    for (int row = 0; row < 16; row++)
+      void'(push_fill(600 + row, 8'hFF, 0));
+    wait_flip(0, seen);
+    wait_cycles(20);
+    $display("[%0d] barrier reuse: phase 1 complete, bar_phase[0] = %b, %0d of %0d tiles started",
+             cycle, bar_phase[0], tiles_started - first, tiles_accepted - first);
+    if (tiles_started != first + 1)
+      fail($sformatf("barrier reuse: %0d tiles started while the engine held its credits, expected 1",
+                     tiles_started - first));
+    if (bar_phase[0] !== parity_reuse)
+      fail($sformatf("barrier reuse: bar_phase[0] is %b, not back at the waiting tile's parity",
+                     bar_phase[0]));
+
+    // Release the credits; the tile must start as soon as it reaches the head
+    stalled_rows = 3 * 64;
+    engine_paused = '{0, 0};
+    wait_quiet();
+    log_rows = 0;
+    delivered = row_cycles[0].size();
+    $display("[%0d] barrier reuse: %0d A rows from the five tiles", cycle, delivered);
+    if (delivered != stalled_rows + 16 + 8)
+      fail($sformatf("barrier reuse: %0d A rows delivered, expected %0d", delivered,
+                     stalled_rows + 16 + 8));
+    else begin
+      widest = 0;
+      for (int row = stalled_rows - 63; row < stalled_rows; row++)
+        if (row_cycles[0][row] - row_cycles[0][row - 1] > widest)
+          widest = row_cycles[0][row] - row_cycles[0][row - 1];
+      gap = row_cycles[0][stalled_rows] - row_cycles[0][stalled_rows - 1];
+      $display("[%0d] barrier reuse: first row of the reused phase's tile %0d cycles after the last stalled row, widest gap before it %0d",
+               cycle, gap, widest);
+      if (gap > widest)
+        fail($sformatf("barrier reuse: the released tile's first row came %0d cycles after the tile before it, the stalled tile's rows came at most %0d apart",
+                       gap, widest));
+    end
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // transpose_change: an operand changes from transposed to untransposed while
+  // the other port holds the same bank, so that the staging drain meets the
+  // next untransposed step
+
+  function automatic string choose(bit condition, string when_true, string when_false);
+    return condition ? when_true : when_false;
+  endfunction
+
+  // Run timed_tiles to the cycle and check the model's view of the change
+  task automatic check_change(string name, int operand, bit at_hold_end);
+    int found;
+    found = 0;
+    check_timing(toggle_b_first, name);
+    foreach (timed_changes[index]) begin
+      change_t change;
+      change = timed_changes[index];
+      if (change.operand != operand)
+        continue;
+      found++;
+      $display("[%0d] %s: last transposed grant at model cycle %0d, %s, queue %s, first untransposed request at %0d, %s, %s",
+               cycle, name, change.last_grant, choose(change.grant_met, "met", "alone"),
+               choose(change.queue_full, "full", "with room"), change.first_request,
+               choose(change.request_met, "met", "alone"),
+               choose(change.request_won, "granted", "denied"));
+      if (at_hold_end && !(change.request_met && change.request_won &&
+                           change.first_request == change.last_grant + 9))
+        fail($sformatf("%s: %s's first untransposed step is not granted against the other port right after the hold",
+                       name, operand_name(operand)));
+      if (!at_hold_end && !(change.grant_met && change.request_met && change.queue_full))
+        fail($sformatf("%s: no bank contention at the mode change of %s (grant met %b, request met %b, queue full %b)",
+                       name, operand_name(operand), change.grant_met, change.request_met,
+                       change.queue_full));
+    end
+    if (found == 0)
+      fail($sformatf("%s: the model saw no change of %s to untransposed steps", name,
+                     operand_name(operand)));
+  endtask
+
+  task automatic case_transpose_change();
+    bit parity;
+    int other;
+    int boundary;
+
+    $display("[%0d] transpose change: preloading rows 0 to 319", cycle);
+    preload(6, 0, 320, parity);
+    other = break_case == "no_contention" ? 256 : 0;
+
+    // A in bank 0, B in bank 0 throughout
+    timed_tiles = '{make_tile(0, 64 + other, 64, 3, 1, 0, 0, 6, parity),
+                    make_tile(128, 192 + other, 64, 1, 0, 2, 0, 6, parity)};
+    check_change("A change", 0, 0);
+    timed_tiles = '{make_tile(0, 128 + other, 64, 3, 1, 0, 0, 6, parity),
+                    make_tile(64, 192 + other, 64, 3, 1, 1, 0, 6, parity),
+                    make_tile(128, 64 + other, 64, 0, 0, 3, 0, 6, parity)};
+    check_change("A change after two transposed tiles", 0, 0);
+    timed_tiles = '{make_tile(64 + other, 0, 64, 0, 0, 3, 1, 6, parity),
+                    make_tile(192 + other, 128, 64, 2, 0, 1, 0, 6, parity)};
+    check_change("B change", 1, 0);
+
+    // Under steady contention A loses its first request after the hold. Move
+    // B's first tile across into bank 1 until the model shows A's first
+    // untransposed step granted against B in the first cycle after the hold,
+    // which is the first cycle that keeps its staging write clear of the drain.
+    // Such a chain exists only while the A/B toggle favours A at its start, so
+    // one collision on an idle design flips the toggle first when it does not.
+    if (toggle_b_first) begin
+      timed_tiles = '{make_tile(200, 201, 1, 0, 0, 0, 0, 6, parity)};
+      check_timing(toggle_b_first, "toggle flip");
+    end
+    boundary = -1;
+    for (int base = 192; base < 256 && boundary < 0; base++) begin
+      timed_tiles = '{make_tile(0, base + other, 64, 3, 1, 0, 0, 6, parity),
+                      make_tile(128, 64 + other, 64, 1, 0, 2, 0, 6, parity)};
+      predict_pins(toggle_b_first);
+      foreach (timed_changes[index])
+        if (timed_changes[index].operand == 0 && timed_changes[index].request_met &&
+            timed_changes[index].request_won &&
+            timed_changes[index].first_request == timed_changes[index].last_grant + 9)
+          boundary = base;
+    end
+    if (boundary < 0)
+      fail("transpose change: no B base from 192 to 255 puts a collision at the end of A's hold");
+    else begin
+      $display("[%0d] transpose change: B base %0d meets A at the end of its hold", cycle, boundary);
+      check_change("A change at the end of the hold", 0, 1);
+    end
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // credit_release: the engine's reset ends a cycle before the feeder's; it
+  // waits for ready, and a pulse while ready is low is lost
+
+  task automatic case_credit_release();
+    real offsets [5];
+    logic [31:0] expected;
+    logic [31:0] counted;
+    int lead;
+
+    offsets = '{0.001, 0.3, period_ns / 2.0, period_ns - 0.3, period_ns - 0.001};
+    lead = engine_lead;
+    engine_lead = 1;
+    for (int variant = 0; variant < 2; variant++)
+      foreach (offsets[index]) begin
+        wait_quiet();
+        @(posedge core_clk);
+        #(period_ns * 0.4);
+        core_reset_assert();
+        if (variant == 1) begin
+          engine_paused = '{1, 1};
+          probe_credits = 1;
+        end
+        wait_cycles(3);
+        #(offsets[index]);
+        core_rst_n = 1'b1;
+        wait_r0();
+        $display("[%0d] credit release: core_rst_n rose %0.3f ns after an edge, R0 was cycle %0d, %s",
+                 cycle, offsets[index], r0_cycle,
+                 choose(variant == 1, "probe pulses in R0 - 1 and R0", "engine waits for ready"));
+        wait_cycles(3);
+        probe_credits = 0;
+        wait_quiet();
+
+        // A full buffer, or only the probe in R0
+        if (variant == 0)
+          expected = {16'h0, 8'(depth[1]), 8'(depth[0])};
+        else
+          expected = 32'h0000_0101;
+        counted = {16'h0, 8'(credits_returned[1]), 8'(credits_returned[0])};
+        if (counted !== expected)
+          fail($sformatf("credit release: the bench counts credits %h, expected %h", counted,
+                         expected));
+        expect_register(REG_CREDIT, expected, "CREDIT after the release");
+
+        // Let the engine return the rest of its buffer
+        if (variant == 1) begin
+          for (int operand = 0; operand < 2; operand++)
+            credit_pending[operand] = depth[operand] - credits_returned[operand];
+          engine_paused = '{0, 0};
+          wait_quiet();
+          expect_register(REG_CREDIT, {16'h0, 8'(depth[1]), 8'(depth[0])},
+                          "CREDIT once the engine has returned its buffer");
+        end
+      end
+    engine_lead = lead;
+
+    // Rows from memory kept through the resets, at full credit
+    void'(push_tile(make_tile(0, 256, 64, 3, 0, 3, 0, 0, !model.phase[0])));
+    wait_quiet();
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // apb_reset_write: a clear of ERROR whose setup phase spans a short core reset
+
+  task automatic case_apb_reset_write();
+    real offsets [8];
+    real widths [2];
+    logic [31:0] data;
+    logic slverr;
+    bit ended;
+    int tags [2];
+    int errors;
+    int cleared;
+
+    offsets = '{-4.0, 1.0, 5.0, 8.0, 8.6, 9.0, 9.4, 9.8};
+    widths = '{0.3, 0.8};
+    errors = 0;
+    cleared = 0;
+    foreach (offsets[index])
+      foreach (widths[width]) begin
+        wait_quiet();
+
+        // Start the write at the next APB edge; the pulse is timed from that edge
+        @(posedge apb_clk);
+        fork
+          apb_access(1, REG_ERROR, 32'h1, data, slverr, ended);
+          begin
+            #(apb_period_ns + offsets[index]);
+            core_reset_assert();
+            tags[0] = push_desc(64'h0000_0000_0000_0000);
+            tags[1] = push_tile(make_tile(0, 0, 0, 0, 0, 0, 0, 0, 1));
+            #(widths[width]);
+            core_rst_n = 1'b1;
+          end
+        join
+        wait_desc(tags[1]);
+        $display("[%0d] ERROR clear, core reset of %0.1f ns at %0.1f ns from the start of its setup phase: ended %0d, slverr %b",
+                 cycle, widths[width], offsets[index], ended, slverr);
+
+        // Either an error and no effect, or a normal end and the clear applied once
+        if (!ended)
+          fail($sformatf("ERROR clear across a core reset at %0.1f ns did not end",
+                         offsets[index]));
+        else if (slverr === 1'b1)
+          errors++;
+        else if (slverr === 1'b0) begin
+          cleared++;
+          model.write_error(6'h01);
+        end
+        else
+          fail($sformatf("ERROR clear across a core reset: slverr %b", slverr));
+        wait_cycles(200);
+        expect_register(REG_ERROR, {26'h0, model.error}, "ERROR after the clear across a core reset");
+
+        // Set the flag again; a late second application would clear it
+        void'(push_desc(64'h0000_0000_0000_0000));
+        wait_cycles(300);
+        expect_register(REG_ERROR, {26'h0, model.error}, "ERROR set again after the clear");
+      end
+    $display("[%0d] %0d clears ended with slverr, %0d were applied", cycle, errors, cleared);
+    clear_errors(6'h3F);
     wait_quiet();
     check_registers();
   endtask

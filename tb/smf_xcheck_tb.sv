@@ -38,6 +38,8 @@ module smf_xcheck_tb;
   wire opb_valid;
   wire opb_last;
   wire [1023:0] opb_data;
+  wire opa_ready;
+  wire opb_ready;
   wire [9:0] scan_out;
 
   // Idle inputs but one APB read: no transfer, no credit, functional mode
@@ -72,6 +74,8 @@ module smf_xcheck_tb;
     .opb_last     (opb_last),
     .opb_data     (opb_data),
     .opb_credit   (1'b0),
+    .opa_ready    (opa_ready),
+    .opb_ready    (opb_ready),
     .scan_en      (1'b0),
     .test_mode    (1'b0),
     .scan_in      (10'd0),
@@ -120,6 +124,8 @@ module smf_xcheck_tb;
     if ($isunknown(opa_last)) found = {found, " opa_last"};
     if ($isunknown(opb_valid)) found = {found, " opb_valid"};
     if ($isunknown(opb_last)) found = {found, " opb_last"};
+    if ($isunknown(opa_ready)) found = {found, " opa_ready"};
+    if ($isunknown(opb_ready)) found = {found, " opb_ready"};
     if ($isunknown(bar_phase)) found = {found, $sformatf(" bar_phase=%b", bar_phase)};
     return found;
   endfunction
@@ -157,8 +163,8 @@ module smf_xcheck_tb;
     if (core_edges >= 3 && core_edges < 3 + core_cycles) begin
       last_core = unknown_core();
       if (core_edges == 3) begin
-        $display("core R0 at %0.3f ns: fill_ready %b, desc_ready %b, opa_valid %b, opb_valid %b, bar_phase %h",
-                 $realtime, fill_ready, desc_ready, opa_valid, opb_valid, bar_phase);
+        $display("core R0 at %0.3f ns: fill_ready %b, desc_ready %b, opa_valid %b, opb_valid %b, opa_ready %b, opb_ready %b, bar_phase %h",
+                 $realtime, fill_ready, desc_ready, opa_valid, opb_valid, opa_ready, opb_ready, bar_phase);
       end
       if (last_core != "") begin
         core_failures++;
