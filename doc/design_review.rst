@@ -219,14 +219,16 @@ passes, or why the finding is still open.
        the phase, the phase bit flips twice, and that tile waits for ever.
      - high
      - Three more producer rules in :doc:`interface`: the next phase's ARM
-       only after ``bar_phase`` shows the phase complete, its first fill only
-       after every tile of the phase has started, and the tiles of one
-       barrier in phase order.
+       only after ``bar_phase`` shows the phase complete, the tiles of a
+       phase before the next phase's ARM, and the tiles of one barrier in
+       phase order. The rule of the first version, the next phase's first
+       fill only after every tile of the phase has started, was replaced
+       when DR-19 made a queued tile's release stick.
      - the barrier model, whose fault variants fail on these cases,
        ``+test=barriers`` with the next ARM around the completing landing and
-       the walker waiting for two flips
-     - passes, the barrier model and ``+test=barriers``. The testbench
-       asserts only the first two producer rules, not these three.
+       the walker waiting for two flips, and the control processor of the
+       testbench, which asserts all five producer rules
+     - passes, the barrier model and ``+test=barriers``
    * - DR-17
      - Every crossbar tap took its mask and valid from ``u_slice0``, so the
        select of ``u_tap7`` crossed the whole strip before it fanned out to
@@ -252,6 +254,76 @@ passes, or why the finding is still open.
      - open. At placement the walker broadcast has +60.4 ps, the fill
        command +36.5 ps and the pops +203.3 ps, but after the clock tree the
        walker broadcast misses by 4.8 ps, and the top is not routed.
+   * - DR-19
+     - Barrier 0 is reused while an older TILE waits. Its fills land and the
+       phase flips, the next phase is armed and completes, and the phase is
+       back at the tile's parity before the tile reaches the head. The
+       walker compared the phase only at the head, so the tile waited for a
+       third flip and every tile behind it stopped.
+     - high
+     - Each queued TILE keeps a released bit, set from its decode cycle on
+       once ``bar_phase`` differs from its parity, and the walker takes the
+       head once it is released. The producer rule that asked for every
+       tile of a phase to start before the next phase's first fill is
+       replaced by one that asks for the tiles of a phase before the next
+       phase's ARM. The rows of a tile are refilled only after its last rows
+       reached the engine.
+     - ``+test=barriers`` (its ``barrier_reuse`` case: the tile starts as it
+       reaches the head, rows checked), the reference model's self-test,
+       the barrier model with a fault variant of the old head-only wait
+     - passes. A copy of the RTL with the head-only wait hangs the case.
+   * - DR-20
+     - A and B read one bank, so A's step queue fills. A's last transposed
+       step is granted late, and the first untransposed step, issued after
+       the walker's 8-cycle hold, wins the bank 2 cycles later. Its row
+       meets the block's drain on the staging write port.
+     - high
+     - Already in the design: each slice holds an untransposed step for 8
+       cycles after the grant of the last transposed step of the operand,
+       counted at the bank grant (Bank arbitration in :doc:`interface`).
+     - ``+test=transpose`` (its ``transpose_change`` case: contention at the
+       change confirmed by the bench's cycle model, every row checked to the
+       cycle)
+     - passes
+   * - DR-21
+     - The slice's IR check fed its M5 stripes along their whole length,
+       while the top feeds them only through the via stacks under its drop
+       straps. The drop along the stripes between the straps was counted at
+       neither level.
+     - medium
+     - The slice's IR sign-off feeds the stripes only at the top's 20 drop
+       straps (``scripts/slice_ir_sources.py``), with its 0.5% limit kept.
+       At 0.312 um every 4.32 um per net it gave 0.75%, so the stripes are
+       now 0.408 um every 2.16 um.
+     - the slice's ``ir`` check
+     - passes, 0.393% (2.75 mV) at the drop straps alone, from
+       ``signoff run --only power,ir`` on the slice built at the commit
+       that made the change
+   * - DR-22
+     - The engine synchronizes ``core_rst_n`` on its own and can leave reset
+       a cycle before the feeder, so the first of its credit pulses is lost
+       and full rate is never reached again, or with one credit the port
+       hangs.
+     - high
+     - New outputs ``opa_ready`` and ``opb_ready``, high while the port
+       counts credits. The engine returns credits only while they are high.
+     - ``+test=reset_core`` (its ``credit_release`` case: five release
+       offsets, full depth counted each time, a pulse while ready is low
+       ignored), the four-state reset run
+     - passes
+   * - DR-23
+     - A short core reset falls inside an APB write's setup phase. The core
+       sees the request low just after its reset and takes it, while the APB
+       side sees the reset event first and ends the access with
+       ``apb_slverr``, so an access reported as failed has taken effect.
+     - high
+     - Already in the design: the core takes no request until the APB side
+       has acknowledged the reset event and the request has been seen low
+       after that.
+     - ``+test=apb`` (its ``apb_reset_write`` case: 16 pulse positions, each
+       ending with either an error and no effect or normally with the
+       effect)
+     - passes. A copy of the RTL that takes the request early fails it.
 
 The other bench runs cover the rest of :doc:`interface`: ``+test=patterns``
 the four swizzle patterns, ``+test=reset_apb`` the APB reset alone and
