@@ -18,4 +18,5 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 puts "after_global_place: $released port buffers free for repair"
 
 source $::env(FLOW_TOP_DIR)/scan_stitch.tcl
+source $::env(FLOW_TOP_DIR)/crossbar_repeaters.tcl
 source $::env(FLOW_TOP_DIR)/join_regions.tcl

@@ -42,6 +42,10 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
+# Repair on the global routes legalized its new repeaters into the nearest
+# free rows, the edge rows over the slices, and its incremental route then
+# overflowed by 21,096 tracks, so timing is repaired after detailed routing.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Placement
 export DONT_BUFFER_PORTS = 1
@@ -51,6 +55,7 @@ export PRE_RESIZE_TCL = $(TOP_DIR)/placement_latency.tcl
 export POST_RESIZE_TCL = $(TOP_DIR)/after_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/join_regions.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/after_detail_place.tcl
+export CROSSBAR_BUFFER = BUFx12f_ASAP7_75t_L
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 

@@ -10,9 +10,10 @@ estimate_parasitics -placement
 report_clock_skew
 
 # Repair setup and hold, then legalize
-# Repair buffers that stand in a fenced channel join its region first, or
-# the legalizer would move them out of it.
+# Repair buffers go into the channels, and those that stand in a fenced
+# channel join its region, or the legalizer would move them out of it.
 repair_timing_helper
+source $::env(FLOW_TOP_DIR)/channel_cells.tcl
 source $::env(FLOW_TOP_DIR)/join_regions.tcl
 detailed_placement
 check_placement -verbose

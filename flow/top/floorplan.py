@@ -18,7 +18,7 @@ SLICE_STEP_Y = 2.160
 
 SLICE_COUNT = 8
 CONTROL_WIDTH = 20.0
-TAP_WIDTH = 6.48
+TAP_WIDTH = 3.24
 COMMAND_WIDTH = 2.16
 PORT_ROWS = 6
 CHANNEL_WIDTH = 12.0
@@ -106,7 +106,10 @@ def derive(slice_width, slice_height):
     # Each crossbar tap is fenced into the part of its channel next to its
     # slice, u_tap0 into the east part of the control strip, and the data
     # ports' buffers into the outer rows of the edge bands. The rest of each
-    # channel and band stays free for repeaters and the control units.
+    # channel and band stays free for repeaters and the control units. A tap
+    # takes about 1,000 um of row length, a third of its 3.24 um fence, and
+    # the crossbar's 2,048 repeaters in each channel about 2,000 um of the
+    # rest. With the fence 6.48 um wide, legalization ran out of sites.
     taps = []
     for s in range(SLICE_COUNT):
         x1 = slices[s][0]

@@ -2,6 +2,9 @@
 
 source $::env(FLOORPLAN_DIR)/geometry.tcl
 
+# Apply the router's own settings, which every later stage reads from the database
+source $::env(ROUTER_SETTINGS)
+
 set block [ord::get_db_block]
 lassign $::floorplan(die) die_x0 die_y0 die_x1 die_y1
 
@@ -133,7 +136,7 @@ for {set chunk 0} {$chunk < 8} {incr chunk} {
 lassign $::floorplan(north_west_end) low high
 spread_ports [ports_matching {fill_valid fill_row* fill_mask* fill_barrier* fill_ready}] M7 north $low $high
 lassign $::floorplan(south_west_end) low high
-spread_ports [ports_matching {opa_valid opa_last opa_credit opb_valid opb_last opb_credit}] M7 south $low $high
+spread_ports [ports_matching {opa_valid opa_last opa_credit opb_valid opb_last opb_credit opa_ready opb_ready}] M7 south $low $high
 
 # Place the control ports on the west edge, by interface
 set west_patterns {
