@@ -132,7 +132,7 @@ SIGNOFF_CHECKS := scan-shift-slice scan-shift-top xcheck flat-timing clock-skew 
 
 signoff:
 	$(MAKE) --no-print-directory slice-views
-	$(MAKE) --no-print-directory top-final || { echo "signoff: the top is not built to its final stage"; exit 1; }
+	$(MAKE) --no-print-directory top-handoff || { echo "signoff: the top is not built to its final stage"; exit 1; }
 	rm -rf $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
 	@for design in smf_slice smf_top; do \

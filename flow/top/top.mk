@@ -149,9 +149,13 @@ $(TOP)/5_1_grt.odb: $(TOP)/route.hash
 	  | tee $(TOP)/5_1_grt.rpt
 	cp $(TOP_RESULTS)/5_1_grt.odb $@
 
-$(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
+# Detailed routing, then timing repair on the extracted routes as an ECO
+# on the routed database, before the fill cells
+$(TOP)/5_route.odb: $(TOP)/5_1_grt.odb tools/routed_repair.tcl
 	$(call need,PNR_EXE,detailed routing)
-	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_FLOW) do-5_2_route
+	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/tools/routed_repair.tcl RUN_LOG_NAME_STEM=5_2_repair
+	$(TOP_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/write_def.tcl RUN_LOG_NAME_STEM=5_def \
 	  DB_IN=$(TOP_RESULTS)/5_route.odb DEF_OUT=$(TOP)/5_route.def
 	cp $(TOP_RESULTS)/5_route.odb $@
