@@ -104,6 +104,7 @@ $(SLICE)/2_floorplan.odb: $(SLICE)/floorplan.hash
 slice-place: $(SLICE)/3_place.odb
 
 SLICE_PLACE_INPUTS := $(SLICE)/2_floorplan.odb $(SLICE)/2_floorplan.sdc flow/slice/config.mk flow/slice/scan_stitch.tcl \
+  flow/slice/port_buffers.tcl \
   flow/slice/pins.tcl flow/slice/report_place.tcl flow/check_place.tcl flow/slice/floorplan.toml \
   scripts/check_floorplan.py doc/interface.rst tools/flow.mk
 

@@ -63,6 +63,7 @@ export IO_PLACER_V = M5
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_DIR)/scan_stitch.tcl
 export SCAN_NOT_LAST = *_sync.first*
 export PRE_IO_PLACEMENT_TCL = $(SLICE_DIR)/pins.tcl
+export POST_RESIZE_TCL = $(SLICE_DIR)/port_buffers.tcl
 
 # Drop rows of the top's grid, counted from the slice's south edge: one row
 # under each bump row of the top, 40 um apart, each of four M8 straps (VDD,
