@@ -807,8 +807,16 @@ The budget script (``make top-m6-budget``) counts the nets that cross each
 cut in the placed top, and the drops that the grid as built puts on M6. The
 grid drops into the slices only under its five M8 rows (see
 `Power grid as built`_), which block 70 tracks per cut instead of 96, so
-2,791 tracks are usable at 0.10. The flow does not assign tracks to the bus,
-and the repeated nets are placed and routed like any other.
+2,791 tracks are usable at 0.10. The flow assigns no tracks to the bus, but
+each bus bit enters and leaves the slices at one height, and gets one
+repeater in every channel that it crosses, at that height, placed on a free
+site of the channel and locked there (``flow/top/crossbar_repeaters.tcl``).
+The bus therefore runs straight along the strip on M6. The repeaters'
+chains run east from the source slice's east edge and west across the
+source slice, 16,384 ``BUFx12f`` cells in all, about 2,300 in each channel.
+At 130 um of M6 a stage, each drives about 50 fF, so the crossbar from
+``u_slice7`` to ``u_tap0`` takes eight stages of about 100 ps at SS, more than
+the period allows (see Timing budgets).
 
 .. list-table:: M6 per cut at placement, after timing repair
    :header-rows: 1
@@ -1026,9 +1034,15 @@ than six times the estimate and leaves 0.05 points of margin.
 Power grid as built
 ~~~~~~~~~~~~~~~~~~~
 
-The slice's grid is built as planned, except that its M5 stripes are
-0.312 um wide, because 0.288 um is not a legal M5 width. The top's grid
-differs from the plan:
+The slice's M5 stripes differ from the plan. Each net has a stripe
+0.408 um wide every 2.16 um, the other net halfway between, because the
+top feeds them only at its drop straps. The slice's IR sign-off therefore
+places its sources where the top's stacks land, at 1,030 points where the
+20 drop straps cross the stripes. With the planned pitch of 4.32 um (at
+0.312 um, the legal M5 width nearest the planned 0.288 um) the drop was
+0.75%, with the worst points at the staging macros, which draw about
+11 mA each between two straps. With the stripes as built it is 0.393%
+(2.75 mV) against the slice's 0.5%. The top's grid differs from the plan:
 
 .. list-table:: Top power grid as built
    :header-rows: 1

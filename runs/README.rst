@@ -118,3 +118,21 @@ Area is that of the standard cells, taps and fill left out.
      - no GDS
      - 7,186
      - :doc:`top_signoff_cts`
+   * - top, slice pins spread, crosstalk repair off
+     - global route
+     - +0.2 (after the tree)
+     - 0
+     - +5.0
+     - 562
+     - not run
+     - not recorded
+     - :doc:`top_crossbar_channels`
+   * - top, one repeater per channel, no repair at global route
+     - detailed route (0 violations)
+     - -391.1 (extracted, sign-off ``--only slack``)
+     - -100,000
+     - -18.3 (extracted)
+     - 433
+     - 0
+     - 8,344
+     - :doc:`top_crossbar_channels`

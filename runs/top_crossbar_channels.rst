@@ -108,4 +108,55 @@ those bits are not straight. The walker's broadcast to
 up to 70.6 ps at the fast corner, with no repair after the clock tree's.
 Detailed routing was started on this database to reach a first routed top
 and GDS, with timing open. It ended with no violation after two minutes on
-10 threads (3,161,657 um of wire).
+10 threads (3,161,657 um of wire). Sign-off's extracted timing of that
+layout (``--only slack,electrical``) gave -391 ps of setup at SS on the
+crossbar from ``u_slice7`` to ``u_tap0``, 1,123 endpoints missing by 100 ns in
+all, and 744 pins over the slew limit, the worst at 575 ps on
+``xbar_a2_118_east5/A``. That repeater stood in the wrong channel, 70 um off
+its bit: the legalizer had moved cells up to 381 um to find room.
+
+Locked repeaters and the routed repair
+--------------------------------------
+
+Each repeater now takes the free site nearest its bit in its own channel
+and is locked there, and an ECO stage on the routed database repairs
+setup, hold and limits on extracted wires and routes the changes
+(``tools/routed_repair.tcl``). The repair may size the repeaters but not
+remove them, since their nets stay dont_touch. Sign-off on the result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, extracted)
+     - Repeaters legalized
+     - Repeaters locked, routed repair
+   * - setup at SS, worst
+     - -391 ps (crossbar)
+     - -322 ps (``fill_mask`` to ``u_fill/mirror``)
+   * - endpoints missing setup at SS
+     - 1,123, -100 ns in all
+     - 561, -33.4 ns in all
+   * - crossbar ``u_slice7`` to ``u_tap0``
+     - -391 ps
+     - -216 ps (445 tap endpoints miss)
+   * - hold, worst
+     - -18.3 ps
+     - +3.9 ps
+   * - pins over the slew limit at SS
+     - 744
+     - 26
+   * - routing (violations, opens, shorts)
+     - not run
+     - passes
+
+The scan output of chain 8 missed its budget by 1.6 ns in mode func,
+because the chain ended at ``u_tap7``, 1 mm from its port. The top's scan
+stitch now walks the southern half of the strip eastward and the northern
+half back, so that each chain ends near the west edge.
+
+The crossbar needs eight stages of about 100 ps at SS from ``u_slice7`` to
+``u_tap0`` after the slice's 470 ps from clock to pin, against 730 ps, and misses by up to 216 ps. The
+specification allows one more cycle from issue to staging write, which the
+plan keeps for a second crossbar register. That register is the next step
+for the crossbar's timing. It is an RTL change, and none was made in this
+run.

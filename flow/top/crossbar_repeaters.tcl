@@ -8,8 +8,9 @@
 # each channel that it crosses, at the height of its pins: an eastward chain
 # from the source's own east edge and a westward chain across the source
 # slice, each buffer driving its channel's tap and the next stretch of M6.
-# The repeaters and their nets are marked dont_touch, because repair would
-# otherwise remove them and buffer the bus again in its own way.
+# The repeaters' nets are marked dont_touch, because repair would otherwise
+# remove the repeaters and buffer the bus again in its own way. Repair may
+# still size the repeaters.
 
 source $::env(FLOORPLAN_DIR)/geometry.tcl
 
@@ -40,12 +41,96 @@ foreach x $slice_x1 {
     lappend columns [expr {$x + $column_offset}]
 }
 
+# Free sites of each channel
+# Each repeater takes the free site nearest its pins' height in its channel,
+# from the column to the tap's fence, and is locked there. Left to the
+# legalizer, the crowded channels pushed some of them into the next channel
+# or 50 um and more off their bit, which doubled the wire that the one
+# before had to drive.
+set core [$block getCoreArea]
+set limits [list [expr {$tap0_x0 - $clearance}]]
+foreach box $::floorplan(taps) {
+    lappend limits [expr {round([lindex $box 0] * $dbu) - $clearance}]
+}
+set limits [lreplace $limits 1 1]
+lappend limits [expr {[$core xMax] - $clearance}]
+set channel_rows [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    for {set channel 0} {$channel <= 8} {incr channel} {
+        set low [lindex $columns $channel]
+        set high [lindex $limits $channel]
+        if {$channel == 0} {
+            set low [expr {$high - 12 * $width}]
+        }
+        if {[$box xMin] <= $low && [$box xMax] >= $high} {
+            lassign [$row getOrigin] origin_x origin_y
+            set site_width [[$row getSite] getWidth]
+            set start [expr {$origin_x + (($low - $origin_x + $site_width - 1) / $site_width) * $site_width}]
+            dict set channel_rows $channel [$box yMin] [list $start $high [$row getOrient]]
+        }
+    }
+}
+set fixed [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED} && ![[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+
+# Take the free site nearest a height in a channel
+proc take_site {channel y} {
+    upvar channel_rows channel_rows fixed fixed width width
+    set rows [dict get $channel_rows $channel]
+    set all [lsort -integer [dict keys $rows]]
+    set nearest 0
+    foreach row_y $all {
+        if {$row_y > $y} {
+            break
+        }
+        incr nearest
+    }
+    set heights {}
+    for {set step 0} {$step < [llength $all]} {incr step} {
+        foreach index [list [expr {$nearest - 1 - $step}] [expr {$nearest + $step}]] {
+            if {$index >= 0 && $index < [llength $all]} {
+                lappend heights [lindex $all $index]
+            }
+        }
+        if {[llength $heights] >= 40} {
+            break
+        }
+    }
+    foreach row_y $heights {
+        lassign [dict get $rows $row_y] x high orient
+        set moved 1
+        while {$moved} {
+            set moved 0
+            foreach span [expr {[dict exists $fixed $row_y] ? [dict get $fixed $row_y] : {}}] {
+                lassign $span x0 x1
+                if {$x < $x1 && $x + $width > $x0} {
+                    set x $x1
+                    set moved 1
+                }
+            }
+        }
+        if {$x + $width <= $high} {
+            dict set channel_rows $channel $row_y [list [expr {$x + $width}] $high $orient]
+            return [list $x $row_y $orient]
+        }
+    }
+    utl::error FLW 965 "crossbar_repeaters: channel $channel has no free site left"
+}
+
 # Place one repeater
 proc add_repeater {name channel y input} {
-    upvar block block master master columns columns
+    upvar block block master master channel_rows channel_rows fixed fixed width width
     set inst [odb::dbInst_create $block $master $name]
-    $inst setLocation [lindex $columns $channel] $y
-    $inst setPlacementStatus PLACED
+    lassign [take_site $channel $y] site_x site_y orient
+    $inst setOrient $orient
+    $inst setLocation $site_x $site_y
+    $inst setPlacementStatus LOCKED
     [$inst findITerm A] connect $input
     set output [odb::dbNet_create $block ${name}_out]
     [$inst findITerm Y] connect $output
@@ -115,7 +200,6 @@ for {set source 0} {$source < 8} {incr source} {
                     continue
                 }
                 while {1} {
-                    $repeater setDoNotTouch 1
                     set output [[$repeater findITerm Y] getNet]
                     $output setDoNotTouch 1
                     set next NULL

@@ -59,18 +59,25 @@ foreach inst [$block getInsts] {
 }
 
 # Order flops along a snake
-# Columns of 6 um are walked south to north and back, west to east, which
-# follows the channels of the strip.
-proc snake {flops column_width} {
+# Columns of 6 um are walked south to north and back, west to east over the
+# southern half of the strip and east to west over the northern half, which
+# follows the channels and brings each chain back to its scan_out port on
+# the west edge. A chain that ended at u_tap7 missed the scan_out budget by
+# 1.6 ns.
+proc snake {flops column_width middle} {
     set keyed {}
     foreach flop $flops {
         lassign $flop inst x y
-        set column [expr {$x / $column_width}]
+        set half [expr {$y >= $middle}]
+        set column [expr {$half ? -($x / $column_width) : $x / $column_width}]
         set along [expr {$column % 2 ? -$y : $y}]
-        lappend keyed [list $column $along [$inst getName] $inst]
+        if {$half} {
+            set along [expr {-$along}]
+        }
+        lappend keyed [list $half $column $along [$inst getName] $inst]
     }
-    set sorted [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]]
-    return [lmap entry $sorted {lindex $entry 3}]
+    set sorted [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 [lsort -index 3 $keyed]]]]
+    return [lmap entry $sorted {lindex $entry 4}]
 }
 
 # Remove a tie-off that drives nothing but the port it was cut from
@@ -111,7 +118,8 @@ proc buffer_at {bterm master name} {
 
 # Stitch each chain
 foreach {chain clock} $chains {
-    set ordered [snake [dict get $members $clock] $column_width]
+    set core [$block getCoreArea]
+    set ordered [snake [dict get $members $clock] $column_width [expr {([$core yMin] + [$core yMax]) / 2}]]
     if {![llength $ordered]} {
         utl::error FLW 963 "scan: chain $chain has no $clock flops"
     }
