@@ -11,8 +11,9 @@ the same form, each with the case that required it.
 A finding is high when the failing case loses data, deadlocks or makes a
 target unreachable, and medium when it costs throughput, margin or an
 estimate. Bench runs are named by their ``+test`` argument. All nine runs,
-and three more seeds, pass in the function sign-off of both levels (lock,
-design, bench, coverage and mutants) at commit ``78fe094``. The ``transpose``
+and three more seeds, pass in the whole sign-off runs of the slice at commit
+``1edb425`` and of the top at commit ``4406641``, on RTL and on the routed
+netlists (gate-level runs), with coverage and mutants. The ``transpose``
 run checks its chains of tiles to the cycle from commit ``d3ef6a7`` on. The
 protocol models run with ``make model``. The status says whether the cover
 passes, or why the finding is still open.
@@ -328,4 +329,4 @@ passes, or why the finding is still open.
 The other bench runs cover the rest of :doc:`interface`: ``+test=patterns``
 the four swizzle patterns, ``+test=reset_apb`` the APB reset alone and
 ``+test=apb`` the register map and the crossing. All three pass at both
-levels. The gate-level runs of the whole sign-off have not passed yet.
+levels, on RTL and on the routed netlists.

@@ -239,10 +239,11 @@ below adds where each stage sits.
 
 Issue to staging write takes 6 cycles, against a limit of 7 in the
 specification. The spare cycle is kept for a second crossbar register. The
-crossbar was estimated with about 190 ps of slack, and the placed top misses
-it by 5.4 ps, 12.4 ps after its clock tree (see `Measured paths`_). The spare
-cycle is still unused. Adding the register moves the staging write to C6 and
-every later cycle in :doc:`interface` by one, so it is an interface change.
+crossbar was estimated with about 190 ps of slack, but the routed top misses
+it by up to 198 ps at SS on extracted wires (see `Measured paths`_), so the
+spare cycle is needed. It is still unused. Adding the register moves the
+staging write to C6 and every later cycle in :doc:`interface` by one, so it
+is an interface change.
 
 Queues and credits
 ------------------
@@ -1364,8 +1365,18 @@ repeated wire to ``u_tap0``, where 90 and 410 ps were estimated. The first
 placement, with slew repair alone, missed the crossbar by 503 ps and the
 walker broadcast by 338 ps (run record *Top placement without buffering in
 global placement*). Timing repair with large buffers and the fenced command
-registers brought both back (run record *Top placement timing*). The top is
-not yet routed, and its port budgets and flat timing have not been checked.
+registers brought both back (run record *Top placement timing*).
+
+The routed top (commit ``4406641``, sign-off's extraction) misses setup by
+353.5 ps at SS. The worst paths are the fill port's inputs to its registers
+beside the slices (``fill_mask`` to ``u_fill/mirror``), the crossbar, up to
+198 ps on 397 tap endpoints, and the ports driven from the top's reset
+register, up to 243 ps. Eight repeater stages of about 100 ps carry the
+crossbar from ``u_slice7`` to ``u_tap0``, after the slice's 470 ps from its
+clock pin to ``rd_b_data``, where 90 ps per 250 um were estimated: at
+130 um of densely packed M6 a stage drives about 50 fF, twice the wire's
+own capacitance to ground. The run record *Top global route: spread
+crossbar pins and repeaters in the channels* has the sequence of layouts.
 
 Scan
 ----

@@ -136,3 +136,21 @@ Area is that of the standard cells, taps and fill left out.
      - 0
      - 8,344
      - :doc:`top_crossbar_channels`
+   * - top, repeaters locked in their channels, routed repair
+     - final (GDS)
+     - -322.3 (extracted, sign-off ``--only slack``)
+     - -33,430
+     - +3.9 (extracted)
+     - 433
+     - 0
+     - not recorded
+     - :doc:`top_crossbar_channels`
+   * - slice, whole sign-off at ``1edb425``
+     - SIGNOFF PASS
+     - +44.5
+     - 0
+     - +1.4
+     - 146, all within free tracks
+     - 0
+     - 4,709
+     - :doc:`signoff_routed`
