@@ -252,9 +252,10 @@ passes, or why the finding is still open.
        ``u_slice4``, the fill command registers one channel further west, and
        the top's reset register at the west edge beside ``core_rst_n``.
      - ``make top-report`` and ``make top-cts``, the paths to ``u_slice7``
-     - open. At placement the walker broadcast has +60.4 ps, the fill
-       command +36.5 ps and the pops +203.3 ps, but after the clock tree the
-       walker broadcast misses by 4.8 ps, and the top is not routed.
+     - open. On the routed top (commit ``4406641``, extracted) the walker
+       broadcast misses by 191 ps (into ``u_slice0``), the pops by 215 ps
+       and the fill command by 66 ps, while the barrier update meets with
+       +74 ps.
    * - DR-19
      - Barrier 0 is reused while an older TILE waits. Its fills land and the
        phase flips, the next phase is armed and completes, and the phase is

@@ -154,3 +154,12 @@ Area is that of the standard cells, taps and fill left out.
      - 0
      - 4,709
      - :doc:`signoff_routed`
+   * - top, whole sign-off at ``4406641``
+     - SIGNOFF FAIL (DRC; setup, slew and IR open)
+     - -353.5
+     - -28,620
+     - -1.5
+     - 193, all within free tracks
+     - 0 (router); 2,073 deck markers in 4 rules
+     - 8,348
+     - :doc:`signoff_routed`

@@ -7,63 +7,85 @@ XOR-swizzled tiles into plain 128-byte rows of operands A and B, transposing
 K-major 16-bit tiles on the way. The target is ASAP7 at 943 ps (1.06 GHz) at
 SS 0.63 V 100 C, with 64 SRAMs.
 
-![The top with its clock tree: control strip west, eight slices in one row, the M8 and M9 grid over them](doc/images/smf_top.png)
+![The routed top: control strip west, eight slices in one row, the M8 and M9 grid over them](doc/images/smf_top.png)
 
 **The design is not signed off.** The slice passes its whole sign-off run
-(SIGNOFF PASS). The top is placed and has a clock tree, but its global route
-overflows, so it has no routed database or GDS, and its whole sign-off run on
-the clock-tree database ([record](runs/top_signoff_cts.rst)) ends SIGNOFF FAIL
-on every check that needs a routed layout.
+(SIGNOFF PASS). The top is routed to GDS with its hand-off views, and its
+whole sign-off run ends SIGNOFF FAIL, on DRC, with setup, slew and IR drop
+open: setup misses by 353.5 ps at SS, mostly on the fill port's inputs and on
+the crossbar across the strip
+([record](runs/top_crossbar_channels.rst), [sign-off](runs/signoff_routed.rst)).
 
 ## Targets and results
 
 Each figure names the run and the commit that made it. The run records are in
 [runs/](runs/README.rst), and [runs/signoff.csv](runs/signoff.csv) holds the
-slice's recorded sign-off figures.
+recorded sign-off figures of both levels.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput | 2 rows per cycle with fills landing | 2.00 operand rows and 1.00 fill row per cycle | bench `+test=workload` | `d3ef6a7` |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | [slice sign-off](runs/slice_signoff.rst) | `d3ef6a7` |
-| Slice setup at SS, 943 ps | slack >= 0, 5% OCV, 28 ps uncertainty | +33.7 ps (extracted, estimate: typical-only SRAM views) | slice sign-off | `d3ef6a7` |
-| Slice hold at FF | slack >= 0, 8 ps uncertainty | +2.1 ps | slice sign-off | `d3ef6a7` |
-| Slice static IR drop | 0.5% (its share of 3%) | 0.447% (estimate) | slice sign-off | `d3ef6a7` |
-| Slice utilization | 46% | 45.9% at the floorplan, 50.3% routed | `make slice-floorplan-check`, slice sign-off | `d3ef6a7` |
-| Slice outline | height fixed by the strip | 118.8 x 203.04 um | `make slice-floorplan` | `d3ef6a7` |
-| Slice cells | 22,000 estimated | 14,014 synthesized, 24,132 routed | slice sign-off | `d3ef6a7` |
+| Throughput | 2 rows per cycle with fills landing | 2.00 operand rows and 1.00 fill row per cycle | bench `+test=workload` in the slice sign-off | `1edb425` |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | slice sign-off, `signoff run --record` | `1edb425` |
+| Slice setup at SS, 943 ps | slack >= 0, 5% OCV, 28 ps uncertainty | +44.5 ps (extracted; estimate: typical-only SRAM views) | slice sign-off | `1edb425` |
+| Slice hold at FF | slack >= 0, 8 ps uncertainty | +1.4 ps | slice sign-off | `1edb425` |
+| Slice static IR drop | 0.5% (its share of 3%) | 0.393% (2.75 mV), fed only at the top's 20 drop straps (estimate) | slice sign-off | `1edb425` |
+| Slice utilization | 46% | 46% at the floorplan (outline derived from it) | `make slice-floorplan-check` | `1edb425` |
+| Slice outline | height fixed by the strip | 118.8 x 203.04 um | `make slice-floorplan` | `1edb425` |
+| Slice cells | 22,000 estimated | 14,014 synthesized, 25,190 in the routed netlist | slice sign-off, `make slvt-share` | `1edb425` |
 | `TRANSPOSE_SETS` | 1 to 3, nearest the cell estimate | 3 (15,663 cells at first synthesis; 2 sets gave 12,273) | first synthesis | `875dc08` |
-| Top cells | 20,000 estimated | 17,355 synthesized, 44,649 placed, 53,312 with the clock tree | [top route capacity](runs/top_route_capacity.rst) | `9c69540` |
-| Top setup at SS, placed | slack >= 0 at sign-off | -40.8 ps placed (crossbar, `u_slice0` to `u_tap7`), -54.4 ps after the clock tree; -19.9 and -21.9 ps at `fa41818` with a shallower tree | [top route capacity](runs/top_route_capacity.rst) | `9c69540` |
-| Top hold at FF, after the clock tree | slack >= 0 at sign-off | -44.8 ps (one endpoint, `u_desc/arm_count_valid`) | [top route capacity](runs/top_route_capacity.rst) | `9c69540` |
-| Top global route | no overflow | 159,907 tracks of overflow, 80,856 on M6 (573,184 at `fa41818`) | [top route capacity](runs/top_route_capacity.rst) | `9c69540` |
-| M6 over the slices | below 85% of usable tracks | 80.6% at the worst cut (crossing nets only) | `scripts/m6_budget.py` | `9c69540` |
-| SLVT share | at most 28% | 0% of 24,132 slice cells (LVT only) | `make slvt-share` | `d3ef6a7` |
-| Top IR drop, flat timing, scan shift of the top | 2.5%, slack >= 0, every chain | not run: the top is not routed | | |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; DRC fails (4 rules, below); setup, slew and IR open | top sign-off, `signoff run --record` | `4406641` |
+| Top setup at SS | slack >= 0 | -353.5 ps (extracted), 522 of 10,006 endpoints, -28.6 ns in all; crossbar -198 ps | top sign-off | `4406641` |
+| Top hold at FF | slack >= 0 | -1.5 ps on 31 `fill_data` inputs (extracted) | top sign-off | `4406641` |
+| Top DRC and LVS | no rule beyond a stock block's; LVS clean | LVS passes (traced, no deck for ASAP7); DRC finds M6.W.2 (711) and V7.M7.EN.1 (142) at the top's via stacks and M4.W.3 (1,208) and M4.S.2 (12) inside the slices | top sign-off | `4406641` |
+| Top routing | no overflow, no violation | global route 193 tracks over the adjusted capacity, all within free tracks; detailed route 0 violations | `make top-route` | `4406641` |
+| Top IR drop | 2.5% (its share of 3%) | 3.26% on VDD (22.8 mV), 3.34% on VSS (23.4 mV) | top sign-off | `4406641` |
+| Top cells | 20,000 estimated | 17,228 synthesized, 47,286 in the routed netlist (16,384 of them crossbar repeaters) | top sign-off, `make slvt-share` | `4406641` |
+| SLVT share | at most 28% | 0% (LVT only): slice 25,190 cells, top 47,286, chip 248,806 | `make slvt-share` | `4406641` |
+| Strip utilization | 90% +- 2 (slices and channels) | 90.4% | `make strip-utilization` | `4406641` |
+| Scan | every chain shifts, none mixes clocks | 10 chains shift a pattern through the routed netlists (8 x 8,254, 3,048 and 54 flops) | `make scan-shift` | `4406641` |
+| Four-state reset | no control output unknown after reset | passes on RTL, synthesized and routed netlists | `make xcheck` | `4406641` |
+| Flat timing and port-register skew across the levels | slack >= 0 | the check fails: 46 drivers have no parasitics with both levels' SPEF read; where annotated, setup -363.3 ps at SS and hold -19.7 ps at FF | `make flat-timing`, `make clock-skew` | `4406641` |
 
 ## What is closed and what is open
 
 RTL freeze is at commit `41df7b9`. From then on an RTL change needs a reason
-from a report, a review or a failing test, and CI runs coverage.
+from a report, a review or a failing test, and CI runs coverage. Since the
+freeze, the RTL changed once for the cases of the second review of the plan
+(DR-19 and DR-22 in [the design review](doc/design_review.rst)): queued tiles
+keep their release, and the new outputs `opa_ready` and `opb_ready` tell the
+engine when credits count.
 
 Closed:
 
 - the specification (doc/), the protocol models, the reference model, the RTL
-  of both levels and the testbench with nine runs (twelve entries with seeds);
+  of both levels and the testbench, whose twelve runs also hold the review's
+  directed cases;
 - the slice from RTL to GDS with its hand-off views, signed off;
-- the top's placement within the -47 ps aimed at, and its clock tree;
-- the project's own checks on the slice: scan shift through its four chains,
-  the four-state reset simulation, its SLVT share and utilization.
+- the top from RTL to a routed database and GDS with its hand-off views
+  (`make top-handoff`: GDS, DEF, LEF, Liberty and SPEF for each corner,
+  netlist, SDC);
+- the project's own checks: scan shift through every chain of both levels,
+  the four-state reset simulation, the SLVT share and the strip's
+  utilization.
 
 Open, with each miss in [signoff/pending](signoff/pending):
 
-- the top's global route: the slices' crossbar pins sit in a 66 um band, so
-  about 1,300 nets per cut leave it over the slices and return at every tap;
-  spreading them over 160 um of the slice edge needs a slice rebuild, and the
-  plan's M4 corridors are the fallback;
-- with it the top's routing, GDS, hand-off views and sign-off, and the timing
-  after its clock tree, which came out deeper in the last run;
-- flat timing and clock skew across the levels, and the scan shift of the top,
-  which need the routed top;
+- the top's setup at SS. The crossbar from `u_slice7` to `u_tap0` crosses
+  the whole strip in one cycle, eight repeater stages of about 100 ps after
+  470 ps from the slice's clock to its pin. The specification allows one more
+  cycle from issue to staging write, which the plan keeps for a second
+  crossbar register: that RTL change is the next step. The fill port's inputs
+  to its per-slice registers miss too;
+- the top's DRC: the M5-to-M8 via stacks of the top's grid leave M6 pads 2 um
+  tall (M6.W.2) and short V7 enclosures (V7.M7.EN.1), and the slices hold
+  vertical M4 jogs in their pin columns (M4.W.3) and a few spacing markers
+  beside a bank's pins (M4.S.2), which the slice's own sampled DRC did not
+  draw;
+- the top's static IR drop, 3.26% and 3.34% against its 2.5% share, with the
+  bumps on a 40 um checkerboard, and 44 pins over the slew limit on the
+  walker's broadcast into the slices;
+- flat timing and port-register skew across the levels, which read both
+  levels' sign-off parasitics (see the table);
 - the two ECO revisions.
 
 ## Building
@@ -79,13 +101,15 @@ The test command, which CI runs, is `make -j4 ci THREADS=4`.
 |---|---|
 | `make -j4 ci THREADS=4` | the model's self-test, function sign-off of both levels (lock, design, bench, coverage, mutants), the slice through placement with its own checks and equivalence, early sign-off of both levels |
 | `make slice-views` | the slice from RTL to GDS and its hand-off views |
-| `make top` | the top through placement, on the slice's views |
-| `make top-cts` | the top's clock tree |
+| `make top-handoff` | the top from its synthesis to GDS and its hand-off views, on the slice's views |
 | `make signoff` | every level to GDS, sign-off of both levels and the project's own checks, with a summary (outside CI) |
 | `make checks-cases` | the project's own checks on their bad inputs, each of which must fail |
 | `make model` | the Murphi protocol models (outside CI) |
-| `bash tb/run_bench.sh` | the nine bench runs in Verilator |
+| `bash tb/run_bench.sh` | the bench runs in Verilator |
 | `make pictures` | the layout pictures of this page |
+
+The layouts in the table were built with `THREADS=8` on eight pinned cores;
+the router's results repeat exactly at a fixed thread count.
 
 ## Documents
 
