@@ -40,6 +40,7 @@ recorded sign-off figures of both levels.
 | Top routing | no overflow, no violation | global route 193 tracks over the adjusted capacity, all within free tracks; detailed route 0 violations | `make top-route` | `4406641` |
 | Top IR drop | 2.5% (its share of 3%) | 3.26% on VDD (22.8 mV), 3.34% on VSS (23.4 mV) | top sign-off | `4406641` |
 | Top cells | 20,000 estimated | 17,228 synthesized, 47,286 in the routed netlist (16,384 of them crossbar repeaters) | top sign-off, `make slvt-share` | `4406641` |
+| M6 over the slices | below 85% of usable tracks | 83.5% at the worst cut (over `u_slice1`), 2,330 nets against 2,791 tracks | `make top-m6-budget` | `4406641` |
 | SLVT share | at most 28% | 0% (LVT only): slice 25,190 cells, top 47,286, chip 248,806 | `make slvt-share` | `4406641` |
 | Strip utilization | 90% +- 2 (slices and channels) | 90.4% | `make strip-utilization` | `4406641` |
 | Scan | every chain shifts, none mixes clocks | 10 chains shift a pattern through the routed netlists (8 x 8,254, 3,048 and 54 flops) | `make scan-shift` | `4406641` |
