@@ -5,6 +5,12 @@ kit = "asap7"
 # planned size 22,000 cells; ceiling at twice that
 cells = 44000
 
+# outline at RTL freeze: 118.8 x 203.04 um, from 46% utilization of the
+# synthesized slice on the strip's height
+[[goal]]
+figure = "die_area_um2"
+max = 24121
+
 [limits]
 # 3% static drop shared as 0.5% in the slice and 2.5% at the top
 ir_drop_pct = 0.5

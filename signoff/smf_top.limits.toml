@@ -5,6 +5,19 @@ kit = "asap7"
 # planned size 20,000 cells of the top's own; ceiling at twice that
 cells = 40000
 
+# outline at RTL freeze: 1,060.128 x 211.68 um, eight slices at 46%
+# utilization in one row with 11.664 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 224408
+
+# a strip of about 5:1
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 4.8
+max = 5.2
+
 [limits]
 # 3% static drop shared as 2.5% at the top and 0.5% in the slice
 ir_drop_pct = 2.5
