@@ -228,22 +228,23 @@ below adds where each stage sits.
      - bank read, A/B select, read register
      - slice, east edge
    * - C4
+     - source register beside the read pins
+     - ``u_xbar_source<s>`` in a channel near the read pins
+   * - C5
      - crossbar along the strip, destination register
      - ``u_tap<s>`` in the channel
-   * - C5
+   * - C6
      - transpose bypass, staging write
      - slice, south band
    * - P0 to P3
      - pop, staging read, output register, pins
      - ``u_port_a``/``u_port_b``, slice, south edge
 
-Issue to staging write takes 6 cycles, against a limit of 7 in the
-specification. The spare cycle is kept for a second crossbar register. The
-crossbar was estimated with about 190 ps of slack, but the routed top misses
-it by up to 198 ps at SS on extracted wires (see `Measured paths`_), so the
-spare cycle is needed. It is still unused. Adding the register moves the
-staging write to C6 and every later cycle in :doc:`interface` by one, so it
-is an interface change.
+Issue to staging write takes 7 cycles, the specification's limit, with none
+spare. The first routed top missed the crossbar by 198 ps at SS in one
+cycle (see `Measured paths`_), so the crossbar now has a second register,
+placed as derived under `Crossbar source registers`_. Every cycle after C4
+in :doc:`interface` moved by one.
 
 Queues and credits
 ------------------
@@ -1377,6 +1378,150 @@ clock pin to ``rd_b_data``, where 90 ps per 250 um were estimated: at
 130 um of densely packed M6 a stage drives about 50 fF, twice the wire's
 own capacitance to ground. The run record *Top global route: spread
 crossbar pins and repeaters in the channels* has the sequence of layouts.
+
+Second layout pass
+~~~~~~~~~~~~~~~~~~
+
+The first routed top missed setup at five places, each with its own cause.
+This section derives the change for each. In it, channel k is the channel
+west of ``u_slice<k>``, and channel 0 is the east part of the control strip.
+A slice's read pins face channel k+1, and ``u_tap<k>`` sits in channel k. One
+hop is one slice width plus a channel, 130.5 um.
+
+The figures come from the routed top at ``4406641`` with sign-off's
+extraction at SS: 215 ps from a slice's read register clock to its read pin
+(470 ps from the slice clock pin, less the slice's mean insertion of 255 ps),
+about 100 ps a hop on the crossbar's repeated M6, and about 100 ps for the
+tap's select, 8:1 mux and setup. They are estimates for a new layout. Each
+budget below adds the 5% derate to the data path, 28 ps of uncertainty and
+10 ps of skew between two registers on the designed clock taps.
+
+Crossbar source registers
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Without a second register the farthest path, ``u_slice7`` to ``u_tap0``,
+takes 215 + 8 x 100 + 100 = 1,115 ps, or 1,199 ps with derate and
+uncertainty. Against 943 ps and the 67 ps by which the taps' clock followed
+the slices' registers, that is -189 ps, close to the measured -198 ps. The
+spare seventh cycle gives a second register. These places were considered:
+
+.. list-table:: Second crossbar register, farthest path of each segment
+   :header-rows: 1
+
+   * - Place
+     - Raw segment (ps)
+     - Registered segment (ps)
+     - Extra tracks over a slice
+     - Flops
+   * - in the middle channel (4), every bus
+     - +233 (``u_slice7``, 4 hops)
+     - +322 (4 hops)
+     - up to 1,056 over ``u_slice3``, since buses from the west half
+       cross it twice
+     - 2,112
+   * - beside the read pins, channel k+1 (``u_slice7`` in channel 7)
+     - +548 (``u_slice7``, 1 hop)
+     - +7 (channel 7 to ``u_tap0``, 7 hops)
+     - none
+     - 2,112
+   * - beside the read pins, ``u_slice6`` and ``u_slice7`` in channel 6,
+       with a copy of both in channel 7 for ``u_tap7``
+     - +443 (``u_slice7``, 2 hops)
+     - +112 (6 hops)
+     - none
+     - 2,640
+
+The middle channel fails the M6 track budget, which has 268 tracks to
+spare over a slice (`M6 track budget`_). Beside the pins alone leaves only
+7 ps at the far tap. The third place is taken: each bus is registered once
+on its way west, the two eastmost sources one channel further west, and
+``u_tap7``, which those two buses reach before their register, takes them
+from copies of the register in its own channel. No bus crosses a slice
+twice, so the track budget is unchanged.
+
+Each source register holds 128 data bits, the 3-bit mask and the valid of
+each operand, 264 flops, and is clock-gated by its valid as the taps are.
+With the two copies that is 2,640 flops and a cycle of latency for every
+tap, near ones included. Every tap takes its mask and valid from the
+nearest source register (``u_tap0`` from channel 1), which the lockstep
+slices make equal to every other. Hold is the concern for ``u_tap<k>`` fed from the register beside it
+(no hop): clock to output and the mux give about 90 ps at FF against 8 ps
+of uncertainty and the taps' skew.
+
+The crossbar's repeaters keep one stage a hop and must be sizable by the
+routed repair, so they are placed but no longer fixed in size. At 100 ps a
+hop the registered segment needs at most 6 hops and the tap, 735 ps with
+derate, of the 847 ps left after the register's clock to output and the
+uncertainty.
+
+Broadcast repeater chains
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The step, pop and fill commands leave registers in channel 4 and drive the
+west pins of all eight slices, four hops west to ``u_slice0`` and three east
+to ``u_slice7``. With the repair's own buffering they missed by 191 ps
+(broadcast) and 215 ps (pops) into ``u_slice0``, and 44 pins broke the slew
+limit. Each of these bits now gets a designed chain: one repeater in each
+channel that the bit crosses, placed at the bit's height beside the slice
+pin that it feeds, which drives that pin and the next hop. Both ends are
+within one hop of each other. The farthest slice then sees 55 ps from the
+register, 4 x 100 ps of hops and 20 ps to the pin, about 510 ps with
+derate and skew, against the slice pins' 550 ps budget (`Ports of the slice`_). The
+slice's first stage behind these pins is a queue write, but no rebalance
+of its budget is needed at this figure.
+
+Fill port at mid-strip
+^^^^^^^^^^^^^^^^^^^^^^
+
+The fill handshake pins were at the north-west end, 400 um from the fill
+command register, and ``fill_mask`` missed its 380 ps budget by 354 ps. The
+pins are now on the north edge over channel 4, and the fill port's input
+register, credit count and command register sit in the north third of
+channel 4 below them. The path from a pin is then the edge-row buffer,
+about 15 um of wire, the chunk count and a register, about 150 ps of the
+535 ps left.
+
+The landing mirror and the barriers stay in the control strip. The
+mid-strip register passes each accepted fill's barrier and chunk count on,
+and a register in the control strip writes the mirror one cycle later. A
+fill accepted in cycle n is written into the mirror at the end of cycle
+n+1 and lands no earlier than n+2, so the mirror holds it in time. The
+fill port counts fills in flight from ``u_slice3``'s fill pops, whose pins
+face channel 4, and the mirror pops on ``u_slice0``'s, as the walker and
+the operand ports do. The slices run in lockstep, so both reports are the
+same. Nothing that the ports show changes.
+
+Output registers
+^^^^^^^^^^^^^^^^
+
+The top's registered reset drove the whole design and gated ``opa_valid``,
+``desc_ready`` and 14 other outputs through logic, 243 ps late. Each output
+of the top now leaves a register of its own placed beside its pin, with no
+gate after it. Where the output used to be gated by the port enable, the
+register computes the gated value one cycle earlier from the same next
+state. Each group of output registers is reset by its own copy of the
+registered reset stage, placed beside it, so that the reset reaches them
+after the same number of cycles as the logic behind them. The reset rules
+at the ports are unchanged.
+
+Top clock distribution
+^^^^^^^^^^^^^^^^^^^^^^
+
+The stock tree builder gave 351 buffers in 29 levels and put the slice
+clock pins at 466 to 494 ps. The crossbar, the broadcast and the fill port
+time between registers in different channels and the slices, so the top
+needs the same arrival in every channel. The distribution is a balanced
+binary trunk: from the west pin to the centre of the strip, then in two,
+four and eight equal branches to one tap per channel (channel 0 to 7), each
+at mid-height. A tap drives its slice's clock pin directly and, through
+delay cells, the root of the channel's own leaf tree, which the tree
+builder builds for the channel's registers alone. The delay cells make the
+channel's registers' arrival equal to the slice clock pin's plus the
+slice's mean insertion of 255 ps. The control strip's other registers hang on the tap of
+channel 0 the same way. The trunk's buffers and wires are placed by a
+script that finds the clock pins and the channels by query, and the tree
+builder is given only the leaf nets. The run record gives the latency at
+each slice clock pin and the skew at the crossbar and broadcast endpoints.
 
 Scan
 ----
