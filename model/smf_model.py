@@ -29,6 +29,11 @@ OVER_LANDING = 5
 ERROR_NAMES = ("bad_kind", "bad_count", "bad_transpose", "arm_armed",
                "arm_count", "over_landing")
 
+# ECO revision: over-arrival flag and the fill's grant after four denials
+REVISIONS = ("base", "eco")
+OVER_ARRIVAL = 6
+FILL_DENIALS = 4
+
 ID_VALUE = 0x534D4601
 REG_ID = 0x000
 REG_STATUS = 0x004
@@ -246,7 +251,9 @@ class Row:
 
 
 class Feeder:
-    def __init__(self):
+    def __init__(self, revision="base"):
+        self.revision = revision
+        self.error_mask = 0x7F if revision == "eco" else 0x3F
         self.memory = [[None] * CHUNKS for _ in range(ROWS)]
         self.streams = {"A": [], "B": []}
         self.reset()
@@ -264,7 +271,7 @@ class Feeder:
 
     def write_error(self, value, set_bits=0):
         # A flag set in the cycle of its clear stays set.
-        self.error = (self.error & ~value & 0x3F) | set_bits
+        self.error = (self.error & ~value & self.error_mask) | set_bits
 
     def fill(self, row, mask, barrier, chunks):
         for chunk in range(CHUNKS):
@@ -275,7 +282,11 @@ class Feeder:
 
     def land(self, barrier, landed):
         state = self.barriers[barrier]
-        if landed == 0 or not state.armed:
+        if landed == 0:
+            return
+        if not state.armed:
+            if self.revision == "eco":
+                self.flag(OVER_ARRIVAL)
             return
         if landed > state.count:
             self.flag(OVER_LANDING)
@@ -395,6 +406,44 @@ class HeadCompareFeeder(Feeder):
             entry.released = self.barriers[entry.tile.barrier].phase != entry.tile.parity
 
 
+# Bank arbitration, cycle by cycle
+
+class BankArbiter:
+    """One slice's arbiter. A bank of None means no request in that cycle."""
+
+    def __init__(self, revision="base"):
+        self.revision = revision
+        self.b_first = False
+        self.denials = 0
+
+    def decide(self, a_bank, b_bank, fill_bank):
+        """Return the grants of A, B and the fill for one cycle."""
+        forced = (self.revision == "eco" and fill_bank is not None
+                  and self.denials == FILL_DENIALS)
+        a_request = a_bank is not None and not (forced and a_bank == fill_bank)
+        b_request = b_bank is not None and not (forced and b_bank == fill_bank)
+        collision = a_request and b_request and a_bank == b_bank
+        a_grant = a_request and not (collision and self.b_first)
+        b_grant = b_request and not (collision and not self.b_first)
+        fill_grant = fill_bank is not None and (
+            forced or fill_bank not in (a_bank if a_request else None,
+                                        b_bank if b_request else None))
+        if collision:
+            self.b_first = not self.b_first
+        self.denials = 0 if fill_bank is None or fill_grant else self.denials + 1
+        return a_grant, b_grant, fill_grant
+
+
+def busy_bank_rates(revision, cycles=1000):
+    """Rows per cycle of A, B and fills with A on bank 0, B on bank 1 and every fill on bank 0."""
+    arbiter = BankArbiter(revision)
+    granted = [0, 0, 0]
+    for _ in range(cycles):
+        for index, grant in enumerate(arbiter.decide(0, 1, 0)):
+            granted[index] += int(grant)
+    return tuple(count / cycles for count in granted)
+
+
 # Stream hash shared with the testbench
 
 def fnv_start():
@@ -445,7 +494,7 @@ def requeue_ops(generation):
             fill_op(712, 0x01, 11, generation)]
 
 
-def scenario(seed):
+def scenario(seed, revision="base"):
     rng = random.Random(seed)
     ops = [(OP_FILL_ALL, 0)]
     generation = 1
@@ -503,7 +552,7 @@ def scenario(seed):
     generation += 1
 
     # Random traffic, with tiles whose parity lets them start at once
-    live, _ = run_scenario(ops, seed)
+    live, _ = run_scenario(ops, seed, Feeder(revision))
     for _ in range(40):
         start = len(ops)
         choice = rng.randrange(4)
@@ -578,9 +627,9 @@ def run_scenario(ops, seed, model=None):
 VECTOR_SEED = 0x5EED
 
 
-def vectors_text():
-    ops = scenario(VECTOR_SEED)
-    model, failure = run_scenario(ops, VECTOR_SEED)
+def vectors_text(revision="base"):
+    ops = scenario(VECTOR_SEED, revision)
+    model, failure = run_scenario(ops, VECTOR_SEED, Feeder(revision))
     if failure:
         raise ModelError(failure)
     lines = ["// Model vectors for the testbench's own model",
@@ -597,7 +646,8 @@ def vectors_text():
         lines.append("localparam int VECTOR_ROWS_%s = %d;" % (operand, len(rows)))
         lines.append("localparam logic [63:0] VECTOR_HASH_%s = 64'h%016x;" % (
             operand, stream_hash(rows)))
-    lines.append("localparam logic [5:0] VECTOR_ERROR = 6'h%02x;" % model.error)
+    width = model.error_mask.bit_length()
+    lines.append("localparam logic [%d:0] VECTOR_ERROR = %d'h%02x;" % (width - 1, width, model.error))
     registers = ", ".join("32'h%08x" % barrier.register() for barrier in model.barriers)
     lines.append("localparam logic [31:0] VECTOR_BARRIER [16] = '{%s};" % registers)
     lines.append("localparam int VECTOR_QUEUE = %d;" % len(model.queue))
@@ -802,8 +852,8 @@ def test_ports(check):
     check.expect("write to ID", model.write(REG_ID, 0), False)
 
 
-def test_vectors(check, path):
-    model, failure = run_scenario(scenario(VECTOR_SEED), VECTOR_SEED)
+def test_vectors(check, path, revision="base"):
+    model, failure = run_scenario(scenario(VECTOR_SEED, revision), VECTOR_SEED, Feeder(revision))
     check.expect("scenario checkpoints", failure, None)
     check.expect("scenario leaves no tile waiting forever", len(model.queue), 0)
     if path is None:
@@ -814,7 +864,60 @@ def test_vectors(check, path):
     except OSError as problem:
         check.expect("vectors file readable", str(problem), "readable")
         return
-    check.expect("vectors file is current", text == vectors_text(), True)
+    check.expect("vectors file is current", text == vectors_text(revision), True)
+
+
+def test_arbiter(check, revision):
+    # A streams bank 0 while the head fill waits for it
+    arbiter = BankArbiter(revision)
+    grants = [arbiter.decide(0, 1, 0) for _ in range(6)]
+    fills = [fill for _, _, fill in grants]
+    if revision == "eco":
+        check.expect("fill granted on the fifth try", fills, [False] * 4 + [True, False])
+        check.expect("A waits one cycle", [a for a, _, _ in grants], [True] * 4 + [False, True])
+    else:
+        check.expect("reads keep the bank", fills, [False] * 6)
+    check.expect("B on its own bank", [b for _, b, _ in grants], [True] * 6)
+
+    # A leaves the bank after two denials, and the next fill counts from zero
+    arbiter = BankArbiter(revision)
+    fills = [arbiter.decide(bank, None, fill)[2]
+             for bank, fill in ((0, 0), (0, 0), (1, 0), (1, 1), (1, 1), (1, 1), (1, 1), (1, 1))]
+    expected = [False, False, True] + ([False] * 4 + [True] if revision == "eco" else [False] * 5)
+    check.expect("interrupted denials", fills, expected)
+
+    # A forced fill on the bank of a collision leaves the toggle alone
+    arbiter = BankArbiter(revision)
+    grants = [arbiter.decide(2, 2, 2) for _ in range(7)]
+    pattern = [(True, False, False), (False, True, False), (True, False, False),
+               (False, True, False)]
+    if revision == "eco":
+        pattern += [(False, False, True), (True, False, False), (False, True, False)]
+    else:
+        pattern += [(True, False, False), (False, True, False), (True, False, False)]
+    check.expect("A and B alternate around the fill", grants, pattern)
+
+    # Workload with every fill in A's bank
+    rates = busy_bank_rates(revision)
+    check.expect("busy-bank rates", rates, (0.8, 1.0, 0.2) if revision == "eco" else (1.0, 1.0, 0.0))
+
+
+def test_over_arrival(check, revision):
+    flag = (1 << OVER_ARRIVAL) if revision == "eco" else 0
+    model = Feeder(revision)
+    model.land(3, 128)
+    check.expect("landing on a completed stage", (model.barriers[3], model.error), (Barrier(), flag))
+    model.land(3, 0)
+    model.write_error(1 << OVER_ARRIVAL)
+    check.expect("cleared", model.error, 0)
+    model.land(3, 0)
+    check.expect("no bytes, no flag", model.error, 0)
+    model.arm(3, 32)
+    model.land(3, 32)
+    check.expect("armed landing", model.error, 0)
+    model.land(3, 16)
+    model.write_error(1 << OVER_ARRIVAL, set_bits=flag)
+    check.expect("set wins over clear", model.error, flag)
 
 
 def test_wrong_expectations():
@@ -836,12 +939,14 @@ def test_wrong_expectations():
     return caught
 
 
-def self_test(vectors_path):
+def self_test(vectors_path, revision="base"):
     check = Checker()
     steps = [("swizzle patterns", test_swizzle), ("transposed schedule", test_transpose),
              ("descriptor checks", test_descriptors), ("barrier rules", test_barriers),
              ("walker and reset", test_walker), ("operand ports and registers", test_ports),
-             ("testbench vectors", lambda c: test_vectors(c, vectors_path))]
+             ("bank arbitration", lambda c: test_arbiter(c, revision)),
+             ("over-arrival flag", lambda c: test_over_arrival(c, revision)),
+             ("testbench vectors", lambda c: test_vectors(c, vectors_path, revision))]
     for name, step in steps:
         before = check.failures
         step(check)
@@ -862,13 +967,15 @@ def main():
     parser.add_argument("--check-vectors", metavar="FILE",
                         default="tests/cases/smf_model_vectors.svh",
                         help="vectors file that the self-test compares (default %(default)s)")
+    parser.add_argument("--revision", choices=REVISIONS, default="base",
+                        help="design revision to model (default %(default)s)")
     arguments = parser.parse_args()
     if arguments.vectors:
         with open(arguments.vectors, "w") as handle:
-            handle.write(vectors_text())
+            handle.write(vectors_text(arguments.revision))
         print("wrote %s" % arguments.vectors)
     if arguments.self_test:
-        return 0 if self_test(arguments.check_vectors) else 1
+        return 0 if self_test(arguments.check_vectors, arguments.revision) else 1
     if not arguments.vectors:
         parser.print_help()
     return 0
