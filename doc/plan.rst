@@ -244,7 +244,10 @@ Issue to staging write takes 7 cycles, the specification's limit, with none
 spare. The first routed top missed the crossbar by 198 ps at SS in one
 cycle (see `Measured paths`_), so the crossbar now has a second register,
 placed as derived under `Crossbar source registers`_. Every cycle after C4
-in :doc:`interface` moved by one.
+in :doc:`interface` moved by one. The slice changes with it: its crossbar
+inputs carry no valid, and it times its staging and transpose-set writes
+from its own grant, so its write control gains one stage and writes at the
+end of C6 (C14 when transposed).
 
 Queues and credits
 ------------------
@@ -292,6 +295,15 @@ row for each extra cycle.
 Each staging FIFO holds two 64-row stages. A tile has at most 64 rows, so the
 walker can fill one stage while the port drains the other, and the two hand
 over without a gap.
+
+A stage is free for the walker once the port has popped its last row. With
+the staging write at C6, that row is issued in cycle L, written at the end
+of L+6, reported in L+7 and popped in L+8, so the stage can take a new tile
+from L+9. The stage loop is therefore 9 cycles, and two stages keep full
+rate for tiles of at least 8 rows. Shorter tiles leave the walker idle, for
+example 7-row tiles give 14 rows in 15 cycles per operand (before the
+second crossbar register the loop was 8 cycles and 7-row tiles kept full
+rate). :doc:`interface` states the throughput for tiles of at least 8 rows.
 
 Clocks, resets and modes
 ------------------------
@@ -1394,7 +1406,10 @@ extraction at SS: 215 ps from a slice's read register clock to its read pin
 about 100 ps a hop on the crossbar's repeated M6, and about 100 ps for the
 tap's select, 8:1 mux and setup. They are estimates for a new layout. Each
 budget below adds the 5% derate to the data path, 28 ps of uncertainty and
-10 ps of skew between two registers on the designed clock taps.
+10 ps of skew between two registers on the designed clock taps. The tables
+leave out the 5% derate on the clock paths that two registers do not
+share: at least 255 ps on each side between a slice and a channel or
+between two channels, 25.5 ps, which the text below subtracts.
 
 Crossbar source registers
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1431,9 +1446,11 @@ spare seventh cycle gives a second register. These places were considered:
      - none
      - 2,640
 
-The middle channel fails the M6 track budget, which has 268 tracks to
-spare over a slice (`M6 track budget`_). Beside the pins alone leaves only
-7 ps at the far tap. The third place is taken: each bus is registered once
+The middle channel fails the M6 track budget (`M6 track budget`_), since
+its worst crossing adds 1,056 tracks over ``u_slice4``. Beside the pins
+alone leaves 7 ps at the far tap, and less than nothing with the clock
+derate. The third place is taken, with +112 ps, or about +86 ps with the
+clock derate: each bus is registered once
 on its way west, the two eastmost sources one channel further west, and
 ``u_tap7``, which those two buses reach before their register, takes them
 from copies of the register in its own channel. No bus crosses a slice
@@ -1466,9 +1483,11 @@ channel that the bit crosses, placed at the bit's height beside the slice
 pin that it feeds, which drives that pin and the next hop. Both ends are
 within one hop of each other. The farthest slice then sees 55 ps from the
 register, 4 x 100 ps of hops and 20 ps to the pin, about 510 ps with
-derate and skew, against the slice pins' 550 ps budget (`Ports of the slice`_). The
-slice's first stage behind these pins is a queue write, but no rebalance
-of its budget is needed at this figure.
+derate and skew, or 535 ps with the clock derate, against the slice pins'
+550 ps budget (`Ports of the slice`_). The slice's first stage behind these
+pins is a write into a step or fill queue entry (an enable decode and a
+flop), so if the layout leaves less than these 15 ps, the budget can move
+to 600 ps, leaving the slice 315 ps for that write.
 
 Fill port at mid-strip
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -1485,7 +1504,8 @@ The landing mirror and the barriers stay in the control strip. The
 mid-strip register passes each accepted fill's barrier and chunk count on,
 and a register in the control strip writes the mirror one cycle later. A
 fill accepted in cycle n is written into the mirror at the end of cycle
-n+1 and lands no earlier than n+2, so the mirror holds it in time. The
+n+1, and ``u_slice0`` reports its landing in n+3 at the earliest, so the
+mirror holds it in time. The
 fill port counts fills in flight from ``u_slice3``'s fill pops, whose pins
 face channel 4, and the mirror pops on ``u_slice0``'s, as the walker and
 the operand ports do. The slices run in lockstep, so both reports are the
@@ -1497,12 +1517,19 @@ Output registers
 The top's registered reset drove the whole design and gated ``opa_valid``,
 ``desc_ready`` and 14 other outputs through logic, 243 ps late. Each output
 of the top now leaves a register of its own placed beside its pin, with no
-gate after it. Where the output used to be gated by the port enable, the
-register computes the gated value one cycle earlier from the same next
-state. Each group of output registers is reset by its own copy of the
-registered reset stage, placed beside it, so that the reset reaches them
-after the same number of cycles as the logic behind them. The reset rules
-at the ports are unchanged.
+gate after it. The register loads the next state of the logic that it
+mirrors, that logic's own reset included, ANDed with the core
+synchronizer's output. It therefore falls at the first edge after
+``core_rst_n`` is asserted, as the registered reset does, and shows the
+logic's state in R0. A register loaded from a copy of the registered reset
+would be one cycle late at both ends, high in the cycle in which the logic
+behind it clears and low in R0. The logic behind the ports is reset, as
+before, by copies of the registered reset stage, each a flop loaded from
+the synchronizer's output and placed beside the logic that it resets, so
+that no reset net spans the strip. ``opa_ready`` and ``opb_ready`` now fall
+at the first ``core_clk`` edge after ``core_rst_n`` falls, not at once. The
+engine's port is reset by the same ``core_rst_n`` and returns no credit
+before its reset ends, so none is lost.
 
 Top clock distribution
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -1511,9 +1538,14 @@ The stock tree builder gave 351 buffers in 29 levels and put the slice
 clock pins at 466 to 494 ps. The crossbar, the broadcast and the fill port
 time between registers in different channels and the slices, so the top
 needs the same arrival in every channel. The distribution is a balanced
-binary trunk: from the west pin to the centre of the strip, then in two,
+binary trunk: from the west pin to the midpoint of the eight channel taps,
+about 472 um from the west edge (the taps are not symmetric about the
+strip's centre, since channel 0 lies in the control strip), then in two,
 four and eight equal branches to one tap per channel (channel 0 to 7), each
-at mid-height. A tap drives its slice's clock pin directly and, through
+at mid-height. The script computes the branch points from the tap
+positions that it finds. The taps must arrive within 10 ps of each other
+at SS, and the delay cells must match the slice's insertion at FF as well,
+because the ``xbar_*_data`` inputs have a minimum input delay of 0. A tap drives its slice's clock pin directly and, through
 delay cells, the root of the channel's own leaf tree, which the tree
 builder builds for the channel's registers alone. The delay cells make the
 channel's registers' arrival equal to the slice clock pin's plus the
