@@ -21,6 +21,7 @@
     "rtl/smf_walker.sv",
     "rtl/smf_fill_port.sv",
     "rtl/smf_operand_port.sv",
+    "rtl/smf_xbar_source.sv",
     "rtl/smf_xbar_tap.sv",
     "rtl/smf_top.sv"
   ],

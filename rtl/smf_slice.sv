@@ -283,15 +283,28 @@ module smf_slice
     cross_b_tag <= read_b_tag;
   end
 
-  // Land the crossbar rows (C5)
+  // Follow the row through the top's source register and tap (C5)
+  logic      tap_a_valid;
+  logic      tap_b_valid;
+  step_tag_t tap_a_tag;
+  step_tag_t tap_b_tag;
+
+  always_ff @(posedge clk) begin
+    tap_a_tag <= cross_a_tag;
+    tap_b_tag <= cross_b_tag;
+  end
+
+  // Land the crossbar rows (C6)
+  // The crossbar inputs carry no valid, so the write is timed from the
+  // slice's own grant, which the top's two crossbar registers follow.
   logic      land_a_valid;
   logic      land_b_valid;
   step_tag_t land_a_tag;
   step_tag_t land_b_tag;
 
   always_ff @(posedge clk) begin
-    land_a_tag <= cross_a_tag;
-    land_b_tag <= cross_b_tag;
+    land_a_tag <= tap_a_tag;
+    land_b_tag <= tap_b_tag;
   end
 
   // Advance the step valids
@@ -301,6 +314,8 @@ module smf_slice
       read_b_valid <= 1'b0;
       rd_a_valid <= 1'b0;
       rd_b_valid <= 1'b0;
+      tap_a_valid <= 1'b0;
+      tap_b_valid <= 1'b0;
       land_a_valid <= 1'b0;
       land_b_valid <= 1'b0;
     end else begin
@@ -308,8 +323,10 @@ module smf_slice
       read_b_valid <= b_grant;
       rd_a_valid <= read_a_valid;
       rd_b_valid <= read_b_valid;
-      land_a_valid <= rd_a_valid;
-      land_b_valid <= rd_b_valid;
+      tap_a_valid <= rd_a_valid;
+      tap_b_valid <= rd_b_valid;
+      land_a_valid <= tap_a_valid;
+      land_b_valid <= tap_b_valid;
     end
   end
 

@@ -140,6 +140,18 @@ module smf_top
   logic [7:0]          fill_pop;
   logic [7:0]          stage_a_write;
   logic [7:0]          stage_b_write;
+  logic [7:0]          source_a_valid;
+  logic [7:0][2:0]     source_a_mask;
+  logic [7:0][127:0]   source_a_data;
+  logic [7:0]          source_b_valid;
+  logic [7:0][2:0]     source_b_mask;
+  logic [7:0][127:0]   source_b_data;
+  logic [7:6]          copy_a_valid;
+  logic [7:6][2:0]     copy_a_mask;
+  logic [7:6][127:0]   copy_a_data;
+  logic [7:6]          copy_b_valid;
+  logic [7:6][2:0]     copy_b_mask;
+  logic [7:6][127:0]   copy_b_data;
   logic [7:0][127:0]   xbar_a_data;
   logic [7:0][127:0]   xbar_b_data;
   logic [7:0][3:0]     slice_scan_out;
@@ -352,103 +364,282 @@ module smf_top
     .credits(credits_b)
   );
 
+  // Crossbar source registers
+  // Source s is registered in the channel beside the read pins of u_slice<s>
+  // (channel s+1), except sources 6 and 7, which are registered in channel 6
+  // so that their farthest tap is six hops away. u_tap7 lies east of that
+  // register, so it takes both from copies in its own channel.
+  smf_xbar_source u_xbar_source0 (
+    .clk(core_clk),
+    .rst_n(slice_reset_n[1]),
+    .test_mode(test_mode),
+    .rd_a_valid(rd_a_valid[0]),
+    .rd_a_mask(rd_a_mask[0]),
+    .rd_a_data(rd_a_data[0]),
+    .rd_b_valid(rd_b_valid[0]),
+    .rd_b_mask(rd_b_mask[0]),
+    .rd_b_data(rd_b_data[0]),
+    .a_valid(source_a_valid[0]),
+    .a_mask(source_a_mask[0]),
+    .a_data(source_a_data[0]),
+    .b_valid(source_b_valid[0]),
+    .b_mask(source_b_mask[0]),
+    .b_data(source_b_data[0])
+  );
+  smf_xbar_source u_xbar_source1 (
+    .clk(core_clk),
+    .rst_n(slice_reset_n[2]),
+    .test_mode(test_mode),
+    .rd_a_valid(rd_a_valid[1]),
+    .rd_a_mask(rd_a_mask[1]),
+    .rd_a_data(rd_a_data[1]),
+    .rd_b_valid(rd_b_valid[1]),
+    .rd_b_mask(rd_b_mask[1]),
+    .rd_b_data(rd_b_data[1]),
+    .a_valid(source_a_valid[1]),
+    .a_mask(source_a_mask[1]),
+    .a_data(source_a_data[1]),
+    .b_valid(source_b_valid[1]),
+    .b_mask(source_b_mask[1]),
+    .b_data(source_b_data[1])
+  );
+  smf_xbar_source u_xbar_source2 (
+    .clk(core_clk),
+    .rst_n(slice_reset_n[3]),
+    .test_mode(test_mode),
+    .rd_a_valid(rd_a_valid[2]),
+    .rd_a_mask(rd_a_mask[2]),
+    .rd_a_data(rd_a_data[2]),
+    .rd_b_valid(rd_b_valid[2]),
+    .rd_b_mask(rd_b_mask[2]),
+    .rd_b_data(rd_b_data[2]),
+    .a_valid(source_a_valid[2]),
+    .a_mask(source_a_mask[2]),
+    .a_data(source_a_data[2]),
+    .b_valid(source_b_valid[2]),
+    .b_mask(source_b_mask[2]),
+    .b_data(source_b_data[2])
+  );
+  smf_xbar_source u_xbar_source3 (
+    .clk(core_clk),
+    .rst_n(slice_reset_n[4]),
+    .test_mode(test_mode),
+    .rd_a_valid(rd_a_valid[3]),
+    .rd_a_mask(rd_a_mask[3]),
+    .rd_a_data(rd_a_data[3]),
+    .rd_b_valid(rd_b_valid[3]),
+    .rd_b_mask(rd_b_mask[3]),
+    .rd_b_data(rd_b_data[3]),
+    .a_valid(source_a_valid[3]),
+    .a_mask(source_a_mask[3]),
+    .a_data(source_a_data[3]),
+    .b_valid(source_b_valid[3]),
+    .b_mask(source_b_mask[3]),
+    .b_data(source_b_data[3])
+  );
+  smf_xbar_source u_xbar_source4 (
+    .clk(core_clk),
+    .rst_n(slice_reset_n[5]),
+    .test_mode(test_mode),
+    .rd_a_valid(rd_a_valid[4]),
+    .rd_a_mask(rd_a_mask[4]),
+    .rd_a_data(rd_a_data[4]),
+    .rd_b_valid(rd_b_valid[4]),
+    .rd_b_mask(rd_b_mask[4]),
+    .rd_b_data(rd_b_data[4]),
+    .a_valid(source_a_valid[4]),
+    .a_mask(source_a_mask[4]),
+    .a_data(source_a_data[4]),
+    .b_valid(source_b_valid[4]),
+    .b_mask(source_b_mask[4]),
+    .b_data(source_b_data[4])
+  );
+  smf_xbar_source u_xbar_source5 (
+    .clk(core_clk),
+    .rst_n(slice_reset_n[6]),
+    .test_mode(test_mode),
+    .rd_a_valid(rd_a_valid[5]),
+    .rd_a_mask(rd_a_mask[5]),
+    .rd_a_data(rd_a_data[5]),
+    .rd_b_valid(rd_b_valid[5]),
+    .rd_b_mask(rd_b_mask[5]),
+    .rd_b_data(rd_b_data[5]),
+    .a_valid(source_a_valid[5]),
+    .a_mask(source_a_mask[5]),
+    .a_data(source_a_data[5]),
+    .b_valid(source_b_valid[5]),
+    .b_mask(source_b_mask[5]),
+    .b_data(source_b_data[5])
+  );
+  smf_xbar_source u_xbar_source6 (
+    .clk(core_clk),
+    .rst_n(slice_reset_n[6]),
+    .test_mode(test_mode),
+    .rd_a_valid(rd_a_valid[6]),
+    .rd_a_mask(rd_a_mask[6]),
+    .rd_a_data(rd_a_data[6]),
+    .rd_b_valid(rd_b_valid[6]),
+    .rd_b_mask(rd_b_mask[6]),
+    .rd_b_data(rd_b_data[6]),
+    .a_valid(source_a_valid[6]),
+    .a_mask(source_a_mask[6]),
+    .a_data(source_a_data[6]),
+    .b_valid(source_b_valid[6]),
+    .b_mask(source_b_mask[6]),
+    .b_data(source_b_data[6])
+  );
+  smf_xbar_source u_xbar_source7 (
+    .clk(core_clk),
+    .rst_n(slice_reset_n[6]),
+    .test_mode(test_mode),
+    .rd_a_valid(rd_a_valid[7]),
+    .rd_a_mask(rd_a_mask[7]),
+    .rd_a_data(rd_a_data[7]),
+    .rd_b_valid(rd_b_valid[7]),
+    .rd_b_mask(rd_b_mask[7]),
+    .rd_b_data(rd_b_data[7]),
+    .a_valid(source_a_valid[7]),
+    .a_mask(source_a_mask[7]),
+    .a_data(source_a_data[7]),
+    .b_valid(source_b_valid[7]),
+    .b_mask(source_b_mask[7]),
+    .b_data(source_b_data[7])
+  );
+
+  // Copies of sources 6 and 7 for u_tap7
+  smf_xbar_source u_xbar_copy6 (
+    .clk(core_clk),
+    .rst_n(slice_reset_n[7]),
+    .test_mode(test_mode),
+    .rd_a_valid(rd_a_valid[6]),
+    .rd_a_mask(rd_a_mask[6]),
+    .rd_a_data(rd_a_data[6]),
+    .rd_b_valid(rd_b_valid[6]),
+    .rd_b_mask(rd_b_mask[6]),
+    .rd_b_data(rd_b_data[6]),
+    .a_valid(copy_a_valid[6]),
+    .a_mask(copy_a_mask[6]),
+    .a_data(copy_a_data[6]),
+    .b_valid(copy_b_valid[6]),
+    .b_mask(copy_b_mask[6]),
+    .b_data(copy_b_data[6])
+  );
+  smf_xbar_source u_xbar_copy7 (
+    .clk(core_clk),
+    .rst_n(slice_reset_n[7]),
+    .test_mode(test_mode),
+    .rd_a_valid(rd_a_valid[7]),
+    .rd_a_mask(rd_a_mask[7]),
+    .rd_a_data(rd_a_data[7]),
+    .rd_b_valid(rd_b_valid[7]),
+    .rd_b_mask(rd_b_mask[7]),
+    .rd_b_data(rd_b_data[7]),
+    .a_valid(copy_a_valid[7]),
+    .a_mask(copy_a_mask[7]),
+    .a_data(copy_a_data[7]),
+    .b_valid(copy_b_valid[7]),
+    .b_mask(copy_b_mask[7]),
+    .b_data(copy_b_data[7])
+  );
+
   // Crossbar destinations, source m of tap s being slice (s XOR m)
-  // Each tap takes its mask and valid from the slice just west of it, whose
-  // read pins face the tap's channel (u_tap0 from u_slice0), to keep the
-  // select off the length of the strip. The slices run in lockstep.
+  // Each tap takes its mask and valid from the source register in its own
+  // channel (u_tap0 from u_xbar_source0, one channel east), to keep the
+  // select off the length of the strip. The slices run in lockstep, so
+  // every source register holds the same mask and valid.
   smf_xbar_tap u_tap0 (
     .clk(core_clk),
     .test_mode(test_mode),
-    .a_valid(rd_a_valid[0]),
-    .a_mask(rd_a_mask[0]),
-    .a_sources({rd_a_data[7], rd_a_data[6], rd_a_data[5], rd_a_data[4], rd_a_data[3], rd_a_data[2], rd_a_data[1], rd_a_data[0]}),
-    .b_valid(rd_b_valid[0]),
-    .b_mask(rd_b_mask[0]),
-    .b_sources({rd_b_data[7], rd_b_data[6], rd_b_data[5], rd_b_data[4], rd_b_data[3], rd_b_data[2], rd_b_data[1], rd_b_data[0]}),
+    .a_valid(source_a_valid[0]),
+    .a_mask(source_a_mask[0]),
+    .a_sources({source_a_data[7], source_a_data[6], source_a_data[5], source_a_data[4], source_a_data[3], source_a_data[2], source_a_data[1], source_a_data[0]}),
+    .b_valid(source_b_valid[0]),
+    .b_mask(source_b_mask[0]),
+    .b_sources({source_b_data[7], source_b_data[6], source_b_data[5], source_b_data[4], source_b_data[3], source_b_data[2], source_b_data[1], source_b_data[0]}),
     .a_data(xbar_a_data[0]),
     .b_data(xbar_b_data[0])
   );
   smf_xbar_tap u_tap1 (
     .clk(core_clk),
     .test_mode(test_mode),
-    .a_valid(rd_a_valid[0]),
-    .a_mask(rd_a_mask[0]),
-    .a_sources({rd_a_data[6], rd_a_data[7], rd_a_data[4], rd_a_data[5], rd_a_data[2], rd_a_data[3], rd_a_data[0], rd_a_data[1]}),
-    .b_valid(rd_b_valid[0]),
-    .b_mask(rd_b_mask[0]),
-    .b_sources({rd_b_data[6], rd_b_data[7], rd_b_data[4], rd_b_data[5], rd_b_data[2], rd_b_data[3], rd_b_data[0], rd_b_data[1]}),
+    .a_valid(source_a_valid[0]),
+    .a_mask(source_a_mask[0]),
+    .a_sources({source_a_data[6], source_a_data[7], source_a_data[4], source_a_data[5], source_a_data[2], source_a_data[3], source_a_data[0], source_a_data[1]}),
+    .b_valid(source_b_valid[0]),
+    .b_mask(source_b_mask[0]),
+    .b_sources({source_b_data[6], source_b_data[7], source_b_data[4], source_b_data[5], source_b_data[2], source_b_data[3], source_b_data[0], source_b_data[1]}),
     .a_data(xbar_a_data[1]),
     .b_data(xbar_b_data[1])
   );
   smf_xbar_tap u_tap2 (
     .clk(core_clk),
     .test_mode(test_mode),
-    .a_valid(rd_a_valid[1]),
-    .a_mask(rd_a_mask[1]),
-    .a_sources({rd_a_data[5], rd_a_data[4], rd_a_data[7], rd_a_data[6], rd_a_data[1], rd_a_data[0], rd_a_data[3], rd_a_data[2]}),
-    .b_valid(rd_b_valid[1]),
-    .b_mask(rd_b_mask[1]),
-    .b_sources({rd_b_data[5], rd_b_data[4], rd_b_data[7], rd_b_data[6], rd_b_data[1], rd_b_data[0], rd_b_data[3], rd_b_data[2]}),
+    .a_valid(source_a_valid[1]),
+    .a_mask(source_a_mask[1]),
+    .a_sources({source_a_data[5], source_a_data[4], source_a_data[7], source_a_data[6], source_a_data[1], source_a_data[0], source_a_data[3], source_a_data[2]}),
+    .b_valid(source_b_valid[1]),
+    .b_mask(source_b_mask[1]),
+    .b_sources({source_b_data[5], source_b_data[4], source_b_data[7], source_b_data[6], source_b_data[1], source_b_data[0], source_b_data[3], source_b_data[2]}),
     .a_data(xbar_a_data[2]),
     .b_data(xbar_b_data[2])
   );
   smf_xbar_tap u_tap3 (
     .clk(core_clk),
     .test_mode(test_mode),
-    .a_valid(rd_a_valid[2]),
-    .a_mask(rd_a_mask[2]),
-    .a_sources({rd_a_data[4], rd_a_data[5], rd_a_data[6], rd_a_data[7], rd_a_data[0], rd_a_data[1], rd_a_data[2], rd_a_data[3]}),
-    .b_valid(rd_b_valid[2]),
-    .b_mask(rd_b_mask[2]),
-    .b_sources({rd_b_data[4], rd_b_data[5], rd_b_data[6], rd_b_data[7], rd_b_data[0], rd_b_data[1], rd_b_data[2], rd_b_data[3]}),
+    .a_valid(source_a_valid[2]),
+    .a_mask(source_a_mask[2]),
+    .a_sources({source_a_data[4], source_a_data[5], source_a_data[6], source_a_data[7], source_a_data[0], source_a_data[1], source_a_data[2], source_a_data[3]}),
+    .b_valid(source_b_valid[2]),
+    .b_mask(source_b_mask[2]),
+    .b_sources({source_b_data[4], source_b_data[5], source_b_data[6], source_b_data[7], source_b_data[0], source_b_data[1], source_b_data[2], source_b_data[3]}),
     .a_data(xbar_a_data[3]),
     .b_data(xbar_b_data[3])
   );
   smf_xbar_tap u_tap4 (
     .clk(core_clk),
     .test_mode(test_mode),
-    .a_valid(rd_a_valid[3]),
-    .a_mask(rd_a_mask[3]),
-    .a_sources({rd_a_data[3], rd_a_data[2], rd_a_data[1], rd_a_data[0], rd_a_data[7], rd_a_data[6], rd_a_data[5], rd_a_data[4]}),
-    .b_valid(rd_b_valid[3]),
-    .b_mask(rd_b_mask[3]),
-    .b_sources({rd_b_data[3], rd_b_data[2], rd_b_data[1], rd_b_data[0], rd_b_data[7], rd_b_data[6], rd_b_data[5], rd_b_data[4]}),
+    .a_valid(source_a_valid[3]),
+    .a_mask(source_a_mask[3]),
+    .a_sources({source_a_data[3], source_a_data[2], source_a_data[1], source_a_data[0], source_a_data[7], source_a_data[6], source_a_data[5], source_a_data[4]}),
+    .b_valid(source_b_valid[3]),
+    .b_mask(source_b_mask[3]),
+    .b_sources({source_b_data[3], source_b_data[2], source_b_data[1], source_b_data[0], source_b_data[7], source_b_data[6], source_b_data[5], source_b_data[4]}),
     .a_data(xbar_a_data[4]),
     .b_data(xbar_b_data[4])
   );
   smf_xbar_tap u_tap5 (
     .clk(core_clk),
     .test_mode(test_mode),
-    .a_valid(rd_a_valid[4]),
-    .a_mask(rd_a_mask[4]),
-    .a_sources({rd_a_data[2], rd_a_data[3], rd_a_data[0], rd_a_data[1], rd_a_data[6], rd_a_data[7], rd_a_data[4], rd_a_data[5]}),
-    .b_valid(rd_b_valid[4]),
-    .b_mask(rd_b_mask[4]),
-    .b_sources({rd_b_data[2], rd_b_data[3], rd_b_data[0], rd_b_data[1], rd_b_data[6], rd_b_data[7], rd_b_data[4], rd_b_data[5]}),
+    .a_valid(source_a_valid[4]),
+    .a_mask(source_a_mask[4]),
+    .a_sources({source_a_data[2], source_a_data[3], source_a_data[0], source_a_data[1], source_a_data[6], source_a_data[7], source_a_data[4], source_a_data[5]}),
+    .b_valid(source_b_valid[4]),
+    .b_mask(source_b_mask[4]),
+    .b_sources({source_b_data[2], source_b_data[3], source_b_data[0], source_b_data[1], source_b_data[6], source_b_data[7], source_b_data[4], source_b_data[5]}),
     .a_data(xbar_a_data[5]),
     .b_data(xbar_b_data[5])
   );
   smf_xbar_tap u_tap6 (
     .clk(core_clk),
     .test_mode(test_mode),
-    .a_valid(rd_a_valid[5]),
-    .a_mask(rd_a_mask[5]),
-    .a_sources({rd_a_data[1], rd_a_data[0], rd_a_data[3], rd_a_data[2], rd_a_data[5], rd_a_data[4], rd_a_data[7], rd_a_data[6]}),
-    .b_valid(rd_b_valid[5]),
-    .b_mask(rd_b_mask[5]),
-    .b_sources({rd_b_data[1], rd_b_data[0], rd_b_data[3], rd_b_data[2], rd_b_data[5], rd_b_data[4], rd_b_data[7], rd_b_data[6]}),
+    .a_valid(source_a_valid[5]),
+    .a_mask(source_a_mask[5]),
+    .a_sources({source_a_data[1], source_a_data[0], source_a_data[3], source_a_data[2], source_a_data[5], source_a_data[4], source_a_data[7], source_a_data[6]}),
+    .b_valid(source_b_valid[5]),
+    .b_mask(source_b_mask[5]),
+    .b_sources({source_b_data[1], source_b_data[0], source_b_data[3], source_b_data[2], source_b_data[5], source_b_data[4], source_b_data[7], source_b_data[6]}),
     .a_data(xbar_a_data[6]),
     .b_data(xbar_b_data[6])
   );
   smf_xbar_tap u_tap7 (
     .clk(core_clk),
     .test_mode(test_mode),
-    .a_valid(rd_a_valid[6]),
-    .a_mask(rd_a_mask[6]),
-    .a_sources({rd_a_data[0], rd_a_data[1], rd_a_data[2], rd_a_data[3], rd_a_data[4], rd_a_data[5], rd_a_data[6], rd_a_data[7]}),
-    .b_valid(rd_b_valid[6]),
-    .b_mask(rd_b_mask[6]),
-    .b_sources({rd_b_data[0], rd_b_data[1], rd_b_data[2], rd_b_data[3], rd_b_data[4], rd_b_data[5], rd_b_data[6], rd_b_data[7]}),
+    .a_valid(copy_a_valid[7]),
+    .a_mask(copy_a_mask[7]),
+    .a_sources({source_a_data[0], source_a_data[1], source_a_data[2], source_a_data[3], source_a_data[4], source_a_data[5], copy_a_data[6], copy_a_data[7]}),
+    .b_valid(copy_b_valid[7]),
+    .b_mask(copy_b_mask[7]),
+    .b_sources({source_b_data[0], source_b_data[1], source_b_data[2], source_b_data[3], source_b_data[4], source_b_data[5], copy_b_data[6], copy_b_data[7]}),
     .a_data(xbar_a_data[7]),
     .b_data(xbar_b_data[7])
   );
@@ -851,6 +1042,24 @@ module smf_top
   assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
     rd_b_valid[0] |-> rd_b_mask == {8{rd_b_mask[0]}})
     else $error("slices disagree on the B crossbar mask");
+
+  // Check that the source registers and their copies agree
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+    source_a_valid == {8{source_a_valid[0]}} && copy_a_valid == {2{source_a_valid[0]}}
+    && source_b_valid == {8{source_b_valid[0]}} && copy_b_valid == {2{source_b_valid[0]}})
+    else $error("crossbar source registers disagree on their valids");
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+    source_a_valid[0] |-> source_a_mask == {8{source_a_mask[0]}} && copy_a_mask == {2{source_a_mask[0]}})
+    else $error("crossbar source registers disagree on the A mask");
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+    source_b_valid[0] |-> source_b_mask == {8{source_b_mask[0]}} && copy_b_mask == {2{source_b_mask[0]}})
+    else $error("crossbar source registers disagree on the B mask");
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+    copy_a_valid[6] |-> copy_a_data[6] == source_a_data[6] && copy_a_data[7] == source_a_data[7])
+    else $error("A copies for u_tap7 differ from their source registers");
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+    copy_b_valid[6] |-> copy_b_data[6] == source_b_data[6] && copy_b_data[7] == source_b_data[7])
+    else $error("B copies for u_tap7 differ from their source registers");
 
   // Check the tile queue bounds
   assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)

@@ -2,7 +2,7 @@
 module smf_xbar_tap (
   input  logic          clk,
   input  logic          test_mode,
-  // Source m of each operand is the read register of slice (s XOR m)
+  // Source m of each operand is the source register of slice (s XOR m)
   input  logic          a_valid,
   input  logic [2:0]    a_mask,
   input  logic [1023:0] a_sources,
@@ -31,7 +31,7 @@ module smf_xbar_tap (
     .gated_clk(b_clk)
   );
 
-  // Select and register (end of C4)
+  // Select and register (end of C5)
   always_ff @(posedge a_clk) begin
     a_data <= a_sources[128 * a_mask +: 128];
   end
