@@ -36,9 +36,11 @@ proc set_dont_use {args} {
 }
 
 # Keep the units' names on their cells
-# The floorplan fences each crossbar tap into its channel by these names.
-# Logic is optimized across the borders of the other units, but the tap
-# keeps its own, or its select logic would move out of the channel.
-set_keep_hierarchy -all -across smf_xbar_tap
+# The floorplan fences each crossbar tap and source register into its
+# channel by these names. Logic is optimized across the borders of the other
+# units, but these keep their own, or the tap's select logic could move out
+# of the channel and a copy could share the clock gates of the source
+# register in the channel west of it.
+set_keep_hierarchy -all -across smf_xbar_tap smf_xbar_source
 
 source [file join [file dirname [info script]] synth.tcl]
