@@ -20,6 +20,7 @@
     "rtl/smf_step_issue.sv",
     "rtl/smf_walker.sv",
     "rtl/smf_fill_port.sv",
+    "rtl/smf_fill_mirror.sv",
     "rtl/smf_operand_port.sv",
     "rtl/smf_xbar_source.sv",
     "rtl/smf_xbar_tap.sv",

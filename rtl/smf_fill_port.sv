@@ -1,4 +1,4 @@
-// Fill port control and landing mirror
+// Fill port at mid-strip
 module smf_fill_port
   import smf_pkg::*;
 (
@@ -14,27 +14,19 @@ module smf_fill_port
   output logic        command_valid,
   output logic [9:0]  command_row,
   output logic [7:0]  command_write,
-  // Landing report from u_slice0
+  // Landing report from u_slice3
   input  logic        fill_pop,
-  // Registered landing to the barriers
-  output logic [15:0] landing_hit,
-  output logic [3:0]  landing_chunks,
+  // Accepted fill, passed on to the landing mirror
+  output logic        accepted_valid,
+  output logic [3:0]  accepted_barrier,
+  output logic [3:0]  accepted_chunks,
   output logic [2:0]  in_flight
 );
-
-  typedef struct packed {
-    logic [3:0] barrier;
-    logic [3:0] chunks;
-  } landing_t;
 
   logic       ready;
   logic       accept;
   logic [2:0] in_flight_next;
   logic [3:0] chunk_count;
-  landing_t   mirror [FILL_DEPTH];
-  logic [2:0] write_pointer;
-  logic [2:0] read_pointer;
-  landing_t   head;
 
   assign accept = fill_valid && ready;
 
@@ -67,7 +59,7 @@ module smf_fill_port
     command_write <= fill_mask;
   end
 
-  // Mirror each fill's barrier and chunk count until it lands
+  // Pass the barrier and chunk count on to the control strip
   always_comb begin
     chunk_count = 4'd0;
     for (int c = 0; c < 8; c++) begin
@@ -76,45 +68,16 @@ module smf_fill_port
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      mirror[write_pointer] <= '{barrier: fill_barrier, chunks: chunk_count};
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 3'd0;
-      read_pointer <= 3'd0;
+      accepted_valid <= 1'b0;
     end else begin
-      if (accept) begin
-        write_pointer <= (write_pointer == 3'(FILL_DEPTH - 1)) ? 3'd0 : write_pointer + 3'd1;
-      end
-      if (fill_pop) begin
-        read_pointer <= (read_pointer == 3'(FILL_DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
-      end
-    end
-  end
-
-  // Register the landing for the barrier update
-  always_comb begin
-    head = mirror[0];
-    for (int e = 1; e < FILL_DEPTH; e++) begin
-      if (read_pointer == 3'(e)) begin
-        head = mirror[e];
-      end
+      accepted_valid <= accept;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      landing_hit <= 16'd0;
-    end else begin
-      landing_hit <= fill_pop ? (16'd1 << head.barrier) : 16'd0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    landing_chunks <= head.chunks;
+    accepted_barrier <= fill_barrier;
+    accepted_chunks <= chunk_count;
   end
 
 endmodule

@@ -94,6 +94,9 @@ module smf_top
   logic                fill_cmd_valid;
   logic [9:0]          fill_cmd_row;
   logic [7:0]          fill_cmd_write;
+  logic                fill_accepted;
+  logic [3:0]          fill_accepted_barrier;
+  logic [3:0]          fill_accepted_chunks;
   logic [15:0]         landing_hit;
   logic [3:0]          landing_chunks;
   logic [2:0]          fills_in_flight;
@@ -305,7 +308,8 @@ module smf_top
     .busy(walker_busy)
   );
 
-  // Fill port
+  // Fill port at mid-strip, counting landings from u_slice3, whose report
+  // pins face its channel
   smf_fill_port u_fill (
     .clk(core_clk),
     .rst_n(core_reset_n),
@@ -318,10 +322,23 @@ module smf_top
     .command_valid(fill_cmd_valid),
     .command_row(fill_cmd_row),
     .command_write(fill_cmd_write),
+    .fill_pop(fill_pop[3]),
+    .accepted_valid(fill_accepted),
+    .accepted_barrier(fill_accepted_barrier),
+    .accepted_chunks(fill_accepted_chunks),
+    .in_flight(fills_in_flight)
+  );
+
+  // Landing mirror beside the barriers
+  smf_fill_mirror u_fill_mirror (
+    .clk(core_clk),
+    .rst_n(core_reset_n),
+    .accepted_valid(fill_accepted),
+    .accepted_barrier(fill_accepted_barrier),
+    .accepted_chunks(fill_accepted_chunks),
     .fill_pop(fill_pop[0]),
     .landing_hit(landing_hit),
-    .landing_chunks(landing_chunks),
-    .in_flight(fills_in_flight)
+    .landing_chunks(landing_chunks)
   );
 
   // Tell the engine when credits are counted
@@ -1083,10 +1100,13 @@ module smf_top
     !(u_walker.u_issue_b.issue && u_walker.u_issue_b.credits == 3'd0))
     else $error("B step issued to a full step queue");
 
-  // Check the fill queue credits
+  // Check the fill queue credits and the landing mirror
   assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
-    !(fill_pop[0] && fills_in_flight == 3'd0))
+    !(fill_pop[3] && fills_in_flight == 3'd0))
     else $error("fill landing reported with no fill in flight");
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+    !(fill_pop[0] && fill_accepted && fills_in_flight == 3'd1))
+    else $error("fill landing reported before the mirror holds it");
   assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
     !(fill_valid && fill_ready && fills_in_flight == 3'(FILL_DEPTH)))
     else $error("fill accepted with the fill queues full");
