@@ -43,6 +43,14 @@ export STAGE_CHANNEL = 19.44
 # column carries the crossbar pins beside the macros on M3 and M5 to the
 # middle band, about 110 nets on each edge beside the banks.
 export MACRO_EDGE_GAP = 4.32
+# The M5 supply stripes as pdn.tcl draws them once snapped to the M5 tracks:
+# the west edge of the first, the step from one to the next (VDD and VSS
+# alternate, 23 tracks) and their width. macro_place.tcl keeps the ends of
+# the macros' M4 supply bars between two stripes, and report_place.tcl
+# checks that against the stripes drawn.
+export SUPPLY_STRIPE_X0 = 3.024
+export SUPPLY_STRIPE_STEP = 1.104
+export SUPPLY_STRIPE_WIDTH = 0.408
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

@@ -90,10 +90,9 @@ set x0 [snap [expr {$core_x0 + $edge_gap}] $core_x0 $x_grid up]
 set x1 [snap [expr {$x0 + $bank_width + $bank_channel}] $core_x0 $x_grid]
 set x3 [snap [expr {$core_x1 - $edge_gap - $bank_width}] $core_x0 $x_grid]
 set x2 [expr {$x1 + $bank_step}]
-puts "Banks, channels [format %.2f [expr {double($x1 - $x0 - $bank_width) / $dbu}]] and\
-  [format %.2f [expr {double($x3 - $x2 - $bank_width) / $dbu}]] um:"
+set plan {}
 foreach inst $banks x [list $x0 $x1 $x2 $x3] orientation {MY R0 MY R0} {
-  put $inst $x $bank_y $orientation
+  lappend plan [list $inst $x $bank_y $orientation]
 }
 
 # Place staging macros along the south edge
@@ -120,9 +119,126 @@ set a0 [snap [expr {$core_x0 + $edge_gap}] $core_x0 $x_grid up]
 set a1 [expr {[snap [expr {$a0 + $stage_width + $stage_channel}] $core_x0 $x_grid] + $r0_shift}]
 set b1 [expr {[snap [expr {$core_x1 - $edge_gap - $stage_width - $r0_shift}] $core_x0 $x_grid] + $r0_shift}]
 set b0 [snap [expr {$b1 - $stage_channel - $stage_width}] $core_x0 $x_grid]
-puts "Staging macros, channels [expr {double($stage_channel) / $dbu}] um:"
 foreach inst [concat $operand_a $operand_b] x [list $a0 $a1 $b0 $b1] orientation {MY R0 MY R0} {
-  put $inst $x $stage_y $orientation
+  lappend plan [list $inst $x $stage_y $orientation]
+}
+
+# Keep the ends of the macros' supply bars off the M5 stripes
+# The macros' VDD and VSS pins are M4 bars across their whole width, and
+# pdn.tcl joins them to every M5 stripe that crosses them. Where a stripe
+# covers the end of a bar, the via array is cut short by the end and its M4
+# pad is drawn as tall as the bar, 96 nm or four M4 widths, but only 216 or
+# 256 nm long. In the slice the bar under it hides it. In the top's GDS the
+# macros are empty cells, so each such pad stands alone and breaks M4.W.3 at
+# both its ends, and at the pin edge of a bank it also stands 24 nm from the
+# router's wire on a pin that shares the bar's height (M4.S.2). A macro
+# whose bars end under a stripe therefore moves by whole grid steps, the
+# fewest that clear both ends, east before west, never into the edge column
+# and never nearer to another macro than 4 um or than it was.
+set stripe_x0 [expr {round($::env(SUPPLY_STRIPE_X0) * $dbu)}]
+set stripe_step [expr {round($::env(SUPPLY_STRIPE_STEP) * $dbu)}]
+set stripe_width [expr {round($::env(SUPPLY_STRIPE_WIDTH) * $dbu)}]
+set stripe_margin [expr {$m5_pitch / 2}]
+proc bar_ends {master orientation} {
+  set low {}
+  set high {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "M4"} continue
+        lappend low [$box xMin]
+        lappend high [$box xMax]
+      }
+    }
+  }
+  if {![llength $low]} {
+    return {}
+  }
+  set low [tcl::mathfunc::min {*}$low]
+  set high [tcl::mathfunc::max {*}$high]
+  if {$orientation eq "MY"} {
+    return [list [expr {[$master getWidth] - $high}] [expr {[$master getWidth] - $low}]]
+  }
+  list $low $high
+}
+proc under_stripe {x} {
+  upvar #0 stripe_x0 x0 stripe_step step stripe_width width stripe_margin margin
+  set phase [expr {($x - $x0) % $step}]
+  expr {$phase < $width + $margin || $phase > $step - $margin}
+}
+set sites [dict create]
+foreach entry $plan {
+  lassign $entry inst x y orientation
+  dict set sites $inst [list $x $y [expr {$x + [[$inst getMaster] getWidth]}] [expr {$y + [[$inst getMaster] getHeight]}]]
+}
+proc gap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  if {$ay1 <= $by0 || $by1 <= $ay0} {
+    return Inf
+  }
+  expr {max($bx0 - $ax1, $ax0 - $bx1)}
+}
+set least_gap [expr {4 * $dbu}]
+for {set index 0} {$index < [llength $plan]} {incr index} {
+  lassign [lindex $plan $index] inst x y orientation
+  set ends [bar_ends [$inst getMaster] $orientation]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set chosen ""
+  foreach steps {0 1 -1 2 -2 3 -3 4 -4} {
+    set new_x [expr {$x + $steps * $x_grid}]
+    if {[llength $ends] && ([under_stripe [expr {$new_x + [lindex $ends 0]}]] || \
+        [under_stripe [expr {$new_x + [lindex $ends 1]}]])} {
+      continue
+    }
+    if {$new_x < $core_x0 + $edge_gap || $new_x + $width > $core_x1 - $edge_gap} {
+      continue
+    }
+    set box [list $new_x $y [expr {$new_x + $width}] [expr {$y + $height}]]
+    set crowded 0
+    dict for {other site} $sites {
+      if {$other eq $inst} continue
+      set before [gap [dict get $sites $inst] $site]
+      if {[gap $box $site] < min($before, $least_gap)} {
+        set crowded 1
+      }
+    }
+    if {!$crowded} {
+      set chosen $new_x
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    utl::error FLW 907 "slice: no place within four grid steps keeps the supply bars of [$inst getName] off the M5 stripes"
+  }
+  if {$chosen != $x} {
+    puts [format "  %s moves %+.3f um so that its supply bars end between M5 stripes" [$inst getName] \
+      [expr {double($chosen - $x) / $dbu}]]
+    dict set sites $inst [list $chosen $y [expr {$chosen + $width}] [expr {$y + $height}]]
+  }
+  lset plan $index [list $inst $chosen $y $orientation]
+}
+
+# Place them
+set placed [dict create]
+foreach entry $plan {
+  lassign $entry inst x
+  dict set placed $inst $x
+}
+proc channel {placed left right width} {
+  format %.2f [expr {double([dict get $placed $right] - [dict get $placed $left] - $width) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+puts "Banks, channels [channel $placed [lindex $banks 0] [lindex $banks 1] $bank_width] and\
+  [channel $placed [lindex $banks 2] [lindex $banks 3] $bank_width] um:"
+foreach entry [lrange $plan 0 3] {
+  put {*}$entry
+}
+puts "Staging macros, channels [channel $placed [lindex $operand_a 0] [lindex $operand_a 1] $stage_width] and\
+  [channel $placed [lindex $operand_b 0] [lindex $operand_b 1] $stage_width] um:"
+foreach entry [lrange $plan 4 7] {
+  put {*}$entry
 }
 
 # Check the result

@@ -35,6 +35,60 @@ puts [format "  die %.3f x %.3f um, core %.3f x %.3f um" \
   [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
 report_design_area
 
+# Check that no M5 stripe covers an end of a macro's supply bars
+# Where one does, the grid's via array there is cut short by the bar's end
+# and leaves an M4 pad as tall as the bar, which the top's DRC sees alone
+# (macro_place.tcl).
+set stripes {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M5" && [$sbox getDY] > [$sbox getDX]} {
+        lappend stripes [list [$sbox xMin] [$sbox xMax]]
+      }
+    }
+  }
+}
+set covered {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set low {}
+  set high {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M4"} {
+          lappend low [$box xMin]
+          lappend high [$box xMax]
+        }
+      }
+    }
+  }
+  if {![llength $low]} continue
+  set x [[$inst getBBox] xMin]
+  set ends [list [expr {$x + [tcl::mathfunc::min {*}$low]}] [expr {$x + [tcl::mathfunc::max {*}$high]}]]
+  if {[$inst getOrient] eq "MY"} {
+    set ends [list [expr {$x + [$master getWidth] - [tcl::mathfunc::max {*}$high]}] \
+                   [expr {$x + [$master getWidth] - [tcl::mathfunc::min {*}$low]}]]
+  }
+  foreach end $ends {
+    foreach stripe $stripes {
+      if {$end > [lindex $stripe 0] && $end < [lindex $stripe 1]} {
+        lappend covered [format "%s at %.3f um" [$inst getName] [expr {double($end) / $dbu}]]
+      }
+    }
+  }
+}
+puts [format "  supply bar ends of the macros under M5 stripes: %d (%d stripes)" [llength $covered] [llength $stripes]]
+if {[llength $covered]} {
+  utl::error FLW 945 "report: M5 stripes cover the supply bar ends of [join $covered {, }];\
+    macro_place.tcl keeps them clear of the stripes that SUPPLY_STRIPE_* in config.mk describe, so check those\
+    against the stripes that pdn.tcl draws"
+}
+
 # Report timing at each corner
 foreach corner {slow fast} {
   puts "\nCorner $corner"
