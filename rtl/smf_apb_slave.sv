@@ -2,7 +2,7 @@
 module smf_apb_slave (
   input  logic        apb_clk,
   input  logic        rst_n,
-  input  logic        port_enable,
+  input  logic        sync_n,
   input  logic [11:0] apb_addr,
   input  logic        apb_sel,
   input  logic        apb_enable,
@@ -34,7 +34,9 @@ module smf_apb_slave (
   logic        core_hit;
   logic        start;
   logic        waiting;
-  logic        ready;
+  logic        ready_next;
+  logic        slverr_next;
+  logic [31:0] rdata_next;
   logic        acknowledge_sync;
   logic        event_sync;
   logic        event_rise;
@@ -61,7 +63,7 @@ module smf_apb_slave (
   assign index = apb_addr[6:2];
   assign identification_hit = aligned && (index == 5'd0);
   assign core_hit = aligned && (index[4] || (index[3:2] == 2'd0 && index[1:0] != 2'd0));
-  assign start = access && !waiting && !ready;
+  assign start = access && !waiting && !apb_ready;
 
   // Follow the core reset event, four-phase
   always_ff @(posedge apb_clk) begin
@@ -78,38 +80,48 @@ module smf_apb_slave (
   assign response_word = {3'd0, response[21], 3'd0, response[20], 4'd0, response[19:0]};
 
   // Sequence the access
+  always_comb begin
+    ready_next = 1'b0;
+    slverr_next = apb_slverr;
+    if (start && !core_hit) begin
+      ready_next = 1'b1;
+      slverr_next = !identification_hit;
+    end
+    // A core reset seen during the access ends it with an error. The core
+    // side takes no request until the event is acknowledged, so the access
+    // has had no effect.
+    if (waiting && event_rise) begin
+      ready_next = 1'b1;
+      slverr_next = 1'b1;
+    end else if (waiting && request && acknowledge_sync) begin
+      ready_next = 1'b1;
+      slverr_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge apb_clk) begin
     if (!rst_n) begin
       waiting <= 1'b0;
       request <= 1'b0;
-      ready <= 1'b0;
-      apb_slverr <= 1'b0;
     end else begin
-      ready <= 1'b0;
-      if (start && !core_hit) begin
-        ready <= 1'b1;
-        apb_slverr <= !identification_hit;
-      end
       if (start && core_hit) begin
         waiting <= 1'b1;
       end
-      // A core reset seen during the access ends it with an error. The core
-      // side takes no request until the event is acknowledged, so the access
-      // has had no effect.
-      if (waiting && event_rise) begin
+      if (waiting && (event_rise || (request && acknowledge_sync))) begin
         waiting <= 1'b0;
         request <= 1'b0;
-        ready <= 1'b1;
-        apb_slverr <= 1'b1;
-      end else if (waiting && request && acknowledge_sync) begin
-        waiting <= 1'b0;
-        request <= 1'b0;
-        ready <= 1'b1;
-        apb_slverr <= 1'b0;
       end else if (waiting && !request && !acknowledge_sync && !event_sync) begin
         request <= 1'b1;
       end
     end
+  end
+
+  // Register the ready and error pins
+  // The synchronizer's output clears them at the first edge after apb_rst_n
+  // falls, one edge before the sequence itself is reset.
+  always_ff @(posedge apb_clk) begin
+    apb_ready <= sync_n && rst_n && ready_next;
+    apb_slverr <= sync_n && rst_n && slverr_next;
   end
 
   // Hold the request fields for the crossing
@@ -122,16 +134,20 @@ module smf_apb_slave (
   end
 
   // Return read data with the ready pulse
-  always_ff @(posedge apb_clk) begin
+  always_comb begin
     if (start && !core_hit) begin
-      apb_rdata <= identification_hit ? IDENTIFICATION : 32'd0;
+      rdata_next = identification_hit ? IDENTIFICATION : 32'd0;
     end else if (waiting && event_rise) begin
-      apb_rdata <= 32'd0;
+      rdata_next = 32'd0;
     end else if (waiting && request && acknowledge_sync) begin
-      apb_rdata <= response_word;
+      rdata_next = response_word;
+    end else begin
+      rdata_next = apb_rdata;
     end
   end
 
-  assign apb_ready = ready & port_enable;
+  always_ff @(posedge apb_clk) begin
+    apb_rdata <= sync_n ? rdata_next : 32'd0;
+  end
 
 endmodule

@@ -2,6 +2,7 @@
 module smf_barriers (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              sync_n,
   // Registered landing
   input  logic [15:0]       landing_hit,
   input  logic [3:0]        landing_chunks,
@@ -79,10 +80,19 @@ module smf_barriers (
     if (!rst_n) begin
       units <= '0;
       armed <= 16'd0;
-      phase <= 16'd0;
     end else begin
       units <= units_next;
       armed <= armed_next;
+    end
+  end
+
+  // Register the phases, which drive bar_phase
+  // The synchronizer's output clears them at the first edge after core_rst_n
+  // falls, one edge before the counts are reset.
+  always_ff @(posedge clk) begin
+    if (!sync_n || !rst_n) begin
+      phase <= 16'd0;
+    end else begin
       phase <= phase ^ complete;
     end
   end

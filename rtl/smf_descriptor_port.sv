@@ -4,7 +4,7 @@ module smf_descriptor_port
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        port_enable,
+  input  logic        sync_n,
   input  logic        desc_valid,
   /* verilator lint_off UNUSEDSIGNAL */
   // Bits that no descriptor kind lists are ignored
@@ -48,7 +48,7 @@ module smf_descriptor_port
     logic       parity;
   } tile_t;
 
-  logic        ready;
+  logic        ready_next;
   logic        accept;
   logic        decode_valid;
   logic        tile_kind;
@@ -74,7 +74,7 @@ module smf_descriptor_port
   logic [TILE_QUEUE_DEPTH-1:0] released;
 
   // Accept into the decode register
-  assign accept = desc_valid && ready;
+  assign accept = desc_valid && desc_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -156,7 +156,6 @@ module smf_descriptor_port
       write_pointer <= 3'd0;
       read_pointer <= 3'd0;
       queue_count <= 4'd0;
-      ready <= 1'b1;
     end else begin
       if (push) begin
         write_pointer <= write_pointer + 3'd1;
@@ -165,15 +164,24 @@ module smf_descriptor_port
         read_pointer <= read_pointer + 3'd1;
       end
       queue_count <= queue_count_next;
-      case ({head_pop, accept})
-        2'b01: ready <= queue_pushed < 4'(TILE_QUEUE_DEPTH - 1);
-        2'b10: ready <= 1'b1;
-        default: ready <= queue_pushed < 4'(TILE_QUEUE_DEPTH);
-      endcase
     end
   end
 
-  assign desc_ready = ready & port_enable;
+  always_comb begin
+    case ({head_pop, accept})
+      2'b01: ready_next = queue_pushed < 4'(TILE_QUEUE_DEPTH - 1);
+      2'b10: ready_next = 1'b1;
+      default: ready_next = queue_pushed < 4'(TILE_QUEUE_DEPTH);
+    endcase
+  end
+
+  // Register desc_ready as the output register of its pin
+  // It loads the queue's next state, reset included, and the synchronizer's
+  // output clears it at the first edge after core_rst_n falls, one edge
+  // before the queue itself is reset.
+  always_ff @(posedge clk) begin
+    desc_ready <= sync_n && (!rst_n || ready_next);
+  end
   assign descriptors_held = queue_count + {3'd0, decode_valid};
 
   // Present the head

@@ -4,7 +4,7 @@ module smf_fill_port
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        port_enable,
+  input  logic        sync_n,
   input  logic        fill_valid,
   input  logic [9:0]  fill_row,
   input  logic [7:0]  fill_mask,
@@ -23,12 +23,11 @@ module smf_fill_port
   output logic [2:0]  in_flight
 );
 
-  logic       ready;
   logic       accept;
   logic [2:0] in_flight_next;
   logic [3:0] chunk_count;
 
-  assign accept = fill_valid && ready;
+  assign accept = fill_valid && fill_ready;
 
   // Count fills not yet reported as landed
   assign in_flight_next = in_flight + {2'd0, accept} - {2'd0, fill_pop};
@@ -36,14 +35,15 @@ module smf_fill_port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_flight <= 3'd0;
-      ready <= 1'b1;
     end else begin
       in_flight <= in_flight_next;
-      ready <= in_flight_next < 3'(FILL_DEPTH);
     end
   end
 
-  assign fill_ready = ready & port_enable;
+  // Register fill_ready beside its pin, cleared by the synchronizer's output
+  always_ff @(posedge clk) begin
+    fill_ready <= sync_n && (!rst_n || in_flight_next < 3'(FILL_DEPTH));
+  end
 
   // Broadcast the accepted fill
   always_ff @(posedge clk) begin

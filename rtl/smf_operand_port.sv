@@ -4,7 +4,7 @@ module smf_operand_port
 (
   input  logic                    clk,
   input  logic                    rst_n,
-  input  logic                    port_enable,
+  input  logic                    sync_n,
   input  logic                    credit,
   // Staging write report from u_slice0
   input  logic                    stage_write,
@@ -19,6 +19,7 @@ module smf_operand_port
   // Port outputs, aligned with the slices' output registers
   output logic                    out_valid,
   output logic                    out_last,
+  output logic                    out_ready,
   output logic [CREDIT_WIDTH-1:0] credits
 );
 
@@ -36,8 +37,6 @@ module smf_operand_port
   logic                    valid_p2;
   logic                    last_p1;
   logic                    last_p2;
-  logic                    valid_p3;
-  logic                    last_p3;
 
   // Register the credit pulse
   always_ff @(posedge clk) begin
@@ -99,22 +98,18 @@ module smf_operand_port
     end
   end
 
-  // Issue the staging read (P0) and delay valid and last to the pins (P3)
+  // Issue the staging read (P0) and delay valid and last (P2)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pop_valid <= 1'b0;
       last_p1 <= 1'b0;
       valid_p2 <= 1'b0;
       last_p2 <= 1'b0;
-      valid_p3 <= 1'b0;
-      last_p3 <= 1'b0;
     end else begin
       pop_valid <= pop;
       last_p1 <= pop && read_last;
       valid_p2 <= pop_valid;
       last_p2 <= last_p1;
-      valid_p3 <= valid_p2;
-      last_p3 <= last_p2;
     end
   end
 
@@ -122,7 +117,14 @@ module smf_operand_port
     pop_row <= {read_stage, read_index};
   end
 
-  assign out_valid = valid_p3 & port_enable;
-  assign out_last = last_p3 & port_enable;
+  // Register the pins (P3)
+  // The synchronizer's output clears them at the first edge after core_rst_n
+  // falls. The ready shows that credits are counted, which holds whenever
+  // the port is out of reset.
+  always_ff @(posedge clk) begin
+    out_valid <= sync_n && rst_n && valid_p2;
+    out_last <= sync_n && rst_n && last_p2;
+    out_ready <= sync_n;
+  end
 
 endmodule

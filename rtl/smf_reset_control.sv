@@ -4,15 +4,14 @@ module smf_reset_control (
   input  logic       core_rst_n,
   input  logic       apb_clk,
   input  logic       apb_rst_n,
-  output logic       core_reset_n,
-  output logic       core_port_enable,
-  output logic [7:0] slice_reset_n,
-  output logic       apb_reset_n,
-  output logic       apb_port_enable
+  output logic       core_sync_n,
+  output logic       control_reset_n,
+  output logic       fill_reset_n,
+  output logic       port_reset_n,
+  output logic [7:0] channel_reset_n,
+  output logic       apb_sync_n,
+  output logic       apb_reset_n
 );
-
-  logic core_sync_n;
-  logic apb_sync_n;
 
   // Synchronize both resets
   smf_sync u_core_sync (
@@ -29,20 +28,21 @@ module smf_reset_control (
     .q(apb_sync_n)
   );
 
-  // Register the core reset for the top and, separately, for each slice
+  // Register the core reset once for each place that it resets
+  // The copies are equal registers, one beside each group of logic, so that
+  // no reset net runs the length of the strip: the control strip, the fill
+  // port at mid-strip, the operand ports at the south-west corner, and
+  // channel k for u_slice<k> and the source registers there.
   always_ff @(posedge core_clk) begin
-    core_reset_n <= core_sync_n;
-    slice_reset_n <= {8{core_sync_n}};
+    control_reset_n <= core_sync_n;
+    fill_reset_n <= core_sync_n;
+    port_reset_n <= core_sync_n;
+    channel_reset_n <= {8{core_sync_n}};
   end
 
   // Register the APB reset
   always_ff @(posedge apb_clk) begin
     apb_reset_n <= apb_sync_n;
   end
-
-  // Hold the ports closed from the moment a reset is asserted until the
-  // registered reset is released, so they also close between clock edges
-  assign core_port_enable = core_sync_n & core_reset_n;
-  assign apb_port_enable = apb_sync_n & apb_reset_n;
 
 endmodule

@@ -49,11 +49,13 @@ module smf_top
 );
 
   // Resets
-  logic                core_reset_n;
-  logic                core_port_enable;
-  logic [7:0]          slice_reset_n;
+  logic                core_sync_n;
+  logic                control_reset_n;
+  logic                fill_reset_n;
+  logic                port_reset_n;
+  logic [7:0]          channel_reset_n;
+  logic                apb_sync_n;
   logic                apb_reset_n;
-  logic                apb_port_enable;
 
   // Register crossing
   logic                request;
@@ -165,18 +167,20 @@ module smf_top
     .core_rst_n(core_rst_n),
     .apb_clk(apb_clk),
     .apb_rst_n(apb_rst_n),
-    .core_reset_n(core_reset_n),
-    .core_port_enable(core_port_enable),
-    .slice_reset_n(slice_reset_n),
-    .apb_reset_n(apb_reset_n),
-    .apb_port_enable(apb_port_enable)
+    .core_sync_n(core_sync_n),
+    .control_reset_n(control_reset_n),
+    .fill_reset_n(fill_reset_n),
+    .port_reset_n(port_reset_n),
+    .channel_reset_n(channel_reset_n),
+    .apb_sync_n(apb_sync_n),
+    .apb_reset_n(apb_reset_n)
   );
 
   // APB slave
   smf_apb_slave u_apb (
     .apb_clk(apb_clk),
     .rst_n(apb_reset_n),
-    .port_enable(apb_port_enable),
+    .sync_n(apb_sync_n),
     .apb_addr(apb_addr),
     .apb_sel(apb_sel),
     .apb_enable(apb_enable),
@@ -198,7 +202,7 @@ module smf_top
   // Core registers
   smf_registers u_regs (
     .clk(core_clk),
-    .rst_n(core_reset_n),
+    .rst_n(control_reset_n),
     .request(request),
     .request_index(request_index),
     .request_write(request_write),
@@ -226,8 +230,8 @@ module smf_top
   // Descriptor port and tile queue
   smf_descriptor_port u_desc (
     .clk(core_clk),
-    .rst_n(core_reset_n),
-    .port_enable(core_port_enable),
+    .rst_n(control_reset_n),
+    .sync_n(core_sync_n),
     .desc_valid(desc_valid),
     .desc_data(desc_data),
     .desc_ready(desc_ready),
@@ -255,7 +259,8 @@ module smf_top
   // Barriers
   smf_barriers u_barriers (
     .clk(core_clk),
-    .rst_n(core_reset_n),
+    .rst_n(control_reset_n),
+    .sync_n(core_sync_n),
     .landing_hit(landing_hit),
     .landing_chunks(landing_chunks),
     .arm_valid(arm_valid),
@@ -273,7 +278,7 @@ module smf_top
   // Row walker
   smf_walker u_walker (
     .clk(core_clk),
-    .rst_n(core_reset_n),
+    .rst_n(control_reset_n),
     .head_valid(head_valid),
     .head_a_base(head_a_base),
     .head_b_base(head_b_base),
@@ -312,8 +317,8 @@ module smf_top
   // pins face its channel
   smf_fill_port u_fill (
     .clk(core_clk),
-    .rst_n(core_reset_n),
-    .port_enable(core_port_enable),
+    .rst_n(fill_reset_n),
+    .sync_n(core_sync_n),
     .fill_valid(fill_valid),
     .fill_row(fill_row),
     .fill_mask(fill_mask),
@@ -332,7 +337,7 @@ module smf_top
   // Landing mirror beside the barriers
   smf_fill_mirror u_fill_mirror (
     .clk(core_clk),
-    .rst_n(core_reset_n),
+    .rst_n(control_reset_n),
     .accepted_valid(fill_accepted),
     .accepted_barrier(fill_accepted_barrier),
     .accepted_chunks(fill_accepted_chunks),
@@ -341,15 +346,11 @@ module smf_top
     .landing_chunks(landing_chunks)
   );
 
-  // Tell the engine when credits are counted
-  assign opa_ready = core_port_enable;
-  assign opb_ready = core_port_enable;
-
   // Operand port A
   smf_operand_port u_port_a (
     .clk(core_clk),
-    .rst_n(core_reset_n),
-    .port_enable(core_port_enable),
+    .rst_n(port_reset_n),
+    .sync_n(core_sync_n),
     .credit(opa_credit),
     .stage_write(stage_a_write[0]),
     .tile_start(tile_start),
@@ -360,14 +361,15 @@ module smf_top
     .pop_row(pop_a_row),
     .out_valid(opa_valid),
     .out_last(opa_last),
+    .out_ready(opa_ready),
     .credits(credits_a)
   );
 
   // Operand port B
   smf_operand_port u_port_b (
     .clk(core_clk),
-    .rst_n(core_reset_n),
-    .port_enable(core_port_enable),
+    .rst_n(port_reset_n),
+    .sync_n(core_sync_n),
     .credit(opb_credit),
     .stage_write(stage_b_write[0]),
     .tile_start(tile_start),
@@ -378,6 +380,7 @@ module smf_top
     .pop_row(pop_b_row),
     .out_valid(opb_valid),
     .out_last(opb_last),
+    .out_ready(opb_ready),
     .credits(credits_b)
   );
 
@@ -388,7 +391,7 @@ module smf_top
   // register, so it takes both from copies in its own channel.
   smf_xbar_source u_xbar_source0 (
     .clk(core_clk),
-    .rst_n(slice_reset_n[1]),
+    .rst_n(channel_reset_n[1]),
     .test_mode(test_mode),
     .rd_a_valid(rd_a_valid[0]),
     .rd_a_mask(rd_a_mask[0]),
@@ -405,7 +408,7 @@ module smf_top
   );
   smf_xbar_source u_xbar_source1 (
     .clk(core_clk),
-    .rst_n(slice_reset_n[2]),
+    .rst_n(channel_reset_n[2]),
     .test_mode(test_mode),
     .rd_a_valid(rd_a_valid[1]),
     .rd_a_mask(rd_a_mask[1]),
@@ -422,7 +425,7 @@ module smf_top
   );
   smf_xbar_source u_xbar_source2 (
     .clk(core_clk),
-    .rst_n(slice_reset_n[3]),
+    .rst_n(channel_reset_n[3]),
     .test_mode(test_mode),
     .rd_a_valid(rd_a_valid[2]),
     .rd_a_mask(rd_a_mask[2]),
@@ -439,7 +442,7 @@ module smf_top
   );
   smf_xbar_source u_xbar_source3 (
     .clk(core_clk),
-    .rst_n(slice_reset_n[4]),
+    .rst_n(channel_reset_n[4]),
     .test_mode(test_mode),
     .rd_a_valid(rd_a_valid[3]),
     .rd_a_mask(rd_a_mask[3]),
@@ -456,7 +459,7 @@ module smf_top
   );
   smf_xbar_source u_xbar_source4 (
     .clk(core_clk),
-    .rst_n(slice_reset_n[5]),
+    .rst_n(channel_reset_n[5]),
     .test_mode(test_mode),
     .rd_a_valid(rd_a_valid[4]),
     .rd_a_mask(rd_a_mask[4]),
@@ -473,7 +476,7 @@ module smf_top
   );
   smf_xbar_source u_xbar_source5 (
     .clk(core_clk),
-    .rst_n(slice_reset_n[6]),
+    .rst_n(channel_reset_n[6]),
     .test_mode(test_mode),
     .rd_a_valid(rd_a_valid[5]),
     .rd_a_mask(rd_a_mask[5]),
@@ -490,7 +493,7 @@ module smf_top
   );
   smf_xbar_source u_xbar_source6 (
     .clk(core_clk),
-    .rst_n(slice_reset_n[6]),
+    .rst_n(channel_reset_n[6]),
     .test_mode(test_mode),
     .rd_a_valid(rd_a_valid[6]),
     .rd_a_mask(rd_a_mask[6]),
@@ -507,7 +510,7 @@ module smf_top
   );
   smf_xbar_source u_xbar_source7 (
     .clk(core_clk),
-    .rst_n(slice_reset_n[6]),
+    .rst_n(channel_reset_n[6]),
     .test_mode(test_mode),
     .rd_a_valid(rd_a_valid[7]),
     .rd_a_mask(rd_a_mask[7]),
@@ -526,7 +529,7 @@ module smf_top
   // Copies of sources 6 and 7 for u_tap7
   smf_xbar_source u_xbar_copy6 (
     .clk(core_clk),
-    .rst_n(slice_reset_n[7]),
+    .rst_n(channel_reset_n[7]),
     .test_mode(test_mode),
     .rd_a_valid(rd_a_valid[6]),
     .rd_a_mask(rd_a_mask[6]),
@@ -543,7 +546,7 @@ module smf_top
   );
   smf_xbar_source u_xbar_copy7 (
     .clk(core_clk),
-    .rst_n(slice_reset_n[7]),
+    .rst_n(channel_reset_n[7]),
     .test_mode(test_mode),
     .rd_a_valid(rd_a_valid[7]),
     .rd_a_mask(rd_a_mask[7]),
@@ -664,7 +667,7 @@ module smf_top
   // Slices, scan chain s running through the four chains of u_slice<s>
   smf_slice u_slice0 (
     .clk(core_clk),
-    .rst_n(slice_reset_n[0]),
+    .rst_n(channel_reset_n[0]),
     .slice_id(3'd0),
     .scan_en(scan_en),
     .test_mode(test_mode),
@@ -710,7 +713,7 @@ module smf_top
   );
   smf_slice u_slice1 (
     .clk(core_clk),
-    .rst_n(slice_reset_n[1]),
+    .rst_n(channel_reset_n[1]),
     .slice_id(3'd1),
     .scan_en(scan_en),
     .test_mode(test_mode),
@@ -756,7 +759,7 @@ module smf_top
   );
   smf_slice u_slice2 (
     .clk(core_clk),
-    .rst_n(slice_reset_n[2]),
+    .rst_n(channel_reset_n[2]),
     .slice_id(3'd2),
     .scan_en(scan_en),
     .test_mode(test_mode),
@@ -802,7 +805,7 @@ module smf_top
   );
   smf_slice u_slice3 (
     .clk(core_clk),
-    .rst_n(slice_reset_n[3]),
+    .rst_n(channel_reset_n[3]),
     .slice_id(3'd3),
     .scan_en(scan_en),
     .test_mode(test_mode),
@@ -848,7 +851,7 @@ module smf_top
   );
   smf_slice u_slice4 (
     .clk(core_clk),
-    .rst_n(slice_reset_n[4]),
+    .rst_n(channel_reset_n[4]),
     .slice_id(3'd4),
     .scan_en(scan_en),
     .test_mode(test_mode),
@@ -894,7 +897,7 @@ module smf_top
   );
   smf_slice u_slice5 (
     .clk(core_clk),
-    .rst_n(slice_reset_n[5]),
+    .rst_n(channel_reset_n[5]),
     .slice_id(3'd5),
     .scan_en(scan_en),
     .test_mode(test_mode),
@@ -940,7 +943,7 @@ module smf_top
   );
   smf_slice u_slice6 (
     .clk(core_clk),
-    .rst_n(slice_reset_n[6]),
+    .rst_n(channel_reset_n[6]),
     .slice_id(3'd6),
     .scan_en(scan_en),
     .test_mode(test_mode),
@@ -986,7 +989,7 @@ module smf_top
   );
   smf_slice u_slice7 (
     .clk(core_clk),
-    .rst_n(slice_reset_n[7]),
+    .rst_n(channel_reset_n[7]),
     .slice_id(3'd7),
     .scan_en(scan_en),
     .test_mode(test_mode),
@@ -1044,92 +1047,92 @@ module smf_top
   /* verilator lint_off SYNCASYNCNET */
 
   // Check slice lockstep
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || control_reset_n !== 1'b1)
     step_a_pop == {8{step_a_pop[0]}} && step_b_pop == {8{step_b_pop[0]}} && fill_pop == {8{fill_pop[0]}})
     else $error("slices disagree on step or fill grants");
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || control_reset_n !== 1'b1)
     stage_a_write == {8{stage_a_write[0]}} && stage_b_write == {8{stage_b_write[0]}})
     else $error("slices disagree on staging writes");
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || control_reset_n !== 1'b1)
     rd_a_valid == {8{rd_a_valid[0]}} && rd_b_valid == {8{rd_b_valid[0]}})
     else $error("slices disagree on read valids");
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || control_reset_n !== 1'b1)
     rd_a_valid[0] |-> rd_a_mask == {8{rd_a_mask[0]}})
     else $error("slices disagree on the A crossbar mask");
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || control_reset_n !== 1'b1)
     rd_b_valid[0] |-> rd_b_mask == {8{rd_b_mask[0]}})
     else $error("slices disagree on the B crossbar mask");
 
   // Check that the source registers and their copies agree
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || control_reset_n !== 1'b1)
     source_a_valid == {8{source_a_valid[0]}} && copy_a_valid == {2{source_a_valid[0]}}
     && source_b_valid == {8{source_b_valid[0]}} && copy_b_valid == {2{source_b_valid[0]}})
     else $error("crossbar source registers disagree on their valids");
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || control_reset_n !== 1'b1)
     source_a_valid[0] |-> source_a_mask == {8{source_a_mask[0]}} && copy_a_mask == {2{source_a_mask[0]}})
     else $error("crossbar source registers disagree on the A mask");
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || control_reset_n !== 1'b1)
     source_b_valid[0] |-> source_b_mask == {8{source_b_mask[0]}} && copy_b_mask == {2{source_b_mask[0]}})
     else $error("crossbar source registers disagree on the B mask");
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || control_reset_n !== 1'b1)
     copy_a_valid[6] |-> copy_a_data[6] == source_a_data[6] && copy_a_data[7] == source_a_data[7])
     else $error("A copies for u_tap7 differ from their source registers");
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || control_reset_n !== 1'b1)
     copy_b_valid[6] |-> copy_b_data[6] == source_b_data[6] && copy_b_data[7] == source_b_data[7])
     else $error("B copies for u_tap7 differ from their source registers");
 
   // Check the tile queue bounds
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || control_reset_n !== 1'b1)
     !(u_desc.push && u_desc.queue_count == 4'(TILE_QUEUE_DEPTH) && !head_pop))
     else $error("tile queue overflow");
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || control_reset_n !== 1'b1)
     !(head_pop && !head_valid))
     else $error("tile queue underflow");
 
   // Check the step queue credits
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || control_reset_n !== 1'b1)
     !(step_a_pop[0] && u_walker.u_issue_a.credits == 3'(STEP_DEPTH)))
     else $error("A step queue report with no step outstanding");
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || control_reset_n !== 1'b1)
     !(u_walker.u_issue_a.issue && u_walker.u_issue_a.credits == 3'd0))
     else $error("A step issued to a full step queue");
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || control_reset_n !== 1'b1)
     !(step_b_pop[0] && u_walker.u_issue_b.credits == 3'(STEP_DEPTH)))
     else $error("B step queue report with no step outstanding");
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || control_reset_n !== 1'b1)
     !(u_walker.u_issue_b.issue && u_walker.u_issue_b.credits == 3'd0))
     else $error("B step issued to a full step queue");
 
   // Check the fill queue credits and the landing mirror
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || control_reset_n !== 1'b1)
     !(fill_pop[3] && fills_in_flight == 3'd0))
     else $error("fill landing reported with no fill in flight");
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || control_reset_n !== 1'b1)
     !(fill_pop[0] && fill_accepted && fills_in_flight == 3'd1))
     else $error("fill landing reported before the mirror holds it");
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || control_reset_n !== 1'b1)
     !(fill_valid && fill_ready && fills_in_flight == 3'(FILL_DEPTH)))
     else $error("fill accepted with the fill queues full");
 
   // Check the staging bounds
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || control_reset_n !== 1'b1)
     !(stage_a_write[0] && u_port_a.landed == 8'd128))
     else $error("A staging row written with both stages full");
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || control_reset_n !== 1'b1)
     !(tile_start && stage_busy_a[tile_stage]))
     else $error("tile started on a busy A stage");
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || control_reset_n !== 1'b1)
     !(stage_b_write[0] && u_port_b.landed == 8'd128))
     else $error("B staging row written with both stages full");
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || control_reset_n !== 1'b1)
     !(tile_start && stage_busy_b[tile_stage]))
     else $error("tile started on a busy B stage");
 
   // Check that a transposed step stages output row 8q + t
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || control_reset_n !== 1'b1)
     !(step_a_valid && step_a_transpose && step_a_stage_row[2:0] != step_a_cycle))
     else $error("transposed A step with a staging row other than 8q + t");
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || control_reset_n !== 1'b1)
     !(step_b_valid && step_b_transpose && step_b_stage_row[2:0] != step_b_cycle))
     else $error("transposed B step with a staging row other than 8q + t");
   /* verilator lint_on SYNCASYNCNET */
