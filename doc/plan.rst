@@ -482,20 +482,20 @@ other cells came out below the estimate.
 
 Inside the slice the macros sit in two bands. The four banks sit below the
 north edge as two mirrored pairs, ``u_bank0`` (MY) facing ``u_bank1`` (R0)
-and ``u_bank2`` (MY) facing ``u_bank3`` (R0), with a logic channel of about
-23.5 um between the two banks of each pair. The macros' pins are on M4 on
+and ``u_bank2`` (MY) facing ``u_bank3`` (R0), with a logic channel of 18.7
+and 19.6 um between the two banks of each pair. The macros' pins are on M4 on
 their west edge in R0, so only R0 and MY are used. The fill queue and the
 bank input muxes sit in these two channels, and ``fill_data`` is split over
 them, bits 0 to 63 above the west channel and 64 to 127 above the east one.
 The staging macros line the south edge in two mirrored pairs, ``u_stage_a``
 at the west end and ``u_stage_b`` at the east end, each with its operand's
-output register in a channel of 19.44 um between its two macros and its 128
+output register in a channel of 18.69 um between its two macros and its 128
 ``opa_data`` or ``opb_data`` pins below that channel. The middle band, 74.4 um
 high, holds the step queues, ``u_arbiter`` and ``u_address`` near the west
 edge, the transpose sets in the middle and the read registers near the east
 edge. Every macro keeps a 2 um halo.
 
-.. list-table:: Slice macros in the final layout (commit ``aa1f144``)
+.. list-table:: Slice macros in the final layout (commit ``9a9c4e2``)
    :header-rows: 1
 
    * - Macro
@@ -504,7 +504,7 @@ edge. Every macro keeps a 2 um halo.
      - y (um)
    * - ``u_bank0``
      - MY
-     - 2.160 to 18.880
+     - 6.912 to 23.632
      - 110.16 to 194.16
    * - ``u_bank1``
      - R0
@@ -516,15 +516,15 @@ edge. Every macro keeps a 2 um halo.
      - 110.16 to 194.16
    * - ``u_bank3``
      - R0
-     - 99.792 to 116.512
+     - 95.472 to 112.192
      - 110.16 to 194.16
    * - ``u_stage_a`` high, low
      - MY, R0
-     - 2.160 to 10.520, 30.078 to 38.438
+     - 7.344 to 15.704, 34.398 to 42.758
      - 2.16 to 35.76
    * - ``u_stage_b`` high, low
      - MY, R0
-     - 80.352 to 88.712, 108.270 to 116.630
+     - 76.896 to 85.256, 103.950 to 112.310
      - 2.16 to 35.76
 
 The first plan put the banks flush with the core's north edge, the fill data
@@ -541,13 +541,22 @@ from the first plan in these points:
   2.16 um macro grid), with rows above them that carry the fill data between
   the two channels.
 - ``fill_data`` is split over the two bank channels, and each operand's pins
-  sit below the channel of its staging pair, which is 19.44 um wide for its
+  sit below the channel of its staging pair, which is 18.69 um wide for its
   128 pins.
 - Macros sit on a 0.432 um grid in x. The two inner banks keep two sites
   apart, because at 20 nm the router left an M4 spacing fault between their
   backs. The R0 staging macros sit five sites east of the grid, because the
   router left spacing faults and shorts at their pins where the pin edge fell
   on other offsets against the M5 pitch.
+- No M5 supply stripe covers an end of a macro's M4 supply bars. Where one
+  did, at both ends of ``u_bank0`` and the west ends of the MY staging
+  macros, the grid's via arrays were cut short there and left M4 pads as
+  tall as the bar, 96 nm by 216 or 256 nm. The top's DRC sees them alone,
+  since the macros are empty cells in the slice's GDS, and they broke
+  M4.W.3 and, beside ``u_bank0``'s pins, M4.S.2. Such a macro moves east by
+  the fewest grid steps that clear both ends: ``u_bank0`` by 0.432 um, the
+  MY staging macros by 0.864 um (run record *Slice DRC at the macros'
+  supply bars*).
 - The global-route adjustment of the slice's layers is 0.15 instead of the
   stock 0.25, which cleared the last overflowing gcells at the foot of the
   bank channels. Global route still ended with 3 tracks of overflow, and
