@@ -34,6 +34,8 @@ module smf_operand_port
   logic [5:0]              read_index;
   logic [5:0]              tile_length [2];
   logic                    read_last;
+  logic [1:0]              stage_held;
+  logic [1:0]              stage_release;
   logic                    valid_p2;
   logic                    last_p1;
   logic                    last_p2;
@@ -79,17 +81,23 @@ module smf_operand_port
     end
   end
 
+  // Free a stage in the cycle that reads its last row
+  // The walker can then start the next tile on it in that cycle, which keeps
+  // the stage loop at 9 cycles from the last issue to the next one.
+  assign stage_release = (pop && read_last) ? 2'b01 << read_stage : 2'b00;
+  assign stage_busy = stage_held & ~stage_release;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage_busy <= 2'd0;
+      stage_held <= 2'd0;
       read_stage <= 1'b0;
       read_index <= 6'd0;
     end else begin
+      stage_held <= stage_busy;
       if (tile_start) begin
-        stage_busy[tile_stage] <= 1'b1;
+        stage_held[tile_stage] <= 1'b1;
       end
       if (pop && read_last) begin
-        stage_busy[read_stage] <= 1'b0;
         read_stage <= !read_stage;
         read_index <= 6'd0;
       end else if (pop) begin
