@@ -41,21 +41,31 @@ same stage. If ``core_rst_n`` rises before rising edge E0, the first cycle out
 of reset is the cycle that starts at E2, two edges later. That cycle is called
 R0 below.
 
-While ``core_rst_n`` is low and up to the end of cycle R0 - 1:
+Every output of the top leaves a register, so an assertion of ``core_rst_n``
+shows at the outputs only at the first rising edge of ``core_clk`` after
+``core_rst_n`` falls. From that edge up to the end of cycle R0 - 1:
 
 - ``fill_ready`` and ``desc_ready`` are low, and ``opa_valid``, ``opb_valid``,
   ``opa_last`` and ``opb_last`` are low.
 - ``opa_credit`` and ``opb_credit`` are ignored, and ``opa_ready`` and
   ``opb_ready`` are low.
+- ``bar_phase`` is 0.
 
 In cycle R0 every port accepts a transfer: ``fill_ready`` and ``desc_ready``
 are high, ``opa_ready`` and ``opb_ready`` are high, and a credit pulse in R0 is
-counted. ``opa_ready`` and ``opb_ready`` fall as soon as ``core_rst_n`` is
-asserted, without waiting for a clock edge. The engine returns a credit only in
-a cycle in which the port's ready is high. Its own copy of the reset may end a
-cycle earlier or later than the feeder's, because each synchronizer resolves
-``core_rst_n`` on its own, so it waits for ready before it returns its buffer
-depth. A pulse in a cycle in which ready is low is lost.
+counted.
+
+In the cycle in which ``core_rst_n`` falls, the outputs still show the state
+before the reset, and ``opa_valid`` and ``opb_valid`` can still deliver a row.
+A fill, a descriptor or a credit accepted at the end of that cycle is cleared
+by the reset with everything else that the feeder holds. The engine's port is
+reset by the same ``core_rst_n``, so it loses no credit this way.
+
+The engine returns a credit only in a cycle in which the port's ready is high.
+Its own copy of the reset may end a cycle earlier or later than the feeder's,
+because each synchronizer resolves ``core_rst_n`` on its own, so it waits for
+ready before it returns its buffer depth. A pulse in a cycle in which ready is
+low is lost.
 
 A core reset clears the descriptor queue, the walker, the 16 barriers (count
 0, not armed, phase 0), the credit counters, the error flags, every queue in
@@ -66,9 +76,12 @@ APB reset
 ~~~~~~~~~
 
 ``apb_rst_n`` resets only the APB side of the register crossing.
-``apb_ready`` is low while the APB side is in reset. The core keeps running
-and keeps every register value. An access cut short by an APB reset may or
-may not have been applied, but is never applied twice.
+``apb_ready``, ``apb_slverr`` and ``apb_rdata`` are registers, which are
+cleared at the first rising edge of ``apb_clk`` after ``apb_rst_n`` falls.
+``apb_ready`` stays low from that edge until the APB side is out of reset, in
+its own R0 counted on ``apb_clk``. The core keeps running and keeps every
+register value. An access cut short by an APB reset may or may not have been
+applied, but is never applied twice.
 
 Top ports
 ---------
@@ -85,31 +98,31 @@ Top ports
    * - ``fill_valid``
      - in
      - 1
-     - north, west end
+     - north, over the channel west of ``u_slice4``
      - 380 ps
      - a fill row is offered
    * - ``fill_ready``
      - out
      - 1
-     - north, west end
+     - north, over the channel west of ``u_slice4``
      - 380 ps
      - registered; the fill queue has room
    * - ``fill_row``
      - in
      - 10
-     - north, west end
+     - north, over the channel west of ``u_slice4``
      - 380 ps
      - shared-memory row, bits [9:8] bank, [7:0] bank row
    * - ``fill_mask``
      - in
      - 8
-     - north, west end
+     - north, over the channel west of ``u_slice4``
      - 380 ps
      - bit c writes chunk c (bytes 16c to 16c+15)
    * - ``fill_barrier``
      - in
      - 4
-     - north, west end
+     - north, over the channel west of ``u_slice4``
      - 380 ps
      - barrier that counts the written bytes
    * - ``fill_data``
@@ -147,8 +160,8 @@ Top ports
      - 1
      - south, west end
      - 425 ps
-     - high while the port counts credits, from cycle R0 until a core reset
-       is asserted
+     - registered; high while the port counts credits, from cycle R0 to the
+       first edge after a core reset is asserted
    * - ``desc_valid``
      - in
      - 1
@@ -339,7 +352,7 @@ the slice's mask bit.
 The fill queue holds 6 fills. ``fill_ready`` is registered and is high when
 fewer than 6 fills are accepted and not yet reported as landed after cycle n's
 changes. A fill accepted in cycle n reaches the slices in n+1, lands in n+2 if
-its bank is free, is reported by ``u_slice0`` in n+3, and frees its queue slot
+its bank is free, is reported by the slices in n+3, and frees its queue slot
 for an acceptance in n+4. The credit loop is therefore 4 cycles, and 6 entries
 carry one fill per cycle with two cycles of bank denials.
 
@@ -396,6 +409,15 @@ The step queues hold 6 steps each. A step issued in cycle n lands in the step
 queues in n+1, is granted in n+2 at the earliest, is reported by ``u_slice0``
 in n+3 and frees its slot for an issue in n+4: a 4-cycle loop.
 
+A staging stage is free from the cycle in which the port reads its last row
+(P0), and a tile can start on it in that cycle. When a tile's last row is
+issued in cycle L, it is written at the end of L+6, reported in L+7 and read
+in L+8 at the earliest, so the next tile on that stage issues its first row
+in L+9. With this 9-cycle stage loop the two stages carry one row per cycle
+on each operand for tiles of at least 8 rows. Shorter tiles leave the walker
+idle, for example 14 rows in 15 cycles with 7-row tiles and 8 rows in 12
+cycles with 4-row tiles.
+
 Row mode
 ~~~~~~~~
 
@@ -429,7 +451,8 @@ walker issues no step of that operand for 8 cycles after its last transposed
 step, and the slices hold its first untransposed step for 8 cycles after the
 bank grant of the last transposed step (see Bank arbitration), which covers
 steps that waited in the step queues for their bank. When it goes from 0 to 1, the port sees an 8-cycle gap. The throughput
-target applies to a stream whose flags do not change.
+target applies to a stream whose flags do not change and whose tiles have at
+least 8 rows.
 
 Pipeline
 ~~~~~~~~
@@ -448,17 +471,19 @@ Pipeline
    * - C3
      - bank read, A/B select, read register
    * - C4
-     - crossbar, destination register beside slice s
+     - crossbar source register beside the read pins
    * - C5
-     - staging write
+     - crossbar along the strip, destination register beside slice s
    * - C6
-     - ``u_slice0`` reports the staging write
+     - staging write
    * - C7
+     - ``u_slice0`` reports the staging write
+   * - C8
      - the port can read the row (P0 below)
 
-Without contention the staging write happens at the end of C5, so issue to
-staging write takes 6 cycles counted from the start of C0. A transposed row is
-written to staging at C13.
+Without contention the staging write happens at the end of C6, so issue to
+staging write takes 7 cycles counted from the start of C0. A transposed row is
+written to staging at C14.
 
 Operand ports
 -------------
@@ -594,7 +619,8 @@ registered synchronous reset ``rst_n``. Its ports are:
    * - ``xbar_a_data[127:0]``, ``xbar_b_data[127:0]``
      - in
      - west
-     - destination registers of the crossbar for this slice
+     - destination registers of the crossbar for this slice, which carry no
+       valid, because the slice times its writes from its own grant
    * - ``pop_a_valid``, ``pop_a_row[6:0]``, ``pop_b_valid``,
        ``pop_b_row[6:0]``
      - in
@@ -633,11 +659,11 @@ Slice timing against the pipeline table:
    * - ``rd_*`` outputs
      - C4
    * - ``xbar_*_data`` inputs
-     - C5 (registered by the top at the end of C4)
+     - C6 (registered by the top at the end of C4 and again at the end of C5)
    * - staging write
-     - end of C5 (C13 when transposed)
+     - end of C6 (C14 when transposed)
    * - ``stage_*_write``
-     - C6 (C14 when transposed)
+     - C7 (C15 when transposed)
    * - ``pop_*`` inputs
      - P1, staging read at the end of P1
    * - ``opa_data``, ``opb_data``
