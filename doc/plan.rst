@@ -71,34 +71,53 @@ Units
      - Content
      - Placed in
    * - ``u_reset``
-     - reset synchronizers of both domains and the registered reset stage
-     - control strip
+     - reset synchronizers of both domains and the copies of the registered
+       core reset (see `Clocks, resets and modes`_)
+     - control strip, each copy beside the logic that it resets
    * - ``u_apb``
-     - APB slave, ``ID`` register, APB side of the register crossing
+     - APB slave, ``ID`` register, APB side of the register crossing, output
+       registers of ``apb_rdata``, ``apb_ready`` and ``apb_slverr``
      - control strip, west edge
    * - ``u_regs``
      - core side of the crossing, ``STATUS``, ``ERROR``, ``CREDIT``,
        ``BARRIER``
      - control strip
    * - ``u_desc``
-     - descriptor port, decode register and 8-entry tile queue
+     - descriptor port, ``desc_ready`` register, decode register and 8-entry
+       tile queue
      - control strip, west edge
    * - ``u_walker``
      - row walker, step issue and step-queue credits
      - control strip, step registers in the channel west of ``u_slice4``
    * - ``u_barriers``
-     - 16 barriers with one shared landing update
+     - 16 barriers with one shared landing update, phase registers that
+       drive ``bar_phase``
      - control strip
    * - ``u_fill``
-     - fill port register, fill-queue credits, fill command broadcast
-     - control strip, north-west corner, command registers in the channel
-       west of ``u_slice3``
+     - ``fill_ready`` register, fill-queue credits counted from
+       ``u_slice3``, fill command broadcast, register that passes each
+       accepted fill's barrier and chunk count on
+     - north third of the channel west of ``u_slice4``, below the fill pins
+   * - ``u_fill_mirror``
+     - landing mirror of the fills in flight, popped from ``u_slice0``,
+       landing register of the barriers
+     - control strip, beside ``u_barriers``
    * - ``u_port_a``, ``u_port_b``
-     - operand port control, credit counters, staging pops
+     - operand port control, credit counters, staging pops, output registers
+       of ``opa_valid``, ``opa_last`` and ``opa_ready`` (and B)
      - control strip, south-west corner, pop registers in the channel west
        of ``u_slice4``
+   * - ``u_xbar_source0`` to ``u_xbar_source7``
+     - second crossbar register of one slice's read register, A and B, with
+       mask and valid
+     - channel east of the slice (channel s+1), except ``u_xbar_source6`` and
+       ``u_xbar_source7``, which are both in the channel west of ``u_slice6``
+   * - ``u_xbar_copy6``, ``u_xbar_copy7``
+     - copies of ``u_xbar_source6`` and ``u_xbar_source7`` for ``u_tap7``
+     - channel west of ``u_slice7``
    * - ``u_tap0`` to ``u_tap7``
-     - crossbar select and destination registers for one slice
+     - crossbar select and destination registers for one slice, fed by the
+       source registers
      - channel west of the slice (``u_tap0`` in the east part of the control
        strip)
    * - ``u_slice0`` to ``u_slice7``
@@ -161,12 +180,13 @@ Swizzle
 Crossbar
    Destination slice s needs logical chunk s, which sits in source slice
    s XOR m. Each slice drives its read register (A and B, with m and a valid)
-   onto the strip, and ``u_tap<s>`` selects source s XOR m for each operand
-   and registers it beside ``u_slice<s>``. The select travels with the data,
-   so a tap needs no state of its own. Every slice carries the same m and
-   valid, so each tap takes them from the slice just west of it, and
-   ``u_tap0``, which has none, from ``u_slice0``. The select then never
-   crosses the length of the strip.
+   to ``u_xbar_source<s>`` beside its read pins, which registers it once more
+   and drives it onto the strip. ``u_tap<s>`` selects source s XOR m for each
+   operand and registers it beside ``u_slice<s>``. The select travels with the
+   data, so a tap needs no state of its own. Every source register carries
+   the same m and valid, so each tap takes them from the source register in
+   its own channel, ``u_tap0`` from ``u_xbar_source0`` and ``u_tap7`` from
+   ``u_xbar_copy7``. The select then never crosses the length of the strip.
 
 Transposition
    A transposed tile is read in eight blocks of eight steps. In step (q, t)
@@ -197,11 +217,14 @@ The slices keep in lockstep because they receive identical commands and hold
 identical state. Every input of ``u_arbiter`` is the same in every slice. The
 fill takes its bank in every slice whatever that slice's mask bit, and
 ``u_address`` is the only unit that uses ``slice_id``. The top therefore reads
-step pops, fill pops and staging writes from ``u_slice0`` alone. Assertions in
-``smf_top`` check in every cycle that all eight slices report the same grants
-and staging writes and drive the same read valids and masks. They are RTL
-assertions, because the testbench drives and reads only the ports, and they
-are disabled while ``core_rst_n`` or the registered reset is low.
+step pops, the mirror's fill pops and staging writes from ``u_slice0``, and
+the fill port's fill pops from ``u_slice3``, whose report pins face the fill
+port's channel. Assertions in ``smf_top`` check in every cycle that all eight
+slices report the same grants and staging writes and drive the same read
+valids and masks, and that the source registers and their copies agree.
+They are RTL assertions, because the testbench drives and reads only the
+ports, and they are disabled while ``core_rst_n`` or the registered reset is
+low.
 
 Pipeline
 --------
@@ -296,14 +319,17 @@ Each staging FIFO holds two 64-row stages. A tile has at most 64 rows, so the
 walker can fill one stage while the port drains the other, and the two hand
 over without a gap.
 
-A stage is free for the walker once the port has popped its last row. With
-the staging write at C6, that row is issued in cycle L, written at the end
-of L+6, reported in L+7 and popped in L+8, so the stage can take a new tile
-from L+9. The stage loop is therefore 9 cycles, and two stages keep full
-rate for tiles of at least 8 rows. Shorter tiles leave the walker idle, for
-example 7-row tiles give 14 rows in 15 cycles per operand (before the
-second crossbar register the loop was 8 cycles and 7-row tiles kept full
-rate). :doc:`interface` states the throughput for tiles of at least 8 rows.
+A stage is free for the walker from the cycle in which the port pops its
+last row, and the walker can start a tile on it in that cycle. With the
+staging write at C6, that row is issued in cycle L, written at the end of
+L+6, reported in L+7 and popped in L+8, so the new tile issues its first row
+in L+9. The stage loop is therefore 9 cycles, and two stages keep full rate
+for tiles of at least 8 rows. Shorter tiles leave the walker idle, for
+example 7-row tiles give 14 rows in 15 cycles per operand. The port reports
+the stage free in the pop cycle itself because the walker starts a tile one
+cycle before its first issue, and a stage freed only at the next edge gave
+a 10-cycle loop (16 rows in 17 cycles with 8-row tiles). :doc:`interface`
+states the throughput for tiles of at least 8 rows.
 
 Clocks, resets and modes
 ------------------------
@@ -378,16 +404,86 @@ and made its registers 120 ps late. The slice's timing sign-off at commit
      - 60 ps
 
 ``u_reset`` releases each reset through a two-flop synchronizer in its own
-domain. The core synchronizer output is registered once more in one stage.
-That stage holds one register for the top's logic and one per slice, and the
-register of ``u_slice<s>`` sits in the channel west of it, where it also
-resets ``u_tap<s>``. The top's own register gates ``desc_ready`` and
-``fill_ready``, so it is fenced at the west edge beside ``core_rst_n``. Every
-flop behind these registers uses a synchronous reset, because no ASAP7 scan
-flop has an asynchronous one. The synchronizer flops are the only flops with
-an asynchronous reset. They are not scan flops and stay out of the chains.
-What each reset does at the ports, and the first cycle after it, is specified
-in :doc:`interface`.
+domain. The core synchronizer output (``core_sync_n``) is registered once
+more, in equal copies that are each placed beside the logic that they reset,
+so that no reset net runs the length of the strip. Synthesis keeps equal
+registers, so the copies stay apart.
+
+.. list-table:: Copies of the registered core reset, in ``u_reset``
+   :header-rows: 1
+
+   * - Register
+     - Resets
+     - Placed in
+   * - ``control_reset_n``
+     - ``u_regs``, ``u_desc``, ``u_barriers``, ``u_walker``,
+       ``u_fill_mirror``
+     - control strip
+   * - ``fill_reset_n``
+     - ``u_fill``
+     - channel west of ``u_slice4``, beside ``u_fill``
+   * - ``port_reset_n``
+     - ``u_port_a``, ``u_port_b``
+     - control strip, south-west corner
+   * - ``channel_reset_n[k]``
+     - ``u_slice<k>`` and the source registers in channel k
+       (``u_xbar_source<k-1>``, in channel 6 also ``u_xbar_source6`` and
+       ``u_xbar_source7``, in channel 7 the two copies)
+     - channel k, west of ``u_slice<k>`` (channel 0 in the east part of the
+       control strip)
+
+The APB side has one registered reset, ``apb_reset_n``, for ``u_apb``.
+
+Every output of the top leaves a register of its own with no gate after it.
+Each loads the next state of the logic behind it, that logic's reset
+included, ANDed with its domain's synchronizer output, which falls at once
+when the reset is asserted. The output therefore falls at the first clock
+edge after the assertion, one edge before the logic itself is reset, and
+rises at the start of R0 with the logic's state in R0. A register loaded
+from a copy of the registered reset would be one cycle late at both ends.
+Where the logic holds the same state (the ready, valid and phase
+registers), the output register is that state, and the port's own accept
+uses it.
+
+.. list-table:: Output registers
+   :header-rows: 1
+
+   * - Output
+     - Register
+     - Loads, ANDed with the synchronizer output
+   * - ``desc_ready``
+     - ``u_desc/desc_ready``
+     - room in the tile queue after this cycle, 1 in reset
+   * - ``bar_phase[15:0]``
+     - ``u_barriers/phase``
+     - phase after this cycle's landing, 0 in reset
+   * - ``fill_ready``
+     - ``u_fill/fill_ready``
+     - fewer than 6 fills in flight after this cycle, 1 in reset
+   * - ``opa_valid``, ``opa_last``
+     - ``u_port_a/out_valid``, ``u_port_a/out_last``
+     - valid and last of P2, 0 in reset
+   * - ``opa_ready``
+     - ``u_port_a/out_ready``
+     - 1
+   * - ``opb_valid``, ``opb_last``, ``opb_ready``
+     - the same in ``u_port_b``
+     - as for A
+   * - ``apb_ready``, ``apb_slverr``
+     - ``u_apb/apb_ready``, ``u_apb/apb_slverr``
+     - end of the access and its error, 0 in reset (``apb_sync_n``)
+   * - ``apb_rdata[31:0]``
+     - ``u_apb/apb_rdata``
+     - read data, held between accesses (``apb_sync_n``)
+
+``opa_data`` and ``opb_data`` leave the slices' output registers, and
+``scan_out`` leaves the chain ends.
+
+Every flop behind the registered resets uses a synchronous reset, because no
+ASAP7 scan flop has an asynchronous one. The synchronizer flops are the only
+flops with an asynchronous reset. They are not scan flops and stay out of the
+chains. What each reset does at the ports, and the first cycle after it, is
+specified in :doc:`interface`.
 
 Floorplan
 ---------
@@ -1197,8 +1293,9 @@ through a tie cell and a buffer.
      - 380 outside the block, edge-row buffer and wire 40
    * - ``rd_*`` out
      - 640
-     - 633
-     - 1,020 um 410, select and mux 130, setup 25, with 5%, skew 40
+     - 272
+     - two hops 200 (``u_slice7`` to its source register in channel 6),
+       setup 25, with 5%, skew 10, clock derate 25.5
    * - reports out
      - 600
      - 300
@@ -1323,7 +1420,7 @@ cycle. The estimate takes the three steps in series.
      - clock to output 240, bank select, wire, read register setup
      - 350
      - 565
-   * - C5
+   * - C6
      - ``xbar_*_data`` at 120, transpose bypass, wire, staging setup 55
      - 244
      - 671
