@@ -6,7 +6,11 @@ alone. The review worked concrete cases through the plan and recomputed its
 budgets, and kept only faults that it could show with a failing case. The
 plan was then fixed, and :doc:`plan` and :doc:`interface` carry every fix
 below. Findings DR-15 to DR-18 record later changes to the architecture in
-the same form, each with the case that required it.
+the same form, each with the case that required it. DR-24 to DR-29 come
+from a review of the second layout pass in :doc:`plan`, made from the
+requirements and the changed plan before its RTL and scripts were written,
+and DR-30 to DR-38 are the misses of the first routed top that the pass
+fixes.
 
 A finding is high when the failing case loses data, deadlocks or makes a
 target unreachable, and medium when it costs throughput, margin or an
@@ -327,6 +331,146 @@ passes, or why the finding is still open.
        effect)
      - passes. A copy of the RTL that takes the request early fails it.
 
+   * - DR-24
+     - The second crossbar register delays the crossbar data by a cycle, but
+       the slice times its staging and transpose-set writes from its own
+       grant. Each staging row then gets the previous row's chunk and the
+       last row of every tile is lost.
+     - high
+     - The slice's write control gains one stage for each operand and
+       writes at the end of C6 (C14 transposed). Its pins do not change.
+     - every row checked in ``+test=patterns``, ``+test=workload`` and
+       ``+test=transpose``, the lockstep assertions on staging writes, and
+       the bench's measured issue to staging write of 7 cycles
+     - open until the bench passes on the new RTL
+   * - DR-25
+     - Output registers reset by a copy of the registered reset are one
+       cycle late at both ends: ``fill_ready`` stays high in the cycle in
+       which the logic behind it clears, so a fill taken then is lost, and
+       every ready is low in R0.
+     - high
+     - Each output register loads the next state of the logic that it
+       mirrors, with that logic's reset, ANDed with the synchronizer
+       output. It falls at the first edge after ``core_rst_n`` falls and
+       shows the logic's state in R0. ``opa_ready`` and ``opb_ready`` fall
+       at that edge too, which the interface now states.
+     - ``+test=reset_core`` (offers in every cycle around the fall and in
+       R0), its ``credit_release`` case, the four-state reset run
+     - open until the bench passes on the new RTL
+   * - DR-26
+     - The second pass's budgets derated the data paths only. Between a
+       slice and a channel or two channels, at least 2 x 255 ps of clock
+       path is not shared, whose 5% derate takes 25.5 ps off each budget.
+     - medium
+     - The budgets in :doc:`plan` subtract it: the crossbar's registered
+       segment keeps about 86 ps, the broadcast about 15 ps, with a move of
+       the slice's command budget to 600 ps held in reserve.
+     - flat timing of the routed top at SS and FF
+     - open
+   * - DR-27
+     - A trunk rooted at the strip's centre cannot give equal branches,
+       because channel 0 lies in the control strip. The branches differ by
+       116 um, about 89 ps of skew against the 10 ps assumed.
+     - medium
+     - The trunk's buffers stand in the channels, with the same number of
+       stages to every tap, and each channel's leaf buffer gets delay
+       buffers until its registers' mean arrival matches the slice's.
+     - the clock tree's record of the latency at every slice clock pin and
+       every channel
+     - open
+   * - DR-28
+     - With the staging write at C6, a stage is free for the walker one
+       cycle later, so 7-row tiles no longer keep full rate (14 rows in 15
+       cycles per operand).
+     - medium
+     - :doc:`plan` and :doc:`interface` state the 9-cycle stage loop and
+       full rate for tiles of 8 rows or more.
+     - ``+test=workload``
+     - open
+   * - DR-29
+     - The planned cell counts left out the second pass's 2,640 source
+       register flops, so the strip's utilization, scan chain 8 and the
+       clock power were understated.
+     - medium
+     - The counts are taken again from the new synthesis and placement.
+     - the run table, the strip utilization check
+     - open
+   * - DR-30
+     - The fill handshake pins sat at the north-west end, 400 um from the
+       fill command register in the middle channel, and ``fill_mask`` missed
+       its 380 ps input budget by 354 ps on the routed top.
+     - high
+     - The pins sit on the north edge over channel 4, beside the fill port's
+       register and command register, and the landing mirror stays beside
+       the barriers, written a cycle later.
+     - the top's setup sign-off, the floorplan check of the pin places,
+       ``+test=barriers``
+     - open
+   * - DR-31
+     - The crossbar from ``u_slice7`` to ``u_tap0`` took 470 ps to the slice
+       pin and eight repeater stages of about 100 ps, and missed by 198 ps.
+     - high
+     - A source register beside the read pins in the spare seventh cycle,
+       placed as derived in :doc:`plan`.
+     - the top's setup sign-off, flat timing, the bench's measured issue to
+       staging write of 7 cycles
+     - open
+   * - DR-32
+     - The synchronized reset register gated ``opa_valid``, ``desc_ready``
+       and 14 other outputs through logic, 243 ps late.
+     - high
+     - Every output leaves a register of its own beside its pin (DR-25).
+     - the top's output setup, ``+test=reset_core``
+     - open
+   * - DR-33
+     - One register set in the middle channel drove the step and pop
+       commands over about 520 um through repair's buffering, 191 and 215 ps
+       late into ``u_slice0``, and 44 pins broke the slew limit.
+     - high
+     - A designed repeater chain for every broadcast bit, one repeater a
+       channel.
+     - the top's setup and electrical sign-off
+     - open
+   * - DR-34
+     - ``fill_data`` inputs missed hold at FF by 1.5 ps at the top and by
+       19.7 ps in flat timing.
+     - medium
+     - Hold repaired where the path is short, with the margin that flat
+       timing shows.
+     - the top's hold sign-off, flat timing
+     - open
+   * - DR-35
+     - The stock tree builder grew 351 buffers in 29 levels and put the
+       slice clock pins at 466 to 494 ps.
+     - medium
+     - The designed trunk of DR-27.
+     - the clock tree's record, the clock skew check
+     - open
+   * - DR-36
+     - The top's M5-to-M8 stacks have M6 pads as tall as the 2 um M8 straps
+       (M6.W.2, V7.M7.EN.1), and the slice's pin columns and bank pins break
+       M4.W.3 and M4.S.2, which the slice's sampled DRC windows missed.
+     - medium
+     - Stacks redesigned, the slice's pin and routing geometry fixed, and
+       the slice's DRC run with further seeds over its pin columns.
+     - the DRC check at both levels, with the seeds recorded
+     - open
+   * - DR-37
+     - The top's static drop was 3.26% on VDD and 3.34% on VSS against its
+       2.5%.
+     - medium
+     - The grid sized from the current (bumps, M9, M8, drop rows and
+       stacks), derived in :doc:`plan`.
+     - the IR check at both levels
+     - open
+   * - DR-38
+     - 46 drivers had no parasitics when both levels' SPEF were read, so
+       flat timing and the clock skew check across the levels judged no
+       path fully.
+     - medium
+     - Every view written from the final database of its level.
+     - the flat timing and clock skew checks
+     - open
 The other bench runs cover the rest of :doc:`interface`: ``+test=patterns``
 the four swizzle patterns, ``+test=reset_apb`` the APB reset alone and
 ``+test=apb`` the register map and the crossing. All three pass at both
