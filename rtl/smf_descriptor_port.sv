@@ -182,6 +182,8 @@ module smf_descriptor_port
   always_ff @(posedge clk) begin
     desc_ready <= sync_n && (!rst_n || ready_next);
   end
+
+  // Count what the status register shows
   assign descriptors_held = queue_count + {3'd0, decode_valid};
 
   // Present the head
