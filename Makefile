@@ -279,3 +279,4 @@ pictures: $(SLICE)/6_final.gds
 
 include ci.mk
 include signoff.mk
+include eco/eco.mk
