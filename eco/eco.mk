@@ -76,3 +76,67 @@ eco-bench: $(ECO_SOURCE)/applied $(CHECK_CELLS)
 	    failed=$$((failed + 1)); printf '%-12s FAIL  %s\n' $$run "$$(grep -m1 'BENCH FAIL' $$log || echo "$$last")"; \
 	  fi; \
 	done; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# Slice: synthesis of the patched RTL
+# The same script and settings as the base, so that registers keep their
+# names and the changed cones can be found by them.
+ECO_SLICE := $(ECO)/slice
+ECO_SLICE_RTL = $(addprefix $(ECO_SOURCE)/,$(SLICE_RTL))
+
+.PHONY: eco-slice-synth
+eco-slice-synth: $(ECO_SLICE)/synth/smf_slice.v
+
+$(ECO_SLICE)/synth/smf_slice.v: $(ECO_SOURCE)/applied $(SLICE_SDC) tools/synth.tcl
+	$(call need,SYNTH_EXE,synthesis)
+	mkdir -p $(ECO_SLICE)/synth
+	$(PIN) $(SYNTH) -top smf_slice -out $(ECO_SLICE)/synth -sdc $(SLICE_SDC) -reset rst_n \
+	  -macros "$(SLICE_MACROS)" -vt "$(SLICE_VT)" -threads $(THREADS) $(ECO_SLICE_RTL) \
+	  2>&1 | tee $(ECO_SLICE)/synth/synth.log
+
+# Slice: the patch and the layout stage on the routed base
+# ECO_BASE holds the base's build, which is copied and never written.
+ECO_BASE ?= $(BUILD)
+ECO_SLICE_BASE := $(ECO_BASE)/smf_slice
+ECO_SLICE_ORFS := $(ECO_SLICE)/orfs
+ECO_SLICE_RESULTS := $(ECO_SLICE_ORFS)/results/asap7/smf_slice/eco
+ECO_LIBERTY := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
+  $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+ECO_SLICE_FLOW = $(PIN) $(FLOW) DESIGN_CONFIG=$(PROJECT)/flow/slice/config.mk WORK_HOME=$(ECO_SLICE_ORFS) \
+  FLOW_VARIANT=eco SLICE_OUTLINE=$(ECO_SLICE)/outline.mk DONT_USE_CELLS='$(SLICE_DONT_USE)'
+
+.PHONY: eco-slice-patch eco-slice-layout
+eco-slice-patch: $(ECO_SLICE)/patch.eco
+eco-slice-layout: $(ECO_SLICE)/6_final.gds
+
+$(ECO_SLICE)/patch.eco: $(ECO_SLICE)/synth/smf_slice.v $(ECO_SLICE_BASE)/6_final.gds scripts/eco_patch.py scripts/netlist.py
+	$(PIN) $(PYTHON) scripts/eco_patch.py --routed $(ECO_SLICE_BASE)/6_final.v --synthesized $< \
+	  --liberty $(ECO_LIBERTY) --macros $(SLICE_MACROS) --skip-ports scan_out --out $@
+
+$(ECO_SLICE)/6_final.gds: $(ECO_SLICE)/patch.eco flow/slice/eco.tcl flow/eco_edits.tcl
+	$(call need,PNR_EXE,the ECO layout)
+	rm -rf $(ECO_SLICE_ORFS)
+	mkdir -p $(ECO_SLICE_RESULTS)
+	cp $(ECO_SLICE_BASE)/outline.mk $(ECO_SLICE)/outline.mk
+	cp $(ECO_SLICE_BASE)/6_final.odb $(ECO_SLICE_RESULTS)/eco_base.odb
+	cp $(ECO_SLICE_BASE)/6_final.sdc $(ECO_SLICE_RESULTS)/eco_base.sdc
+	ECO_EDITS=$(ECO_SLICE)/patch.eco ECO_SCRIPTS=$(PROJECT)/flow \
+	  $(ECO_SLICE_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/slice/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp $(ECO_SLICE_RESULTS)/eco_base.sdc $(ECO_SLICE_RESULTS)/5_route.sdc
+	$(ECO_SLICE_FLOW) do-6_final.sdc do-6_report do-gds
+	for file in 6_final.def 6_final.v 6_final.sdc 6_final.odb; do cp $(ECO_SLICE_RESULTS)/$$file $(ECO_SLICE)/$$file; done
+	cp $(ECO_SLICE_RESULTS)/6_final.gds $@
+
+# Slice: cells against the 1% limit, and equivalence to the patched RTL
+# Scan is held off and its outputs are taken off both sides, as for the base.
+.PHONY: eco-slice-cells eco-slice-equiv
+eco-slice-cells: $(ECO_SLICE)/6_final.gds
+	$(PYTHON) scripts/eco_cells.py --level smf_slice --base $(ECO_SLICE_BASE)/6_final.def \
+	  --eco $(ECO_SLICE)/6_final.def --list $(ECO_SLICE)/changed_cells.txt
+
+eco-slice-equiv: $(ECO_SLICE)/6_final.gds
+	mkdir -p $(ECO_SLICE)/equiv
+	DB_IN=$(ECO_SLICE)/6_final.odb NETLIST_OUT=$(ECO_SLICE)/equiv/6_final.v NETLIST_REMOVE_PORTS='scan_out*' \
+	  NETLIST_REMOVE_CELLS='TAPCELL* FILLER* DECAP*' \
+	  $(ECO_SLICE_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=equiv_netlist
+	$(call equiv_run,smf_slice,$(ECO_SLICE)/equiv/6_final,$(ECO_SLICE_RTL),$(ECO_SLICE)/equiv/6_final.v,\
+	  $(ECO_SLICE)/synth/stages,clk,scan_en: 0,scan_out,$(SLICE_LIBERTY))

@@ -1,0 +1,159 @@
+# ECO edits on a routed database
+
+# The net of a signal pin, or NULL for a supply pin
+proc eco_signal_net { iterm } {
+  if { [lsearch {POWER GROUND} [$iterm getSigType]] >= 0 } {
+    return NULL
+  }
+  return [$iterm getNet]
+}
+
+# Apply an edit list of scripts/eco_patch.py to the block. Returns the new
+# instances and every net whose pins changed.
+proc eco_apply_edits { path } {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set added {}
+  set touched {}
+  set handle [open $path]
+  set lines [split [read $handle] "\n"]
+  close $handle
+
+  foreach line $lines {
+    if { $line eq "" } {
+      continue
+    }
+    set words [split $line " "]
+    set action [lindex $words 0]
+    switch $action {
+      net {
+        odb::dbNet_create $block [lindex $words 1]
+      }
+      cell -
+      flop {
+        lassign [lrange $words 1 2] name cell
+        set master [$db findMaster $cell]
+        if { $master eq "NULL" } {
+          utl::error FLW 940 "eco: no master $cell"
+        }
+        lappend added [odb::dbInst_create $block $master $name]
+      }
+      connect {
+        lassign [lrange $words 1 3] name pin net_name
+        set inst [$block findInst $name]
+        set net [$block findNet $net_name]
+        if { $inst eq "NULL" || $net eq "NULL" } {
+          utl::error FLW 941 "eco: cannot connect $name/$pin to $net_name"
+        }
+        set iterm [$inst findITerm $pin]
+        set old [$iterm getNet]
+        if { $old ne "NULL" } {
+          lappend touched $old
+          $iterm disconnect
+        }
+        $iterm connect $net
+        lappend touched $net
+      }
+      remove {
+        set inst [$block findInst [lindex $words 1]]
+        if { $inst eq "NULL" } {
+          utl::error FLW 942 "eco: no instance [lindex $words 1] to remove"
+        }
+        foreach iterm [$inst getITerms] {
+          if { [eco_signal_net $iterm] ne "NULL" } {
+            lappend touched [$iterm getNet]
+          }
+        }
+        odb::dbInst_destroy $inst
+      }
+      default {
+        utl::error FLW 943 "eco: unknown edit '$line'"
+      }
+    }
+  }
+
+  # Drop nets left with no pins
+  set kept {}
+  foreach net [lsort -unique $touched] {
+    if { [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
+      odb::dbNet_destroy $net
+    } else {
+      lappend kept $net
+    }
+  }
+  return [list $added $kept]
+}
+
+# Start each new cell at the mean position of the cells it connects to
+proc eco_seed_locations { added } {
+  foreach inst $added {
+    set count 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$inst getITerms] {
+      set net [eco_signal_net $iterm]
+      if { $net eq "NULL" } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set peer [$other getInst]
+        if { $peer eq $inst || ![$peer isPlaced] } {
+          continue
+        }
+        lassign [$peer getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    if { $count > 0 } {
+      $inst setLocation [expr { $sum_x / $count }] [expr { $sum_y / $count }]
+    }
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Legalize the new cells alone: every other cell is locked for the step
+proc eco_legalize { added } {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Put a buffer in front of each new flop whose hold slack, on estimated
+# wires, is below the margin. The flops' D inputs are the only endpoints
+# that the patch creates, and a new flop fed straight from the reset input
+# missed hold by about a picosecond.
+proc eco_hold_buffers { added margin cell } {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set buffers {}
+  foreach inst $added {
+    if { ![[$inst getMaster] isSequential] } {
+      continue
+    }
+    set name [string map {[ \\[ ] \\]} [$inst getName]]
+    set pin [get_pins -of_objects [get_cells $name] -filter "name == D"]
+    set slack [get_property $pin slack_min]
+    if { $slack >= $margin } {
+      continue
+    }
+    set count [llength $buffers]
+    set buffer [insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name eco_hold_$count \
+      -net_name eco_hold_net_$count]
+    set buffer [$block findInst [$buffer getName]]
+    puts "eco: hold slack $slack at [$inst getName], buffer [$buffer getName] added"
+    lappend buffers $buffer
+  }
+  return $buffers
+}
