@@ -668,3 +668,112 @@ Slice timing against the pipeline table:
      - P1, staging read at the end of P1
    * - ``opa_data``, ``opb_data``
      - P3
+
+ECO revision
+------------
+
+The ECO revision changes the feeder in two places, bank arbitration in the
+slices (ECO 1) and a sticky over-arrival flag at the top (ECO 2). Everything
+that this document does not restate below is as in the base revision.
+
+Fill grant after four denials
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reads still beat the fill, but only for four cycles in a row. When the fill
+at the head of the fill queue has been denied its bank in four consecutive
+cycles, it is granted its bank in the fifth, whatever the reads ask for. It
+is never granted over a read before then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests on one bank
+     - Outcome in the ECO revision
+   * - a read and the fill, fewer than four denials of the fill so far
+     - the read wins, the fill keeps its place and retries
+   * - a read and the fill, after four denials of the fill
+     - the fill wins, the read keeps its place and retries
+   * - A, B and the fill, after four denials of the fill
+     - the fill wins, A and B both retry, and the A/B alternation is left as
+       it was
+
+The denial count belongs to the fill at the head. It starts at zero when a
+fill reaches the head and after a core reset, and a grant ends it, whether
+the grant is forced or the bank was free. So when a read leaves the bank
+after one to three denials, the fill takes the bank at once and the next
+fill at the head counts its own four denials. A read that is held for a
+transposed drain does not ask for its bank, so it causes no denial.
+
+The read that loses to a forced fill waits exactly one cycle: in the next
+cycle it meets the next fill, whose count starts at zero, and wins. Reads of
+other banks are not affected. Because reads are still granted in the order
+of their step queue, the wait delays the later rows of that operand by one
+cycle and changes no order. At the operand port it shows as one cycle
+without ``opa_valid`` (or ``opb_valid``), given enough credits. A fill that
+waits behind reads shows on ``bar_phase`` exactly four cycles later than a
+fill on an idle bank.
+
+The count depends only on whether the head fill is valid and whether it is
+granted, which are the same in every slice (``fill_mask`` gates only the
+write). Every slice therefore forces the same fill in the same cycle, and the
+slices stay in lockstep.
+
+In a busy bank each fill is denied four cycles and granted in the fifth,
+and the next fill starts its own count, so the bank serves four reads and
+one fill in every five cycles. The table gives the rows per cycle of each
+stream for tiles of 64 rows, enough credits and a fill offered in every
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Base: A, B, fills
+     - ECO: A, B, fills
+   * - A and B on their own banks, fills on the other two
+     - 1, 1, 1
+     - 1, 1, 1
+   * - A and B on their own banks, every fill on A's bank
+     - 1, 1, 0
+     - 0.8, 1, 0.2
+   * - A and B on one bank, every fill on that bank
+     - 0.5, 0.5, 0
+     - 0.4, 0.4, 0.2
+
+In the base revision such fills wait until the reads leave the bank. With
+fills in a busy bank the fill queue stays full and takes one fill in every
+five cycles, so ``STATUS[10:8]`` reads 5 or 6.
+
+Over-arrival flag
+~~~~~~~~~~~~~~~~~
+
+A landing of L > 0 bytes on a barrier that is not armed, because its stage
+has completed or because it has not been armed since reset, sets the
+over-arrival flag, bit 6 of ``ERROR``. The landing itself changes the
+barrier no more than in the base revision. A landing with L = 0 sets
+nothing, and a landing larger than the count of an armed barrier sets
+``over_landing`` as before. When an ARM meets a landing on one barrier in
+one cycle, the landing is applied first, so it sets the flag if the barrier
+was not armed before the ARM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Content in the ECO revision
+   * - 0x008
+     - ``ERROR``
+     - W1C
+     - [5:0] as in the base revision, [6] ``over_arrival``
+
+The flag is set at the end of the cycle in which the landing is applied to
+its barrier, the cycle at whose end a completing landing flips the phase. It
+stays set until a write of 1 to bit 6 of ``ERROR`` clears it. Writes of 1 to
+bits 5:0 leave it alone. When a landing sets the flag in the cycle in which
+the core applies the clear, set wins and the flag stays set.
+
+The flag is a core-domain register. A core reset clears it, together with
+the other error flags. An APB reset alone leaves it as it is, and the first
+access after the APB reset reads it.
