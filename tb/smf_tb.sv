@@ -171,6 +171,7 @@ module smf_tb;
     int generation;
     int at;
     bit stray;
+    int arm_index;
     int tag;
   } fill_item_t;
 
@@ -178,6 +179,7 @@ module smf_tb;
     logic [63:0] word;
     int at;
     bit deliberate;
+    int arm_index;
     int tag;
   } desc_item_t;
 
@@ -189,6 +191,10 @@ module smf_tb;
   int generation = 1;
   int tiles_pushed = 0;
 
+  // ARMs that the control processor has sent on each barrier since reset
+  int arms_sent [BARRIERS];
+
+  // A fill belongs to the last ARM sent on its barrier before it
   function automatic int push_fill(int row, logic [7:0] mask, int barrier, bit stray = 0,
                                    int at = 0);
     fill_item_t item;
@@ -198,26 +204,37 @@ module smf_tb;
     item.generation = generation++;
     item.at = at;
     item.stray = stray;
+    item.arm_index = arms_sent[barrier] - 1;
     item.tag = next_tag++;
     fill_queue.push_back(item);
     return item.tag;
   endfunction
 
-  // A deliberate descriptor breaks a producer rule on purpose and is not asserted
-  function automatic int push_desc(logic [63:0] word, int at = 0, bit deliberate = 0);
+  // A deliberate descriptor breaks a producer rule on purpose and is not asserted.
+  // A TILE belongs to the last ARM sent on its barrier, or to the one arm_offset
+  // ARMs from it, which lets a run send a TILE early or late on purpose.
+  function automatic int push_desc(logic [63:0] word, int at = 0, bit deliberate = 0,
+                                   int arm_offset = 0);
     desc_item_t item;
+    int barrier;
+    barrier = int'(word[51:48]);
     item.word = word;
     item.at = at;
     item.deliberate = deliberate;
+    item.arm_index = -1;
     item.tag = next_tag++;
-    desc_queue.push_back(item);
-    if (word[63:60] == 4'd1)
+    if (word[63:60] == 4'd1) begin
+      item.arm_index = arms_sent[barrier] - 1 + arm_offset;
       tiles_pushed++;
+    end
+    else if (word[63:60] == 4'd2)
+      item.arm_index = arms_sent[barrier]++;
+    desc_queue.push_back(item);
     return item.tag;
   endfunction
 
-  function automatic int push_tile(tile_t tile, int at = 0);
-    return push_desc(tile_word(tile), at);
+  function automatic int push_tile(tile_t tile, int at = 0, int arm_offset = 0);
+    return push_desc(tile_word(tile), at, 0, arm_offset);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -270,20 +287,28 @@ module smf_tb;
   int fills_accepted = 0;
   int first_row_cycle [2];
 
-  // Producer view of each barrier: ARMs applied since reset, the state of the
-  // last one as bar_phase shows it, and the last phase that a TILE waited on
+  // Producer view of each barrier: ARMs accepted and applied since reset, the
+  // phase that each accepted ARM left open, the state of the last applied one
+  // as bar_phase shows it, and the last phase that a TILE waited on. Phase k
+  // opens with the k-th ARM applied since reset and is waited on with parity
+  // k mod 2. Phase -1 is the reset state, which has already completed.
   localparam int ARM_CLOSED = 0;
   localparam int ARM_APPLIED = 1;
   localparam int ARM_SHOWN = 2;
 
+  int arms_taken [BARRIERS];
   int arms_applied [BARRIERS];
+  int arm_opens [BARRIERS][$];
   int arm_state [BARRIERS];
   logic arm_phase [BARRIERS];
   int tile_phase_last [BARRIERS];
 
   function automatic void producer_reset();
     for (int barrier = 0; barrier < BARRIERS; barrier++) begin
+      arms_sent[barrier] = 0;
+      arms_taken[barrier] = 0;
       arms_applied[barrier] = 0;
+      arm_opens[barrier].delete();
       arm_state[barrier] = ARM_CLOSED;
       arm_phase[barrier] = 1'b0;
       tile_phase_last[barrier] = -2;
@@ -345,37 +370,34 @@ module smf_tb;
     return (base + index) % ROWS;
   endfunction
 
-  function automatic void accept_tile(tile_t tile, bit deliberate);
-    bit phase;
-    bit armed;
-    int count;
+  function automatic void accept_tile(tile_t tile, bit deliberate, int arm_index);
     int id;
     int row;
     int barrier;
-    int last_arm;
     int waits_on;
     barrier = int'(tile.barrier);
-    projected(barrier, phase, armed, count);
-    if (phase == tile.parity && !armed && !deliberate)
-      fail($sformatf("producer rule: TILE on barrier %0d accepted before the ARM of its phase",
-                     tile.barrier));
 
-    // Find the phase that the tile waits on. Phase k opens with the k-th ARM
-    // since reset (from 0) and is waited on with parity k mod 2; phase -1 stands
-    // for the reset state, which has already completed.
-    last_arm = arms_applied[barrier] - 1;
-    if (tile.parity == ((last_arm % 2) != 0))
-      waits_on = last_arm;
-    else if (phase != tile.parity)
-      waits_on = last_arm - 1;
+    // Find the phase that the tile waits on from the ARM that it belongs to.
+    // A tile whose ARM is still to come waits on the next phase.
+    if (arm_index >= arms_taken[barrier]) begin
+      waits_on = arms_applied[barrier];
+      if (!deliberate)
+        fail($sformatf("producer rule: TILE on barrier %0d accepted before the ARM of its phase",
+                       tile.barrier));
+    end
+    else if (arm_index < 0)
+      waits_on = -1;
     else
-      waits_on = last_arm + 1;
+      waits_on = arm_opens[barrier][arm_index];
     if (!deliberate && waits_on < tile_phase_last[barrier])
       fail($sformatf("producer rule: TILE of phase %0d on barrier %0d accepted after a TILE of phase %0d",
                      waits_on, barrier, tile_phase_last[barrier]));
-    if (!deliberate && waits_on == last_arm - 1)
+    if (!deliberate && waits_on < arms_applied[barrier] - 1)
       fail($sformatf("producer rule: TILE of phase %0d on barrier %0d accepted after the ARM of phase %0d",
-                     waits_on, barrier, last_arm));
+                     waits_on, barrier, waits_on + 1));
+    if (!deliberate && tile.parity != waits_on[0])
+      fail($sformatf("bench discipline: TILE on barrier %0d has parity %0d, its phase %0d",
+                     barrier, tile.parity, waits_on));
     if (waits_on > tile_phase_last[barrier])
       tile_phase_last[barrier] = waits_on;
 
@@ -410,9 +432,13 @@ module smf_tb;
       arm_state[barrier] = ARM_APPLIED;
       arm_phase[barrier] = model.phase[barrier];
     end
+
+    // Record the phase that the ARM leaves open, the one before it if ignored
+    arms_taken[barrier]++;
+    arm_opens[barrier].push_back(arms_applied[barrier] - 1);
   endfunction
 
-  function automatic void apply_descriptor(logic [63:0] word, bit deliberate);
+  function automatic void apply_descriptor(logic [63:0] word, bit deliberate, int arm_index);
     tile_t tile;
     int problem;
     case (word[63:60])
@@ -423,7 +449,7 @@ module smf_tb;
         if (problem >= 0)
           model.flag(problem);
         else
-          accept_tile(tile, deliberate);
+          accept_tile(tile, deliberate, arm_index);
       end
       default: model.flag(BAD_KIND);
     endcase
@@ -454,9 +480,13 @@ module smf_tb;
     bytes = 16 * popcount8(item.mask);
     if (!item.stray && bytes > 0) begin
       projected(item.barrier, phase, armed, count);
-      if (!armed || count < bytes)
+      if (item.arm_index < 0 || item.arm_index >= arms_taken[item.barrier])
         fail($sformatf("producer rule: fill of row %0d on barrier %0d accepted before its ARM",
                        item.row, item.barrier));
+      else if (arm_opens[item.barrier][item.arm_index] != arms_applied[item.barrier] - 1 ||
+               !armed || count < bytes)
+        fail($sformatf("bench discipline: fill of row %0d on barrier %0d finds its phase %0d closed",
+                       item.row, item.barrier, arm_opens[item.barrier][item.arm_index]));
     end
     check_fill_row(item.row);
     model.write_row(item.row, item.mask, fill_data_of(item));
@@ -781,7 +811,7 @@ module smf_tb;
       end
       producer_watch(bar_phase);
       if (desc_accepted)
-        apply_descriptor(desc_item.word, desc_item.deliberate);
+        apply_descriptor(desc_item.word, desc_item.deliberate, desc_item.arm_index);
       if (fill_accepted)
         apply_fill(fill_item);
     end

@@ -1178,6 +1178,9 @@
     bit parity_reuse;
     int first;
     int reuse_tag;
+    int arm_tag;
+    int fill_tag;
+    int at;
     int seen;
     int stalled_rows;
     int gap;
@@ -1218,13 +1221,25 @@
     $display("[%0d] barrier reuse: phase 0 complete, bar_phase[0] = %b", cycle, bar_phase[0]);
 
     // Phase 1 on other rows, with a tile that waits on it
-    arm(0, 16 * 128);
+    if (break_case == "tile_early")
+      wait_desc(push_tile(make_tile(600, 608, 8, 3, 0, 0, 0, 0, !parity_reuse), 0, 1));
+    if (break_case == "fill_early") begin
+      at = cycle + 4;
+      arm_tag = push_desc(arm_word(0, 16 * 128), at + 1);
+      fill_tag = push_fill(600, 8'hFF, 0, 0, at);
+      wait_desc(arm_tag);
+      $display("[%0d] barrier reuse: first fill of phase 1 at %0d, its ARM at %0d", cycle,
+               fill_done[fill_tag], desc_done[arm_tag]);
+    end
+    else
+      arm(0, 16 * 128);
     if (break_case == "tile_late")
-      void'(push_tile(make_tile(512, 528, 16, 2, 0, 1, 0, 0, parity_reuse)));
-    void'(push_tile(make_tile(600, 608, 8, 3, 0, 0, 0, 0, !parity_reuse)));
+      void'(push_tile(make_tile(512, 528, 16, 2, 0, 1, 0, 0, parity_reuse), 0, -1));
+    if (break_case != "tile_early")
+      void'(push_tile(make_tile(600, 608, 8, 3, 0, 0, 0, 0, !parity_reuse)));
     if (break_case == "tile_order")
-      void'(push_tile(make_tile(512, 528, 16, 2, 0, 1, 0, 0, parity_reuse)));
-    for (int row = 0; row < 16; row++)
+      void'(push_tile(make_tile(512, 528, 16, 2, 0, 1, 0, 0, parity_reuse), 0, -1));
+    for (int row = break_case == "fill_early" ? 1 : 0; row < 16; row++)
       void'(push_fill(600 + row, 8'hFF, 0));
     wait_flip(0, seen);
     wait_cycles(20);
