@@ -6,7 +6,7 @@ TOP_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("des
 STD_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
-.PHONY: signoff checks-cases scan-shift scan-shift-slice scan-shift-top scan-shift-case xcheck xcheck-case \
+.PHONY: signoff checks-cases bench-cases scan-shift scan-shift-slice scan-shift-top scan-shift-case xcheck xcheck-case \
   flat-timing flat-timing-case clock-skew clock-skew-case slvt-share slvt-share-case strip-utilization \
   strip-utilization-case
 
@@ -21,10 +21,36 @@ define expect_failure
 	@echo "1 passed, 0 failed"
 endef
 
-checks-cases: scan-shift-case xcheck-case flat-timing-case clock-skew-case slvt-share-case strip-utilization-case
+checks-cases: bench-cases scan-shift-case xcheck-case flat-timing-case clock-skew-case slvt-share-case \
+  strip-utilization-case
 
 $(CHECKS):
 	mkdir -p $@
+
+# Bench bad inputs
+# Each +break bends the bench's own stimulus, and the run must fail first with
+# the message given. The cases share one build. Arguments: break, run, message.
+BENCH_CASE := $(CHECKS)/bench_case
+
+define bench_failure
+	@echo "case +break=$(1): the $(2) run must fail on '$(3)'"
+	@if BUILD=$(BENCH_CASE) BENCH_CPUS=$(CPUS) FLOW_HOME=$(FLOW_HOME) BENCH_ARGS=+break=$(1) tb/run_bench.sh $(2) \
+	    > $(CHECKS)/case_break_$(1).log 2>&1; then echo "  it passed: see $(CHECKS)/case_break_$(1).log"; exit 1; fi
+	@cat $(BENCH_CASE)/$(2).log >> $(CHECKS)/case_break_$(1).log 2>/dev/null || true
+	@grep -m1 '^BENCH FAIL [0-9]' $(CHECKS)/case_break_$(1).log | sed 's/^/  /' || true
+	@grep -m1 '^BENCH FAIL [0-9]' $(CHECKS)/case_break_$(1).log | grep -qF '$(3)' || \
+	  { echo "  the first failure is not '$(3)': see $(CHECKS)/case_break_$(1).log"; exit 1; }
+endef
+
+bench-cases: | $(CHECKS)
+	$(call bench_failure,tile_early,barrier_reuse,producer rule: TILE on barrier 0 accepted before the ARM of its phase)
+	$(call bench_failure,fill_early,barrier_reuse,producer rule: fill of row 600 on barrier 0 accepted before its ARM)
+	$(call bench_failure,arm_early,barrier_reuse,producer rule: ARM on barrier 0 accepted while bar_phase[0] still shows its previous phase open)
+	$(call bench_failure,tile_late,barrier_reuse,producer rule: TILE of phase 0 on barrier 0 accepted after the ARM of phase 1)
+	$(call bench_failure,tile_order,barrier_reuse,producer rule: TILE of phase 0 on barrier 0 accepted after a TILE of phase 1)
+	$(call bench_failure,ready,credit_release,engine: credit on A returned in a cycle where opa_ready is 0)
+	$(call bench_failure,no_contention,transpose_change,A change: no bank contention at the mode change of A)
+	@echo "7 passed, 0 failed"
 
 # Cell models for gate-level runs, derived from the kit's at run time
 CHECK_CELLS := $(CHECKS)/cells/asap7_cells.v
