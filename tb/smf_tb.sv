@@ -23,10 +23,7 @@ module smf_tb;
   int watchdog_cycles = 60000;
 
   // Clocks, resets and ports
-  logic core_clk = 1'b0;
-  logic apb_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic apb_rst_n = 1'b0;
+  `include "smf_tb_clocks.svh"
 
   logic [11:0] apb_addr = '0;
   logic apb_sel = 1'b0;
@@ -140,26 +137,6 @@ module smf_tb;
       $finish;
     end
   endfunction
-
-  // Clocks
-  task automatic run_core_clock();
-    real high;
-    real low;
-    high = $floor(period_ns * 500.0) / 1000.0;
-    low = period_ns - high;
-    forever begin
-      #(low) core_clk = 1'b1;
-      #(high) core_clk = 1'b0;
-    end
-  endtask
-
-  task automatic run_apb_clock();
-    #(3.217);
-    forever begin
-      #(apb_period_ns / 2.0) apb_clk = 1'b1;
-      #(apb_period_ns / 2.0) apb_clk = 1'b0;
-    end
-  endtask
 
   // --------------------------------------------------------------------------
   // Producers
@@ -1294,8 +1271,8 @@ module smf_tb;
     check_model_vectors();
 
     fork
-      run_core_clock();
-      run_apb_clock();
+      run_core_clock(period_ns);
+      run_apb_clock(apb_period_ns);
     join_none
 
     // Release both resets, APB first, the core between two edges

@@ -18,10 +18,7 @@ module smf_xcheck_tb;
   int core_cycles = 200;
   int apb_cycles = 20;
 
-  logic core_clk = 1'b0;
-  logic apb_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic apb_rst_n = 1'b0;
+  `include "smf_tb_clocks.svh"
 
   logic [11:0] apb_addr = 12'd0;
   logic apb_sel = 1'b0;
@@ -83,26 +80,14 @@ module smf_xcheck_tb;
   );
 
   // Clocks
-  // The core clock's low phase takes the odd picosecond, so that the period
-  // stays exact. The APB clock starts at an odd offset, so its edges never
-  // meet the core's.
   initial begin
-    real high_ns;
     void'($value$plusargs("core_period_ns=%f", core_period_ns));
     void'($value$plusargs("reset_ns=%f", reset_ns));
-    high_ns = $floor(core_period_ns * 500.0) / 1000.0;
-    forever begin
-      #(core_period_ns - high_ns) core_clk = 1'b1;
-      #(high_ns) core_clk = 1'b0;
-    end
+    run_core_clock(core_period_ns);
   end
 
-  initial begin
-    #(3.217);
-    forever begin
-      #(apb_period_ns / 2.0) apb_clk = ~apb_clk;
-    end
-  end
+  initial
+    run_apb_clock(apb_period_ns);
 
   // Reset release
   // core_rst_n rises between two core edges, apb_rst_n half an APB cycle later.
