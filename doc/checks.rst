@@ -202,6 +202,47 @@ fails for the stated reason.
        top
      - 3.5%, more than two points off 90%
 
+The testbench is one of sign-off's checks, but its bad inputs are the
+project's own. ``make bench-cases``, which ``make checks-cases`` also runs,
+builds the bench once in ``build/checks/bench_case`` and runs each case
+below, a ``+break`` plusarg that bends the bench's own stimulus. A case passes
+only when its run's first failure carries the message given. The first five
+break one producer rule of the descriptor port each (:doc:`interface`), and
+the testbench's own document describes every case under Bad inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - First failure
+   * - ``+break=tile_early``
+     - ``barrier_reuse``
+     - ``producer rule: TILE on barrier 0 accepted before the ARM of its
+       phase``
+   * - ``+break=fill_early``
+     - ``barrier_reuse``
+     - ``producer rule: fill of row 600 on barrier 0 accepted before its
+       ARM``
+   * - ``+break=arm_early``
+     - ``barrier_reuse``
+     - ``producer rule: ARM on barrier 0 accepted while bar_phase[0] still
+       shows its previous phase open``
+   * - ``+break=tile_late``
+     - ``barrier_reuse``
+     - ``producer rule: TILE of phase 0 on barrier 0 accepted after the ARM
+       of phase 1``
+   * - ``+break=tile_order``
+     - ``barrier_reuse``
+     - ``producer rule: TILE of phase 0 on barrier 0 accepted after a TILE
+       of phase 1``
+   * - ``+break=ready``
+     - ``credit_release``
+     - ``engine: credit on A returned in a cycle where opa_ready is 0``
+   * - ``+break=no_contention``
+     - ``transpose_change``
+     - ``A change: no bank contention at the mode change of A``
+
 Results on the current build
 ----------------------------
 
