@@ -139,13 +139,16 @@ slvt-share-case: | $(CHECKS)
 STRIP_LEFS := $(STD_LEFS) $(SLICE_LEF)
 
 strip-utilization:
-	$(PYTHON) scripts/check_floorplan.py top --only utilization --def $(TOP)/3_place.def --lef $(STRIP_LEFS)
+	$(PYTHON) scripts/check_floorplan.py top --only utilization pins --def $(TOP)/3_place.def --lef $(STRIP_LEFS)
 
 strip-utilization-case: | $(CHECKS)
 	mkdir -p $(CHECKS)/strip_case
 	sed -f tests/cases/strip_no_slices.sed $(TOP)/3_place.def > $(CHECKS)/strip_case/smf_top.def
 	$(call expect_failure,strip_no_slices,$(PYTHON) scripts/check_floorplan.py top --only utilization \
 	  --def $(CHECKS)/strip_case/smf_top.def --lef $(STRIP_LEFS),points off)
+	sed -f tests/cases/fill_pins_moved.sed doc/interface.rst > $(CHECKS)/strip_case/interface.rst
+	$(call expect_failure,fill_pins_moved,$(PYTHON) scripts/check_floorplan.py top --only pins \
+	  --def $(TOP)/3_place.def --lef $(STRIP_LEFS) --interface $(CHECKS)/strip_case/interface.rst,off the edge)
 
 # Whole sign-off
 # Every level is built to GDS first, and the run stops where a level can't be

@@ -19,16 +19,21 @@ Clocks and resets
    :header-rows: 1
 
    * - Port
+     - Edge
      - Meaning
    * - ``core_clk``
-     - on the west edge, like every clock and reset; 943 ps in mode ``func``, 10 ns in mode ``shift``; every port but APB is
-       timed against it
+     - west
+     - 943 ps in mode ``func``, 10 ns in mode ``shift``; every port but APB
+       is timed against it
    * - ``apb_clk``
+     - west
      - 10 ns, asynchronous to ``core_clk``
    * - ``core_rst_n``
+     - west
      - active low, asserted asynchronously, released through a two-flop
        synchronizer on ``core_clk``
    * - ``apb_rst_n``
+     - west
      - active low, asserted asynchronously, released through a two-flop
        synchronizer on ``apb_clk``
 

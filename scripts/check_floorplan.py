@@ -143,8 +143,20 @@ def read_interface(path, title):
         if re.search(r"\band B\b", row[port]):
             names += [name.replace("_a_", "_b_") for name in names if "_a_" in name]
         side = row[edge].split(",")[0].split()[0].lower()
-        edges += [(name, side) for name in names]
+        channel = re.search(r"channel west of ``u_slice(\d)``", row[edge])
+        place = f"channel {channel.group(1)}" if channel else ("west end" if "west end" in row[edge] else None)
+        edges += [(name, (side, place)) for name in names]
     return edges
+
+
+def place_of(x, slices):
+    """Channel or end of the strip that holds an x coordinate."""
+    if x < slices[0][0]:
+        return "west end"
+    for index in range(1, len(slices)):
+        if slices[index - 1][1] <= x < slices[index][0]:
+            return f"channel {index}"
+    return None
 
 
 def edge_of(point, die, tolerance=1.0):
@@ -266,15 +278,20 @@ def main():
 
     # Pins on their edges
     if "pins" in args.only:
-        edges = read_interface(args.interface, targets["interface_section"])
+        sections = targets["interface_section"]
+        edges = [edge for title in ([sections] if isinstance(sections, str) else sections)
+                 for edge in read_interface(args.interface, title)]
         seen = {pattern: False for pattern, _ in edges}
+        slices = sorted((component["x"], component["x"] + masters[component["master"]]["size"][0])
+                        for name, component in components.items()
+                        if re.fullmatch(r"u_slice\d", name) and component["master"] in masters)
         misplaced = 0
         for pin, data in sorted(design["pins"].items()):
             if data["use"] in ("POWER", "GROUND"):
                 continue
             base = re.sub(r"\[\d+\]$", "", pin)
-            exact = [side for pattern, side in edges if pattern == base]
-            wanted = exact[0] if exact else next((side for pattern, side in edges if fnmatch.fnmatchcase(base, pattern)), None)
+            exact = [where for pattern, where in edges if pattern == base]
+            wanted = exact[0] if exact else next((where for pattern, where in edges if fnmatch.fnmatchcase(base, pattern)), None)
             if wanted is None:
                 report.fail(f"pin {pin} has no edge in the interface table")
                 continue
@@ -282,10 +299,13 @@ def main():
                 if fnmatch.fnmatchcase(base, pattern):
                     seen[pattern] = True
             side = edge_of(data["place"], design["die"]) if data["place"] else None
-            if side != wanted:
+            wanted_side, wanted_place = wanted
+            place = place_of(data["place"][0], slices) if data["place"] and slices else None
+            if side != wanted_side or (wanted_place and side in ("north", "south") and place != wanted_place):
                 misplaced += 1
                 if misplaced <= 10:
-                    report.step(f"  pin {pin} is on the {side or 'no'} edge, not {wanted}")
+                    report.step(f"  pin {pin} is on the {side or 'no'} edge at the {place or 'slices'}, "
+                                f"not {wanted_side}{', ' + wanted_place if wanted_place else ''}")
         missing = [pattern for pattern, found in seen.items() if not found]
         report.step(f"  {len(design['pins'])} pins, {misplaced} off their edge")
         if misplaced:
