@@ -5,9 +5,11 @@ EQUIV_WALL ?= 1800
 # Check one netlist
 # Arguments: top, work folder, RTL files, netlist, synthesis stages, clocks,
 # held inputs (name: value, comma separated), outputs to drop from the
-# reference, Liberty files. The checker refuses a folder reached through a
-# symbolic link and inputs in its working folder, so it runs in the real
-# folder with its inputs one below. Only its exit code 0 passes.
+# reference, Liberty files, and optionally one more job line (key: value),
+# such as control_rule: off for a design with several clocks, whose
+# crossings are then left unchecked. The checker refuses a folder reached
+# through a symbolic link and inputs in its working folder, so it runs in the
+# real folder with its inputs one below. Only its exit code 0 passes.
 define equiv_run
 	$(call need,EQUIV_EXE,the equivalence check)
 	$(call need,SYNTH_EXE,the equivalence reference)
@@ -21,6 +23,7 @@ define equiv_run
 	sed -e "s|@TOP@|$(1)|" -e "s|@LIBERTY@|$${libs%, }|" -e "s|@CLOCKS@|$${clocks%, }|" \
 	  -e "s|@CONSTANTS@|$(7)|" -e "s|@WALL@|$(EQUIV_WALL)|" -e "s|@THREADS@|$(THREADS)|" \
 	  $(PROJECT)/tools/equiv_job.yaml > $(2)/job.yaml
+	$(if $(10),echo '$(strip $(10))' >> $(2)/job.yaml)
 	@echo "equivalence of $(notdir $(4)) to the RTL of $(1)"
 	cd $$(realpath $(2)) && status=0 && { $(PIN) $(EQUIV) job.yaml > run.log 2>&1 || status=$$?; } && \
 	  { grep -h -E 'Verdict|\[error\]' run.log || tail -5 run.log; } && exit $$status
