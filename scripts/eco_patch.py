@@ -206,6 +206,16 @@ class Patch:
         self.nets.append(name)
         return name
 
+    def closeness(self, net, candidate, rank):
+        """Rank a routed net that carries a wanted function: first by how many of
+        its loads lie in the units that the new net feeds, then gates before
+        registers and ports, then the fewest loads. A far register output, such
+        as the reset register's, would otherwise take the new load at its root."""
+        units = {unit(instance.name) for instance, _ in self.new.loads.get(net, []) if instance is not None}
+        loads = self.old.loads.get(candidate, [])
+        near = sum(1 for instance, _ in loads if instance is not None and unit(instance.name) in units)
+        return near, rank >= 0, -len(loads)
+
     def build(self, net, patched_index, limit):
         """A net of the patched design that carries the function of a net of the new netlist.
 
@@ -214,10 +224,11 @@ class Patch:
         if net in self.built and self.built[net][1] < limit:
             return self.built[net][0]
         value = self.new_signatures[net]
-        for candidate, rank in patched_index.get(value, []):
-            if rank < limit:
-                self.built[net] = (candidate, rank)
-                return candidate
+        candidates = [(candidate, rank) for candidate, rank in patched_index.get(value, []) if rank < limit]
+        if candidates:
+            choice = max(candidates, key=lambda item: self.closeness(net, *item))
+            self.built[net] = choice
+            return choice[0]
         if net in self.new.sources and self.new.sources[net][0].startswith("reg:"):
             key = self.new.sources[net][0][4:]
             if key in self.anchors and self.new.sources[net][1]:
@@ -308,6 +319,8 @@ def main():
 
     patched = old.evaluate(values, override)
     print("eco_patch: %d routed nets take a new function" % len(redrive))
+    for net, (target, inverted) in sorted(redrive.items()):
+        print("eco_patch:   %s takes the function of %s%s" % (net, "not " if inverted else "", target))
 
     # Endpoints that still differ are rebuilt from the new netlist
     rebuild = []
@@ -437,9 +450,81 @@ def main():
     return 0
 
 
+def unit(name):
+    """The unit of a cell or register: the part of its name before the last slash or dot."""
+    cut = max(name.rfind("/"), name.split("$", 1)[0].rfind("."))
+    return name[:cut] if cut > 0 else ""
+
+
 def read_module(path):
+    """The netlist's top module, with the modules under it flattened into it.
+
+    Cells of an inlined instance take its path with a slash, as the router
+    names them when it flattens a kept hierarchy."""
     modules = netlist.read([path])
-    return next(module for module in modules.values() if module.instances)
+    used = {instance.cell for module in modules.values() for instance in module.instances}
+    tops = [module for name, module in modules.items() if name not in used and module.instances]
+    if len(tops) != 1:
+        raise SystemExit("eco_patch: %s has %d top modules" % (path, len(tops)))
+    top = tops[0]
+    if not any(instance.cell in modules for instance in top.instances):
+        return top
+
+    parent = {}
+
+    def find(net):
+        while parent.get(net, net) != net:
+            parent[net] = parent.get(parent[net], parent[net])
+            net = parent[net]
+        return net
+
+    def union(first, second):
+        first, second = find(first), find(second)
+        if first != second:
+            parent[second] = first
+
+    leaves = []
+
+    def inline(module, prefix, ports):
+        def resolve(net):
+            if net.startswith("1'b"):
+                return net
+            if net in ports:
+                return ports[net]
+            return prefix + net
+
+        for target, source in module.assigns:
+            union(resolve(source), resolve(target))
+        for instance in module.instances:
+            pins = {pin: resolve(net) for pin, net in instance.pins.items()}
+            if instance.cell in modules:
+                inline(modules[instance.cell], prefix + instance.name + "/", pins)
+            else:
+                leaves.append(netlist.Instance(instance.cell, prefix + instance.name, pins))
+
+    port_bits = [bit for name in top.ports for bit in top.port_bits(name)]
+    inline(top, "", {bit: bit for bit in port_bits})
+
+    # Name each joined group of nets after a port where it holds one
+    inputs = {bit for name, (direction, _, _) in top.ports.items() if direction == "input"
+              for bit in top.port_bits(name)}
+    keeper = {}
+    for bit in sorted(port_bits, key=lambda bit: (bit not in inputs, bit)):
+        keeper.setdefault(find(bit), bit)
+    assigns = []
+    for bit in port_bits:
+        if keeper[find(bit)] != bit:
+            assigns.append((bit, keeper[find(bit)]))
+
+    def canonical(net):
+        if net.startswith("1'b"):
+            return net
+        return keeper.get(find(net), find(net))
+
+    for instance in leaves:
+        instance.pins = {pin: canonical(net) for pin, net in instance.pins.items()}
+    print("eco_patch: flattened %d modules of %s" % (len(modules), path))
+    return netlist.Module(top.name, top.ports, top.widths, leaves, assigns)
 
 
 def sweep(instances, assigns, cells, port_nets):
@@ -453,10 +538,13 @@ def sweep(instances, assigns, cells, port_nets):
                     used.add(net)
         dead = []
         for name, instance in instances.items():
-            if instance.cell.startswith(("DFF", "SDF", "ICG")) or instance.cell not in cells:
+            outputs = cells.get(instance.cell, ({}, set()))[0]
+            if not outputs or any(function is None for function in outputs.values()):
                 continue
-            outputs = [net for pin, net in instance.pins.items() if pin in cells[instance.cell][0]]
-            if outputs and not any(net in used for net in outputs) and cells[instance.cell][1]:
+            if instance.cell.startswith(("DFF", "SDF", "ICG", "TIE")):
+                continue
+            nets = [net for pin, net in instance.pins.items() if pin in outputs]
+            if nets and not any(net in used for net in nets):
                 dead.append(name)
         if not dead:
             return removed

@@ -1,0 +1,61 @@
+# Top ECO on the routed base
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(ECO_SCRIPTS)/eco_edits.tcl
+load_design eco_base.odb eco_base.sdc
+set block [ord::get_db_block]
+puts "eco: base holds [llength [$block getInsts]] instances"
+
+# Clear the filler cells from the free sites, and keep the global routes of
+# every net that the patch leaves alone. The slices, the crossbar's
+# repeaters and the clock trunk are not touched.
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# Apply the patch
+lassign [eco_apply_edits $::env(ECO_EDITS)] added touched
+puts "eco: [llength $added] cells added, [llength $touched] nets touched"
+
+# Place the new cells into free sites next to their loads and drivers
+eco_seed_locations $added
+eco_legalize $added
+
+# Buffer the new flops that would miss hold
+set buffers [eco_hold_buffers $added $::env(HOLD_SLACK_MARGIN) BUFx2_ASAP7_75t_L]
+if { [llength $buffers] > 0 } {
+  eco_seed_locations $buffers
+  eco_legalize $buffers
+  set added [concat $added $buffers]
+}
+global_connect
+
+# Route the touched nets again
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if { [eco_signal_net $iterm] ne "NULL" } {
+      lappend touched [$iterm getNet]
+    }
+  }
+}
+foreach net [lsort -unique $touched] {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+# Fill the free sites again
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Report and write the database for the final stage
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/eco_base.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
