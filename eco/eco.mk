@@ -1,11 +1,12 @@
 # ECO revision
 
 # The committed RTL and testbench are the base revision and stay as they
-# are. The ECO revision is a copy of rtl/ and tb/ with the patches of eco/
-# applied, the slice's first, then the top's and the testbench's. The copy
-# is taken from a commit where there is one (ECO_BASE_COMMIT, the last by
-# default), so that edits not yet committed stay out of it, and so that the
-# patches can be applied to the commit that a routed base was built from.
+# are. The ECO revision is a copy of rtl/, tb/ and designs/ with the patches
+# of eco/ applied, the slice's first, then the top's and the testbench's.
+# The copy is taken from a commit where there is one (ECO_BASE_COMMIT, the
+# last by default), so that edits not yet committed stay out of it, and so
+# that the patches can be applied to the commit that a routed base was
+# built from.
 ECO := $(BUILD)/eco
 ECO_SOURCE := $(ECO)/source
 ECO_PATCHES := $(sort $(wildcard eco/slice/*.patch)) $(sort $(wildcard eco/top/*.patch)) \
@@ -20,20 +21,20 @@ ECO_COMMIT := $(shell git rev-parse --verify -q '$(ECO_BASE_COMMIT)^{commit}' 2>
 eco-source: $(ECO_SOURCE)/applied
 
 $(ECO)/source.hash: FORCE
-	$(call update_hash,$@,$(ECO_PATCHES) model/smf_model.py scripts/eco_design.py designs/smf_slice.json \
-	  designs/smf_top.json $(if $(ECO_COMMIT),,$(wildcard rtl/*.sv tb/*.sv tb/*.svh)),$(ECO_COMMIT))
+	$(call update_hash,$@,$(ECO_PATCHES) model/smf_model.py scripts/eco_design.py \
+	  $(if $(ECO_COMMIT),,$(wildcard rtl/*.sv tb/*.sv tb/*.svh designs/*.json)),$(ECO_COMMIT))
 
 $(ECO_SOURCE)/applied: $(ECO)/source.hash
 	rm -rf $(ECO_SOURCE) $(ECO_DESIGNS)
 	mkdir -p $(ECO_SOURCE)/tests/cases $(ECO_DESIGNS)
-	$(if $(ECO_COMMIT),git archive $(ECO_COMMIT) rtl tb | tar -x -C $(ECO_SOURCE),cp -r rtl tb $(ECO_SOURCE)/)
+	$(if $(ECO_COMMIT),git archive $(ECO_COMMIT) rtl tb designs | tar -x -C $(ECO_SOURCE),cp -r rtl tb designs $(ECO_SOURCE)/)
 	for patch in $(ECO_PATCHES); do \
 	  echo "applying $$patch"; \
 	  patch -p1 --forward --no-backup-if-mismatch -s -d $(ECO_SOURCE) < $$patch; \
 	done
 	$(PYTHON) model/smf_model.py --revision eco --vectors $(ECO_SOURCE)/tests/cases/smf_model_vectors.svh
 	$(PYTHON) scripts/eco_design.py --source $(ECO_SOURCE) --out $(ECO_DESIGNS) \
-	  designs/smf_slice.json designs/smf_top.json
+	  $(ECO_SOURCE)/designs/smf_slice.json $(ECO_SOURCE)/designs/smf_top.json
 	touch $@
 
 # Reference model of the revision
@@ -54,18 +55,23 @@ ECO_SLICE_FILES := smf_clock_gate smf_queue smf_swizzle_address smf_bank_arbiter
   smf_transpose_buffer smf_stage_ram smf_staging smf_slice
 ECO_BENCH := $(ECO)/bench
 
+# File list of a build of the bench, from the RTL in the shell's $$rtl
+define eco_bench_list
+{ echo --timescale 1ns/1ps; echo models/fakeram_256x128.v; echo models/fakeregfile_128x64.v; \
+  echo $$rtl/smf_pkg.sv; \
+  if [ -n "$(ECO_TOP_NETLIST)" ]; then echo $(ECO_TOP_NETLIST); \
+  else ls $$rtl/*.sv | grep -v -e smf_pkg.sv $(foreach unit,$(ECO_SLICE_FILES),-e /$(unit).sv); fi; \
+  if [ -n "$(ECO_SLICE_NETLIST)" ]; then echo $(ECO_SLICE_NETLIST); \
+  else for unit in $(ECO_SLICE_FILES); do echo $$rtl/$$unit.sv; done; fi; \
+  echo $(ECO_SOURCE)/tb/smf_tb_pkg.sv; echo $(ECO_SOURCE)/tb/smf_tb.sv; \
+  echo +incdir+$(ECO_SOURCE)/tb; echo +incdir+$(ECO_SOURCE)/tests/cases; \
+  echo $(CHECK_CELLS); }
+endef
+
 eco-bench: $(ECO_SOURCE)/applied $(CHECK_CELLS)
 	$(call need,SIM_EXE,the bench runs)
 	mkdir -p $(ECO_BENCH)
-	{ echo --timescale 1ns/1ps; echo models/fakeram_256x128.v; echo models/fakeregfile_128x64.v; \
-	  echo $(ECO_SOURCE)/rtl/smf_pkg.sv; \
-	  if [ -n "$(ECO_TOP_NETLIST)" ]; then echo $(ECO_TOP_NETLIST); \
-	  else ls $(ECO_SOURCE)/rtl/*.sv | grep -v -e smf_pkg.sv $(foreach unit,$(ECO_SLICE_FILES),-e /$(unit).sv); fi; \
-	  if [ -n "$(ECO_SLICE_NETLIST)" ]; then echo $(ECO_SLICE_NETLIST); \
-	  else for unit in $(ECO_SLICE_FILES); do echo $(ECO_SOURCE)/rtl/$$unit.sv; done; fi; \
-	  echo $(ECO_SOURCE)/tb/smf_tb_pkg.sv; echo $(ECO_SOURCE)/tb/smf_tb.sv; \
-	  echo +incdir+$(ECO_SOURCE)/tb; echo +incdir+$(ECO_SOURCE)/tests/cases; \
-	  echo $(CHECK_CELLS); } > $(ECO_BENCH)/files.f
+	rtl=$(ECO_SOURCE)/rtl; $(eco_bench_list) > $(ECO_BENCH)/files.f
 	@passed=0; failed=0; for run in $(ECO_RUNS); do \
 	  log=$(ECO_BENCH)/$$run.log; \
 	  $(PIN) $(SIM_RUN) $(ECO_BENCH)/files.f smf_tb +test=$$run +period_ns=$(ECO_PERIOD_NS) > $$log 2>&1 || true; \
@@ -74,6 +80,29 @@ eco-bench: $(ECO_SOURCE)/applied $(CHECK_CELLS)
 	    passed=$$((passed + 1)); printf '%-12s pass  %s\n' $$run "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
 	  else \
 	    failed=$$((failed + 1)); printf '%-12s FAIL  %s\n' $$run "$$(grep -m1 'BENCH FAIL' $$log || echo "$$last")"; \
+	  fi; \
+	done; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# Bad RTL for the ECO runs
+# Each case breaks one rule of the ECO revision in the patched copy, and the
+# named run must fail on it.
+ECO_CASES := eco_three_denials:eco_arbiter eco_count_kept:eco_arbiter eco_toggle:eco_arbiter \
+  eco_empty_landing:eco_flag eco_clear_wins:eco_flag eco_flag_kept:eco_flag
+.PHONY: eco-bench-cases
+eco-bench-cases: $(ECO_SOURCE)/applied $(CHECK_CELLS)
+	$(call need,SIM_EXE,the bench runs)
+	@passed=0; failed=0; for entry in $(ECO_CASES); do \
+	  case=$${entry%%:*}; run=$${entry#*:}; folder=$(ECO)/cases/$$case; rtl=$$folder/rtl; \
+	  rm -rf $$folder; mkdir -p $$folder; cp -r $(ECO_SOURCE)/rtl $$rtl; \
+	  sed -i -f tests/cases/$$case.sed $$rtl/*.sv; \
+	  if diff -rq $(ECO_SOURCE)/rtl $$rtl > /dev/null; then echo "case $$case changes nothing"; exit 1; fi; \
+	  $(eco_bench_list) > $$folder/files.f; \
+	  echo "case $$case: run $$run must fail"; \
+	  $(PIN) $(SIM_RUN) $$folder/files.f smf_tb +test=$$run +period_ns=$(ECO_PERIOD_NS) > $$folder/$$run.log 2>&1 || true; \
+	  if grep -q 'BENCH FAIL' $$folder/$$run.log; then \
+	    passed=$$((passed + 1)); grep -m1 'BENCH FAIL' $$folder/$$run.log | cut -c1-160 | sed 's/^/  /'; \
+	  else \
+	    failed=$$((failed + 1)); echo "  the run passed: see $$folder/$$run.log"; \
 	  fi; \
 	done; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
@@ -206,9 +235,11 @@ $(ECO_TOP)/6_final.gds: $(ECO_TOP)/patch.eco flow/top/eco.tcl flow/eco_edits.tcl
 	cp $(ECO_TOP_RESULTS)/6_final.gds $@
 
 # Top: cells against the 1% limit, and equivalence to the patched RTL with
-# the slices compared at their pins
+# the slices compared at their pins. Both resets are named, because the
+# reset synchronizers' flops power up free and the ports follow them.
 ECO_TOP_LIBERTY := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
   $(ECO_SLICE_VIEWS)/smf_slice_slow.lib
+ECO_TOP_EQUIV_JOB := control_rule: off; reset: {core_rst_n: 0, apb_rst_n: 0}; reset_cycles: 8
 .PHONY: eco-top-cells eco-top-equiv
 eco-top-cells: $(ECO_TOP)/6_final.gds
 	$(PYTHON) scripts/eco_cells.py --level smf_top --base $(ECO_TOP_BASE)/6_final.def \
@@ -220,7 +251,7 @@ eco-top-equiv: $(ECO_TOP)/6_final.gds
 	  NETLIST_REMOVE_CELLS='TAPCELL* FILLER* DECAP*' \
 	  $(ECO_TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=equiv_netlist
 	$(call equiv_run,smf_top,$(ECO_TOP)/equiv/6_final,$(ECO_TOP_RTL),$(ECO_TOP)/equiv/6_final.v,\
-	  $(ECO_TOP)/synth/stages,core_clk apb_clk,scan_en: 0,scan_out,$(ECO_TOP_LIBERTY),control_rule: off)
+	  $(ECO_TOP)/synth/stages,core_clk apb_clk,scan_en: 0,scan_out,$(ECO_TOP_LIBERTY),$(ECO_TOP_EQUIV_JOB))
 
 # Both levels
 .PHONY: eco
