@@ -32,13 +32,15 @@ MACRO_HALO_X = 0.54
 
 # Power grid
 # M5 stripes feed the rows of the channels, the control strip and the edge
-# bands; M8 and M9 run above the slices.
-M5_WIDTH = 0.12
+# bands; M8 and M9 run above the slices. The bump rows are the slices' drop
+# rows, so their pitch must stay DROP_ROW_PITCH of the slice's config.mk.
+M5_WIDTH = 0.312
 M5_SPACING = 0.072
 M5_PITCH = 2.16
 M5_OFFSET = 1.5
-BUMP_PITCH = 40.0
-BUMP_PAD = 16.0
+BUMP_COLUMN_PITCH = 20.0
+BUMP_ROW_PITCH = 40.0
+BUMP_PAD = 12.0
 M9_WIDTH = 2.0
 M9_PITCH = 20.0
 M9_SPACING = 3.0
@@ -47,6 +49,13 @@ M8_SPACING = 1.5
 M8_EDGE_WIDTH = 0.6
 M8_EDGE_SPACING = 1.0
 DROP_CUT_ROWS = 2
+
+# Via stacks of the channels and edge bands
+# Seven cut rows give a 0.522 um M6 pad under a 2 um M8 strap, within the
+# 0.64 um that M6 allows. Three cut columns keep the M3 and M4 pads of the
+# M2-to-M5 stacks as narrow as they were under 0.12 um stripes.
+STACK_CUT_ROWS = 7
+RAIL_CUT_COLUMNS = 3
 
 # Global-route adjustment of M6
 M6_ADJUSTMENT = 0.10
@@ -157,19 +166,21 @@ def derive(slice_width, slice_height):
     geometry['south_west_end'] = (core_x0 + 1.0, first_x - 1.0)
 
     # Bumps on a checkerboard of both supplies
-    columns = int((die[2] - BUMP_PAD) // BUMP_PITCH) + 1
-    rows = int((die[3] - BUMP_PAD) // BUMP_PITCH) + 1
-    x_first = (die[2] - (columns - 1) * BUMP_PITCH) / 2
-    y_first = (die[3] - (rows - 1) * BUMP_PITCH) / 2
+    columns = int((die[2] - BUMP_PAD) // BUMP_COLUMN_PITCH) + 1
+    rows = int((die[3] - BUMP_PAD) // BUMP_ROW_PITCH) + 1
+    x_first = (die[2] - (columns - 1) * BUMP_COLUMN_PITCH) / 2
+    y_first = (die[3] - (rows - 1) * BUMP_ROW_PITCH) / 2
     bumps = []
     for row in range(rows):
         for column in range(columns):
             net = 'VDD' if (row + column) % 2 == 0 else 'VSS'
-            bumps.append((net, x_first + column * BUMP_PITCH, y_first + row * BUMP_PITCH))
+            bumps.append((net, x_first + column * BUMP_COLUMN_PITCH, y_first + row * BUMP_ROW_PITCH))
     geometry['bumps'] = bumps
 
-    # M9 straps in pairs every M9_PITCH, one pair centred under each bump
-    # column. Offsets are those of the first strap's centre line.
+    # M9 straps in pairs every M9_PITCH, centred under the bump columns.
+    # Offsets are those of the first strap's centre line.
+    if abs(BUMP_COLUMN_PITCH / M9_PITCH - round(BUMP_COLUMN_PITCH / M9_PITCH)) > 1e-6:
+        sys.exit(f'floorplan.py: bump columns every {BUMP_COLUMN_PITCH} um miss the M9 pairs every {M9_PITCH} um')
     m9_offset = (x_first - M9_SPACING / 2 - M9_WIDTH / 2) % M9_PITCH
     geometry['m5'] = {'width': M5_WIDTH, 'pitch': M5_PITCH, 'spacing': M5_SPACING, 'offset': M5_OFFSET}
     geometry['m9'] = {'width': M9_WIDTH, 'pitch': M9_PITCH, 'spacing': M9_SPACING,
@@ -182,7 +193,7 @@ def derive(slice_width, slice_height):
     # pairs}, VDD first.
     m8_rows = []
     for row in range(rows):
-        centre = y_first + row * BUMP_PITCH
+        centre = y_first + row * BUMP_ROW_PITCH
         first = centre - 1.5 * (M8_WIDTH + M8_SPACING)
         m8_rows.append((round(first, 3), M8_WIDTH, M8_SPACING, 2))
     for y_low in (core_y0, north_y0):
@@ -193,6 +204,8 @@ def derive(slice_width, slice_height):
             sys.exit(f'floorplan.py: M8 row at y {first} leaves the core')
     geometry['m8_rows'] = m8_rows
     geometry['drop_cut_rows'] = DROP_CUT_ROWS
+    geometry['stack_cut_rows'] = STACK_CUT_ROWS
+    geometry['rail_cut_columns'] = RAIL_CUT_COLUMNS
     geometry['m6_adjustment'] = M6_ADJUSTMENT
     return geometry
 
@@ -227,6 +240,8 @@ def write_tcl(geometry, path):
                     for first, width, spacing, pairs in geometry['m8_rows'])
     lines.append(f'set ::floorplan(m8_rows) {{{rows}}}')
     lines.append(f'set ::floorplan(drop_cut_rows) {geometry["drop_cut_rows"]}')
+    lines.append(f'set ::floorplan(stack_cut_rows) {geometry["stack_cut_rows"]}')
+    lines.append(f'set ::floorplan(rail_cut_columns) {geometry["rail_cut_columns"]}')
     lines.append(f'set ::floorplan(m6_adjustment) {geometry["m6_adjustment"]:.2f}')
     Path(path).write_text('\n'.join(lines) + '\n')
 
