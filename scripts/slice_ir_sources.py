@@ -30,6 +30,25 @@ def strap_rows(config):
     return rows
 
 
+def top_strap_rows(path, height):
+    # M8 straps of the top over the slice row, in slice coordinates
+    text = Path(path).read_text()
+    found = {}
+    for name in ('slices', 'm8_rows'):
+        match = re.search(r'set ::floorplan\(' + name + r'\) \{(.*)\}\s*$', text, re.M)
+        if not match:
+            sys.exit(f'slice_ir_sources: {path} lacks {name}')
+        found[name] = [[float(value) for value in group.split()] for group in re.findall(r'\{([^{}]*)\}', match.group(1))]
+    slice_y = found['slices'][0][1]
+    rows = {'VDD': [], 'VSS': []}
+    for first, width, spacing, pairs in found['m8_rows']:
+        for strap in range(int(2 * pairs)):
+            y = first + strap * (width + spacing) - slice_y
+            if 0.0 < y < height:
+                rows['VDD' if strap % 2 == 0 else 'VSS'].append(round(y, 3))
+    return rows
+
+
 def read_stripes(path, layer):
     text = Path(path).read_text()
     units = re.search(r'UNITS DISTANCE MICRONS (\d+)', text)
@@ -63,9 +82,19 @@ def main():
     parser.add_argument('--def', dest='def_file', required=True)
     parser.add_argument('--config', required=True)
     parser.add_argument('--layer', default='M5')
+    parser.add_argument('--geometry', help="the top's geometry.tcl, whose M8 straps must be the drop straps of --config")
+    parser.add_argument('--height', type=float, default=203.04, help='slice height in um')
     args = parser.parse_args()
 
     rows = strap_rows(read_config(args.config))
+    if args.geometry:
+        top = top_strap_rows(args.geometry, args.height)
+        for net in ('VDD', 'VSS'):
+            if sorted(top[net]) != sorted(round(y, 3) for y in rows[net]):
+                sys.exit(f'slice_ir_sources: the top drops {net} at {sorted(top[net])}, '
+                         f'but {args.config} keeps the pins off {sorted(round(y, 3) for y in rows[net])}')
+        print(f'slice_ir_sources: the top\'s M8 straps in {args.geometry} are the drop straps of {args.config}',
+              file=sys.stderr)
     stripes = read_stripes(args.def_file, args.layer)
     print(f'# Written by scripts/slice_ir_sources.py from {args.config} and the slice DEF')
     for net in ('VDD', 'VSS'):
