@@ -163,3 +163,12 @@ Area is that of the standard cells, taps and fill left out.
      - 0 (router); 2,073 deck markers in 4 rules
      - 8,348
      - :doc:`signoff_routed`
+   * - slice, supply bar ends of the macros off the M5 stripes, at ``9a9c4e2``
+     - final; sign-off ``--only drc`` (16 seeds before, 4 after) and ``--only timing`` pass
+     - +38.6
+     - 0
+     - +1.1
+     - 120, all within free tracks
+     - 0 (router); no deck rule beyond stock; M4.W.3 and M4.S.2 in the top's view 0 (614 and 68 before)
+     - 4,626
+     - :doc:`slice_pin_drc`
