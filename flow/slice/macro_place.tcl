@@ -134,7 +134,9 @@ foreach inst [concat $operand_a $operand_b] x [list $a0 $a1 $b0 $b1] orientation
 # router's wire on a pin that shares the bar's height (M4.S.2). A macro
 # whose bars end under a stripe therefore moves by whole grid steps, the
 # fewest that clear both ends, east before west, never into the edge column
-# and never nearer to another macro than 4 um or than it was.
+# and never nearer to another macro than 4 um or than it was. A grid step
+# is 9 M5 tracks and the stripes repeat every 23, so eight steps either way
+# reach a clear place from any start, even where only one way is open.
 set stripe_x0 [expr {round($::env(SUPPLY_STRIPE_X0) * $dbu)}]
 set stripe_step [expr {round($::env(SUPPLY_STRIPE_STEP) * $dbu)}]
 set stripe_width [expr {round($::env(SUPPLY_STRIPE_WIDTH) * $dbu)}]
@@ -187,7 +189,7 @@ for {set index 0} {$index < [llength $plan]} {incr index} {
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
   set chosen ""
-  foreach steps {0 1 -1 2 -2 3 -3 4 -4} {
+  foreach steps {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
     set new_x [expr {$x + $steps * $x_grid}]
     if {[llength $ends] && ([under_stripe [expr {$new_x + [lindex $ends 0]}]] || \
         [under_stripe [expr {$new_x + [lindex $ends 1]}]])} {
@@ -211,7 +213,7 @@ for {set index 0} {$index < [llength $plan]} {incr index} {
     }
   }
   if {$chosen eq ""} {
-    utl::error FLW 907 "slice: no place within four grid steps keeps the supply bars of [$inst getName] off the M5 stripes"
+    utl::error FLW 907 "slice: no place within eight grid steps keeps the supply bars of [$inst getName] off the M5 stripes"
   }
   if {$chosen != $x} {
     puts [format "  %s moves %+.3f um so that its supply bars end between M5 stripes" [$inst getName] \
