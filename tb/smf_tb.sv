@@ -109,6 +109,7 @@ module smf_tb;
   int apb_start_edges = 0;
   int r0_cycle = -1;
   int first_r0 = -1;
+  int fall_cycle = -1;
   int failures = 0;
   logic [31:0] random_state = 32'h1234_5678;
 
@@ -503,6 +504,12 @@ module smf_tb;
   int lag_base [2];
   bit log_rows = 0;
   int row_cycles [2][$];
+  int first_credit [2];
+
+  // Credit offers around a core reset
+  bit offer_credits = 0;
+  bit offer_credit_r0 = 0;
+  int offer_until = -1;
 
   function automatic void engine_reset();
     for (int operand = 0; operand < 2; operand++) begin
@@ -515,6 +522,7 @@ module smf_tb;
       free_at[operand].delete();
       pulse_cycles[operand].delete();
       held_valid[operand] = 0;
+      first_credit[operand] = -1;
     end
   endfunction
 
@@ -574,11 +582,11 @@ module smf_tb;
     end
   endfunction
 
-  function automatic void engine_receive(int operand, bit window, logic valid, logic last,
-                                         logic [1023:0] data);
+  function automatic void engine_receive(int operand, bit window, bit checked, logic valid,
+                                         logic last, logic [1023:0] data);
     int chunk;
     if (window) begin
-      if (start_edges >= 4 && (valid !== 1'b0 || last !== 1'b0))
+      if (checked && (valid !== 1'b0 || last !== 1'b0))
         fail($sformatf("operand %s: valid or last high in reset", operand_name(operand)));
       return;
     end
@@ -628,6 +636,8 @@ module smf_tb;
     if (ready === 1'b1) begin
       credits_returned[operand]++;
       pulse_cycles[operand].push_back(cycle);
+      if (first_credit[operand] < 0)
+        first_credit[operand] = cycle;
     end
     else if (pulse_kind[operand] == PULSE_OWN)
       fail($sformatf("engine: credit on %s returned in a cycle where op%s_ready is %b",
@@ -646,6 +656,20 @@ module smf_tb;
 
     // Probe pulses in R0 - 1 and R0, outside the engine's own count
     if (probe_credits && core_rst_n && (rise_edges == 1 || rise_edges == 2)) begin
+      pulse_kind[operand] = PULSE_EXTRA;
+      return 1'b1;
+    end
+
+    // Offer the engine's first credit in R0, where ready must be high
+    if (offer_credit_r0 && core_rst_n && rise_edges == 2) begin
+      engine_started[operand] = 1;
+      credit_pending[operand] = depth[operand] - 1;
+      pulse_kind[operand] = PULSE_OWN;
+      return 1'b1;
+    end
+
+    // Offer a pulse in every cycle around the fall of core_rst_n
+    if (offer_credits && (offer_until < 0 || cycle + 1 <= offer_until)) begin
       pulse_kind[operand] = PULSE_EXTRA;
       return 1'b1;
     end
@@ -737,8 +761,15 @@ module smf_tb;
     return !tile_started[id] && tile_ok[id] < 0;
   endfunction
 
+  // What the ports showed in the cycle in which core_rst_n last fell
+  bit fall_fill_taken;
+  bit fall_desc_taken;
+  logic [3:0] fall_ready;
+
   always @(posedge core_clk) begin
     bit window;
+    bit falling;
+    bit checked;
     bit starts_r0;
     bit fill_accepted;
     bit desc_accepted;
@@ -746,37 +777,51 @@ module smf_tb;
     desc_item_t desc_item;
     int difference;
 
+    // The outputs fall at the first edge after core_rst_n falls, so the cycle
+    // in which it falls still shows the state before the reset
     window = !core_rst_n || rise_edges < 3;
     starts_r0 = core_rst_n && rise_edges == 2;
+    falling = window && cycle == fall_cycle;
+    checked = window && !falling && start_edges >= 4;
 
     // Check the ports in reset and in R0
-    if (window && start_edges >= 4) begin
+    if (checked) begin
       if (fill_ready !== 1'b0)
         fail("fill_ready high in reset");
       if (desc_ready !== 1'b0)
         fail("desc_ready high in reset");
+      if (opa_ready !== 1'b0 || opb_ready !== 1'b0)
+        fail($sformatf("opa_ready %b, opb_ready %b before R0", opa_ready, opb_ready));
+      if (bar_phase !== 16'h0)
+        fail($sformatf("bar_phase %h in reset", bar_phase));
     end
     if (!window && cycle == r0_cycle && (fill_ready !== 1'b1 || desc_ready !== 1'b1))
       fail($sformatf("R0: fill_ready %b, desc_ready %b", fill_ready, desc_ready));
-    if (window && start_edges >= 4 && (opa_ready !== 1'b0 || opb_ready !== 1'b0))
-      fail($sformatf("opa_ready %b, opb_ready %b before R0", opa_ready, opb_ready));
     if (!window && (opa_ready !== 1'b1 || opb_ready !== 1'b1))
       fail($sformatf("opa_ready %b, opb_ready %b from R0 on (R0 was cycle %0d)", opa_ready,
                      opb_ready, r0_cycle));
 
-    // Take the transfers of the cycle that ends now
+    // Take the transfers of the cycle that ends now. One taken as core_rst_n
+    // falls is cleared by the reset, and its offer was flushed with the queues.
     fill_accepted = fill_valid && fill_ready === 1'b1;
     desc_accepted = desc_valid && desc_ready === 1'b1;
-    if (fill_accepted) begin
-      fill_item = fill_queue.pop_front();
-      fill_done[fill_item.tag] = cycle;
+    if (falling) begin
+      fall_fill_taken = fill_accepted;
+      fall_desc_taken = desc_accepted;
+      fall_ready = {fill_ready, desc_ready, opa_ready, opb_ready};
     end
-    if (desc_accepted) begin
-      desc_item = desc_queue.pop_front();
-      desc_done[desc_item.tag] = cycle;
+    else begin
+      if (fill_accepted) begin
+        fill_item = fill_queue.pop_front();
+        fill_done[fill_item.tag] = cycle;
+      end
+      if (desc_accepted) begin
+        desc_item = desc_queue.pop_front();
+        desc_done[desc_item.tag] = cycle;
+      end
+      if (window && (fill_accepted || desc_accepted))
+        fail("transfer accepted in reset");
     end
-    if (window && (fill_accepted || desc_accepted))
-      fail("transfer accepted in reset");
 
     // Apply the model in hardware order: due landings, the descriptor, the new fill
     if (!window) begin
@@ -797,8 +842,8 @@ module smf_tb;
     monitor_tiles(window);
 
     // Engine side
-    engine_receive(0, window, opa_valid, opa_last, opa_data);
-    engine_receive(1, window, opb_valid, opb_last, opb_data);
+    engine_receive(0, window, checked, opa_valid, opa_last, opa_data);
+    engine_receive(1, window, checked, opb_valid, opb_last, opb_data);
     opa_credit <= engine_credit(0, opa_ready);
     opb_credit <= engine_credit(1, opb_ready);
     if (check_lag) begin
@@ -854,23 +899,37 @@ module smf_tb;
     end
   end
 
-  // The ready outputs fall with core_rst_n, not at the next edge
-  always @(negedge core_rst_n) begin
-    #(0.001);
-    if (start_edges >= 4 && (opa_ready !== 1'b0 || opb_ready !== 1'b0))
-      fail($sformatf("opa_ready %b, opb_ready %b 1 ps after core_rst_n fell", opa_ready,
-                     opb_ready));
-  end
-
   logic [31:0] rdata_seen;
   int apb_settled = 0;
+  int apb_rise_edges = 0;
+  bit apb_falling = 0;
+  bit apb_cleared = 0;
 
-  // APB ready must stay low while the APB side is in reset
+  always @(negedge apb_rst_n) begin
+    apb_falling = 1;
+    apb_rise_edges <= 0;
+  end
+
+  // The APB outputs clear at the first APB edge after apb_rst_n falls, and
+  // apb_ready stays low to the end of the APB side's R0 - 1
   always @(posedge apb_clk) begin
+    bit window;
+    window = !apb_rst_n || apb_rise_edges < 3;
     if (apb_start_edges < 4)
       apb_start_edges <= apb_start_edges + 1;
-    else if (!apb_rst_n && apb_ready !== 1'b0)
-      fail("apb_ready high while apb_rst_n is low");
+    else if (window && !apb_falling) begin
+      if (apb_ready !== 1'b0)
+        fail("apb_ready high in APB reset");
+      if (apb_cleared && (apb_slverr !== 1'b0 || apb_rdata !== 32'h0))
+        fail($sformatf("apb_slverr %b, apb_rdata %h after the first APB edge in reset", apb_slverr,
+                       apb_rdata));
+    end
+    apb_cleared = apb_falling;
+    apb_falling = 0;
+    if (!apb_rst_n)
+      apb_rise_edges <= 0;
+    else if (apb_rise_edges < 3)
+      apb_rise_edges <= apb_rise_edges + 1;
 
     // Read data changes only with ready, once the APB side is out of reset
     if (!apb_rst_n)
@@ -912,6 +971,7 @@ module smf_tb;
   // Assert core_rst_n now; the engine and the producers start over with it
   function automatic void core_reset_assert();
     core_rst_n = 1'b0;
+    fall_cycle = cycle;
     rise_edges <= 0;
     core_reset_flush();
     $display("[%0d] core reset asserted", cycle);

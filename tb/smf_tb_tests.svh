@@ -728,7 +728,61 @@
   endtask
 
   // ==========================================================================
-  // reset_core: core reset alone in mid-traffic, transfers in R0 (DR-8)
+  // reset_core: core reset alone in mid-traffic, transfers around the fall and in R0 (DR-8, DR-25)
+
+  int offer_first;
+  int offer_descs [3];
+  int offer_fills [3];
+
+  // Offer a fill, a descriptor and a credit in the two cycles before the fall
+  // and in the cycle of the fall, assert core_rst_n at a fraction of that
+  // cycle, and go on pulsing credits to two cycles after it. The engine's first
+  // credit after the reset comes in R0.
+  task automatic assert_with_offers(real fraction);
+    while (fill_queue.size() > 0 || desc_queue.size() > 0)
+      @(posedge core_clk);
+    @(posedge core_clk);
+    #(period_ns * 0.5);
+    offer_first = cycle + 1;
+    offer_until = -1;
+    offer_credits = 1;
+    offer_credit_r0 = 1;
+
+    // The fill and the descriptor taken as core_rst_n falls must leave no
+    // trace. A TILE of no rows would set bad_count, and the fill would rewrite
+    // row 40, which later tiles read.
+    offer_descs[0] = push_desc(64'h0, offer_first);
+    offer_descs[1] = push_desc(64'h0, offer_first + 1);
+    offer_descs[2] = push_desc(tile_word(make_tile(0, 0, 0, 0, 0, 0, 0, 0, 1)), offer_first + 2);
+    offer_fills[0] = push_fill(704, 8'hFF, 9, 1, offer_first);
+    offer_fills[1] = push_fill(705, 8'hFF, 9, 1, offer_first + 1);
+    offer_fills[2] = push_fill(40, 8'hFF, 9, 1, offer_first + 2);
+    repeat (3) @(posedge core_clk);
+    #(period_ns * fraction);
+    core_reset_assert();
+    offer_until = cycle + 2;
+  endtask
+
+  // Check what the ports took around the fall and in R0
+  task automatic check_offers();
+    offer_credits = 0;
+    offer_credit_r0 = 0;
+    for (int index = 0; index < 2; index++)
+      if (!desc_done.exists(offer_descs[index]) || desc_done[offer_descs[index]] != offer_first + index ||
+          !fill_done.exists(offer_fills[index]) || fill_done[offer_fills[index]] != offer_first + index)
+        fail($sformatf("DR-25: offers of cycle %0d before the fall were not taken in that cycle",
+                       offer_first + index));
+    if (!fall_fill_taken || !fall_desc_taken || fall_ready !== 4'b1111)
+      fail($sformatf("DR-25: in the cycle of the fall fill_ready %b, desc_ready %b, opa_ready %b, opb_ready %b, fill %0s, descriptor %0s",
+                     fall_ready[3], fall_ready[2], fall_ready[1], fall_ready[0],
+                     choose(fall_fill_taken, "taken", "not taken"),
+                     choose(fall_desc_taken, "taken", "not taken")));
+    if (first_credit[0] != r0_cycle || first_credit[1] != r0_cycle)
+      fail($sformatf("DR-25: first credits counted in cycles %0d and %0d, R0 was cycle %0d",
+                     first_credit[0], first_credit[1], r0_cycle));
+    $display("[%0d] offers from cycle %0d: taken up to the fall in cycle %0d, none in reset, credits counted from R0 (cycle %0d)",
+             cycle, offer_first, offer_first + 2, r0_cycle);
+  endtask
 
   task automatic core_reset_traffic(bit parity);
     fork
@@ -756,8 +810,7 @@
              expected[0].size(), expected[1].size(), fill_queue.size());
 
     // Long reset with APB accesses during it
-    #(period_ns * real'(random_range(10, 90)) / 100.0);
-    core_reset_assert();
+    assert_with_offers(real'(random_range(10, 90)) / 100.0);
     arm_tag = push_desc(arm_word(3, 256));
     stray_tag = push_fill(700, 8'hFF, 9, 1);
     fill_tag = push_fill(701, 8'hFF, 3);
@@ -775,6 +828,7 @@
     if (desc_done[arm_tag] != r0_cycle || fill_done[stray_tag] != r0_cycle ||
         fill_done[fill_tag] != r0_cycle + 1)
       fail("transfers offered through the reset were not taken in R0 and R0 + 1");
+    check_offers();
     wait_cycles(depth[0] + 10);
     wait_quiet();
     check_registers();
@@ -786,8 +840,7 @@
     core_reset_traffic(!model.phase[0]);
     wait_cycles(random_range(200, 500));
     stop_traffic();
-    #(period_ns * real'(random_range(10, 60)) / 100.0);
-    core_reset_assert();
+    assert_with_offers(real'(random_range(10, 60)) / 100.0);
     tile_tag = push_tile(make_tile(0, 256, 64, 3, 0, 0, 0, 0, 1));
     stray_tag = push_fill(702, 8'hFF, 9, 1);
     #(0.3);
@@ -798,6 +851,7 @@
              desc_done[tile_tag], fill_done[stray_tag]);
     if (desc_done[tile_tag] != r0_cycle || fill_done[stray_tag] != r0_cycle)
       fail("transfers offered through the short reset were not taken in R0");
+    check_offers();
     wait_quiet();
     check_registers();
 
@@ -858,7 +912,8 @@
     expect_register(REG_ID, ID_VALUE, "ID after APB reset");
     $display("[%0d] first access after APB reset ended with ERROR %h", cycle, data);
 
-    // APB reset just after apb_ready rises: the ready must drop with it
+    // APB reset just after apb_ready rises: the ready must fall at the next
+    // APB edge, and an access whose setup phase is the APB side's R0 must end
     fork
       apb_read(REG_ID, data, slverr);
       begin
@@ -869,6 +924,12 @@
         apb_rst_n = 1'b1;
       end
     join
+    repeat (3) @(posedge apb_clk);
+    apb_access(0, REG_ERROR, '0, data, slverr, ended, 1);
+    if (!ended || slverr !== 1'b0 || data !== {26'h0, model.error})
+      fail($sformatf("access from the APB side's R0: ERROR %h slverr %b, expected %h", data,
+                     slverr, model.error));
+    $display("[%0d] access from the APB side's R0 ended with ERROR %h", cycle, data);
     expect_register(REG_ID, ID_VALUE, "ID after an APB reset at ready");
 
     // A clear cut short by an APB reset is never applied later
