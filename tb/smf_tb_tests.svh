@@ -249,6 +249,7 @@
     int bank;
     bit transposed;
     int ready;
+    int issued;
   } step_model_t;
 
   // A change of an operand from transposed to untransposed steps, as the model sees it
@@ -266,6 +267,9 @@
   int timed_pins [2][$];
   int timed_tile [2][$];
   int timed_index [2][$];
+  int timed_issue [2][$];
+  bit timed_direct [2][$];
+  int staging_latency = 0;
   change_t timed_changes [$];
   bit timed_b_first_end;
   bit toggle_b_first = 0;
@@ -281,6 +285,7 @@
     int quiet_until [2];
     int hold_until [2];
     int writes [2][$];
+    int write_issue [2][$];
     int tile_number [2];
     int read_at;
     int limit;
@@ -314,6 +319,8 @@
       timed_pins[operand].delete();
       timed_tile[operand].delete();
       timed_index[operand].delete();
+      timed_issue[operand].delete();
+      timed_direct[operand].delete();
     end
     b_first = b_first_at_start;
     tile_start.push_back(0);
@@ -352,15 +359,23 @@
           continue;
         step = queue[operand].pop_front();
         credit_back[operand].push_back(now + 2);
-        if (!step.transposed)
-          writes[operand].push_back(now + 3);
+
+        // Write staging at the end of C6, 4 cycles after the grant, and drain
+        // a transposed block from 5 cycles after its last grant. Keep the issue
+        // of rows granted without waiting for their bank.
+        if (!step.transposed) begin
+          writes[operand].push_back(now + 4);
+          write_issue[operand].push_back(now == step.ready ? step.issued : -1);
+        end
         else if (step.index % 8 == 7) begin
           last_grant[operand] = now;
           grant_met[operand] = collision;
           change_open[operand] = 1;
           hold_until[operand] = now + 8;
-          for (int column = 0; column < 8; column++)
-            writes[operand].push_back(now + 4 + column);
+          for (int column = 0; column < 8; column++) begin
+            writes[operand].push_back(now + 5 + column);
+            write_issue[operand].push_back(-1);
+          end
         end
       end
 
@@ -385,6 +400,7 @@
         if (!transposed)
           step.bank = operand_row(tile, operand, step.index) / 256;
         step.ready = now + 2;
+        step.issued = now;
         queue[operand].push_back(step);
         credits[operand]--;
         timed_tile[operand].push_back(tile_number[operand]);
@@ -417,14 +433,24 @@
       for (int row = 0; row < writes[operand].size(); row++) begin
         read_at = writes[operand][row] + 2 > read_at + 1 ? writes[operand][row] + 2 : read_at + 1;
         timed_pins[operand].push_back(read_at + 3);
+        timed_issue[operand].push_back(write_issue[operand][row]);
+        timed_direct[operand].push_back(read_at == writes[operand][row] + 2);
       end
     end
   endfunction
 
-  // Run the tiles from idle and compare every row's cycle at the pins with the model
+  // Run the tiles from idle and compare every row's cycle at the pins with the model.
+  // Model cycle 0 is the first issue of the chain. The first TILE is accepted in
+  // cycle n, enters the queue at the end of n + 1, starts in n + 2 and issues in n + 3.
   task automatic check_timing(bit b_first, string name);
     int offset;
     int misses;
+    int tag;
+    int first_tag;
+    int span;
+    int measured;
+    int longest;
+    int shortest;
 
     if (depth[0] < 16 || depth[1] < 16 || latency + latency_jitter > 5)
       fail($sformatf("%s: the timing check needs 16 credits and a credit latency of 5 at most",
@@ -434,12 +460,15 @@
     for (int operand = 0; operand < 2; operand++)
       row_cycles[operand].delete();
     log_rows = 1;
-    foreach (timed_tiles[number])
-      void'(push_tile(timed_tiles[number]));
+    foreach (timed_tiles[number]) begin
+      tag = push_tile(timed_tiles[number]);
+      if (number == 0)
+        first_tag = tag;
+    end
     wait_quiet();
     log_rows = 0;
 
-    offset = row_cycles[0].size() > 0 ? row_cycles[0][0] - timed_pins[0][0] : 0;
+    offset = desc_done[first_tag] + 3;
     for (int operand = 0; operand < 2; operand++) begin
       misses = 0;
       if (row_cycles[operand].size() != timed_pins[operand].size())
@@ -461,6 +490,31 @@
       end
       $display("[%0d] %s: %0d %s rows checked to the cycle, %0d off", cycle, name,
                row_cycles[operand].size(), operand_name(operand), misses);
+    end
+
+    // Measure issue to staging write on each untransposed row that met no
+    // contention and that the port read as soon as it landed, which reaches
+    // the pins 5 cycles after its write
+    measured = 0;
+    longest = 0;
+    shortest = 1000;
+    for (int operand = 0; operand < 2; operand++)
+      foreach (row_cycles[operand][row]) begin
+        if (row >= timed_issue[operand].size() || timed_issue[operand][row] < 0 ||
+            !timed_direct[operand][row])
+          continue;
+        span = row_cycles[operand][row] - 5 - (timed_issue[operand][row] + offset) + 1;
+        measured++;
+        longest = span > longest ? span : longest;
+        shortest = span < shortest ? span : shortest;
+      end
+    if (measured > 0) begin
+      $display("[%0d] %s: issue to staging write %0d to %0d cycles on %0d uncontended rows",
+               cycle, name, shortest, longest, measured);
+      if (longest > 7)
+        fail($sformatf("%s: issue to staging write takes %0d cycles, the specification allows 7",
+                       name, longest));
+      staging_latency = longest > staging_latency ? longest : staging_latency;
     end
     toggle_b_first = timed_b_first_end;
   endtask
@@ -531,6 +585,7 @@
                     make_tile(128, 0, 64, 3, 1, 3, 1, 1, parity),
                     make_tile(64, 192, 64, 1, 0, 3, 0, 1, parity)};
     check_timing(0, "one bank");
+    $display("FIGURE issue_to_staging_cycles %0d", staging_latency);
     check_registers();
   endtask
 
