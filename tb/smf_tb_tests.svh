@@ -117,7 +117,54 @@
   endtask
 
   // ==========================================================================
-  // workload: sustained 64-row tiles from banks 0 and 1, fills into banks 2 and 3
+  // workload: sustained 64-row tiles from banks 0 and 1, fills into banks 2 and 3,
+  // then streams of short tiles (DR-28)
+
+  // Stream tiles of a few rows from banks 0 and 1 and compare the operand rate
+  // with the stated one, rows_stated rows in cycles_stated cycles per operand.
+  // The rate is taken from the first row of the third tile to the first row of
+  // the third from last, a whole number of stage loops.
+  task automatic short_tile_rate(int rows, int rows_stated, int cycles_stated);
+    int tiles;
+    int first;
+    int last;
+    int span [2];
+    real rate;
+    real stated;
+
+    tiles = 24;
+    wait_quiet();
+    for (int operand = 0; operand < 2; operand++)
+      row_cycles[operand].delete();
+    log_rows = 1;
+    for (int number = 0; number < tiles; number++)
+      void'(push_tile(make_tile(16 * (number % 8), 256 + 16 * (number % 8), rows, number % 4, 0,
+                                (number + 1) % 4, 0, 0, !model.phase[0])));
+    wait_quiet();
+    log_rows = 0;
+
+    first = 2 * rows;
+    last = (tiles - 2) * rows;
+    rate = 0.0;
+    for (int operand = 0; operand < 2; operand++) begin
+      if (row_cycles[operand].size() != tiles * rows) begin
+        fail($sformatf("%0d-row tiles: operand %s delivered %0d rows, expected %0d", rows,
+                       operand_name(operand), row_cycles[operand].size(), tiles * rows));
+        return;
+      end
+      span[operand] = row_cycles[operand][last] - row_cycles[operand][first];
+      rate += real'(last - first) / real'(span[operand]);
+    end
+    stated = 2.0 * real'(rows_stated) / real'(cycles_stated);
+    $display("[%0d] %0d-row tiles: A %0d rows in %0d cycles, B %0d rows in %0d cycles, %0.2f operand rows a cycle, stated %0.2f",
+             cycle, rows, last - first, span[0], last - first, span[1], rate, stated);
+    $display("FIGURE operand_rows_per_cycle_%0d_row_tiles %0.2f", rows, rate);
+    for (int operand = 0; operand < 2; operand++)
+      if ((last - first) * cycles_stated < span[operand] * rows_stated)
+        fail($sformatf("%0d-row tiles: operand %s delivered %0d rows in %0d cycles, below the stated %0d in %0d",
+                       rows, operand_name(operand), last - first, span[operand], rows_stated,
+                       cycles_stated));
+  endtask
 
   task automatic test_workload();
     bit parity_a;
@@ -167,6 +214,12 @@
     stop_traffic();
     wait_quiet();
     wait_cycles(64);
+
+    // Tiles of 8 rows keep full rate on the 9-cycle stage loop, shorter ones cannot
+    $display("[%0d] streams of 8-, 7- and 4-row tiles", cycle);
+    short_tile_rate(8, 16, 16);
+    short_tile_rate(7, 14, 15);
+    short_tile_rate(4, 8, 12);
 
     // Read back rows that the stream filled in banks 2 and 3
     $display("[%0d] reading back filled rows of banks 2 and 3", cycle);
