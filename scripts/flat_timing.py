@@ -41,11 +41,17 @@ class Level:
         report = self.signoff / "report.json"
         if not report.is_file():
             return found + [f"{self.name} has no sign-off run: {report} is missing"]
-        recorded = json.loads(report.read_text()).get("inputs", {})
+        record = json.loads(report.read_text())
         key = os.path.relpath(self.layout, ROOT)
         digest = hashlib.sha256(self.layout.read_bytes()).hexdigest()
-        if recorded.get(key) != digest:
+        if record.get("inputs", {}).get(key) != digest:
             found.append(f"sign-off's files of {self.name} are from another layout than {key}: run sign-off again")
+        # The flat session sees a net across the boundary as annotated while
+        # either level's part of it is there, so each level's own parasitics
+        # must have passed sign-off's check of every loaded net.
+        status = record.get("checks", {}).get("parasitics", {}).get("status")
+        if not given_parasitics and status != "pass":
+            found.append(f"sign-off's parasitics check of {self.name} did not pass ({status or 'not run'})")
         if not self.netlist.is_file():
             found.append(f"{self.netlist} is missing")
         if not given_parasitics:
@@ -131,14 +137,23 @@ def session(args, top, block, instances, mode, corner, report):
         return None, f"{mode} {corner}: the session failed ({'; '.join(errors) or 'no error printed'}), see {log}"
     found = {"dir": out}
     for words in lines:
-        if words[1] == "unannotated":
-            found["unannotated"] = int(words[2]) + int(words[3])
+        if words[1] == "unmatched":
+            found["unmatched"] = int(words[2])
+        elif words[1] == "unannotated":
+            found["unannotated"], found["unloaded"] = int(words[2]), int(words[3])
         elif words[1] in ("setup", "hold"):
             found[words[1]] = (words[2], words[3], words[4])
         elif words[1] == "boundary":
             found.setdefault("boundary", {})[(words[2], words[3])] = (words[4], words[5], words[6])
+    if found.get("unmatched", 1):
+        return None, (f"{mode} {corner}: {found.get('unmatched', 'some')} nets, pins or nodes of the parasitics are "
+                      f"not in the netlists, see {log}")
     if found.get("unannotated", 1):
-        return None, f"{mode} {corner}: {found.get('unannotated', 'some')} drivers have no parasitics, see {log}"
+        return None, (f"{mode} {corner}: {found.get('unannotated', 'some')} drivers with loads have no parasitics, "
+                      f"see {out}/unannotated.txt")
+    if found["unloaded"]:
+        print(f"  {mode} {corner}: {found['unloaded']} drivers without parasitics have no load, "
+              f"see {out}/unannotated.txt", flush=True)
     return found, None
 
 
@@ -298,6 +313,8 @@ def main():
         print(f"{title}: FAIL")
         return 1
     print(f"  slices {', '.join(instances)}; netlists and parasitics from {args.top_signoff} and {args.slice_signoff}")
+    if args.top_spef:
+        print(f"  the top's parasitics from {args.top_spef}, which sign-off has not checked for every loaded net")
 
     try:
         derive_liberty(args.platform_lib, args.derived_lib)

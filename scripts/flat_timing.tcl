@@ -20,19 +20,72 @@ link_design $top
 puts "FLAT linked $top with [llength [get_cells -hierarchical *]] instances"
 
 # Read the parasitics of the top, then those of each block under its instance
-read_spef $::env(FLAT_TOP_SPEF)
+# A net, pin or node of a SPEF that the netlist lacks is only a warning, and
+# the other level's part of a net across the boundary still annotates its
+# driver. Each such message is counted, so that a SPEF of another netlist
+# fails the check.
+with_output_to_variable messages { read_spef $::env(FLAT_TOP_SPEF) }
 foreach instance $blocks {
   if {[get_cells -quiet $instance] eq ""} {
     error "the top has no instance $instance"
   }
-  read_spef -path $instance $::env(FLAT_BLOCK_SPEF)
+  with_output_to_variable text { read_spef -path $instance $::env(FLAT_BLOCK_SPEF) }
+  append messages $text
 }
-with_output_to_variable annotation { report_parasitic_annotation }
+puts -nonewline $messages
+set unmatched [regexp -all -line {^\[WARNING STA-\d+\] .*(there is no |has no pin |has no node )} $messages]
+puts "FLAT unmatched $unmatched"
+
+# Count the drivers without parasitics
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
     ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   error "cannot read the parasitic annotation report: $annotation"
 }
-puts "FLAT unannotated $unannotated $partial"
+
+# Sort the drivers without parasitics by their loads
+# A driver with no load on its net (an unused input bit, a full adder's spare
+# carry) has no wire to extract and no delay to time, as in sign-off's own
+# parasitics check. It is listed but not counted. Every other one counts.
+set file [open $out/unannotated.txt w]
+set counted 0
+set unloaded 0
+foreach line [split $annotation \n] {
+  if {[regexp {^Found \d+ (partially )?unannotated drivers} $line -> part]} {
+    set kind [expr {$part eq "" ? "missing" : "partial"}]
+    continue
+  }
+  set name [string trim $line]
+  if {$name eq "" || ![info exists kind]} {
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  if {$driver eq ""} {
+    set driver [get_ports -quiet $name]
+  }
+  if {$driver eq ""} {
+    error "cannot find the unannotated driver $name"
+  }
+  set loads 0
+  if {[get_nets -quiet -of_objects $driver] ne ""} {
+    with_output_to_variable text { report_net $name }
+    if {![regexp {Number of loads: (\d+)} $text -> loads]} {
+      error "cannot find the loads of the unannotated driver $name: $text"
+    }
+  }
+  if {$kind eq "partial" || $loads} {
+    incr counted
+    puts $file "$kind\t$loads loads\t$name"
+  } else {
+    incr unloaded
+    puts $file "$kind\tno load\t$name"
+  }
+}
+close $file
+if {$counted + $unloaded != $unannotated + $partial} {
+  error "the annotation report names [expr {$counted + $unloaded}] drivers and counts [expr {$unannotated + $partial}]"
+}
+puts "FLAT unannotated $counted $unloaded"
 
 # Read the top's constraints in this mode, with the tree built
 set ::clock_tree_built 1
