@@ -45,7 +45,7 @@ recorded sign-off figures of both levels.
 | Strip utilization | 90% +- 2 (slices and channels) | 90.4% | `make strip-utilization` | `4406641` |
 | Scan | every chain shifts, none mixes clocks | 10 chains shift a pattern through the routed netlists (8 x 8,254, 3,048 and 54 flops) | `make scan-shift` | `4406641` |
 | Four-state reset | no control output unknown after reset | passes on RTL, synthesized and routed netlists | `make xcheck` | `4406641` |
-| Flat timing and port-register skew across the levels | slack >= 0 | the check fails: 46 drivers have no parasitics with both levels' SPEF read; where annotated, setup -363.3 ps at SS and hold -19.7 ps at FF | `make flat-timing`, `make clock-skew` | `4406641` |
+| Flat timing and port-register skew across the levels | slack >= 0 | every loaded net annotated; setup -363.3 ps at SS, hold -19.7 ps at FF on 440 `fill_data` bits into `u_slice0` to `u_slice4`; 467 port-path registers beyond the skew bar at SS | `make flat-timing`, `make clock-skew` | `2b4d27d` |
 
 ## What is closed and what is open
 
