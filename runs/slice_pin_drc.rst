@@ -13,9 +13,12 @@ window.
 
 The slice was built with ``make slice-views BUILD=/var/cache/smf-slicedrc
 THREADS=4 CPUS=8-11`` at ``acbe5b1``, and again with the fix (the three
-flow files of ``9a9c4e2``) on the same RTL. Other engineers were changing ``rtl/`` in the shared work
-tree during these runs, so the second build was made from an export of
-``acbe5b1`` with the three changed flow files, not from the work tree.
+flow files of ``9a9c4e2``) on the same RTL. Other engineers were changing
+``rtl/`` in the shared work tree during these runs, so the second build was
+made from an export of ``acbe5b1`` with the three changed flow files, not
+from the work tree. ``a57b92c`` later widened the fix's search to eight
+grid steps; rebuilt with it, the floorplan database came out bit for bit
+the same, so every figure of ``9a9c4e2`` here holds for it.
 
 Running the slice's DRC on another build folder
 -----------------------------------------------
@@ -206,7 +209,9 @@ Fix
 bars between two M5 stripes. A macro whose bar ends under a stripe moves
 by the fewest 0.432 um grid steps that clear both ends (east before west,
 never into the 4.32 um edge column and never nearer to another macro than
-4 um or than it was). The stripe grid is given in ``config.mk``
+4 um or than it was). A step is 9 M5 tracks and the stripes repeat every
+23, so up to eight steps are tried, which reach a clear place from any
+start even when one way is shut. The stripe grid is given in ``config.mk``
 (``SUPPLY_STRIPE_X0``, ``_STEP``, ``_WIDTH``), and ``report_place.tcl`` stops
 the flow if a stripe drawn by ``pdn.tcl`` still covers a bar end, so a
 change of the grid cannot bring the pads back unseen. The grid steps keep
