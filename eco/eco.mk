@@ -55,14 +55,14 @@ ECO_SLICE_FILES := smf_clock_gate smf_queue smf_swizzle_address smf_bank_arbiter
   smf_transpose_buffer smf_stage_ram smf_staging smf_slice
 ECO_BENCH := $(ECO)/bench
 
-# File list of a build of the bench, from the RTL in the shell's $$rtl
+# File list of a build of the bench, from the RTL in the shell's $$rtl. A
+# level's netlist takes the place of that level's RTL.
 define eco_bench_list
 { echo --timescale 1ns/1ps; echo models/fakeram_256x128.v; echo models/fakeregfile_128x64.v; \
   echo $$rtl/smf_pkg.sv; \
-  if [ -n "$(ECO_TOP_NETLIST)" ]; then echo $(ECO_TOP_NETLIST); \
-  else ls $$rtl/*.sv | grep -v -e smf_pkg.sv $(foreach unit,$(ECO_SLICE_FILES),-e /$(unit).sv); fi; \
-  if [ -n "$(ECO_SLICE_NETLIST)" ]; then echo $(ECO_SLICE_NETLIST); \
-  else for unit in $(ECO_SLICE_FILES); do echo $$rtl/$$unit.sv; done; fi; \
+  $(if $(ECO_TOP_NETLIST),{ echo $(ECO_TOP_NETLIST); printf "$$rtl/%s.sv\n" $(ECO_SLICE_FILES); },ls $$rtl/*.sv) \
+    | grep -v -e /smf_pkg.sv $(if $(ECO_SLICE_NETLIST),-e /smf_slice.sv); \
+  $(if $(ECO_SLICE_NETLIST),echo $(ECO_SLICE_NETLIST);) \
   echo $(ECO_SOURCE)/tb/smf_tb_pkg.sv; echo $(ECO_SOURCE)/tb/smf_tb.sv; \
   echo +incdir+$(ECO_SOURCE)/tb; echo +incdir+$(ECO_SOURCE)/tests/cases; \
   echo $(CHECK_CELLS); }
@@ -239,7 +239,8 @@ $(ECO_TOP)/6_final.gds: $(ECO_TOP)/patch.eco flow/top/eco.tcl flow/eco_edits.tcl
 # reset synchronizers' flops power up free and the ports follow them.
 ECO_TOP_LIBERTY := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
   $(ECO_SLICE_VIEWS)/smf_slice_slow.lib
-ECO_TOP_EQUIV_JOB := control_rule: off; reset: {core_rst_n: 0, apb_rst_n: 0}; reset_cycles: 8
+ECO_TOP_EQUIV_JOB := control_rule: off; reset: {core_rst_n: 0, apb_rst_n: 0}; reset_cycles: 8; \
+  unset_registers: chosen_after_reset
 .PHONY: eco-top-cells eco-top-equiv
 eco-top-cells: $(ECO_TOP)/6_final.gds
 	$(PYTHON) scripts/eco_cells.py --level smf_top --base $(ECO_TOP_BASE)/6_final.def \

@@ -1,0 +1,79 @@
+ECO revision
+============
+
+The ECO revision is the frozen base with two functional changes: ECO 1 in
+the slice grants a fill its bank after four consecutive denials, and ECO 2
+at the top keeps a sticky over-arrival flag in ``ERROR`` bit 6. The
+interface document describes both in its section "ECO revision". The base
+RTL, testbench and scripts stay as they are, so that make still rebuilds
+the base, and the ECO revision is built beside it.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``slice/bank_arbiter.patch``
+     - ECO 1 in ``rtl/smf_bank_arbiter.sv``
+   * - ``top/over_arrival.patch``
+     - ECO 2 in ``rtl/smf_barriers.sv``, ``rtl/smf_registers.sv``,
+       ``rtl/smf_apb_slave.sv`` and the wiring in ``rtl/smf_top.sv``
+   * - ``tb/testbench.patch``
+     - the bench model's flag, the runs ``eco_arbiter`` and ``eco_flag`` in
+       ``tb/smf_tb_eco.svh``, and the STATUS check that fills no longer
+       hold
+   * - ``eco.mk``
+     - the make targets below, included by the Makefile
+
+Each patch is a unified diff against the committed files, for ``patch
+-p1`` in a copy. ``flow/slice/eco.tcl`` and ``flow/top/eco.tcl`` are the
+layout stages, ``flow/eco_edits.tcl`` holds their shared steps,
+``scripts/eco_patch.py`` finds the patch of a routed netlist and
+``scripts/eco_cells.py`` counts the changed cells. The sign-off
+configurations are ``signoff/smf_slice-eco.toml`` and
+``signoff/smf_top-eco.toml``.
+
+Building
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make eco-bench``
+     - the patched copy and eleven bench runs on it, the two ECO runs
+       included; ``ECO_SLICE_NETLIST`` or ``ECO_TOP_NETLIST`` puts a level's
+       netlist in place of its RTL
+   * - ``make eco-bench-cases``
+     - the ECO runs on six broken copies, each of which must fail
+   * - ``make eco-model``
+     - the reference model's self-test of the ECO revision
+   * - ``make eco-slice-layout``, ``make eco-top-layout``
+     - synthesis of the patched RTL, the patch and the layout stage on a
+       copy of the routed base
+   * - ``make eco-slice-cells``, ``make eco-top-cells``
+     - the changed cells against the 1% limit
+   * - ``make eco-slice-equiv``, ``make eco-top-equiv``
+     - equivalence of the ECO netlist to the patched RTL
+   * - ``make eco``
+     - all of the above but the cases and the model
+
+Two variables choose the base. ``ECO_BASE`` is the build folder that holds
+the routed base (``smf_slice/6_final.*`` and ``smf_top/6_final.*``), the
+build folder itself by default. ``ECO_BASE_COMMIT`` is the commit whose
+``rtl/``, ``tb/`` and ``designs/`` the patches are applied to, the last one
+by default. Both must describe the same base. The sign-off runs take the
+ECO build folder and the base's as ``-D eco=...`` and ``-D base=...``; their
+defaults are ``build/eco`` and ``build``.
+
+When the base changes
+---------------------
+
+The patches are rewritten against the new commit, and everything is built
+again from it. The ``[frozen]`` tables list the cells that each patch
+removes by name, which the new patch prints in
+``build/eco/LEVEL/changed_cells.txt``, so they are copied from there.
