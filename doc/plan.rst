@@ -925,8 +925,12 @@ M6 capacity and the edge bands*).
 The budget script (``make top-m6-budget``) counts the nets that cross each
 cut in the placed top, and the drops that the grid as built puts on M6. The
 grid drops into the slices only under its five M8 rows (see
-`Power grid as built`_), which block 70 tracks per cut instead of 96, so
-2,791 tracks are usable at 0.10. The flow assigns no tracks to the bus, but
+`Power grid as built`_). Each drop stack lands an M6 pad 0.132 um tall,
+which with its spacing blocks 3 or 4 tracks, so the 20 drop straps block 70
+tracks per cut instead of 96, and 2,791 tracks are usable at 0.10. The
+stacks in the channels land pads 0.522 um tall, within the 1 um band that
+the slices keep free of pins at each drop strap, so they block no track on
+which a bus bit crosses a channel. The flow assigns no tracks to the bus, but
 each bus bit enters and leaves the slices at one height, and gets one
 repeater in every channel that it crosses, at that height, placed on a free
 site of the channel and locked there (``flow/top/crossbar_repeaters.tcl``).
@@ -1058,17 +1062,21 @@ Liberty views on the workload's activity, 35.6 mW for the eight, and adds
 the specification's 6 and 2 mW per macro, 32 mW, on top. With the
 specification's figures alone a slice takes 39.3 mW. The cells take
 7.3 mW, against 17.9 mW estimated, because the clock part came out at a tenth
-of its estimate. The top's power has not been analysed.
+of its estimate. Sign-off counts 678 mW for the routed top at commit
+``4406641``, 605 mW in the eight slices at 75.6 mW each and 73.6 mW in the
+top's own cells.
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
 The specification allows a 3% static drop per rail. The drops of the two
 levels add, so the limit is split as 0.5% inside the slice and 2.5% at the
-top, 3.5 mV and 17.5 mV at 0.7 V. The slice's share runs from its M5 supply
-pins to its cells and macro pins. Its sign-off check feeds those pins along
-their whole length, so the drop along the pins between the top's drop rows
-falls in the top's share.
+top, 3.5 mV and 17.5 mV at the 0.7 V at which sign-off solves the grid. The
+slice's share runs from the points where the top's stacks land on its M5
+supply pins to its cells and macro pins, and its own check is fed at exactly
+those points. Everything above them is the top's share: the bumps, M9 and
+M8, the stacks, and the grid of the channels, the control strip and the edge
+rows.
 
 .. list-table:: Power grid as planned
    :header-rows: 1
@@ -1099,69 +1107,144 @@ falls in the top's share.
      - M1, M2, M5
      - rails and stripes in the channels, the control strip and the edge rows
 
-The plan fed the top's supplies at bump points on the M9 straps, one VDD and
-one VSS point in every 40 x 40 um of the die, 130 points per net. The
-estimates below take the platform's resistance for M5 (0.46 ohm per square),
-0.4 ohm per square for M8 and M9, and the via resistances of the platform's
-RC settings.
+The plan fed the top at one VDD and one VSS bump in every 40 x 40 um and
+estimated the top's share at 10.6 mV. The first grid was built with half as
+many bumps and a drop row every 40 um, and the first routed top's sign-off
+(commit ``4406641``) read 3.26% on VDD (22.8 mV) and 3.34% on VSS (23.4 mV),
+at a clock buffer in the channel west of ``u_slice2``. The grid below is
+sized from the currents of that layout. The trials named here are the
+sign-off's own solver script, run again on that routed layout with the grid
+rebuilt and each slice at its 75.6 mW (run record *Top power grid: IR drop
+and the stacks' DRC*).
 
-The M8 and M9 straps form a mesh of about 4.5 ohm per square. For a uniformly
-loaded mesh fed at points, the worst drop is about
-J Rs / 2 x (R\ :sup:`2` ln(R / r0) - R\ :sup:`2` / 2), where R is the radius of a
-circle as large as the area that one point feeds and r0 the radius over which
-a point spreads its current. With J = 2.98 uA/um2, R = 22.6 um (1,600 um2)
-and r0 = 2 um, that is 6.6 mV. A checkerboard of the two nets at a 40 um pitch
-would double the area per point and give 15.5 mV, which leaves no room for the
-rest of the top's share.
+Current
+^^^^^^^
 
-.. list-table:: Worst static drop at 0.7 V (estimate)
+Sign-off counts 678 mW on the routed top, 969 mA per rail. Each slice counts
+with the 75.6 mW of its own power check, 108 mA, which carries its macros'
+power twice over (see `Power`_). The top's own cells draw 73.6 mW, and of
+their 105 mA per rail each channel between two slices takes 9 to 16 mA. The
+most goes to the channel west of ``u_slice2``, which holds ``u_barriers``
+beside its tap.
+
+The solver hangs a macro's whole current on one node of each of its supply
+pins, at the macro's centre height. For a slice that is 101.52 um above its
+south edge, between the VSS and VDD straps of the middle drop row, so in this
+reading the middle M8 row feeds nearly the whole feeder: 648 of the 969 mA
+per rail pass through its stacks (trial T0). The slice itself spreads its
+current over all five drop rows, which its own check covers. The top's grid
+is sized for the sign-off's reading, which is the harder case for the middle
+row and its stacks.
+
+Where the drop builds
+^^^^^^^^^^^^^^^^^^^^^
+
+Each share below is the fall in the worst drop when the solver runs again
+with that part's resistance set to nearly zero, so the shares add up only
+roughly. The slice node is the point at which the solver reads a slice's
+drop.
+
+.. list-table:: Worst VDD drop by part, at 678 mW (mV)
    :header-rows: 1
 
-   * - Path
-     - Planned grid (mV)
-     - Grid as built (mV)
-   * - M8 and M9 mesh from the bump points
-     - 6.6
-     - 15.5
-   * - stack into a slice, planned 0.34 mA through 1.76 ohm
-     - 0.6
-     - not estimated
-   * - slice M5 pin between two drop rows, over a bank
-     - 3.4
-     - 8.4
-   * - top share, 17.5 mV
-     - 10.6 (1.5%)
-     - above 23.9 (3.4%)
-   * - inside the slice, rails and vias to the cells and macro pins
-     - under 0.5 (0.07%)
-     - 3.13 (0.447%) measured
+   * - Part
+     - First grid, channel west of ``u_slice2``
+     - First grid, slice node
+     - Grid as built, slice node
+     - Grid as built, channel west of ``u_slice2``
+   * - bumps, M9 and M8
+     - 10.1
+     - 13.4
+     - 6.1
+     - 3.5
+   * - stacks from M8 to M5
+     - 2.1
+     - 3.8
+     - 3.2
+     - 0.8
+   * - M5 and below
+     - 10.6
+     - 2.5
+     - 3.1
+     - 6.3
+   * - worst drop
+     - 22.8
+     - 19.7
+     - 12.4
+     - 10.6
 
-A slice's 71 mA was to be spread over 208 stacks per net (8 drop rows of 26).
-The drop along the slice's M5 pins is highest over the banks, whose current
-density is about twice the slice's average. It grows with the square of the
-drop-row spacing, and with the banks along the north edge the last drop row
-must lie within about 13 um of that edge. With fewer drop rows or narrower
-stripes this part alone would use up the top's share.
+Two parts dominated: the channels' M5 stripes and the mesh under the middle
+row.
 
-The slice's IR sign-off at commit ``aa1f144`` gives 0.447% on VSS (3.13 mV)
-and 0.255% on VDD (1.79 mV), against 0.5%, with the worst point at the
-macros' clock buffer near ``u_stage_b``. It uses the 74.9 mW of the power
-check, so it carries the macros' power twice over, and it rests on their
-stated power, so it is an estimate. The drop inside the slice came out more
-than six times the estimate and leaves 0.05 points of margin.
+Sizing
+^^^^^^
+
+*Channels.* A channel's cells take their current from its M5 stripes, five
+per rail, which M8 feeds only at the drop straps, so a rail's stripes run
+33 um between the straps of two neighbouring rows. With the current spread
+evenly over the channel's height, the drop midway between two straps is
+λ L\ :sup:`2` R' / 8, where λ is the current per um of height, L the distance
+between straps and R' the resistance per um of one rail's stripes. For the
+channel west of ``u_slice2`` (16.4 mA, λ = 0.081 mA/um) with L = 33 um and
+R' = 0.463 / (5 w) ohm/um, that is 8.5 mV at the first grid's w = 0.12 um
+and 3.3 mV at 0.312 um. No stack can be added between the drop rows, since
+its M6 pad would block tracks of the crossbar where it crosses the channel,
+so the stripes are widened instead. With the new bumps, stripes of 0.12,
+0.216 and 0.312 um gave 17.9, 11.4 and 10.6 mV in that channel (trials T7,
+T8 and T9). At 0.312 um every channel stays about 2 mV under the slice
+nodes, and a pair of stripes with its spacing takes 0.84 um of every 2.16 um
+of the channel's M5.
+
+*Mesh.* M8 cannot be made stronger. 2 um is the widest M8 that the deck
+allows (M8.W.5), and the straps can only lie where the slices keep their
+pins clear, at the 20 drop straps, so each rail has two 2 um straps a row,
+0.1 ohm per um. Along the middle row the slices draw λ = 0.68 mA per um
+(648 mA over their 950 um), and a row fed at points L apart drops
+λ R L\ :sup:`2` / 8 between them. In the first grid the middle row had its
+own VDD bumps every 80 um and M9 straps from the bumps of the rows above and
+below midway between them. That is L = 40 um and 13.6 mV, against the
+13.4 mV measured. A bump column every 20 um halves L and gives 3.4 mV. The
+measured share fell to 6.1 mV, since half of the feed points still reach the
+row over 40 um of M9. M9 pairs every 10 um instead of 20 um took only
+1.9 mV off (trial T2), because M9 carries the current along the columns and
+not along the row.
+
+*Bumps.* The bumps keep the checkerboard and its 40 um rows, which lie on
+the drop rows, and take a 12 um pad, which leaves 8 um between pads at the
+20 um pitch. Sign-off feeds each bump at three points of its M9 strap, at
+the pad's centre and a third of the pad to either side. Pads of 16, 12 and
+10 um gave 12.3, 12.4 and 14.2 mV (trials T3, T4 and T5), because the outer
+points of a 10 um pad fall between the M8 straps.
+
+*Stacks.* The drops into the slices keep two rows of five cuts per via
+level, 2.8 ohm a stack with 11.8 ohm a V5 cut and 8.2 ohm a V6 or V7 cut.
+They take 3.2 mV at the slice node, where the straps beside the node carry
+most of a slice's current. Four rows of cuts would take 1.5 mV off (trial
+T6) and block about 50 more M6 tracks per cut over the slices, which the
+margin does not need. The stacks in the channels, the control strip and the
+edge rows have at most seven rows of cuts, four columns on a 0.312 um
+stripe, 1.0 ohm, and carry at most 0.7 mA.
+
+With these sizes the sign-off of the rebuilt top gives 1.77% on VDD
+(12.4 mV at ``u_slice6``) and 1.74% on VSS (12.2 mV at ``u_slice5``) against
+its 2.5%. The slice's own check at the same drop points gives 0.393% on VSS
+(2.75 mV) and 0.388% on VDD, so the two levels add to at most 2.17% against
+3%.
 
 Power grid as built
 ~~~~~~~~~~~~~~~~~~~
 
 The slice's M5 stripes differ from the plan. Each net has a stripe
-0.408 um wide every 2.16 um, the other net halfway between, because the
+0.408 um wide every 2.208 um, the other net halfway between, because the
 top feeds them only at its drop straps. The slice's IR sign-off therefore
 places its sources where the top's stacks land, at 1,030 points where the
-20 drop straps cross the stripes. With the planned pitch of 4.32 um (at
-0.312 um, the legal M5 width nearest the planned 0.288 um) the drop was
-0.75%, with the worst points at the staging macros, which draw about
-11 mA each between two straps. With the stripes as built it is 0.393%
-(2.75 mV) against the slice's 0.5%. The top's grid differs from the plan:
+20 drop straps cross the stripes. ``scripts/slice_ir_sources.py`` writes
+them from the drop straps in the slice's ``config.mk`` and, given the top's
+``geometry.tcl``, stops if the top's M8 straps are not those straps. With
+the planned pitch of 4.32 um (at 0.312 um, the legal M5 width nearest the
+planned 0.288 um) the drop was 0.75%, with the worst points at the staging
+macros, which draw about 11 mA each between two straps. With the stripes as
+built it is 0.393% (2.75 mV) against the slice's 0.5%.
 
 .. list-table:: Top power grid as built
    :header-rows: 1
@@ -1169,29 +1252,61 @@ places its sources where the top's stacks land, at 1,030 points where the
    * - Layer
      - Shape
    * - bumps
-     - a checkerboard of VDD and VSS on a 40 um pitch, 27 columns by 5 rows,
-       68 VDD and 67 VSS points, each feeding its M9 strap at three points
+     - a checkerboard of VDD and VSS, 53 columns 20 um apart from
+       x = 10.064 um and 5 rows 40 um apart from y = 25.84 um, VDD at the
+       lower-left bump, 133 VDD and 132 VSS bumps with 12 um pads, each
+       feeding its M9 strap at three points
    * - M9
-     - a VDD and a VSS strap 2.0 um wide every 20 um, with a pair centred
-       under each bump column
+     - a VDD and a VSS strap 2.0 um wide, 3 um apart, centred under each
+       bump column
    * - M8
-     - under each of the five bump rows, two pairs of straps 2.0 um wide at
-       1.5 um spacing, and a pair 0.6 um wide in each band of edge rows
+     - under each bump row, two pairs of straps 2.0 um wide at 1.5 um
+       spacing, which are the drop straps, and a pair 0.6 um wide in each
+       band of edge rows
    * - M5 to M8 into the slices
-     - stacks only where an M8 row crosses a slice stripe, with at most two
-       rows of cuts, so that each blocks few M6 tracks
+     - stacks where a drop strap crosses a slice stripe, two rows of five
+       cuts per via level, with an M6 pad 0.132 um tall
+   * - M5 to M8 elsewhere
+     - stacks where an M8 strap crosses a stripe of the channels, the
+       control strip or the edge rows, at most seven rows of cuts, with an
+       M6 pad 0.522 um tall
+   * - M2 to M5
+     - stacks at every rail of the stripe's net, at most three cut columns
    * - M1, M2, M5
-     - rails, and M5 stripes 0.12 um wide at a 2.16 um pitch, in the
-       channels, the control strip and the edge rows
+     - rails, and M5 stripes 0.312 um wide with a VDD and VSS pair every
+       2.16 um, in the channels, the control strip and the edge rows
 
-The drop rows into the slices are therefore the five M8 rows, 40 um apart,
-and the last one ends about 15 um below the slices' north edge. On the
-plan's own estimates, the checkerboard gives 15.5 mV in the mesh and the
-40 um spacing about 8.4 mV along the slices' M5 pins, 3.4 mV scaled by
-(40 / 25.38)\ :sup:`2`, with the mesh resistance of the plan. Together they
-exceed the top's 17.5 mV share before the stacks are counted. The top's IR
-drop has not been analysed, so this is the first figure its sign-off must
-settle.
+The first grid's stacks from the channels' 0.12 um stripes to the 2 um
+straps had 25 rows of V5 and V6 cuts and 26 of V7 cuts. Their M6 pads stood
+1.926 um tall, against the 0.64 um that M6 allows across its direction
+(M6.W.2), and the last V7 cuts of each stack lay beyond the M7 of the V6
+array (V7.M7.EN.1). With seven rows in every array the M6 pad is 0.522 um
+tall and the V6 and V7 arrays are the same length. The 0.312 um stripes
+would take up to eight V2 cuts per rail crossing, so the M2-to-M5 stacks are
+held to three columns, which keeps their M3 and M4 pads about as small as
+under the first grid's stripes.
+
+.. list-table:: Top grid, first routed top and as built
+   :header-rows: 1
+
+   * - Figure
+     - First grid (``4406641``)
+     - Grid as built
+   * - static drop, VDD
+     - 3.26% (22.8 mV, channel west of ``u_slice2``)
+     - 1.77% (12.4 mV, ``u_slice6``)
+   * - static drop, VSS
+     - 3.34% (23.4 mV, channel west of ``u_slice2``)
+     - 1.74% (12.2 mV, ``u_slice5``)
+   * - slice's drop at the top's drop points
+     - 0.393%
+     - 0.393%
+   * - bumps
+     - 135
+     - 265
+   * - M6 tracks blocked per cut over a slice
+     - 70
+     - 70
 
 Timing budgets
 --------------

@@ -105,7 +105,8 @@ load_ff = 5.0
 # straps, so the slice's M5 stripes are fed at those points and nowhere
 # else, and the current runs along M5 between them. The points are written
 # by scripts/slice_ir_sources.py from the drop straps in flow/slice/config.mk
-# and the stripes of the routed slice.
+# and the stripes of the routed slice, and checked against the top's M8
+# straps with its --geometry option.
 [power]
 mode = "func"
 sources.VDD = [
