@@ -5,9 +5,10 @@ EQUIV_WALL ?= 1800
 # Check one netlist
 # Arguments: top, work folder, RTL files, netlist, synthesis stages, clocks,
 # held inputs (name: value, comma separated), outputs to drop from the
-# reference, Liberty files, and optionally one more job line (key: value),
-# such as control_rule: off for a design with several clocks, whose
-# crossings are then left unchecked. The checker refuses a folder reached
+# reference, Liberty files, and optionally more job lines (key: value, with
+# semicolons between lines), such as control_rule: off for a design with
+# several clocks, whose crossings are then left unchecked. Pass them in a
+# variable where a line holds a comma. The checker refuses a folder reached
 # through a symbolic link and inputs in its working folder, so it runs in the
 # real folder with its inputs one below. Only its exit code 0 passes.
 define equiv_run
@@ -23,7 +24,7 @@ define equiv_run
 	sed -e "s|@TOP@|$(1)|" -e "s|@LIBERTY@|$${libs%, }|" -e "s|@CLOCKS@|$${clocks%, }|" \
 	  -e "s|@CONSTANTS@|$(7)|" -e "s|@WALL@|$(EQUIV_WALL)|" -e "s|@THREADS@|$(THREADS)|" \
 	  $(PROJECT)/tools/equiv_job.yaml > $(2)/job.yaml
-	$(if $(10),echo '$(strip $(10))' >> $(2)/job.yaml)
+	$(if $(10),echo '$(strip $(10))' | tr ';' '\n' | sed 's/^ *//' >> $(2)/job.yaml)
 	@echo "equivalence of $(notdir $(4)) to the RTL of $(1)"
 	cd $$(realpath $(2)) && status=0 && { $(PIN) $(EQUIV) job.yaml > run.log 2>&1 || status=$$?; } && \
 	  { grep -h -E 'Verdict|\[error\]' run.log || tail -5 run.log; } && exit $$status
