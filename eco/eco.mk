@@ -257,3 +257,20 @@ eco-top-equiv: $(ECO_TOP)/6_final.gds
 # Both levels
 .PHONY: eco
 eco: eco-bench eco-slice-cells eco-slice-equiv eco-top-cells eco-top-equiv
+
+# Whole sign-off of both ECO levels, the slice first, since the top's run
+# needs the slice's to have passed on the same GDS
+ECO_SIGNOFF_OUT := $(ECO)/signoff
+.PHONY: eco-signoff
+eco-signoff:
+	$(MAKE) --no-print-directory eco-slice-views eco-top-layout
+	rm -rf $(ECO_SIGNOFF_OUT)
+	mkdir -p $(ECO_SIGNOFF_OUT)
+	@for design in smf_slice-eco smf_top-eco; do \
+	  echo "sign-off of $$design"; \
+	  $(SIGNOFF) run signoff/$$design.toml -D eco=$(ECO) -D base=$(ECO_BASE) \
+	    $$([ $$design = smf_top-eco ] && echo -D slice_views=$(ECO_SLICE_VIEWS)) \
+	    --out $(ECO_SIGNOFF_OUT)/$$design > $(ECO_SIGNOFF_OUT)/$$design.log 2>&1 || true; \
+	  verdict=$$(grep -oE '^SIGNOFF [A-Z]+' $(ECO_SIGNOFF_OUT)/$$design.log | tail -1); \
+	  echo "  $${verdict:-no verdict}: see $(ECO_SIGNOFF_OUT)/$$design.log"; \
+	done

@@ -57,12 +57,13 @@ model = ["models/fakeram_256x128.v"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
-# Hardened slice
+# Hardened slice, its ECO revision with the report of its own sign-off
 [[macro]]
 name = "smf_slice"
 lef = "$slice_views/smf_slice.lef"
 gds = "$slice_views/smf_slice.gds"
 lib = { slow = "$slice_views/smf_slice_slow.lib", typical = "$slice_views/smf_slice_typical.lib", fast = "$slice_views/smf_slice_fast.lib" }
+report = "$eco/signoff/smf_slice-eco/report.json"
 
 # Scan
 [[inserted]]
