@@ -1,14 +1,15 @@
 # Sign-off and the project's own checks
 
 CHECKS := $(BUILD)/checks
+comma := ,
 SIGNOFF_OUT := $(BUILD)/signoff
 TOP_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/smf_top.json"))["files"]))')
 STD_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
-.PHONY: signoff checks-cases bench-cases scan-shift scan-shift-slice scan-shift-top scan-shift-case xcheck xcheck-case \
-  flat-timing flat-timing-case clock-skew clock-skew-case slvt-share slvt-share-case strip-utilization \
-  strip-utilization-case
+.PHONY: signoff checks-cases bench-cases bench-ready-case scan-shift scan-shift-slice scan-shift-top scan-shift-case \
+  xcheck xcheck-case xcheck-ready-case flat-timing flat-timing-case clock-skew clock-skew-case slvt-share \
+  slvt-share-case strip-utilization strip-utilization-case
 
 # Bad inputs
 # Each case hands a check a broken input, which it must fail with the reason
@@ -21,8 +22,8 @@ define expect_failure
 	@echo "1 passed, 0 failed"
 endef
 
-checks-cases: bench-cases scan-shift-case xcheck-case flat-timing-case clock-skew-case slvt-share-case \
-  strip-utilization-case
+checks-cases: bench-cases bench-ready-case scan-shift-case xcheck-case xcheck-ready-case flat-timing-case \
+  clock-skew-case slvt-share-case strip-utilization-case
 
 $(CHECKS):
 	mkdir -p $@
@@ -51,6 +52,25 @@ bench-cases: | $(CHECKS)
 	$(call bench_failure,ready,credit_release,engine: credit on A returned in a cycle where opa_ready is 0)
 	$(call bench_failure,no_contention,transpose_change,A change: no bank contention at the mode change of A)
 	@echo "7 passed, 0 failed"
+
+# Bench bad inputs in the RTL
+# A sed script in tests/cases bends a copy of the RTL, which the bench builds
+# in a folder of its own. Each run named must fail first with the message
+# given. Arguments: case, runs, message.
+define bench_rtl_failure
+	@echo "case $(1).sed: the $(2) runs must fail on '$(3)'"
+	@if BUILD=$(CHECKS)/bench_$(1) BENCH_CPUS=$(CPUS) FLOW_HOME=$(FLOW_HOME) MUTATE=tests/cases/$(1).sed \
+	    tb/run_bench.sh $(2) > $(CHECKS)/case_$(1).log 2>&1; then echo "  it passed: see $(CHECKS)/case_$(1).log"; exit 1; fi
+	@for run in $(2); do \
+	  first=$$(grep -m1 '^BENCH FAIL [0-9]' $(CHECKS)/bench_$(1)/$$run.log 2>/dev/null || true); \
+	  echo "  $$run: $${first:-no failure}"; \
+	  echo "$$first" | grep -qF '$(3)' || { echo "  the first failure is not '$(3)': see $(CHECKS)/case_$(1).log"; exit 1; }; \
+	done
+endef
+
+bench-ready-case: | $(CHECKS)
+	$(call bench_rtl_failure,ready_late,credit_release reset_core,opb_ready 0 from R0 on)
+	@echo "1 passed, 0 failed"
 
 # Cell models for gate-level runs, derived from the kit's at run time
 CHECK_CELLS := $(CHECKS)/cells/asap7_cells.v
@@ -91,14 +111,22 @@ xcheck: $(CHECK_CELLS)
 	  --optional-view synthesized $(TOP)/synth/smf_top.v $(SLICE)/synth/smf_slice.v \
 	  --optional-view final $(TOP)/6_final.v $(SLICE)/6_final.v
 
+# Each case runs on a copy of the RTL bent by its sed script. Arguments: case,
+# reason.
+define xcheck_failure
+	rm -rf $(CHECKS)/$(1)
+	mkdir -p $(CHECKS)/$(1)/rtl
+	cp rtl/*.sv $(CHECKS)/$(1)/rtl/
+	sed -i -f tests/cases/$(1).sed $(CHECKS)/$(1)/rtl/*.sv
+	! diff -rq rtl $(CHECKS)/$(1)/rtl > /dev/null
+	$(call expect_failure,$(1),$(XCHECK) --out $(CHECKS)/$(1) --view rtl $(addprefix $(CHECKS)/$(1)/,$(TOP_RTL)),$(2))
+endef
+
 xcheck-case: $(CHECK_CELLS) | $(CHECKS)
-	rm -rf $(CHECKS)/xcheck_case
-	mkdir -p $(CHECKS)/xcheck_case/rtl
-	cp rtl/*.sv $(CHECKS)/xcheck_case/rtl/
-	sed -i -f tests/cases/xcheck_fill_reset.sed $(CHECKS)/xcheck_case/rtl/*.sv
-	! diff -rq rtl $(CHECKS)/xcheck_case/rtl > /dev/null
-	$(call expect_failure,xcheck_fill_reset,$(XCHECK) --out $(CHECKS)/xcheck_case \
-	  --view rtl $(addprefix $(CHECKS)/xcheck_case/,$(TOP_RTL)),fill_ready)
+	$(call xcheck_failure,xcheck_fill_reset,fill_ready)
+
+xcheck-ready-case: $(CHECK_CELLS) | $(CHECKS)
+	$(call xcheck_failure,xcheck_ready_unknown,opa_ready$(comma) opb_ready)
 
 # Flat timing and clock skew across the levels
 # Both read sign-off's netlist and parasitics of each level, so they follow

@@ -104,12 +104,12 @@ The testbench ``tb/smf_xcheck_tb.sv`` starts the top's RTL with every register
 unknown, runs both clocks at their functional periods and holds both resets
 for 120 ns. It then releases ``core_rst_n``, and ``apb_rst_n`` 5 ns later,
 and from the first cycle out of reset (R0 in :doc:`interface`) checks in
-every cycle that ``fill_ready``, ``desc_ready``, ``opa_valid``, ``opa_last``,
-``opb_valid``, ``opb_last`` and ``bar_phase`` are neither X nor Z. It checks
-``apb_ready`` and ``apb_slverr`` from the first APB cycle out of both resets,
-and reads ``STATUS`` once, which must complete. The same testbench runs on the
-synthesized netlists and on the final ones where they exist, and the check
-says which were not run.
+every cycle that ``fill_ready``, ``desc_ready``, ``opa_ready``, ``opb_ready``,
+``opa_valid``, ``opa_last``, ``opb_valid``, ``opb_last`` and ``bar_phase`` are
+neither X nor Z. It checks ``apb_ready`` and ``apb_slverr`` from the first APB
+cycle out of both resets, and reads ``STATUS`` once, which must complete. The
+same testbench runs on the synthesized netlists and on the final ones where
+they exist, and the check says which were not run.
 
 The reset length matters. The reset event handshake of the register crossing
 runs through synchronizers without reset on both sides, and becomes known
@@ -188,6 +188,11 @@ fails for the stated reason.
      - ``xcheck_fill_reset.sed`` takes the fill port's count of fills in
        flight out of reset in a copy of the RTL
      - ``fill_ready`` unknown from R0 + 1 to the end of the run
+   * - ``xcheck-ready-case``
+     - ``xcheck_ready_unknown.sed`` makes the operand ports' ready registers
+       also follow the head entry of the tile queue, which has no reset, in a
+       copy of the RTL
+     - ``opa_ready`` and ``opb_ready`` unknown from R0 to the end of the run
    * - ``flat-timing-case``
      - the slice's parasitics given as the top's
      - the parasitics are of ``smf_slice``, not ``smf_top``
@@ -204,11 +209,14 @@ fails for the stated reason.
 
 The testbench is one of sign-off's checks, but its bad inputs are the
 project's own. ``make bench-cases``, which ``make checks-cases`` also runs,
-builds the bench once in ``build/checks/bench_case`` and runs each case
-below, a ``+break`` plusarg that bends the bench's own stimulus. A case passes
-only when its run's first failure carries the message given. The first five
-break one producer rule of the descriptor port each (:doc:`interface`), and
-the testbench's own document describes every case under Bad inputs.
+builds the bench once in ``build/checks/bench_case`` and runs each
+``+break`` case below, a plusarg that bends the bench's own stimulus.
+``make bench-ready-case`` builds the bench in ``build/checks/bench_ready_late``
+on a copy of the RTL bent by ``ready_late.sed``, which loads both operand
+ready registers from the ports' registered reset. A case passes only when the
+first failure of each run carries the message given. The first five break
+one producer rule of the descriptor port each (:doc:`interface`), and the
+testbench's own document describes every case under Bad inputs.
 
 .. list-table::
    :header-rows: 1
@@ -242,6 +250,9 @@ the testbench's own document describes every case under Bad inputs.
    * - ``+break=no_contention``
      - ``transpose_change``
      - ``A change: no bank contention at the mode change of A``
+   * - ``ready_late.sed``
+     - ``credit_release``, ``reset_core``
+     - ``opa_ready 0, opb_ready 0 from R0 on``
 
 Results on the current build
 ----------------------------

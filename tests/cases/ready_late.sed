@@ -1,3 +1,2 @@
-# Drop opa_ready only at the clock edge after core_rst_n falls, and opb_ready while B delivers
-s/assign opa_ready = core_port_enable;/assign opa_ready = core_reset_n;/
-s/assign opb_ready = core_port_enable;/assign opb_ready = core_port_enable \& !opb_valid;/
+# Load the operand ports' ready from the registered reset, so that it falls one edge late and is low in R0
+s/out_ready <= sync_n;/out_ready <= rst_n;/

@@ -1,2 +1,2 @@
-# RTL whose opa_ready also follows the head entry of the tile queue, which has no reset
-s/assign opa_ready = core_port_enable;/assign opa_ready = core_port_enable \& head_released;/
+# RTL whose operand ports' ready also follows the head entry of the tile queue, which has no reset
+s/out_ready <= sync_n;/out_ready <= sync_n \&\& tile_last != 6'd0;/
