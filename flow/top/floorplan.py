@@ -52,10 +52,10 @@ DROP_CUT_ROWS = 2
 
 # Via stacks of the channels and edge bands
 # Seven cut rows give a 0.522 um M6 pad under a 2 um M8 strap, within the
-# 0.64 um that M6 allows. Three cut columns keep the M3 and M4 pads of the
-# M2-to-M5 stacks as narrow as they were under 0.12 um stripes.
+# 0.64 um that M6 allows. Two cut columns keep the M2-to-M5 stacks small
+# and their via names apart from the slice's (see pdn.tcl).
 STACK_CUT_ROWS = 7
-RAIL_CUT_COLUMNS = 3
+RAIL_CUT_COLUMNS = 2
 
 # Global-route adjustment of M6
 M6_ADJUSTMENT = 0.10

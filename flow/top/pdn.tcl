@@ -35,13 +35,18 @@ add_pdn_stripe -grid top -layer M9 -starts_with POWER -width [dict get $m9 width
     -offset [expr {[dict get $m9 offset] - $core_x0}] -extend_to_boundary
 
 # Vias of the core grid
+# The GDS merge joins cells of one name, and pdngen names a via by its cut
+# array alone. With three columns the rail stacks took the name of the
+# slice's M4-to-M5 vias (VIA45_1_3_58_58), and each took the other's shapes.
+# Check the slice's DEF before changing the column limit.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5} -max_columns $::floorplan(rail_cut_columns)
+
 # The cut pitches keep V6 and V8 at the spacing that the DRC deck asks for,
 # which pdngen's own via arrays break. Without a row limit a stack under a
 # 2 um M8 strap lands an M6 pad as tall as the strap, over the 0.64 um that
 # M6 allows, and V6 and V7 arrays a row apart in length, which leaves the
 # last V7 cuts short of their M7 enclosure.
-add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M5} -max_columns $::floorplan(rail_cut_columns)
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows $::floorplan(stack_cut_rows)
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
