@@ -1271,7 +1271,7 @@ built it is 0.393% (2.75 mV) against the slice's 0.5%.
        control strip or the edge rows, at most seven rows of cuts, with an
        M6 pad 0.522 um tall
    * - M2 to M5
-     - stacks at every rail of the stripe's net, at most three cut columns
+     - stacks at every rail of the stripe's net, at most two cut columns
    * - M1, M2, M5
      - rails, and M5 stripes 0.312 um wide with a VDD and VSS pair every
        2.16 um, in the channels, the control strip and the edge rows
@@ -1283,8 +1283,9 @@ straps had 25 rows of V5 and V6 cuts and 26 of V7 cuts. Their M6 pads stood
 array (V7.M7.EN.1). With seven rows in every array the M6 pad is 0.522 um
 tall and the V6 and V7 arrays are the same length. The 0.312 um stripes
 would take up to eight V2 cuts per rail crossing, so the M2-to-M5 stacks are
-held to three columns, which keeps their M3 and M4 pads about as small as
-under the first grid's stripes.
+held to two columns. pdngen names a via by its cut array, and the GDS merge
+joins cells of one name, so with three columns the top's rail vias took the
+name of the slice's M4-to-M5 vias, and each took the other's shapes.
 
 .. list-table:: Top grid, first routed top and as built
    :header-rows: 1
