@@ -29,3 +29,24 @@ define equiv_run
 	cd $$(realpath $(2)) && status=0 && { $(PIN) $(EQUIV) job.yaml > run.log 2>&1 || status=$$?; } && \
 	  { grep -h -E 'Verdict|\[error\]' run.log || tail -5 run.log; } && exit $$status
 endef
+
+# Check one netlist against another, register by register
+# Arguments: top, work folder, golden netlist, candidate netlist, clocks,
+# held inputs, Liberty files, and more job lines as for equiv_run. Both
+# netlists must have the same ports and register names, as a layout has
+# those of its synthesis.
+define equiv_pair
+	$(call need,EQUIV_EXE,the equivalence check)
+	rm -rf $(2)
+	mkdir -p $(2)/in
+	cp $(3) $(2)/in/golden.v
+	cp $(4) $(2)/in/netlist.v
+	libs=$$(printf "'%s', " $(7)); clocks=$$(printf "'%s', " $(5)); \
+	sed -e "s|@TOP@|$(1)|" -e "s|@LIBERTY@|$${libs%, }|" -e "s|@CLOCKS@|$${clocks%, }|" \
+	  -e "s|@CONSTANTS@|$(6)|" -e "s|@WALL@|$(EQUIV_WALL)|" -e "s|@THREADS@|$(THREADS)|" \
+	  $(PROJECT)/tools/equiv_pair_job.yaml > $(2)/job.yaml
+	$(if $(8),echo '$(strip $(8))' | tr ';' '\n' | sed 's/^ *//' >> $(2)/job.yaml)
+	@echo "equivalence of $(notdir $(4)) to $(notdir $(3))"
+	cd $$(realpath $(2)) && status=0 && { $(PIN) $(EQUIV) job.yaml > run.log 2>&1 || status=$$?; } && \
+	  { grep -h -E 'Verdict|\[error\]' run.log || tail -5 run.log; } && exit $$status
+endef
