@@ -17,6 +17,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "after_global_place: $released port buffers free for repair"
 
+source $::env(FLOW_TOP_DIR)/source_bits.tcl
 source $::env(FLOW_TOP_DIR)/scan_stitch.tcl
-source $::env(FLOW_TOP_DIR)/crossbar_repeaters.tcl
+source $::env(FLOW_TOP_DIR)/channel_chains.tcl
 source $::env(FLOW_TOP_DIR)/join_regions.tcl

@@ -78,12 +78,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_PATH = $(PROJECT_DIR)/constraints/smf_top.sdc
 export HOLD_SLACK_MARGIN = 5
 
-# Build the tree without looking at the data paths. The timing-aware tree
-# put the slice clock pins at 610 to 645 ps and the taps only about 205 ps
-# after them, the early end of the slices' insertion, and left 8.7 ns of
-# setup TNS that repair did not take on. The plain tree puts the slice pins
-# at 466 to 494 ps and left 0.3 ns.
+# Build the leaves without looking at the data paths. The stock tree along
+# the whole strip grew 351 buffers in 29 levels, so the trunk to one tap a
+# channel is built by cts_pre.tcl, which adds the tap nets to these
+# arguments. The timing-aware tree put the slice clock pins 205 ps before
+# the taps' registers, the early end of the slices' insertion.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_timing
+export CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
+export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+# Mean arrival at the slice's registers behind its clock pin, SS
+export SLICE_INSERTION = 255
 
 # Final
 # The slices' GDS is merged in. Their SRAMs have no layout of their own.

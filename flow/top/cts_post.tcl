@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_PATH)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source $::env(FLOW_TOP_DIR)/clock_balance.tcl
 report_clock_skew
 
 # Repair setup and hold, then legalize

@@ -20,6 +20,10 @@ SLICE_COUNT = 8
 CONTROL_WIDTH = 20.0
 TAP_WIDTH = 3.24
 COMMAND_WIDTH = 2.16
+COMMAND_HEIGHT = 30.0
+SOURCE_WIDTH = 2.7
+SIX_SOURCE_WIDTH = 4.32
+REPEATER_GAP = 0.9
 PORT_ROWS = 6
 CHANNEL_WIDTH = 12.0
 EAST_WIDTH = 6.0
@@ -125,19 +129,50 @@ def derive(slice_width, slice_height):
         taps.append((x1 - TAP_WIDTH, slice_y0, x1, slice_top))
     geometry['taps'] = taps
 
-    # The step, pop and fill command registers each drive all eight slices.
-    # They are fenced into the free part of a channel, beside the middle
-    # third of the slice's west edge where their pins are, so that the
-    # farthest slice is about half the strip away and not all of it. The fill
-    # command is taken one channel west of the middle, because its input comes
-    # from the fill pins at the west end within the fill port's budget.
-    def command_box(slice_index):
-        x0 = snap_up(slices[slice_index - 1][0] + slice_width + MACRO_HALO_X, SITE_WIDTH)
-        y0 = slice_y0 + snap_down(slice_height / 3, ROW_HEIGHT)
-        y1 = slice_y0 + snap_down(2 * slice_height / 3, ROW_HEIGHT)
-        return (x0, y0, x0 + COMMAND_WIDTH, y1)
-    geometry['broadcast'] = command_box(SLICE_COUNT // 2)
-    geometry['fill_command'] = command_box(SLICE_COUNT // 2 - 1)
+    # Crossbar source registers
+    # The register of u_slice<s> sits in the channel east of it, those of
+    # u_slice6 and u_slice7 in channel 6, and their copies for u_tap7 in
+    # channel 7, each in a column beside the read pins. A column of
+    # SOURCE_WIDTH holds two scan flops a row, and channel 6's three
+    # registers take SIX_SOURCE_WIDTH, three flops a row. Repeaters take the
+    # rest of the channel, from REPEATER_GAP east of the column. Channel 6
+    # needs about 2,400 of them, launching every bus east to u_tap7 and the
+    # buses of sources 5 to 7 west, which four a row just hold.
+    def column(channel, y0, y1, width=SOURCE_WIDTH):
+        x0 = snap_up(slices[channel - 1][0] + slice_width + MACRO_HALO_X, SITE_WIDTH)
+        return (x0, slice_y0 + y0, x0 + width, slice_y0 + y1)
+    middle = SLICE_COUNT // 2
+    sources = []
+    for channel in range(1, SLICE_COUNT):
+        width = SIX_SOURCE_WIDTH if channel == SLICE_COUNT - 2 else SOURCE_WIDTH
+        sources.append((channel, column(channel, 0.0, slice_height, width)))
+    geometry['sources'] = sources
+    geometry['repeater_gap'] = REPEATER_GAP
+
+    # Commands at mid-strip
+    # The step, pop and fill command registers each drive all eight slices,
+    # so they sit where the farthest slice is four hops away, each in a
+    # column east of a source register. The fill port takes the north end
+    # of channel 4, below its pins. The step and pop registers take the
+    # middle of channel 3, one hop nearer the walker and the operand ports in
+    # the control strip, whose adders missed by 190 ps with four hops after
+    # them, with the core reset synchronizer, which feeds every channel's
+    # reset copy.
+    command_height = snap_down(COMMAND_HEIGHT, ROW_HEIGHT)
+    centre = slice_y0 + snap_down(slice_height / 2, ROW_HEIGHT)
+    x0 = sources[middle - 2][1][2]
+    geometry['broadcast'] = (x0, centre - command_height / 2, x0 + COMMAND_WIDTH, centre + command_height / 2)
+    x0 = sources[middle - 1][1][2]
+    top = slice_y0 + snap_down(slice_height, ROW_HEIGHT)
+    geometry['fill_command'] = (x0, top - command_height, x0 + COMMAND_WIDTH, top)
+
+    # Control strip
+    # The control units stay west of u_tap0's fence, beside their pins. Left
+    # free, the placer drew them 400 um east towards the command registers,
+    # and the register crossing and the barrier update missed by 200 ps.
+    geometry['control'] = (core_x0, core_y0, taps[0][0] - MACRO_HALO_X, core_y1)
+    channel_x0 = slices[middle - 1][0] + slice_width
+    geometry['fill_pins'] = (channel_x0 + 1.0, slices[middle][0] - 1.0)
     port_band = PORT_ROWS * ROW_HEIGHT
     geometry['south_rows'] = (first_x, core_y0, last_x1, core_y0 + port_band)
     geometry['north_rows'] = (first_x, core_y1 - port_band, last_x1, core_y1)
@@ -155,13 +190,6 @@ def derive(slice_width, slice_height):
         y += height
     geometry['west_bands'] = bands
 
-    # The top's registered reset gates desc_ready and fill_ready on their way
-    # out, so its register is fenced at the west edge beside core_rst_n,
-    # within about 100 um of both pins.
-    core_band = next(band for band in bands if band[0] == 'core')
-    reset_y = (core_band[1] + core_band[2]) / 2 - core_y0
-    geometry['reset'] = (core_x0, core_y0 + snap_down(reset_y - 9.0, ROW_HEIGHT),
-                         core_x0 + COMMAND_WIDTH, core_y0 + snap_down(reset_y + 9.0, ROW_HEIGHT))
     geometry['north_west_end'] = (core_x0 + 1.0, first_x - 1.0)
     geometry['south_west_end'] = (core_x0 + 1.0, first_x - 1.0)
 
@@ -225,7 +253,11 @@ def write_tcl(geometry, path):
     lines.append(f'set ::floorplan(taps) {{{taps}}}')
     lines.append(f'set ::floorplan(broadcast) {{{box(geometry["broadcast"])}}}')
     lines.append(f'set ::floorplan(fill_command) {{{box(geometry["fill_command"])}}}')
-    lines.append(f'set ::floorplan(reset) {{{box(geometry["reset"])}}}')
+    lines.append(f'set ::floorplan(control) {{{box(geometry["control"])}}}')
+    sources = ' '.join(f'{{{channel} {box(b)}}}' for channel, b in geometry['sources'])
+    lines.append(f'set ::floorplan(sources) {{{sources}}}')
+    lines.append(f'set ::floorplan(repeater_gap) {geometry["repeater_gap"]:.3f}')
+    lines.append(f'set ::floorplan(fill_pins) {{{box(geometry["fill_pins"])}}}')
     lines.append(f'set ::floorplan(south_rows) {{{box(geometry["south_rows"])}}}')
     lines.append(f'set ::floorplan(north_rows) {{{box(geometry["north_rows"])}}}')
     bands = ' '.join(f'{{{name} {low:.3f} {high:.3f}}}' for name, low, high in geometry['west_bands'])

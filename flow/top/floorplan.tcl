@@ -132,9 +132,11 @@ for {set chunk 0} {$chunk < 8} {incr chunk} {
     align_chunk opb_data $chunk opb_data south
 }
 
-# Place the handshakes at the west ends of the north and south edges
-lassign $::floorplan(north_west_end) low high
+# Place the fill handshake over channel 4, above the fill port
+lassign $::floorplan(fill_pins) low high
 spread_ports [ports_matching {fill_valid fill_row* fill_mask* fill_barrier* fill_ready}] M7 north $low $high
+
+# Place the operand handshakes at the west end of the south edge
 lassign $::floorplan(south_west_end) low high
 spread_ports [ports_matching {opa_valid opa_last opa_credit opb_valid opb_last opb_credit opa_ready opb_ready}] M7 south $low $high
 
@@ -175,6 +177,9 @@ proc fence {name box patterns} {
     set group [odb::dbGroup_create $region $name]
     set members 0
     foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL"} {
+            continue
+        }
         set inst_name [$inst getName]
         foreach pattern $patterns {
             if {[string match $pattern $inst_name]} {
@@ -197,9 +202,33 @@ foreach box $::floorplan(taps) {
     incr tap_index
 }
 
-# Keep the broadcast registers near the middle of the strip
-fence broadcast $::floorplan(broadcast) {u_walker?u_issue_??step_* u_port_??pop_*}
-fence fill_command $::floorplan(fill_command) {u_fill?command_*}
+# Keep the crossbar source registers beside the read pins
+foreach entry $::floorplan(sources) {
+    lassign $entry channel x0 y0 x1 y1
+    set members {}
+    switch $channel {
+        6 { set indices {5 6 7} }
+        7 { set indices {} }
+        default { set indices [expr {$channel - 1}] }
+    }
+    foreach index $indices {
+        lappend members u_xbar_source$index/* u_xbar_source$index.*
+    }
+    lappend members "u_reset?channel_reset_n*\\\[$channel*"
+    if {$channel == 7} {
+        lappend members u_xbar_copy6/* u_xbar_copy6.* u_xbar_copy7/* u_xbar_copy7.*
+    }
+    fence source$channel [list $x0 $y0 $x1 $y1] $members
+}
 
-# Keep the top's registered reset beside the west pins that it gates
-fence reset $::floorplan(reset) {u_reset?core_reset_n*}
+# Keep the broadcast registers in channel 3 and the fill port in channel 4
+fence broadcast $::floorplan(broadcast) {u_walker?u_issue_??step_* u_port_??pop_* u_reset?u_core_sync*}
+fence fill_command $::floorplan(fill_command) {u_fill/* u_fill.* u_reset?fill_reset_n*}
+
+# Keep the control units in the control strip, after the fences above
+# have taken their registers in the channels
+set control {}
+foreach unit {u_apb u_regs u_desc u_barriers u_walker u_port_a u_port_b u_fill_mirror u_reset} {
+    lappend control $unit/* $unit.*
+}
+fence control $::floorplan(control) $control

@@ -7,8 +7,8 @@ TOP_VT ?= L
 # RTL of the top's own units; the slice comes as a hardened macro
 TOP_SYNTH_RTL := rtl/smf_pkg.sv rtl/smf_top.sv rtl/smf_reset_control.sv rtl/smf_sync.sv \
   rtl/smf_apb_slave.sv rtl/smf_registers.sv rtl/smf_descriptor_port.sv rtl/smf_barriers.sv \
-  rtl/smf_walker.sv rtl/smf_step_issue.sv rtl/smf_fill_port.sv rtl/smf_operand_port.sv \
-  rtl/smf_xbar_tap.sv rtl/smf_clock_gate.sv
+  rtl/smf_walker.sv rtl/smf_step_issue.sv rtl/smf_fill_port.sv rtl/smf_fill_mirror.sv rtl/smf_operand_port.sv \
+  rtl/smf_xbar_source.sv rtl/smf_xbar_tap.sv rtl/smf_clock_gate.sv
 TOP_SYNTH = $(SYNTH_EXE) $(PROJECT)/tools/top_synth.tcl
 
 # Slice views
@@ -84,7 +84,7 @@ top-place: $(TOP)/3_place.odb
 TOP_PLACE_INPUTS := $(TOP)/2_floorplan.odb flow/top/config.mk flow/top/layer_rc.tcl flow/top/fastroute.tcl \
   flow/top/before_global_place.tcl flow/top/port_buffers.tcl flow/top/placement_latency.tcl \
   flow/top/after_global_place.tcl flow/top/after_resize.tcl flow/top/after_detail_place.tcl flow/top/channel_cells.tcl \
-  flow/top/crossbar_repeaters.tcl \
+  flow/top/channel_chains.tcl flow/top/source_bits.tcl \
   flow/top/scan_stitch.tcl flow/top/join_regions.tcl \
   tools/flow.mk
 
@@ -121,7 +121,7 @@ top-cts: $(TOP)/4_cts.odb
 
 $(TOP)/cts.hash: FORCE | $(TOP)/3_place.odb
 	$(call update_hash,$@,$(TOP)/3_place.odb $(TOP_SDC) flow/top/config.mk flow/top/cts_pre.tcl \
-	  flow/top/cts_post.tcl flow/top/join_regions.tcl flow/top/channel_cells.tcl tools/flow.mk,$(PNR_EXE))
+	  flow/top/clock_trunk.tcl flow/top/clock_balance.tcl flow/top/cts_post.tcl flow/top/join_regions.tcl flow/top/channel_cells.tcl tools/flow.mk,$(PNR_EXE))
 
 $(TOP)/4_cts.odb: $(TOP)/cts.hash
 	$(call need,PNR_EXE,the clock tree)
