@@ -63,9 +63,14 @@ set core_outside [at_mean_arrival core_clk]
 set apb_outside [at_mean_arrival apb_clk]
 
 # Fill port, north edge
-set fill_inputs [get_ports {fill_valid fill_row[*] fill_mask[*] fill_barrier[*] fill_data[*]}]
-set_input_delay {*}$core_outside -max 380 $fill_inputs
-set_input_delay {*}$core_outside -min 0 $fill_inputs
+# In the layout flow fill_data's hold is repaired 20 ps beyond its budget,
+# because the slices' timing views time these paths up to 19 ps better at
+# FF than flat timing across both levels does.
+set fill_controls [get_ports {fill_valid fill_row[*] fill_mask[*] fill_barrier[*]}]
+set fill_data [get_ports {fill_data[*]}]
+set_input_delay {*}$core_outside -max 380 [concat $fill_controls $fill_data]
+set_input_delay {*}$core_outside -min 0 $fill_controls
+set_input_delay {*}$core_outside -min [expr {$mode eq "both" ? -20 : 0}] $fill_data
 set_output_delay {*}$core_outside -max 380 [get_ports fill_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports fill_ready]
 
