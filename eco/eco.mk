@@ -234,25 +234,37 @@ $(ECO_TOP)/6_final.gds: $(ECO_TOP)/patch.eco flow/top/eco.tcl flow/eco_edits.tcl
 	for file in 6_final.def 6_final.v 6_final.sdc 6_final.odb; do cp $(ECO_TOP_RESULTS)/$$file $(ECO_TOP)/$$file; done
 	cp $(ECO_TOP_RESULTS)/6_final.gds $@
 
-# Top: cells against the 1% limit, and equivalence to the patched RTL with
-# the slices compared at their pins. Both resets are named, because the
-# reset synchronizers' flops power up free and the ports follow them.
-ECO_TOP_LIBERTY := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
-  $(ECO_SLICE_VIEWS)/smf_slice_slow.lib
-ECO_TOP_EQUIV_JOB := control_rule: off; reset: {core_rst_n: 0, apb_rst_n: 0}; reset_cycles: 8; \
-  unset_registers: chosen_after_reset
-.PHONY: eco-top-cells eco-top-equiv
+# Top: cells against the 1% limit
+.PHONY: eco-top-cells
 eco-top-cells: $(ECO_TOP)/6_final.gds
 	$(PYTHON) scripts/eco_cells.py --level smf_top --base $(ECO_TOP_BASE)/6_final.def \
 	  --eco $(ECO_TOP)/6_final.def --list $(ECO_TOP)/changed_cells.txt
 
+# Top: equivalence of the ECO netlist to the patched RTL, with the slices
+# compared at their pins, in two proofs: the RTL against the ECO synthesis,
+# then that synthesis against the ECO netlist, register by register. Taken
+# in one step, with the crossbar's repeaters and the clock tree, the check
+# found no answer in 45 minutes. The synthesis keeps scan_out as an output
+# tied low, which the layout's netlist leaves out, so it becomes a wire in
+# the copy. Both resets are named, because the reset synchronizers' flops
+# power up free and the ports follow them.
+ECO_TOP_LIBERTY := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
+  $(ECO_SLICE_VIEWS)/smf_slice_slow.lib
+ECO_TOP_EQUIV_JOB := control_rule: off; reset: {core_rst_n: 0, apb_rst_n: 0}; reset_cycles: 8; \
+  unset_registers: chosen_after_reset
+.PHONY: eco-top-equiv
 eco-top-equiv: $(ECO_TOP)/6_final.gds
 	mkdir -p $(ECO_TOP)/equiv
 	DB_IN=$(ECO_TOP)/6_final.odb NETLIST_OUT=$(ECO_TOP)/equiv/6_final.v NETLIST_REMOVE_PORTS='scan_out*' \
 	  NETLIST_REMOVE_CELLS='TAPCELL* FILLER* DECAP*' \
 	  $(ECO_TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=equiv_netlist
-	$(call equiv_run,smf_top,$(ECO_TOP)/equiv/6_final,$(ECO_TOP_RTL),$(ECO_TOP)/equiv/6_final.v,\
+	awk '/^module smf_top\(/ { top = 1 } top && /, scan_out\);/ { sub(/, scan_out\);/, ");") } \
+	  top && /output \[9:0\] scan_out;/ { sub(/output/, "wire"); top = 0 } { print }' \
+	  $(ECO_TOP)/synth/smf_top.v > $(ECO_TOP)/equiv/synth.v
+	$(call equiv_run,smf_top,$(ECO_TOP)/equiv/synth,$(ECO_TOP_RTL),$(ECO_TOP)/equiv/synth.v,\
 	  $(ECO_TOP)/synth/stages,core_clk apb_clk,scan_en: 0,scan_out,$(ECO_TOP_LIBERTY),$(ECO_TOP_EQUIV_JOB))
+	$(call equiv_pair,smf_top,$(ECO_TOP)/equiv/6_final,$(ECO_TOP)/equiv/synth.v,$(ECO_TOP)/equiv/6_final.v,\
+	  core_clk apb_clk,scan_en: 0,$(ECO_TOP_LIBERTY),control_rule: off)
 
 # Both levels
 .PHONY: eco

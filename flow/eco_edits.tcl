@@ -157,3 +157,45 @@ proc eco_hold_buffers { added margin cell } {
   }
   return $buffers
 }
+
+# Repair slew and load on estimated wires, on the nets of the patch alone,
+# and return the cells that the repair added or resized. A new cell
+# legalized far from the copy's cone can leave a long wire on a small
+# driver: the slice's first layout had two inverters of the synthesis
+# driving 340 ps and 320 ps slews, against a limit of 320 ps. Every other
+# net is dont_touch for the repair, so that the base keeps its own buffering.
+# The margins leave room for the extracted wires.
+proc eco_repair_design { nets slew_margin cap_margin } {
+  set block [ord::get_db_block]
+  set open [dict create]
+  foreach net $nets {
+    dict set open [$net getName] 1
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net isDoNotTouch] || [dict exists $open [$net getName]] } {
+      continue
+    }
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+
+  estimate_parasitics -placement
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] } {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}

@@ -10,7 +10,11 @@ from pathlib import Path
 
 import netlist
 
-PATTERNS = 4096
+# Random cycles: a third with each source at 1 half the time, a third at 1
+# an eighth of the time and a third at 1 seven eighths of the time, so that
+# nets that are rarely 1 or rarely 0 under even odds still tell apart.
+SEGMENT = 4096
+PATTERNS = 3 * SEGMENT
 MASK = (1 << PATTERNS) - 1
 
 # A signature with fewer ones or zeros than this is too plain to match nets by
@@ -60,6 +64,13 @@ def compile_function(text):
     names = sorted(set(re.findall(r"[A-Za-z_]\w*", expression)))
     code = compile(expression, "<liberty>", "eval")
     return names, code
+
+
+def random_source(generator):
+    words = [generator.getrandbits(SEGMENT) for _ in range(7)]
+    rare = words[1] & words[2] & words[3]
+    common = words[4] | words[5] | words[6]
+    return words[0] | (rare << SEGMENT) | (common << (2 * SEGMENT))
 
 
 def register_key(name):
@@ -280,7 +291,7 @@ def main():
     # Random values of every source; new registers also at their reset value 0
     generator = random.Random(arguments.seed)
     names = {name for name, _ in old.sources.values()} | {name for name, _ in new.sources.values()}
-    values = {name: generator.getrandbits(PATTERNS) for name in sorted(names)}
+    values = {name: random_source(generator) for name in sorted(names)}
     neutral = dict(values)
     for key in added:
         neutral["reg:" + key] = 0

@@ -28,6 +28,21 @@ if { [llength $buffers] > 0 } {
   eco_legalize $buffers
   set added [concat $added $buffers]
 }
+
+# Repair slew and load on the nets of the new cells
+set nets $touched
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if { [eco_signal_net $iterm] ne "NULL" } {
+      lappend nets [$iterm getNet]
+    }
+  }
+}
+set repaired [eco_repair_design [lsort -unique $nets] 10 10]
+if { [llength $repaired] > 0 } {
+  eco_legalize $repaired
+  set added [lsort -unique [concat $added $repaired]]
+}
 global_connect
 
 # Route the touched nets again
