@@ -342,7 +342,9 @@ passes, or why the finding is still open.
      - every row checked in ``+test=patterns``, ``+test=workload`` and
        ``+test=transpose``, the lockstep assertions on staging writes, and
        the bench's measured issue to staging write of 7 cycles
-     - open until the bench passes on the new RTL
+     - passes: the transpose run's cycle model, anchored at each chain's
+       first issue, measures 7 cycles on every row that it counts and fails
+       above 7
    * - DR-25
      - Output registers reset by a copy of the registered reset are one
        cycle late at both ends: ``fill_ready`` stays high in the cycle in
@@ -356,7 +358,8 @@ passes, or why the finding is still open.
        at that edge too, which the interface now states.
      - ``+test=reset_core`` (offers in every cycle around the fall and in
        R0), its ``credit_release`` case, the four-state reset run
-     - open until the bench passes on the new RTL
+     - passes. Copies of the RTL with the output registers loaded a cycle
+       late or early fail it
    * - DR-26
      - The second pass's budgets derated the data paths only. Between a
        slice and a channel or two channels, at least 2 x 255 ps of clock
@@ -381,12 +384,16 @@ passes, or why the finding is still open.
    * - DR-28
      - With the staging write at C6, a stage is free for the walker one
        cycle later, so 7-row tiles no longer keep full rate (14 rows in 15
-       cycles per operand).
+       cycles per operand). The RTL was found to free a stage only in the
+       cycle after the pop of its last row, a loop of 10 cycles, so 7-row
+       tiles had not kept full rate before the change either.
      - medium
-     - :doc:`plan` and :doc:`interface` state the 9-cycle stage loop and
+     - The walker frees a stage in the cycle that reads its last row, a
+       9-cycle loop. :doc:`plan` and :doc:`interface` state the loop and
        full rate for tiles of 8 rows or more.
-     - ``+test=workload``
-     - open
+     - ``+test=workload``, with streams of 8-, 7- and 4-row tiles
+     - passes: 2.00 rows a cycle for 8-row tiles, 1.87 for 7-row and 1.33
+       for 4-row tiles, each at its stated bound
    * - DR-29
      - The planned cell counts left out the second pass's 2,640 source
        register flops, so the strip's utilization, scan chain 8 and the

@@ -88,7 +88,7 @@ Units
      - control strip, west edge
    * - ``u_walker``
      - row walker, step issue and step-queue credits
-     - control strip, step registers in the channel west of ``u_slice4``
+     - control strip, step registers in the channel west of ``u_slice3``
    * - ``u_barriers``
      - 16 barriers with one shared landing update, phase registers that
        drive ``bar_phase``
@@ -240,7 +240,7 @@ below adds where each stage sits.
      - Where
    * - C0
      - ``u_walker`` issues the step
-     - step registers in the channel west of ``u_slice4``
+     - step registers in the channel west of ``u_slice3``
    * - C1
      - step crosses the strip into the step queues
      - slice, west edge
@@ -755,15 +755,14 @@ gives 90.5% at placement for the top's cells and the slices over the top's
 core, against 90% within two points.
 
 The step registers of the walker and the pop registers of the operand ports
-drive all eight slices. They are fenced into a box 2.16 um wide in the free
-part of the channel west of ``u_slice4``, beside the middle third of the
-slice's west edge where the command pins are, so that no slice is more than
-about 530 um from them. The fill command registers have the same kind of box
-one channel further west, because their inputs come from the fill pins at
-the west end within the fill port's budget. In the first placement these
-registers stayed in the control strip, and the walker broadcast to
-``u_slice7`` missed by 338 ps (run record *Top placement without buffering
-in global placement*).
+drive all eight slices. They are fenced into a box 2.16 um wide and 30 um
+tall in channel 3, beside the middle of the slice's west edge where the
+command pins are, so that no slice is more than four hops from them. The
+fill port has the same kind of box at the north end of channel 4, below its
+pins. In the first placement these registers stayed in the control strip,
+and the walker broadcast to ``u_slice7`` missed by 338 ps (run record *Top
+placement without buffering in global placement*). The second pass's
+fences are described under `Second layout pass`_.
 
 The edge rows hold the buffer of every port except the two clocks, 3,289 in
 all. Each ``fill_data`` and operand data buffer sits above or below its own
@@ -1696,14 +1695,18 @@ uncertainty.
 Broadcast repeater chains
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The step, pop and fill commands leave registers in channel 4 and drive the
-west pins of all eight slices, four hops west to ``u_slice0`` and three east
-to ``u_slice7``. With the repair's own buffering they missed by 191 ps
+The step, pop and fill commands leave registers in the middle channels
+and drive the west pins of all eight slices, at most four hops away: the
+step and pop registers sit in channel 3, one hop nearer the walker and the
+operand ports, and the fill command register in channel 4 below its pins. With the repair's own buffering they missed by 191 ps
 (broadcast) and 215 ps (pops) into ``u_slice0``, and 44 pins broke the slew
 limit. Each of these bits now gets a designed chain: one repeater in each
 channel that the bit crosses, placed at the bit's height beside the slice
 pin that it feeds, which drives that pin and the next hop. Both ends are
-within one hop of each other. The farthest slice then sees 55 ps from the
+within one hop of each other. ``flow/top/channel_chains.tcl`` builds these
+chains, and the same for every other net that crosses two slices or more:
+the walker's next step into the step registers, the landing record to the
+mirror and the reset copies. The farthest slice then sees 55 ps from the
 register, 4 x 100 ps of hops and 20 ps to the pin, about 510 ps with
 derate and skew, or 535 ps with the clock derate, against the slice pins'
 550 ps budget (`Ports of the slice`_). The slice's first stage behind these
@@ -1759,23 +1762,40 @@ Top clock distribution
 The stock tree builder gave 351 buffers in 29 levels and put the slice
 clock pins at 466 to 494 ps. The crossbar, the broadcast and the fill port
 time between registers in different channels and the slices, so the top
-needs the same arrival in every channel. The distribution is a balanced
-binary trunk: from the west pin to the midpoint of the eight channel taps,
-about 472 um from the west edge (the taps are not symmetric about the
-strip's centre, since channel 0 lies in the control strip), then in two,
-four and eight equal branches to one tap per channel (channel 0 to 7), each
-at mid-height. The script computes the branch points from the tap
-positions that it finds. The taps must arrive within 10 ps of each other
-at SS, and the delay cells must match the slice's insertion at FF as well,
-because the ``xbar_*_data`` inputs have a minimum input delay of 0. A tap drives its slice's clock pin directly and, through
-delay cells, the root of the channel's own leaf tree, which the tree
-builder builds for the channel's registers alone. The delay cells make the
-channel's registers' arrival equal to the slice clock pin's plus the
-slice's mean insertion of 255 ps. The control strip's other registers hang on the tap of
-channel 0 the same way. The trunk's buffers and wires are placed by a
-script that finds the clock pins and the channels by query, and the tree
-builder is given only the leaf nets. The run record gives the latency at
-each slice clock pin and the skew at the crossbar and broadcast endpoints.
+needs the same arrival in every channel and inside every slice.
+
+Buffers of the top can only stand in the channels, so the trunk's nodes
+are channels too. It runs from the west pin to channel 4, four hops, and
+from there in equal steps to one tap buffer in every channel: two hops to
+channels 2 and 6, one hop to channels 1, 3, 5 and 7, and one more to
+channels 0, 2, 4 and 6. The tap in a pair's own channel gets a buffer in
+place of that last hop. Every tap is eight stages from the root, and the
+taps' arrivals differ only by their wires (within 10 ps on estimated
+wires, 40 ps on global routes). ``flow/top/clock_trunk.tcl`` finds the
+pins and channels by query and builds it before the tree builder runs.
+
+A tap drives its slice's clock pin and two leaf buffers, one for the
+channel's free registers and one for its clock gates. The tree builder
+builds only those leaf nets and the gated nets below the gates, the gated
+nets first. Its leaf trees differ by channel, and a gate's branch comes
+about 150 ps after a free register, so ``flow/top/clock_balance.tcl``
+then measures the mean arrival of every group of registers at SS: each
+channel's free registers, the registers behind each clock gate, and each
+slice's registers, which see its clock pin plus its mean insertion of
+255 ps. It puts delay buffers ahead of each group's leaf buffer, gate or
+slice pin until all groups lie within half a buffer (about 10 ps) of the
+latest. The run record gives the arrivals that result.
+
+The price is latency. All registers see the clock about 930 ps after the
+pin, and the 5% derate on the clock paths that two registers do not share
+grows with it (see DR-26).
+
+The control units (APB block, register block, descriptor port, barriers,
+walker, operand ports, landing mirror and reset synchronizers) are fenced
+into the control strip west of ``u_tap0``. Left free, the placer drew them
+400 um east towards the command registers, where the register crossing
+missed its maximum delay by 200 ps and the barrier update its cycle by
+237 ps.
 
 Scan
 ----
