@@ -247,9 +247,12 @@ proc chain_net {net stem y} {
 }
 
 # Tell whether a plain net crosses two slices or more
+# Trees of many loads, such as scan_en's, are left to repair, which
+# buffers them by their loads; chained, one repeater drove up to 400 scan
+# enables of a channel at a slew of 1.4 ns.
 proc long_net {net} {
     upvar slice_x0 slice_x0 slice_x1 slice_x1
-    if {[llength [$net getBTerms]]} {
+    if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 24} {
         return 0
     }
     set channels {}
