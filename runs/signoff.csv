@@ -1,9 +1,13 @@
 name,figure,value
-smf_slice,bench_cycles,4702
+smf_slice,bench_cycles,5508
 smf_slice,bench_fill_rows_per_cycle,1
+smf_slice,bench_issue_to_staging_cycles,7
 smf_slice,bench_operand_rows_per_cycle,2
-smf_slice,bench_steady_end_ns,1862
-smf_slice,bench_steady_start_ns,413.5
+smf_slice,bench_operand_rows_per_cycle_4_row_tiles,1.33
+smf_slice,bench_operand_rows_per_cycle_7_row_tiles,1.87
+smf_slice,bench_operand_rows_per_cycle_8_row_tiles,2
+smf_slice,bench_steady_end_ns,1862.9
+smf_slice,bench_steady_start_ns,414.4
 smf_slice,cell_area_um2,4709.12
 smf_slice,core_area_um2,22749.5
 smf_slice,die_area_um2,24121.2
