@@ -265,17 +265,26 @@ FORCE:
 -include flow/top/top.mk
 
 # Pictures for the documents
-# The README's small pictures, drawn from the final slice and the latest top.
+# The README's small pictures, drawn from the placement of the final slice
+# and of the latest top, with the supply grid, wires and fill left out. The
+# top's picture shows its west end: the control strip, channels 1 and 2 and
+# the slices beside them.
+IMAGES := $(BUILD)/images
+IMAGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wordlist 1,2,$(SLICE_LEFS))
 .PHONY: pictures
 pictures: $(SLICE)/6_final.gds
-	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen DEF_IN=$(SLICE)/6_final.def IMAGE_OUT=doc/images/smf_slice.png IMAGE_RESOLUTION=0.4 \
-	  LEF_FILES='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(SLICE_LEFS)' $(PIN) openroad -no_splash -exit flow/save_image.tcl
-	top_def=$$(for def in $(TOP)/6_final.def $(TOP)/5_route.def $(TOP)/4_cts.def $(TOP)/3_place.def; do \
-	  if [ -f $$def ]; then echo $$def; break; fi; done); \
-	test -n "$$top_def" || { echo "pictures: no layout of the top yet"; exit 1; }; \
-	QT_QPA_PLATFORM=offscreen DEF_IN=$$top_def IMAGE_OUT=doc/images/smf_top.png IMAGE_RESOLUTION=2.0 \
-	  LEF_FILES='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(SLICE_LEFS) $(SLICE_LEF)' $(PIN) openroad -no_splash -exit flow/save_image.tcl
+	mkdir -p doc/images $(IMAGES)
+	$(PYTHON) scripts/placement_image_inputs.py --def $(SLICE)/6_final.def --out $(IMAGES)/slice \
+	  --lef $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) --macro $(SLICE_MACROS)
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(IMAGES)/slice/layout.def IMAGE_OUT=doc/images/smf_slice.png IMAGE_RESOLUTION=0.25 \
+	  LEF_FILES='$(IMAGE_LEFS) $(foreach macro,$(SLICE_MACROS),$(IMAGES)/slice/$(macro).lef)' \
+	  $(PIN) openroad -no_splash -exit flow/placement_image.tcl
+	test -f $(TOP)/3_place.def || { echo "pictures: no placement of the top yet"; exit 1; }
+	$(PYTHON) scripts/placement_image_inputs.py --def $(TOP)/3_place.def --out $(IMAGES)/top \
+	  --lef $(SLICE_LEF) --macro smf_slice
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(IMAGES)/top/layout.def IMAGE_OUT=doc/images/smf_top.png IMAGE_RESOLUTION=0.25 \
+	  IMAGE_AREA='0 0 290 212' LEF_FILES='$(IMAGE_LEFS) $(IMAGES)/top/smf_slice.lef' \
+	  $(PIN) openroad -no_splash -exit flow/placement_image.tcl
 
 include ci.mk
 include signoff.mk
