@@ -8,6 +8,23 @@ proc eco_signal_net { iterm } {
   return [$iterm getNet]
 }
 
+# A name of the edit list as the database keeps it. The database holds the
+# brackets of a register's name escaped, as its DEF and the extracted
+# parasitics write them, so a new register's name is escaped the same way.
+proc eco_db_name { name } {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+# An instance or net of the block by its name in the edit list
+proc eco_find { kind name } {
+  set block [ord::get_db_block]
+  set object [$block find$kind [eco_db_name $name]]
+  if { $object eq "NULL" } {
+    set object [$block find$kind $name]
+  }
+  return $object
+}
+
 # Apply an edit list of scripts/eco_patch.py to the block. Returns the new
 # instances and every net whose pins changed.
 proc eco_apply_edits { path } {
@@ -27,7 +44,7 @@ proc eco_apply_edits { path } {
     set action [lindex $words 0]
     switch $action {
       net {
-        odb::dbNet_create $block [lindex $words 1]
+        odb::dbNet_create $block [eco_db_name [lindex $words 1]]
       }
       cell -
       flop {
@@ -36,12 +53,12 @@ proc eco_apply_edits { path } {
         if { $master eq "NULL" } {
           utl::error FLW 940 "eco: no master $cell"
         }
-        lappend added [odb::dbInst_create $block $master $name]
+        lappend added [odb::dbInst_create $block $master [eco_db_name $name]]
       }
       connect {
         lassign [lrange $words 1 3] name pin net_name
-        set inst [$block findInst $name]
-        set net [$block findNet $net_name]
+        set inst [eco_find Inst $name]
+        set net [eco_find Net $net_name]
         if { $inst eq "NULL" || $net eq "NULL" } {
           utl::error FLW 941 "eco: cannot connect $name/$pin to $net_name"
         }
@@ -55,7 +72,7 @@ proc eco_apply_edits { path } {
         lappend touched $net
       }
       remove {
-        set inst [$block findInst [lindex $words 1]]
+        set inst [eco_find Inst [lindex $words 1]]
         if { $inst eq "NULL" } {
           utl::error FLW 942 "eco: no instance [lindex $words 1] to remove"
         }
@@ -142,8 +159,7 @@ proc eco_hold_buffers { added margin cell } {
     if { ![[$inst getMaster] isSequential] } {
       continue
     }
-    set name [string map {[ \\[ ] \\]} [$inst getName]]
-    set pin [get_pins -of_objects [get_cells $name] -filter "name == D"]
+    set pin [sta::find_pin "[$inst getName]/D"]
     set slack [get_property $pin slack_min]
     if { $slack >= $margin } {
       continue
