@@ -172,3 +172,39 @@ Area is that of the standard cells, taps and fill left out.
      - 0 (router); no deck rule beyond stock; M4.W.3 and M4.S.2 in the top's view 0 (614 and 68 before)
      - 4,626
      - :doc:`slice_pin_drc`
+   * - slice ECO on the base of ``355681b``, first patch (count compare in the grant)
+     - final
+     - -277.0 (extracted)
+     - not taken
+     - -1.0 (extracted)
+     - not run (incremental)
+     - 0
+     - not recorded
+     - :doc:`eco_first_pass`
+   * - slice ECO on the base of ``355681b``
+     - final; sign-off by groups passes all but the die-area goal, as the base
+     - +45.1
+     - 0
+     - +1.4
+     - not run (incremental)
+     - 0
+     - 4,712
+     - :doc:`eco_first_pass`
+   * - top ECO on the base of ``355681b``, first patch (gate on the reset register)
+     - final
+     - -404.4 (extracted)
+     - not taken
+     - +5.2 (extracted)
+     - not run (incremental)
+     - 0
+     - not recorded
+     - :doc:`eco_first_pass`
+   * - top ECO on the base of ``355681b``
+     - final; sign-off ``--only`` frozen passes, slack and electrical miss as the base
+     - -351.3
+     - -28,490
+     - -0.7
+     - not run (incremental)
+     - 0
+     - 8,355
+     - :doc:`eco_first_pass`
