@@ -58,9 +58,14 @@ Building
    * - ``make eco-slice-cells``, ``make eco-top-cells``
      - the changed cells against the 1% limit
    * - ``make eco-slice-equiv``, ``make eco-top-equiv``
-     - equivalence of the ECO netlist to the patched RTL
+     - equivalence of the ECO netlist to the patched RTL; the top's goes
+       through its synthesis, RTL to synthesis and then synthesis to
+       netlist register by register
    * - ``make eco``
      - all of the above but the cases and the model
+   * - ``make eco-signoff``
+     - both ECO layouts and the whole sign-off of each level, the slice's
+       first
 
 Two variables choose the base. ``ECO_BASE`` is the build folder that holds
 the routed base (``smf_slice/6_final.*`` and ``smf_top/6_final.*``), the
