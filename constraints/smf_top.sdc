@@ -132,6 +132,14 @@ if {$mode eq "both"} {
     set_false_path -setup -to [get_ports {scan_out[*]}]
 }
 
+# In the functional mode scan_out shows the last flop of each chain, which
+# nothing outside reads while scan_en is 0 (the interface's test ports are
+# for shift mode only). Its setup is timed in the shift mode alone; chain 7
+# ends 1,000 um from its pin, which one functional cycle can't reach.
+if {$mode eq "func"} {
+    set_false_path -setup -to [get_ports {scan_out[*]}]
+}
+
 # Clock crossings
 # core_clk and apb_clk are asynchronous. Every signal between them is either
 # a four-phase handshake into a two-flop synchronizer or a field held stable
