@@ -369,7 +369,8 @@ passes, or why the finding is still open.
        segment keeps about 86 ps, the broadcast about 15 ps, with a move of
        the slice's command budget to 600 ps held in reserve.
      - flat timing of the routed top at SS and FF
-     - open
+     - open: the crossbar from channel 6 to ``u_tap1`` misses setup by 166.6
+       ps in the top's sign-off at ``3f382f9`` and by 177.3 ps in flat timing
    * - DR-27
      - A trunk rooted at the strip's centre cannot give equal branches,
        because channel 0 lies in the control strip. The branches differ by
@@ -380,7 +381,9 @@ passes, or why the finding is still open.
        buffers until its registers' mean arrival matches the slice's.
      - the clock tree's record of the latency at every slice clock pin and
        every channel
-     - open
+     - built: the slices' clock pins lie within 30 ps of each other on global
+       routes; the clock skew check passes at TT and FF and finds 27 registers
+       of ``u_slice4``'s step queue at up to 49.3 ps at SS, against 47.2 ps
    * - DR-28
      - With the staging write at C6, a stage is free for the walker one
        cycle later, so 7-row tiles no longer keep full rate (14 rows in 15
@@ -401,7 +404,8 @@ passes, or why the finding is still open.
      - medium
      - The counts are taken again from the new synthesis and placement.
      - the run table, the strip utilization check
-     - open
+     - passes: 22,617 synthesized cells at the top (5,735 registers) and
+       14,066 in the slice, the strip at 90.7%
    * - DR-30
      - The fill handshake pins sat at the north-west end, 400 um from the
        fill command register in the middle channel, and ``fill_mask`` missed
@@ -412,7 +416,8 @@ passes, or why the finding is still open.
        the barriers, written a cycle later.
      - the top's setup sign-off, the floorplan check of the pin places,
        ``+test=barriers``
-     - open
+     - passes: no fill port path misses in the top's sign-off at ``3f382f9``,
+       and its pins are on their place by the floorplan check
    * - DR-31
      - The crossbar from ``u_slice7`` to ``u_tap0`` took 470 ps to the slice
        pin and eight repeater stages of about 100 ps, and missed by 198 ps.
@@ -421,14 +426,17 @@ passes, or why the finding is still open.
        placed as derived in :doc:`plan`.
      - the top's setup sign-off, flat timing, the bench's measured issue to
        staging write of 7 cycles
-     - open
+     - open: the crossbar misses by 166.6 ps at SS (channel 6 to ``u_tap1``,
+       five hops after a weak launch), from 198 ps
    * - DR-32
      - The synchronized reset register gated ``opa_valid``, ``desc_ready``
        and 14 other outputs through logic, 243 ps late.
      - high
      - Every output leaves a register of its own beside its pin (DR-25).
      - the top's output setup, ``+test=reset_core``
-     - open
+     - passes: no output port misses in mode func at ``3f382f9`` apart from
+       ``scan_out[7]``, which is timed in mode shift alone from commit
+       ``8494435``
    * - DR-33
      - One register set in the middle channel drove the step and pop
        commands over about 520 um through repair's buffering, 191 and 215 ps
@@ -437,7 +445,8 @@ passes, or why the finding is still open.
      - A designed repeater chain for every broadcast bit, one repeater a
        channel.
      - the top's setup and electrical sign-off
-     - open
+     - passes for the commands: none misses setup or slew; 184 pins over the
+       slew limit now sit on the taps' select nets
    * - DR-34
      - ``fill_data`` inputs missed hold at FF by 1.5 ps at the top and by
        19.7 ps in flat timing.
@@ -445,14 +454,16 @@ passes, or why the finding is still open.
      - Hold repaired where the path is short, with the margin that flat
        timing shows.
      - the top's hold sign-off, flat timing
-     - open
+     - passes: ``fill_data`` holds in the top's sign-off and by +7.3 ps in
+       flat timing; the hold misses left are on the read pins into the source
+       registers
    * - DR-35
      - The stock tree builder grew 351 buffers in 29 levels and put the
        slice clock pins at 466 to 494 ps.
      - medium
      - The designed trunk of DR-27.
      - the clock tree's record, the clock skew check
-     - open
+     - built, as DR-27
    * - DR-36
      - The top's M5-to-M8 stacks have M6 pads as tall as the 2 um M8 straps
        (M6.W.2, V7.M7.EN.1), and the slice's pin columns and bank pins break
@@ -461,7 +472,8 @@ passes, or why the finding is still open.
      - Stacks redesigned, the slice's pin and routing geometry fixed, and
        the slice's DRC run with further seeds over its pin columns.
      - the DRC check at both levels, with the seeds recorded
-     - open
+     - passes: the top's DRC draws no rule beyond a stock block's in 471
+       windows at ``3f382f9``; the slice's seeds are in its run record
    * - DR-37
      - The top's static drop was 3.26% on VDD and 3.34% on VSS against its
        2.5%.
@@ -469,7 +481,7 @@ passes, or why the finding is still open.
      - The grid sized from the current (bumps, M9, M8, drop rows and
        stacks), derived in :doc:`plan`.
      - the IR check at both levels
-     - open
+     - passes in both levels' sign-off at ``3f382f9``
    * - DR-38
      - 46 drivers had no parasitics when both levels' SPEF were read, so
        flat timing and the clock skew check across the levels judged no
@@ -477,7 +489,9 @@ passes, or why the finding is still open.
      - medium
      - Every view written from the final database of its level.
      - the flat timing and clock skew checks
-     - open
+     - passes: every loaded net is annotated, and both checks judge every
+       path; they fail on the crossbar's timing
+
 The other bench runs cover the rest of :doc:`interface`: ``+test=patterns``
 the four swizzle patterns, ``+test=reset_apb`` the APB reset alone and
 ``+test=apb`` the register map and the crossing. All three pass at both

@@ -208,3 +208,39 @@ Area is that of the standard cells, taps and fill left out.
      - 0
      - 8,355
      - :doc:`eco_first_pass`
+   * - top, second layout pass, trunk and delay buffers fixed, at global route
+     - global route
+     - -201.3
+     - -28,168
+     - -18.8
+     - 208, all within free tracks
+     - not run
+     - 8,257
+     - :doc:`top_second_pass`
+   * - top, second layout pass, chains without trees of many loads, routed and repaired
+     - final
+     - -94.8 (repair's estimate)
+     - -6,000
+     - -17.5 (repair's estimate)
+     - 0
+     - 0 (router)
+     - 8,941
+     - :doc:`top_second_pass`
+   * - slice, whole sign-off at ``3f382f9``
+     - SIGNOFF FAIL (die-area goal alone)
+     - +40.5
+     - 0
+     - +3.4
+     - within free tracks
+     - 0 (router); no deck rule beyond stock
+     - 4,638
+     - :doc:`signoff_second_pass`
+   * - top, whole sign-off at ``3f382f9``
+     - SIGNOFF FAIL (slack, electrical open; stale pending rows of IR and DRC)
+     - -166.6
+     - -21,150
+     - -36.0
+     - 208, all within free tracks
+     - 0 (router); no deck rule beyond stock in 471 windows
+     - 8,941
+     - :doc:`signoff_second_pass`

@@ -7,14 +7,17 @@ XOR-swizzled tiles into plain 128-byte rows of operands A and B, transposing
 K-major 16-bit tiles on the way. The target is ASAP7 at 943 ps (1.06 GHz) at
 SS 0.63 V 100 C, with 64 SRAMs.
 
-![The routed top: control strip west, eight slices in one row, the M8 and M9 grid over them](doc/images/smf_top.png)
+![The west end of the placed top: the control strip, channels 1 and 2 with their source-register columns, repeaters and taps, and u_slice0 and u_slice1](doc/images/smf_top.png)
 
-**The design is not signed off.** The slice passes its whole sign-off run
-(SIGNOFF PASS). The top is routed to GDS with its hand-off views, and its
-whole sign-off run ends SIGNOFF FAIL, on DRC, with setup, slew and IR drop
-open: setup misses by 353.5 ps at SS, mostly on the fill port's inputs and on
-the crossbar across the strip
-([record](runs/top_crossbar_channels.rst), [sign-off](runs/signoff_routed.rst)).
+**The design is not signed off.** The figures below come from the whole
+sign-off runs of both levels built at commit `3f382f9` (record
+[Top sign-off of the second layout pass](runs/signoff_second_pass.rst)). The
+top's DRC, LVS, IR drop, routing, equivalence, bench, coverage and mutants
+pass; its setup (-166.6 ps at SS on the crossbar), hold (-36.0 ps at FF) and
+slew (184 pins) are open. The slice passes every check but its die-area goal,
+where the locked figure rounds the outline's area down by 0.15 um2 (see
+`signoff/pending`). The ECO revision is laid out on an earlier base and not
+signed off.
 
 ## Targets and results
 
@@ -24,70 +27,67 @@ recorded sign-off figures of both levels.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput | 2 rows per cycle with fills landing | 2.00 operand rows and 1.00 fill row per cycle | bench `+test=workload` in the slice sign-off | `1edb425` |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | slice sign-off, `signoff run --record` | `1edb425` |
-| Slice setup at SS, 943 ps | slack >= 0, 5% OCV, 28 ps uncertainty | +44.5 ps (extracted; estimate: typical-only SRAM views) | slice sign-off | `1edb425` |
-| Slice hold at FF | slack >= 0, 8 ps uncertainty | +1.4 ps | slice sign-off | `1edb425` |
-| Slice static IR drop | 0.5% (its share of 3%) | 0.393% (2.75 mV), fed only at the top's 20 drop straps (estimate) | slice sign-off | `1edb425` |
-| Slice utilization | 46% | 46% at the floorplan (outline derived from it) | `make slice-floorplan-check` | `1edb425` |
-| Slice outline | height fixed by the strip | 118.8 x 203.04 um | `make slice-floorplan` | `1edb425` |
-| Slice cells | 22,000 estimated | 14,014 synthesized, 25,190 in the routed netlist | slice sign-off, `make slvt-share` | `1edb425` |
-| `TRANSPOSE_SETS` | 1 to 3, nearest the cell estimate | 3 (15,663 cells at first synthesis; 2 sets gave 12,273) | first synthesis | `875dc08` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; DRC fails (4 rules, below); setup, slew and IR open | top sign-off, `signoff run --record` | `4406641` |
-| Top setup at SS | slack >= 0 | -353.5 ps (extracted), 522 of 10,006 endpoints, -28.6 ns in all; crossbar -198 ps | top sign-off | `4406641` |
-| Top hold at FF | slack >= 0 | -1.5 ps on 31 `fill_data` inputs (extracted) | top sign-off | `4406641` |
-| Top DRC and LVS | no rule beyond a stock block's; LVS clean | LVS passes (traced, no deck for ASAP7); DRC finds M6.W.2 (711) and V7.M7.EN.1 (142) at the top's via stacks and M4.W.3 (1,208) and M4.S.2 (12) inside the slices | top sign-off | `4406641` |
-| Top routing | no overflow, no violation | global route 193 tracks over the adjusted capacity, all within free tracks; detailed route 0 violations | `make top-route` | `4406641` |
-| Top IR drop | 2.5% (its share of 3%) | 3.26% on VDD (22.8 mV), 3.34% on VSS (23.4 mV) | top sign-off | `4406641` |
-| Top cells | 20,000 estimated | 17,228 synthesized, 47,286 in the routed netlist (16,384 of them crossbar repeaters) | top sign-off, `make slvt-share` | `4406641` |
-| M6 over the slices | below 85% of usable tracks | 83.5% at the worst cut (over `u_slice1`), 2,330 nets against 2,791 tracks | `make top-m6-budget` | `4406641` |
-| SLVT share | at most 28% | 0% (LVT only): slice 25,190 cells, top 47,286, chip 248,806 | `make slvt-share` | `4406641` |
-| Strip utilization | 90% +- 2 (slices and channels) | 90.4% | `make strip-utilization` | `4406641` |
-| Scan | every chain shifts, none mixes clocks | 10 chains shift a pattern through the routed netlists (8 x 8,254, 3,048 and 54 flops) | `make scan-shift` | `4406641` |
-| Four-state reset | no control output unknown after reset | passes on RTL, synthesized and routed netlists | `make xcheck` | `4406641` |
-| Flat timing and port-register skew across the levels | slack >= 0 | every loaded net annotated; setup -363.3 ps at SS, hold -19.7 ps at FF on 440 `fill_data` bits into `u_slice0` to `u_slice4`; 467 port-path registers beyond the skew bar at SS | `make flat-timing`, `make clock-skew` | `2b4d27d` |
+| Throughput | 2 rows per cycle with fills landing | 2.00 operand rows and 1.00 fill row per cycle; 8-row tiles 2.00, 7-row 1.87, 4-row 1.33 | bench `+test=workload` in both sign-off runs | `3f382f9` |
+| Issue to staging write | at most 7 cycles | 7 cycles on every measured row | bench `+test=transpose` | `3f382f9` |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF FAIL on the die-area goal alone (24,121.15 against the locked 24,121); every other check passes | slice whole run | `3f382f9` |
+| Slice setup at SS, 943 ps | slack >= 0, 5% OCV, 28 ps uncertainty | +40.5 ps (estimate: typical-only SRAM views) | slice whole run | `3f382f9` |
+| Slice hold at FF | slack >= 0 | +3.4 ps | slice whole run | `3f382f9` |
+| Slice IR drop | 0.5% of 3% | passes, fed at the top's drop points | slice whole run | `3f382f9` |
+| Slice cells | 22,000 estimated | 14,066 synthesized, 24,484 in the routed netlist | slice whole run, `make slvt-share` | `3f382f9` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; slack and electrical open | top whole run | `3f382f9` |
+| Top setup at SS | slack >= 0 | -166.6 ps, 447 of 15,284 endpoints, -21.15 ns in all (crossbar, channel 6 to `u_tap1`) | top whole run | `3f382f9` |
+| Top hold at FF | slack >= 0 | -36.0 ps, 2,150 endpoints (read data of `u_slice3` into the source register beside it) | top whole run | `3f382f9` |
+| Top slew | 320 ps | 184 pins over at SS, worst 402 ps (select of `u_tap1`) | top whole run | `3f382f9` |
+| Top DRC and LVS | no rule beyond a stock block's; LVS clean | pass in 471 windows (none of M6.W.2, V7.M7.EN.1, M4.W.3, M4.S.2 any more); LVS traced, passes | top whole run | `3f382f9` |
+| Top IR drop | 2.5% of 3% | passes, 399 VDD and 396 VSS bump points | top whole run | `3f382f9` |
+| Top routing | no overflow, no violation | global route 208 tracks over the adjusted capacity, all within free tracks; detailed route 0 violations | `make top-handoff` | `3f382f9` |
+| Top outline | die at most 224,408 um2, aspect 4.8 to 5.2 | 224,408 um2 (1,060.128 x 211.68 um), aspect 5.01 | top whole run, goals | `3f382f9` |
+| Top cells | 20,000 estimated | 22,617 synthesized | top whole run | `3f382f9` |
+| M6 over the slices | below 85% of usable tracks | 81.1% at the worst cut (over `u_slice0`) | `make top-m6-budget` | `3f382f9` |
+| SLVT share | at most 28% | 0% (LVT only) | `make slvt-share` | `3f382f9` |
+| Strip utilization and pin places | 90% +- 2; pins on the interface's edges and places | 90.7%; 3,295 pins, none off its place | `make strip-utilization` | `3f382f9` |
+| Scan | every chain shifts, none mixes clocks | 10 chains shift through the routed netlists (8 x 8,284, 5,677 and 54 flops) | `make scan-shift` | `3f382f9` |
+| Four-state reset | no control output unknown after reset | passes on RTL, synthesized and routed netlists | `make xcheck` | `3f382f9` |
+| Flat timing and port-register skew across the levels | slack >= 0, skew within 47.2 ps | every loaded net annotated; setup -177.3 ps at SS and hold -36.6 ps at FF on the same paths as the top's run; fill_data hold +7.3 ps; skew: 27 registers of `u_slice4`'s step queue at up to 49.3 ps at SS, none at TT and FF | `make flat-timing`, `make clock-skew` | `3f382f9` |
 
 ## What is closed and what is open
 
-RTL freeze is at commit `41df7b9`. From then on an RTL change needs a reason
-from a report, a review or a failing test, and CI runs coverage. Since the
-freeze, the RTL changed once for the cases of the second review of the plan
-(DR-19 and DR-22 in [the design review](doc/design_review.rst)): queued tiles
-keep their release, and the new outputs `opa_ready` and `opb_ready` tell the
-engine when credits count.
+RTL freeze is at commit `41df7b9`. Since then the RTL changed for the
+reviews' cases (DR-19 to DR-23) and for the second layout pass (DR-24 to
+DR-38 in [the design review](doc/design_review.rst)): a second crossbar
+register in the spare seventh cycle, the fill port at mid-strip with its
+landing mirror beside the barriers, and a register of its own for every
+output, reset by local copies.
 
 Closed:
 
 - the specification (doc/), the protocol models, the reference model, the RTL
-  of both levels and the testbench, whose twelve runs also hold the review's
-  directed cases;
-- the slice from RTL to GDS with its hand-off views, signed off;
-- the top from RTL to a routed database and GDS with its hand-off views
-  (`make top-handoff`: GDS, DEF, LEF, Liberty and SPEF for each corner,
-  netlist, SDC);
+  of both levels and the testbench, whose twelve runs assert all five
+  producer rules and measure issue to staging write;
+- both levels from RTL to GDS with their hand-off views (`make slice-views`,
+  `make top-handoff`);
+- on the top: DRC (the via stacks of the grid and the slices' macro supply
+  bars fixed), IR drop (bumps every 20 um along each row), the fill port's
+  input budget, the output ports' budgets, the register crossing;
 - the project's own checks: scan shift through every chain of both levels,
-  the four-state reset simulation, the SLVT share and the strip's
-  utilization.
+  the four-state reset simulation, the SLVT share, the strip's utilization
+  and pin places, the slice's floorplan check and the M6 budget.
 
 Open, with each miss in [signoff/pending](signoff/pending):
 
-- the top's setup at SS. The crossbar from `u_slice7` to `u_tap0` crosses
-  the whole strip in one cycle, eight repeater stages of about 100 ps after
-  470 ps from the slice's clock to its pin. The specification allows one more
-  cycle from issue to staging write, which the plan keeps for a second
-  crossbar register: that RTL change is the next step. The fill port's inputs
-  to its per-slice registers miss too;
-- the top's DRC: the M5-to-M8 via stacks of the top's grid leave M6 pads 2 um
-  tall (M6.W.2) and short V7 enclosures (V7.M7.EN.1), and the slices hold
-  vertical M4 jogs in their pin columns (M4.W.3) and a few spacing markers
-  beside a bank's pins (M4.S.2), which the slice's own sampled DRC did not
-  draw;
-- the top's static IR drop, 3.26% and 3.34% against its 2.5% share, with the
-  bumps on a 40 um checkerboard, and 44 pins over the slew limit on the
-  walker's broadcast into the slices;
-- flat timing and port-register skew across the levels, which read both
-  levels' sign-off parasitics (see the table);
-- the two ECO revisions.
+- the top's setup at SS on the crossbar's longest westward buses (5 to 6
+  hops from channel 6), with a weak launch from the source register and the
+  tap's select logic, and its hold on the zero-hop path from a slice's read
+  pins into the source register beside them; a scripted repair on the routed
+  database (`tools/routed_repair.tcl`, with the fixed cells freed for
+  sizing) took setup from -133.9 to -85.8 ps on the repair's own estimate in
+  a later run, which has not been signed off;
+- 184 pins over the slew limit, on the taps' select nets;
+- the slice's die-area goal, against a locked figure below its own outline;
+- the ECO revision (ECO 1 in the slice, ECO 2 at the top): patches, bench
+  runs, layout scripts and sign-off configurations exist and were run on an
+  earlier base (record [ECO revision: first layout pass](runs/eco_first_pass.rst)),
+  not on this one, and not signed off; release 1.0 is not made.
 
 ## Building
 
