@@ -33,12 +33,13 @@ Pins
    * - north
      - ``fill_valid``, ``fill_row``, ``fill_mask``, ``fill_barrier``,
        ``fill_ready``
-     - west end, x below 21.168
+     - over the channel west of ``u_slice4``, x from 532.36 to 542.02
    * - south
      - ``opa_data[128s+127:128s]``, ``opb_data[128s+127:128s]``
      - below ``u_slice<s>``, as for ``fill_data``
    * - south
-     - ``opa_valid``, ``opa_last``, ``opa_credit``, and the same for B
+     - ``opa_valid``, ``opa_last``, ``opa_credit``, ``opa_ready``, and the
+       same for B
      - west end, x below 21.168
    * - west
      - ``core_clk``, ``core_rst_n``, ``apb_clk``, ``apb_rst_n``, ``apb_*``,
