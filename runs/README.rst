@@ -244,3 +244,12 @@ Area is that of the standard cells, taps and fill left out.
      - 0 (router); no deck rule beyond stock in 471 windows
      - 8,941
      - :doc:`signoff_second_pass`
+   * - top, grid with bump columns every 20 um and short stacks, grid of ``c745b7a`` on the ``2b4d27d`` design
+     - final; sign-off ``--only ir`` 1.77% and 1.74%, ``--only drc`` no marker of the grid
+     - not signed off
+     - not signed off
+     - not signed off
+     - 34, all within free tracks
+     - 0 (router); M4.W.3 1,197 and M4.S.2 20, in the slices
+     - 8,534
+     - :doc:`top_grid`
