@@ -7,7 +7,7 @@ SYNTH = $(SYNTH_EXE) $(PROJECT)/tools/synth.tcl
 # Place and route, through OpenROAD-flow-scripts with the team's router
 # The flow's stages of one call run in order, even under make -j.
 PNR_EXE := $(shell command -v laypnr)
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
        OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 
