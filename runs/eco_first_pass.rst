@@ -119,10 +119,13 @@ the fill port's inputs, the outputs from the reset register, the hold of
      - 97, 7, 0, 0
      - 0.20% of 48,832
 
-Both layouts route with no violation. The slice passes sign-off's slack,
-electrical, power (75.6 mW), IR drop (0.393%, 2.75 mV, as the base), DRC
-(51 of 252 windows), LVS, equiv, rtl, structure, frozen, crossings, grid,
-placement, routing and macros checks. Its goal on the die area fails by
+Both layouts route with no violation. Run by groups, the slice passes
+every check of its sign-off: slack, electrical, power (75.6 mW), IR drop
+(0.393%, 2.75 mV, as the base), DRC (51 of 252 windows), LVS, equiv, rtl,
+gatesim, structure, frozen, crossings, grid, placement, routing, macros,
+clocks, sdc, constrained, exceptions, corners, parasitics, coverage,
+mutants, size and lock, all but record, which needs a whole run with
+``--record``. Its goal on the die area fails by
 0.15 um2 (24,121.15 against at most 24,121), as it does for the base,
 whose outline is unchanged. The new registers had first been named with
 bare brackets, which the extracted parasitics write escaped, so power and
@@ -138,9 +141,12 @@ netlists together.
 Not run
 -------
 
-Gate-level simulation by sign-off, and the top's sign-off groups other
-than design, bench, coverage, mutants, structure, frozen, slack and
-electrical. These wait for the closed
+The top passes design, bench, coverage, mutants, structure, frozen, lock,
+size, crossings, placement, grid, macros, routing, clocks, sdc,
+constrained, exceptions, corners and parasitics; its slack and electrical
+checks miss as the base's do. Its gatesim, equiv, rtl, power, IR drop, DRC
+and LVS checks, and its levels check, which needs a whole run of the
+slice's ECO, were not run. These wait for the closed
 base, on which the patches are to be applied again. On the top's netlist
 with the slices' netlists, eco_flag fails the bench's check that
 ``opa_ready`` falls within 1 ps of ``core_rst_n``, because the cell models
