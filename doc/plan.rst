@@ -1307,6 +1307,10 @@ name of the slice's M4-to-M5 vias, and each took the other's shapes.
    * - M6 tracks blocked per cut over a slice
      - 70
      - 70
+   * - M6.W.2 and V7.M7.EN.1 markers in a DRC draw of 471 windows
+     - 711 and 142
+     - none in two draws (default and seed 2), 251 windows over the stacks
+       of the channels, the control strip and the edge rows
 
 Timing budgets
 --------------

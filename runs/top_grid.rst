@@ -22,7 +22,7 @@ its own script with parts of the grid made ideal show where the drop built.
 Sign-off hangs each slice's current on one node of each supply pin at the
 slice's centre height, so the middle M8 row took 648 of the 969 mA per rail
 through its stacks. Its two 2 um straps per rail were fed every 40 um, which
-gave 13.4 mV at the slice nodes. The channels fed their cells over 0.12 um
+gave a 13.4 mV share at the slice nodes. The channels fed their cells over 0.12 um
 M5 stripes that run 33 um between drop straps, 10.6 mV in the channel west
 of ``u_slice2``, which draws 16.4 mA per rail with ``u_barriers`` beside its
 tap.
@@ -145,7 +145,7 @@ The slice's IR run, fed at the same drop points::
    pass drop/VDD: 0.38814 % (at most 0.5), 2.72 mV at u_stage_a.u_ram_low.u_macro (38.578, 19.104)
    pass drop/VSS: 0.393 % (at most 0.5), 2.75 mV at u_stage_b.u_ram_low.u_macro (108.13, 18.72)
 
-Its sign-off DRC on the default draw::
+The rebuilt top's sign-off DRC on the default draw::
 
    fail rule/M4.S.2: 20 of 'Min. horizontal spacing between M4 : 40nm' at (44.32, 188.27) in smf_top, (44.34, 188.27) in smf_top, (44.32, 183.66) in smf_top and 17 more; stock blocks have none
    fail rule/M4.W.3: 1197 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (158.38, 39.17) in smf_top, (158.16, 39.17) in smf_top, (158.38, 39.94) in smf_top and 1194 more; stock blocks have none
@@ -176,6 +176,15 @@ draw of 471 windows finds no rule beyond a stock block's.
      - 0
      - 0
      - 1,197 and 20
+   * - 2
+     - 207
+     - 77
+     - 187
+     - 0
+     - 0
+     - 1,243 and 50
+
+The two draws hold 251 different windows over stacks outside the slices.
 
 .. list-table::
    :header-rows: 1
@@ -198,6 +207,9 @@ draw of 471 windows finds no rule beyond a stock block's.
    * - M6.W.2 and V7.M7.EN.1 markers, default draw
      - 711 and 142
      - 0 and 0
+   * - M6.W.2 and V7.M7.EN.1 markers, seed 2
+     - not run
+     - 0 and 0
    * - M6 over the worst cut at placement (``make top-m6-budget``)
      - 83.5% (``2b4d27d`` build)
      - 84.1%
@@ -211,8 +223,8 @@ Unchecked and open
 * Timing of the rebuilt top was not signed off here. The flow's report of
   its final stage gives setup +53.1 ps at SS and hold -102.6 ps at FF,
   against +44.9 and -98.7 ps for the ``2b4d27d`` build, and its placement
-  differs (50,663 cells against 48,824), so the open timing items keep
-  their figures from ``4406641``.
+  differs (50,663 cells against 48,824). The timing figures of this grid
+  are those of the second layout pass's whole sign-off.
 * The slices' own M4 markers (M4.W.3 and M4.S.2) are not part of this
   change. The slice built since keeps them out (record :doc:`slice_pin_drc`).
 * The grid is sized for the solver's reading, in which each slice draws its
