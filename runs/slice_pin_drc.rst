@@ -11,12 +11,11 @@ clean DRC to its sampled windows missing them. Neither holds: the markers
 are not in the pin columns, and the slice's own DRC cannot see them in any
 window.
 
-The slice was built with ``make slice-views BUILD=/var/cache/smf-slicedrc
-THREADS=4 CPUS=8-11`` at ``acbe5b1``, and again with the fix (the three
-flow files of ``9a9c4e2``) on the same RTL. Other engineers were changing
-``rtl/`` in the shared work tree during these runs, so the second build was
-made from an export of ``acbe5b1`` with the three changed flow files, not
-from the work tree. ``a57b92c`` later widened the fix's search to eight
+The slice was built with ``make slice-views THREADS=4`` in a build folder
+of its own at ``acbe5b1``, and again with the fix (the three flow files of
+``9a9c4e2``) on the same RTL. The RTL was changing at the time, so the
+second build was made from an export of ``acbe5b1`` with the three changed
+flow files. ``a57b92c`` later widened the fix's search to eight
 grid steps; rebuilt with it, the floorplan database came out bit for bit
 the same, so every figure of ``9a9c4e2`` here holds for it.
 
@@ -29,7 +28,7 @@ signoff reads paths from its working folder. Each run was therefore made
 from a folder whose entries link to the project's and whose ``build`` links
 to the build folder, with the command unchanged::
 
-   signoff run signoff/smf_slice.toml --only drc --out /var/cache/smf-slicedrc/drc-seedN --seed N -j 4
+   signoff run signoff/smf_slice.toml --only drc --out OUT --seed N -j 4
 
 The deck runs on 51 of the slice's 252 windows of 9.9 x 9.67 um (12 columns,
 21 rows), drawn by the seed and weighted by signal wire. Column 0 holds the
@@ -182,8 +181,8 @@ The top's first marker, (158.38, 39.17), is x = 6.74, y = 34.85 um in
 ``u_slice1``, the east end of a pad on ``u_stage_a``'s high macro; its M4.S.2
 marker, (44.32, 188.27), is x = 23.152, y = 183.95 um in ``u_slice0``, the
 end of a pad at ``u_bank0``'s pins. A check of the same two rules over
-the whole of the top's latest final GDS
-(``/var/cache/smf-build/smf_top/6_final.gds``, read only) finds 4,912
+the whole of the top's latest final GDS (``build/smf_top/6_final.gds`` of
+the build at ``2b4d27d``) finds 4,912
 M4.W.3 and 544 M4.S.2 markers, 614 and 68 in each slice, all at those four
 bar ends and none in the pin columns or outside the slices. The sign-off's 1,208 and 12 are the part of
 them in its 471 windows. The pins, their M4 pitch and the router's access
