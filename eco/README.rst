@@ -29,8 +29,8 @@ Contents
      - the make targets below, included by the Makefile
 
 Each patch is a unified diff against the committed files, for ``patch
--p1`` in a copy. ``flow/slice/eco.tcl`` and ``flow/top/eco.tcl`` are the
-layout stages, ``flow/eco_edits.tcl`` holds their shared steps,
+-p1`` in a copy. ``flow/eco.tcl`` is the layout stage of both levels,
+``flow/eco_edits.tcl`` holds its steps,
 ``scripts/eco_patch.py`` finds the patch of a routed netlist and
 ``scripts/eco_cells.py`` counts the changed cells. The sign-off
 configurations are ``signoff/smf_slice-eco.toml`` and

@@ -141,7 +141,7 @@ $(ECO_SLICE)/patch.eco: $(ECO_SLICE)/synth/smf_slice.v $(ECO_SLICE_BASE)/6_final
 	$(PIN) $(PYTHON) scripts/eco_patch.py --routed $(ECO_SLICE_BASE)/6_final.v --synthesized $< \
 	  --liberty $(ECO_LIBERTY) --macros $(SLICE_MACROS) --skip-ports scan_out --out $@
 
-$(ECO_SLICE)/6_final.gds: $(ECO_SLICE)/patch.eco flow/slice/eco.tcl flow/eco_edits.tcl
+$(ECO_SLICE)/6_final.gds: $(ECO_SLICE)/patch.eco flow/eco.tcl flow/eco_edits.tcl
 	$(call need,PNR_EXE,the ECO layout)
 	rm -rf $(ECO_SLICE_ORFS)
 	mkdir -p $(ECO_SLICE_RESULTS)
@@ -149,7 +149,7 @@ $(ECO_SLICE)/6_final.gds: $(ECO_SLICE)/patch.eco flow/slice/eco.tcl flow/eco_edi
 	cp $(ECO_SLICE_BASE)/6_final.odb $(ECO_SLICE_RESULTS)/eco_base.odb
 	cp $(ECO_SLICE_BASE)/6_final.sdc $(ECO_SLICE_RESULTS)/eco_base.sdc
 	ECO_EDITS=$(ECO_SLICE)/patch.eco ECO_SCRIPTS=$(PROJECT)/flow \
-	  $(ECO_SLICE_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/slice/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	  $(ECO_SLICE_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	cp $(ECO_SLICE_RESULTS)/eco_base.sdc $(ECO_SLICE_RESULTS)/5_route.sdc
 	$(ECO_SLICE_FLOW) do-6_final.sdc do-6_report do-gds
 	for file in 6_final.def 6_final.v 6_final.sdc 6_final.odb; do cp $(ECO_SLICE_RESULTS)/$$file $(ECO_SLICE)/$$file; done
@@ -220,7 +220,7 @@ $(ECO_TOP)/patch.eco: $(ECO_TOP)/synth/smf_top.v $(ECO_TOP_BASE)/6_final.gds scr
 	  --liberty $(ECO_LIBERTY) $(ECO_SLICE_VIEWS)/smf_slice_slow.lib --macros $(SLICE_MACROS) smf_slice \
 	  --skip-ports scan_out --out $@
 
-$(ECO_TOP)/6_final.gds: $(ECO_TOP)/patch.eco flow/top/eco.tcl flow/eco_edits.tcl
+$(ECO_TOP)/6_final.gds: $(ECO_TOP)/patch.eco flow/eco.tcl flow/eco_edits.tcl
 	$(call need,PNR_EXE,the ECO layout)
 	rm -rf $(ECO_TOP_ORFS)
 	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP)/floorplan
@@ -229,7 +229,7 @@ $(ECO_TOP)/6_final.gds: $(ECO_TOP)/patch.eco flow/top/eco.tcl flow/eco_edits.tcl
 	cp $(ECO_TOP_BASE)/6_final.sdc $(ECO_TOP_RESULTS)/eco_base.sdc
 	cp $(ECO_TOP_BASE)/6_final.sdc $(ECO_TOP_RESULTS)/5_route.sdc
 	ECO_EDITS=$(ECO_TOP)/patch.eco ECO_SCRIPTS=$(PROJECT)/flow \
-	  $(ECO_TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	  $(ECO_TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ECO_TOP_FLOW) do-6_final.sdc do-6_report do-gds
 	for file in 6_final.def 6_final.v 6_final.sdc 6_final.odb; do cp $(ECO_TOP_RESULTS)/$$file $(ECO_TOP)/$$file; done
 	cp $(ECO_TOP_RESULTS)/6_final.gds $@

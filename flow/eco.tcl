@@ -1,4 +1,4 @@
-# Slice ECO on the routed base
+# ECO on a level's routed base
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(ECO_SCRIPTS)/eco_edits.tcl
@@ -7,7 +7,8 @@ set block [ord::get_db_block]
 puts "eco: base holds [llength [$block getInsts]] instances"
 
 # Clear the filler cells from the free sites, and keep the global routes of
-# every net that the patch leaves alone
+# every net that the patch leaves alone. At the top, the slices, the
+# crossbar's repeaters and the clock trunk are not touched.
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
