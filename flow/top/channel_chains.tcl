@@ -11,6 +11,7 @@
 # in its own way. Its repeaters stay free to be sized.
 
 source $::env(FLOORPLAN_DIR)/geometry.tcl
+source $::env(FLOW_TOP_DIR)/channel_sites.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -96,19 +97,7 @@ foreach region [$block getRegions] {
     }
 }
 
-# Find the channel of a point, or of a slice pin by its edge
-proc channel_of {x} {
-    upvar slice_x0 slice_x0
-    set channel 0
-    foreach x0 $slice_x0 {
-        if {$x < $x0} {
-            return $channel
-        }
-        incr channel
-    }
-    return $channel
-}
-
+# Find the channel of a pin, a slice's by its edge
 proc channel_of_iterm {iterm} {
     upvar slice_x0 slice_x0 slice_x1 slice_x1
     set inst [$iterm getInst]
@@ -120,7 +109,7 @@ proc channel_of_iterm {iterm} {
     if {![$inst isPlaced]} {
         utl::error FLW 966 "channel_chains: [$inst getName] is not placed"
     }
-    return [channel_of $x]
+    return [channel_at $x $slice_x0]
 }
 
 # Take the free site nearest a height in a channel
@@ -151,17 +140,7 @@ proc take_site {channel y} {
     }
     foreach row_y $heights {
         lassign [dict get $rows $row_y] x high orient
-        set moved 1
-        while {$moved} {
-            set moved 0
-            foreach span [expr {[dict exists $fixed $row_y] ? [dict get $fixed $row_y] : {}}] {
-                lassign $span x0 x1
-                if {$x < $x1 && $x + $width > $x0} {
-                    set x $x1
-                    set moved 1
-                }
-            }
-        }
+        set x [first_free_x [expr {[dict exists $fixed $row_y] ? [dict get $fixed $row_y] : {}}] $x $width]
         if {$x + $width <= $high} {
             dict set channel_rows $channel $row_y [list [expr {$x + $width}] $high $orient]
             dict incr placed $channel

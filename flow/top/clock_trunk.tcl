@@ -9,6 +9,7 @@
 # nets below them, balancing the registers against the slice's insertion.
 
 source $::env(FLOORPLAN_DIR)/geometry.tcl
+source $::env(FLOW_TOP_DIR)/channel_sites.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -32,18 +33,6 @@ set centres [list [expr {([lindex $tap0 0] + [lindex $tap0 2]) / 2}]]
 for {set channel 1} {$channel < 8} {incr channel} {
     set east [lindex $slice_x0 $channel]
     lappend centres [expr {$east - ($east - [lindex $slice_x0 [expr {$channel - 1}]] - $slice_width) / 2}]
-}
-
-proc channel_of {x} {
-    upvar slice_x0 slice_x0
-    set channel 0
-    foreach x0 $slice_x0 {
-        if {$x < $x0} {
-            return $channel
-        }
-        incr channel
-    }
-    return 7
 }
 
 # Spans taken in each row
@@ -136,7 +125,7 @@ foreach iterm [$clock_net getITerms] {
         }
     } else {
         lassign [$iterm getAvgXY] found x y
-        set channel [channel_of [expr {double($x) / $dbu}]]
+        set channel [expr {min([channel_at [expr {double($x) / $dbu}] $slice_x0], 7)}]
     }
     dict lappend sinks $channel $iterm
     $iterm disconnect

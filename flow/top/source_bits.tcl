@@ -8,6 +8,7 @@
 # the first repeater. This runs before the scan chains are stitched, which
 # go by location.
 
+source $::env(FLOW_TOP_DIR)/channel_sites.tcl
 set block [ord::get_db_block]
 
 # Spans taken in each row
@@ -17,23 +18,6 @@ foreach inst [$block getInsts] {
         set box [$inst getBBox]
         dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
     }
-}
-
-# Find the first free x of a row from x0
-proc free_x {row_y x0 width} {
-    upvar taken taken
-    set shifted 1
-    while {$shifted} {
-        set shifted 0
-        foreach span [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}] {
-            lassign $span span_x0 span_x1
-            if {$x0 < $span_x1 && $x0 + $width > $span_x0} {
-                set x0 $span_x1
-                set shifted 1
-            }
-        }
-    }
-    return $x0
 }
 
 # Fix a cell at a place and note its span
@@ -97,7 +81,7 @@ foreach inst [$block getInsts] {
         if {$best ne "" && abs($row_y - $y) >= abs([lindex $best 0] - $y)} {
             continue
         }
-        set x0 [free_x $row_y $x0 $width]
+        set x0 [first_free_x [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}] $x0 $width]
         if {$x1 - $x0 >= $width} {
             set best [list $row_y $x0 $orient]
         }

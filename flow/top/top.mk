@@ -84,7 +84,7 @@ top-place: $(TOP)/3_place.odb
 TOP_PLACE_INPUTS := $(TOP)/2_floorplan.odb flow/top/config.mk flow/top/layer_rc.tcl flow/top/fastroute.tcl \
   flow/top/before_global_place.tcl flow/top/port_buffers.tcl flow/top/placement_latency.tcl \
   flow/top/after_global_place.tcl flow/top/after_resize.tcl flow/top/after_detail_place.tcl flow/top/channel_cells.tcl \
-  flow/top/channel_chains.tcl flow/top/source_bits.tcl \
+  flow/top/channel_chains.tcl flow/top/source_bits.tcl flow/top/channel_sites.tcl \
   flow/top/scan_stitch.tcl flow/top/join_regions.tcl \
   tools/flow.mk
 
@@ -121,7 +121,7 @@ top-cts: $(TOP)/4_cts.odb
 
 $(TOP)/cts.hash: FORCE | $(TOP)/3_place.odb
 	$(call update_hash,$@,$(TOP)/3_place.odb $(TOP_SDC) flow/top/config.mk flow/top/cts_pre.tcl \
-	  flow/top/clock_trunk.tcl flow/top/clock_balance.tcl flow/top/cts_post.tcl flow/top/join_regions.tcl flow/top/channel_cells.tcl tools/flow.mk,$(PNR_EXE))
+	  flow/top/channel_sites.tcl flow/top/clock_trunk.tcl flow/top/clock_balance.tcl flow/top/cts_post.tcl flow/top/join_regions.tcl flow/top/channel_cells.tcl tools/flow.mk,$(PNR_EXE))
 
 $(TOP)/4_cts.odb: $(TOP)/cts.hash
 	$(call need,PNR_EXE,the clock tree)
