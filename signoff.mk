@@ -79,20 +79,30 @@ CHECK_MODELS := $(CHECK_CELLS) models/fakeram_256x128.v models/fakeregfile_128x6
 $(CHECK_CELLS): scripts/sim_cells.py
 	$(PYTHON) scripts/sim_cells.py --kit $(PLATFORM_DIR)/verilog/stdcell --out $@
 
+# Inputs and results of the checks
+# The base's build by default. The ECO revision's checks in eco/eco.mk set
+# these on the command line of the same targets.
+CHECK_OUT := $(CHECKS)
+CHECK_SLICE := $(SLICE)
+CHECK_TOP := $(TOP)
+CHECK_SLICE_SIGNOFF := $(SIGNOFF_OUT)/smf_slice
+CHECK_TOP_SIGNOFF := $(SIGNOFF_OUT)/smf_top
+CHECK_SOURCE := $(PROJECT)
+
 # Scan shift through every chain of the routed netlists
 LEVEL ?= slice top
-TOP_NETLIST ?= $(TOP)/6_final.v
+TOP_NETLIST ?= $(CHECK_TOP)/6_final.v
 scan-shift: $(addprefix scan-shift-,$(LEVEL))
 
 scan-shift-slice: $(CHECK_CELLS)
 	$(call need,SIM_EXE,the scan shift simulation)
-	$(PIN) $(PYTHON) scripts/scan_shift.py --level slice --top smf_slice --netlist $(SLICE)/6_final.v \
-	  --models $(CHECK_MODELS) --simulator '$(SIM_RUN)' --out $(CHECKS)/scan_shift_slice
+	$(PIN) $(PYTHON) scripts/scan_shift.py --level slice --top smf_slice --netlist $(CHECK_SLICE)/6_final.v \
+	  --models $(CHECK_MODELS) --simulator '$(SIM_RUN)' --out $(CHECK_OUT)/scan_shift_slice
 
 scan-shift-top: $(CHECK_CELLS)
 	$(call need,SIM_EXE,the scan shift simulation)
-	$(PIN) $(PYTHON) scripts/scan_shift.py --level top --top smf_top --netlist $(TOP_NETLIST) $(SLICE)/6_final.v \
-	  --models $(CHECK_MODELS) --simulator '$(SIM_RUN)' --out $(CHECKS)/scan_shift_top
+	$(PIN) $(PYTHON) scripts/scan_shift.py --level top --top smf_top --netlist $(TOP_NETLIST) $(CHECK_SLICE)/6_final.v \
+	  --models $(CHECK_MODELS) --simulator '$(SIM_RUN)' --out $(CHECK_OUT)/scan_shift_top
 
 scan-shift-case: $(CHECK_CELLS) | $(CHECKS)
 	mkdir -p $(CHECKS)/scan_shift_case
@@ -103,13 +113,13 @@ scan-shift-case: $(CHECK_CELLS) | $(CHECKS)
 	  --out $(CHECKS)/scan_shift_case,does not follow the pattern)
 
 # Four-state reset check of the top's RTL and netlists
-XCHECK = $(PIN) $(PYTHON) scripts/xcheck.py --bench tb/smf_xcheck_tb.sv --models $(CHECK_MODELS) --simulator '$(SIM_RUN)'
+XCHECK = $(PIN) $(PYTHON) scripts/xcheck.py --bench $(CHECK_SOURCE)/tb/smf_xcheck_tb.sv --models $(CHECK_MODELS) --simulator '$(SIM_RUN)'
 
 xcheck: $(CHECK_CELLS)
 	$(call need,SIM_EXE,the four-state reset check)
-	$(XCHECK) --out $(CHECKS)/xcheck --view rtl $(TOP_RTL) \
-	  --optional-view synthesized $(TOP)/synth/smf_top.v $(SLICE)/synth/smf_slice.v \
-	  --optional-view final $(TOP)/6_final.v $(SLICE)/6_final.v
+	$(XCHECK) --out $(CHECK_OUT)/xcheck --view rtl $(addprefix $(CHECK_SOURCE)/,$(TOP_RTL)) \
+	  --optional-view synthesized $(CHECK_TOP)/synth/smf_top.v $(CHECK_SLICE)/synth/smf_slice.v \
+	  --optional-view final $(CHECK_TOP)/6_final.v $(CHECK_SLICE)/6_final.v
 
 # Each case runs on a copy of the RTL bent by its sed script. Arguments: case,
 # reason.
@@ -131,17 +141,17 @@ xcheck-ready-case: $(CHECK_CELLS) | $(CHECKS)
 # Flat timing and clock skew across the levels
 # Both read sign-off's netlist and parasitics of each level, so they follow
 # a whole sign-off run of the routed top.
-FLAT = $(PIN) $(PYTHON) scripts/flat_timing.py --top-layout $(TOP)/6_final.def --top-signoff $(SIGNOFF_OUT)/smf_top \
-  --slice-layout $(SLICE)/6_final.def --slice-signoff $(SIGNOFF_OUT)/smf_slice --platform-lib $(PLATFORM_DIR)/lib/NLDM \
+FLAT = $(PIN) $(PYTHON) scripts/flat_timing.py --top-layout $(CHECK_TOP)/6_final.def --top-signoff $(CHECK_TOP_SIGNOFF) \
+  --slice-layout $(CHECK_SLICE)/6_final.def --slice-signoff $(CHECK_SLICE_SIGNOFF) --platform-lib $(PLATFORM_DIR)/lib/NLDM \
   --derived-lib $(CHECKS)/liberty --runner '$(PNR_RUN)'
 
 flat-timing:
 	$(call need,PNR_EXE,flat timing)
-	$(FLAT) timing --out $(CHECKS)/flat_timing
+	$(FLAT) timing --out $(CHECK_OUT)/flat_timing
 
 clock-skew:
 	$(call need,PNR_EXE,the clock skew check)
-	$(FLAT) skew --out $(CHECKS)/clock_skew
+	$(FLAT) skew --out $(CHECK_OUT)/clock_skew
 
 flat-timing-case: | $(CHECKS)
 	$(call expect_failure,flat_wrong_spef,$(FLAT) timing --top-spef $(SIGNOFF_OUT)/smf_slice/parasitics \
@@ -155,7 +165,9 @@ clock-skew-case: | $(CHECKS)
 SLVT_LIMIT := 28
 
 slvt-share:
-	$(PYTHON) scripts/vt_share.py --slice $(SLICE)/6_final.v --top $(TOP)/6_final.v --limit $(SLVT_LIMIT)
+	mkdir -p $(CHECK_OUT)
+	$(PIN) $(PYTHON) scripts/vt_share.py --slice $(CHECK_SLICE)/6_final.v --top $(CHECK_TOP)/6_final.v --limit $(SLVT_LIMIT) \
+	  | tee $(CHECK_OUT)/slvt_share.txt
 
 slvt-share-case: | $(CHECKS)
 	mkdir -p $(CHECKS)/slvt_case
@@ -181,11 +193,25 @@ strip-utilization-case: | $(CHECKS)
 # Whole sign-off
 # Every level is built to GDS first, and the run stops where a level can't be
 # built. Each level's sign-off then runs whole, one after the other, and the
-# project's own checks follow. Every result is kept for the summary, so one
-# run shows every miss.
+# project's own checks follow. The ECO revision comes next, on the base just
+# routed: make eco, the sign-off of its slice and then its top, and its own
+# checks. Every result is kept for the summary, so one run shows every miss.
 SIGNOFF_LOGS := $(CHECKS)/signoff
 SIGNOFF_CHECKS := scan-shift-slice scan-shift-top xcheck flat-timing clock-skew slvt-share slice-floorplan-check \
   strip-utilization
+
+# Run make targets one after another, each a line of the summary. Keep going
+# inside each, so that a failed bench run still leaves the ECO's layouts, cell
+# counts and equivalence to run. Argument: the targets.
+define summary_steps
+	@+for step in $(1); do \
+	  echo "check $$step"; \
+	  if $(MAKE) --no-print-directory --keep-going $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then result=pass; \
+	  else result=FAIL; fi; \
+	  echo "$$step|$$result" >> $(SIGNOFF_LOGS)/results; \
+	  echo "  $$result: see $(SIGNOFF_LOGS)/$$step.log"; \
+	done
+endef
 
 signoff:
 	$(MAKE) --no-print-directory slice-views
@@ -199,12 +225,13 @@ signoff:
 	  echo "$$design|$${verdict:-no verdict}" >> $(SIGNOFF_LOGS)/results; \
 	  echo "  $${verdict:-no verdict}: see $(SIGNOFF_LOGS)/$$design.log"; \
 	done
-	@for check in $(SIGNOFF_CHECKS); do \
-	  echo "check $$check"; \
-	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1; then result=pass; else result=FAIL; fi; \
-	  echo "$$check|$$result" >> $(SIGNOFF_LOGS)/results; \
-	  echo "  $$result: see $(SIGNOFF_LOGS)/$$check.log"; \
+	$(call summary_steps,$(SIGNOFF_CHECKS))
+	$(call summary_steps,eco)
+	$(MAKE) --no-print-directory eco-signoff ECO_SIGNOFF_RESULTS=$(SIGNOFF_LOGS)/results || true
+	@for design in $(ECO_SIGNOFF_DESIGNS); do \
+	  grep -q "^$$design|" $(SIGNOFF_LOGS)/results || echo "$$design|not built" >> $(SIGNOFF_LOGS)/results; \
 	done
+	$(call summary_steps,$(addprefix eco-,$(ECO_CHECKS)))
 	@echo "Summary"
 	@awk -F'|' '{ good = ($$2 == "pass" || $$2 == "SIGNOFF PASS"); failed += !good; \
 	    printf "  %-24s %s%s\n", $$1, $$2, ($$2 == "SIGNOFF OPEN" ? " (not signed off)" : "") } \

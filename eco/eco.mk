@@ -271,18 +271,40 @@ eco-top-equiv: $(ECO_TOP)/6_final.gds
 eco: eco-bench eco-slice-cells eco-slice-equiv eco-top-cells eco-top-equiv
 
 # Whole sign-off of both ECO levels, the slice first, since the top's run
-# needs the slice's to have passed on the same GDS
+# needs the slice's to have passed on the same GDS. Each verdict is also
+# written to ECO_SIGNOFF_RESULTS as a line of the summary, which make signoff
+# points at its own.
 ECO_SIGNOFF_OUT := $(ECO)/signoff
+ECO_SIGNOFF_RESULTS := $(ECO_SIGNOFF_OUT)/results
+ECO_SIGNOFF_DESIGNS := smf_slice-eco smf_top-eco
 .PHONY: eco-signoff
 eco-signoff:
 	$(MAKE) --no-print-directory eco-slice-views eco-top-layout
 	rm -rf $(ECO_SIGNOFF_OUT)
 	mkdir -p $(ECO_SIGNOFF_OUT)
-	@for design in smf_slice-eco smf_top-eco; do \
+	@for design in $(ECO_SIGNOFF_DESIGNS); do \
 	  echo "sign-off of $$design"; \
 	  $(SIGNOFF) run signoff/$$design.toml -D eco=$(ECO) -D base=$(ECO_BASE) \
 	    $$([ $$design = smf_top-eco ] && echo -D slice_views=$(ECO_SLICE_VIEWS)) \
 	    --out $(ECO_SIGNOFF_OUT)/$$design > $(ECO_SIGNOFF_OUT)/$$design.log 2>&1 || true; \
 	  verdict=$$(grep -oE '^SIGNOFF [A-Z]+' $(ECO_SIGNOFF_OUT)/$$design.log | tail -1); \
+	  echo "$$design|$${verdict:-no verdict}" >> $(ECO_SIGNOFF_RESULTS); \
 	  echo "  $${verdict:-no verdict}: see $(ECO_SIGNOFF_OUT)/$$design.log"; \
 	done
+
+# Own checks of the ECO revision
+# Each runs the base's target of the same name on the ECO's netlists, layouts
+# and sign-off folders, and writes to build/checks/eco. The slice floorplan
+# check and the strip utilization have no ECO run: an ECO keeps the base's
+# outline, pins and placement frozen, and its few added cells move a
+# utilization by far less than the two points that the checks allow.
+ECO_CHECKS := scan-shift-slice scan-shift-top xcheck flat-timing clock-skew slvt-share
+ECO_CHECK_SETTINGS := CHECK_OUT=$(CHECKS)/eco CHECK_SLICE=$(ECO_SLICE) CHECK_TOP=$(ECO_TOP) \
+  CHECK_SLICE_SIGNOFF=$(ECO_SIGNOFF_OUT)/smf_slice-eco CHECK_TOP_SIGNOFF=$(ECO_SIGNOFF_OUT)/smf_top-eco \
+  CHECK_SOURCE=$(ECO_SOURCE)
+
+.PHONY: $(addprefix eco-,$(ECO_CHECKS))
+$(addprefix eco-,$(ECO_CHECKS)): eco-%:
+	$(MAKE) --no-print-directory $* $(ECO_CHECK_SETTINGS)
+
+eco-xcheck: $(ECO_SOURCE)/applied
