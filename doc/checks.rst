@@ -7,7 +7,8 @@ and mutants, equivalence, crossings, timing in every mode and corner, the
 clock tree, electrical limits, the layout, power and IR drop. A few targets of
 the specification lie outside what it measures, and some questions only arise
 across the two levels. The project checks those with its own scripts, and
-``make signoff`` runs them after both levels' sign-off.
+``make signoff`` runs them after both levels' sign-off, first on the base and
+then on the ECO revision.
 
 Running the sign-off
 --------------------
@@ -15,22 +16,30 @@ Running the sign-off
 ``make signoff`` builds the slice to its hand-off views and the top to its
 final stage, then runs ``signoff run signoff/smf_slice.toml`` and
 ``signoff run signoff/smf_top.toml``, each whole and one after the other, and
-then every check below. From a clean checkout it builds everything. In a used
-tree the content hashes of the flow decide what is redone. The target stops
-where a level can't be built. Past that point it keeps every result, so one
-run shows every miss, and it ends with a summary such as::
+then every check below. It then builds and signs off the ECO revision on the
+base just routed, as described under `ECO revision`_. From a clean checkout
+it builds everything. In a used tree the content hashes of the flow decide
+what is redone. The target stops where a level of the base can't be built.
+Past that point it keeps every result, so one run shows every miss, and it
+ends with a summary such as::
 
    Summary
      smf_slice                SIGNOFF PASS
      smf_top                  SIGNOFF OPEN (not signed off)
      scan-shift-slice         pass
      ...
-   make signoff: not signed off, 1 of 10 failed
+     eco                      pass
+     smf_slice-eco            SIGNOFF PASS
+     smf_top-eco              SIGNOFF PASS
+     eco-scan-shift-slice     pass
+     ...
+   make signoff: not signed off, 1 of 19 failed
 
-The design is signed off only when both levels give SIGNOFF PASS and every
-check passes. A level whose misses all stand in ``signoff/pending`` gives
-SIGNOFF OPEN, which the summary lists as not signed off. The logs are in
-``build/checks/signoff``, and each check is also a make target of its own.
+The design is signed off only when all four sign-off runs give SIGNOFF PASS
+and every other line passes. A level whose misses all stand in
+``signoff/pending`` gives SIGNOFF OPEN, which the summary lists as not signed
+off. The logs are in ``build/checks/signoff``, and each check is also a make
+target of its own.
 
 .. list-table::
    :header-rows: 1
@@ -165,6 +174,64 @@ not fit the top yet. The top's clock and reset pins stand in another table of
 its keep-out beside the slices differs in x and y, and its chains 0 to 7 pass
 through the slices, which that script's chain trace does not follow. The scan
 shift check covers the top's chains.
+
+ECO revision
+------------
+
+The ECO revision is built in ``build/eco`` on a copy of the routed base.
+After the base's checks, ``make signoff`` runs three more steps on it, each a
+line of the summary:
+
+#. ``make eco``: the ECO bench runs, the changed cells of each level against
+   the 1% limit, and the equivalence of each ECO netlist to its patched RTL.
+   It keeps going past a failed part, so its log shows every failure.
+#. ``make eco-signoff``: the ECO layouts, then the sign-off of
+   ``signoff/smf_slice-eco.toml`` and ``signoff/smf_top-eco.toml``, the
+   slice first. Their verdicts are the lines ``smf_slice-eco`` and
+   ``smf_top-eco``, which read ``not built`` when the ECO layouts could not
+   be built.
+#. The project's own checks on the ECO build, in the table below.
+
+Each ECO check runs the base's target of the same name on the ECO's files,
+against the same bar, and writes to ``build/checks/eco`` under the base's
+folder names. The SLVT share is written there as ``slvt_share.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Reads
+   * - ``make eco-scan-shift-slice``
+     - ``build/eco/slice/6_final.v``
+   * - ``make eco-scan-shift-top``
+     - ``build/eco/top/6_final.v`` with the ECO slice's netlist
+   * - ``make eco-xcheck``
+     - the patched RTL and testbench in ``build/eco/source``, and the ECO
+       synthesized and final netlists where they exist
+   * - ``make eco-flat-timing``, ``make eco-clock-skew``
+     - the ECO layouts, and sign-off's netlists and parasitics in
+       ``build/eco/signoff/smf_slice-eco`` and ``build/eco/signoff/smf_top-eco``
+   * - ``make eco-slvt-share``
+     - the final netlists of both ECO levels
+
+The new flops of each ECO join existing scan chains, so the scan shift check
+traces the longer chains and must pass every one of them. Flat timing and
+clock skew follow ``make eco-signoff``, because they read its files.
+
+The slice floorplan check and the strip utilization have no ECO run. The ECO
+sign-off holds the outline, pins, macros and placement of both levels to the
+base's, and the at most 1% of cells that an ECO adds moves a utilization by
+less than half a point.
+
+On the current build only the ECO slice is laid out. The ECO slice's scan
+shift (``make eco-scan-shift-slice``) passed with chains of 2,071, 2,071,
+2,071 and 2,074 flops, where the base slice of the same build has four chains
+of 2,071. The three flops of ECO 1 joined chain 3, which therefore comes out
+uninverted. The SLVT share (``make eco-slvt-share``) is 0% of the ECO slice's
+24,516 cells, and the check failed because the ECO top's netlist does not
+exist yet. The four-state check (``make eco-xcheck``) passed on the patched
+RTL and did not run its netlist views. The ECO top's scan shift, flat timing
+and clock skew have not been run.
 
 Bad inputs
 ----------
