@@ -20,4 +20,5 @@ puts "after_global_place: $released port buffers free for repair"
 source $::env(FLOW_TOP_DIR)/source_bits.tcl
 source $::env(FLOW_TOP_DIR)/scan_stitch.tcl
 source $::env(FLOW_TOP_DIR)/channel_chains.tcl
+source $::env(FLOW_TOP_DIR)/tap_bits.tcl
 source $::env(FLOW_TOP_DIR)/join_regions.tcl

@@ -220,9 +220,32 @@ proc chain_net {net stem y} {
             }
         }
     }
+    # A net whose loads all lie in its driver's channel got no repeater, and
+    # stays free: the read data into the source register beside a slice's
+    # pins is such a net, and hold repair needs it (-36 ps at FF when it
+    # was held).
+    if {![llength $made]} {
+        return
+    }
     foreach output [concat [list $net] $made] {
+        if {[string match chain_long_* $stem] && ![feeds_repeater $output]} {
+            continue
+        }
         $output setDoNotTouch 1
     }
+}
+
+# Tell whether a net drives a repeater of a chain
+# The last wire of a plain long net runs from the chain's height to loads
+# that may lie across the channel or in the control strip (a slew of 407 ps
+# into a gate 110 um below its repeater). Left free, repair can buffer it.
+proc feeds_repeater {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [string match chain_* [[$iterm getInst] getName]]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # Tell whether a plain net crosses two slices or more
