@@ -140,6 +140,14 @@ if {$mode eq "func"} {
     set_false_path -setup -to [get_ports {scan_out[*]}]
 }
 
+# Likewise scan_in reaches only the scan input of each chain's first flop,
+# which scan_en at 0 deselects: the equivalence proofs of both levels' routed
+# netlists against their RTL, with scan_en held at 0, find no register that
+# depends on it. Chains 6 and 7 enter the slices 800 um from their pins.
+if {$mode eq "func"} {
+    set_false_path -setup -from [get_ports {scan_in[*]}]
+}
+
 # Clock crossings
 # core_clk and apb_clk are asynchronous. Every signal between them is either
 # a four-phase handshake into a two-flop synchronizer or a field held stable

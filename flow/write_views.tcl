@@ -22,6 +22,7 @@ read_sdc $views/$design.sdc
 set_propagated_clock [all_clocks]
 
 # Extract and write the parasitics
+source [file join [file dirname [file normalize [info script]]] cut_resistance.tcl]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $views/${design}_$corner.spef
 read_spef $views/${design}_$corner.spef

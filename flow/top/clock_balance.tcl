@@ -105,6 +105,18 @@ foreach group $groups {
     set target [expr {max($target, [mean_arrival $pins] + $offset)}]
 }
 
+# Clock the end taps later
+# u_tap0 and u_tap7 take sources six channels away. Their inputs from their
+# own channel, the copies of u_tap7, leave hold repair a free net to pad.
+set end_tap_delay $::env(END_TAP_CLOCK_DELAY)
+proc group_target {name} {
+    upvar target target end_tap_delay end_tap_delay
+    if {[regexp {^u_tap[07]_} $name]} {
+        return [expr {$target + $end_tap_delay}]
+    }
+    return $target
+}
+
 # Delay each group up to the latest
 foreach group $groups {
     lassign $group name iterm pins offset dx
@@ -117,7 +129,7 @@ foreach group $groups {
         } elseif {$added} {
             set step [expr {max(5.0, ($mean - $first) / $added)}]
         }
-        set missing [expr {round(($target - $mean) / $step)}]
+        set missing [expr {round(([group_target $name] - $mean) / $step)}]
         if {$missing <= 0} {
             break
         }
@@ -128,5 +140,5 @@ foreach group $groups {
         estimate_parasitics $balance_parasitics
     }
     puts [format "clock_balance: %s, %d clock pins, mean arrival %.1f ps against %.1f, %d delay buffers" \
-        $name [llength $pins] [expr {[mean_arrival $pins] + $offset}] $target $added]
+        $name [llength $pins] [expr {[mean_arrival $pins] + $offset}] [group_target $name] $added]
 }

@@ -88,6 +88,10 @@ export CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 # Mean arrival at the slice's registers behind its clock pin, SS
 export SLICE_INSERTION = 255
+# Later clock for the taps at both ends of the strip, SS
+# Their farthest sources are six channels away, one more than any other
+# tap's, and their registers drive slices with over 270 ps to spare.
+export END_TAP_CLOCK_DELAY = 60
 
 # Final
 # The slices' GDS is merged in. Their SRAMs have no layout of their own.

@@ -9,6 +9,7 @@ if {$stage eq "3_place"} {
     set_propagated_clock [all_clocks]
 }
 if {[string match 6_* $stage]} {
+    source [file join $::env(FLOW_TOP_DIR) .. cut_resistance.tcl]
     extract_parasitics -ext_model_file $::env(RCX_RULES)
 } elseif {[string match 5_* $stage]} {
     estimate_parasitics -global_routing
