@@ -22,15 +22,16 @@ gds = "$eco/slice/6_final.gds"
 [frozen]
 start = "$base/smf_slice/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_14783_", "_14794_", "u_arbiter.fill_denials*", "u_arbiter.fill_due*"]
+except = ["_14835_", "_14846_", "u_arbiter.fill_denials*", "u_arbiter.fill_due*"]
 reason = "ECO 1 replaces the two gates that drove the A and B requests and adds the denial count and due flag"
 
 # Own targets
-# The ECO adds, moves or resizes at most 1% of the base's 25,198 cells.
+# The ECO adds, moves or resizes at most 1% of the base's 24,492 cells
+# (scripts/eco_cells.py counts them without filler, tap and decap cells).
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_moved + cells_resized"
-max = 251
+max = 244
 
 # Modes
 # One constraints file; SDC_MODE sets the case analysis of each mode.
