@@ -12,26 +12,41 @@
  
    // Hold a step while a transposed block drains into staging.
    // A drain writes staging in the 8 cycles after the block's last row, so
-@@ -46,8 +51,16 @@
-   // steps out of the window and this hold never acts.
-   assign a_hold = (a_guard != 4'd0) && (!a_transpose || TRANSPOSE_SETS == 1);
-   assign b_hold = (b_guard != 4'd0) && (!b_transpose || TRANSPOSE_SETS == 1);
--  assign a_request = a_valid && !a_hold;
--  assign b_request = b_valid && !b_hold;
-+
-+  // Give the fill its bank after four denials in a row.
-+  // A read of that bank is then held for the cycle like a drain hold, so it
-+  // neither takes the bank nor flips the A/B toggle. The fourth denial sets
-+  // fill_due, so that the grant reads one flop and no count compare.
+@@ -49,15 +54,27 @@
+   assign a_request = a_valid && !a_hold;
+   assign b_request = b_valid && !b_hold;
+ 
++  // Give the fill its bank after four denials in a row
++  // A read of that bank is then held for the cycle, so it neither takes the
++  // bank nor flips the A/B toggle. The fourth denial sets fill_due, so that
++  // the grant reads one flop and no count compare. The hold is applied at the
++  // grants and not at the requests: the requests feed the collision check
++  // and every bank address, and the bank compare put in front of them missed
++  // setup at the bank addresses by 112 ps.
 +  assign fill_forced = fill_valid && fill_due;
 +  assign a_blocked = fill_forced && a_bank == fill_bank;
 +  assign b_blocked = fill_forced && b_bank == fill_bank;
-+  assign a_request = a_valid && !a_hold && !a_blocked;
-+  assign b_request = b_valid && !b_hold && !b_blocked;
- 
++
    // Alternate A and B on one bank
    assign collision = a_request && b_request && (a_bank == b_bank);
-@@ -74,10 +87,12 @@
+-  assign a_grant = a_request && !(collision && b_first);
+-  assign b_grant = b_request && !(collision && !b_first);
++  assign a_grant = a_request && !(collision && b_first) && !a_blocked;
++  assign b_grant = b_request && !(collision && !b_first) && !b_blocked;
+ 
+-  // Give the fill a bank that no read asks for
+-  assign fill_grant = fill_valid
+-                      && !(a_request && a_bank == fill_bank)
+-                      && !(b_request && b_bank == fill_bank);
++  // Give the fill a bank that no read asks for, or its own when it is due
++  assign fill_grant = fill_forced
++                      || (fill_valid
++                          && !(a_request && a_bank == fill_bank)
++                          && !(b_request && b_bank == fill_bank));
+ 
+   // Drive the bank inputs
+   for (genvar k = 0; k < 4; k++) begin : g_bank
+@@ -74,19 +91,31 @@
      assign bank_address[k] = a_owns ? a_address : (b_owns ? b_address : fill_address);
    end
  
@@ -45,8 +60,11 @@
        a_guard <= 4'd0;
        b_guard <= 4'd0;
        a_pop <= 1'b0;
-@@ -87,6 +102,16 @@
-       if (collision) begin
+       b_pop <= 1'b0;
+       fill_pop <= 1'b0;
+     end else begin
+-      if (collision) begin
++      if (collision && !a_blocked) begin
          b_first <= !b_first;
        end
 +      if (fill_valid && !fill_grant) begin
