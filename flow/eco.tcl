@@ -14,11 +14,11 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 # Apply the patch
-lassign [eco_apply_edits $::env(ECO_EDITS)] added touched
+lassign [eco_apply_edits $::env(ECO_EDITS)] added touched seeds
 puts "eco: [llength $added] cells added, [llength $touched] nets touched"
 
 # Place the new cells into free sites next to their loads and drivers
-eco_seed_locations $added
+eco_seed_locations $added $seeds
 eco_legalize $added
 
 # Buffer the new flops that would miss hold

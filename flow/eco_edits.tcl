@@ -26,12 +26,15 @@ proc eco_find { kind name } {
 }
 
 # Apply an edit list of scripts/eco_patch.py to the block. Returns the new
-# instances and every net whose pins changed.
+# instances, every net whose pins changed, and for each new net that takes
+# over the loads of a removed gate, that gate's location.
 proc eco_apply_edits { path } {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set added {}
   set touched {}
+  set moved [dict create]
+  set seeds [dict create]
   set handle [open $path]
   set lines [split [read $handle] "\n"]
   close $handle
@@ -67,6 +70,9 @@ proc eco_apply_edits { path } {
         if { $old ne "NULL" } {
           lappend touched $old
           $iterm disconnect
+          if { ![dict exists $moved [$old getName]] } {
+            dict set moved [$old getName] [$net getName]
+          }
         }
         $iterm connect $net
         lappend touched $net
@@ -77,8 +83,16 @@ proc eco_apply_edits { path } {
           utl::error FLW 942 "eco: no instance [lindex $words 1] to remove"
         }
         foreach iterm [$inst getITerms] {
-          if { [eco_signal_net $iterm] ne "NULL" } {
-            lappend touched [$iterm getNet]
+          set net [eco_signal_net $iterm]
+          if { $net eq "NULL" } {
+            continue
+          }
+          lappend touched $net
+          if { [$iterm isOutputSignal] && [dict exists $moved [$net getName]] } {
+            set taker [dict get $moved [$net getName]]
+            if { ![dict exists $seeds $taker] } {
+              dict set seeds $taker [$inst getLocation]
+            }
           }
         }
         odb::dbInst_destroy $inst
@@ -98,12 +112,27 @@ proc eco_apply_edits { path } {
       lappend kept $net
     }
   }
-  return [list $added $kept]
+  return [list $added $kept $seeds]
 }
 
-# Start each new cell at the mean position of the cells it connects to
-proc eco_seed_locations { added } {
+# Start a new cell that takes over a base gate's loads at that gate's place,
+# which the patch frees, and every other new cell at the mean position of the
+# cells it connects to. A gate placed between its inputs and its loads drove
+# 9 fF where the gate it replaced drove 1 fF, and lost 40 ps.
+proc eco_seed_locations { added { seeds {} } } {
   foreach inst $added {
+    set seed {}
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+           && [dict exists $seeds [[$iterm getNet] getName]] } {
+        set seed [dict get $seeds [[$iterm getNet] getName]]
+      }
+    }
+    if { $seed ne "" } {
+      $inst setLocation {*}$seed
+      $inst setPlacementStatus PLACED
+      continue
+    }
     set count 0
     set sum_x 0
     set sum_y 0
