@@ -59,6 +59,18 @@ foreach net [lsort -unique $touched] {
   }
 }
 global_route -end_incremental
+
+# Repair setup through the new cells on the global routes
+# On placement estimates the repair found nothing to do in the slice's
+# patch, whose extracted wires then missed setup by 9 ps.
+set_propagated_clock [all_clocks]
+global_route -start_incremental
+set resized [eco_repair_timing $added]
+if { [llength $resized] > 0 } {
+  eco_legalize $resized
+  global_connect
+}
+global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 

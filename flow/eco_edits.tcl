@@ -244,3 +244,63 @@ proc eco_repair_design { nets slew_margin cap_margin } {
   }
   return $changed
 }
+
+# Repair setup on global routes through the patch's own cells, and return
+# the cells that the repair added or resized. The patch copies the gate sizes
+# of the synthesis, which never saw the base's loads and wires that the new
+# gates now drive, and the new loads that they put on base nets. Every base
+# cell, every clock net and every net without a new cell is dont_touch for
+# the step, so the base keeps its cells and buffering. The repair is kept to
+# sizing, buffering and pin swaps, without the final pass that would change
+# the frozen clock tree.
+proc eco_repair_timing { added } {
+  set block [ord::get_db_block]
+  set new [dict create]
+  foreach inst $added {
+    dict set new [$inst getName] 1
+  }
+  set open [dict create]
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+        dict set open [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  set held_nets {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net isDoNotTouch] || [dict exists $open [$net getName]] } {
+      continue
+    }
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+  set held_insts {}
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    if { [dict exists $new [$inst getName]] || [$inst isDoNotTouch] } {
+      continue
+    }
+    $inst setDoNotTouch 1
+    lappend held_insts $inst
+  }
+
+  estimate_parasitics -global_routing
+  repair_timing -setup -sequence {size buffer swap} -skip_last_gasp -skip_vt_swap
+
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  foreach inst $held_insts {
+    $inst setDoNotTouch 0
+  }
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] } {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
