@@ -17,13 +17,15 @@ gds = "$eco/slice/6_final.gds"
 
 # Frozen base
 # Macros, pins, the outline and the clock tree stay as routed in the base,
-# and no cell of the base moves. The patch removes two gates whose outputs
-# its own cells take over, and its three flops join an existing clock leaf.
+# and no cell of the base moves. The patch removes the gates whose outputs
+# its own cells take over, as make eco-slice-cells lists them, and its three
+# flops join an existing clock leaf.
 [frozen]
 start = "$base/smf_slice/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_14835_", "_14846_", "u_arbiter.fill_denials*", "u_arbiter.fill_due*"]
-reason = "ECO 1 replaces the two gates that drove the A and B requests and adds the denial count and due flag"
+except = ["_14838_", "_14841_", "_14850_", "_14851_", "_14860_", "_14864_", "_14865_", "_14866_",
+          "_19997_", "rebuffer1327", "u_arbiter.fill_denials*", "u_arbiter.fill_due*"]
+reason = "ECO 1 replaces the gates that decide the A and B grants and the fill's bank conflict, and adds the denial count and due flag"
 
 # Own targets
 # The ECO adds, moves or resizes at most 1% of the base's 24,492 cells
