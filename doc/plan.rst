@@ -1801,6 +1801,93 @@ into the control strip west of ``u_tap0``. Left free, the placer drew them
 missed its maximum delay by 200 ps and the barrier update its cycle by
 237 ps.
 
+Third layout pass
+~~~~~~~~~~~~~~~~~
+
+The second routed top missed setup by 167 ps on the crossbar and hold by
+36 ps on the read data into the source registers, and 184 pins broke the
+slew limit. Read from its paths, these had three causes, none of them a
+budget of the previous sections.
+
+Tap bits
+^^^^^^^^
+
+Each bit of a tap selects one of eight chains, all of which arrive at the
+height of the bit's read pins, and its register drives the slice pin at
+about the same height. Global placement runs before the source registers
+are moved to their read pins and before the chains exist, so it left each
+bit's multiplexer where the unplaced sources had pulled it, on average
+29 um and up to 80 um from its register. On the worst path the chain's
+last repeater drove 75 um down to the multiplexer (175 ps), and the
+multiplexer's OR3 drove 22 fF back up to the register (134 ps, a slew of
+284 ps and a setup time of 52 ps), about 200 ps more than the 100 ps that
+`Crossbar source registers`_ allows for the tap. The slew misses were the
+same wires. ``flow/top/tap_bits.tcl`` now moves the cells that serve one bit
+alone (the register's fan-in within the tap through nets of one load) onto
+the register before the legalizer. The select decode, which every bit
+shares, is buffered by repair as before.
+
+Hold into the source registers
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A slice's read data reaches the source register beside its pins with no
+repeater, in 188 ps from the slice's clock pin at FF, while the source
+register's clock comes 213 ps after that pin. Hold repair would pad such a
+net with a buffer, but the chain script had marked every net that it
+looked at dont_touch, those it gave no repeater included. Only nets with a
+repeater are now held. The last wire of a plain long net, which may run
+from the chain's height to a gate across the channel (one such wire broke
+the slew limit by 87 ps), is left free for repair too.
+
+Extraction and the end taps
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The technology LEF gives the cut layers no resistance, so the flow's
+extraction counted none for the vias, while sign-off does. Every hop of a
+chain climbs from M1 to M6 and M7 and back, and the flow read the crossbar
+about 50 ps faster than sign-off, which it then left unrepaired. The
+flow's extraction (routed repair, reports and the hand-off views of both
+levels) now takes the platform's via resistance.
+
+``u_tap0`` and ``u_tap7`` are the only taps whose farthest sources are six
+hops away, and they missed by up to 51 ps with the tap bits in place. Their
+registers drive ``u_slice0`` and ``u_slice7`` with 275 and 318 ps to spare
+at SS, ``u_tap0`` has no source in its own channel (its nearest input holds
+60 ps at FF), and ``u_tap7``'s inputs from its own channel come from the two
+copy registers, whose nets are free for hold repair. Both therefore get
+their clock 60 ps later than the common arrival (``END_TAP_CLOCK_DELAY``),
+three delay buffers, which leaves ``u_tap0``'s inputs and enables at least
+18 ps of hold at FF.
+
+Repair on sign-off's parasitics
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+With the vias counted, the router's own extraction still read the long
+chains faster than sign-off: both put the same resistance and capacitance
+on a net (58.2 and 58.3 fF, 3.90 and 3.94 kohm on one crossbar hop), but
+spread differently, so that each hop read up to 23 ps faster and the clock
+trunk up to 80 ps faster. The routed repair therefore stopped at +43 ps
+where sign-off read -38 ps. After it, the flow writes the routed top as
+DEF, has OpenROAD extract it as sign-off does, and repairs setup and hold
+on those parasitics with every other cell locked, three rounds, each routed
+again before the next extraction. A fourth round repairs only slew and load
+on the nets that the rounds routed again. The margins are 25 ps for setup
+and 3 ps for hold, since the parasitics are sign-off's own: a hold margin of
+10 ps added 9,500 buffers and left the route with 227 markers.
+
+Two kinds of net are treated apart in these repairs. The taps' D nets
+carry the select of eight sources, and a hold buffer there for a near
+source delayed the far ones by up to 240 ps, so hold repair is kept off them
+at every stage and pads the near source's own branch. A scan link that the
+stitch hung on a chained net is let through to hold repair, which buffers
+that load alone.
+
+In the functional mode ``scan_in`` only reaches the scan input of each
+chain's first flop, which ``scan_en`` at 0 deselects. Like ``scan_out``, it
+is now timed in the shift mode alone (chains 6 and 7 enter their slices
+800 um from their pins). The equivalence proofs of both levels, with
+``scan_en`` held at 0, find no register that depends on it.
+
 Scan
 ----
 

@@ -109,7 +109,17 @@ proc channel_of_iterm {iterm} {
     if {![$inst isPlaced]} {
         utl::error FLW 966 "channel_chains: [$inst getName] is not placed"
     }
-    return [channel_at $x $slice_x0]
+
+    # Take the nearer channel for a cell in the edge rows above or below a
+    # slice, not the one east of it: a gate under u_slice0 hung 230 um of
+    # wire on the repeater of channel 2 (a slew of 400 ps)
+    set channel [channel_at $x $slice_x0]
+    set index [expr {$channel - 1}]
+    if {$index >= 0 && $index < [llength $slice_x1] && $x < [lindex $slice_x1 $index]} {
+        set middle [expr {([lindex $slice_x0 $index] + [lindex $slice_x1 $index]) / 2}]
+        return [expr {$x < $middle ? $index : $channel}]
+    }
+    return $channel
 }
 
 # Take the free site nearest a height in a channel

@@ -77,6 +77,11 @@ export POST_CTS_TCL = $(TOP_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_PATH = $(PROJECT_DIR)/constraints/smf_top.sdc
 export HOLD_SLACK_MARGIN = 5
+# Margins of the last repair round on the routed top, on parasitics
+# extracted as sign-off extracts them
+export SPEF_SETUP_MARGIN = 25
+export SPEF_HOLD_MARGIN = 3
+export SPEF_SLEW_MARGIN = 10
 
 # Build the leaves without looking at the data paths. The stock tree along
 # the whole strip grew 351 buffers in 29 levels, so the trunk to one tap a

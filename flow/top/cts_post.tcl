@@ -13,7 +13,10 @@ report_clock_skew
 # Repair setup and hold, then legalize
 # Repair buffers go into the channels, and those that stand in a fenced
 # channel join its region, or the legalizer would move them out of it.
+source $::env(FLOW_TOP_DIR)/tap_nets.tcl
+hold_tap_nets
 repair_timing_helper
+release_tap_nets
 source $::env(FLOW_TOP_DIR)/channel_cells.tcl
 source $::env(FLOW_TOP_DIR)/join_regions.tcl
 detailed_placement

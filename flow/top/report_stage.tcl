@@ -11,6 +11,8 @@ if {$stage eq "3_place"} {
 if {[string match 6_* $stage]} {
     source [file join $::env(FLOW_TOP_DIR) .. cut_resistance.tcl]
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/${stage}_report.spef
+    read_spef $::env(RESULTS_DIR)/${stage}_report.spef
 } elseif {[string match 5_* $stage]} {
     estimate_parasitics -global_routing
 } else {

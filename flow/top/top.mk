@@ -121,7 +121,7 @@ top-cts: $(TOP)/4_cts.odb
 
 $(TOP)/cts.hash: FORCE | $(TOP)/3_place.odb
 	$(call update_hash,$@,$(TOP)/3_place.odb $(TOP_SDC) flow/top/config.mk flow/top/cts_pre.tcl \
-	  flow/top/channel_sites.tcl flow/top/clock_trunk.tcl flow/top/clock_balance.tcl flow/top/cts_post.tcl flow/top/join_regions.tcl flow/top/channel_cells.tcl tools/flow.mk,$(PNR_EXE))
+	  flow/top/channel_sites.tcl flow/top/clock_trunk.tcl flow/top/clock_balance.tcl flow/top/cts_post.tcl flow/top/tap_nets.tcl flow/top/join_regions.tcl flow/top/channel_cells.tcl tools/flow.mk,$(PNR_EXE))
 
 $(TOP)/4_cts.odb: $(TOP)/cts.hash
 	$(call need,PNR_EXE,the clock tree)
@@ -150,11 +150,32 @@ $(TOP)/5_1_grt.odb: $(TOP)/route.hash
 	cp $(TOP_RESULTS)/5_1_grt.odb $@
 
 # Detailed routing, then timing repair on the extracted routes as an ECO
-# on the routed database, before the fill cells
-$(TOP)/5_route.odb: $(TOP)/5_1_grt.odb tools/routed_repair.tcl flow/cut_resistance.tcl
+# on the routed database, before the fill cells. Three rounds then repair
+# on parasitics that OpenROAD extracts from the routed DEF, as sign-off
+# does, since the router's own extraction read the long nets faster, and a
+# fourth mends the limits of the nets that they routed again.
+TOP_REPAIR := $(TOP)/repair
+TOP_EXTRACT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $(SLICE_LEF))
+OPENROAD_OPEN ?= openroad
+
+$(TOP)/5_route.odb: $(TOP)/5_1_grt.odb tools/routed_repair.tcl flow/cut_resistance.tcl flow/top/extract.tcl \
+  flow/top/spef_repair.tcl flow/top/tap_nets.tcl
 	$(call need,PNR_EXE,detailed routing)
 	$(TOP_FLOW) do-5_2_route
 	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/tools/routed_repair.tcl RUN_LOG_NAME_STEM=5_2_repair
+	mkdir -p $(TOP_REPAIR)
+	for round in 1 2 3 4; do \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/write_def.tcl RUN_LOG_NAME_STEM=5_2_def_$$round \
+	    DB_IN=$(TOP_RESULTS)/5_2_route.odb DEF_OUT=$(TOP_REPAIR)/5_2_route.def || exit 1; \
+	  EXTRACT_LEFS='$(TOP_EXTRACT_LEFS)' EXTRACT_DEF=$(TOP_REPAIR)/5_2_route.def EXTRACT_SPEF=$(TOP_REPAIR)/5_2_route.spef \
+	    PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	    $(PIN) $(OPENROAD_OPEN) -no_splash -no_init -threads $(THREADS) -exit flow/top/extract.tcl \
+	    > $(TOP_REPAIR)/extract_$$round.log 2>&1 || { tail -20 $(TOP_REPAIR)/extract_$$round.log; exit 1; }; \
+	  REPAIR_SPEF=$(TOP_REPAIR)/5_2_route.spef \
+	    SPEF_LIMITS_ONLY=$$([ $$round = 4 ] && echo 1 || echo 0) \
+	    $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/top/spef_repair.tcl RUN_LOG_NAME_STEM=5_2_spef_repair_$$round || exit 1; \
+	done
 	$(TOP_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/write_def.tcl RUN_LOG_NAME_STEM=5_def \
 	  DB_IN=$(TOP_RESULTS)/5_route.odb DEF_OUT=$(TOP)/5_route.def
