@@ -20,8 +20,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "routed_repair: $freed fixed cells free for sizing"
 source [file join $::env(FLOW_TOP_DIR) .. cut_resistance.tcl]
-repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_margin 15 \
+
+# Keep hold buffers off the taps' D nets
+source $::env(FLOW_TOP_DIR)/tap_nets.tcl
+hold_tap_nets
+repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -setup_margin 40 -hold_margin 20 \
     -design_args {-slew_margin 10 -cap_margin 10} -more_rounds -all_gains
+release_tap_nets
 report_worst_slack -max
 report_worst_slack -min
 write_db $::env(RESULTS_DIR)/5_2_route.odb
