@@ -205,11 +205,41 @@ rest on the SRAMs' stated power and are estimates.
 Hand-off views
 --------------
 
-``make slice-views`` builds the slice's views from its routed layout into
-``build/smf_slice/views``. Each corner is written in a session of its own
-with that corner's libraries alone, in the functional mode.
+The views of a level are written from its routed layout, one corner at a
+time in a session of its own with that corner's libraries alone, in the
+functional mode. Each level has its own target and folder in each revision,
+and ``make handoff`` builds all four.
 
-.. list-table:: Views of ``smf_slice``, base revision
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Level
+     - Target
+     - Folder
+   * - base
+     - ``smf_slice``
+     - ``make slice-views``
+     - ``build/smf_slice/views``
+   * - base
+     - ``smf_top``
+     - ``make top-handoff``
+     - ``build/smf_top/views``
+   * - ECO
+     - ``smf_slice``
+     - ``make eco-slice-views``
+     - ``build/eco/slice/views``
+   * - ECO
+     - ``smf_top``
+     - ``make eco-top-views``
+     - ``build/eco/top/views``
+
+Run ``make handoff`` without ``-j``, because the base top checks that the
+slice's views exist instead of depending on them. The ECO views have the same
+files as the base's. The ECO top is built on the ECO slice's views, so its
+views carry ECO 1 in the slices as well as ECO 2.
+
+.. list-table:: Views of ``smf_slice``
    :header-rows: 1
 
    * - View
@@ -237,8 +267,8 @@ with that corner's libraries alone, in the functional mode.
        mode ``func`` or ``shift`` by ``SDC_MODE``
    * - GDS
      - ``smf_slice.gds``
-     - the slice, with empty cells for the SRAMs, whose kit views carry no
-       layout
+     - the slice, in which the SRAMs are references to cells that the file
+       does not define, because their kit views carry no layout
    * - DEF
      - ``smf_slice.def``
      - the routed slice
@@ -247,13 +277,40 @@ The top reads the slice's LEF and its slow and fast Liberty views. The SRAMs
 have a typical-only timing view, which the block's timing derates by 10% at
 every corner. Liberty arcs through an SRAM path are therefore estimates.
 
-The top's views are not built yet. The top has been placed and taken through
-its clock tree, and its first global route failed with congestion.
-``make top-final`` writes its GDS, with the slice merged in, its DEF, its
-routed netlist and its SDC. No target writes the top's LEF, Liberty or SPEF
-yet. They will follow the slice's views: an abstract obstructing M1 to M9,
-Liberty at the same three corners, a netlist that instantiates
-``smf_slice``, and modes ``func`` and ``shift``.
+.. list-table:: Views of ``smf_top``
+   :header-rows: 1
+
+   * - View
+     - File
+     - Content
+   * - LEF
+     - ``smf_top.lef``
+     - abstract with the pins, VDD and VSS at the ends of the M9 straps,
+       obstructing M1 to M9 over the whole outline
+   * - Liberty
+     - ``smf_top_slow.lib``, ``smf_top_typical.lib``, ``smf_top_fast.lib``
+     - timing model at the slice's three corners, on the slice's Liberty
+       view of the same corner, with the built clock tree and its insertion
+   * - netlist
+     - ``smf_top.v``
+     - routed Verilog with the eight instances of ``smf_slice``, without
+       tap, filler and decap cells
+   * - SPEF
+     - ``smf_top_slow.spef``, ``smf_top_typical.spef``,
+       ``smf_top_fast.spef``
+     - parasitics of the top's own nets at each corner. The nets inside
+       the slices are in the slice's SPEF.
+   * - SDC
+     - ``smf_top.sdc``
+     - the top's constraints without ``set_driving_cell``, which select mode
+       ``func`` or ``shift`` by ``SDC_MODE``
+   * - GDS
+     - ``smf_top.gds``
+     - the top with the slice's GDS merged in, so the SRAMs are undefined
+       cells here too
+   * - DEF
+     - ``smf_top.def``
+     - the routed top, with the slices placed as fixed blocks
 
 Revisions
 ---------
