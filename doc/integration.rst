@@ -332,8 +332,10 @@ of its own beside the base.
      -
    * - ECO 1
      - ``smf_slice``
-     - Bank arbitration grants a fill after four consecutive denials by
-       operand reads. The read then retries in the next cycle.
+     - When operand reads have denied the fill at the head of the fill
+       queue its bank in four consecutive cycles, the fill is granted the
+       bank in the fifth. A read of that bank is held in that cycle and
+       retries in the next, keeping its place and the A/B alternation.
      - about 40 gates and 3 flops on the bank-enable path
    * - ECO 2
      - ``smf_top``
@@ -342,8 +344,11 @@ of its own beside the base.
      - about 30 gates and 2 flops
 
 The base ships without ECO 1 until L1's revised fill bandwidth model is
-approved. ECO 2 belongs to the next stepping. Neither ECO revision has been
-built yet. Both revisions keep the outline,
+approved. ECO 2 belongs to the next stepping. Both ECO revisions are laid out
+as ECOs on the routed base databases, the slice's into ``build/eco/slice``
+and the top's into ``build/eco/top``. Their views are built by
+``make eco-slice-views`` and ``make eco-top-views`` (see `Hand-off views`_).
+Both revisions keep the outline,
 macros, pins and clock tree of the base, and each changes at most 1% of its
 level's cells. New flops join existing clock leaves and scan chains, and each
 ECO is proved equivalent to its changed RTL.
