@@ -25,16 +25,17 @@ gds = "$eco/top/$layout.gds"
 [frozen]
 start = "$base/smf_top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_regs/_0348_", "u_regs/_0349_", "u_regs/_0354_", "u_regs/_0359_", "u_regs/_0361_", "u_regs/_0365_",
-          "u_regs/_0366_", "u_regs/error_flags*", "u_apb/request_data*"]
+except = ["u_regs/_376_", "u_regs/_377_", "u_regs/_378_", "u_regs/_379_", "u_regs/_428_", "u_regs/_462_",
+          "u_regs/_478_", "u_regs/error_flags*", "u_apb/request_data*"]
 reason = "ECO 2 replaces the gates that updated and read ERROR and adds its bit 6 and the write data bit 6 of the crossing"
 
 # Own targets
-# The ECO adds, moves or resizes at most 1% of the base's 48,832 cells.
+# The ECO adds, moves or resizes at most 1% of the base's 65,128 cells
+# (scripts/eco_cells.py counts them without filler, tap and decap cells).
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_moved + cells_resized"
-max = 488
+max = 651
 
 # Modes
 # One constraints file; SDC_MODE sets the period and case analysis of each.
@@ -148,6 +149,16 @@ reason = "request fields are loaded before the request rises and held until its 
 scheme = "qualified"
 from = ["u_regs/response"]
 reason = "the response is loaded before the acknowledge rises and held until the request falls"
+
+# Scan inputs in the functional mode
+# scan_in only reaches each chain's scan input, which scan_en at 0 deselects;
+# its setup is timed in mode shift alone.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "scan_in is read only while scan_en shifts the chains; in the functional mode each chain's first flop takes its data input"
 
 # Resets
 [[crossing]]

@@ -125,6 +125,16 @@ scheme = "qualified"
 from = ["u_regs/response"]
 reason = "the response is loaded before the acknowledge rises and held until the request falls"
 
+# Scan inputs in the functional mode
+# scan_in only reaches each chain's scan input, which scan_en at 0 deselects;
+# its setup is timed in mode shift alone.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "scan_in is read only while scan_en shifts the chains; in the functional mode each chain's first flop takes its data input"
+
 # Resets
 [[crossing]]
 scheme = "reset"
