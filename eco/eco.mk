@@ -14,6 +14,8 @@ ECO_PATCHES := $(sort $(wildcard eco/slice/*.patch)) $(sort $(wildcard eco/top/*
 ECO_DESIGNS := $(ECO)/designs
 ECO_BASE_COMMIT ?= HEAD
 ECO_COMMIT := $(shell git rev-parse --verify -q '$(ECO_BASE_COMMIT)^{commit}' 2>/dev/null)
+# The copy is redone when the commit's sources change, not at every commit
+ECO_TREES := $(if $(ECO_COMMIT),$(shell git rev-parse $(ECO_COMMIT):rtl $(ECO_COMMIT):tb $(ECO_COMMIT):designs))
 
 .PHONY: eco-source eco-model eco-bench
 
@@ -22,7 +24,7 @@ eco-source: $(ECO_SOURCE)/applied
 
 $(ECO)/source.hash: FORCE
 	$(call update_hash,$@,$(ECO_PATCHES) model/smf_model.py scripts/eco_design.py \
-	  $(if $(ECO_COMMIT),,$(wildcard rtl/*.sv tb/*.sv tb/*.svh designs/*.json)),$(ECO_COMMIT))
+	  $(if $(ECO_COMMIT),,$(wildcard rtl/*.sv tb/*.sv tb/*.svh designs/*.json)),$(ECO_TREES))
 
 $(ECO_SOURCE)/applied: $(ECO)/source.hash
 	rm -rf $(ECO_SOURCE) $(ECO_DESIGNS)
