@@ -9,8 +9,9 @@ below. Findings DR-15 to DR-18 record later changes to the architecture in
 the same form, each with the case that required it. DR-24 to DR-29 come
 from a review of the second layout pass in :doc:`plan`, made from the
 requirements and the changed plan before its RTL and scripts were written,
-and DR-30 to DR-38 are the misses of the first routed top that the pass
-fixes.
+DR-30 to DR-38 are the misses of the first routed top that the pass
+fixes, and DR-39 to DR-42 the causes that the third layout pass found in
+the second routed top.
 
 A finding is high when the failing case loses data, deadlocks or makes a
 target unreachable, and medium when it costs throughput, margin or an
@@ -369,8 +370,10 @@ passes, or why the finding is still open.
        segment keeps about 86 ps, the broadcast about 15 ps, with a move of
        the slice's command budget to 600 ps held in reserve.
      - flat timing of the routed top at SS and FF
-     - open: the crossbar from channel 6 to ``u_tap1`` misses setup by 166.6
-       ps in the top's sign-off at ``3f382f9`` and by 177.3 ps in flat timing
+     - passes in the top's sign-off at ``b2e71f8`` (setup +0.01 ps at SS),
+       after the third layout pass (DR-39 to DR-42); ``u_tap0`` and
+       ``u_tap7``, six hops from their farthest sources, take their clock
+       60 ps late
    * - DR-27
      - A trunk rooted at the strip's centre cannot give equal branches,
        because channel 0 lies in the control strip. The branches differ by
@@ -426,8 +429,8 @@ passes, or why the finding is still open.
        placed as derived in :doc:`plan`.
      - the top's setup sign-off, flat timing, the bench's measured issue to
        staging write of 7 cycles
-     - open: the crossbar misses by 166.6 ps at SS (channel 6 to ``u_tap1``,
-       five hops after a weak launch), from 198 ps
+     - passes in the top's sign-off at ``b2e71f8``; it missed by 166.6 ps
+       at ``3f382f9`` for the causes of DR-39 and DR-41
    * - DR-32
      - The synchronized reset register gated ``opa_valid``, ``desc_ready``
        and 14 other outputs through logic, 243 ps late.
@@ -445,8 +448,10 @@ passes, or why the finding is still open.
      - A designed repeater chain for every broadcast bit, one repeater a
        channel.
      - the top's setup and electrical sign-off
-     - passes for the commands: none misses setup or slew; 184 pins over the
-       slew limit now sit on the taps' select nets
+     - passes for the commands: none misses setup or slew. The 184 pins
+       over the slew limit at ``3f382f9`` were the taps' multiplexer inputs
+       (DR-39); 3 pins remain at ``b2e71f8``, on hops that the last repair
+       rounds routed round the congestion over ``u_slice0``
    * - DR-34
      - ``fill_data`` inputs missed hold at FF by 1.5 ps at the top and by
        19.7 ps in flat timing.
@@ -491,6 +496,45 @@ passes, or why the finding is still open.
      - the flat timing and clock skew checks
      - passes: every loaded net is annotated, and both checks judge every
        path; they fail on the crossbar's timing
+   * - DR-39
+     - Global placement ran before the source registers were moved to their
+       read pins and before the chains existed, so each tap bit's
+       multiplexer sat on average 29 um, and up to 80 um, from its register
+       and its chains: about 200 ps of the crossbar's worst path and its
+       184 slew misses.
+     - high
+     - Each tap bit's own cells are moved onto its register before the
+       legalizer (``flow/top/tap_bits.tcl``).
+     - the top's setup and electrical sign-off
+     - passes: setup at SS in the top's sign-off at ``b2e71f8``; the
+       multiplexer inputs no longer break the slew limit
+   * - DR-40
+     - The chain script marked every net that it looked at dont_touch,
+       those it gave no repeater included, so hold repair could not pad a
+       slice's read data into the source register beside it (-36 ps at FF).
+     - medium
+     - Only nets with a repeater are held; the last wire of a plain long
+       net is left free too.
+     - the top's hold sign-off
+     - passes: hold +3.1 ps at FF at ``b2e71f8``
+   * - DR-41
+     - The flow's extraction gave the vias no resistance and spread each
+       net's resistance differently from sign-off's, so its repair stopped
+       at +43 ps where sign-off read -38 ps on the crossbar.
+     - high
+     - The vias' resistance is set before extraction, and three repair
+       rounds after routing work on parasitics extracted by OpenROAD from
+       the routed DEF, as sign-off extracts them.
+     - the top's setup and hold sign-off
+     - passes at ``b2e71f8``
+   * - DR-42
+     - Hold repair put buffers on a tap's D net for a near source, which
+       delayed the far sources through the same net by up to 240 ps.
+     - medium
+     - Hold repair is kept off the taps' D nets at every stage and pads the
+       near source's own branch.
+     - the top's setup and hold sign-off
+     - passes at ``b2e71f8``
 
 The other bench runs cover the rest of :doc:`interface`: ``+test=patterns``
 the four swizzle patterns, ``+test=reset_apb`` the APB reset alone and
