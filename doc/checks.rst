@@ -223,15 +223,7 @@ sign-off holds the outline, pins, macros and placement of both levels to the
 base's, and the at most 1% of cells that an ECO adds moves a utilization by
 less than half a point.
 
-On the current build only the ECO slice is laid out. The ECO slice's scan
-shift (``make eco-scan-shift-slice``) passed with chains of 2,071, 2,071,
-2,071 and 2,074 flops, where the base slice of the same build has four chains
-of 2,071. The three flops of ECO 1 joined chain 3, which therefore comes out
-uninverted. The SLVT share (``make eco-slvt-share``) is 0% of the ECO slice's
-24,516 cells, and the check failed because the ECO top's netlist does not
-exist yet. The four-state check (``make eco-xcheck``) passed on the patched
-RTL and did not run its netlist views. The ECO top's scan shift, flat timing
-and clock skew have not been run.
+The results of the current build are in the last section.
 
 Bad inputs
 ----------
@@ -324,9 +316,10 @@ testbench's own document describes every case under Bad inputs.
 Results on the current build
 ----------------------------
 
-The slice is routed and the top is placed. Each check was run on what
-exists, and the checks of the top fail because its final netlist and
-parasitics do not exist yet.
+Each check was run on the routed layouts of the third layout pass (record
+"Sign-off of the third layout pass"): the base slice, the base top built at
+``b2e71f8`` and both ECO levels. Flat timing and clock skew read the base
+runs' netlists and parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -336,42 +329,34 @@ parasitics do not exist yet.
      - Figures
    * - scan shift, slice
      - pass
-     - 4 chains of 2,064, 2,064, 2,063 and 2,063 flops, lengths and
-       polarities as traced, 2,192 cycles simulated in 2 s
+     - 4 chains of 2,071 flops, inverted, 2,199 cycles; ECO: chain 3 of
+       2,074, uninverted
    * - scan shift, top
-     - fail
-     - no final netlist of the top
+     - pass
+     - chains 0 to 7 of 8,284 flops, 8 of 5,677 and 9 of 54, 8,412
+       cycles; ECO: 8,287, 5,678 and 55
    * - four-state reset
      - pass
-     - RTL and synthesized netlists: nothing unknown in 200 core and 20 APB
-       cycles from R0, ``STATUS`` read in 6 APB cycles; final netlists not
-       built
+     - RTL, synthesized and routed netlists of both revisions: nothing
+       unknown in 200 core and 20 APB cycles from R0, ``STATUS`` read in 6
+       APB cycles
    * - flat timing
      - fail
-     - the top is not routed
+     - setup misses by under 0.005 ps at SS on one crossbar path into
+       ``u_tap0``; hold +1.2 ps at FF; 47 unannotated drivers, none loaded
    * - clock skew
      - fail
-     - the top is not routed
+     - 92 registers of the top's port paths at up to 49.8 ps and 27 of the
+       walker broadcast at up to 52.1 ps at SS, 44 crossbar registers at up
+       to 54.1 ps at FF, against 47.2 ps
    * - SLVT share
-     - fail
-     - slice 0.00% of 24,132 cells; no final netlist of the top
+     - pass
+     - 0% of 24,484 slice cells and 65,120 top cells (ECO: 24,525 and
+       65,249)
    * - strip utilization
      - pass
-     - 90.5% at placement (cells 7,730 um2, slices 192,969 um2, core
-       221,756 um2)
+     - 90.7% at placement (cells 8,223 um2, slices 192,969 um2, core
+       221,756 um2), every pin on its place
    * - slice floorplan
      - pass
-     - 47.0% at placement
-
-Some parts were tried on what exists, to see that they work at full size.
-These figures are no results. The scan shift check passed on a netlist written
-from the placed top, with chains 0 to 7 of 8,254 flops each through their
-slices, chain 8 of 3,040 and chain 9 of 54, all uninverted, in 8,382 cycles
-simulated in 7 s. The SLVT share of that netlist is 0% of 52,040 cells, and of
-the chip 0% of 245,096. Flat timing linked an earlier placement of the top
-with the eight slices (239,846 instances) in about 40 s for each mode and
-corner, but without the top's parasitics or clock tree its slacks mean
-nothing. On the slice alone, the same timing session gave 33.7 ps of setup and
-10.0 ps of hold slack at the slow corner in the functional mode, and the same
-7,386 port registers with the worst 25.6 ps from the mean, as the slice's
-sign-off did.
+     - 47.2% at placement

@@ -193,8 +193,8 @@ every 20 um along rows that lie 40 um apart, alternating between the two
 nets in a checkerboard. The grid has 53 columns from x = 10.064 um and 5 rows
 from y = 25.84 um, with VDD at the lower-left bump, 133 VDD and 132 VSS bumps
 in all. The block's 3% static drop is counted from these bumps: the top's
-sign-off reads 1.76% on VDD and 1.74% on VSS, and the slice's 0.393%, at
-commit ``3f382f9``. The drop in your grid above the bumps comes on top.
+sign-off reads 1.76% on VDD and 1.74% on VSS at commit ``b2e71f8``, and the
+slice's 0.393% at ``efff0b7``. The drop in your grid above the bumps comes on top.
 
 At the typical corner the block was estimated to draw about 461 mW, or
 660 mA at 0.7 V, with 256 mW of it in the SRAMs. The slice's sign-off gives

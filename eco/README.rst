@@ -66,6 +66,13 @@ Building
    * - ``make eco-signoff``
      - both ECO layouts and the whole sign-off of each level, the slice's
        first
+   * - ``make eco-slice-views``, ``make eco-top-views``
+     - the hand-off views of each ECO level; ``make handoff`` builds those
+       of both levels in both revisions
+   * - ``make eco-scan-shift-slice``, ``eco-scan-shift-top``,
+       ``eco-xcheck``, ``eco-flat-timing``, ``eco-clock-skew``,
+       ``eco-slvt-share``
+     - the project's own checks on the ECO revision
 
 Two variables choose the base. ``ECO_BASE`` is the build folder that holds
 the routed base (``smf_slice/6_final.*`` and ``smf_top/6_final.*``), the
