@@ -253,3 +253,23 @@ Area is that of the standard cells, taps and fill left out.
      - 0 (router); M4.W.3 1,197 and M4.S.2 20, in the slices
      - 8,534
      - :doc:`top_grid`
+   * - top, third pass: tap bits on their registers, vias' resistance,
+       end taps 60 ps later, repair rounds on OpenROAD's extraction
+       (``b2e71f8``)
+     - final; whole sign-off SIGNOFF OPEN (electrical, levels)
+     - +0.01
+     - 0
+     - +3.1
+     - 17, all within free tracks
+     - 0 (router); no deck rule beyond stock in 471 windows
+     - 9,955
+     - :doc:`top_third_pass`, :doc:`signoff_third_pass`
+   * - slice, whole sign-off at ``efff0b7`` (layout of ``3f382f9``)
+     - SIGNOFF OPEN (die-area goal alone)
+     - +40.5
+     - 0
+     - +3.4
+     - within free tracks
+     - 0 (router); no deck rule beyond stock
+     - 4,638
+     - :doc:`signoff_third_pass`
