@@ -1856,8 +1856,10 @@ at SS, ``u_tap0`` has no source in its own channel (its nearest input holds
 60 ps at FF), and ``u_tap7``'s inputs from its own channel come from the two
 copy registers, whose nets are free for hold repair. Both therefore get
 their clock 60 ps later than the common arrival (``END_TAP_CLOCK_DELAY``),
-three delay buffers, which leaves ``u_tap0``'s inputs and enables at least
-18 ps of hold at FF.
+three delay buffers. At FF that takes about 40 ps of the 60 ps of hold that
+``u_tap0``'s nearest input had and of the 131 ps of its enables; the near
+inputs of ``u_tap7`` are padded by hold repair (see below). The top's
+sign-off at ``b2e71f8`` holds at every corner.
 
 Repair on sign-off's parasitics
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
