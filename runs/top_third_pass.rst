@@ -84,7 +84,8 @@ sign-off run.
      - 7 pins, worst 357 ps
      - rerouted chain hops into ``u_tap0`` went round congestion over
        ``u_slice0`` (a 127 um hop routed as about 230 um)
-   * - a fourth round for slew and load alone, 10% margin (by hand)
+   * - a fourth round for slew and load alone, 10% margin (by hand, then
+       by the flow at ``b2e71f8`` with the same result)
      - +0.01
      - +3.1
      - 3 pins, worst 356 ps
@@ -94,3 +95,11 @@ sign-off run.
      - +2.4
      - not judged
      - 278 nets buffered, which cost the crossbar's end taps their margin
+
+The layout of ``b2e71f8`` went to the whole sign-off run
+(:doc:`signoff_third_pass`): setup +0.01 ps at SS and hold +3.1 ps at FF in
+both modes, the three slew pins open. The last repair rounds are sensitive:
+between the rows above, changes that touched few nets moved the crossbar's
+end taps by up to 30 ps either way. The flow's rebuild at ``b2e71f8``, at
+eight threads, gave the same figures as the round run by hand. The three slew pins
+were left: a wider margin buffered 278 nets and cost the end taps 79 ps.

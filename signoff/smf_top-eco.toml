@@ -174,423 +174,813 @@ modes = ["shift"]
 reason = "the resets are held inactive while the chains shift"
 
 # Power
-# Supply bumps on a 40 um checkerboard. Each feeds its M9 strap at three
-# points under its 16 um pad. The points are written by
-# flow/top/floorplan.py from the outline.
+# Supply bumps on a checkerboard of 20 um columns and 40 um rows. Each
+# feeds its M9 strap at three points under its 12 um pad. The points are
+# written by flow/top/floorplan.py from the outline.
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 7.564, 20.507],
+  ["M9", 7.564, 21.840],
   ["M9", 7.564, 25.840],
-  ["M9", 7.564, 31.173],
-  ["M9", 87.564, 20.507],
+  ["M9", 7.564, 29.840],
+  ["M9", 47.564, 21.840],
+  ["M9", 47.564, 25.840],
+  ["M9", 47.564, 29.840],
+  ["M9", 87.564, 21.840],
   ["M9", 87.564, 25.840],
-  ["M9", 87.564, 31.173],
-  ["M9", 167.564, 20.507],
+  ["M9", 87.564, 29.840],
+  ["M9", 127.564, 21.840],
+  ["M9", 127.564, 25.840],
+  ["M9", 127.564, 29.840],
+  ["M9", 167.564, 21.840],
   ["M9", 167.564, 25.840],
-  ["M9", 167.564, 31.173],
-  ["M9", 247.564, 20.507],
+  ["M9", 167.564, 29.840],
+  ["M9", 207.564, 21.840],
+  ["M9", 207.564, 25.840],
+  ["M9", 207.564, 29.840],
+  ["M9", 247.564, 21.840],
   ["M9", 247.564, 25.840],
-  ["M9", 247.564, 31.173],
-  ["M9", 327.564, 20.507],
+  ["M9", 247.564, 29.840],
+  ["M9", 287.564, 21.840],
+  ["M9", 287.564, 25.840],
+  ["M9", 287.564, 29.840],
+  ["M9", 327.564, 21.840],
   ["M9", 327.564, 25.840],
-  ["M9", 327.564, 31.173],
-  ["M9", 407.564, 20.507],
+  ["M9", 327.564, 29.840],
+  ["M9", 367.564, 21.840],
+  ["M9", 367.564, 25.840],
+  ["M9", 367.564, 29.840],
+  ["M9", 407.564, 21.840],
   ["M9", 407.564, 25.840],
-  ["M9", 407.564, 31.173],
-  ["M9", 487.564, 20.507],
+  ["M9", 407.564, 29.840],
+  ["M9", 447.564, 21.840],
+  ["M9", 447.564, 25.840],
+  ["M9", 447.564, 29.840],
+  ["M9", 487.564, 21.840],
   ["M9", 487.564, 25.840],
-  ["M9", 487.564, 31.173],
-  ["M9", 567.564, 20.507],
+  ["M9", 487.564, 29.840],
+  ["M9", 527.564, 21.840],
+  ["M9", 527.564, 25.840],
+  ["M9", 527.564, 29.840],
+  ["M9", 567.564, 21.840],
   ["M9", 567.564, 25.840],
-  ["M9", 567.564, 31.173],
-  ["M9", 647.564, 20.507],
+  ["M9", 567.564, 29.840],
+  ["M9", 607.564, 21.840],
+  ["M9", 607.564, 25.840],
+  ["M9", 607.564, 29.840],
+  ["M9", 647.564, 21.840],
   ["M9", 647.564, 25.840],
-  ["M9", 647.564, 31.173],
-  ["M9", 727.564, 20.507],
+  ["M9", 647.564, 29.840],
+  ["M9", 687.564, 21.840],
+  ["M9", 687.564, 25.840],
+  ["M9", 687.564, 29.840],
+  ["M9", 727.564, 21.840],
   ["M9", 727.564, 25.840],
-  ["M9", 727.564, 31.173],
-  ["M9", 807.564, 20.507],
+  ["M9", 727.564, 29.840],
+  ["M9", 767.564, 21.840],
+  ["M9", 767.564, 25.840],
+  ["M9", 767.564, 29.840],
+  ["M9", 807.564, 21.840],
   ["M9", 807.564, 25.840],
-  ["M9", 807.564, 31.173],
-  ["M9", 887.564, 20.507],
+  ["M9", 807.564, 29.840],
+  ["M9", 847.564, 21.840],
+  ["M9", 847.564, 25.840],
+  ["M9", 847.564, 29.840],
+  ["M9", 887.564, 21.840],
   ["M9", 887.564, 25.840],
-  ["M9", 887.564, 31.173],
-  ["M9", 967.564, 20.507],
+  ["M9", 887.564, 29.840],
+  ["M9", 927.564, 21.840],
+  ["M9", 927.564, 25.840],
+  ["M9", 927.564, 29.840],
+  ["M9", 967.564, 21.840],
   ["M9", 967.564, 25.840],
-  ["M9", 967.564, 31.173],
-  ["M9", 1047.564, 20.507],
+  ["M9", 967.564, 29.840],
+  ["M9", 1007.564, 21.840],
+  ["M9", 1007.564, 25.840],
+  ["M9", 1007.564, 29.840],
+  ["M9", 1047.564, 21.840],
   ["M9", 1047.564, 25.840],
-  ["M9", 1047.564, 31.173],
-  ["M9", 47.564, 60.507],
-  ["M9", 47.564, 65.840],
-  ["M9", 47.564, 71.173],
-  ["M9", 127.564, 60.507],
-  ["M9", 127.564, 65.840],
-  ["M9", 127.564, 71.173],
-  ["M9", 207.564, 60.507],
-  ["M9", 207.564, 65.840],
-  ["M9", 207.564, 71.173],
-  ["M9", 287.564, 60.507],
-  ["M9", 287.564, 65.840],
-  ["M9", 287.564, 71.173],
-  ["M9", 367.564, 60.507],
-  ["M9", 367.564, 65.840],
-  ["M9", 367.564, 71.173],
-  ["M9", 447.564, 60.507],
-  ["M9", 447.564, 65.840],
-  ["M9", 447.564, 71.173],
-  ["M9", 527.564, 60.507],
-  ["M9", 527.564, 65.840],
-  ["M9", 527.564, 71.173],
-  ["M9", 607.564, 60.507],
-  ["M9", 607.564, 65.840],
-  ["M9", 607.564, 71.173],
-  ["M9", 687.564, 60.507],
-  ["M9", 687.564, 65.840],
-  ["M9", 687.564, 71.173],
-  ["M9", 767.564, 60.507],
-  ["M9", 767.564, 65.840],
-  ["M9", 767.564, 71.173],
-  ["M9", 847.564, 60.507],
-  ["M9", 847.564, 65.840],
-  ["M9", 847.564, 71.173],
-  ["M9", 927.564, 60.507],
-  ["M9", 927.564, 65.840],
-  ["M9", 927.564, 71.173],
-  ["M9", 1007.564, 60.507],
-  ["M9", 1007.564, 65.840],
-  ["M9", 1007.564, 71.173],
-  ["M9", 7.564, 100.507],
+  ["M9", 1047.564, 29.840],
+  ["M9", 27.564, 61.840],
+  ["M9", 27.564, 65.840],
+  ["M9", 27.564, 69.840],
+  ["M9", 67.564, 61.840],
+  ["M9", 67.564, 65.840],
+  ["M9", 67.564, 69.840],
+  ["M9", 107.564, 61.840],
+  ["M9", 107.564, 65.840],
+  ["M9", 107.564, 69.840],
+  ["M9", 147.564, 61.840],
+  ["M9", 147.564, 65.840],
+  ["M9", 147.564, 69.840],
+  ["M9", 187.564, 61.840],
+  ["M9", 187.564, 65.840],
+  ["M9", 187.564, 69.840],
+  ["M9", 227.564, 61.840],
+  ["M9", 227.564, 65.840],
+  ["M9", 227.564, 69.840],
+  ["M9", 267.564, 61.840],
+  ["M9", 267.564, 65.840],
+  ["M9", 267.564, 69.840],
+  ["M9", 307.564, 61.840],
+  ["M9", 307.564, 65.840],
+  ["M9", 307.564, 69.840],
+  ["M9", 347.564, 61.840],
+  ["M9", 347.564, 65.840],
+  ["M9", 347.564, 69.840],
+  ["M9", 387.564, 61.840],
+  ["M9", 387.564, 65.840],
+  ["M9", 387.564, 69.840],
+  ["M9", 427.564, 61.840],
+  ["M9", 427.564, 65.840],
+  ["M9", 427.564, 69.840],
+  ["M9", 467.564, 61.840],
+  ["M9", 467.564, 65.840],
+  ["M9", 467.564, 69.840],
+  ["M9", 507.564, 61.840],
+  ["M9", 507.564, 65.840],
+  ["M9", 507.564, 69.840],
+  ["M9", 547.564, 61.840],
+  ["M9", 547.564, 65.840],
+  ["M9", 547.564, 69.840],
+  ["M9", 587.564, 61.840],
+  ["M9", 587.564, 65.840],
+  ["M9", 587.564, 69.840],
+  ["M9", 627.564, 61.840],
+  ["M9", 627.564, 65.840],
+  ["M9", 627.564, 69.840],
+  ["M9", 667.564, 61.840],
+  ["M9", 667.564, 65.840],
+  ["M9", 667.564, 69.840],
+  ["M9", 707.564, 61.840],
+  ["M9", 707.564, 65.840],
+  ["M9", 707.564, 69.840],
+  ["M9", 747.564, 61.840],
+  ["M9", 747.564, 65.840],
+  ["M9", 747.564, 69.840],
+  ["M9", 787.564, 61.840],
+  ["M9", 787.564, 65.840],
+  ["M9", 787.564, 69.840],
+  ["M9", 827.564, 61.840],
+  ["M9", 827.564, 65.840],
+  ["M9", 827.564, 69.840],
+  ["M9", 867.564, 61.840],
+  ["M9", 867.564, 65.840],
+  ["M9", 867.564, 69.840],
+  ["M9", 907.564, 61.840],
+  ["M9", 907.564, 65.840],
+  ["M9", 907.564, 69.840],
+  ["M9", 947.564, 61.840],
+  ["M9", 947.564, 65.840],
+  ["M9", 947.564, 69.840],
+  ["M9", 987.564, 61.840],
+  ["M9", 987.564, 65.840],
+  ["M9", 987.564, 69.840],
+  ["M9", 1027.564, 61.840],
+  ["M9", 1027.564, 65.840],
+  ["M9", 1027.564, 69.840],
+  ["M9", 7.564, 101.840],
   ["M9", 7.564, 105.840],
-  ["M9", 7.564, 111.173],
-  ["M9", 87.564, 100.507],
+  ["M9", 7.564, 109.840],
+  ["M9", 47.564, 101.840],
+  ["M9", 47.564, 105.840],
+  ["M9", 47.564, 109.840],
+  ["M9", 87.564, 101.840],
   ["M9", 87.564, 105.840],
-  ["M9", 87.564, 111.173],
-  ["M9", 167.564, 100.507],
+  ["M9", 87.564, 109.840],
+  ["M9", 127.564, 101.840],
+  ["M9", 127.564, 105.840],
+  ["M9", 127.564, 109.840],
+  ["M9", 167.564, 101.840],
   ["M9", 167.564, 105.840],
-  ["M9", 167.564, 111.173],
-  ["M9", 247.564, 100.507],
+  ["M9", 167.564, 109.840],
+  ["M9", 207.564, 101.840],
+  ["M9", 207.564, 105.840],
+  ["M9", 207.564, 109.840],
+  ["M9", 247.564, 101.840],
   ["M9", 247.564, 105.840],
-  ["M9", 247.564, 111.173],
-  ["M9", 327.564, 100.507],
+  ["M9", 247.564, 109.840],
+  ["M9", 287.564, 101.840],
+  ["M9", 287.564, 105.840],
+  ["M9", 287.564, 109.840],
+  ["M9", 327.564, 101.840],
   ["M9", 327.564, 105.840],
-  ["M9", 327.564, 111.173],
-  ["M9", 407.564, 100.507],
+  ["M9", 327.564, 109.840],
+  ["M9", 367.564, 101.840],
+  ["M9", 367.564, 105.840],
+  ["M9", 367.564, 109.840],
+  ["M9", 407.564, 101.840],
   ["M9", 407.564, 105.840],
-  ["M9", 407.564, 111.173],
-  ["M9", 487.564, 100.507],
+  ["M9", 407.564, 109.840],
+  ["M9", 447.564, 101.840],
+  ["M9", 447.564, 105.840],
+  ["M9", 447.564, 109.840],
+  ["M9", 487.564, 101.840],
   ["M9", 487.564, 105.840],
-  ["M9", 487.564, 111.173],
-  ["M9", 567.564, 100.507],
+  ["M9", 487.564, 109.840],
+  ["M9", 527.564, 101.840],
+  ["M9", 527.564, 105.840],
+  ["M9", 527.564, 109.840],
+  ["M9", 567.564, 101.840],
   ["M9", 567.564, 105.840],
-  ["M9", 567.564, 111.173],
-  ["M9", 647.564, 100.507],
+  ["M9", 567.564, 109.840],
+  ["M9", 607.564, 101.840],
+  ["M9", 607.564, 105.840],
+  ["M9", 607.564, 109.840],
+  ["M9", 647.564, 101.840],
   ["M9", 647.564, 105.840],
-  ["M9", 647.564, 111.173],
-  ["M9", 727.564, 100.507],
+  ["M9", 647.564, 109.840],
+  ["M9", 687.564, 101.840],
+  ["M9", 687.564, 105.840],
+  ["M9", 687.564, 109.840],
+  ["M9", 727.564, 101.840],
   ["M9", 727.564, 105.840],
-  ["M9", 727.564, 111.173],
-  ["M9", 807.564, 100.507],
+  ["M9", 727.564, 109.840],
+  ["M9", 767.564, 101.840],
+  ["M9", 767.564, 105.840],
+  ["M9", 767.564, 109.840],
+  ["M9", 807.564, 101.840],
   ["M9", 807.564, 105.840],
-  ["M9", 807.564, 111.173],
-  ["M9", 887.564, 100.507],
+  ["M9", 807.564, 109.840],
+  ["M9", 847.564, 101.840],
+  ["M9", 847.564, 105.840],
+  ["M9", 847.564, 109.840],
+  ["M9", 887.564, 101.840],
   ["M9", 887.564, 105.840],
-  ["M9", 887.564, 111.173],
-  ["M9", 967.564, 100.507],
+  ["M9", 887.564, 109.840],
+  ["M9", 927.564, 101.840],
+  ["M9", 927.564, 105.840],
+  ["M9", 927.564, 109.840],
+  ["M9", 967.564, 101.840],
   ["M9", 967.564, 105.840],
-  ["M9", 967.564, 111.173],
-  ["M9", 1047.564, 100.507],
+  ["M9", 967.564, 109.840],
+  ["M9", 1007.564, 101.840],
+  ["M9", 1007.564, 105.840],
+  ["M9", 1007.564, 109.840],
+  ["M9", 1047.564, 101.840],
   ["M9", 1047.564, 105.840],
-  ["M9", 1047.564, 111.173],
-  ["M9", 47.564, 140.507],
-  ["M9", 47.564, 145.840],
-  ["M9", 47.564, 151.173],
-  ["M9", 127.564, 140.507],
-  ["M9", 127.564, 145.840],
-  ["M9", 127.564, 151.173],
-  ["M9", 207.564, 140.507],
-  ["M9", 207.564, 145.840],
-  ["M9", 207.564, 151.173],
-  ["M9", 287.564, 140.507],
-  ["M9", 287.564, 145.840],
-  ["M9", 287.564, 151.173],
-  ["M9", 367.564, 140.507],
-  ["M9", 367.564, 145.840],
-  ["M9", 367.564, 151.173],
-  ["M9", 447.564, 140.507],
-  ["M9", 447.564, 145.840],
-  ["M9", 447.564, 151.173],
-  ["M9", 527.564, 140.507],
-  ["M9", 527.564, 145.840],
-  ["M9", 527.564, 151.173],
-  ["M9", 607.564, 140.507],
-  ["M9", 607.564, 145.840],
-  ["M9", 607.564, 151.173],
-  ["M9", 687.564, 140.507],
-  ["M9", 687.564, 145.840],
-  ["M9", 687.564, 151.173],
-  ["M9", 767.564, 140.507],
-  ["M9", 767.564, 145.840],
-  ["M9", 767.564, 151.173],
-  ["M9", 847.564, 140.507],
-  ["M9", 847.564, 145.840],
-  ["M9", 847.564, 151.173],
-  ["M9", 927.564, 140.507],
-  ["M9", 927.564, 145.840],
-  ["M9", 927.564, 151.173],
-  ["M9", 1007.564, 140.507],
-  ["M9", 1007.564, 145.840],
-  ["M9", 1007.564, 151.173],
-  ["M9", 7.564, 180.507],
+  ["M9", 1047.564, 109.840],
+  ["M9", 27.564, 141.840],
+  ["M9", 27.564, 145.840],
+  ["M9", 27.564, 149.840],
+  ["M9", 67.564, 141.840],
+  ["M9", 67.564, 145.840],
+  ["M9", 67.564, 149.840],
+  ["M9", 107.564, 141.840],
+  ["M9", 107.564, 145.840],
+  ["M9", 107.564, 149.840],
+  ["M9", 147.564, 141.840],
+  ["M9", 147.564, 145.840],
+  ["M9", 147.564, 149.840],
+  ["M9", 187.564, 141.840],
+  ["M9", 187.564, 145.840],
+  ["M9", 187.564, 149.840],
+  ["M9", 227.564, 141.840],
+  ["M9", 227.564, 145.840],
+  ["M9", 227.564, 149.840],
+  ["M9", 267.564, 141.840],
+  ["M9", 267.564, 145.840],
+  ["M9", 267.564, 149.840],
+  ["M9", 307.564, 141.840],
+  ["M9", 307.564, 145.840],
+  ["M9", 307.564, 149.840],
+  ["M9", 347.564, 141.840],
+  ["M9", 347.564, 145.840],
+  ["M9", 347.564, 149.840],
+  ["M9", 387.564, 141.840],
+  ["M9", 387.564, 145.840],
+  ["M9", 387.564, 149.840],
+  ["M9", 427.564, 141.840],
+  ["M9", 427.564, 145.840],
+  ["M9", 427.564, 149.840],
+  ["M9", 467.564, 141.840],
+  ["M9", 467.564, 145.840],
+  ["M9", 467.564, 149.840],
+  ["M9", 507.564, 141.840],
+  ["M9", 507.564, 145.840],
+  ["M9", 507.564, 149.840],
+  ["M9", 547.564, 141.840],
+  ["M9", 547.564, 145.840],
+  ["M9", 547.564, 149.840],
+  ["M9", 587.564, 141.840],
+  ["M9", 587.564, 145.840],
+  ["M9", 587.564, 149.840],
+  ["M9", 627.564, 141.840],
+  ["M9", 627.564, 145.840],
+  ["M9", 627.564, 149.840],
+  ["M9", 667.564, 141.840],
+  ["M9", 667.564, 145.840],
+  ["M9", 667.564, 149.840],
+  ["M9", 707.564, 141.840],
+  ["M9", 707.564, 145.840],
+  ["M9", 707.564, 149.840],
+  ["M9", 747.564, 141.840],
+  ["M9", 747.564, 145.840],
+  ["M9", 747.564, 149.840],
+  ["M9", 787.564, 141.840],
+  ["M9", 787.564, 145.840],
+  ["M9", 787.564, 149.840],
+  ["M9", 827.564, 141.840],
+  ["M9", 827.564, 145.840],
+  ["M9", 827.564, 149.840],
+  ["M9", 867.564, 141.840],
+  ["M9", 867.564, 145.840],
+  ["M9", 867.564, 149.840],
+  ["M9", 907.564, 141.840],
+  ["M9", 907.564, 145.840],
+  ["M9", 907.564, 149.840],
+  ["M9", 947.564, 141.840],
+  ["M9", 947.564, 145.840],
+  ["M9", 947.564, 149.840],
+  ["M9", 987.564, 141.840],
+  ["M9", 987.564, 145.840],
+  ["M9", 987.564, 149.840],
+  ["M9", 1027.564, 141.840],
+  ["M9", 1027.564, 145.840],
+  ["M9", 1027.564, 149.840],
+  ["M9", 7.564, 181.840],
   ["M9", 7.564, 185.840],
-  ["M9", 7.564, 191.173],
-  ["M9", 87.564, 180.507],
+  ["M9", 7.564, 189.840],
+  ["M9", 47.564, 181.840],
+  ["M9", 47.564, 185.840],
+  ["M9", 47.564, 189.840],
+  ["M9", 87.564, 181.840],
   ["M9", 87.564, 185.840],
-  ["M9", 87.564, 191.173],
-  ["M9", 167.564, 180.507],
+  ["M9", 87.564, 189.840],
+  ["M9", 127.564, 181.840],
+  ["M9", 127.564, 185.840],
+  ["M9", 127.564, 189.840],
+  ["M9", 167.564, 181.840],
   ["M9", 167.564, 185.840],
-  ["M9", 167.564, 191.173],
-  ["M9", 247.564, 180.507],
+  ["M9", 167.564, 189.840],
+  ["M9", 207.564, 181.840],
+  ["M9", 207.564, 185.840],
+  ["M9", 207.564, 189.840],
+  ["M9", 247.564, 181.840],
   ["M9", 247.564, 185.840],
-  ["M9", 247.564, 191.173],
-  ["M9", 327.564, 180.507],
+  ["M9", 247.564, 189.840],
+  ["M9", 287.564, 181.840],
+  ["M9", 287.564, 185.840],
+  ["M9", 287.564, 189.840],
+  ["M9", 327.564, 181.840],
   ["M9", 327.564, 185.840],
-  ["M9", 327.564, 191.173],
-  ["M9", 407.564, 180.507],
+  ["M9", 327.564, 189.840],
+  ["M9", 367.564, 181.840],
+  ["M9", 367.564, 185.840],
+  ["M9", 367.564, 189.840],
+  ["M9", 407.564, 181.840],
   ["M9", 407.564, 185.840],
-  ["M9", 407.564, 191.173],
-  ["M9", 487.564, 180.507],
+  ["M9", 407.564, 189.840],
+  ["M9", 447.564, 181.840],
+  ["M9", 447.564, 185.840],
+  ["M9", 447.564, 189.840],
+  ["M9", 487.564, 181.840],
   ["M9", 487.564, 185.840],
-  ["M9", 487.564, 191.173],
-  ["M9", 567.564, 180.507],
+  ["M9", 487.564, 189.840],
+  ["M9", 527.564, 181.840],
+  ["M9", 527.564, 185.840],
+  ["M9", 527.564, 189.840],
+  ["M9", 567.564, 181.840],
   ["M9", 567.564, 185.840],
-  ["M9", 567.564, 191.173],
-  ["M9", 647.564, 180.507],
+  ["M9", 567.564, 189.840],
+  ["M9", 607.564, 181.840],
+  ["M9", 607.564, 185.840],
+  ["M9", 607.564, 189.840],
+  ["M9", 647.564, 181.840],
   ["M9", 647.564, 185.840],
-  ["M9", 647.564, 191.173],
-  ["M9", 727.564, 180.507],
+  ["M9", 647.564, 189.840],
+  ["M9", 687.564, 181.840],
+  ["M9", 687.564, 185.840],
+  ["M9", 687.564, 189.840],
+  ["M9", 727.564, 181.840],
   ["M9", 727.564, 185.840],
-  ["M9", 727.564, 191.173],
-  ["M9", 807.564, 180.507],
+  ["M9", 727.564, 189.840],
+  ["M9", 767.564, 181.840],
+  ["M9", 767.564, 185.840],
+  ["M9", 767.564, 189.840],
+  ["M9", 807.564, 181.840],
   ["M9", 807.564, 185.840],
-  ["M9", 807.564, 191.173],
-  ["M9", 887.564, 180.507],
+  ["M9", 807.564, 189.840],
+  ["M9", 847.564, 181.840],
+  ["M9", 847.564, 185.840],
+  ["M9", 847.564, 189.840],
+  ["M9", 887.564, 181.840],
   ["M9", 887.564, 185.840],
-  ["M9", 887.564, 191.173],
-  ["M9", 967.564, 180.507],
+  ["M9", 887.564, 189.840],
+  ["M9", 927.564, 181.840],
+  ["M9", 927.564, 185.840],
+  ["M9", 927.564, 189.840],
+  ["M9", 967.564, 181.840],
   ["M9", 967.564, 185.840],
-  ["M9", 967.564, 191.173],
-  ["M9", 1047.564, 180.507],
+  ["M9", 967.564, 189.840],
+  ["M9", 1007.564, 181.840],
+  ["M9", 1007.564, 185.840],
+  ["M9", 1007.564, 189.840],
+  ["M9", 1047.564, 181.840],
   ["M9", 1047.564, 185.840],
-  ["M9", 1047.564, 191.173],
+  ["M9", 1047.564, 189.840],
 ]
 sources.VSS = [
-  ["M9", 52.564, 20.507],
-  ["M9", 52.564, 25.840],
-  ["M9", 52.564, 31.173],
-  ["M9", 132.564, 20.507],
-  ["M9", 132.564, 25.840],
-  ["M9", 132.564, 31.173],
-  ["M9", 212.564, 20.507],
-  ["M9", 212.564, 25.840],
-  ["M9", 212.564, 31.173],
-  ["M9", 292.564, 20.507],
-  ["M9", 292.564, 25.840],
-  ["M9", 292.564, 31.173],
-  ["M9", 372.564, 20.507],
-  ["M9", 372.564, 25.840],
-  ["M9", 372.564, 31.173],
-  ["M9", 452.564, 20.507],
-  ["M9", 452.564, 25.840],
-  ["M9", 452.564, 31.173],
-  ["M9", 532.564, 20.507],
-  ["M9", 532.564, 25.840],
-  ["M9", 532.564, 31.173],
-  ["M9", 612.564, 20.507],
-  ["M9", 612.564, 25.840],
-  ["M9", 612.564, 31.173],
-  ["M9", 692.564, 20.507],
-  ["M9", 692.564, 25.840],
-  ["M9", 692.564, 31.173],
-  ["M9", 772.564, 20.507],
-  ["M9", 772.564, 25.840],
-  ["M9", 772.564, 31.173],
-  ["M9", 852.564, 20.507],
-  ["M9", 852.564, 25.840],
-  ["M9", 852.564, 31.173],
-  ["M9", 932.564, 20.507],
-  ["M9", 932.564, 25.840],
-  ["M9", 932.564, 31.173],
-  ["M9", 1012.564, 20.507],
-  ["M9", 1012.564, 25.840],
-  ["M9", 1012.564, 31.173],
-  ["M9", 12.564, 60.507],
+  ["M9", 32.564, 21.840],
+  ["M9", 32.564, 25.840],
+  ["M9", 32.564, 29.840],
+  ["M9", 72.564, 21.840],
+  ["M9", 72.564, 25.840],
+  ["M9", 72.564, 29.840],
+  ["M9", 112.564, 21.840],
+  ["M9", 112.564, 25.840],
+  ["M9", 112.564, 29.840],
+  ["M9", 152.564, 21.840],
+  ["M9", 152.564, 25.840],
+  ["M9", 152.564, 29.840],
+  ["M9", 192.564, 21.840],
+  ["M9", 192.564, 25.840],
+  ["M9", 192.564, 29.840],
+  ["M9", 232.564, 21.840],
+  ["M9", 232.564, 25.840],
+  ["M9", 232.564, 29.840],
+  ["M9", 272.564, 21.840],
+  ["M9", 272.564, 25.840],
+  ["M9", 272.564, 29.840],
+  ["M9", 312.564, 21.840],
+  ["M9", 312.564, 25.840],
+  ["M9", 312.564, 29.840],
+  ["M9", 352.564, 21.840],
+  ["M9", 352.564, 25.840],
+  ["M9", 352.564, 29.840],
+  ["M9", 392.564, 21.840],
+  ["M9", 392.564, 25.840],
+  ["M9", 392.564, 29.840],
+  ["M9", 432.564, 21.840],
+  ["M9", 432.564, 25.840],
+  ["M9", 432.564, 29.840],
+  ["M9", 472.564, 21.840],
+  ["M9", 472.564, 25.840],
+  ["M9", 472.564, 29.840],
+  ["M9", 512.564, 21.840],
+  ["M9", 512.564, 25.840],
+  ["M9", 512.564, 29.840],
+  ["M9", 552.564, 21.840],
+  ["M9", 552.564, 25.840],
+  ["M9", 552.564, 29.840],
+  ["M9", 592.564, 21.840],
+  ["M9", 592.564, 25.840],
+  ["M9", 592.564, 29.840],
+  ["M9", 632.564, 21.840],
+  ["M9", 632.564, 25.840],
+  ["M9", 632.564, 29.840],
+  ["M9", 672.564, 21.840],
+  ["M9", 672.564, 25.840],
+  ["M9", 672.564, 29.840],
+  ["M9", 712.564, 21.840],
+  ["M9", 712.564, 25.840],
+  ["M9", 712.564, 29.840],
+  ["M9", 752.564, 21.840],
+  ["M9", 752.564, 25.840],
+  ["M9", 752.564, 29.840],
+  ["M9", 792.564, 21.840],
+  ["M9", 792.564, 25.840],
+  ["M9", 792.564, 29.840],
+  ["M9", 832.564, 21.840],
+  ["M9", 832.564, 25.840],
+  ["M9", 832.564, 29.840],
+  ["M9", 872.564, 21.840],
+  ["M9", 872.564, 25.840],
+  ["M9", 872.564, 29.840],
+  ["M9", 912.564, 21.840],
+  ["M9", 912.564, 25.840],
+  ["M9", 912.564, 29.840],
+  ["M9", 952.564, 21.840],
+  ["M9", 952.564, 25.840],
+  ["M9", 952.564, 29.840],
+  ["M9", 992.564, 21.840],
+  ["M9", 992.564, 25.840],
+  ["M9", 992.564, 29.840],
+  ["M9", 1032.564, 21.840],
+  ["M9", 1032.564, 25.840],
+  ["M9", 1032.564, 29.840],
+  ["M9", 12.564, 61.840],
   ["M9", 12.564, 65.840],
-  ["M9", 12.564, 71.173],
-  ["M9", 92.564, 60.507],
+  ["M9", 12.564, 69.840],
+  ["M9", 52.564, 61.840],
+  ["M9", 52.564, 65.840],
+  ["M9", 52.564, 69.840],
+  ["M9", 92.564, 61.840],
   ["M9", 92.564, 65.840],
-  ["M9", 92.564, 71.173],
-  ["M9", 172.564, 60.507],
+  ["M9", 92.564, 69.840],
+  ["M9", 132.564, 61.840],
+  ["M9", 132.564, 65.840],
+  ["M9", 132.564, 69.840],
+  ["M9", 172.564, 61.840],
   ["M9", 172.564, 65.840],
-  ["M9", 172.564, 71.173],
-  ["M9", 252.564, 60.507],
+  ["M9", 172.564, 69.840],
+  ["M9", 212.564, 61.840],
+  ["M9", 212.564, 65.840],
+  ["M9", 212.564, 69.840],
+  ["M9", 252.564, 61.840],
   ["M9", 252.564, 65.840],
-  ["M9", 252.564, 71.173],
-  ["M9", 332.564, 60.507],
+  ["M9", 252.564, 69.840],
+  ["M9", 292.564, 61.840],
+  ["M9", 292.564, 65.840],
+  ["M9", 292.564, 69.840],
+  ["M9", 332.564, 61.840],
   ["M9", 332.564, 65.840],
-  ["M9", 332.564, 71.173],
-  ["M9", 412.564, 60.507],
+  ["M9", 332.564, 69.840],
+  ["M9", 372.564, 61.840],
+  ["M9", 372.564, 65.840],
+  ["M9", 372.564, 69.840],
+  ["M9", 412.564, 61.840],
   ["M9", 412.564, 65.840],
-  ["M9", 412.564, 71.173],
-  ["M9", 492.564, 60.507],
+  ["M9", 412.564, 69.840],
+  ["M9", 452.564, 61.840],
+  ["M9", 452.564, 65.840],
+  ["M9", 452.564, 69.840],
+  ["M9", 492.564, 61.840],
   ["M9", 492.564, 65.840],
-  ["M9", 492.564, 71.173],
-  ["M9", 572.564, 60.507],
+  ["M9", 492.564, 69.840],
+  ["M9", 532.564, 61.840],
+  ["M9", 532.564, 65.840],
+  ["M9", 532.564, 69.840],
+  ["M9", 572.564, 61.840],
   ["M9", 572.564, 65.840],
-  ["M9", 572.564, 71.173],
-  ["M9", 652.564, 60.507],
+  ["M9", 572.564, 69.840],
+  ["M9", 612.564, 61.840],
+  ["M9", 612.564, 65.840],
+  ["M9", 612.564, 69.840],
+  ["M9", 652.564, 61.840],
   ["M9", 652.564, 65.840],
-  ["M9", 652.564, 71.173],
-  ["M9", 732.564, 60.507],
+  ["M9", 652.564, 69.840],
+  ["M9", 692.564, 61.840],
+  ["M9", 692.564, 65.840],
+  ["M9", 692.564, 69.840],
+  ["M9", 732.564, 61.840],
   ["M9", 732.564, 65.840],
-  ["M9", 732.564, 71.173],
-  ["M9", 812.564, 60.507],
+  ["M9", 732.564, 69.840],
+  ["M9", 772.564, 61.840],
+  ["M9", 772.564, 65.840],
+  ["M9", 772.564, 69.840],
+  ["M9", 812.564, 61.840],
   ["M9", 812.564, 65.840],
-  ["M9", 812.564, 71.173],
-  ["M9", 892.564, 60.507],
+  ["M9", 812.564, 69.840],
+  ["M9", 852.564, 61.840],
+  ["M9", 852.564, 65.840],
+  ["M9", 852.564, 69.840],
+  ["M9", 892.564, 61.840],
   ["M9", 892.564, 65.840],
-  ["M9", 892.564, 71.173],
-  ["M9", 972.564, 60.507],
+  ["M9", 892.564, 69.840],
+  ["M9", 932.564, 61.840],
+  ["M9", 932.564, 65.840],
+  ["M9", 932.564, 69.840],
+  ["M9", 972.564, 61.840],
   ["M9", 972.564, 65.840],
-  ["M9", 972.564, 71.173],
-  ["M9", 1052.564, 60.507],
+  ["M9", 972.564, 69.840],
+  ["M9", 1012.564, 61.840],
+  ["M9", 1012.564, 65.840],
+  ["M9", 1012.564, 69.840],
+  ["M9", 1052.564, 61.840],
   ["M9", 1052.564, 65.840],
-  ["M9", 1052.564, 71.173],
-  ["M9", 52.564, 100.507],
-  ["M9", 52.564, 105.840],
-  ["M9", 52.564, 111.173],
-  ["M9", 132.564, 100.507],
-  ["M9", 132.564, 105.840],
-  ["M9", 132.564, 111.173],
-  ["M9", 212.564, 100.507],
-  ["M9", 212.564, 105.840],
-  ["M9", 212.564, 111.173],
-  ["M9", 292.564, 100.507],
-  ["M9", 292.564, 105.840],
-  ["M9", 292.564, 111.173],
-  ["M9", 372.564, 100.507],
-  ["M9", 372.564, 105.840],
-  ["M9", 372.564, 111.173],
-  ["M9", 452.564, 100.507],
-  ["M9", 452.564, 105.840],
-  ["M9", 452.564, 111.173],
-  ["M9", 532.564, 100.507],
-  ["M9", 532.564, 105.840],
-  ["M9", 532.564, 111.173],
-  ["M9", 612.564, 100.507],
-  ["M9", 612.564, 105.840],
-  ["M9", 612.564, 111.173],
-  ["M9", 692.564, 100.507],
-  ["M9", 692.564, 105.840],
-  ["M9", 692.564, 111.173],
-  ["M9", 772.564, 100.507],
-  ["M9", 772.564, 105.840],
-  ["M9", 772.564, 111.173],
-  ["M9", 852.564, 100.507],
-  ["M9", 852.564, 105.840],
-  ["M9", 852.564, 111.173],
-  ["M9", 932.564, 100.507],
-  ["M9", 932.564, 105.840],
-  ["M9", 932.564, 111.173],
-  ["M9", 1012.564, 100.507],
-  ["M9", 1012.564, 105.840],
-  ["M9", 1012.564, 111.173],
-  ["M9", 12.564, 140.507],
+  ["M9", 1052.564, 69.840],
+  ["M9", 32.564, 101.840],
+  ["M9", 32.564, 105.840],
+  ["M9", 32.564, 109.840],
+  ["M9", 72.564, 101.840],
+  ["M9", 72.564, 105.840],
+  ["M9", 72.564, 109.840],
+  ["M9", 112.564, 101.840],
+  ["M9", 112.564, 105.840],
+  ["M9", 112.564, 109.840],
+  ["M9", 152.564, 101.840],
+  ["M9", 152.564, 105.840],
+  ["M9", 152.564, 109.840],
+  ["M9", 192.564, 101.840],
+  ["M9", 192.564, 105.840],
+  ["M9", 192.564, 109.840],
+  ["M9", 232.564, 101.840],
+  ["M9", 232.564, 105.840],
+  ["M9", 232.564, 109.840],
+  ["M9", 272.564, 101.840],
+  ["M9", 272.564, 105.840],
+  ["M9", 272.564, 109.840],
+  ["M9", 312.564, 101.840],
+  ["M9", 312.564, 105.840],
+  ["M9", 312.564, 109.840],
+  ["M9", 352.564, 101.840],
+  ["M9", 352.564, 105.840],
+  ["M9", 352.564, 109.840],
+  ["M9", 392.564, 101.840],
+  ["M9", 392.564, 105.840],
+  ["M9", 392.564, 109.840],
+  ["M9", 432.564, 101.840],
+  ["M9", 432.564, 105.840],
+  ["M9", 432.564, 109.840],
+  ["M9", 472.564, 101.840],
+  ["M9", 472.564, 105.840],
+  ["M9", 472.564, 109.840],
+  ["M9", 512.564, 101.840],
+  ["M9", 512.564, 105.840],
+  ["M9", 512.564, 109.840],
+  ["M9", 552.564, 101.840],
+  ["M9", 552.564, 105.840],
+  ["M9", 552.564, 109.840],
+  ["M9", 592.564, 101.840],
+  ["M9", 592.564, 105.840],
+  ["M9", 592.564, 109.840],
+  ["M9", 632.564, 101.840],
+  ["M9", 632.564, 105.840],
+  ["M9", 632.564, 109.840],
+  ["M9", 672.564, 101.840],
+  ["M9", 672.564, 105.840],
+  ["M9", 672.564, 109.840],
+  ["M9", 712.564, 101.840],
+  ["M9", 712.564, 105.840],
+  ["M9", 712.564, 109.840],
+  ["M9", 752.564, 101.840],
+  ["M9", 752.564, 105.840],
+  ["M9", 752.564, 109.840],
+  ["M9", 792.564, 101.840],
+  ["M9", 792.564, 105.840],
+  ["M9", 792.564, 109.840],
+  ["M9", 832.564, 101.840],
+  ["M9", 832.564, 105.840],
+  ["M9", 832.564, 109.840],
+  ["M9", 872.564, 101.840],
+  ["M9", 872.564, 105.840],
+  ["M9", 872.564, 109.840],
+  ["M9", 912.564, 101.840],
+  ["M9", 912.564, 105.840],
+  ["M9", 912.564, 109.840],
+  ["M9", 952.564, 101.840],
+  ["M9", 952.564, 105.840],
+  ["M9", 952.564, 109.840],
+  ["M9", 992.564, 101.840],
+  ["M9", 992.564, 105.840],
+  ["M9", 992.564, 109.840],
+  ["M9", 1032.564, 101.840],
+  ["M9", 1032.564, 105.840],
+  ["M9", 1032.564, 109.840],
+  ["M9", 12.564, 141.840],
   ["M9", 12.564, 145.840],
-  ["M9", 12.564, 151.173],
-  ["M9", 92.564, 140.507],
+  ["M9", 12.564, 149.840],
+  ["M9", 52.564, 141.840],
+  ["M9", 52.564, 145.840],
+  ["M9", 52.564, 149.840],
+  ["M9", 92.564, 141.840],
   ["M9", 92.564, 145.840],
-  ["M9", 92.564, 151.173],
-  ["M9", 172.564, 140.507],
+  ["M9", 92.564, 149.840],
+  ["M9", 132.564, 141.840],
+  ["M9", 132.564, 145.840],
+  ["M9", 132.564, 149.840],
+  ["M9", 172.564, 141.840],
   ["M9", 172.564, 145.840],
-  ["M9", 172.564, 151.173],
-  ["M9", 252.564, 140.507],
+  ["M9", 172.564, 149.840],
+  ["M9", 212.564, 141.840],
+  ["M9", 212.564, 145.840],
+  ["M9", 212.564, 149.840],
+  ["M9", 252.564, 141.840],
   ["M9", 252.564, 145.840],
-  ["M9", 252.564, 151.173],
-  ["M9", 332.564, 140.507],
+  ["M9", 252.564, 149.840],
+  ["M9", 292.564, 141.840],
+  ["M9", 292.564, 145.840],
+  ["M9", 292.564, 149.840],
+  ["M9", 332.564, 141.840],
   ["M9", 332.564, 145.840],
-  ["M9", 332.564, 151.173],
-  ["M9", 412.564, 140.507],
+  ["M9", 332.564, 149.840],
+  ["M9", 372.564, 141.840],
+  ["M9", 372.564, 145.840],
+  ["M9", 372.564, 149.840],
+  ["M9", 412.564, 141.840],
   ["M9", 412.564, 145.840],
-  ["M9", 412.564, 151.173],
-  ["M9", 492.564, 140.507],
+  ["M9", 412.564, 149.840],
+  ["M9", 452.564, 141.840],
+  ["M9", 452.564, 145.840],
+  ["M9", 452.564, 149.840],
+  ["M9", 492.564, 141.840],
   ["M9", 492.564, 145.840],
-  ["M9", 492.564, 151.173],
-  ["M9", 572.564, 140.507],
+  ["M9", 492.564, 149.840],
+  ["M9", 532.564, 141.840],
+  ["M9", 532.564, 145.840],
+  ["M9", 532.564, 149.840],
+  ["M9", 572.564, 141.840],
   ["M9", 572.564, 145.840],
-  ["M9", 572.564, 151.173],
-  ["M9", 652.564, 140.507],
+  ["M9", 572.564, 149.840],
+  ["M9", 612.564, 141.840],
+  ["M9", 612.564, 145.840],
+  ["M9", 612.564, 149.840],
+  ["M9", 652.564, 141.840],
   ["M9", 652.564, 145.840],
-  ["M9", 652.564, 151.173],
-  ["M9", 732.564, 140.507],
+  ["M9", 652.564, 149.840],
+  ["M9", 692.564, 141.840],
+  ["M9", 692.564, 145.840],
+  ["M9", 692.564, 149.840],
+  ["M9", 732.564, 141.840],
   ["M9", 732.564, 145.840],
-  ["M9", 732.564, 151.173],
-  ["M9", 812.564, 140.507],
+  ["M9", 732.564, 149.840],
+  ["M9", 772.564, 141.840],
+  ["M9", 772.564, 145.840],
+  ["M9", 772.564, 149.840],
+  ["M9", 812.564, 141.840],
   ["M9", 812.564, 145.840],
-  ["M9", 812.564, 151.173],
-  ["M9", 892.564, 140.507],
+  ["M9", 812.564, 149.840],
+  ["M9", 852.564, 141.840],
+  ["M9", 852.564, 145.840],
+  ["M9", 852.564, 149.840],
+  ["M9", 892.564, 141.840],
   ["M9", 892.564, 145.840],
-  ["M9", 892.564, 151.173],
-  ["M9", 972.564, 140.507],
+  ["M9", 892.564, 149.840],
+  ["M9", 932.564, 141.840],
+  ["M9", 932.564, 145.840],
+  ["M9", 932.564, 149.840],
+  ["M9", 972.564, 141.840],
   ["M9", 972.564, 145.840],
-  ["M9", 972.564, 151.173],
-  ["M9", 1052.564, 140.507],
+  ["M9", 972.564, 149.840],
+  ["M9", 1012.564, 141.840],
+  ["M9", 1012.564, 145.840],
+  ["M9", 1012.564, 149.840],
+  ["M9", 1052.564, 141.840],
   ["M9", 1052.564, 145.840],
-  ["M9", 1052.564, 151.173],
-  ["M9", 52.564, 180.507],
-  ["M9", 52.564, 185.840],
-  ["M9", 52.564, 191.173],
-  ["M9", 132.564, 180.507],
-  ["M9", 132.564, 185.840],
-  ["M9", 132.564, 191.173],
-  ["M9", 212.564, 180.507],
-  ["M9", 212.564, 185.840],
-  ["M9", 212.564, 191.173],
-  ["M9", 292.564, 180.507],
-  ["M9", 292.564, 185.840],
-  ["M9", 292.564, 191.173],
-  ["M9", 372.564, 180.507],
-  ["M9", 372.564, 185.840],
-  ["M9", 372.564, 191.173],
-  ["M9", 452.564, 180.507],
-  ["M9", 452.564, 185.840],
-  ["M9", 452.564, 191.173],
-  ["M9", 532.564, 180.507],
-  ["M9", 532.564, 185.840],
-  ["M9", 532.564, 191.173],
-  ["M9", 612.564, 180.507],
-  ["M9", 612.564, 185.840],
-  ["M9", 612.564, 191.173],
-  ["M9", 692.564, 180.507],
-  ["M9", 692.564, 185.840],
-  ["M9", 692.564, 191.173],
-  ["M9", 772.564, 180.507],
-  ["M9", 772.564, 185.840],
-  ["M9", 772.564, 191.173],
-  ["M9", 852.564, 180.507],
-  ["M9", 852.564, 185.840],
-  ["M9", 852.564, 191.173],
-  ["M9", 932.564, 180.507],
-  ["M9", 932.564, 185.840],
-  ["M9", 932.564, 191.173],
-  ["M9", 1012.564, 180.507],
-  ["M9", 1012.564, 185.840],
-  ["M9", 1012.564, 191.173],
+  ["M9", 1052.564, 149.840],
+  ["M9", 32.564, 181.840],
+  ["M9", 32.564, 185.840],
+  ["M9", 32.564, 189.840],
+  ["M9", 72.564, 181.840],
+  ["M9", 72.564, 185.840],
+  ["M9", 72.564, 189.840],
+  ["M9", 112.564, 181.840],
+  ["M9", 112.564, 185.840],
+  ["M9", 112.564, 189.840],
+  ["M9", 152.564, 181.840],
+  ["M9", 152.564, 185.840],
+  ["M9", 152.564, 189.840],
+  ["M9", 192.564, 181.840],
+  ["M9", 192.564, 185.840],
+  ["M9", 192.564, 189.840],
+  ["M9", 232.564, 181.840],
+  ["M9", 232.564, 185.840],
+  ["M9", 232.564, 189.840],
+  ["M9", 272.564, 181.840],
+  ["M9", 272.564, 185.840],
+  ["M9", 272.564, 189.840],
+  ["M9", 312.564, 181.840],
+  ["M9", 312.564, 185.840],
+  ["M9", 312.564, 189.840],
+  ["M9", 352.564, 181.840],
+  ["M9", 352.564, 185.840],
+  ["M9", 352.564, 189.840],
+  ["M9", 392.564, 181.840],
+  ["M9", 392.564, 185.840],
+  ["M9", 392.564, 189.840],
+  ["M9", 432.564, 181.840],
+  ["M9", 432.564, 185.840],
+  ["M9", 432.564, 189.840],
+  ["M9", 472.564, 181.840],
+  ["M9", 472.564, 185.840],
+  ["M9", 472.564, 189.840],
+  ["M9", 512.564, 181.840],
+  ["M9", 512.564, 185.840],
+  ["M9", 512.564, 189.840],
+  ["M9", 552.564, 181.840],
+  ["M9", 552.564, 185.840],
+  ["M9", 552.564, 189.840],
+  ["M9", 592.564, 181.840],
+  ["M9", 592.564, 185.840],
+  ["M9", 592.564, 189.840],
+  ["M9", 632.564, 181.840],
+  ["M9", 632.564, 185.840],
+  ["M9", 632.564, 189.840],
+  ["M9", 672.564, 181.840],
+  ["M9", 672.564, 185.840],
+  ["M9", 672.564, 189.840],
+  ["M9", 712.564, 181.840],
+  ["M9", 712.564, 185.840],
+  ["M9", 712.564, 189.840],
+  ["M9", 752.564, 181.840],
+  ["M9", 752.564, 185.840],
+  ["M9", 752.564, 189.840],
+  ["M9", 792.564, 181.840],
+  ["M9", 792.564, 185.840],
+  ["M9", 792.564, 189.840],
+  ["M9", 832.564, 181.840],
+  ["M9", 832.564, 185.840],
+  ["M9", 832.564, 189.840],
+  ["M9", 872.564, 181.840],
+  ["M9", 872.564, 185.840],
+  ["M9", 872.564, 189.840],
+  ["M9", 912.564, 181.840],
+  ["M9", 912.564, 185.840],
+  ["M9", 912.564, 189.840],
+  ["M9", 952.564, 181.840],
+  ["M9", 952.564, 185.840],
+  ["M9", 952.564, 189.840],
+  ["M9", 992.564, 181.840],
+  ["M9", 992.564, 185.840],
+  ["M9", 992.564, 189.840],
+  ["M9", 1032.564, 181.840],
+  ["M9", 1032.564, 185.840],
+  ["M9", 1032.564, 189.840],
 ]
 
 # Unread inputs
-# Only the seven ERROR flags can be written over APB, and the descriptor word
+# Only the six ERROR flags can be written over APB, and the descriptor word
 # has bits that neither TILE nor ARM uses; the interface document lists both.
 [[allow]]
 what = "unread_input"
