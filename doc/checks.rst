@@ -343,12 +343,15 @@ runs' netlists and parasitics.
    * - flat timing
      - fail
      - setup misses by under 0.005 ps at SS on one crossbar path into
-       ``u_tap0``; hold +1.2 ps at FF; 47 unannotated drivers, none loaded
+       ``u_tap0``; hold +1.2 ps at FF; 47 unannotated drivers, none loaded.
+       ECO: setup -55.6 ps on the APB read of ``ERROR`` through ECO 2's
+       cells, hold +1.2 ps
    * - clock skew
      - fail
      - 92 registers of the top's port paths at up to 49.8 ps and 27 of the
        walker broadcast at up to 52.1 ps at SS, 44 crossbar registers at up
-       to 54.1 ps at FF, against 47.2 ps
+       to 54.1 ps at FF, against 47.2 ps; ECO: the same groups, 98, 27 and
+       46 registers, worst 54.3 ps
    * - SLVT share
      - pass
      - 0% of 24,484 slice cells and 65,120 top cells (ECO: 24,525 and

@@ -351,7 +351,11 @@ and the top's into ``build/eco/top``. Their views are built by
 Both revisions keep the outline,
 macros, pins and clock tree of the base, and each changes at most 1% of its
 level's cells. New flops join existing clock leaves and scan chains, and each
-ECO is proved equivalent to its changed RTL.
+ECO is proved equivalent to its changed RTL. ECO 1 adds 51 cells and removes
+10 of the slice's 24,492 and meets its timing; ECO 2 adds 136 and removes 7
+of the top's 65,128, and its APB read of ``ERROR`` misses setup by 52 ps at
+SS (record "Sign-off of the third layout pass"), so the top's ECO revision
+is not yet for use.
 
 With ECO 1 a fill that has been denied four times in a row takes its bank,
 so L1 sees a bounded fill latency. A tile read from that bank loses one cycle

@@ -29,9 +29,9 @@ changed only its hand-off views (the vias' resistance in their extraction).
        added at ``8655f95``
      - goals, as the base slice's
    * - ``smf_top-eco``
-     - ``a0d903d``
+     - ``6af3035``
      - see below
-     - slack, electrical, levels
+     - slack, electrical, clocks, levels
 
 Top, base revision
 ------------------
@@ -110,8 +110,18 @@ flops), four-state reset check and SLVT share pass.
 The top's ECO adds 136 cells and removes 7 (0.21% of 65,128), and is
 proved equal to the patched RTL in two steps (RTL to the ECO synthesis, then
 register by register to the ECO netlist). Its scan shift, four-state reset
-check and SLVT share pass. Sign-off's slack and electrical checks on it
-found::
+check and SLVT share pass; flat timing misses setup by 55.6 ps on the same
+path as below, and the clock skew check finds the base's groups. A first
+whole run at ``a0d903d`` passed 26 checks, DRC, LVS, IR drop, frozen,
+equivalence and bench among them, and failed the clock check::
+
+   FAIL  clocks       14 of 16 items passed, 962 s
+           fail slew/func/TT: 76.624 ps (at most 60), u_apb/request_data[6]$_DFFE_PP_/CLK; 2 of 5737 pins over
+
+Its configuration still held the bump points of the grid before the last
+change, so its IR drop (1.12% and 1.23%) did not describe the layout; it now
+takes the base's, and the run was made again at ``6af3035``. Sign-off's
+slack and electrical checks on the ECO top found::
 
    fail setup/func/SS: -0.052095 ns (at least 0), u_apb/request_index[0]$_DFFE_PP_/QN to u_regs/response[6]$_DFFE_PP_/D; 5 of 15278 endpoints miss
    fail slew/func/SS: 37 pins over; worst eco_cell_3/B2 0.3789 ns (at most 0.32), eco_cell_12/B1 0.3771 ns (at most 0.32)
