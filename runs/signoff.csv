@@ -65,3 +65,27 @@ smf_top,setup_slack_ns,1e-05
 smf_top,synth_cells,22617
 smf_top,timed_endpoints,34788
 smf_top,wire_length_um,2.65983e+06
+smf_top-eco,bench_cycles,5508
+smf_top-eco,bench_fill_rows_per_cycle,1
+smf_top-eco,bench_issue_to_staging_cycles,7
+smf_top-eco,bench_operand_rows_per_cycle,2
+smf_top-eco,bench_operand_rows_per_cycle_4_row_tiles,1.33
+smf_top-eco,bench_operand_rows_per_cycle_7_row_tiles,1.87
+smf_top-eco,bench_operand_rows_per_cycle_8_row_tiles,2
+smf_top-eco,bench_steady_end_ns,1862.9
+smf_top-eco,bench_steady_start_ns,414.4
+smf_top-eco,cell_area_um2,9965.3
+smf_top-eco,core_area_um2,221756
+smf_top-eco,die_area_um2,224408
+smf_top-eco,die_aspect,5.00816
+smf_top-eco,eco_changed_cells,136
+smf_top-eco,excepted_endpoints,248
+smf_top-eco,exceptions,12
+smf_top-eco,hold_slack_ns,0.003128
+smf_top-eco,max_delays_ns,0.943
+smf_top-eco,period_ns,0.943
+smf_top-eco,power_mw,77.3935
+smf_top-eco,setup_slack_ns,-0.052095
+smf_top-eco,synth_cells,22692
+smf_top-eco,timed_endpoints,34796
+smf_top-eco,wire_length_um,2.66954e+06

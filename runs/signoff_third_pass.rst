@@ -133,3 +133,18 @@ ECO stage repairs on estimated wires with every base cell held, so the
 inverter after ``u_apb/request_index[0]``, which now drives the new cells
 too, kept its size. ``apb_wdata[6]``, unread in the base, reaches its new
 flop without a port buffer. None of these was repaired in this pass.
+
+The run at ``6af3035`` ends SIGNOFF OPEN, 26 checks passed (DRC in 471
+windows, LVS, frozen, equivalence, bench, coverage, mutants, routing), with
+slack, clocks, electrical and levels open as listed. Its IR drop (0.97% on
+VDD and 1.04% on VSS) left out the slices' own power::
+
+   PASS  power        4 of 4 items passed, 475 s
+           note: the power of smf_slice is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+
+The ECO slice's report that the configuration names is of an earlier build
+of the same layout, whose DEF is the same but whose GDS was written again,
+so sign-off did not take its power (75.3 mW a slice, against 0 here). The
+base top's 1.76% with the same grid and slices is the better estimate; a
+run of the ECO slice on the current GDS, then of the top, would give the
+figure. That was not done.

@@ -18,8 +18,8 @@ corner, with DRC, LVS, IR drop, routing, equivalence, bench, coverage and
 mutants; three pins over the slew limit remain. The slice passes every
 check but its die-area goal, where the locked figure rounds the outline's
 area down by 0.15 um2. In the ECO revision the slice passes as the base
-does, and the top misses setup by 52 ps and the slew limit on 37 pins
-through ECO 2's cells. Each open item, with its cause, is in
+does, and the top misses setup by 52 ps, the slew limit on 37 pins and
+the clock slew at one new flop through ECO 2's cells. Each open item, with its cause, is in
 [signoff/pending](signoff/pending); since no configuration's list is
 empty, no `signoff run --release` was made.
 
@@ -37,19 +37,19 @@ the recorded sign-off figures of all four configurations.
 | Slice setup at SS, 943 ps | slack >= 0, 5% OCV, 28 ps uncertainty | +40.5 ps (estimate: typical-only SRAM views) | +26.0 ps | the same runs |
 | Slice hold at FF | slack >= 0 | +3.4 ps | +3.4 ps | the same runs |
 | Slice cells | 22,000 estimated | 14,066 synthesized, 24,484 routed | 14,086 synthesized; the ECO adds 51 cells and removes 10 (0.21% of 24,492, limit 1%) | the same runs, `make eco-slice-cells` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; electrical (3 slew pins) and levels (the slice's verdict) open | TOP_ECO_VERDICT | top whole runs, `b2e71f8` (base), `a0d903d` (ECO) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; electrical (3 slew pins) and levels (the slice's verdict) open | SIGNOFF OPEN: 26 checks pass, frozen and equivalence among them; slack, clocks, electrical and levels open | top whole runs, `b2e71f8` (base), `6af3035` (ECO) |
 | Top setup at SS | slack >= 0 | +0.01 ps at SS (every corner and mode passes) | -52.1 ps, 5 endpoints (APB read of ERROR through ECO 2's cells) | the same runs |
-| Top hold at FF | slack >= 0 | +3.1 ps | TOP_ECO_HOLD | the same runs |
-| Top slew | 320 ps | 3 pins over, worst 356 ps (hops rerouted round the congestion over `u_slice0`) | 37 pins over, worst 379 ps | the same runs |
-| Top DRC and LVS | no rule beyond a stock block's; LVS clean | pass in 471 windows, no rule beyond a stock block's; LVS traced, passes | TOP_ECO_DRC | the same runs |
-| Top IR drop | 2.5% of 3% | 1.76% on VDD, 1.74% on VSS | TOP_ECO_IR | the same runs |
+| Top hold at FF | slack >= 0 | +3.1 ps | +3.1 ps | the same runs |
+| Top slew | 320 ps; clock slew 60 ps | 3 pins over, worst 356 ps (hops rerouted round the congestion over `u_slice0`); clock slew passes | 37 pins over, worst 379 ps; the new APB flop's clock at 76.6 ps at TT | the same runs |
+| Top DRC and LVS | no rule beyond a stock block's; LVS clean | pass in 471 windows, no rule beyond a stock block's; LVS traced, passes | pass in 471 windows; LVS passes | the same runs |
+| Top IR drop | 2.5% of 3% | 1.76% on VDD, 1.74% on VSS | passes at 0.97% and 1.04%, but without the slices' own power (see the record), so not a figure of the layout | the same runs |
 | Top outline | die at most 224,408 um2, aspect 4.8 to 5.2 | 224,408 um2 (1,060.128 x 211.68 um), aspect 5.01 | the same | the same runs, goals |
 | Top cells | 20,000 estimated | 22,617 synthesized | the ECO adds 136 cells and removes 7 (0.21% of 65,128, limit 1%); proved equal to its RTL in two steps | the same runs, `make eco-top-cells eco-top-equiv` |
 | SLVT share | at most 28% | 0% (LVT only) | 0% | `make slvt-share`, `make eco-slvt-share`, `b2e71f8` |
 | Strip utilization and pin places | 90% +- 2; pins on the interface's edges and places | 90.7%; every pin on its place | unchanged by the ECO | `make strip-utilization`, `b2e71f8` |
-| Scan | every chain shifts, none mixes clocks | 10 chains shift through the routed netlists (8 x 8,284, 5,677 and 54 flops) | the ECO's new flops shift in chains 3 (slice), 8 and 9 (top) | `make scan-shift`, `make eco-scan-shift-slice eco-scan-shift-top`, `b2e71f8` |
+| Scan | every chain shifts, none mixes clocks | 10 chains shift through the routed netlists (8 x 8,284, 5,677 and 54 flops) | the ECO's new flops shift in the slice's chain 3 (2,074 flops, so each top chain through a slice has 8,287) and in the top's chains 8 and 9 (5,678 and 55) | `make scan-shift`, `make eco-scan-shift-slice eco-scan-shift-top`, `b2e71f8` |
 | Four-state reset | no control output unknown after reset | passes on RTL, synthesized and routed netlists | passes | `make xcheck`, `make eco-xcheck`, `b2e71f8` |
-| Flat timing and port-register skew across the levels | slack >= 0, skew within 47.2 ps | every loaded net annotated; setup misses by under 0.005 ps on one crossbar path into `u_tap0` (the top's own run passes it), hold +1.2 ps; skew: 92 port-path registers at up to 49.8 ps and 27 broadcast registers at up to 52.1 ps at SS, 44 crossbar registers at up to 54.1 ps at FF | FLAT_ECO | `make flat-timing clock-skew`, `b2e71f8` |
+| Flat timing and port-register skew across the levels | slack >= 0, skew within 47.2 ps | every loaded net annotated; setup misses by under 0.005 ps on one crossbar path into `u_tap0` (the top's own run passes it), hold +1.2 ps; skew: 92 port-path registers at up to 49.8 ps and 27 broadcast registers at up to 52.1 ps at SS, 44 crossbar registers at up to 54.1 ps at FF | setup -55.6 ps on the APB read of `ERROR` through ECO 2's cells, hold +1.2 ps; skew as the base's groups, worst 54.3 ps | `make flat-timing clock-skew`, `b2e71f8` |
 
 ## What is closed and what is open
 
@@ -84,10 +84,16 @@ Open, with each miss in [signoff/pending](signoff/pending):
   below its own outline; the top's levels check follows from it;
 - three pins over the slew limit on the base top, on chain hops that the
   last repair rounds routed again round the congestion over `u_slice0`;
-- the ECO top's setup (-52.1 ps) and slew (37 pins): ECO 2's cells stand up
-  to 97 um from `u_regs`, since the control strip has no free site nearer,
-  and the ECO stage repairs on estimated wires with every base cell held;
-  `apb_wdata[6]`, which ECO 2 reads first, has no port buffer;
+- the ECO top's setup (-52.1 ps), slew (37 pins) and the clock slew at its
+  new APB flop: ECO 2's cells stand up to 97 um from `u_regs`, since the
+  control strip has no free site nearer, and the ECO stage repairs on
+  estimated wires with every base cell held; `apb_wdata[6]`, which ECO 2
+  reads first, has no port buffer;
+- the flat timing (under 0.005 ps on one crossbar path in the base) and
+  the port-register skew across the levels (up to 54.1 ps against 47.2 ps);
+- the ECO top's IR drop with the slices' own power: its run took the
+  ECO slice's report of an earlier build of the same layout as stale and
+  counted no slice power;
 - release 1.0.
 
 ## Building
