@@ -73,23 +73,9 @@ if { [llength $resized] > 0 } {
 global_route -end_incremental
 
 # Route until no marker is left
-# At the top a call stopped with 27 knots beside the control strip, and the
-# next goes on from its wires.
-set report $::env(REPORTS_DIR)/eco_route_drc.rpt
-for {set call 1} {$call <= 3} {incr call} {
-  detailed_route -output_drc $report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-  set file [open $report]
-  set markers [regexp -all -line {^violation type:} [read $file]]
-  close $file
-  puts "eco: routing call $call leaves $markers markers"
-  if { $markers == 0 } {
-    break
-  }
-}
-if { $markers > 0 } {
-  utl::error FLW 972 "eco: $markers routing markers left after three calls"
-}
+# At the top one call stopped with 27 knots beside the control strip.
+source [file join [file dirname [file normalize [info script]]] route_clean.tcl]
+route_until_clean $::env(REPORTS_DIR)/eco_route_drc.rpt eco
 
 # Fill the free sites again
 filler_placement $::env(FILL_CELLS)

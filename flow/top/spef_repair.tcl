@@ -128,23 +128,8 @@ foreach net [lsort -unique $nets] {
 }
 global_route -end_incremental
 
-# Route until no marker is left
-# A call can stop with a knot or two, and the next goes on from its wires.
-set report $::env(REPORTS_DIR)/spef_repair_drc.rpt
-for {set call 1} {$call <= 3} {incr call} {
-    detailed_route -output_drc $report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-        -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-    set file [open $report]
-    set markers [regexp -all -line {^violation type:} [read $file]]
-    close $file
-    puts "spef_repair: routing call $call leaves $markers markers"
-    if {!$markers} {
-        break
-    }
-}
-if {$markers} {
-    utl::error FLW 971 "spef_repair: $markers routing markers left after three calls"
-}
+source [file join $::env(FLOW_TOP_DIR) .. route_clean.tcl]
+route_until_clean $::env(REPORTS_DIR)/spef_repair_drc.rpt spef_repair
 report_worst_slack -max
 report_worst_slack -min
 write_db $::env(RESULTS_DIR)/5_2_route.odb
