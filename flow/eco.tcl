@@ -17,8 +17,14 @@ global_route -start_incremental
 lassign [eco_apply_edits $::env(ECO_EDITS)] added touched seeds
 puts "eco: [llength $added] cells added, [llength $touched] nets touched"
 
-# Place the new cells into free sites next to their loads and drivers
+# Buffer the input ports that the patch reads
+lassign [eco_port_buffers $touched BUFx2_ASAP7_75t_L] port_buffers port_nets
+set touched [concat $touched $port_nets]
+
+# Place the new cells into free sites next to their loads and drivers, and
+# the port buffers next to their ports
 eco_seed_locations $added $seeds
+set added [concat $added $port_buffers]
 eco_legalize $added
 
 # Buffer the new flops that would miss hold

@@ -115,11 +115,101 @@ proc eco_apply_edits { path } {
   return [list $added $kept $seeds]
 }
 
+# Give each input port that the patch reads a buffer of its own, as the
+# base gives every input port that it reads. The base left ERROR's write
+# data bit 6 unread; ECO 2 reads it, and its port first drove the ECO's
+# gates straight over the control strip. Returns the buffers and their nets.
+proc eco_port_buffers { touched cell } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set buffers {}
+  set nets {}
+  foreach net $touched {
+    set ports {}
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "INPUT" } {
+        lappend ports $bterm
+      }
+    }
+    set loads [$net getITerms]
+    if { [llength $ports] != 1 || [llength $loads] == 0 } {
+      continue
+    }
+    if { [llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]] } {
+      continue
+    }
+    set index [llength $buffers]
+    set buffer [odb::dbInst_create $block $master eco_port_buffer_$index]
+    set output [odb::dbNet_create $block eco_port_net_$index]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    lassign [[lindex $ports 0] getFirstPinLocation] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "eco: [[lindex $ports 0] getName] gets the buffer [$buffer getName]"
+    lappend buffers $buffer
+    lappend nets $output
+  }
+  return [list $buffers $nets]
+}
+
 # Start a new cell that takes over a base gate's loads at that gate's place,
-# which the patch frees, and every other new cell at the mean position of the
-# cells it connects to. A gate placed between its inputs and its loads drove
+# which the patch frees, and every other new cell among the cells and ports
+# that it connects to. A gate placed between its inputs and its loads drove
 # 9 fF where the gate it replaced drove 1 fF, and lost 40 ps.
+#
+# Each net pulls a cell to the mean place of its other pins, and the cell
+# goes to the mean of those pulls, so that a net of many pins counts once.
+# Nets of more than 64 pins (resets, the scan enable) pull only a cell that
+# has no other net. New cells that connect only to other new cells take
+# their places from them: the passes repeat until the cone has settled. In
+# the first layouts such cells had no place at all and were legalized into
+# the die's corner, 150 um from their loads.
+proc eco_net_pull { inst net known } {
+  set count 0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach other [$net getITerms] {
+    set peer [$other getInst]
+    if { $peer eq $inst } {
+      continue
+    }
+    if { [dict exists $known [$peer getName]] } {
+      lassign [dict get $known [$peer getName]] x y
+    } elseif { [$peer isPlaced] && ![dict exists $known "new:[$peer getName]"] } {
+      lassign [$peer getLocation] x y
+    } else {
+      continue
+    }
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+    incr count
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    if { $found } {
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    return {}
+  }
+  return [list [expr { $sum_x / $count }] [expr { $sum_y / $count }] [expr { $count + 1 }]]
+}
+
 proc eco_seed_locations { added { seeds {} } } {
+  # Cells placed by a takeover stay there; the others are free
+  set known [dict create]
+  set free {}
+  foreach inst $added {
+    dict set known "new:[$inst getName]" 1
+  }
   foreach inst $added {
     set seed {}
     foreach iterm [$inst getITerms] {
@@ -129,39 +219,112 @@ proc eco_seed_locations { added { seeds {} } } {
       }
     }
     if { $seed ne "" } {
-      $inst setLocation {*}$seed
-      $inst setPlacementStatus PLACED
-      continue
+      dict set known [$inst getName] $seed
+    } else {
+      lappend free $inst
     }
-    set count 0
-    set sum_x 0
-    set sum_y 0
-    foreach iterm [$inst getITerms] {
-      set net [eco_signal_net $iterm]
-      if { $net eq "NULL" } {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set peer [$other getInst]
-        if { $peer eq $inst || ![$peer isPlaced] } {
+  }
+
+  for { set pass 0 } { $pass < 20 } { incr pass } {
+    set moved 0.0
+    foreach inst $free {
+      set pulls {}
+      set wide {}
+      foreach iterm [$inst getITerms] {
+        set net [eco_signal_net $iterm]
+        if { $net eq "NULL" } {
           continue
         }
-        lassign [$peer getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-        incr count
+        set pull [eco_net_pull $inst $net $known]
+        if { $pull eq "" } {
+          continue
+        }
+        if { [lindex $pull 2] > 64 } {
+          lappend wide $pull
+        } else {
+          lappend pulls $pull
+        }
       }
+      if { [llength $pulls] == 0 } {
+        set pulls $wide
+      }
+      if { [llength $pulls] == 0 } {
+        continue
+      }
+      set x 0.0
+      set y 0.0
+      foreach pull $pulls {
+        set x [expr { $x + [lindex $pull 0] / [llength $pulls] }]
+        set y [expr { $y + [lindex $pull 1] / [llength $pulls] }]
+      }
+      set name [$inst getName]
+      if { [dict exists $known $name] } {
+        lassign [dict get $known $name] old_x old_y
+        set moved [expr { max($moved, abs($x - $old_x) + abs($y - $old_y)) }]
+      } else {
+        set moved inf
+      }
+      dict set known $name [list $x $y]
     }
-    if { $count > 0 } {
-      $inst setLocation [expr { $sum_x / $count }] [expr { $sum_y / $count }]
+    if { $moved ne "inf" && $moved < 100 } {
+      break
+    }
+  }
+
+  set block [ord::get_db_block]
+  foreach inst $added {
+    if { [dict exists $known [$inst getName]] } {
+      lassign [dict get $known [$inst getName]] x y
+      $inst setLocation [expr { round($x) }] [expr { round($y) }]
+    } else {
+      utl::warn FLW 944 "eco: [$inst getName] connects to no placed cell or port"
     }
     $inst setPlacementStatus PLACED
   }
 }
 
+# Join each new cell to the region that its start place lies in. The top's
+# channels and control strip are fenced regions, and a cell of no group is
+# legalized outside every fence: the first layout of the top's ECO put the
+# ECO's cells into the free rows along the die's north and south edges,
+# up to 78 um from the cells that they connect to, and missed setup by
+# 52 ps.
+proc eco_join_regions { added } {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach inst $added {
+    if { [$inst getGroup] ne "NULL" } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach region [$block getRegions] {
+      set groups [$region getGroups]
+      if { [llength $groups] == 0 } {
+        continue
+      }
+      set inside 0
+      foreach box [$region getBoundaries] {
+        if { $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax] } {
+          set inside 1
+        }
+      }
+      if { $inside } {
+        [lindex $groups 0] addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  return $joined
+}
+
 # Legalize the new cells alone: every other cell is locked for the step
 proc eco_legalize { added } {
   set block [ord::get_db_block]
+  set joined [eco_join_regions $added]
+  if { $joined > 0 } {
+    puts "eco: $joined new cells joined the region that they stand in"
+  }
   set locked {}
   foreach inst [$block getInsts] {
     if { [lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED" } {
@@ -176,10 +339,13 @@ proc eco_legalize { added } {
   check_placement -verbose
 }
 
-# Put a buffer in front of each new flop whose hold slack, on estimated
-# wires, is below the margin. The flops' D inputs are the only endpoints
-# that the patch creates, and a new flop fed straight from the reset input
-# missed hold by about a picosecond.
+# Put a buffer in front of each data input of a new flop whose hold slack,
+# on estimated wires, is below the margin. The new flops' inputs are the
+# only endpoints that the patch creates: their D inputs, and their scan
+# inputs, which take the output of the flop before them in the chain. A new
+# flop fed straight from the reset input missed hold by about a
+# picosecond, and the slice's fill denial counter, once placed beside the
+# queue flop before it in its chain, missed by 5 ps on its scan input.
 proc eco_hold_buffers { added margin cell } {
   set block [ord::get_db_block]
   estimate_parasitics -placement
@@ -188,17 +354,24 @@ proc eco_hold_buffers { added margin cell } {
     if { ![[$inst getMaster] isSequential] } {
       continue
     }
-    set pin [sta::find_pin "[$inst getName]/D"]
-    set slack [get_property $pin slack_min]
-    if { $slack >= $margin } {
-      continue
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"
+           || [lsearch {D SI} $name] < 0 } {
+        continue
+      }
+      set pin [sta::find_pin "[$inst getName]/$name"]
+      set slack [get_property $pin slack_min]
+      if { $slack >= $margin } {
+        continue
+      }
+      set count [llength $buffers]
+      set buffer [insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name eco_hold_$count \
+        -net_name eco_hold_net_$count]
+      set buffer [$block findInst [$buffer getName]]
+      puts "eco: hold slack $slack at [$inst getName]/$name, buffer [$buffer getName] added"
+      lappend buffers $buffer
     }
-    set count [llength $buffers]
-    set buffer [insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name eco_hold_$count \
-      -net_name eco_hold_net_$count]
-    set buffer [$block findInst [$buffer getName]]
-    puts "eco: hold slack $slack at [$inst getName], buffer [$buffer getName] added"
-    lappend buffers $buffer
   }
   return $buffers
 }
