@@ -153,28 +153,31 @@ $(TOP)/5_1_grt.odb: $(TOP)/route.hash
 # on the routed database, before the fill cells. Three rounds then repair
 # on parasitics that OpenROAD extracts from the routed DEF, as sign-off
 # does, since the router's own extraction read the long nets faster, and a
-# fourth mends the limits of the nets that they routed again.
+# fourth mends the limits of the nets that they routed again. A fifth
+# routes again the nets that the fourth left over the slew limit round a
+# detour.
 TOP_REPAIR := $(TOP)/repair
 TOP_EXTRACT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $(SLICE_LEF))
 OPENROAD_OPEN ?= openroad
 
 $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb tools/routed_repair.tcl flow/cut_resistance.tcl flow/top/extract.tcl \
-  flow/top/spef_repair.tcl flow/top/tap_nets.tcl flow/route_clean.tcl
+  flow/top/spef_repair.tcl flow/top/spef_reroute.tcl flow/top/detours.tcl flow/top/tap_nets.tcl flow/route_clean.tcl
 	$(call need,PNR_EXE,detailed routing)
 	$(TOP_FLOW) do-5_2_route
 	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/tools/routed_repair.tcl RUN_LOG_NAME_STEM=5_2_repair
 	mkdir -p $(TOP_REPAIR)
-	for round in 1 2 3 4; do \
+	for round in 1 2 3 4 5; do \
 	  $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/write_def.tcl RUN_LOG_NAME_STEM=5_2_def_$$round \
 	    DB_IN=$(TOP_RESULTS)/5_2_route.odb DEF_OUT=$(TOP_REPAIR)/5_2_route.def || exit 1; \
 	  EXTRACT_LEFS='$(TOP_EXTRACT_LEFS)' EXTRACT_DEF=$(TOP_REPAIR)/5_2_route.def EXTRACT_SPEF=$(TOP_REPAIR)/5_2_route.spef \
 	    PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	    $(PIN) $(OPENROAD_OPEN) -no_splash -no_init -threads $(THREADS) -exit flow/top/extract.tcl \
 	    > $(TOP_REPAIR)/extract_$$round.log 2>&1 || { tail -20 $(TOP_REPAIR)/extract_$$round.log; exit 1; }; \
+	  script=$$([ $$round = 5 ] && echo spef_reroute || echo spef_repair); \
 	  REPAIR_SPEF=$(TOP_REPAIR)/5_2_route.spef \
 	    SPEF_LIMITS_ONLY=$$([ $$round = 4 ] && echo 1 || echo 0) \
-	    $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/top/spef_repair.tcl RUN_LOG_NAME_STEM=5_2_spef_repair_$$round || exit 1; \
+	    $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/top/$$script.tcl RUN_LOG_NAME_STEM=5_2_$${script}_$$round || exit 1; \
 	done
 	$(TOP_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/write_def.tcl RUN_LOG_NAME_STEM=5_def \
