@@ -450,8 +450,9 @@ passes, or why the finding is still open.
      - the top's setup and electrical sign-off
      - passes for the commands: none misses setup or slew. The 184 pins
        over the slew limit at ``3f382f9`` were the taps' multiplexer inputs
-       (DR-39); 3 pins remain at ``b2e71f8``, on hops that the last repair
-       rounds routed round the congestion over ``u_slice0``
+       (DR-39); the 3 pins left at ``b2e71f8``, on hops that the last repair
+       rounds routed round the congestion over ``u_slice0``, pass since
+       ``a0c66d1`` (DR-43)
    * - DR-34
      - ``fill_data`` inputs missed hold at FF by 1.5 ps at the top and by
        19.7 ps in flat timing.
@@ -535,6 +536,43 @@ passes, or why the finding is still open.
        near source's own branch.
      - the top's setup and hold sign-off
      - passes at ``b2e71f8``
+
+   * - DR-43
+     - The top's repair rounds on extracted parasitics route the nets of
+       their changed cells again, and a hop over ``u_slice0`` so routed came
+       back through a full M6 at 205 to 302 um for 127 um of distance: three
+       pins at 341 to 356 ps against 320 ps.
+     - medium
+     - A fifth round reads the extraction of the fourth's layout and routes
+       again, alone, each net with a pin over the slew limit whose wire is
+       more than a third longer than its pins' half perimeter
+       (``flow/top/detours.tcl``).
+     - the top's electrical sign-off
+     - passes: the three nets came back at 131 to 156 um, and no pin
+       breaks the slew limit (record "Fourth layout pass")
+   * - DR-44
+     - The ECO stage started a new cell that connects only to other new
+       cells at the die's origin, and legalized every new cell outside the
+       top's fenced regions, so that the slice's ECO had four gates in the
+       die's corner and the top's ECO put its cells into the free edge rows,
+       up to 78 um from their loads: setup -52 ps and 37 slew misses.
+     - high
+     - New cells settle among the nets that they connect to in repeated
+       passes, join the region that they stand in (or the region of most of
+       their peers, at its nearest point), and each input port that the
+       patch reads gets a buffer of its own.
+     - the ECO revisions' setup and electrical sign-off
+     - the slice's ECO passes them at +38.9 ps; the top's, see
+       the record "Fourth layout pass"
+   * - DR-45
+     - A new flop joins a scan chain, so its scan input is a new endpoint
+       too; the ECO stage checked hold at D alone, and the settled slice
+       ECO missed hold by 5 ps at the fill denial counter's scan input.
+     - medium
+     - Hold is checked, and a buffer added, at the new flops' D and SI
+       inputs.
+     - the ECO slice's hold sign-off
+     - passes: hold +3.4 ps at FF in the ECO slice's whole run
 
 The other bench runs cover the rest of :doc:`interface`: ``+test=patterns``
 the four swizzle patterns, ``+test=reset_apb`` the APB reset alone and

@@ -194,6 +194,14 @@ ECO_TOP_FLOW = $(PIN) $(FLOW) DESIGN_CONFIG=$(PROJECT)/flow/top/config.mk WORK_H
   FLOW_VARIANT=eco FLOORPLAN_DIR=$(ECO_TOP)/floorplan $(ECO_TOP_SLICE_VIEWS) \
   ROUTER_SETTINGS=$(PROJECT)/tools/router_settings.tcl
 
+# The top's ECO repairs on global routes with margins (slew in percent,
+# setup in ps), since its nets cross the control strip, where the estimate
+# read two slews 2 to 6% and a setup path 4 ps better than extraction; and
+# the repair may buffer the base's nets that the patch gave new loads.
+# The route's detours of base nets are routed again at the top, where the
+# ECO's cells stand beside the crossbar's tap 0.
+ECO_TOP_MARGINS := ECO_SLEW_MARGIN=30 ECO_SETUP_MARGIN=20 ECO_REROUTE_DETOURS=1
+
 .PHONY: eco-top-synth eco-top-patch eco-top-layout
 eco-top-synth: $(ECO_TOP)/synth/smf_top.v
 eco-top-patch: $(ECO_TOP)/patch.eco
@@ -220,7 +228,7 @@ $(ECO_TOP)/6_final.gds: $(ECO_TOP)/patch.eco flow/eco.tcl flow/eco_edits.tcl flo
 	cp $(ECO_TOP_BASE)/6_final.odb $(ECO_TOP_RESULTS)/eco_base.odb
 	cp $(ECO_TOP_BASE)/6_final.sdc $(ECO_TOP_RESULTS)/eco_base.sdc
 	cp $(ECO_TOP_BASE)/6_final.sdc $(ECO_TOP_RESULTS)/5_route.sdc
-	ECO_EDITS=$(ECO_TOP)/patch.eco ECO_SCRIPTS=$(PROJECT)/flow \
+	ECO_EDITS=$(ECO_TOP)/patch.eco ECO_SCRIPTS=$(PROJECT)/flow $(ECO_TOP_MARGINS) \
 	  $(ECO_TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ECO_TOP_FLOW) do-6_final.sdc do-6_report do-gds
 	for file in 6_final.def 6_final.v 6_final.sdc 6_final.odb; do cp $(ECO_TOP_RESULTS)/$$file $(ECO_TOP)/$$file; done

@@ -6,6 +6,11 @@ load_design eco_base.odb eco_base.sdc
 set block [ord::get_db_block]
 puts "eco: base holds [llength [$block getInsts]] instances"
 
+# Note the base's long wires where the level asks for the detour check
+if { [info exists ::env(ECO_REROUTE_DETOURS)] && $::env(ECO_REROUTE_DETOURS) } {
+  set base_wires [eco_long_wires]
+}
+
 # Clear the filler cells from the free sites, and keep the global routes of
 # every net that the patch leaves alone. At the top, the slices, the
 # crossbar's repeaters and the clock trunk are not touched.
@@ -44,7 +49,8 @@ foreach inst $added {
     }
   }
 }
-set repaired [eco_repair_design [lsort -unique $nets] 10 10]
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
+set repaired [eco_repair_design [lsort -unique $nets] $slew_margin 10 $added]
 if { [llength $repaired] > 0 } {
   eco_legalize $repaired
   set added [lsort -unique [concat $added $repaired]]
@@ -71,7 +77,11 @@ global_route -end_incremental
 # patch, whose extracted wires then missed setup by 9 ps.
 set_propagated_clock [all_clocks]
 global_route -start_incremental
-set resized [eco_repair_timing $added]
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  set resized [eco_repair_timing $added [lsort -unique $touched] $::env(ECO_SETUP_MARGIN)]
+} else {
+  set resized [eco_repair_timing $added]
+}
 if { [llength $resized] > 0 } {
   eco_legalize $resized
   global_connect
@@ -82,6 +92,11 @@ global_route -end_incremental
 # At the top one call stopped with 27 knots beside the control strip.
 source [file join [file dirname [file normalize [info script]]] route_clean.tcl]
 route_until_clean $::env(REPORTS_DIR)/eco_route_drc.rpt eco
+
+# Route again the base nets that the route took round a detour
+if { [info exists base_wires] } {
+  eco_reroute_detours $base_wires $::env(REPORTS_DIR)/eco_detour_drc.rpt
+}
 
 # Fill the free sites again
 filler_placement $::env(FILL_CELLS)

@@ -135,7 +135,7 @@ proc eco_port_buffers { touched cell } {
     if { [llength $ports] != 1 || [llength $loads] == 0 } {
       continue
     }
-    if { [llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]] } {
+    if { [llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]] } {
       continue
     }
     set index [llength $buffers]
@@ -314,8 +314,57 @@ proc eco_join_regions { added } {
         break
       }
     }
+    if { [$inst getGroup] eq "NULL" } {
+      incr joined [eco_snap_region $inst]
+    }
   }
   return $joined
+}
+
+# A new cell whose start place lies in no region, in the gap between two
+# fences say, goes into the region that holds most of the cells that it
+# connects to, at the nearest point of its box. The top's first settled
+# ECO left one gate in the gap between the control strip and tap 0, and the
+# legalizer put it into the north edge row, 126 um from its driver.
+proc eco_snap_region { inst } {
+  set votes [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [eco_signal_net $iterm]
+    if { $net eq "NULL" || [llength [$net getITerms]] > 64 } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set group [[$other getInst] getGroup]
+      if { [$other getInst] ne $inst && $group ne "NULL" } {
+        dict incr votes [$group getName]
+      }
+    }
+  }
+  if { [dict size $votes] == 0 } {
+    return 0
+  }
+  set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+  set block [ord::get_db_block]
+  set group [$block findGroup $best]
+  set region [$group getRegion]
+  if { $region eq "NULL" } {
+    return 0
+  }
+  lassign [$inst getLocation] x y
+  set best_box {}
+  set best_distance inf
+  foreach box [$region getBoundaries] {
+    set near_x [expr { min(max($x, [$box xMin]), [$box xMax] - [[$inst getMaster] getWidth]) }]
+    set near_y [expr { min(max($y, [$box yMin]), [$box yMax] - [[$inst getMaster] getHeight]) }]
+    set distance [expr { abs($near_x - $x) + abs($near_y - $y) }]
+    if { $distance < $best_distance } {
+      set best_distance $distance
+      set best_box [list $near_x $near_y]
+    }
+  }
+  $inst setLocation {*}$best_box
+  $group addInst $inst
+  return 1
 }
 
 # Legalize the new cells alone: every other cell is locked for the step
@@ -337,6 +386,91 @@ proc eco_legalize { added } {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+}
+
+# Wire lengths of the long signal nets, to compare after the ECO's route
+proc eco_long_wires { } {
+  set block [ord::get_db_block]
+  set lengths [dict create]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" } {
+      continue
+    }
+    dict set lengths [$net getName] [$net getWire]
+  }
+  set result [dict create]
+  dict for {name wire} $lengths {
+    dict set result $name [$wire getLength]
+  }
+  return $result
+}
+
+# Half perimeter of a net's pins, in database units
+proc eco_half_perimeter { net } {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if { $found } {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if { [llength $xs] < 2 } {
+    return 0
+  }
+  return [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                 + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+}
+
+# Route again each net of over 40 um that the ECO's detailed route made a
+# fifth longer than in the base and more than a third longer than its pins'
+# half perimeter. The router moves nets beside the new wires to clear its
+# markers, and at the top it took a base net of the core reset across
+# u_slice0 from 123 um to 245 um, 433 ps of slew. Returns the nets.
+proc eco_reroute_detours { before report } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"
+         || ![dict exists $before $name] } {
+      continue
+    }
+    set length [[$net getWire] getLength]
+    set half [eco_half_perimeter $net]
+    if { $half > 40 * $dbu && $length > 1.2 * [dict get $before $name] && $length > 1.33 * $half + 10 * $dbu } {
+      puts [format "eco: %s, %.1f um of wire (%.1f in the base) over pins %.1f um apart" $name \
+        [expr { $length / double($dbu) }] [expr { [dict get $before $name] / double($dbu) }] \
+        [expr { $half / double($dbu) }]]
+      lappend nets $net
+    }
+  }
+  if { [llength $nets] == 0 } {
+    return {}
+  }
+  global_route -start_incremental
+  foreach net $nets {
+    odb::dbWire_destroy [$net getWire]
+    # Take a load off and on again, so that the router takes the net
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        $iterm disconnect
+        $iterm connect $net
+        break
+      }
+    }
+    $net setDoNotTouch $held
+  }
+  global_route -end_incremental
+  route_until_clean $report eco_detours
+  foreach net $nets {
+    puts [format "eco: %s now %.1f um" [$net getName] [expr { [[$net getWire] getLength] / double($dbu) }]]
+  }
+  return $nets
 }
 
 # Put a buffer in front of each data input of a new flop whose hold slack,
@@ -383,7 +517,7 @@ proc eco_hold_buffers { added margin cell } {
 # driving 340 ps and 320 ps slews, against a limit of 320 ps. Every other
 # net is dont_touch for the repair, so that the base keeps its own buffering.
 # The margins leave room for the extracted wires.
-proc eco_repair_design { nets slew_margin cap_margin } {
+proc eco_repair_design { nets slew_margin cap_margin { added {} } } {
   set block [ord::get_db_block]
   set open [dict create]
   foreach net $nets {
@@ -397,9 +531,20 @@ proc eco_repair_design { nets slew_margin cap_margin } {
     $net setDoNotTouch 1
     lappend held $net
   }
+  # With the new cells named, the base's cells keep their sizes: a base
+  # driver resized and legalized one site over breaks the frozen placement
+  set new [dict create]
+  foreach inst $added {
+    dict set new [$inst getName] 1
+  }
+  set held_insts {}
   set masters [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
+    if { [llength $added] > 0 && ![dict exists $new [$inst getName]] && ![$inst isDoNotTouch] } {
+      $inst setDoNotTouch 1
+      lappend held_insts $inst
+    }
   }
 
   estimate_parasitics -placement
@@ -407,6 +552,9 @@ proc eco_repair_design { nets slew_margin cap_margin } {
 
   foreach net $held {
     $net setDoNotTouch 0
+  }
+  foreach inst $held_insts {
+    $inst setDoNotTouch 0
   }
   set changed {}
   foreach inst [$block getInsts] {
@@ -418,21 +566,44 @@ proc eco_repair_design { nets slew_margin cap_margin } {
   return $changed
 }
 
+# A clock net, or a net of more than 64 pins, that the repair must leave
+proc eco_clock_or_wide { net } {
+  if { [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > 64 } {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if { [[$iterm getMTerm] getSigType] eq "CLOCK" || [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Repair setup on global routes through the patch's own cells, and return
 # the cells that the repair added or resized. The patch copies the gate sizes
 # of the synthesis, which never saw the base's loads and wires that the new
 # gates now drive, and the new loads that they put on base nets. Every base
 # cell, every clock net and every net without a new cell is dont_touch for
-# the step, so the base keeps its cells and buffering. The repair is kept to
-# sizing, buffering and pin swaps, without the final pass that would change
-# the frozen clock tree.
-proc eco_repair_timing { added } {
+# the step, so the base keeps its cells and buffering. The nets of the base
+# that the patch gave new loads (touched), other than clock and wide nets,
+# may be given buffers, which take the new loads off a base path: at the
+# top, ECO 2's taps on the fill landing's nets cost a base path into the
+# barriers 4 ps. The margin covers the global routes' estimate. The repair
+# is kept to sizing, buffering and pin swaps, without the final pass that
+# would change the frozen clock tree.
+proc eco_repair_timing { added { touched {} } { margin 0 } } {
   set block [ord::get_db_block]
   set new [dict create]
   foreach inst $added {
     dict set new [$inst getName] 1
   }
   set open [dict create]
+  foreach net $touched {
+    if { [eco_clock_or_wide $net] } {
+      continue
+    }
+    dict set open [$net getName] 1
+  }
   foreach inst $added {
     foreach iterm [$inst getITerms] {
       if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
@@ -460,7 +631,7 @@ proc eco_repair_timing { added } {
   }
 
   estimate_parasitics -global_routing
-  repair_timing -setup -sequence {size buffer swap} -skip_last_gasp -skip_vt_swap
+  repair_timing -setup -setup_margin $margin -sequence {size buffer swap} -skip_last_gasp -skip_vt_swap
 
   foreach net $held_nets {
     $net setDoNotTouch 0
