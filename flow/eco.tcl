@@ -11,6 +11,9 @@ if { [info exists ::env(ECO_REROUTE_DETOURS)] && $::env(ECO_REROUTE_DETOURS) } {
   set base_wires [eco_long_wires]
 }
 
+# Note every base cell's place
+set base_places [eco_base_places]
+
 # Clear the filler cells from the free sites, and keep the global routes of
 # every net that the patch leaves alone. At the top, the slices, the
 # crossbar's repeaters and the clock trunk are not touched.
@@ -51,6 +54,7 @@ foreach inst $added {
 }
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
 set repaired [eco_repair_design [lsort -unique $nets] $slew_margin 10 $added]
+eco_restore_places $base_places $added
 if { [llength $repaired] > 0 } {
   eco_legalize $repaired
   set added [lsort -unique [concat $added $repaired]]
@@ -82,6 +86,7 @@ if {[info exists ::env(ECO_SETUP_MARGIN)]} {
 } else {
   set resized [eco_repair_timing $added]
 }
+eco_restore_places $base_places [concat $added $resized]
 if { [llength $resized] > 0 } {
   eco_legalize $resized
   global_connect
@@ -96,6 +101,12 @@ route_until_clean $::env(REPORTS_DIR)/eco_route_drc.rpt eco
 # Route again the base nets that the route took round a detour
 if { [info exists base_wires] } {
   eco_reroute_detours $base_wires $::env(REPORTS_DIR)/eco_detour_drc.rpt
+}
+
+# Every base cell stands where it stood
+set moved [eco_restore_places $base_places $added]
+if { $moved > 0 } {
+  utl::error FLW 945 "eco: $moved base cells had moved after the legalizer"
 }
 
 # Fill the free sites again

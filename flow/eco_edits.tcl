@@ -283,17 +283,69 @@ proc eco_seed_locations { added { seeds {} } } {
   }
 }
 
-# Join each new cell to the region that its start place lies in. The top's
-# channels and control strip are fenced regions, and a cell of no group is
-# legalized outside every fence: the first layout of the top's ECO put the
-# ECO's cells into the free rows along the die's north and south edges,
-# up to 78 um from the cells that they connect to, and missed setup by
-# 52 ps.
+# Join each new cell to the region that holds most of the cells that it
+# connects to, and put it at the nearest point of that region's box. The
+# top's channels and control strip are fenced regions, and a cell of no
+# group is legalized outside every fence: the first layout of the top's ECO
+# put the ECO's cells into the free rows along the die's north and south
+# edges, up to 78 um from the cells that they connect to, and missed setup
+# by 52 ps. Joined by their start places instead, a dozen of ECO 2's gates
+# went into tap 0's fence beside the control strip, where the router then
+# moved the crossbar's nets and cost a tap path 12 ps. A new cell whose
+# peers are all new takes the region of those peers once they have one; a
+# cell with no region among its peers joins the region it stands in, if
+# any.
+proc eco_peer_votes { inst assigned } {
+  set votes [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [eco_signal_net $iterm]
+    if { $net eq "NULL" || [llength [$net getITerms]] > 64 } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set peer [$other getInst]
+      if { $peer eq $inst } {
+        continue
+      }
+      if { [dict exists $assigned [$peer getName]] } {
+        dict incr votes [dict get $assigned [$peer getName]]
+      } elseif { [$peer getGroup] ne "NULL" } {
+        dict incr votes [[$peer getGroup] getName]
+      }
+    }
+  }
+  return $votes
+}
+
 proc eco_join_regions { added } {
   set block [ord::get_db_block]
+  set new [dict create]
+  foreach inst $added {
+    dict set new [$inst getName] 1
+  }
+  # Peers' groups, over a few passes for cells whose peers are new
+  set assigned [dict create]
+  for { set pass 0 } { $pass < 4 } { incr pass } {
+    foreach inst $added {
+      if { [$inst getGroup] ne "NULL" || [dict exists $assigned [$inst getName]] } {
+        continue
+      }
+      set votes [eco_peer_votes $inst $assigned]
+      if { [dict size $votes] > 0 } {
+        dict set assigned [$inst getName] [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+      }
+    }
+  }
   set joined 0
   foreach inst $added {
     if { [$inst getGroup] ne "NULL" } {
+      continue
+    }
+    if { [dict exists $assigned [$inst getName]] } {
+      set group [$block findGroup [dict get $assigned [$inst getName]]]
+      eco_move_into [$group getRegion] $inst
+      $group addInst $inst
+      incr joined
       continue
     }
     lassign [$inst getLocation] x y
@@ -314,57 +366,62 @@ proc eco_join_regions { added } {
         break
       }
     }
-    if { [$inst getGroup] eq "NULL" } {
-      incr joined [eco_snap_region $inst]
-    }
   }
   return $joined
 }
 
-# A new cell whose start place lies in no region, in the gap between two
-# fences say, goes into the region that holds most of the cells that it
-# connects to, at the nearest point of its box. The top's first settled
-# ECO left one gate in the gap between the control strip and tap 0, and the
-# legalizer put it into the north edge row, 126 um from its driver.
-proc eco_snap_region { inst } {
-  set votes [dict create]
-  foreach iterm [$inst getITerms] {
-    set net [eco_signal_net $iterm]
-    if { $net eq "NULL" || [llength [$net getITerms]] > 64 } {
-      continue
-    }
-    foreach other [$net getITerms] {
-      set group [[$other getInst] getGroup]
-      if { [$other getInst] ne $inst && $group ne "NULL" } {
-        dict incr votes [$group getName]
-      }
-    }
-  }
-  if { [dict size $votes] == 0 } {
-    return 0
-  }
-  set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
-  set block [ord::get_db_block]
-  set group [$block findGroup $best]
-  set region [$group getRegion]
-  if { $region eq "NULL" } {
-    return 0
-  }
+# Put a cell at the nearest point of a region's boxes
+proc eco_move_into { region inst } {
   lassign [$inst getLocation] x y
-  set best_box {}
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set best {}
   set best_distance inf
   foreach box [$region getBoundaries] {
-    set near_x [expr { min(max($x, [$box xMin]), [$box xMax] - [[$inst getMaster] getWidth]) }]
-    set near_y [expr { min(max($y, [$box yMin]), [$box yMax] - [[$inst getMaster] getHeight]) }]
+    set near_x [expr { min(max($x, [$box xMin]), [$box xMax] - $width) }]
+    set near_y [expr { min(max($y, [$box yMin]), [$box yMax] - $height) }]
     set distance [expr { abs($near_x - $x) + abs($near_y - $y) }]
     if { $distance < $best_distance } {
       set best_distance $distance
-      set best_box [list $near_x $near_y]
+      set best [list $near_x $near_y]
     }
   }
-  $inst setLocation {*}$best_box
-  $group addInst $inst
-  return 1
+  $inst setLocation {*}$best
+}
+
+# Places of the base's cells, to hold them through the repairs
+proc eco_base_places { } {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+# Put back each base cell that a repair moved, so that the legalizer that
+# follows places the new cells round it. In the top's third ECO layout the
+# base gate u_regs/_280_ came out one site west of its place, after a
+# timing repair that held every base cell dont_touch. Returns the count.
+proc eco_restore_places { places added } {
+  set new [dict create]
+  foreach inst $added {
+    dict set new [$inst getName] 1
+  }
+  set restored 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { [dict exists $new $name] || ![dict exists $places $name] } {
+      continue
+    }
+    lassign [dict get $places $name] location orient
+    if { [$inst getLocation] ne $location || [$inst getOrient] ne $orient } {
+      puts "eco: [$inst getName] put back at $location $orient from [$inst getLocation] [$inst getOrient]"
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+      incr restored
+    }
+  }
+  return $restored
 }
 
 # Legalize the new cells alone: every other cell is locked for the step

@@ -19,15 +19,15 @@ gds = "$eco/top/$layout.gds"
 
 # Frozen base
 # Macros, pins, the outline and the clock tree stay as routed in the base,
-# and no cell of the base moves but the one named below. The patch removes seven gates of the error
+# and no cell of the base moves. The patch removes seven gates of the error
 # flags' update and read select, which its own cells take over, and its two
 # flops join existing clock leaves of their domains.
 [frozen]
 start = "$base/smf_top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_regs/_376_", "u_regs/_377_", "u_regs/_378_", "u_regs/_379_", "u_regs/_428_", "u_regs/_462_",
-          "u_regs/_478_", "u_regs/error_flags*", "u_apb/request_data*", "u_regs/_280_"]
-reason = "ECO 2 replaces the gates that updated and read ERROR and adds its bit 6 and the write data bit 6 of the crossing; the ECO stage moves the base gate u_regs/_280_ one site (0.27 um) west, by a step not yet found, and the goal below counts it"
+          "u_regs/_478_", "u_regs/error_flags*", "u_apb/request_data*"]
+reason = "ECO 2 replaces the gates that updated and read ERROR and adds its bit 6 and the write data bit 6 of the crossing"
 
 # Own targets
 # The ECO adds, moves or resizes at most 1% of the base's 65,128 cells
