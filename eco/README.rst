@@ -82,6 +82,28 @@ by default. Both must describe the same base. The sign-off runs take the
 ECO build folder and the base's as ``-D eco=...`` and ``-D base=...``; their
 defaults are ``build/eco`` and ``build``.
 
+The layout stage
+----------------
+
+``flow/eco.tcl`` takes the routed base database and, in order: notes every
+base cell's place (and, at the top, the length of every routed net); takes
+the filler cells out; applies the patch; gives each input port that the
+patch reads a buffer of its own; settles each new cell among the cells and
+ports that it connects to, in repeated passes, and starts a cell that
+takes over a removed gate's loads at that gate's place; joins each new
+cell to the fenced region that holds most of its peers, at the nearest
+point of its box; legalizes the new cells with every base cell locked;
+buffers each new flop's D and scan input that would miss hold; repairs
+slew and load on the patch's nets, and setup through its cells on global
+routes, with every base cell held at its size; puts back any base cell
+that a repair moved; routes the changed nets until no marker is left;
+at the top, routes again each base net that the route made a fifth longer
+and detoured; fills, and stops if a base cell stands anywhere but at its
+place. The top repairs with margins of 30% on slew and 20 ps on setup, and
+may buffer base nets that the patch gave new loads (``ECO_TOP_MARGINS`` in
+``eco.mk``). Each step and its reason is in the record "Fourth layout
+pass".
+
 When the base changes
 ---------------------
 

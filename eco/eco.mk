@@ -143,7 +143,16 @@ $(ECO_SLICE)/patch.eco: $(ECO_SLICE)/synth/smf_slice.v $(ECO_SLICE_BASE)/6_final
 	$(PIN) $(PYTHON) scripts/eco_patch.py --routed $(ECO_SLICE_BASE)/6_final.v --synthesized $< \
 	  --liberty $(ECO_LIBERTY) --macros $(SLICE_MACROS) --skip-ports scan_out --out $@
 
-$(ECO_SLICE)/6_final.gds: $(ECO_SLICE)/patch.eco flow/eco.tcl flow/eco_edits.tcl flow/route_clean.tcl
+# The layout stages are redone when their inputs' content changes, not
+# their dates: a patch written again with the same edits, or a base whose
+# GDS was merged again, leaves them as they are.
+ECO_STAGE_SCRIPTS := flow/eco.tcl flow/eco_edits.tcl flow/route_clean.tcl
+
+$(ECO_SLICE)/layout.hash: FORCE | $(ECO_SLICE)/patch.eco
+	$(call update_hash,$@,$(ECO_SLICE)/patch.eco $(ECO_STAGE_SCRIPTS) flow/slice/config.mk \
+	  $(ECO_SLICE_BASE)/6_final.def,$(PNR_EXE))
+
+$(ECO_SLICE)/6_final.gds: $(ECO_SLICE)/layout.hash
 	$(call need,PNR_EXE,the ECO layout)
 	rm -rf $(ECO_SLICE_ORFS)
 	mkdir -p $(ECO_SLICE_RESULTS)
@@ -207,8 +216,11 @@ eco-top-synth: $(ECO_TOP)/synth/smf_top.v
 eco-top-patch: $(ECO_TOP)/patch.eco
 eco-top-layout: $(ECO_TOP)/6_final.gds
 
-$(ECO_TOP)/synth/smf_top.v: $(ECO_SOURCE)/applied $(ECO_SLICE_VIEWS)/smf_slice.gds $(TOP_SDC) tools/synth.tcl \
-  tools/top_synth.tcl
+$(ECO_TOP)/synth.hash: FORCE | $(ECO_SOURCE)/applied $(ECO_SLICE_VIEWS)/smf_slice.gds
+	$(call update_hash,$@,$(ECO_TOP_RTL) $(ECO_SLICE_VIEWS)/smf_slice_slow.lib $(ECO_SLICE_VIEWS)/smf_slice.lef \
+	  $(TOP_SDC) tools/synth.tcl tools/top_synth.tcl,$(SYNTH_EXE) $(TOP_VT))
+
+$(ECO_TOP)/synth/smf_top.v: $(ECO_TOP)/synth.hash
 	$(call need,SYNTH_EXE,synthesis)
 	mkdir -p $(ECO_TOP)/synth
 	SLICE_LIB=$(abspath $(ECO_SLICE_VIEWS))/smf_slice_slow.lib SLICE_LEF=$(abspath $(ECO_SLICE_VIEWS))/smf_slice.lef \
@@ -220,7 +232,11 @@ $(ECO_TOP)/patch.eco: $(ECO_TOP)/synth/smf_top.v $(ECO_TOP_BASE)/6_final.gds scr
 	  --liberty $(ECO_LIBERTY) $(ECO_SLICE_VIEWS)/smf_slice_slow.lib --macros $(SLICE_MACROS) smf_slice \
 	  --skip-ports scan_out --out $@
 
-$(ECO_TOP)/6_final.gds: $(ECO_TOP)/patch.eco flow/eco.tcl flow/eco_edits.tcl flow/route_clean.tcl
+$(ECO_TOP)/layout.hash: FORCE | $(ECO_TOP)/patch.eco
+	$(call update_hash,$@,$(ECO_TOP)/patch.eco $(ECO_STAGE_SCRIPTS) flow/top/config.mk \
+	  $(ECO_TOP_BASE)/6_final.def $(ECO_SLICE)/6_final.def,$(PNR_EXE) $(ECO_TOP_MARGINS))
+
+$(ECO_TOP)/6_final.gds: $(ECO_TOP)/layout.hash
 	$(call need,PNR_EXE,the ECO layout)
 	rm -rf $(ECO_TOP_ORFS)
 	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP)/floorplan
