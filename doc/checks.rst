@@ -316,10 +316,11 @@ testbench's own document describes every case under Bad inputs.
 Results on the current build
 ----------------------------
 
-Each check was run on the routed layouts of the third layout pass (record
-"Sign-off of the third layout pass"): the base slice, the base top built at
-``b2e71f8`` and both ECO levels. Flat timing and clock skew read the base
-runs' netlists and parasitics.
+Each check was run on the routed layouts of the fourth layout pass (record
+"Fourth layout pass"): the base slice (layout of ``3f382f9``), the base top
+built at ``a0c66d1``, the ECO slice at ``2a73d76`` and the ECO top at
+``9999d6c``. Flat timing and clock skew read each revision's whole runs'
+netlists and parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -341,21 +342,20 @@ runs' netlists and parasitics.
        unknown in 200 core and 20 APB cycles from R0, ``STATUS`` read in 6
        APB cycles
    * - flat timing
-     - fail
-     - setup misses by under 0.005 ps at SS on one crossbar path into
-       ``u_tap0``; hold +1.2 ps at FF; 47 unannotated drivers, none loaded.
-       ECO: setup -55.6 ps on the APB read of ``ERROR`` through ECO 2's
-       cells, hold +1.2 ps
+     - pass
+     - setup +0.6 ps at SS (``u_xbar_source5/b_data[26]`` into
+       ``u_tap0``), hold +1.2 ps at FF; 47 unannotated drivers, none
+       loaded. ECO: setup +0.7 ps, hold +1.2 ps
    * - clock skew
      - fail
      - 92 registers of the top's port paths at up to 49.8 ps and 27 of the
-       walker broadcast at up to 52.1 ps at SS, 44 crossbar registers at up
-       to 54.1 ps at FF, against 47.2 ps; ECO: the same groups, 98, 27 and
-       46 registers, worst 54.3 ps
+       walker broadcast at up to 52.0 ps at SS, 45 crossbar registers at up
+       to 54.2 ps at FF, against 47.2 ps; ECO: the same groups, 111, 27 and
+       45 registers, worst 54.2 ps
    * - SLVT share
      - pass
-     - 0% of 24,484 slice cells and 65,120 top cells (ECO: 24,525 and
-       65,249)
+     - 0% of 24,484 slice cells and 65,120 top cells (ECO: 24,511 and
+       65,242)
    * - strip utilization
      - pass
      - 90.7% at placement (cells 8,223 um2, slices 192,969 um2, core

@@ -562,8 +562,8 @@ passes, or why the finding is still open.
        their peers, at its nearest point), and each input port that the
        patch reads gets a buffer of its own.
      - the ECO revisions' setup and electrical sign-off
-     - the slice's ECO passes them at +38.9 ps; the top's, see
-       the record "Fourth layout pass"
+     - passes: the ECO slice's setup +38.9 ps, the ECO top's +0.7 ps, no
+       slew miss, and no base cell moved (record "Fourth layout pass")
    * - DR-45
      - A new flop joins a scan chain, so its scan input is a new endpoint
        too; the ECO stage checked hold at D alone, and the settled slice

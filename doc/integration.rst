@@ -193,7 +193,8 @@ every 20 um along rows that lie 40 um apart, alternating between the two
 nets in a checkerboard. The grid has 53 columns from x = 10.064 um and 5 rows
 from y = 25.84 um, with VDD at the lower-left bump, 133 VDD and 132 VSS bumps
 in all. The block's 3% static drop is counted from these bumps: the top's
-sign-off reads 1.76% on VDD and 1.74% on VSS at commit ``b2e71f8``, and the
+sign-off reads 1.76% on VDD and 1.74% on VSS on the layout built at commit
+``a0c66d1``, and the
 slice's 0.393% at ``efff0b7``. The drop in your grid above the bumps comes on top.
 
 At the typical corner the block was estimated to draw about 461 mW, or
@@ -351,11 +352,12 @@ and the top's into ``build/eco/top``. Their views are built by
 Both revisions keep the outline,
 macros, pins and clock tree of the base, and each changes at most 1% of its
 level's cells. New flops join existing clock leaves and scan chains, and each
-ECO is proved equivalent to its changed RTL. ECO 1 adds 51 cells and removes
-10 of the slice's 24,492 and meets its timing; ECO 2 adds 136 and removes 7
-of the top's 65,128, and its APB read of ``ERROR`` misses setup by 52 ps at
-SS (record "Sign-off of the third layout pass"), so the top's ECO revision
-is not yet for use.
+ECO is proved equivalent to its changed RTL. ECO 1 adds 37 cells and removes
+10 of the slice's 24,492; ECO 2 adds 129 and removes 7 of the top's 65,128,
+moving and resizing none of the base's. Both meet setup, hold, slew and the
+clock checks at every corner, with the base's DRC, LVS and IR drop, and end
+SIGNOFF OPEN on the slice's die-area goal alone, as the base does (record
+"Fourth layout pass").
 
 With ECO 1 a fill that has been denied four times in a row takes its bank,
 so L1 sees a bounded fill latency. A tile read from that bank loses one cycle

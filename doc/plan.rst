@@ -1877,6 +1877,16 @@ on the nets that the rounds routed again. The margins are 25 ps for setup
 and 3 ps for hold, since the parasitics are sign-off's own: a hold margin of
 10 ps added 9,500 buffers and left the route with 227 markers.
 
+A net that a round routes again goes into the M6 that the crossbar has
+nearly filled, and a 127 um hop over a slice came back at up to 302 um,
+three pins over the slew limit, which the fourth round's buffers at the
+load's end could not mend. A fifth round reads the extraction of the
+fourth's layout and routes again, alone, each net with a pin over the slew
+limit whose wire is more than a third longer than its pins' half perimeter;
+the three came back at 131 to 156 um. Routing all 80 long detoured nets
+again in one go is no cure: the detours are where the router fitted the
+crossbar, and the route ended with 198 markers.
+
 Two kinds of net are treated apart in these repairs. The taps' D nets
 carry the select of eight sources, and a hold buffer there for a near
 source delayed the far ones by up to 240 ps, so hold repair is kept off them

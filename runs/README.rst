@@ -273,3 +273,23 @@ Area is that of the standard cells, taps and fill left out.
      - 0 (router); no deck rule beyond stock
      - 4,638
      - :doc:`signoff_third_pass`
+   * - top, fourth pass: a fifth routed round that routes the detoured
+       slew misses again (``a0c66d1``)
+     - final; whole sign-off SIGNOFF OPEN (levels alone)
+     - +0.6
+     - 0
+     - +3.1
+     - 17, all within free tracks
+     - 0 (router); no deck rule beyond stock in 471 windows
+     - 9,955
+     - :doc:`fourth_pass`
+   * - ECO slice, fourth pass: new cells settled among their peers, hold
+       checked at the new flops' scan inputs (``2a73d76``)
+     - final; whole sign-off SIGNOFF OPEN (die-area goal alone)
+     - +38.9
+     - 0
+     - +3.4
+     - not run (incremental route)
+     - 0 (router); no deck rule beyond stock
+     - 4,641
+     - :doc:`fourth_pass`

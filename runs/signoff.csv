@@ -29,19 +29,19 @@ smf_slice-eco,bench_operand_rows_per_cycle_7_row_tiles,1.87
 smf_slice-eco,bench_operand_rows_per_cycle_8_row_tiles,2
 smf_slice-eco,bench_steady_end_ns,1862.9
 smf_slice-eco,bench_steady_start_ns,414.4
-smf_slice-eco,cell_area_um2,4642.46
+smf_slice-eco,cell_area_um2,4641.24
 smf_slice-eco,core_area_um2,22749.5
 smf_slice-eco,die_area_um2,24121.2
-smf_slice-eco,eco_changed_cells,51
+smf_slice-eco,eco_changed_cells,37
 smf_slice-eco,excepted_endpoints,0
 smf_slice-eco,exceptions,4
 smf_slice-eco,hold_slack_ns,0.003438
 smf_slice-eco,period_ns,0.943
-smf_slice-eco,power_mw,75.3064
-smf_slice-eco,setup_slack_ns,0.025965
+smf_slice-eco,power_mw,75.3044
+smf_slice-eco,setup_slack_ns,0.03894
 smf_slice-eco,synth_cells,14086
 smf_slice-eco,timed_endpoints,36090
-smf_slice-eco,wire_length_um,288472
+smf_slice-eco,wire_length_um,287206
 smf_top,bench_cycles,5508
 smf_top,bench_fill_rows_per_cycle,1
 smf_top,bench_issue_to_staging_cycles,7
@@ -60,11 +60,11 @@ smf_top,exceptions,12
 smf_top,hold_slack_ns,0.003127
 smf_top,max_delays_ns,0.943
 smf_top,period_ns,0.943
-smf_top,power_mw,679.648
-smf_top,setup_slack_ns,1e-05
+smf_top,power_mw,679.642
+smf_top,setup_slack_ns,0.000617
 smf_top,synth_cells,22617
 smf_top,timed_endpoints,34788
-smf_top,wire_length_um,2.65983e+06
+smf_top,wire_length_um,2.65966e+06
 smf_top-eco,bench_cycles,5508
 smf_top-eco,bench_fill_rows_per_cycle,1
 smf_top-eco,bench_issue_to_staging_cycles,7
@@ -74,18 +74,18 @@ smf_top-eco,bench_operand_rows_per_cycle_7_row_tiles,1.87
 smf_top-eco,bench_operand_rows_per_cycle_8_row_tiles,2
 smf_top-eco,bench_steady_end_ns,1862.9
 smf_top-eco,bench_steady_start_ns,414.4
-smf_top-eco,cell_area_um2,9965.3
+smf_top-eco,cell_area_um2,9964.26
 smf_top-eco,core_area_um2,221756
 smf_top-eco,die_area_um2,224408
 smf_top-eco,die_aspect,5.00816
-smf_top-eco,eco_changed_cells,136
+smf_top-eco,eco_changed_cells,129
 smf_top-eco,excepted_endpoints,248
 smf_top-eco,exceptions,12
-smf_top-eco,hold_slack_ns,0.003128
+smf_top-eco,hold_slack_ns,0.003121
 smf_top-eco,max_delays_ns,0.943
 smf_top-eco,period_ns,0.943
-smf_top-eco,power_mw,77.3935
-smf_top-eco,setup_slack_ns,-0.052095
-smf_top-eco,synth_cells,22692
+smf_top-eco,power_mw,679.773
+smf_top-eco,setup_slack_ns,0.000703
+smf_top-eco,synth_cells,22681
 smf_top-eco,timed_endpoints,34796
-smf_top-eco,wire_length_um,2.66954e+06
+smf_top-eco,wire_length_um,2.66213e+06

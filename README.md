@@ -10,16 +10,18 @@ SS 0.63 V 100 C, with 64 SRAMs.
 ![The west end of the placed top: the control strip, channels 1 and 2 with their source-register columns, repeaters and taps, and u_slice0 and u_slice1](doc/images/smf_top.png)
 
 **No configuration is signed off, and release 1.0 is not made.** The
-figures below come from the whole sign-off runs of the third layout pass
-(record [Top third layout pass](runs/top_third_pass.rst) and
-[Sign-off of the third layout pass](runs/signoff_third_pass.rst)). In the
-base revision the top now passes its setup and hold sign-off at every
-corner, with DRC, LVS, IR drop, routing, equivalence, bench, coverage and
-mutants; three pins over the slew limit remain. The slice passes every
-check but its die-area goal, where the locked figure rounds the outline's
-area down by 0.15 um2. In the ECO revision the slice passes as the base
-does, and the top misses setup by 52 ps, the slew limit on 37 pins and
-the clock slew at one new flop through ECO 2's cells. Each open item, with its cause, is in
+figures below come from the whole sign-off runs of the fourth layout pass
+(record [Fourth layout pass](runs/fourth_pass.rst)); the base slice's run
+is that of the third pass ([Sign-off of the third layout pass](runs/signoff_third_pass.rst)),
+since its layout has not changed. Every check of every configuration passes
+but one goal: the slice's die area, whose locked figure (24,121 um2) rounds
+the slice's own outline (118.8 x 203.04 um, 24,121.15 um2) down. So both
+slices end SIGNOFF OPEN on that goal, and both tops SIGNOFF OPEN on their
+levels check alone, which reads the slice's verdict. Setup, hold, slew,
+clocks, DRC, LVS, IR drop, equivalence, bench, coverage and mutants pass at
+both levels in both revisions, and the ECO levels keep their base frozen. Of the project's own
+checks, the clock skew across the levels fails (up to 54.2 ps against
+47.2 ps); the others pass. Each open item, with its cause, is in
 [signoff/pending](signoff/pending); since no configuration's list is
 empty, no `signoff run --release` was made.
 
@@ -33,23 +35,23 @@ the recorded sign-off figures of all four configurations.
 |---|---|---|---|---|
 | Throughput | 2 rows per cycle with fills landing | 2.00 operand rows and 1.00 fill row per cycle; 8-row tiles 2.00, 7-row 1.87, 4-row 1.33 | the same | bench `+test=workload` in each level's whole run |
 | Issue to staging write | at most 7 cycles | 7 cycles on every measured row | 7 | bench `+test=transpose` |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: die-area goal alone (24,121.15 against the locked 24,121) | SIGNOFF OPEN: the same goal | slice whole runs, `efff0b7` (base), `a96e054` (ECO) |
-| Slice setup at SS, 943 ps | slack >= 0, 5% OCV, 28 ps uncertainty | +40.5 ps (estimate: typical-only SRAM views) | +26.0 ps | the same runs |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: die-area goal alone (24,121.15 against the locked 24,121) | SIGNOFF OPEN: the same goal | slice whole runs, `efff0b7` (base, layout of `3f382f9`), `2a73d76` (ECO) |
+| Slice setup at SS, 943 ps | slack >= 0, 5% OCV, 28 ps uncertainty | +40.5 ps (estimate: typical-only SRAM views) | +38.9 ps | the same runs |
 | Slice hold at FF | slack >= 0 | +3.4 ps | +3.4 ps | the same runs |
-| Slice cells | 22,000 estimated | 14,066 synthesized, 24,484 routed | 14,086 synthesized; the ECO adds 51 cells and removes 10 (0.21% of 24,492, limit 1%) | the same runs, `make eco-slice-cells` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; electrical (3 slew pins) and levels (the slice's verdict) open | SIGNOFF OPEN: 26 checks pass, frozen and equivalence among them; slack, clocks, electrical and levels open | top whole runs, `b2e71f8` (base), `6af3035` (ECO) |
-| Top setup at SS | slack >= 0 | +0.01 ps at SS (every corner and mode passes) | -52.1 ps, 5 endpoints (APB read of ERROR through ECO 2's cells) | the same runs |
+| Slice cells | 22,000 estimated | 14,066 synthesized, 24,484 routed | 14,086 synthesized; the ECO adds 37 cells and removes 10 (0.15% of 24,492, limit 1%) | the same runs, `make eco-slice-cells` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; levels (the slice's verdict) open | SIGNOFF OPEN: 29 checks pass, frozen and equivalence among them; levels open | top whole runs, `a0c66d1` (base), `9999d6c` (ECO) |
+| Top setup at SS | slack >= 0 | +0.6 ps at SS (every corner and mode passes) | +0.7 ps | the same runs |
 | Top hold at FF | slack >= 0 | +3.1 ps | +3.1 ps | the same runs |
-| Top slew | 320 ps; clock slew 60 ps | 3 pins over, worst 356 ps (hops rerouted round the congestion over `u_slice0`); clock slew passes | 37 pins over, worst 379 ps; the new APB flop's clock at 76.6 ps at TT | the same runs |
-| Top DRC and LVS | no rule beyond a stock block's; LVS clean | pass in 471 windows, no rule beyond a stock block's; LVS traced, passes | pass in 471 windows; LVS passes | the same runs |
-| Top IR drop | 2.5% of 3% | 1.76% on VDD, 1.74% on VSS | passes at 0.97% and 1.04%, but without the slices' own power (see the record), so not a figure of the layout | the same runs |
+| Top slew | 320 ps; clock slew 60 ps | worst 312.7 ps; clock slew 52.6 ps at TT | the same | the same runs |
+| Top DRC and LVS | no rule beyond a stock block's; LVS clean | pass in 471 windows, no rule beyond a stock block's; LVS traced, passes | the same | the same runs |
+| Top IR drop | 2.5% of 3% | 1.76% on VDD, 1.74% on VSS | 1.76% and 1.74% | the same runs |
 | Top outline | die at most 224,408 um2, aspect 4.8 to 5.2 | 224,408 um2 (1,060.128 x 211.68 um), aspect 5.01 | the same | the same runs, goals |
-| Top cells | 20,000 estimated | 22,617 synthesized | the ECO adds 136 cells and removes 7 (0.21% of 65,128, limit 1%); proved equal to its RTL in two steps | the same runs, `make eco-top-cells eco-top-equiv` |
-| SLVT share | at most 28% | 0% (LVT only) | 0% | `make slvt-share`, `make eco-slvt-share`, `b2e71f8` |
-| Strip utilization and pin places | 90% +- 2; pins on the interface's edges and places | 90.7%; every pin on its place | unchanged by the ECO | `make strip-utilization`, `b2e71f8` |
-| Scan | every chain shifts, none mixes clocks | 10 chains shift through the routed netlists (8 x 8,284, 5,677 and 54 flops) | the ECO's new flops shift in the slice's chain 3 (2,074 flops, so each top chain through a slice has 8,287) and in the top's chains 8 and 9 (5,678 and 55) | `make scan-shift`, `make eco-scan-shift-slice eco-scan-shift-top`, `b2e71f8` |
-| Four-state reset | no control output unknown after reset | passes on RTL, synthesized and routed netlists | passes | `make xcheck`, `make eco-xcheck`, `b2e71f8` |
-| Flat timing and port-register skew across the levels | slack >= 0, skew within 47.2 ps | every loaded net annotated; setup misses by under 0.005 ps on one crossbar path into `u_tap0` (the top's own run passes it), hold +1.2 ps; skew: 92 port-path registers at up to 49.8 ps and 27 broadcast registers at up to 52.1 ps at SS, 44 crossbar registers at up to 54.1 ps at FF | setup -55.6 ps on the APB read of `ERROR` through ECO 2's cells, hold +1.2 ps; skew as the base's groups, worst 54.3 ps | `make flat-timing clock-skew`, `b2e71f8` |
+| Top cells | 20,000 estimated | 22,617 synthesized, 65,120 placed | the ECO adds 129 cells and removes 7, moving and resizing none (0.20% of 65,128, limit 1%); proved equal to its RTL in two steps | the same runs, `make eco-top-cells eco-top-equiv` |
+| SLVT share | at most 28% | 0% (LVT only) | 0% | `make slvt-share`, `make eco-slvt-share`, `a0c66d1`, `9999d6c` |
+| Strip utilization and pin places | 90% +- 2; pins on the interface's edges and places | 90.7%; every pin on its place | unchanged by the ECO | `make strip-utilization`, `a0c66d1` |
+| Scan | every chain shifts, none mixes clocks | 10 chains shift through the routed netlists (8 x 8,284, 5,677 and 54 flops) | the ECO's new flops shift in the slice's chain 3 (2,074 flops, so each top chain through a slice has 8,287) and in the top's chains 8 and 9 (5,678 and 55) | `make scan-shift`, `make eco-scan-shift-slice eco-scan-shift-top`, `a0c66d1`, `9999d6c` |
+| Four-state reset | no control output unknown after reset | passes on RTL, synthesized and routed netlists | passes | `make xcheck`, `make eco-xcheck`, `a0c66d1`, `9999d6c` |
+| Flat timing and port-register skew across the levels | slack >= 0, skew within 47.2 ps | flat timing passes: every loaded net annotated, setup +0.6 ps at SS, hold +1.2 ps at FF; skew fails: 92 port-path registers at up to 49.8 ps and 27 broadcast registers at up to 52.0 ps at SS, 45 crossbar registers at up to 54.2 ps at FF | flat timing passes: setup +0.7 ps, hold +1.2 ps; skew fails on the same groups, worst 54.2 ps | `make flat-timing clock-skew`, `make eco-flat-timing eco-clock-skew`, `a0c66d1`, `9999d6c` |
 
 ## What is closed and what is open
 
@@ -59,7 +61,7 @@ DR-38 in [the design review](doc/design_review.rst)): a second crossbar
 register in the spare seventh cycle, the fill port at mid-strip with its
 landing mirror beside the barriers, and a register of its own for every
 output, reset by local copies. The third layout pass (DR-39 to DR-42)
-changed the layout scripts alone.
+and the fourth (DR-43 to DR-45) changed the layout scripts alone.
 
 Closed:
 
@@ -68,32 +70,27 @@ Closed:
   rules and measure issue to staging write;
 - both levels of both revisions from RTL to GDS with every hand-off view
   (`make handoff`), the ECO revision as an ECO on the routed base;
-- on the base top: setup and hold at every corner in both modes, DRC, LVS,
-  IR drop, routing, equivalence, bench, coverage and mutants;
-- on the ECO revision: the slice's sign-off as the base's, both levels'
-  cell counts against the 1% limit, their equivalence to the patched RTL,
-  and the directed bench runs of both ECOs;
-- the project's own checks: scan shift through every chain of both levels
-  in both revisions, the four-state reset simulation, the SLVT share, the
-  strip's utilization and pin places, the slice's floorplan check and the
-  M6 budget.
+- every sign-off check of all four configurations but the slice's
+  die-area goal: setup and hold at every corner in both modes, slew,
+  clocks, DRC, LVS, IR drop, routing, equivalence, bench, coverage and
+  mutants, and on the ECO revision its frozen base;
+- on the ECO revision: both levels' cell counts against the 1% limit
+  (0.15% and 0.20%), their equivalence to the patched RTL, and the
+  directed bench runs of both ECOs;
+- the project's own checks but one: scan shift through every chain of both
+  levels in both revisions, the four-state reset simulation, flat timing
+  across the levels, the SLVT share, the strip's utilization and pin
+  places, the slice's floorplan check and the M6 budget.
 
 Open, with each miss in [signoff/pending](signoff/pending):
 
 - the slice's die-area goal in both revisions, against a locked figure
-  below its own outline; the top's levels check follows from it;
-- three pins over the slew limit on the base top, on chain hops that the
-  last repair rounds routed again round the congestion over `u_slice0`;
-- the ECO top's setup (-52.1 ps), slew (37 pins) and the clock slew at its
-  new APB flop: ECO 2's cells stand up to 97 um from `u_regs`, since the
-  control strip has no free site nearer, and the ECO stage repairs on
-  estimated wires with every base cell held; `apb_wdata[6]`, which ECO 2
-  reads first, has no port buffer;
-- the flat timing (under 0.005 ps on one crossbar path in the base) and
-  the port-register skew across the levels (up to 54.1 ps against 47.2 ps);
-- the ECO top's IR drop with the slices' own power: its run took the
-  ECO slice's report of an earlier build of the same layout as stale and
-  counted no slice power;
+  below its own outline; the tops' levels check follows from it;
+- the port-register skew across the levels (up to 54.2 ps against
+  47.2 ps): the clock tree is balanced on placement's estimated wires, and
+  after routing its groups spread from -41 to +55 ps about the mean; one
+  balance after routing, up to the latest group, needed 7,499 hold buffers
+  and did not route (record "Fourth layout pass");
 - release 1.0.
 
 ## Building
@@ -118,9 +115,10 @@ The test command, which CI runs, is `make -j4 ci THREADS=4`.
 | `bash tb/run_bench.sh` | the bench runs in Verilator |
 | `make pictures` | the layout pictures of this page |
 
-The base layouts in the table were built with `THREADS=8` on eight pinned
-cores and the ECO layouts with `THREADS=4`; the router's results repeat
-exactly at a fixed thread count. The routed top's last repair rounds run
+The layouts in the table were built with `THREADS=8` on eight pinned
+cores but the ECO slice's, built with `THREADS=4`, whose DEF a build with
+`THREADS=8` repeated byte for byte; the router's results repeat exactly at
+a fixed thread count. The routed top's last repair rounds run
 OpenROAD's extraction (`openroad` on the path), as sign-off does.
 
 ## Documents
