@@ -15,8 +15,8 @@ Outline and layers
 The outline is 1,060.128 x 211.68 um. It is derived in :doc:`plan` from the
 routed slice, which is 118.8 x 203.04 um, and stays as it is unless the slice
 changes. The block routes signals on M1 to M7 and its power on M8 and M9, and
-its abstract will block all nine layers over the whole outline, so route
-nothing of your own across it.
+its abstract (``smf_top.lef`` of the hand-off views) blocks M1 to M9 over
+the whole outline, so route nothing of your own across it.
 
 Pins
 ----
@@ -74,9 +74,12 @@ Clocks
      - asynchronous to ``core_clk``
 
 Port budgets count from the mean arrival of the clock at the block's port
-registers, not at its clock pin. The Liberty view of ``smf_top`` will give the
-insertion delay from ``core_clk`` to those registers, and your tree must
-balance the logic on the other side of each port against it. In mode
+registers, not at its clock pin. The Liberty views of ``smf_top`` give the
+insertion delay from ``core_clk`` to its registers as the clock pin's
+``max_clock_tree_path`` and ``min_clock_tree_path`` (815 to 847 ps and 682
+to 714 ps at SS over the tables' input slews, on the layout built at
+``a0c66d1``), and your tree must balance the logic on the other side of
+each port against it. In mode
 ``shift`` you drive ``scan_en`` and ``test_mode`` high and shift both clocks
 at 100 MHz.
 
