@@ -429,7 +429,7 @@ proc eco_legalize { added } {
   set block [ord::get_db_block]
   set joined [eco_join_regions $added]
   if { $joined > 0 } {
-    puts "eco: $joined new cells joined the region that they stand in"
+    puts "eco: $joined new cells joined a fenced region"
   }
   set locked {}
   foreach inst [$block getInsts] {
