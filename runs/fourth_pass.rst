@@ -248,8 +248,9 @@ The tree's balance, made on placement's estimated wires, held the groups
 within about 10 ps of each other; after routing they spread from -41 to
 +55 ps about the mean (``u_tap7`` by design, 60 ps late).
 
-One attempt to balance again after routing was made in a separate build
-and is not in the project: a round before the first repair round read
+Three attempts were made in a separate build; none is on the main line
+yet. The first two balanced again after routing. In the first, a round
+before the first repair round read
 OpenROAD's extraction of the routed top (after the router's own repair),
 measured the tree's balance groups as the tree's balance does, and put
 delay buffers (19.8 ps each at SS, the mean of the tree's own) ahead of
@@ -260,6 +261,45 @@ clean. The first repair round on that layout then found 935 endpoints
 missing hold and added 7,499 hold buffers (8,038 changes in all in the
 base's first round, 11,595 here), and detailed routing was left with 590
 markers after three calls, so the layout was not finished. Balancing up to
-the latest group puts up to 100 ps more on the early groups' hold paths;
-a balance to a middle arrival, with the latest groups' own delay buffers
-taken out, would not, and is the next attempt.
+the latest group puts up to 100 ps more on the early groups' hold paths.
+
+The second balanced to the mean arrival of all registers (868.2 ps, the
+slices weighted by their 8,284 registers each), taking 26 of the tree's own
+delay buffers out ahead of the late groups and putting 20 ahead of the
+early ones. The first repair round then made 8,794 changes (8,038 in the
+base), and detailed routing stayed at 878 markers through three calls,
+mostly shorts between crossbar chain nets in the channel of ``u_tap0``,
+where the hold buffers of the moved paths had gone. Neither layout was
+finished.
+
+The third went to the cause: the tree's balance itself now reads global
+routes. At the tree's stage the top is routed globally, and the groups are
+measured and given delay buffers on those routes' parasitics, the routes
+taken again after each set of buffers; the later stages are as before.
+On global routes the tree's balance found the latest group at 925.6 ps,
+150 ps later than on the estimate, and gave the slices 0 to 2 buffers
+each. The layout routed clean through every round (the first repair round
+made 9,886 changes), and on it, with sign-off's own extraction:
+
+.. list-table:: Third attempt, sign-off's quick run and the clock skew check
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - setup at SS
+     - -1.4 ps on one endpoint, ``desc_data[21]`` to
+       ``u_desc/low_field[21]``: the descriptor port's registers are
+       clocked 118 ps before the mean arrival that the port's budget counts
+       from
+   * - hold at FF
+     - +3.9 ps
+   * - slew, clocks
+     - pass
+   * - clock skew across the levels
+     - pass: worst 37.0 ps at SS (walker broadcast into ``u_slice2``),
+       30.7 ps at FF, against 47.2 ps; the slices' mean arrivals at SS lie
+       between 803.9 and 832.7 ps
+
+The change is kept on the branch ``skew-exp`` (commit ``dabd106``) for the
+next pass, which has to close the descriptor port's path and then run the
+whole sign-off of both revisions on it.

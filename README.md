@@ -88,9 +88,11 @@ Open, with each miss in [signoff/pending](signoff/pending):
   below its own outline; the tops' levels check follows from it;
 - the port-register skew across the levels (up to 54.2 ps against
   47.2 ps): the clock tree is balanced on placement's estimated wires, and
-  after routing its groups spread from -41 to +55 ps about the mean; one
-  balance after routing, up to the latest group, needed 7,499 hold buffers
-  and did not route (record "Fourth layout pass");
+  after routing its groups spread from -41 to +55 ps about the mean. Two
+  balances after routing did not route; a balance on global routes at the
+  tree's stage passed the check at 37.0 ps in a trial build but left setup
+  -1.4 ps on one descriptor input, and is not yet on the main line (record
+  "Fourth layout pass");
 - release 1.0.
 
 ## Building
