@@ -288,9 +288,10 @@ made 9,886 changes), and on it, with sign-off's own extraction:
      - Result
    * - setup at SS
      - -1.4 ps on one endpoint, ``desc_data[21]`` to
-       ``u_desc/low_field[21]``: the descriptor port's registers are
-       clocked 118 ps before the mean arrival that the port's budget counts
-       from
+       ``u_desc/low_field[21]``, where the flow's last repair round had read
+       +0.4 ps; the descriptor port's registers lie 26 ps before the mean
+       arrival of all registers at SS, as in the base (-34 ps there), and
+       the port's budget counts from the mean late arrival
    * - hold at FF
      - +3.9 ps
    * - slew, clocks
