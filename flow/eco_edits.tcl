@@ -462,24 +462,6 @@ proc eco_long_wires { } {
   return $result
 }
 
-# Half perimeter of a net's pins, in database units
-proc eco_half_perimeter { net } {
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if { $found } {
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  if { [llength $xs] < 2 } {
-    return 0
-  }
-  return [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                 + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-}
-
 # Route again each net of over 40 um that the ECO's detailed route made a
 # fifth longer than in the base and more than a third longer than its pins'
 # half perimeter. The router moves nets beside the new wires to clear its
@@ -496,7 +478,7 @@ proc eco_reroute_detours { before report } {
       continue
     }
     set length [[$net getWire] getLength]
-    set half [eco_half_perimeter $net]
+    set half [half_perimeter $net]
     if { $half > 40 * $dbu && $length > 1.2 * [dict get $before $name] && $length > 1.33 * $half + 10 * $dbu } {
       puts [format "eco: %s, %.1f um of wire (%.1f in the base) over pins %.1f um apart" $name \
         [expr { $length / double($dbu) }] [expr { [dict get $before $name] / double($dbu) }] \
@@ -507,26 +489,7 @@ proc eco_reroute_detours { before report } {
   if { [llength $nets] == 0 } {
     return {}
   }
-  global_route -start_incremental
-  foreach net $nets {
-    odb::dbWire_destroy [$net getWire]
-    # Take a load off and on again, so that the router takes the net
-    set held [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    foreach iterm [$net getITerms] {
-      if { [$iterm isInputSignal] } {
-        $iterm disconnect
-        $iterm connect $net
-        break
-      }
-    }
-    $net setDoNotTouch $held
-  }
-  global_route -end_incremental
-  route_until_clean $report eco_detours
-  foreach net $nets {
-    puts [format "eco: %s now %.1f um" [$net getName] [expr { [[$net getWire] getLength] / double($dbu) }]]
-  }
+  route_nets_again $nets $report eco_detours
   return $nets
 }
 

@@ -27,17 +27,7 @@ proc reroute_detours {report tag} {
         if {$wire eq "NULL"} {
             continue
         }
-        set xs {}
-        set ys {}
-        foreach other [$net getITerms] {
-            lassign [$other getAvgXY] found x y
-            if {$found} {
-                lappend xs $x
-                lappend ys $y
-            }
-        }
-        set half [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        set half [expr {[half_perimeter $net] / double($dbu)}]
         set length [expr {[$wire getLength] / double($dbu)}]
         if {$length > 1.33 * $half + 10} {
             puts [format "%s: %s, %.1f um of wire over pins %.1f um apart, at %s" $tag [$net getName] \
@@ -48,25 +38,6 @@ proc reroute_detours {report tag} {
     if {![dict size $nets]} {
         return 0
     }
-    global_route -start_incremental
-    dict for {name net} $nets {
-        odb::dbWire_destroy [$net getWire]
-        # Take a load off and on again, so that the router takes the net
-        set held [$net isDoNotTouch]
-        $net setDoNotTouch 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                $iterm disconnect
-                $iterm connect $net
-                break
-            }
-        }
-        $net setDoNotTouch $held
-    }
-    global_route -end_incremental
-    route_until_clean $report $tag
-    dict for {name net} $nets {
-        puts [format "%s: %s now %.1f um" $tag $name [expr {[[$net getWire] getLength] / double($dbu)}]]
-    }
+    route_nets_again [dict values $nets] $report $tag
     return [dict size $nets]
 }
