@@ -293,3 +293,14 @@ Area is that of the standard cells, taps and fill left out.
      - 0 (router); no deck rule beyond stock
      - 4,641
      - :doc:`fourth_pass`
+   * - ECO top, fourth pass: new cells in their peers' fence, repair
+       margins, base cells held in place, detours routed again
+       (``9999d6c``)
+     - final; whole sign-off SIGNOFF OPEN (levels alone)
+     - +0.7
+     - 0
+     - +3.1
+     - not run (incremental route)
+     - 0 (router); no deck rule beyond stock in 471 windows
+     - 9,964
+     - :doc:`fourth_pass`
