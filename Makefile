@@ -21,11 +21,13 @@ all: slice
 
 # Content hashes
 # A stage reruns only when the hash of its inputs and settings changes. The
-# hash file is rewritten only then, so its date marks the last change.
+# hash file is rewritten only then, so its date marks the last change. Each
+# call writes a file of its own first, since the sub-makes of CI may judge
+# one stage at the same time.
 define update_hash
 @mkdir -p $(dir $(1))
-@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
-@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
+@new=$$(mktemp $(1).new.XXXXXX); { sha256sum $(2); echo '$(3)'; } | sha256sum > $$new; \
+  if cmp -s $$new $(1); then rm -f $$new; else mv -f $$new $(1); echo "$(notdir $(1)): inputs changed"; fi
 endef
 
 # Slice

@@ -3,6 +3,11 @@
 # placement, so the whole target takes about as long as the longest of them.
 
 SIGNOFF ?= signoff
+
+# Each step's output comes in one piece when the step ends
+ifneq ($(filter ci ci-%,$(MAKECMDGOALS)),)
+MAKEFLAGS += --output-sync=target
+endif
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_OUT := build/signoff
 
