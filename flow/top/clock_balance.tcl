@@ -137,6 +137,10 @@ foreach group $groups {
             add_delay $iterm clock_delay_${name}_$added $dx
             incr added
         }
+        if {$balance_parasitics eq "-global_routing"} {
+            global_route -end_incremental
+            global_route -start_incremental
+        }
         estimate_parasitics $balance_parasitics
     }
     puts [format "clock_balance: %s, %d clock pins, mean arrival %.1f ps against %.1f, %d delay buffers" \
