@@ -56,7 +56,10 @@ foreach net $chains {
     }
 }
 set limits_only [expr {[info exists ::env(SPEF_LIMITS_ONLY)] && $::env(SPEF_LIMITS_ONLY)}]
+set ::unbuffered_nets {}
 if {!$limits_only} {
+    source $::env(FLOW_TOP_DIR)/unbuffer_holds.tcl
+    unbuffer_hold_paths $::env(SPEF_SETUP_MARGIN) $::env(SPEF_HOLD_MARGIN)
     repair_timing -setup -setup_margin $::env(SPEF_SETUP_MARGIN) -skip_last_gasp
 }
 
@@ -120,6 +123,9 @@ foreach inst $changed {
             lappend nets $net
         }
     }
+}
+if {!$limits_only} {
+    lappend nets {*}[unbuffered_nets]
 }
 foreach net [lsort -unique $nets] {
     if {[$net getWire] ne "NULL"} {

@@ -162,7 +162,7 @@ TOP_EXTRACT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 OPENROAD_OPEN ?= openroad
 
 $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb tools/routed_repair.tcl flow/cut_resistance.tcl flow/top/extract.tcl \
-  flow/top/spef_repair.tcl flow/top/spef_reroute.tcl flow/top/detours.tcl flow/top/tap_nets.tcl flow/route_clean.tcl
+  flow/top/spef_repair.tcl flow/top/unbuffer_holds.tcl flow/top/spef_reroute.tcl flow/top/detours.tcl flow/top/tap_nets.tcl flow/route_clean.tcl
 	$(call need,PNR_EXE,detailed routing)
 	$(TOP_FLOW) do-5_2_route
 	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/tools/routed_repair.tcl RUN_LOG_NAME_STEM=5_2_repair

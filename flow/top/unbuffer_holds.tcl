@@ -1,0 +1,91 @@
+# Hold buffers off paths that miss setup, where hold allows
+
+# Hold repair in one round can pad a path whose hold gains slack in a later
+# one, and setup repair takes no buffer out. On the balanced tree, a
+# descriptor input kept five hold buffers (79 ps at FF) with 44.5 ps of hold
+# slack left, and missed setup by 1.4 ps at sign-off. For each endpoint
+# below the setup margin, this takes the path's hold buffers out one at a
+# time, longest first, while the worst hold slack through the buffer stays
+# above the hold margin by 1.5 times the buffer's fast delay and 5 ps, and
+# until the endpoint meets the margin. The nets that the buffers joined are
+# kept in ::unbuffered_nets, so that their wires can be taken out.
+proc pin_or_port {name} {
+    set found [get_pins -quiet $name]
+    if {$found eq ""} {
+        set found [get_ports -quiet $name]
+    }
+    return $found
+}
+
+proc buffer_delay_min {name} {
+    set output [get_pins $name/Y]
+    set input [get_pins $name/A]
+    return [expr {min([get_property $output arrival_min_rise], [get_property $output arrival_min_fall])
+                  - min([get_property $input arrival_min_rise], [get_property $input arrival_min_fall])}]
+}
+
+proc unbuffer_hold_paths {setup_margin hold_margin} {
+    set block [ord::get_db_block]
+    set ::unbuffered_nets {}
+    set removed 0
+    set ends 0
+    # Paths are found again for each endpoint, since a removal deletes pins
+    set end_names {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $setup_margin] {
+        lappend end_names [get_full_name [get_property $path endpoint]]
+    }
+    foreach end_name $end_names {
+        set buffers {}
+        foreach point [get_property [find_timing_paths -path_delay max -to [pin_or_port $end_name]] points] {
+            set name [get_full_name [get_property $point pin]]
+            if {[regexp {^(hold[0-9]+)/Y$} $name -> inst_name]} {
+                lappend buffers [list $inst_name [buffer_delay_min $inst_name]]
+            }
+        }
+        if {![llength $buffers]} {
+            continue
+        }
+        incr ends
+        foreach entry [lsort -real -decreasing -index 1 $buffers] {
+            lassign $entry inst_name fast
+            if {[get_property [pin_or_port $end_name] slack_max] >= $setup_margin} {
+                break
+            }
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+                continue
+            }
+            set hold [get_property [get_pins $inst_name/Y] slack_min]
+            if {$hold - 1.5 * $fast - 5.0 < $hold_margin} {
+                continue
+            }
+            set joined [list [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]]
+            remove_buffers $inst_name
+            if {[$block findInst $inst_name] ne "NULL"} {
+                continue
+            }
+            incr removed
+            foreach net_name $joined {
+                lappend ::unbuffered_nets $net_name
+            }
+            puts [format "unbuffer_hold_paths: %s off the path to %s (%.1f ps at FF, hold %.1f ps before), setup now %.1f ps" \
+                $inst_name $end_name $fast $hold [get_property [pin_or_port $end_name] slack_max]]
+        }
+    }
+    set ::unbuffered_nets [lsort -unique $::unbuffered_nets]
+    puts "unbuffer_hold_paths: $removed hold buffers taken off $ends paths below the setup margin"
+}
+
+# The surviving nets of the buffers taken out
+proc unbuffered_nets {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach name $::unbuffered_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
