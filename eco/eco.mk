@@ -206,10 +206,16 @@ ECO_TOP_FLOW = $(PIN) $(FLOW) DESIGN_CONFIG=$(PROJECT)/flow/top/config.mk WORK_H
 # The top's ECO repairs on global routes with margins (slew in percent,
 # setup in ps), since its nets cross the control strip, where the estimate
 # read two slews 2 to 6% and a setup path 4 ps better than extraction; and
-# the repair may buffer the base's nets that the patch gave new loads.
+# the repair may buffer the base's nets that the patch gave new loads. New
+# loads on a base net whose driver has less setup slack than its margin go
+# behind a buffer of their own, since the base's drivers keep their sizes.
+# That margin is the base's last repair margin, 25 ps on the same
+# parasitics, and 5 ps for the new loads, which those parasitics lack.
 # The route's detours of base nets are routed again at the top, where the
 # ECO's cells stand beside the crossbar's tap 0.
-ECO_TOP_MARGINS := ECO_SLEW_MARGIN=30 ECO_SETUP_MARGIN=20 ECO_REROUTE_DETOURS=1
+ECO_TOP_MARGINS := ECO_SLEW_MARGIN=30 ECO_SETUP_MARGIN=20 ECO_ISOLATE_MARGIN=30 ECO_REROUTE_DETOURS=1
+# The base's parasitics at the slow corner, extracted with its hand-off views
+ECO_TOP_BASE_SPEF = $(abspath $(ECO_TOP_BASE))/views/smf_top_slow.spef
 
 .PHONY: eco-top-synth eco-top-patch eco-top-layout
 eco-top-synth: $(ECO_TOP)/synth/smf_top.v
@@ -232,9 +238,9 @@ $(ECO_TOP)/patch.eco: $(ECO_TOP)/synth/smf_top.v $(ECO_TOP_BASE)/6_final.gds scr
 	  --liberty $(ECO_LIBERTY) $(ECO_SLICE_VIEWS)/smf_slice_slow.lib --macros $(SLICE_MACROS) smf_slice \
 	  --skip-ports scan_out --out $@
 
-$(ECO_TOP)/layout.hash: FORCE | $(ECO_TOP)/patch.eco
+$(ECO_TOP)/layout.hash: FORCE | $(ECO_TOP)/patch.eco $(ECO_TOP_BASE)/views/smf_top.gds
 	$(call update_hash,$@,$(ECO_TOP)/patch.eco $(ECO_STAGE_SCRIPTS) flow/top/config.mk \
-	  $(ECO_TOP_BASE)/6_final.def $(ECO_SLICE)/6_final.def,$(PNR_EXE) $(ECO_TOP_MARGINS))
+	  $(ECO_TOP_BASE)/6_final.def $(ECO_SLICE)/6_final.def $(ECO_TOP_BASE_SPEF),$(PNR_EXE) $(ECO_TOP_MARGINS))
 
 $(ECO_TOP)/6_final.gds: $(ECO_TOP)/layout.hash
 	$(call need,PNR_EXE,the ECO layout)
@@ -244,7 +250,7 @@ $(ECO_TOP)/6_final.gds: $(ECO_TOP)/layout.hash
 	cp $(ECO_TOP_BASE)/6_final.odb $(ECO_TOP_RESULTS)/eco_base.odb
 	cp $(ECO_TOP_BASE)/6_final.sdc $(ECO_TOP_RESULTS)/eco_base.sdc
 	cp $(ECO_TOP_BASE)/6_final.sdc $(ECO_TOP_RESULTS)/5_route.sdc
-	ECO_EDITS=$(ECO_TOP)/patch.eco ECO_SCRIPTS=$(PROJECT)/flow $(ECO_TOP_MARGINS) \
+	ECO_EDITS=$(ECO_TOP)/patch.eco ECO_SCRIPTS=$(PROJECT)/flow $(ECO_TOP_MARGINS) ECO_BASE_SPEF=$(ECO_TOP_BASE_SPEF) \
 	  $(ECO_TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ECO_TOP_FLOW) do-6_final.sdc do-6_report do-gds
 	for file in 6_final.def 6_final.v 6_final.sdc 6_final.odb; do cp $(ECO_TOP_RESULTS)/$$file $(ECO_TOP)/$$file; done

@@ -43,6 +43,16 @@ if { [llength $buffers] > 0 } {
   set added [concat $added $buffers]
 }
 
+# Take the new loads off base nets that are short of setup slack
+if { [info exists ::env(ECO_ISOLATE_MARGIN)] } {
+  set buffers [eco_isolate_loads $added $::env(ECO_ISOLATE_MARGIN) BUFx2_ASAP7_75t_L $::env(ECO_BASE_SPEF)]
+  if { [llength $buffers] > 0 } {
+    eco_seed_locations $buffers
+    eco_legalize $buffers
+    set added [concat $added $buffers]
+  }
+}
+
 # Repair slew and load on the nets of the new cells
 set nets $touched
 foreach inst $added {

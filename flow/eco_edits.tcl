@@ -493,6 +493,13 @@ proc eco_reroute_detours { before report } {
   return $nets
 }
 
+# Put one buffer ahead of some load pins of a net, and return its instance
+proc eco_buffer_loads { pins cell stem count } {
+  set buffer [insert_buffer -load_pins $pins -buffer_cell $cell -buffer_name ${stem}_$count \
+    -net_name ${stem}_net_$count]
+  return [[ord::get_db_block] findInst [$buffer getName]]
+}
+
 # Put a buffer in front of each data input of a new flop whose hold slack,
 # on estimated wires, is below the margin. The new flops' inputs are the
 # only endpoints that the patch creates: their D inputs, and their scan
@@ -501,7 +508,6 @@ proc eco_reroute_detours { before report } {
 # picosecond, and the slice's fill denial counter, once placed beside the
 # queue flop before it in its chain, missed by 5 ps on its scan input.
 proc eco_hold_buffers { added margin cell } {
-  set block [ord::get_db_block]
   estimate_parasitics -placement
   set buffers {}
   foreach inst $added {
@@ -519,14 +525,67 @@ proc eco_hold_buffers { added margin cell } {
       if { $slack >= $margin } {
         continue
       }
-      set count [llength $buffers]
-      set buffer [insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name eco_hold_$count \
-        -net_name eco_hold_net_$count]
-      set buffer [$block findInst [$buffer getName]]
+      set buffer [eco_buffer_loads $pin $cell eco_hold [llength $buffers]]
       puts "eco: hold slack $slack at [$inst getName]/$name, buffer [$buffer getName] added"
       lappend buffers $buffer
     }
   }
+  return $buffers
+}
+
+# Take the new cells' loads off base nets whose paths have little setup
+# slack, behind one buffer a net, where the level asks for it. The base's
+# cells are held in the ECO's repairs, so a base driver can't grow for the
+# new loads: at the top, ECO 2's four gates on the net of an INVx1 in the
+# fill landing's path to the barriers cost 2 ps at sign-off. The slack is
+# read on the base's extracted parasitics, since placement's estimate read
+# that path 68 ps better than sign-off.
+proc eco_isolate_loads { added margin cell spef } {
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+  set new [dict create]
+  foreach inst $added {
+    dict set new [$inst getName] 1
+  }
+  set nets {}
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [eco_signal_net $iterm] ne "NULL" } {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  set buffers {}
+  foreach net [lsort -unique $nets] {
+    if { [eco_clock_or_wide $net] } {
+      continue
+    }
+    set driver ""
+    set new_loads {}
+    set base_loads 0
+    foreach iterm [$net getITerms] {
+      set inst_name [[$iterm getInst] getName]
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } elseif { [dict exists $new $inst_name] } {
+        lappend new_loads [sta::find_pin "$inst_name/[[$iterm getMTerm] getName]"]
+      } else {
+        incr base_loads
+      }
+    }
+    if { $driver eq "" || [dict exists $new [[$driver getInst] getName]] || $base_loads == 0 } {
+      continue
+    }
+    set slack [get_property [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] slack_max]
+    if { $slack >= $margin } {
+      continue
+    }
+    set buffer [eco_buffer_loads $new_loads $cell eco_isolate [llength $buffers]]
+    puts [format "eco: %d new loads of %s (setup slack %.1f ps) behind %s" \
+      [llength $new_loads] [$net getName] $slack [$buffer getName]]
+    lappend buffers $buffer
+  }
+  estimate_parasitics -placement
   return $buffers
 }
 
