@@ -56,10 +56,11 @@ foreach net $chains {
     }
 }
 set limits_only [expr {[info exists ::env(SPEF_LIMITS_ONLY)] && $::env(SPEF_LIMITS_ONLY)}]
+source $::env(FLOW_TOP_DIR)/unbuffer_holds.tcl
 set ::unbuffered_nets {}
 if {!$limits_only} {
-    source $::env(FLOW_TOP_DIR)/unbuffer_holds.tcl
-    unbuffer_hold_paths $::env(SPEF_SETUP_MARGIN) $::env(SPEF_HOLD_MARGIN)
+    unbuffer_hold_paths $::env(SPEF_SETUP_MARGIN) $::env(SPEF_HOLD_MARGIN) 1 \
+        [flat_port_offset $::env(SLICE_INSERTION)]
     repair_timing -setup -setup_margin $::env(SPEF_SETUP_MARGIN) -skip_last_gasp
 }
 
@@ -86,6 +87,13 @@ source $::env(FLOW_TOP_DIR)/tap_nets.tcl
 hold_tap_nets
 if {!$limits_only} {
     repair_timing -hold -hold_margin $::env(SPEF_HOLD_MARGIN)
+} else {
+    # Take hold buffers off once more, after the last hold repair
+    # Each round's hold repair put new buffers on some of the paths that
+    # its unbuffering had freed (a descriptor input had five again), so the
+    # limits round, which adds no hold buffer, takes one a path off too.
+    unbuffer_hold_paths $::env(SPEF_SETUP_MARGIN) $::env(SPEF_HOLD_MARGIN) 1 \
+        [flat_port_offset $::env(SLICE_INSERTION)]
 }
 foreach net $held {
     $net setDoNotTouch 1
@@ -124,9 +132,7 @@ foreach inst $changed {
         }
     }
 }
-if {!$limits_only} {
-    lappend nets {*}[unbuffered_nets]
-}
+lappend nets {*}[unbuffered_nets]
 foreach net [lsort -unique $nets] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
