@@ -93,16 +93,18 @@ ports that it connects to, in repeated passes, and starts a cell that
 takes over a removed gate's loads at that gate's place; joins each new
 cell to the fenced region that holds most of its peers, at the nearest
 point of its box; legalizes the new cells with every base cell locked;
-buffers each new flop's D and scan input that would miss hold; repairs
-slew and load on the patch's nets, and setup through its cells on global
+buffers each new flop's D and scan input that would miss hold; at the top,
+puts the new loads of each base net whose driver has less than 30 ps of
+setup slack, read on the base's extracted parasitics, behind a buffer of
+their own; repairs slew and load on the patch's nets, and setup through its cells on global
 routes, with every base cell held at its size; puts back any base cell
 that a repair moved; routes the changed nets until no marker is left;
-at the top, routes again each base net that the route made a fifth longer
+at the top, routes again each base net that the route made 15% longer
 and detoured; fills, and stops if a base cell stands anywhere but at its
 place. The top repairs with margins of 30% on slew and 20 ps on setup, and
 may buffer base nets that the patch gave new loads (``ECO_TOP_MARGINS`` in
-``eco.mk``). Each step and its reason is in the record "Fourth layout
-pass".
+``eco.mk``). Each step and its reason is in the records "Fourth layout
+pass" and "Fifth layout pass".
 
 When the base changes
 ---------------------

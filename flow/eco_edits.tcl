@@ -462,11 +462,13 @@ proc eco_long_wires { } {
   return $result
 }
 
-# Route again each net of over 40 um that the ECO's detailed route made a
-# fifth longer than in the base and more than a third longer than its pins'
+# Route again each net of over 40 um that the ECO's detailed route made
+# 15% longer than in the base and more than a third longer than its pins'
 # half perimeter. The router moves nets beside the new wires to clear its
 # markers, and at the top it took a base net of the core reset across
-# u_slice0 from 123 um to 245 um, 433 ps of slew. Returns the nets.
+# u_slice0 from 123 um to 245 um, 433 ps of slew, and two scan links on
+# hold buffers beside u_tap0 from 58 and 69 um to 72 and 81 um, 321 to
+# 332 ps against 320 ps. Returns the nets.
 proc eco_reroute_detours { before report } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -479,7 +481,7 @@ proc eco_reroute_detours { before report } {
     }
     set length [[$net getWire] getLength]
     set half [half_perimeter $net]
-    if { $half > 40 * $dbu && $length > 1.2 * [dict get $before $name] && $length > 1.33 * $half + 10 * $dbu } {
+    if { $half > 40 * $dbu && $length > 1.15 * [dict get $before $name] && $length > 1.33 * $half } {
       puts [format "eco: %s, %.1f um of wire (%.1f in the base) over pins %.1f um apart" $name \
         [expr { $length / double($dbu) }] [expr { [dict get $before $name] / double($dbu) }] \
         [expr { $half / double($dbu) }]]
