@@ -225,6 +225,24 @@ less than half a point.
 
 The results of the current build are in the last section.
 
+One mutant survives sign-off's mutants check of the slice, which passes
+with 19 of 20 control mutants caught against its bar of 14. It holds
+``write_valid`` at 1 in the row load of row 13 of ``u_transpose_b`` (set 1,
+row 5), so that the row loads whenever the tag names it, valid or not. No
+test catches it, because no input of the top can make it show. The tag
+registers between the queue and the transpose buffer have no enable, so
+while the write is not valid the tag is that of a step still waiting at
+the queue's head or not yet issued. A load that the mutant adds therefore
+falls before the row's own load, which overwrites it, or at least nine
+steps after the block's last step, once the set's drain (the eight cycles
+after the last row lands) is over. This was simulated on a copy of the RTL
+in which every row of both transpose buffers in all eight slices loads on
+its tag alone: in the twelve bench runs and six more seeds of the
+``transpose`` run, the 24,768 extra loads of that run changed 4,608 row
+values, none between a row's load and the end of its drain, and no drain
+read differed. The survivor is listed as a mutant that the slice's inputs
+can't reach, not as a gap that a test can close.
+
 Bad inputs
 ----------
 
@@ -316,11 +334,11 @@ testbench's own document describes every case under Bad inputs.
 Results on the current build
 ----------------------------
 
-Each check was run on the routed layouts of the fourth layout pass (record
-"Fourth layout pass"): the base slice (layout of ``3f382f9``), the base top
-built at ``a0c66d1``, the ECO slice at ``2a73d76`` and the ECO top at
-``9999d6c``. Flat timing and clock skew read each revision's whole runs'
-netlists and parasitics.
+Each check was run on the routed layouts of the fifth layout pass (record
+"Fifth layout pass"): the base slice (layout of ``3f382f9``), the base top
+built at ``af1286b``, the ECO slice (built at ``ae90ee7``, byte for byte
+the layout of ``2a73d76``) and the ECO top at ``ae90ee7``. Flat timing and
+clock skew read each revision's whole runs' netlists and parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -343,19 +361,19 @@ netlists and parasitics.
        APB cycles
    * - flat timing
      - pass
-     - setup +0.6 ps at SS (``u_xbar_source5/b_data[26]`` into
-       ``u_tap0``), hold +1.2 ps at FF; 47 unannotated drivers, none
-       loaded. ECO: setup +0.7 ps, hold +1.2 ps
+     - setup +5.2 ps at SS (``u_xbar_source6/b_data[0]`` into
+       ``u_tap0``), hold +3.4 ps at FF; 47 unannotated drivers, none
+       loaded. ECO: setup +5.3 ps, hold +3.4 ps
    * - clock skew
-     - fail
-     - 92 registers of the top's port paths at up to 49.8 ps and 27 of the
-       walker broadcast at up to 52.0 ps at SS, 45 crossbar registers at up
-       to 54.2 ps at FF, against 47.2 ps; ECO: the same groups, 111, 27 and
-       45 registers, worst 54.2 ps
+     - pass
+     - registers on port paths within 37.0 ps of their clock's mean
+       arrival at SS (walker broadcast into ``u_slice2``), 28.6 ps at TT
+       and 30.7 ps at FF, against 47.2 ps; ECO: 36.9 ps at SS, 29.3 ps at TT and 30.7 ps
+       at FF
    * - SLVT share
      - pass
-     - 0% of 24,484 slice cells and 65,120 top cells (ECO: 24,511 and
-       65,242)
+     - 0% of 24,484 slice cells and 61,112 top cells (ECO: 24,511 and
+       61,206)
    * - strip utilization
      - pass
      - 90.7% at placement (cells 8,223 um2, slices 192,969 um2, core

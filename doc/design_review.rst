@@ -10,8 +10,9 @@ the same form, each with the case that required it. DR-24 to DR-29 come
 from a review of the second layout pass in :doc:`plan`, made from the
 requirements and the changed plan before its RTL and scripts were written,
 DR-30 to DR-38 are the misses of the first routed top that the pass
-fixes, and DR-39 to DR-42 the causes that the third layout pass found in
-the second routed top.
+fixes, DR-39 to DR-42 the causes that the third layout pass found in
+the second routed top, DR-43 to DR-45 those of the fourth pass, and DR-46 to
+DR-48 those of the fifth.
 
 A finding is high when the failing case loses data, deadlocks or makes a
 target unreachable, and medium when it costs throughput, margin or an
@@ -573,6 +574,40 @@ passes, or why the finding is still open.
        inputs.
      - the ECO slice's hold sign-off
      - passes: hold +3.4 ps at FF in the ECO slice's whole run
+   * - DR-46
+     - The top's clock tree was balanced on placement's estimated wires;
+       routed, its groups spread from -41 to +55 ps about the mean at SS,
+       and the clock skew check across the levels failed at up to 54.2 ps
+       against 47.2 ps.
+     - medium
+     - The tree's groups are balanced on global routes at the tree's stage,
+       the routes taken again after each set of delay buffers.
+     - the clock skew check across the levels
+     - passes: port-path registers within 37.0 ps of their clock's mean
+       arrival at SS in the base and 36.9 ps in the ECO revision (record
+       "Fifth layout pass")
+   * - DR-47
+     - Hold buffers that one repair round puts on a path stay there when a
+       later round's clock gives the path hold slack, and setup repair takes
+       none out: a descriptor input kept five (79 ps at FF) with 44.5 ps of
+       hold slack and missed setup by 1.4 ps.
+     - medium
+     - Each repair round on extracted parasitics first takes hold buffers
+       off the paths below its setup margin, while hold keeps its margin.
+     - the top's setup and hold sign-off
+     - passes: the base top's setup +5.6 ps at SS and hold +3.0 ps at FF in
+       its whole run, and flat timing +5.2 ps at SS
+   * - DR-48
+     - The ECO stage holds the base's cells at their sizes, so a new load on
+       a base net can slow a base path that the ECO's repair does not reach:
+       ECO 2's gates on an INVx1's net in the fill landing's path cost 2 ps
+       of setup at SS.
+     - medium
+     - New loads on a base net whose driver has less than 30 ps of setup
+       slack, on the base's extracted parasitics, go behind a buffer of
+       their own.
+     - the ECO top's setup sign-off
+     - passes: the ECO top's setup +5.7 ps at SS in its whole run
 
 The other bench runs cover the rest of :doc:`interface`: ``+test=patterns``
 the four swizzle patterns, ``+test=reset_apb`` the APB reset alone and

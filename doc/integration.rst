@@ -76,9 +76,9 @@ Clocks
 Port budgets count from the mean arrival of the clock at the block's port
 registers, not at its clock pin. The Liberty views of ``smf_top`` give the
 insertion delay from ``core_clk`` to its registers as the clock pin's
-``max_clock_tree_path`` and ``min_clock_tree_path`` (815 to 847 ps and 682
-to 714 ps at SS over the tables' input slews, on the layout built at
-``a0c66d1``), and your tree must balance the logic on the other side of
+``max_clock_tree_path`` and ``min_clock_tree_path`` (813 to 845 ps and 692
+to 723 ps at SS over the tables' input slews, on the layout built at
+``af1286b``), and your tree must balance the logic on the other side of
 each port against it. In mode
 ``shift`` you drive ``scan_en`` and ``test_mode`` high and shift both clocks
 at 100 MHz.
@@ -197,7 +197,7 @@ nets in a checkerboard. The grid has 53 columns from x = 10.064 um and 5 rows
 from y = 25.84 um, with VDD at the lower-left bump, 133 VDD and 132 VSS bumps
 in all. The block's 3% static drop is counted from these bumps: the top's
 sign-off reads 1.76% on VDD and 1.74% on VSS on the layout built at commit
-``a0c66d1``, and the
+``af1286b``, and the
 slice's 0.393% at ``efff0b7``. The drop in your grid above the bumps comes on top.
 
 At the typical corner the block was estimated to draw about 461 mW, or
@@ -356,11 +356,11 @@ Both revisions keep the outline,
 macros, pins and clock tree of the base, and each changes at most 1% of its
 level's cells. New flops join existing clock leaves and scan chains, and each
 ECO is proved equivalent to its changed RTL. ECO 1 adds 37 cells and removes
-10 of the slice's 24,492; ECO 2 adds 129 and removes 7 of the top's 65,128,
+10 of the slice's 24,492; ECO 2 adds 101 and removes 7 of the top's 61,120,
 moving and resizing none of the base's. Both meet setup, hold, slew and the
 clock checks at every corner, with the base's DRC, LVS and IR drop, and end
-SIGNOFF OPEN on the slice's die-area goal alone, as the base does (record
-"Fourth layout pass").
+SIGNOFF OPEN on the slice's die-area goal alone, as the base does (records
+"Fourth layout pass" and "Fifth layout pass").
 
 With ECO 1 a fill that has been denied four times in a row takes its bank,
 so L1 sees a bounded fill latency. A tile read from that bank loses one cycle

@@ -1788,7 +1788,11 @@ channel's free registers, the registers behind each clock gate, and each
 slice's registers, which see its clock pin plus its mean insertion of
 255 ps. It puts delay buffers ahead of each group's leaf buffer, gate or
 slice pin until all groups lie within half a buffer (about 10 ps) of the
-latest. The run record gives the arrivals that result.
+latest. The groups are measured on global routes, which the tree's stage
+makes for this and takes again after each set of buffers: balanced on
+placement's estimated wires, the routed groups spread from -41 to +55 ps
+about the mean, and the port-path registers broke the skew bar across the
+levels. The run records give the arrivals that result.
 
 The price is latency. All registers see the clock about 930 ps after the
 pin, and the 5% derate on the clock paths that two registers do not share
@@ -1872,7 +1876,15 @@ trunk up to 80 ps faster. The routed repair therefore stopped at +43 ps
 where sign-off read -38 ps. After it, the flow writes the routed top as
 DEF, has OpenROAD extract it as sign-off does, and repairs setup and hold
 on those parasitics with every other cell locked, three rounds, each routed
-again before the next extraction. A fourth round repairs only slew and load
+again before the next extraction. Each round first takes one hold buffer
+off each path below its setup margin, while the hold slack through the
+buffer stays above the hold margin by the buffer's own fast delay and 5 ps:
+hold buffers that an earlier round put on a path stay when a later clock
+gives the path hold slack, and setup repair takes none out. Paths from
+input ports are held to the setup margin plus the offset of flat timing's
+port reference (the mean arrival over all registers, the slices' included,
+which lies about 10 ps after the top's own registers' mean at SS), so that
+the ports' budgets hold for the block as a whole. A fourth round repairs only slew and load
 on the nets that the rounds routed again. The margins are 25 ps for setup
 and 3 ps for hold, since the parasitics are sign-off's own: a hold margin of
 10 ps added 9,500 buffers and left the route with 227 markers.

@@ -304,3 +304,23 @@ Area is that of the standard cells, taps and fill left out.
      - 0 (router); no deck rule beyond stock in 471 windows
      - 9,964
      - :doc:`fourth_pass`
+   * - top, fifth pass: the tree balanced on global routes, hold buffers
+       taken off paths that miss setup (``af1286b``)
+     - final; whole sign-off SIGNOFF OPEN (levels alone)
+     - +5.6
+     - 0
+     - +3.0
+     - 80, all within free tracks
+     - 0 (router); no deck rule beyond stock in 471 windows
+     - 9,590
+     - :doc:`fifth_pass`
+   * - ECO top, fifth pass: new loads on short-slack base nets behind a
+       buffer, lengthened base nets routed again (``ae90ee7``)
+     - final; whole sign-off SIGNOFF OPEN (levels alone)
+     - +5.7
+     - 0
+     - +3.1
+     - not run (incremental route)
+     - 0 (router); no deck rule beyond stock in 471 windows
+     - 9,597
+     - :doc:`fifth_pass`

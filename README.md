@@ -10,18 +10,22 @@ SS 0.63 V 100 C, with 64 SRAMs.
 ![The west end of the placed top: the control strip, channels 1 and 2 with their source-register columns, repeaters and taps, and u_slice0 and u_slice1](doc/images/smf_top.png)
 
 **No configuration is signed off, and release 1.0 is not made.** The
-figures below come from the whole sign-off runs of the fourth layout pass
-(record [Fourth layout pass](runs/fourth_pass.rst)); the base slice's run
-is that of the third pass ([Sign-off of the third layout pass](runs/signoff_third_pass.rst)),
-since its layout has not changed. Every check of every configuration passes
-but one goal: the slice's die area, whose locked figure (24,121 um2) rounds
-the slice's own outline (118.8 x 203.04 um, 24,121.15 um2) down. So both
-slices end SIGNOFF OPEN on that goal, and both tops SIGNOFF OPEN on their
-levels check alone, which reads the slice's verdict. Setup, hold, slew,
-clocks, DRC, LVS, IR drop, equivalence, bench, coverage and mutants pass at
-both levels in both revisions, and the ECO levels keep their base frozen. Of the project's own
-checks, the clock skew across the levels fails (up to 54.2 ps against
-47.2 ps); the others pass. Each open item, with its cause, is in
+figures below come from the whole sign-off runs of the fifth layout pass
+(record [Fifth layout pass](runs/fifth_pass.rst)) for both tops, and of
+the fourth pass (record [Fourth layout pass](runs/fourth_pass.rst)) for the
+ECO slice, whose layout the fifth pass rebuilt byte for byte; the base
+slice's run is that of the third pass ([Sign-off of the third layout
+pass](runs/signoff_third_pass.rst)), since its layout has not changed.
+Every check of every configuration passes but one goal: the slice's die
+area, whose locked figure (24,121 um2) rounds the slice's own outline
+(118.8 x 203.04 um, 24,121.15 um2) down. So both slices end SIGNOFF OPEN
+on that goal, and both tops SIGNOFF OPEN on their levels check alone,
+which reads the slice's verdict. Setup, hold, slew, clocks, DRC, LVS, IR
+drop, equivalence, bench, coverage and mutants pass at both levels in both
+revisions (the ECO top's IR drop with the slices' power left out, as
+explained below), and the ECO levels keep their base frozen. The project's own
+checks all pass, the clock skew and flat timing across the levels among
+them. Each open item, with its cause, is in
 [signoff/pending](signoff/pending); since no configuration's list is
 empty, no `signoff run --release` was made.
 
@@ -39,19 +43,19 @@ the recorded sign-off figures of all four configurations.
 | Slice setup at SS, 943 ps | slack >= 0, 5% OCV, 28 ps uncertainty | +40.5 ps (estimate: typical-only SRAM views) | +38.9 ps | the same runs |
 | Slice hold at FF | slack >= 0 | +3.4 ps | +3.4 ps | the same runs |
 | Slice cells | 22,000 estimated | 14,066 synthesized, 24,484 routed | 14,086 synthesized; the ECO adds 37 cells and removes 10 (0.15% of 24,492, limit 1%) | the same runs, `make eco-slice-cells` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; levels (the slice's verdict) open | SIGNOFF OPEN: 29 checks pass, frozen and equivalence among them; levels open | top whole runs, `a0c66d1` (base), `9999d6c` (ECO) |
-| Top setup at SS | slack >= 0 | +0.6 ps at SS (every corner and mode passes) | +0.7 ps | the same runs |
-| Top hold at FF | slack >= 0 | +3.1 ps | +3.1 ps | the same runs |
-| Top slew | 320 ps; clock slew 60 ps | worst 312.7 ps; clock slew 52.6 ps at TT | the same | the same runs |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; levels (the slice's verdict) open | SIGNOFF OPEN: 29 checks pass, frozen and equivalence among them; levels open | top whole runs of the fifth pass, `af1286b` (base), `ae90ee7` (ECO) |
+| Top setup at SS | slack >= 0 | +5.6 ps at SS (every corner and mode passes) | +5.7 ps | the same runs |
+| Top hold at FF | slack >= 0 | +3.0 ps | +3.1 ps | the same runs |
+| Top slew | 320 ps; clock slew 60 ps | worst 315.2 ps; clock slew 39.0 ps at TT | worst 315.3 ps; clock slew 39.0 ps | the same runs |
 | Top DRC and LVS | no rule beyond a stock block's; LVS clean | pass in 471 windows, no rule beyond a stock block's; LVS traced, passes | the same | the same runs |
-| Top IR drop | 2.5% of 3% | 1.76% on VDD, 1.74% on VSS | 1.76% and 1.74% | the same runs |
+| Top IR drop | 2.5% of 3% | 1.76% on VDD, 1.74% on VSS | 0.96% on VDD, 1.03% on VSS, with the slices' power left out (see below) | the same runs |
 | Top outline | die at most 224,408 um2, aspect 4.8 to 5.2 | 224,408 um2 (1,060.128 x 211.68 um), aspect 5.01 | the same | the same runs, goals |
-| Top cells | 20,000 estimated | 22,617 synthesized, 65,120 placed | the ECO adds 129 cells and removes 7, moving and resizing none (0.20% of 65,128, limit 1%); proved equal to its RTL in two steps | the same runs, `make eco-top-cells eco-top-equiv` |
-| SLVT share | at most 28% | 0% (LVT only) | 0% | `make slvt-share`, `make eco-slvt-share`, `a0c66d1`, `9999d6c` |
-| Strip utilization and pin places | 90% +- 2; pins on the interface's edges and places | 90.7%; every pin on its place | unchanged by the ECO | `make strip-utilization`, `a0c66d1` |
-| Scan | every chain shifts, none mixes clocks | 10 chains shift through the routed netlists (8 x 8,284, 5,677 and 54 flops) | the ECO's new flops shift in the slice's chain 3 (2,074 flops, so each top chain through a slice has 8,287) and in the top's chains 8 and 9 (5,678 and 55) | `make scan-shift`, `make eco-scan-shift-slice eco-scan-shift-top`, `a0c66d1`, `9999d6c` |
-| Four-state reset | no control output unknown after reset | passes on RTL, synthesized and routed netlists | passes | `make xcheck`, `make eco-xcheck`, `a0c66d1`, `9999d6c` |
-| Flat timing and port-register skew across the levels | slack >= 0, skew within 47.2 ps | flat timing passes: every loaded net annotated, setup +0.6 ps at SS, hold +1.2 ps at FF; skew fails: 92 port-path registers at up to 49.8 ps and 27 broadcast registers at up to 52.0 ps at SS, 45 crossbar registers at up to 54.2 ps at FF | flat timing passes: setup +0.7 ps, hold +1.2 ps; skew fails on the same groups, worst 54.2 ps | `make flat-timing clock-skew`, `make eco-flat-timing eco-clock-skew`, `a0c66d1`, `9999d6c` |
+| Top cells | 20,000 estimated | 22,617 synthesized, 61,112 placed | the ECO adds 101 cells and removes 7, moving and resizing none (0.17% of 61,120, limit 1%); proved equal to its RTL in two steps | the same runs, `make eco-top-cells eco-top-equiv` |
+| SLVT share | at most 28% | 0% (LVT only) | 0% | `make slvt-share`, `make eco-slvt-share`, `af1286b`, `ae90ee7` |
+| Strip utilization and pin places | 90% +- 2; pins on the interface's edges and places | 90.7%; every pin on its place | unchanged by the ECO | `make strip-utilization`, `af1286b` |
+| Scan | every chain shifts, none mixes clocks | 10 chains shift through the routed netlists (8 x 8,284, 5,677 and 54 flops) | the ECO's new flops shift in the slice's chain 3 (2,074 flops, so each top chain through a slice has 8,287) and in the top's chains 8 and 9 (5,678 and 55) | `make scan-shift`, `make eco-scan-shift-slice eco-scan-shift-top`, `af1286b`, `ae90ee7` |
+| Four-state reset | no control output unknown after reset | passes on RTL, synthesized and routed netlists | passes | `make xcheck`, `make eco-xcheck`, `af1286b`, `ae90ee7` |
+| Flat timing and port-register skew across the levels | slack >= 0, skew within 47.2 ps | flat timing passes: every loaded net annotated, setup +5.2 ps at SS, hold +3.4 ps at FF; skew passes: worst 37.0 ps at SS (walker broadcast), 28.6 ps at TT, 30.7 ps at FF, every port-path register within the bar | flat timing passes: setup +5.3 ps, hold +3.4 ps; skew passes: worst 36.9 ps at SS, 29.3 ps at TT, 30.7 ps at FF | `make flat-timing clock-skew`, `make eco-flat-timing eco-clock-skew`, `af1286b`, `ae90ee7` |
 
 ## What is closed and what is open
 
@@ -60,8 +64,9 @@ reviews' cases (DR-19 to DR-23) and for the second layout pass (DR-24 to
 DR-38 in [the design review](doc/design_review.rst)): a second crossbar
 register in the spare seventh cycle, the fill port at mid-strip with its
 landing mirror beside the barriers, and a register of its own for every
-output, reset by local copies. The third layout pass (DR-39 to DR-42)
-and the fourth (DR-43 to DR-45) changed the layout scripts alone.
+output, reset by local copies. The third layout pass (DR-39 to DR-42),
+the fourth (DR-43 to DR-45) and the fifth (DR-46 to DR-48) changed the
+layout scripts alone.
 
 Closed:
 
@@ -72,28 +77,36 @@ Closed:
   (`make handoff`), the ECO revision as an ECO on the routed base;
 - every sign-off check of all four configurations but the slice's
   die-area goal: setup and hold at every corner in both modes, slew,
-  clocks, DRC, LVS, IR drop, routing, equivalence, bench, coverage and
-  mutants, and on the ECO revision its frozen base;
+  clocks, DRC, LVS, IR drop (the ECO top's without the slices' power,
+  below), routing, equivalence, bench, coverage and mutants, and on the ECO
+  revision its frozen base;
 - on the ECO revision: both levels' cell counts against the 1% limit
-  (0.15% and 0.20%), their equivalence to the patched RTL, and the
+  (0.15% and 0.17%), their equivalence to the patched RTL, and the
   directed bench runs of both ECOs;
-- the project's own checks but one: scan shift through every chain of both
-  levels in both revisions, the four-state reset simulation, flat timing
-  across the levels, the SLVT share, the strip's utilization and pin
-  places, the slice's floorplan check and the M6 budget.
+- the project's own checks: scan shift through every chain of both levels
+  in both revisions, the four-state reset simulation, flat timing and the
+  port-register skew across the levels, the SLVT share, the strip's
+  utilization and pin places, the slice's floorplan check and the M6
+  budget.
 
 Open, with each miss in [signoff/pending](signoff/pending):
 
 - the slice's die-area goal in both revisions, against a locked figure
   below its own outline; the tops' levels check follows from it;
-- the port-register skew across the levels (up to 54.2 ps against
-  47.2 ps): the clock tree is balanced on placement's estimated wires, and
-  after routing its groups spread from -41 to +55 ps about the mean. Two
-  balances after routing did not route; a balance on global routes at the
-  tree's stage passed the check at 37.0 ps in a trial build but left setup
-  -1.4 ps on one descriptor input, and is not yet on the main line (record
-  "Fourth layout pass");
+- the ECO top's power and IR drop with the slices' power counted (below);
 - release 1.0.
+
+The ECO top's whole run counted the slices' power only as their views
+state it, since the ECO slice's GDS, written again with new dates, no
+longer matches the report of its fourth-pass run (its DEF matches byte for
+byte). Its power (76.8 mW) and IR drop (0.96% and 1.03%) therefore leave
+the slices out, and stand open until the ECO slice's run is made again on
+its current files and the ECO top's power and IR checks after it.
+
+Known weakness: one mutant of the slice survives sign-off's mutants check
+(19 of 20 control mutants caught, against a bar of 14), and no test can
+catch it, since no input of the top reaches it. [doc/checks.rst](doc/checks.rst)
+gives the reasoning and the simulation that supports it.
 
 ## Building
 
@@ -117,10 +130,10 @@ The test command, which CI runs, is `make -j4 ci THREADS=4`.
 | `bash tb/run_bench.sh` | the bench runs in Verilator |
 | `make pictures` | the layout pictures of this page |
 
-The layouts in the table were built with `THREADS=8` on eight pinned
-cores but the ECO slice's, built with `THREADS=4`, whose DEF a build with
-`THREADS=8` repeated byte for byte; the router's results repeat exactly at
-a fixed thread count. The routed top's last repair rounds run
+The layouts in the table were built with `THREADS=8` on pinned cores;
+the router's results repeat exactly at a fixed thread count (the ECO
+slice, first built with `THREADS=4`, came out byte for byte the same at
+`THREADS=8`). The routed top's last repair rounds run
 OpenROAD's extraction (`openroad` on the path), as sign-off does.
 
 ## Documents
