@@ -30,12 +30,12 @@ except = ["u_regs/_376_", "u_regs/_377_", "u_regs/_378_", "u_regs/_379_", "u_reg
 reason = "ECO 2 replaces the gates that updated and read ERROR and adds its bit 6 and the write data bit 6 of the crossing"
 
 # Own targets
-# The ECO adds, moves or resizes at most 1% of the base's 65,128 cells
+# The ECO adds, moves or resizes at most 1% of the base's 61,120 cells
 # (scripts/eco_cells.py counts them without filler, tap and decap cells).
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_moved + cells_resized"
-max = 651
+max = 611
 
 # Modes
 # One constraints file; SDC_MODE sets the period and case analysis of each.
