@@ -210,6 +210,34 @@ the project's checks that read them:
      - pass (8 x 8,284, 5,677 and 54 flops; 0% SLVT)
      - pass (8 x 8,287, 5,678 and 55 flops; 0% SLVT)
 
+Base top (run at ``af1286b``, 3,331 s for its DRC beside the ECO top's
+run)::
+
+   PASS  equiv        6 of 6 items passed, 129 s
+   PASS  electrical   13 of 13 items passed, 259 s
+   PASS  slack        42 of 42 items passed, 262 s
+   PASS  ir           2 of 2 items passed, 706 s
+   PASS  lvs          7 of 7 items passed, 870 s
+   PASS  clocks       16 of 16 items passed, 900 s
+   PASS  drc          3 of 3 items passed, 3331 s
+           note: the deck ran on 471 of the die's 2354 windows; --seed draws others
+   SIGNOFF OPEN smf_top (not signed off): 28 passed; open: levels
+
+ECO top (run at ``ae90ee7``)::
+
+   PASS  frozen       7 of 7 items passed, 464 s
+   PASS  equiv        6 of 6 items passed, 536 s
+   PASS  electrical   13 of 13 items passed, 829 s
+   PASS  slack        42 of 42 items passed, 836 s
+   PASS  power        4 of 4 items passed, 1070 s
+           note: the power of smf_slice is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   PASS  ir           2 of 2 items passed, 1216 s
+           note: static, with ideal supplies: VDD at the 399 points of power.sources; VSS at the 396 points of power.sources
+   PASS  lvs          7 of 7 items passed, 1268 s
+   PASS  clocks       16 of 16 items passed, 1389 s
+   PASS  drc          3 of 3 items passed, 3829 s
+   SIGNOFF OPEN smf_top-eco (not signed off): 29 passed; open: levels
+
 The ECO top's goal on changed cells now takes 1% of the new base's 61,120
 cells (611); its whole run above was made with the fourth pass's bar of
 651, and its 101 changed cells meet both.
