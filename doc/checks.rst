@@ -336,8 +336,8 @@ Results on the current build
 
 Each check was run on the routed layouts of the fifth layout pass (record
 "Fifth layout pass"): the base slice (layout of ``3f382f9``), the base top
-built at ``af1286b``, the ECO slice (built at ``ae90ee7``, byte for byte
-the layout of ``2a73d76``) and the ECO top at ``ae90ee7``. Flat timing and
+built at ``af1286b``, and the ECO slice and the ECO top at ``ae90ee7``
+(the ECO slice byte for byte the layout of ``2a73d76``). Flat timing and
 clock skew read each revision's whole runs' netlists and parasitics.
 
 .. list-table::

@@ -324,3 +324,13 @@ Area is that of the standard cells, taps and fill left out.
      - 0 (router); no deck rule beyond stock in 471 windows
      - 9,597
      - :doc:`fifth_pass`
+   * - ECO slice, fifth pass: laid out again by the fifth pass's ECO stage,
+       the fourth pass's DEF byte for byte (``ae90ee7``)
+     - final; whole sign-off SIGNOFF OPEN (die-area goal alone)
+     - +38.9
+     - 0
+     - +3.4
+     - not run (incremental route)
+     - 0 (router); no deck rule beyond stock
+     - 4,641
+     - :doc:`fifth_pass`

@@ -192,8 +192,8 @@ the project's checks that read them:
      - as the base
    * - IR drop
      - 1.76% on VDD, 1.74% on VSS
-     - 0.96% on VDD, 1.03% on VSS, with the slices' power left out
-       (below)
+     - 1.76% on VDD, 1.74% on VSS, in the power and IR run below (the
+       whole run: 0.96% and 1.03%, without the slices' power)
    * - placed cells
      - 61,112 (65,120 in the fourth pass)
      - 101 added, 7 removed, none moved or resized (0.17% of 61,120);
@@ -249,15 +249,24 @@ stage with new dates in it, no longer matches its fourth-pass run (its DEF
 does, byte for byte). The ECO top's run therefore noted that the slices'
 power is only what their views state, and read 76.8 mW in all against the
 base's 679.1 mW, with drops of 0.96% and 1.03% where the base, whose slice
-run matches, reads 1.76% and 1.74%. The ECO slice's whole run is to be
-made again on its current files, and the ECO top's power and IR checks
-after it.
+run matches, reads 1.76% and 1.74%. The ECO slice's whole run was then made
+again on its current files, with ``--record`` (SIGNOFF OPEN on its die-area
+goal alone, setup +38.9 ps, hold +3.4 ps, 37 changed cells, 75.3 mW, the
+fourth pass's figures), and the ECO top's power, IR and levels checks after
+it, in a folder of their own::
+
+   PASS  power        4 of 4 items passed, 253 s
+           note: each smf_slice counts with the 75.3 mW of its own run
+   PASS  ir           2 of 2 items passed, 426 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   figures: power_mw=679.25
+
+The drop is 1.76% on VDD (12.4 mV at ``u_slice6``) and 1.74% on VSS, as
+in the base.
 
 The balanced tree left the top with 4,008 fewer placed cells than the
 fourth pass (61,112 against 65,120) and 4,138 fewer hold buffers (17,532
-against 21,670, counted in the final DEF). The ECO slice was laid out again by the stage's
-new code and came out byte for byte as in the fourth pass, so its whole run
-of that pass stands for its layout. Besides the ECO top's power and IR,
-which wait for that slice run, nothing was left open by this pass; the
-slice's die-area goal, and so the levels of both tops, stay open as
-before.
+against 21,670, counted in the final DEF). The ECO slice was laid out again
+by the stage's new code and came out with the fourth pass's DEF byte for
+byte. Nothing was left open by this pass; the slice's die-area goal, and
+so the levels of both tops, stay open as before.

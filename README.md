@@ -11,8 +11,7 @@ SS 0.63 V 100 C, with 64 SRAMs.
 
 **No configuration is signed off, and release 1.0 is not made.** The
 figures below come from the whole sign-off runs of the fifth layout pass
-(record [Fifth layout pass](runs/fifth_pass.rst)) for both tops, and of
-the fourth pass (record [Fourth layout pass](runs/fourth_pass.rst)) for the
+(record [Fifth layout pass](runs/fifth_pass.rst)) for both tops and the
 ECO slice, whose layout the fifth pass rebuilt byte for byte; the base
 slice's run is that of the third pass ([Sign-off of the third layout
 pass](runs/signoff_third_pass.rst)), since its layout has not changed.
@@ -22,8 +21,7 @@ area, whose locked figure (24,121 um2) rounds the slice's own outline
 on that goal, and both tops SIGNOFF OPEN on their levels check alone,
 which reads the slice's verdict. Setup, hold, slew, clocks, DRC, LVS, IR
 drop, equivalence, bench, coverage and mutants pass at both levels in both
-revisions (the ECO top's IR drop with the slices' power left out, as
-explained below), and the ECO levels keep their base frozen. The project's own
+revisions, and the ECO levels keep their base frozen. The project's own
 checks all pass, the clock skew and flat timing across the levels among
 them. Each open item, with its cause, is in
 [signoff/pending](signoff/pending); since no configuration's list is
@@ -39,7 +37,7 @@ the recorded sign-off figures of all four configurations.
 |---|---|---|---|---|
 | Throughput | 2 rows per cycle with fills landing | 2.00 operand rows and 1.00 fill row per cycle; 8-row tiles 2.00, 7-row 1.87, 4-row 1.33 | the same | bench `+test=workload` in each level's whole run |
 | Issue to staging write | at most 7 cycles | 7 cycles on every measured row | 7 | bench `+test=transpose` |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: die-area goal alone (24,121.15 against the locked 24,121) | SIGNOFF OPEN: the same goal | slice whole runs, `efff0b7` (base, layout of `3f382f9`), `2a73d76` (ECO) |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: die-area goal alone (24,121.15 against the locked 24,121) | SIGNOFF OPEN: the same goal | slice whole runs, `efff0b7` (base, layout of `3f382f9`), `ae90ee7` (ECO, fifth pass) |
 | Slice setup at SS, 943 ps | slack >= 0, 5% OCV, 28 ps uncertainty | +40.5 ps (estimate: typical-only SRAM views) | +38.9 ps | the same runs |
 | Slice hold at FF | slack >= 0 | +3.4 ps | +3.4 ps | the same runs |
 | Slice cells | 22,000 estimated | 14,066 synthesized, 24,484 routed | 14,086 synthesized; the ECO adds 37 cells and removes 10 (0.15% of 24,492, limit 1%) | the same runs, `make eco-slice-cells` |
@@ -48,7 +46,7 @@ the recorded sign-off figures of all four configurations.
 | Top hold at FF | slack >= 0 | +3.0 ps | +3.1 ps | the same runs |
 | Top slew | 320 ps; clock slew 60 ps | worst 315.2 ps; clock slew 39.0 ps at TT | worst 315.3 ps; clock slew 39.0 ps | the same runs |
 | Top DRC and LVS | no rule beyond a stock block's; LVS clean | pass in 471 windows, no rule beyond a stock block's; LVS traced, passes | the same | the same runs |
-| Top IR drop | 2.5% of 3% | 1.76% on VDD, 1.74% on VSS | 0.96% on VDD, 1.03% on VSS, with the slices' power left out (see below) | the same runs |
+| Top IR drop | 2.5% of 3% | 1.76% on VDD, 1.74% on VSS | 1.76% on VDD, 1.74% on VSS (power and IR checks run again after the ECO slice's run, see below) | the same runs |
 | Top outline | die at most 224,408 um2, aspect 4.8 to 5.2 | 224,408 um2 (1,060.128 x 211.68 um), aspect 5.01 | the same | the same runs, goals |
 | Top cells | 20,000 estimated | 22,617 synthesized, 61,112 placed | the ECO adds 101 cells and removes 7, moving and resizing none (0.17% of 61,120, limit 1%); proved equal to its RTL in two steps | the same runs, `make eco-top-cells eco-top-equiv` |
 | SLVT share | at most 28% | 0% (LVT only) | 0% | `make slvt-share`, `make eco-slvt-share`, `af1286b`, `ae90ee7` |
@@ -77,9 +75,8 @@ Closed:
   (`make handoff`), the ECO revision as an ECO on the routed base;
 - every sign-off check of all four configurations but the slice's
   die-area goal: setup and hold at every corner in both modes, slew,
-  clocks, DRC, LVS, IR drop (the ECO top's without the slices' power,
-  below), routing, equivalence, bench, coverage and mutants, and on the ECO
-  revision its frozen base;
+  clocks, DRC, LVS, IR drop, routing, equivalence, bench, coverage and
+  mutants, and on the ECO revision its frozen base;
 - on the ECO revision: both levels' cell counts against the 1% limit
   (0.15% and 0.17%), their equivalence to the patched RTL, and the
   directed bench runs of both ECOs;
@@ -93,15 +90,15 @@ Open, with each miss in [signoff/pending](signoff/pending):
 
 - the slice's die-area goal in both revisions, against a locked figure
   below its own outline; the tops' levels check follows from it;
-- the ECO top's power and IR drop with the slices' power counted (below);
 - release 1.0.
 
 The ECO top's whole run counted the slices' power only as their views
-state it, since the ECO slice's GDS, written again with new dates, no
-longer matches the report of its fourth-pass run (its DEF matches byte for
-byte). Its power (76.8 mW) and IR drop (0.96% and 1.03%) therefore leave
-the slices out, and stand open until the ECO slice's run is made again on
-its current files and the ECO top's power and IR checks after it.
+state it (76.8 mW, drops of 0.96% and 1.03%), since the ECO slice's GDS,
+written again with new dates, no longer matched the report of its
+fourth-pass run. The ECO slice's whole run was made again on its current
+files (the same figures), and the ECO top's power, IR and levels checks
+after it, in a run of their own: 679.2 mW, 1.76% on VDD and 1.74% on VSS.
+The IR figures of the ECO top come from that run.
 
 Known weakness: one mutant of the slice survives sign-off's mutants check
 (19 of 20 control mutants caught, against a bar of 14), and no test can
