@@ -30,6 +30,20 @@ define update_hash
   if cmp -s $$new $(1); then rm -f $$new; else mv -f $$new $(1); echo "$(notdir $(1)): inputs changed"; fi
 endef
 
+# Stage DEF
+# The DEF of a stage's database, beside it in the level's build folder.
+# Arguments: flow, results folder, build folder, stage, log name.
+define stage_def
+	$(1) run RUN_SCRIPT=$(PROJECT)/flow/write_def.tcl RUN_LOG_NAME_STEM=$(5) DB_IN=$(2)/$(4).odb DEF_OUT=$(3)/$(4).def
+endef
+
+# Stage report
+# Printed and kept in the level's build folder. Arguments: flow, script,
+# stage, log name, report.
+define stage_report
+	STAGE=$(3) $(1) run RUN_SCRIPT=$(PROJECT)/$(2) RUN_LOG_NAME_STEM=$(4) | tee $(5)
+endef
+
 # Slice
 SLICE := $(BUILD)/smf_slice
 ifndef SLICE_RTL
@@ -79,7 +93,7 @@ $(SLICE)/synth/smf_slice.v: $(SLICE)/synth.hash
 slice-floorplan: $(SLICE)/2_floorplan.odb
 
 SLICE_FLOORPLAN_INPUTS := $(SLICE)/synth/smf_slice.v $(SLICE_SDC) flow/slice/config.mk flow/slice/floorplan.py \
-  flow/slice/macro_place.tcl flow/slice/tapcell.tcl flow/slice/pdn.tcl flow/slice/scan_swap.tcl \
+  flow/slice/macro_place.tcl flow/slice/tapcell.tcl flow/slice/pdn.tcl flow/scan_swap.tcl flow/common.mk \
   flow/write_def.tcl tools/flow.mk
 
 $(SLICE)/floorplan.hash: FORCE | $(SLICE)/synth/smf_slice.v
@@ -97,16 +111,15 @@ $(SLICE)/2_floorplan.odb: $(SLICE)/floorplan.hash
 	cp $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
 	$(SLICE_FLOW) do-1_synth do-floorplan
 	cp $(SLICE_RESULTS)/2_floorplan.sdc $(SLICE)/2_floorplan.sdc
-	$(SLICE_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/write_def.tcl RUN_LOG_NAME_STEM=2_def \
-	  DB_IN=$(SLICE_RESULTS)/2_floorplan.odb DEF_OUT=$(SLICE)/2_floorplan.def
+	$(call stage_def,$(SLICE_FLOW),$(SLICE_RESULTS),$(SLICE),2_floorplan,2_def)
 	cp $(SLICE_RESULTS)/2_floorplan.odb $@
 
 # Placement: first global placement, scan stitch, pins, timing-driven
 # placement at both corners, repair and legalization
 slice-place: $(SLICE)/3_place.odb
 
-SLICE_PLACE_INPUTS := $(SLICE)/2_floorplan.odb $(SLICE)/2_floorplan.sdc flow/slice/config.mk flow/slice/scan_stitch.tcl \
-  flow/slice/port_buffers.tcl \
+SLICE_PLACE_INPUTS := $(SLICE)/2_floorplan.odb $(SLICE)/2_floorplan.sdc flow/slice/config.mk flow/common.mk \
+  flow/slice/scan_stitch.tcl flow/scan_chain.tcl flow/slice/port_buffers.tcl \
   flow/slice/pins.tcl flow/slice/report_place.tcl flow/check_place.tcl flow/slice/floorplan.toml \
   scripts/check_floorplan.py doc/interface.rst tools/flow.mk
 
@@ -118,8 +131,7 @@ $(SLICE)/3_place.odb: $(SLICE)/place.hash
 	rm -f $(SLICE_RESULTS)/3_*
 	$(SLICE_FLOW) do-place
 	cp $(SLICE_RESULTS)/3_place.sdc $(SLICE)/3_place.sdc
-	$(SLICE_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/write_def.tcl RUN_LOG_NAME_STEM=3_def \
-	  DB_IN=$(SLICE_RESULTS)/3_place.odb DEF_OUT=$(SLICE)/3_place.def
+	$(call stage_def,$(SLICE_FLOW),$(SLICE_RESULTS),$(SLICE),3_place,3_def)
 	$(SLICE_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/slice/report_place.tcl RUN_LOG_NAME_STEM=3_report \
 	  | tee $(SLICE)/3_place.rpt
 	for mode in flow func shift; do \
@@ -193,17 +205,15 @@ slice-floorplan-cases: $(SLICE)/3_place.odb
 slice-cts: $(SLICE)/4_cts.odb
 
 $(SLICE)/cts.hash: FORCE | $(SLICE)/3_place.odb
-	$(call update_hash,$@,$(SLICE)/3_place.odb $(SLICE_SDC) flow/slice/config.mk flow/slice/cts_pre.tcl \
+	$(call update_hash,$@,$(SLICE)/3_place.odb $(SLICE_SDC) flow/slice/config.mk flow/common.mk flow/slice/cts_pre.tcl \
 	  flow/slice/cts_post.tcl tools/flow.mk,$(SLICE_DONT_USE) $(PNR_EXE))
 
 $(SLICE)/4_cts.odb: $(SLICE)/cts.hash
 	$(call need,PNR_EXE,the clock tree)
 	rm -f $(SLICE_RESULTS)/4_*
 	$(SLICE_FLOW) do-cts
-	$(SLICE_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/write_def.tcl RUN_LOG_NAME_STEM=4_def \
-	  DB_IN=$(SLICE_RESULTS)/4_cts.odb DEF_OUT=$(SLICE)/4_cts.def
-	STAGE=4_cts $(SLICE_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/slice/report_stage.tcl RUN_LOG_NAME_STEM=4_report \
-	  | tee $(SLICE)/4_cts.rpt
+	$(call stage_def,$(SLICE_FLOW),$(SLICE_RESULTS),$(SLICE),4_cts,4_def)
+	$(call stage_report,$(SLICE_FLOW),flow/slice/report_stage.tcl,4_cts,4_report,$(SLICE)/4_cts.rpt)
 	cp $(SLICE_RESULTS)/4_cts.sdc $(SLICE)/4_cts.sdc
 	cp $(SLICE_RESULTS)/4_cts.odb $@
 
@@ -212,21 +222,19 @@ slice-route: $(SLICE)/5_route.odb
 slice-grt: $(SLICE)/5_1_grt.odb
 
 $(SLICE)/route.hash: FORCE | $(SLICE)/4_cts.odb
-	$(call update_hash,$@,$(SLICE)/4_cts.odb flow/slice/config.mk flow/slice/fastroute.tcl tools/flow.mk,$(SLICE_DONT_USE) $(PNR_EXE))
+	$(call update_hash,$@,$(SLICE)/4_cts.odb flow/slice/config.mk flow/common.mk flow/slice/fastroute.tcl tools/flow.mk,$(SLICE_DONT_USE) $(PNR_EXE))
 
 $(SLICE)/5_1_grt.odb: $(SLICE)/route.hash
 	$(call need,PNR_EXE,global routing)
 	rm -f $(SLICE_RESULTS)/5_*
 	$(SLICE_FLOW) do-5_1_grt
-	STAGE=5_1_grt $(SLICE_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/slice/report_stage.tcl RUN_LOG_NAME_STEM=5_1_report \
-	  | tee $(SLICE)/5_1_grt.rpt
+	$(call stage_report,$(SLICE_FLOW),flow/slice/report_stage.tcl,5_1_grt,5_1_report,$(SLICE)/5_1_grt.rpt)
 	cp $(SLICE_RESULTS)/5_1_grt.odb $@
 
 $(SLICE)/5_route.odb: $(SLICE)/5_1_grt.odb
 	$(call need,PNR_EXE,detailed routing)
 	$(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	$(SLICE_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/write_def.tcl RUN_LOG_NAME_STEM=5_def \
-	  DB_IN=$(SLICE_RESULTS)/5_route.odb DEF_OUT=$(SLICE)/5_route.def
+	$(call stage_def,$(SLICE_FLOW),$(SLICE_RESULTS),$(SLICE),5_route,5_def)
 	cp $(SLICE_RESULTS)/5_route.odb $@
 
 # Final: metal fill, report, DEF, netlist and GDS

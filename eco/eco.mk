@@ -149,7 +149,7 @@ $(ECO_SLICE)/patch.eco: $(ECO_SLICE)/synth/smf_slice.v $(ECO_SLICE_BASE)/6_final
 ECO_STAGE_SCRIPTS := flow/eco.tcl flow/eco_edits.tcl flow/route_clean.tcl
 
 $(ECO_SLICE)/layout.hash: FORCE | $(ECO_SLICE)/patch.eco
-	$(call update_hash,$@,$(ECO_SLICE)/patch.eco $(ECO_STAGE_SCRIPTS) flow/slice/config.mk \
+	$(call update_hash,$@,$(ECO_SLICE)/patch.eco $(ECO_STAGE_SCRIPTS) flow/slice/config.mk flow/common.mk \
 	  $(ECO_SLICE_BASE)/6_final.def,$(PNR_EXE))
 
 $(ECO_SLICE)/6_final.gds: $(ECO_SLICE)/layout.hash
@@ -239,7 +239,7 @@ $(ECO_TOP)/patch.eco: $(ECO_TOP)/synth/smf_top.v $(ECO_TOP_BASE)/6_final.gds scr
 	  --skip-ports scan_out --out $@
 
 $(ECO_TOP)/layout.hash: FORCE | $(ECO_TOP)/patch.eco $(ECO_TOP_BASE)/views/smf_top.gds
-	$(call update_hash,$@,$(ECO_TOP)/patch.eco $(ECO_STAGE_SCRIPTS) flow/top/config.mk \
+	$(call update_hash,$@,$(ECO_TOP)/patch.eco $(ECO_STAGE_SCRIPTS) flow/top/config.mk flow/common.mk \
 	  $(ECO_TOP_BASE)/6_final.def $(ECO_SLICE)/6_final.def $(ECO_TOP_BASE_SPEF),$(PNR_EXE) $(ECO_TOP_MARGINS))
 
 $(ECO_TOP)/6_final.gds: $(ECO_TOP)/layout.hash

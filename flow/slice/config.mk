@@ -2,28 +2,22 @@
 
 SLICE_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(SLICE_DIR)/../..)
+include $(SLICE_DIR)/../common.mk
 
 # Design
-export PLATFORM = asap7
 export DESIGN_NAME = smf_slice
-export DESIGN_NICKNAME = smf_slice
 export SDC_FILE = $(PROJECT_DIR)/constraints/smf_slice.sdc
-export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
 
 # Libraries
-# Flops and clock buffers are LVT. The SRAM macros have a typical view only,
-# which serves both corners under the derates of the constraints.
-export ASAP7_USE_VT = LVT
-export CORNER = WC
+# The SRAM macros have a typical view only, which serves both corners under
+# the derates of the constraints.
 MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
              $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                          $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(MACRO_LIBS)
-export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
-export GDS_ALLOW_EMPTY = fake.*
+MACRO_LIBS_SLOW = $(MACRO_LIBS)
+MACRO_LIBS_FAST = $(MACRO_LIBS)
 
 # Floorplan
 # The outline is derived from the synthesized cell area by floorplan.py.
@@ -56,12 +50,9 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export TAPCELL_TCL = $(SLICE_DIR)/tapcell.tcl
 export PDN_TCL = $(SLICE_DIR)/pdn.tcl
-export POST_FLOORPLAN_TCL = $(SLICE_DIR)/scan_swap.tcl
-export REMOVE_ABC_BUFFERS = 0
+export POST_FLOORPLAN_TCL = $(SLICE_DIR)/../scan_swap.tcl
 
 # Routing layers
-export MIN_ROUTING_LAYER = M2
-export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M5
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
@@ -83,22 +74,16 @@ export DROP_ROW_COUNT = 5
 export DROP_STRAP_PITCH = 3.5
 export DROP_STRAP_COUNT = 4
 export DROP_ROW_KEEPOUT = 0.5
-export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.20
-export SKIP_REPORT_METRICS = 1
 
 # Clock tree
 # The tree is bounded in skew so that port registers stay near the mean
 # arrival, and in slew at the slow corner so that the typical corner stays
-# under the kit's clock slew limit. Timing is repaired in POST_CTS_TCL, once
-# the constraints are read again against the built tree.
+# under the kit's clock slew limit.
 export PRE_CTS_TCL = $(SLICE_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(SLICE_DIR)/cts_post.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
 export SLICE_SDC_PATH = $(PROJECT_DIR)/constraints/smf_slice.sdc
 export CTS_ARGS = -max_skew 25 -max_slew 65
-export HOLD_SLACK_MARGIN = 5
 export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 
 # Routing

@@ -2,44 +2,37 @@
 
 TOP_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(TOP_DIR)/../..)
+include $(TOP_DIR)/../common.mk
 
 # Design
 # The layout is timed in mode both, with functional and shift paths at the
 # functional period, so that shift paths get hold repair too.
-export PLATFORM = asap7
 export DESIGN_NAME = smf_top
-export DESIGN_NICKNAME = smf_top
 export SDC_FILE = $(PROJECT_DIR)/constraints/smf_top.sdc
-export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
 export SDC_MODE = both
 export FLOW_TOP_DIR = $(abspath $(TOP_DIR))
 
 # Libraries
-# Flops and clock buffers are LVT. The slice comes as a hardened macro with
-# a view for each corner, from SLICE_LEF and SLICE_LIB_SLOW and _FAST.
-export ASAP7_USE_VT = LVT
-export CORNER = WC
+# The slice comes as a hardened macro with a view for each corner, from
+# SLICE_LEF and SLICE_LIB_SLOW and _FAST.
 export ADDITIONAL_LEFS = $(SLICE_LEF)
 export ADDITIONAL_LIBS = $(SLICE_LIB_SLOW)
-export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_LIB_SLOW)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_LIB_FAST)
+MACRO_LIBS_SLOW = $(SLICE_LIB_SLOW)
+MACRO_LIBS_FAST = $(SLICE_LIB_FAST)
 export LAYER_PARASITICS_FILE = $(TOP_DIR)/layer_rc.tcl
 
 # Floorplan
 # Outline, slice places, pins and regions come from floorplan.py.
 include $(FLOORPLAN_DIR)/floorplan.mk
 export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
-export PRE_FLOORPLAN_TCL = $(TOP_DIR)/scan_swap.tcl
+export PRE_FLOORPLAN_TCL = $(TOP_DIR)/../scan_swap.tcl
+export SCAN_KEEP = u_reset[./]u_*_sync[./]*
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.27
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
-export REMOVE_ABC_BUFFERS = 0
 
 # Routing layers
 # M8 and M9 carry the power grid alone.
-export MIN_ROUTING_LAYER = M2
-export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
 # Repair on the global routes legalized its new repeaters into the nearest
@@ -56,8 +49,6 @@ export POST_RESIZE_TCL = $(TOP_DIR)/after_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/join_regions.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/after_detail_place.tcl
 export CROSSBAR_BUFFER = BUFx12f_ASAP7_75t_L
-export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
 
 # Keep buffering out of global placement
 # Its own repair grew branching repeater trees along the crossbar, with
@@ -66,17 +57,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # follows the clock tree.
 export GPL_KEEP_OVERFLOW = 0
 export PLACE_DENSITY = 0.45
-export SKIP_REPORT_METRICS = 1
 
 # Clock tree
 # The tree balances the slices' clock pins against the top's registers by
-# the insertion that the slice view gives. Timing is repaired in
-# POST_CTS_TCL, once the constraints are read again against the built tree.
+# the insertion that the slice view gives.
 export PRE_CTS_TCL = $(TOP_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_DIR)/cts_post.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_PATH = $(PROJECT_DIR)/constraints/smf_top.sdc
-export HOLD_SLACK_MARGIN = 5
 # Margins of the last repair round on the routed top, on parasitics
 # extracted as sign-off extracts them
 export SPEF_SETUP_MARGIN = 25
@@ -101,4 +88,3 @@ export END_TAP_CLOCK_DELAY = 60
 # Final
 # The slices' GDS is merged in. Their SRAMs have no layout of their own.
 export ADDITIONAL_GDS = $(SLICE_GDS)
-export GDS_ALLOW_EMPTY = fake.*

@@ -1,6 +1,7 @@
 # Top stage report
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join $::env(FLOW_TOP_DIR) .. stage_report.tcl]
 set stage $::env(STAGE)
 load_design $stage.odb $stage.sdc
 if {$stage eq "3_place"} {
@@ -20,49 +21,10 @@ if {[string match 6_* $stage]} {
 }
 
 # Count cells
-set block [ord::get_db_block]
-set kinds {logic buffers clock flops clock_gates taps macros}
-set counts [dict create]
-set area [dict create]
-foreach kind $kinds {
-    dict set counts $kind 0
-    dict set area $kind 0.0
-}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set name [$master getName]
-    if {[$master isBlock]} {
-        set kind macros
-    } elseif {[$master getType] in {CORE_WELLTAP ENDCAP} || [$master isFiller]} {
-        set kind taps
-    } elseif {[string match SDFH* $name] || [string match DFF* $name]} {
-        set kind flops
-    } elseif {[string match ICG* $name]} {
-        set kind clock_gates
-    } elseif {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
-        set kind clock
-    } elseif {[string match BUF* $name]} {
-        set kind buffers
-    } else {
-        set kind logic
-    }
-    dict incr counts $kind
-    dict set area $kind [expr {[dict get $area $kind] + double([$master getWidth]) * [$master getHeight]}]
-}
-set dbu [$block getDbUnitsPerMicron]
-puts "\nCells at $stage"
-set total 0
-foreach kind $kinds {
-    puts [format "  %-12s %7d  %10.1f um2" $kind [dict get $counts $kind] \
-        [expr {[dict get $area $kind] / $dbu / $dbu}]]
-    if {$kind ni {taps macros}} {
-        incr total [dict get $counts $kind]
-    }
-}
-puts "  placed standard cells without taps and fill: $total"
-report_design_area
+report_cells $stage
 
 # Check that scan_en has a buffer tree
+set block [ord::get_db_block]
 set nets [list [[$block findBTerm scan_en] getNet]]
 set buffers 0
 set sinks 0
@@ -105,13 +67,7 @@ if {$stage ne "3_place"} {
 }
 
 # Report timing at each corner
-foreach corner {slow fast} {
-    puts "\nCorner $corner"
-    puts [format "  setup worst %.1f ps, total %.1f ps" \
-        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner]]
-    puts [format "  hold worst %.1f ps, total %.1f ps" \
-        [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
-}
+report_corners
 
 # Report the paths of the known risks at the slow corner
 proc report_risk {title args} {

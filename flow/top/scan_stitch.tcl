@@ -5,6 +5,7 @@ set dbu [$block getDbUnitsPerMicron]
 set column_width [expr {6 * $dbu}]
 set chains {8 core_clk 9 apb_clk}
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+source [file join $::env(FLOW_TOP_DIR) .. scan_chain.tcl]
 
 # Trace a clock pin back to its port through buffers and clock gates
 proc clock_port {iterm} {
@@ -80,32 +81,6 @@ proc snake {flops column_width middle} {
     return [lmap entry $sorted {lindex $entry 4}]
 }
 
-# Remove a tie-off that drives nothing but the port it was cut from
-proc drop_unloaded {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            return
-        }
-    }
-    if {[llength [$net getBTerms]]} {
-        return
-    }
-    set inputs {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        foreach pin [$inst getITerms] {
-            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
-                lappend inputs [$pin getNet]
-            }
-        }
-        odb::dbInst_destroy $inst
-    }
-    odb::dbNet_destroy $net
-    foreach input $inputs {
-        drop_unloaded $input
-    }
-}
-
 # Add a port buffer by the port
 proc buffer_at {bterm master name} {
     set block [ord::get_db_block]
@@ -124,15 +99,8 @@ foreach {chain clock} $chains {
         utl::error FLW 963 "scan: chain $chain has no $clock flops"
     }
 
-    # Keep a synchronizer's first stage off the end of the chain
-    set last [expr {[llength $ordered] - 1}]
-    for {set i $last} {$i >= 0 && [string match {*_sync[./]first*} [[lindex $ordered $i] getName]]} {incr i -1} {}
-    if {$i < 0} {
-        utl::error FLW 964 "scan: chain $chain holds only synchronizer first stages"
-    }
-    if {$i != $last} {
-        set ordered [concat [lreplace $ordered $i $i] [list [lindex $ordered $i]]]
-    }
+    # Keep a synchronizer's first stage off the end
+    set ordered [end_chain_off $ordered {*_sync[./]first*} $chain]
 
     # Buffer scan_in and drive the first flop
     set input_port [$block findBTerm "scan_in\[$chain\]"]
@@ -140,11 +108,7 @@ foreach {chain clock} $chains {
     if {$input_port eq "NULL" || $output_port eq "NULL"} {
         utl::error FLW 965 "scan: ports scan_in\[$chain\] and scan_out\[$chain\] are needed"
     }
-    set input_net [$input_port getNet]
-    if {$input_net eq "NULL"} {
-        set input_net [odb::dbNet_create $block "scan_in\[$chain\]"]
-        $input_port connect $input_net
-    }
+    set input_net [port_net $block "scan_in\[$chain\]"]
     if {[llength [$input_net getITerms]]} {
         utl::error FLW 966 "scan: scan_in\[$chain\] already has loads"
     }
@@ -154,26 +118,7 @@ foreach {chain clock} $chains {
     [$buffer findITerm Y] connect $previous
 
     # Join the flops
-    set wire 0
-    set last_place {}
-    foreach inst $ordered {
-        set scan_input [$inst findITerm SI]
-        if {[$scan_input getNet] ne "NULL"} {
-            $scan_input disconnect
-        }
-        $scan_input connect $previous
-        set output [$inst findITerm QN]
-        set previous [$output getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "[$inst getName]_scan"]
-            $output connect $previous
-        }
-        set box [$inst getBBox]
-        if {[llength $last_place]} {
-            set wire [expr {$wire + abs([$box xMin] - [lindex $last_place 0]) + abs([$box yMin] - [lindex $last_place 1])}]
-        }
-        set last_place [list [$box xMin] [$box yMin]]
-    }
+    lassign [join_chain $block $ordered $previous] previous wire
 
     # Cut scan_out from its tie-off and drive it through a buffer
     set tied [$output_port getNet]

@@ -58,7 +58,7 @@ $(TOP)/synth/smf_top.v: $(TOP)/synth.hash
 top-floorplan: $(TOP)/2_floorplan.odb
 
 TOP_FLOORPLAN_INPUTS := $(TOP)/synth/smf_top.v $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) \
-  flow/top/config.mk flow/top/floorplan.py flow/top/floorplan.tcl flow/top/scan_swap.tcl flow/top/pdn.tcl \
+  flow/top/config.mk flow/common.mk flow/top/floorplan.py flow/top/floorplan.tcl flow/scan_swap.tcl flow/top/pdn.tcl \
   flow/top/fastroute.tcl flow/top/layer_rc.tcl flow/write_def.tcl tools/flow.mk tools/router_settings.tcl
 
 $(TOP)/floorplan.hash: FORCE | $(TOP)/synth/smf_top.v
@@ -73,19 +73,18 @@ $(TOP)/2_floorplan.odb: $(TOP)/floorplan.hash
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_FLOW) do-1_synth do-floorplan
 	cp $(TOP_RESULTS)/2_floorplan.sdc $(TOP)/2_floorplan.sdc
-	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/write_def.tcl RUN_LOG_NAME_STEM=2_def \
-	  DB_IN=$(TOP_RESULTS)/2_floorplan.odb DEF_OUT=$(TOP)/2_floorplan.def
+	$(call stage_def,$(TOP_FLOW),$(TOP_RESULTS),$(TOP),2_floorplan,2_def)
 	cp $(TOP_RESULTS)/2_floorplan.odb $@
 
 # Placement: port buffers, timing-driven global placement at both corners,
 # scan stitch, repair and legalization
 top-place: $(TOP)/3_place.odb
 
-TOP_PLACE_INPUTS := $(TOP)/2_floorplan.odb flow/top/config.mk flow/top/layer_rc.tcl flow/top/fastroute.tcl \
+TOP_PLACE_INPUTS := $(TOP)/2_floorplan.odb flow/top/config.mk flow/common.mk flow/top/layer_rc.tcl flow/top/fastroute.tcl \
   flow/top/before_global_place.tcl flow/top/port_buffers.tcl flow/top/placement_latency.tcl \
   flow/top/after_global_place.tcl flow/top/after_resize.tcl flow/top/after_detail_place.tcl flow/top/channel_cells.tcl \
   flow/top/channel_chains.tcl flow/top/source_bits.tcl flow/top/channel_sites.tcl \
-  flow/top/scan_stitch.tcl flow/top/join_regions.tcl flow/top/tap_bits.tcl \
+  flow/top/scan_stitch.tcl flow/scan_chain.tcl flow/top/join_regions.tcl flow/top/tap_bits.tcl \
   tools/flow.mk
 
 $(TOP)/place.hash: FORCE | $(TOP)/2_floorplan.odb
@@ -96,16 +95,14 @@ $(TOP)/3_place.odb: $(TOP)/place.hash
 	rm -f $(TOP_RESULTS)/3_*
 	$(TOP_FLOW) do-place
 	cp $(TOP_RESULTS)/3_place.sdc $(TOP)/3_place.sdc
-	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/write_def.tcl RUN_LOG_NAME_STEM=3_def \
-	  DB_IN=$(TOP_RESULTS)/3_place.odb DEF_OUT=$(TOP)/3_place.def
+	$(call stage_def,$(TOP_FLOW),$(TOP_RESULTS),$(TOP),3_place,3_def)
 	cp $(TOP_RESULTS)/3_place.odb $@
 
 # Placement report: cells, timing at both corners, the paths of the known risks
 top-report: $(TOP)/3_place.rpt
 
-$(TOP)/3_place.rpt: $(TOP)/3_place.odb flow/top/report_stage.tcl flow/top/placement_latency.tcl
-	STAGE=3_place $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/top/report_stage.tcl RUN_LOG_NAME_STEM=3_report \
-	  | tee $@.new
+$(TOP)/3_place.rpt: $(TOP)/3_place.odb flow/top/report_stage.tcl flow/stage_report.tcl flow/top/placement_latency.tcl
+	$(call stage_report,$(TOP_FLOW),flow/top/report_stage.tcl,3_place,3_report,$@.new)
 	mv $@.new $@
 
 # M6 track budget over the slices
@@ -120,18 +117,16 @@ $(TOP)/m6_budget.txt: $(TOP)/3_place.odb scripts/m6_budget.py
 top-cts: $(TOP)/4_cts.odb
 
 $(TOP)/cts.hash: FORCE | $(TOP)/3_place.odb
-	$(call update_hash,$@,$(TOP)/3_place.odb $(TOP_SDC) flow/top/config.mk flow/top/cts_pre.tcl \
+	$(call update_hash,$@,$(TOP)/3_place.odb $(TOP_SDC) flow/top/config.mk flow/common.mk flow/top/cts_pre.tcl \
 	  flow/top/channel_sites.tcl flow/top/clock_trunk.tcl flow/top/clock_balance.tcl flow/top/cts_post.tcl flow/top/tap_nets.tcl flow/top/join_regions.tcl flow/top/channel_cells.tcl tools/flow.mk,$(PNR_EXE))
 
 $(TOP)/4_cts.odb: $(TOP)/cts.hash
 	$(call need,PNR_EXE,the clock tree)
 	rm -f $(TOP_RESULTS)/4_*
 	$(TOP_FLOW) do-cts
-	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/write_def.tcl RUN_LOG_NAME_STEM=4_def \
-	  DB_IN=$(TOP_RESULTS)/4_cts.odb DEF_OUT=$(TOP)/4_cts.def
+	$(call stage_def,$(TOP_FLOW),$(TOP_RESULTS),$(TOP),4_cts,4_def)
 	cp $(TOP_RESULTS)/4_cts.sdc $(TOP)/4_cts.sdc
-	STAGE=4_cts $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/top/report_stage.tcl RUN_LOG_NAME_STEM=4_report \
-	  | tee $(TOP)/4_cts.rpt
+	$(call stage_report,$(TOP_FLOW),flow/top/report_stage.tcl,4_cts,4_report,$(TOP)/4_cts.rpt)
 	cp $(TOP_RESULTS)/4_cts.odb $@
 
 # Routing: global route, repair, detailed route, filler cells
@@ -139,14 +134,13 @@ top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_route.odb
 
 $(TOP)/route.hash: FORCE | $(TOP)/4_cts.odb
-	$(call update_hash,$@,$(TOP)/4_cts.odb flow/top/config.mk flow/top/fastroute.tcl tools/flow.mk,$(PNR_EXE))
+	$(call update_hash,$@,$(TOP)/4_cts.odb flow/top/config.mk flow/common.mk flow/top/fastroute.tcl tools/flow.mk,$(PNR_EXE))
 
 $(TOP)/5_1_grt.odb: $(TOP)/route.hash
 	$(call need,PNR_EXE,global routing)
 	rm -f $(TOP_RESULTS)/5_*
 	$(TOP_FLOW) do-5_1_grt
-	STAGE=5_1_grt $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/top/report_stage.tcl RUN_LOG_NAME_STEM=5_1_report \
-	  | tee $(TOP)/5_1_grt.rpt
+	$(call stage_report,$(TOP_FLOW),flow/top/report_stage.tcl,5_1_grt,5_1_report,$(TOP)/5_1_grt.rpt)
 	cp $(TOP_RESULTS)/5_1_grt.odb $@
 
 # Detailed routing, then timing repair on the extracted routes as an ECO
@@ -180,8 +174,7 @@ $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb tools/routed_repair.tcl flow/cut_resistan
 	    $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/top/$$script.tcl RUN_LOG_NAME_STEM=5_2_$${script}_$$round || exit 1; \
 	done
 	$(TOP_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
-	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/write_def.tcl RUN_LOG_NAME_STEM=5_def \
-	  DB_IN=$(TOP_RESULTS)/5_route.odb DEF_OUT=$(TOP)/5_route.def
+	$(call stage_def,$(TOP_FLOW),$(TOP_RESULTS),$(TOP),5_route,5_def)
 	cp $(TOP_RESULTS)/5_route.odb $@
 
 # Final: report, DEF, netlist and GDS with the slices merged in
@@ -193,8 +186,7 @@ $(TOP)/6_final.gds: $(TOP)/5_route.odb $(SLICE_GDS)
 	$(TOP_FLOW) do-finish
 	$(TOP_FLOW) do-gds
 	for file in 6_final.def 6_final.v 6_final.sdc 6_final.odb; do cp $(TOP_RESULTS)/$$file $(TOP)/$$file; done
-	STAGE=6_final $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/top/report_stage.tcl RUN_LOG_NAME_STEM=6_report \
-	  | tee $(TOP)/6_final.rpt
+	$(call stage_report,$(TOP_FLOW),flow/top/report_stage.tcl,6_final,6_report,$(TOP)/6_final.rpt)
 	cp $(TOP_RESULTS)/6_final.gds $@
 
 # Hand-off views, written as the slice's
