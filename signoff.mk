@@ -197,6 +197,8 @@ strip-utilization-case: | $(CHECKS)
 # routed: make eco, the sign-off of its slice and then its top, and its own
 # checks. Every result is kept for the summary, so one run shows every miss.
 SIGNOFF_LOGS := $(CHECKS)/signoff
+# Options of each whole run, such as -j 8 or --record
+SIGNOFF_RUN_ARGS ?=
 SIGNOFF_CHECKS := scan-shift-slice scan-shift-top xcheck flat-timing clock-skew slvt-share slice-floorplan-check \
   strip-utilization
 
@@ -220,7 +222,7 @@ signoff:
 	mkdir -p $(SIGNOFF_LOGS)
 	@for design in smf_slice smf_top; do \
 	  echo "sign-off of $$design"; \
-	  $(SIGNOFF) run signoff/$$design.toml > $(SIGNOFF_LOGS)/$$design.log 2>&1 || true; \
+	  $(SIGNOFF) run signoff/$$design.toml $(SIGNOFF_RUN_ARGS) > $(SIGNOFF_LOGS)/$$design.log 2>&1 || true; \
 	  verdict=$$(grep -oE '^SIGNOFF [A-Z]+' $(SIGNOFF_LOGS)/$$design.log | tail -1); \
 	  echo "$$design|$${verdict:-no verdict}" >> $(SIGNOFF_LOGS)/results; \
 	  echo "  $${verdict:-no verdict}: see $(SIGNOFF_LOGS)/$$design.log"; \

@@ -321,7 +321,7 @@ eco-signoff:
 	mkdir -p $(ECO_SIGNOFF_OUT)
 	@for design in $(ECO_SIGNOFF_DESIGNS); do \
 	  echo "sign-off of $$design"; \
-	  $(SIGNOFF) run signoff/$$design.toml -D eco=$(ECO) -D base=$(ECO_BASE) \
+	  $(SIGNOFF) run signoff/$$design.toml $(SIGNOFF_RUN_ARGS) -D eco=$(ECO) -D base=$(ECO_BASE) \
 	    $$([ $$design = smf_top-eco ] && echo -D slice_views=$(ECO_SLICE_VIEWS)) \
 	    --out $(ECO_SIGNOFF_OUT)/$$design > $(ECO_SIGNOFF_OUT)/$$design.log 2>&1 || true; \
 	  verdict=$$(grep -oE '^SIGNOFF [A-Z]+' $(ECO_SIGNOFF_OUT)/$$design.log | tail -1); \
