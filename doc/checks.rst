@@ -334,11 +334,11 @@ testbench's own document describes every case under Bad inputs.
 Results on the current build
 ----------------------------
 
-Each check was run on the routed layouts of the fifth layout pass (record
-"Fifth layout pass"): the base slice (layout of ``3f382f9``), the base top
-built at ``af1286b``, and the ECO slice and the ECO top at ``ae90ee7``
-(the ECO slice byte for byte the layout of ``2a73d76``). Flat timing and
-clock skew read each revision's whole runs' netlists and parasitics.
+Each check was last run by the ``make signoff`` of release 1.0 (record
+"Release 1.0: one make signoff from a clean checkout"), on a clean clone of
+``b1e1d22``, whose four layouts are byte for byte those of the fifth layout
+pass (record "Fifth layout pass"). Flat timing and clock skew read each
+revision's whole runs' netlists and parasitics from that run.
 
 .. list-table::
    :header-rows: 1

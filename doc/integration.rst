@@ -77,8 +77,8 @@ Port budgets count from the mean arrival of the clock at the block's port
 registers, not at its clock pin. The Liberty views of ``smf_top`` give the
 insertion delay from ``core_clk`` to its registers as the clock pin's
 ``max_clock_tree_path`` and ``min_clock_tree_path`` (813 to 845 ps and 692
-to 723 ps at SS over the tables' input slews, on the layout built at
-``af1286b``), and your tree must balance the logic on the other side of
+to 723 ps at SS over the tables' input slews, on the layout of release
+1.0, commit ``b1e1d22``), and your tree must balance the logic on the other side of
 each port against it. In mode
 ``shift`` you drive ``scan_en`` and ``test_mode`` high and shift both clocks
 at 100 MHz.
@@ -196,9 +196,9 @@ every 20 um along rows that lie 40 um apart, alternating between the two
 nets in a checkerboard. The grid has 53 columns from x = 10.064 um and 5 rows
 from y = 25.84 um, with VDD at the lower-left bump, 133 VDD and 132 VSS bumps
 in all. The block's 3% static drop is counted from these bumps: the top's
-sign-off reads 1.76% on VDD and 1.74% on VSS on the layout built at commit
-``af1286b``, and the
-slice's 0.393% at ``efff0b7``. The drop in your grid above the bumps comes on top.
+sign-off reads 1.76% on VDD and 1.74% on VSS on the layout of release 1.0
+(commit ``b1e1d22``), and the slice's own run 0.393%. The drop in your grid
+above the bumps comes on top.
 
 At the typical corner the block was estimated to draw about 461 mW, or
 660 mA at 0.7 V, with 256 mW of it in the SRAMs. The slice's sign-off gives

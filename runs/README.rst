@@ -334,3 +334,15 @@ Area is that of the standard cells, taps and fill left out.
      - 0 (router); no deck rule beyond stock
      - 4,641
      - :doc:`fifth_pass`
+   * - release 1.0: one ``make signoff`` from a clean clone, both levels of
+       both revisions (``b1e1d22``); the top's row, with the layouts byte
+       for byte the fifth pass's
+     - final; all four whole runs SIGNOFF OPEN (the slices' die-area goal,
+       the tops' levels)
+     - +5.6 (ECO +5.7)
+     - 0
+     - +3.0 (ECO +3.1)
+     - as the fifth pass
+     - 0 (router); no deck rule beyond stock in 471 windows
+     - 9,590
+     - :doc:`release_1_0`

@@ -84,7 +84,7 @@ smf_top-eco,exceptions,12
 smf_top-eco,hold_slack_ns,0.003116
 smf_top-eco,max_delays_ns,0.943
 smf_top-eco,period_ns,0.943
-smf_top-eco,power_mw,76.8148
+smf_top-eco,power_mw,679.25
 smf_top-eco,setup_slack_ns,0.005723
 smf_top-eco,synth_cells,22681
 smf_top-eco,timed_endpoints,34796

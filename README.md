@@ -9,51 +9,53 @@ SS 0.63 V 100 C, with 64 SRAMs.
 
 ![The west end of the placed top: the control strip, channels 1 and 2 with their source-register columns, repeaters and taps, and u_slice0 and u_slice1](doc/images/smf_top.png)
 
-**No configuration is signed off, and release 1.0 is not made.** The
-figures below come from the whole sign-off runs of the fifth layout pass
-(record [Fifth layout pass](runs/fifth_pass.rst)) for both tops and the
-ECO slice, whose layout the fifth pass rebuilt byte for byte; the base
-slice's run is that of the third pass ([Sign-off of the third layout
-pass](runs/signoff_third_pass.rst)), since its layout has not changed.
-Every check of every configuration passes but one goal: the slice's die
-area, whose locked figure (24,121 um2) rounds the slice's own outline
-(118.8 x 203.04 um, 24,121.15 um2) down. So both slices end SIGNOFF OPEN
-on that goal, and both tops SIGNOFF OPEN on their levels check alone,
-which reads the slice's verdict. Setup, hold, slew, clocks, DRC, LVS, IR
-drop, equivalence, bench, coverage and mutants pass at both levels in both
+**Release 1.0 is commit `b1e1d22`, and no configuration is signed off.**
+One `make signoff` from a clean clone of that commit built both levels of
+both revisions and ran all four whole sign-off runs and the project's own
+checks (record [Release 1.0](runs/release_1_0.rst)). Every check of every
+configuration passes but one goal: the slice's die area, whose locked
+figure (24,121 um2) rounds the slice's own outline (118.8 x 203.04 um,
+24,121.15 um2) down. So both slices end SIGNOFF OPEN on that goal, and
+both tops SIGNOFF OPEN on their levels check alone, which reads the
+slice's verdict. Setup, hold, slew, clocks, DRC, LVS, IR drop,
+equivalence, bench, coverage and mutants pass at both levels in both
 revisions, and the ECO levels keep their base frozen. The project's own
 checks all pass, the clock skew and flat timing across the levels among
 them. Each open item, with its cause, is in
 [signoff/pending](signoff/pending); since no configuration's list is
-empty, no `signoff run --release` was made.
+empty, no `signoff run --release` was made. The release run's layouts are
+byte for byte those of the fifth layout pass (record [Fifth layout
+pass](runs/fifth_pass.rst)), so its figures are that pass's.
 
 ## Targets and results
 
-Each figure names the run and the commit that made it. The run records are
-in [runs/](runs/README.rst), and [runs/signoff.csv](runs/signoff.csv) holds
-the recorded sign-off figures of all four configurations.
+Every figure comes from the release run at `b1e1d22`: the whole sign-off
+run of the level and revision named, or the make target named. The run
+records are in [runs/](runs/README.rst), and
+[runs/signoff.csv](runs/signoff.csv) holds that run's recorded sign-off
+figures of all four configurations.
 
-| Target | Specification | Base revision | ECO revision | Run, commit |
+| Target | Specification | Base revision | ECO revision | Run |
 |---|---|---|---|---|
 | Throughput | 2 rows per cycle with fills landing | 2.00 operand rows and 1.00 fill row per cycle; 8-row tiles 2.00, 7-row 1.87, 4-row 1.33 | the same | bench `+test=workload` in each level's whole run |
 | Issue to staging write | at most 7 cycles | 7 cycles on every measured row | 7 | bench `+test=transpose` |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: die-area goal alone (24,121.15 against the locked 24,121) | SIGNOFF OPEN: the same goal | slice whole runs, `efff0b7` (base, layout of `3f382f9`), `ae90ee7` (ECO, fifth pass) |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: die-area goal alone (24,121.15 against the locked 24,121) | SIGNOFF OPEN: the same goal | slice whole runs |
 | Slice setup at SS, 943 ps | slack >= 0, 5% OCV, 28 ps uncertainty | +40.5 ps (estimate: typical-only SRAM views) | +38.9 ps | the same runs |
 | Slice hold at FF | slack >= 0 | +3.4 ps | +3.4 ps | the same runs |
 | Slice cells | 22,000 estimated | 14,066 synthesized, 24,484 routed | 14,086 synthesized; the ECO adds 37 cells and removes 10 (0.15% of 24,492, limit 1%) | the same runs, `make eco-slice-cells` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; levels (the slice's verdict) open | SIGNOFF OPEN: 29 checks pass, frozen and equivalence among them; levels open | top whole runs of the fifth pass, `af1286b` (base), `ae90ee7` (ECO) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; levels (the slice's verdict) open | SIGNOFF OPEN: 29 checks pass, frozen and equivalence among them; levels open | top whole runs |
 | Top setup at SS | slack >= 0 | +5.6 ps at SS (every corner and mode passes) | +5.7 ps | the same runs |
 | Top hold at FF | slack >= 0 | +3.0 ps | +3.1 ps | the same runs |
 | Top slew | 320 ps; clock slew 60 ps | worst 315.2 ps; clock slew 39.0 ps at TT | worst 315.3 ps; clock slew 39.0 ps | the same runs |
 | Top DRC and LVS | no rule beyond a stock block's; LVS clean | pass in 471 windows, no rule beyond a stock block's; LVS traced, passes | the same | the same runs |
-| Top IR drop | 2.5% of 3% | 1.76% on VDD, 1.74% on VSS | 1.76% on VDD, 1.74% on VSS (power and IR checks run again after the ECO slice's run, see below) | the same runs |
+| Top IR drop | 2.5% of 3% | 1.76% on VDD, 1.74% on VSS | 1.76% on VDD, 1.74% on VSS | the same runs |
 | Top outline | die at most 224,408 um2, aspect 4.8 to 5.2 | 224,408 um2 (1,060.128 x 211.68 um), aspect 5.01 | the same | the same runs, goals |
 | Top cells | 20,000 estimated | 22,617 synthesized, 61,112 placed | the ECO adds 101 cells and removes 7, moving and resizing none (0.17% of 61,120, limit 1%); proved equal to its RTL in two steps | the same runs, `make eco-top-cells eco-top-equiv` |
-| SLVT share | at most 28% | 0% (LVT only) | 0% | `make slvt-share`, `make eco-slvt-share`, `af1286b`, `ae90ee7` |
-| Strip utilization and pin places | 90% +- 2; pins on the interface's edges and places | 90.7%; every pin on its place | unchanged by the ECO | `make strip-utilization`, `af1286b` |
-| Scan | every chain shifts, none mixes clocks | 10 chains shift through the routed netlists (8 x 8,284, 5,677 and 54 flops) | the ECO's new flops shift in the slice's chain 3 (2,074 flops, so each top chain through a slice has 8,287) and in the top's chains 8 and 9 (5,678 and 55) | `make scan-shift`, `make eco-scan-shift-slice eco-scan-shift-top`, `af1286b`, `ae90ee7` |
-| Four-state reset | no control output unknown after reset | passes on RTL, synthesized and routed netlists | passes | `make xcheck`, `make eco-xcheck`, `af1286b`, `ae90ee7` |
-| Flat timing and port-register skew across the levels | slack >= 0, skew within 47.2 ps | flat timing passes: every loaded net annotated, setup +5.2 ps at SS, hold +3.4 ps at FF; skew passes: worst 37.0 ps at SS (walker broadcast), 28.6 ps at TT, 30.7 ps at FF, every port-path register within the bar | flat timing passes: setup +5.3 ps, hold +3.4 ps; skew passes: worst 36.9 ps at SS, 29.3 ps at TT, 30.7 ps at FF | `make flat-timing clock-skew`, `make eco-flat-timing eco-clock-skew`, `af1286b`, `ae90ee7` |
+| SLVT share | at most 28% | 0% (LVT only) | 0% | `make slvt-share`, `make eco-slvt-share` |
+| Strip utilization and pin places | 90% +- 2; pins on the interface's edges and places | 90.7%; every pin on its place | unchanged by the ECO | `make strip-utilization` |
+| Scan | every chain shifts, none mixes clocks | 10 chains shift through the routed netlists (8 x 8,284, 5,677 and 54 flops) | the ECO's new flops shift in the slice's chain 3 (2,074 flops, so each top chain through a slice has 8,287) and in the top's chains 8 and 9 (5,678 and 55) | `make scan-shift`, `make eco-scan-shift-slice eco-scan-shift-top` |
+| Four-state reset | no control output unknown after reset | passes on RTL, synthesized and routed netlists | passes | `make xcheck`, `make eco-xcheck` |
+| Flat timing and port-register skew across the levels | slack >= 0, skew within 47.2 ps | flat timing passes: every loaded net annotated, setup +5.2 ps at SS, hold +3.4 ps at FF; skew passes: worst 37.0 ps at SS (walker broadcast), 28.6 ps at TT, 30.7 ps at FF, every port-path register within the bar | flat timing passes: setup +5.3 ps, hold +3.4 ps; skew passes: worst 36.9 ps at SS, 29.3 ps at TT, 30.7 ps at FF | `make flat-timing clock-skew`, `make eco-flat-timing eco-clock-skew` |
 
 ## What is closed and what is open
 
@@ -84,21 +86,22 @@ Closed:
   in both revisions, the four-state reset simulation, flat timing and the
   port-register skew across the levels, the SLVT share, the strip's
   utilization and pin places, the slice's floorplan check and the M6
-  budget.
+  budget;
+- release 1.0 (`b1e1d22`), from one `make signoff` on a clean clone, with
+  the flow code that both levels repeated (scan swap, chain steps, stage
+  reports, common settings, stage rules) now shared, and the layouts
+  unchanged by that.
 
 Open, with each miss in [signoff/pending](signoff/pending):
 
 - the slice's die-area goal in both revisions, against a locked figure
-  below its own outline; the tops' levels check follows from it;
-- release 1.0.
+  below its own outline; the tops' levels check follows from it, so no
+  configuration is signed off and release 1.0 carries that open item.
 
-The ECO top's whole run counted the slices' power only as their views
-state it (76.8 mW, drops of 0.96% and 1.03%), since the ECO slice's GDS,
-written again with new dates, no longer matched the report of its
-fourth-pass run. The ECO slice's whole run was made again on its current
-files (the same figures), and the ECO top's power, IR and levels checks
-after it, in a run of their own: 679.2 mW, 1.76% on VDD and 1.74% on VSS.
-The IR figures of the ECO top come from that run.
+In the release run the ECO top's whole run counted each slice at the
+power of the ECO slice's run just before it (679.2 mW in all). The fifth
+pass's whole run of the ECO top had counted the slices only as their views
+state it, since the ECO slice's GDS had been written again after its run.
 
 Known weakness: one mutant of the slice survives sign-off's mutants check
 (19 of 20 control mutants caught, against a bar of 14), and no test can
