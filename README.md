@@ -135,6 +135,10 @@ the router's results repeat exactly at a fixed thread count (the ECO
 slice, first built with `THREADS=4`, came out byte for byte the same at
 `THREADS=8`). The routed top's last repair rounds run
 OpenROAD's extraction (`openroad` on the path), as sign-off does.
+Release 1.0 was made with
+`make signoff CPUS=0-7 THREADS=8 SIGNOFF="taskset -c 0-7 signoff" SIGNOFF_RUN_ARGS="-j 8 --record"`
+on a clean clone, in 2 h 31 min; `SIGNOFF_RUN_ARGS` reaches each whole
+sign-off run.
 
 ## Documents
 
