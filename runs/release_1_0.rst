@@ -158,5 +158,20 @@ What this run did not settle
 
 - The slice's die-area goal, in both revisions, and the tops' levels check
   that follows from it.
-- The sampled parts of sign-off (DRC windows and mutants) drew with their
-  default seed, the same draw as the fifth pass's runs.
+- The whole runs drew their DRC windows and mutants with the default seed,
+  the same draw as the fifth pass's runs. After the release run, the DRC
+  of both tops was run alone on the release run's files with two more
+  seeds, each drawing another 471 of the 2,354 windows. How far the draws
+  overlap was not worked out. Each passed, with no rule beyond a stock
+  block's:
+
+  .. code-block:: text
+
+     signoff run signoff/smf_top.toml --only drc --seed 3 -j 7 --out build/signoff/top_drc_seed3
+     PASS  drc          3 of 3 items passed, 2945 s
+     signoff run signoff/smf_top.toml --only drc --seed 4 -j 7 --out build/signoff/top_drc_seed4
+     PASS  drc          3 of 3 items passed, 2579 s
+     signoff run signoff/smf_top-eco.toml ... --only drc --seed 3 -j 8 --out build/signoff/top_eco_drc_seed3
+     PASS  drc          3 of 3 items passed, 2685 s
+     signoff run signoff/smf_top-eco.toml ... --only drc --seed 4 -j 8 --out build/signoff/top_eco_drc_seed4
+     PASS  drc          3 of 3 items passed, 2345 s
