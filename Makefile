@@ -240,13 +240,14 @@ $(SLICE)/5_route.odb: $(SLICE)/5_1_grt.odb
 # Final: metal fill, report, DEF, netlist and GDS
 slice-final: $(SLICE)/6_final.gds
 
-$(SLICE)/6_final.gds: $(SLICE)/5_route.odb
+$(SLICE)/6_final.gds: $(SLICE)/5_route.odb scripts/gds_dates.py
 	$(call need,PNR_EXE,the final stage)
 	rm -f $(SLICE_RESULTS)/6_*
 	$(SLICE_FLOW) do-finish
 	$(SLICE_FLOW) do-gds
 	for file in 6_final.def 6_final.v 6_final.sdc 6_final.odb; do cp $(SLICE_RESULTS)/$$file $(SLICE)/$$file; done
 	cp $(SLICE_RESULTS)/6_final.gds $@
+	$(PYTHON) scripts/gds_dates.py $@
 
 # Hand-off views
 # Each corner is written in a session of its own, from a copy of the

@@ -152,7 +152,7 @@ $(ECO_SLICE)/layout.hash: FORCE | $(ECO_SLICE)/patch.eco
 	$(call update_hash,$@,$(ECO_SLICE)/patch.eco $(ECO_STAGE_SCRIPTS) flow/slice/config.mk flow/common.mk \
 	  $(ECO_SLICE_BASE)/6_final.def,$(PNR_EXE))
 
-$(ECO_SLICE)/6_final.gds: $(ECO_SLICE)/layout.hash
+$(ECO_SLICE)/6_final.gds: $(ECO_SLICE)/layout.hash scripts/gds_dates.py
 	$(call need,PNR_EXE,the ECO layout)
 	rm -rf $(ECO_SLICE_ORFS)
 	mkdir -p $(ECO_SLICE_RESULTS)
@@ -165,6 +165,7 @@ $(ECO_SLICE)/6_final.gds: $(ECO_SLICE)/layout.hash
 	$(ECO_SLICE_FLOW) do-6_final.sdc do-6_report do-gds
 	for file in 6_final.def 6_final.v 6_final.sdc 6_final.odb; do cp $(ECO_SLICE_RESULTS)/$$file $(ECO_SLICE)/$$file; done
 	cp $(ECO_SLICE_RESULTS)/6_final.gds $@
+	$(PYTHON) scripts/gds_dates.py $@
 
 # Slice: cells against the 1% limit, and equivalence to the patched RTL
 # Scan is held off and its outputs are taken off both sides, as for the base.
@@ -242,7 +243,7 @@ $(ECO_TOP)/layout.hash: FORCE | $(ECO_TOP)/patch.eco $(ECO_TOP_BASE)/views/smf_t
 	$(call update_hash,$@,$(ECO_TOP)/patch.eco $(ECO_STAGE_SCRIPTS) flow/top/config.mk flow/common.mk \
 	  $(ECO_TOP_BASE)/6_final.def $(ECO_SLICE)/6_final.def $(ECO_TOP_BASE_SPEF),$(PNR_EXE) $(ECO_TOP_MARGINS))
 
-$(ECO_TOP)/6_final.gds: $(ECO_TOP)/layout.hash
+$(ECO_TOP)/6_final.gds: $(ECO_TOP)/layout.hash scripts/gds_dates.py
 	$(call need,PNR_EXE,the ECO layout)
 	rm -rf $(ECO_TOP_ORFS)
 	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP)/floorplan
@@ -255,6 +256,7 @@ $(ECO_TOP)/6_final.gds: $(ECO_TOP)/layout.hash
 	$(ECO_TOP_FLOW) do-6_final.sdc do-6_report do-gds
 	for file in 6_final.def 6_final.v 6_final.sdc 6_final.odb; do cp $(ECO_TOP_RESULTS)/$$file $(ECO_TOP)/$$file; done
 	cp $(ECO_TOP_RESULTS)/6_final.gds $@
+	$(PYTHON) scripts/gds_dates.py $@
 
 # Top: hand-off views of the ECO layout
 # As for the base top, with the ECO slice's timing views under the slices.

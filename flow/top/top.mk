@@ -180,7 +180,7 @@ $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb tools/routed_repair.tcl flow/cut_resistan
 # Final: report, DEF, netlist and GDS with the slices merged in
 top-final: $(TOP)/6_final.gds
 
-$(TOP)/6_final.gds: $(TOP)/5_route.odb $(SLICE_GDS)
+$(TOP)/6_final.gds: $(TOP)/5_route.odb $(SLICE_GDS) scripts/gds_dates.py
 	$(call need,PNR_EXE,the final stage)
 	rm -f $(TOP_RESULTS)/6_*
 	$(TOP_FLOW) do-finish
@@ -188,6 +188,7 @@ $(TOP)/6_final.gds: $(TOP)/5_route.odb $(SLICE_GDS)
 	for file in 6_final.def 6_final.v 6_final.sdc 6_final.odb; do cp $(TOP_RESULTS)/$$file $(TOP)/$$file; done
 	$(call stage_report,$(TOP_FLOW),flow/top/report_stage.tcl,6_final,6_report,$(TOP)/6_final.rpt)
 	cp $(TOP_RESULTS)/6_final.gds $@
+	$(PYTHON) scripts/gds_dates.py $@
 
 # Hand-off views, written as the slice's
 TOP_VIEWS := $(TOP)/views
