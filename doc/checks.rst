@@ -74,7 +74,7 @@ target of its own.
 The scan and four-state checks need the simulator, and flat timing and clock
 skew need the router's timer, both through ``tools/``. They take a few
 seconds to a minute each, and flat timing about 40 s for each mode and corner
-at the full size of 240,000 instances.
+at the full size of about 257,000 instances.
 
 Scan shift
 ----------
@@ -95,9 +95,10 @@ layout, give its path as ``TOP_NETLIST``.
 The ASAP7 scan flop (SDFH) has only an inverted output, so every flop inverts
 the pattern. The expected polarity of a chain is therefore the parity of its
 flops plus the inverters on it, and the check states it for each chain. In
-the slice, chains 0 and 1 come out uninverted and chains 2 and 3 inverted. At
-the top, chains 0 to 7 each pass two inverting slice chains and come out
-uninverted.
+the slice all four chains come out inverted. At the top, chains 0 to 7 each
+pass four inverting slice chains and come out uninverted. In the ECO
+revision the slice's chain 3 gains three flops and comes out uninverted, so
+the top's chains 0 to 7 come out inverted.
 
 The kit ships Verilog models of its RVT cells only. The check derives the LVT
 and SLVT models from them at run time in ``build/checks/cells``, without
@@ -111,8 +112,8 @@ Four-state reset check
 
 The testbench ``tb/smf_xcheck_tb.sv`` starts the top's RTL with every register
 unknown, runs both clocks at their functional periods and holds both resets
-for 120 ns. It then releases ``core_rst_n``, and ``apb_rst_n`` 5 ns later,
-and from the first cycle out of reset (R0 in :doc:`interface`) checks in
+for 120 ns. It then releases ``core_rst_n``, and ``apb_rst_n`` 5 ns later, and
+from the first cycle out of reset (R0 in *Conversano-SMF interface*) checks in
 every cycle that ``fill_ready``, ``desc_ready``, ``opa_ready``, ``opb_ready``,
 ``opa_valid``, ``opa_last``, ``opb_valid``, ``opb_last`` and ``bar_phase`` are
 neither X nor Z. It checks ``apb_ready`` and ``apb_slverr`` from the first APB
@@ -170,10 +171,10 @@ macros, over the core that the floorplan derives from the slice width. The
 target and its derivation are in ``flow/top/floorplan.toml``. The floorplan
 check runs only its utilization part on the top, because its other parts do
 not fit the top yet. The top's clock and reset pins stand in another table of
-:doc:`interface`, its supply straps lie on M8 and M9 above its signal layers,
-its keep-out beside the slices differs in x and y, and its chains 0 to 7 pass
-through the slices, which that script's chain trace does not follow. The scan
-shift check covers the top's chains.
+*Conversano-SMF interface*, its supply straps lie on M8 and M9 above its
+signal layers, its keep-out beside the slices differs in x and y, and its
+chains 0 to 7 pass through the slices, which that script's chain trace does
+not follow. The scan shift check covers the top's chains.
 
 ECO revision
 ------------
@@ -292,8 +293,8 @@ builds the bench once in ``build/checks/bench_case`` and runs each
 on a copy of the RTL bent by ``ready_late.sed``, which loads both operand
 ready registers from the ports' registered reset. A case passes only when the
 first failure of each run carries the message given. The first five break
-one producer rule of the descriptor port each (:doc:`interface`), and the
-testbench's own document describes every case under Bad inputs.
+one producer rule of the descriptor port each (*Conversano-SMF interface*),
+and *Conversano-SMF testbench*, section "Bad inputs", describes every case.
 
 .. list-table::
    :header-rows: 1

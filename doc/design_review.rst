@@ -4,21 +4,23 @@ Conversano-SMF design review
 Before design work began, the plan was reviewed against the requirements
 alone. The review worked concrete cases through the plan and recomputed its
 budgets, and kept only faults that it could show with a failing case. The
-plan was then fixed, and :doc:`plan` and :doc:`interface` carry every fix
-below. Findings DR-15 to DR-18 record later changes to the architecture in
-the same form, each with the case that required it. DR-24 to DR-29 come
-from a review of the second layout pass in :doc:`plan`, made from the
+plan was then fixed, and *Conversano-SMF specification* and *Conversano-SMF
+interface* carry every fix below. Findings DR-15 to DR-18 record later
+changes to the architecture in the same form, each with the case that
+required it. DR-24 to DR-29 come from a review of the second layout pass in
+*Conversano-SMF specification* (section "Second layout pass"), made from the
 requirements and the changed plan before its RTL and scripts were written,
-DR-30 to DR-38 are the misses of the first routed top that the pass
-fixes, DR-39 to DR-42 the causes that the third layout pass found in
-the second routed top, DR-43 to DR-45 those of the fourth pass, and DR-46 to
-DR-48 those of the fifth.
+DR-30 to DR-38 are the misses of the first routed top that the pass fixes,
+DR-39 to DR-42 the causes that the third layout pass found in the second
+routed top, DR-43 to DR-45 those of the fourth pass, and DR-46 to DR-48 those
+of the fifth.
 
 A finding is high when the failing case loses data, deadlocks or makes a
 target unreachable, and medium when it costs throughput, margin or an
 estimate. Bench runs are named by their ``+test`` argument. All nine runs,
-and three more seeds, pass in the whole sign-off runs of the slice at commit
-``1edb425`` and of the top at commit ``4406641``, on RTL and on the routed
+and three more seeds, pass in the whole sign-off runs of both levels in the
+run of release 1.0 at commit ``b1e1d22`` (record "Release 1.0: one make
+signoff from a clean checkout"), on RTL and on the synthesized and routed
 netlists (gate-level runs), with coverage and mutants. The ``transpose``
 run checks its chains of tiles to the cycle from commit ``d3ef6a7`` on. The
 protocol models run with ``make model``. The status says whether the cover
@@ -134,14 +136,16 @@ passes, or why the finding is still open.
        adjustment. The crossbar needs 2,112, other nets about 100, and wide
        stacks under 14 M8 straps would block about 350 more.
      - high
-     - An M6 budget per cut in :doc:`plan`. The drops use narrow stacks at a
-       few fixed rows, and the adjustment is lowered to 0.10 over the slices
-       only. Above 85% demand the slice would leave M4 corridors.
+     - An M6 budget per cut in *Conversano-SMF specification*, section
+       "M6 track budget". The drops use narrow stacks at a few fixed rows,
+       and the adjustment is lowered to 0.10 over the slices only. Above
+       85% demand the slice would leave M4 corridors.
      - ``make top-m6-budget`` on the placed top, the top's global route and
        its congestion report
-     - open. The budget script passes at placement, with 80.7% at the worst
-       cut. The first global route of the top failed with congestion, most
-       of it on M6, so the budget is not yet shown to hold.
+     - passes: the budget script passes on the placed top of the release
+       layout with 81.0% at the worst cut, and the release run's top routes
+       with no violation. The first global route of the top had failed with
+       congestion, most of it on M6.
    * - DR-10
      - With the slices touching both core edges, the buffer of
        ``fill_data[128s+64]`` sits a channel away, about 55 um from its pin.
@@ -150,22 +154,23 @@ passes, or why the finding is still open.
        port buffer next to its pin.
      - floorplan check (buffer-to-pin distance), top placement, sign-off
        electrical check
-     - open. The edge rows are built and the port buffers are placed in
-       them, but the top is not routed, and neither its floorplan check of
-       buffer distances nor its electrical sign-off has run.
+     - passes: the port buffers stand in the edge rows, and the top's
+       electrical sign-off in the release run passes with every port behind
+       a buffer and no pin over the slew limit. The floorplan check's
+       buffer distance is not run on the top.
    * - DR-11
      - Destination flops, their muxes, the crossbar repeaters and the port
        buffers give 25,600 to 31,800 top cells after placement, against
        20,000 planned.
      - medium
      - The estimate is compared with synthesized cells, the run table keeps
-       synthesized and placed counts, and :doc:`plan` estimates about 32,000
-       placed.
+       synthesized and placed counts, and *Conversano-SMF specification*
+       estimates about 32,000 placed.
      - ``make top-synth``, ``make top-report``
-     - open. The top synthesizes to 17,178 cells, but placement gives
-       44,376 (46,718 in the first placement) and the clock tree 49,542,
-       well above the predicted range, because timing repair of the long
-       nets adds 26,675 buffers.
+     - passes as a comparison of estimates. In the release run the top
+       synthesizes to 22,617 cells (DR-29) and its final layout holds
+       61,112, well above the predicted range, because the repeater chains
+       and hold repair add about 32,000 buffers.
    * - DR-12
      - Three transpose sets add about 880 um2 and put a fixed 110 x 203 um
        slice near 50%.
@@ -175,8 +180,8 @@ passes, or why the finding is still open.
        sets, estimate).
      - ``make slice-synth``, the floorplan and its check
        (``make slice-floorplan-check``)
-     - passes. With 3 sets the outline is 118.8 um at 45.9%, 47.0% at
-       placement within two points of the target.
+     - passes. With 3 sets the outline is 118.8 um at 46.0%, 47.2% at
+       placement within two points of the target (release run).
    * - DR-13
      - A budget of the SRAMs alone misses the clock and the crossbar wires.
        With them the feeder takes about 460 mW, 2.1 W/mm2, and the split of
@@ -187,10 +192,9 @@ passes, or why the finding is still open.
        from their current, and the top is fed at bump points, one per net in
        every 40 x 40 um.
      - sign-off power and IR at both levels
-     - open. The slice passes with 74.9 mW and 0.447% (estimates, commit
-       ``aa1f144``). The top is not analysed, and its grid as built has half
-       the bump points per net and drop rows 40 um apart, which on the
-       plan's estimates exceeds the top's 2.5%.
+     - passes in the release run, on estimates of the SRAMs' power: the
+       slice with 75.29 mW and 0.393%, the top with 679.1 mW, 1.76% on VDD
+       and 1.74% on VSS, on the grid resized under DR-37.
    * - DR-14
      - A core reset while the four-phase request is high clears the
        acknowledge, and the core repeats the write. A reset shorter than the
@@ -225,12 +229,12 @@ passes, or why the finding is still open.
        next phase's first fill lands before the walker took the last tile of
        the phase, the phase bit flips twice, and that tile waits for ever.
      - high
-     - Three more producer rules in :doc:`interface`: the next phase's ARM
-       only after ``bar_phase`` shows the phase complete, the tiles of a
-       phase before the next phase's ARM, and the tiles of one barrier in
-       phase order. The rule of the first version, the next phase's first
-       fill only after every tile of the phase has started, was replaced
-       when DR-19 made a queued tile's release stick.
+     - Three more producer rules in *Conversano-SMF interface*: the next
+       phase's ARM only after ``bar_phase`` shows the phase complete, the
+       tiles of a phase before the next phase's ARM, and the tiles of one
+       barrier in phase order. The rule of the first version, the next
+       phase's first fill only after every tile of the phase has started,
+       was replaced when DR-19 made a queued tile's release stick.
      - the barrier model, whose fault variants fail on these cases,
        ``+test=barriers`` with the next ARM around the completing landing and
        the walker waiting for two flips, and the control processor of the
@@ -246,8 +250,9 @@ passes, or why the finding is still open.
        assertions in ``smf_top`` check that all eight drive the same valids
        and masks.
      - every bench run at both levels, top placement
-     - passes on RTL in every bench run. The crossbar's timing stays open
-       with the top (-12.4 ps after the clock tree).
+     - passes on RTL in every bench run, and the crossbar meets timing in
+       the release run: the top's setup is +5.6 ps at SS, and flat timing's
+       worst path, from ``u_xbar_source6`` into ``u_tap0``, +5.2 ps.
    * - DR-18
      - Placement left the step, pop and fill command registers beside their
        inputs in the control strip, about 1 mm from ``u_slice7``, and the
@@ -258,10 +263,10 @@ passes, or why the finding is still open.
        ``u_slice4``, the fill command registers one channel further west, and
        the top's reset register at the west edge beside ``core_rst_n``.
      - ``make top-report`` and ``make top-cts``, the paths to ``u_slice7``
-     - open. On the routed top (commit ``4406641``, extracted) the walker
-       broadcast misses by 191 ps (into ``u_slice0``), the pops by 215 ps
-       and the fill command by 66 ps, while the barrier update meets with
-       +74 ps.
+     - passes: no command path misses in the top's setup sign-off of the
+       release run (DR-33), and the worst command path into the slices keeps
+       +30.0 ps in flat timing. The first routed top (commit ``4406641``)
+       had missed by up to 215 ps.
    * - DR-19
      - Barrier 0 is reused while an older TILE waits. Its fills land and the
        phase flips, the next phase is armed and completes, and the phase is
@@ -288,7 +293,8 @@ passes, or why the finding is still open.
      - high
      - Already in the design: each slice holds an untransposed step for 8
        cycles after the grant of the last transposed step of the operand,
-       counted at the bank grant (Bank arbitration in :doc:`interface`).
+       counted at the bank grant (*Conversano-SMF interface*, section
+       "Bank arbitration").
      - ``+test=transpose`` (its ``transpose_change`` case: contention at the
        change confirmed by the bench's cycle model, every row checked to the
        cycle)
@@ -367,14 +373,16 @@ passes, or why the finding is still open.
        slice and a channel or two channels, at least 2 x 255 ps of clock
        path is not shared, whose 5% derate takes 25.5 ps off each budget.
      - medium
-     - The budgets in :doc:`plan` subtract it: the crossbar's registered
-       segment keeps about 86 ps, the broadcast about 15 ps, with a move of
-       the slice's command budget to 600 ps held in reserve.
+     - The budgets in *Conversano-SMF specification* subtract it: the
+       crossbar's registered segment keeps about 86 ps, the broadcast about
+       15 ps, with a move of the slice's command budget to 600 ps held in
+       reserve.
      - flat timing of the routed top at SS and FF
      - passes in the top's sign-off at ``b2e71f8`` (setup +0.01 ps at SS),
-       after the third layout pass (DR-39 to DR-42); ``u_tap0`` and
-       ``u_tap7``, six hops from their farthest sources, take their clock
-       60 ps late
+       after the third layout pass (DR-39 to DR-42), and in the release run
+       with +5.2 ps of setup at SS and +3.4 ps of hold at FF in flat timing;
+       ``u_tap0`` and ``u_tap7``, six hops from their farthest sources, take
+       their clock 60 ps late
    * - DR-27
      - A trunk rooted at the strip's centre cannot give equal branches,
        because channel 0 lies in the control strip. The branches differ by
@@ -385,9 +393,10 @@ passes, or why the finding is still open.
        buffers until its registers' mean arrival matches the slice's.
      - the clock tree's record of the latency at every slice clock pin and
        every channel
-     - built: the slices' clock pins lie within 30 ps of each other on global
-       routes; the clock skew check passes at TT and FF and finds 27 registers
-       of ``u_slice4``'s step queue at up to 49.3 ps at SS, against 47.2 ps
+     - passes: the slices' clock pins lie within 30 ps of each other on
+       global routes, and the clock skew check passes at every corner, with
+       the port-path registers within 37.0 ps of their clock's mean arrival
+       at SS against 47.2 ps in the release run (DR-46)
    * - DR-28
      - With the staging write at C6, a stage is free for the walker one
        cycle later, so 7-row tiles no longer keep full rate (14 rows in 15
@@ -396,8 +405,8 @@ passes, or why the finding is still open.
        tiles had not kept full rate before the change either.
      - medium
      - The walker frees a stage in the cycle that reads its last row, a
-       9-cycle loop. :doc:`plan` and :doc:`interface` state the loop and
-       full rate for tiles of 8 rows or more.
+       9-cycle loop. *Conversano-SMF specification* and *Conversano-SMF
+       interface* state the loop and full rate for tiles of 8 rows or more.
      - ``+test=workload``, with streams of 8-, 7- and 4-row tiles
      - passes: 2.00 rows a cycle for 8-row tiles, 1.87 for 7-row and 1.33
        for 4-row tiles, each at its stated bound
@@ -427,7 +436,8 @@ passes, or why the finding is still open.
        pin and eight repeater stages of about 100 ps, and missed by 198 ps.
      - high
      - A source register beside the read pins in the spare seventh cycle,
-       placed as derived in :doc:`plan`.
+       placed as derived in *Conversano-SMF specification*, section
+       "Crossbar source registers".
      - the top's setup sign-off, flat timing, the bench's measured issue to
        staging write of 7 cycles
      - passes in the top's sign-off at ``b2e71f8``; it missed by 166.6 ps
@@ -461,16 +471,16 @@ passes, or why the finding is still open.
      - Hold repaired where the path is short, with the margin that flat
        timing shows.
      - the top's hold sign-off, flat timing
-     - passes: ``fill_data`` holds in the top's sign-off and by +7.3 ps in
-       flat timing; the hold misses left are on the read pins into the source
-       registers
+     - passes: no hold miss is left. In the release run the top's hold is
+       +3.0 ps at FF and flat timing's +3.4 ps, and ``fill_data`` holds by
+       +33.8 ps in flat timing
    * - DR-35
      - The stock tree builder grew 351 buffers in 29 levels and put the
        slice clock pins at 466 to 494 ps.
      - medium
      - The designed trunk of DR-27.
      - the clock tree's record, the clock skew check
-     - built, as DR-27
+     - passes, as DR-27
    * - DR-36
      - The top's M5-to-M8 stacks have M6 pads as tall as the 2 um M8 straps
        (M6.W.2, V7.M7.EN.1), and the slice's pin columns and bank pins break
@@ -486,9 +496,12 @@ passes, or why the finding is still open.
        2.5%.
      - medium
      - The grid sized from the current (bumps, M9, M8, drop rows and
-       stacks), derived in :doc:`plan`.
+       stacks), derived in *Conversano-SMF specification*, section
+       "Static IR drop".
      - the IR check at both levels
-     - passes in both levels' sign-off at ``3f382f9``
+     - passes in both levels' sign-off at ``3f382f9``, and in the release
+       run with 1.76% on VDD and 1.74% on VSS at the top and 0.393% in the
+       slice
    * - DR-38
      - 46 drivers had no parasitics when both levels' SPEF were read, so
        flat timing and the clock skew check across the levels judged no
@@ -497,7 +510,7 @@ passes, or why the finding is still open.
      - Every view written from the final database of its level.
      - the flat timing and clock skew checks
      - passes: every loaded net is annotated, and both checks judge every
-       path; they fail on the crossbar's timing
+       path and pass in the release run
    * - DR-39
      - Global placement ran before the source registers were moved to their
        read pins and before the chains existed, so each tap bit's
@@ -563,8 +576,10 @@ passes, or why the finding is still open.
        their peers, at its nearest point), and each input port that the
        patch reads gets a buffer of its own.
      - the ECO revisions' setup and electrical sign-off
-     - passes: the ECO slice's setup +38.9 ps, the ECO top's +0.7 ps, no
-       slew miss, and no base cell moved (record "Fourth layout pass")
+     - passes: in the fourth pass the ECO slice's setup +38.9 ps, the ECO
+       top's +0.7 ps, no slew miss, and no base cell moved (record "Fourth
+       layout pass"); in the release run the ECO top's setup is +5.7 ps
+       (DR-48)
    * - DR-45
      - A new flop joins a scan chain, so its scan input is a new endpoint
        too; the ECO stage checked hold at D alone, and the settled slice
@@ -609,7 +624,7 @@ passes, or why the finding is still open.
      - the ECO top's setup sign-off
      - passes: the ECO top's setup +5.7 ps at SS in its whole run
 
-The other bench runs cover the rest of :doc:`interface`: ``+test=patterns``
-the four swizzle patterns, ``+test=reset_apb`` the APB reset alone and
-``+test=apb`` the register map and the crossing. All three pass at both
-levels, on RTL and on the routed netlists.
+The other bench runs cover the rest of *Conversano-SMF interface*:
+``+test=patterns`` the four swizzle patterns, ``+test=reset_apb`` the APB
+reset alone and ``+test=apb`` the register map and the crossing. All three
+pass at both levels, on RTL and on the routed netlists.

@@ -6,17 +6,19 @@ eight placements of the hardened slice ``smf_slice``. It belongs in the SM
 floorplan between L1, on its north edge, and the matrix engine, on its south
 edge. The control processor's descriptor and APB ports and the block's clocks
 and resets are on the west edge. The port and register behaviour is specified
-in :doc:`interface`, and the floorplan, clocking and budgets in :doc:`plan`.
+in *Conversano-SMF interface*, and the floorplan, clocking and budgets in
+*Conversano-SMF specification*.
 This document gives what the surrounding chip must provide and keep to.
 
 Outline and layers
 ------------------
 
-The outline is 1,060.128 x 211.68 um. It is derived in :doc:`plan` from the
-routed slice, which is 118.8 x 203.04 um, and stays as it is unless the slice
-changes. The block routes signals on M1 to M7 and its power on M8 and M9, and
-its abstract (``smf_top.lef`` of the hand-off views) blocks M1 to M9 over
-the whole outline, so route nothing of your own across it.
+The outline is 1,060.128 x 211.68 um. It is derived in *Conversano-SMF
+specification*, section "Die outline", from the routed slice, which is
+118.8 x 203.04 um, and stays as it is unless the slice changes. The block
+routes signals on M1 to M7 and its power on M8 and M9, and its abstract
+(``smf_top.lef`` of the hand-off views) blocks M1 to M9 over the whole
+outline, so route nothing of your own across it.
 
 Pins
 ----
@@ -110,7 +112,8 @@ Resets
 time and for any length, even shorter than a clock period. The block
 synchronizes their release in its own domains. You may reset either domain
 alone. The first cycle in which the core ports accept a transfer is a fixed
-number of edges after ``core_rst_n`` rises, stated in :doc:`interface`.
+number of edges after ``core_rst_n`` rises, stated in *Conversano-SMF
+interface*.
 
 A core reset clears queues, barriers, credits and error flags. It does not
 clear shared memory, so data that L1 filled before the reset can be read
@@ -139,7 +142,8 @@ The producers
 -------------
 
 L1 fills and the control processor's descriptors meet at the barriers, so
-the two producers keep the ordering rules of :doc:`interface` between them:
+the two producers keep the ordering rules of *Conversano-SMF interface*
+between them:
 
 - The ARM of a phase is accepted before any TILE that waits on that phase.
 - The ARM of a phase is accepted no later than the first fill of that phase.
@@ -149,7 +153,7 @@ The testbench asserts both. Since ``desc_ready`` falls when the tile queue is
 full, an ARM sent after eight waiting tiles is stuck behind them, and the
 system deadlocks.
 
-The protocol models (:doc:`protocol_models`) showed that three more rules are
+The protocol models (*Protocol models*) showed that three more rules are
 needed, or a phase is lost:
 
 - The ARM of a barrier's next phase is sent only once ``bar_phase`` shows that
@@ -201,10 +205,15 @@ sign-off reads 1.76% on VDD and 1.74% on VSS on the layout of release 1.0
 above the bumps comes on top.
 
 At the typical corner the block was estimated to draw about 461 mW, or
-660 mA at 0.7 V, with 256 mW of it in the SRAMs. The slice's sign-off gives
-74.9 mW per slice on the testbench's workload, of which 67.6 mW is counted
-in the macros, and the top's own power has not been analysed. These figures
-rest on the SRAMs' stated power and are estimates.
+660 mA at 0.7 V, with 256 mW of it in the SRAMs. On the testbench's
+workload in the release run, the slice's sign-off gives 75.29 mW per slice,
+of which 67.6 mW is counted in the macros. The top's sign-off counts
+679.1 mW for the block, 602.3 mW in the eight slices, each at the power of
+the slice's own run, and 76.8 mW in the top's own cells. These figures rest
+on the SRAMs' stated power and are estimates. Sign-off adds the
+specification's 6 mW per bank and 2 mW per staging macro on top of each
+macro's Liberty power, so each macro is counted twice over and the IR drop
+figures above are pessimistic by that share.
 
 Hand-off views
 --------------

@@ -291,7 +291,7 @@ rules, which the testbench asserts:
   (the same cycle is allowed).
 
 The barrier rules add three more, which the protocol models showed to be
-needed (:doc:`protocol_models`):
+needed (*Protocol models*):
 
 - the ARM of a barrier's next phase is accepted only after ``bar_phase`` shows
   that the previous phase has completed, or it is ignored with ``arm_armed``;

@@ -11,17 +11,19 @@ registers over APB. The target is ASAP7 at 1.06 GHz (943 ps) at SS 0.63 V
 100 C.
 
 What you see at the ports and registers, with every cycle count, is in
-:doc:`interface`. This document gives the structure behind it and derives the
-main sizes and margins. The findings of the design review and their cover are
-in :doc:`design_review`, and what the chip team needs is in :doc:`integration`.
+*Conversano-SMF interface*. This document gives the structure behind it and
+derives the main sizes and margins. The findings of the design review and
+their cover are in *Conversano-SMF design review*, and what the chip team
+needs is in *Conversano-SMF integration notes*.
 
 The sizes, delays, power and drops were first derived as estimates, and the
-derivations are kept below. The slice has since been taken through synthesis,
-layout and the timing and layout checks of sign-off, and the top through
-placement and its clock tree. Each measured figure stands next to its
-estimate and names the run that made it. Figures that rest on the SRAMs'
-typical-only timing view or on their stated power are estimates, and so is
-every timing figure of the top, because it rests on the slice's views.
+derivations are kept below. Both levels have since been taken from RTL to GDS
+and through the whole sign-off, last in the run of release 1.0 at commit
+``b1e1d22`` (run record *Release 1.0: one make signoff from a clean
+checkout*). Each measured figure stands next to its estimate and names the
+run that made it. Figures that rest on the SRAMs' typical-only timing view or
+on their stated power are estimates, and so is every timing figure of the
+top, because it rests on the slice's views.
 
 Levels
 ------
@@ -45,21 +47,22 @@ shared-memory row.
      - ``u_slice0`` to ``u_slice7``
      - M1 to M5
      - 22,000
-     - 14,022
+     - 14,066
      - 4 ``fakeram_256x128``, 4 ``fakeregfile_128x64``
    * - top
      - ``smf_top``
      - 1
      - M1 to M7, power on M8 and M9
      - 20,000 of its own
-     - 17,178 of its own
+     - 22,617 of its own
      - the eight slices
 
-The synthesized counts are those of ``make slice-synth`` and
-``make top-synth``. The eight slices are instantiated one by one, so that
-scripts find them by their plain names. The whole feeder was estimated at
-about 196,000 cells and synthesizes to 129,354, with 64 SRAMs. Placement adds
-many more cells than estimated (see `Cell counts`_).
+The synthesized counts are those of the release run's synthesis of both
+levels (``make slice-synth`` and ``make top-synth``). The eight slices are
+instantiated one by one, so that scripts find them by their plain names. The
+whole feeder was estimated at about 196,000 cells and synthesizes to
+8 x 14,066 + 22,617 = 135,145, with 64 SRAMs. Placement adds many more cells
+than estimated (see `Cell counts`_).
 
 Units
 -----
@@ -211,7 +214,8 @@ from issue, and bank collisions can delay the block's last grants until that
 gap has closed. ``u_arbiter`` therefore holds an operand's next step for the
 8 cycles after it grants the last step of a transposed block, when that step
 is untransposed, or whatever it is with 1 set. A held step does not ask for
-its bank. The hold is specified under bank arbitration in :doc:`interface`.
+its bank. The hold is specified in *Conversano-SMF interface*, section "Bank
+arbitration".
 
 The slices keep in lockstep because they receive identical commands and hold
 identical state. Every input of ``u_arbiter`` is the same in every slice. The
@@ -229,8 +233,8 @@ low.
 Pipeline
 --------
 
-The cycles are those of the pipeline table in :doc:`interface`. The table
-below adds where each stage sits.
+The cycles are those of the pipeline table in *Conversano-SMF interface*. The
+table below adds where each stage sits.
 
 .. list-table::
    :header-rows: 1
@@ -264,19 +268,19 @@ below adds where each stage sits.
      - ``u_port_a``/``u_port_b``, slice, south edge
 
 Issue to staging write takes 7 cycles, the specification's limit, with none
-spare. The first routed top missed the crossbar by 198 ps at SS in one
-cycle (see `Measured paths`_), so the crossbar now has a second register,
-placed as derived under `Crossbar source registers`_. Every cycle after C4
-in :doc:`interface` moved by one. The slice changes with it: its crossbar
-inputs carry no valid, and it times its staging and transpose-set writes
-from its own grant, so its write control gains one stage and writes at the
-end of C6 (C14 when transposed).
+spare. The first routed top missed the crossbar by 198 ps at SS in one cycle
+(see `Measured paths`_), so the crossbar now has a second register, placed as
+derived under `Crossbar source registers`_. Every cycle after C4 in
+*Conversano-SMF interface* moved by one. The slice changes with it: its
+crossbar inputs carry no valid, and it times its staging and transpose-set
+writes from its own grant, so its write control gains one stage and writes at
+the end of C6 (C14 when transposed).
 
 Queues and credits
 ------------------
 
 Each queue must be at least as deep as the loop that frees its entries, or it
-caps the rate. The loops are stated in :doc:`interface`.
+caps the rate. The loops are stated in *Conversano-SMF interface*.
 
 .. list-table::
    :header-rows: 1
@@ -328,8 +332,8 @@ for tiles of at least 8 rows. Shorter tiles leave the walker idle, for
 example 7-row tiles give 14 rows in 15 cycles per operand. The port reports
 the stage free in the pop cycle itself because the walker starts a tile one
 cycle before its first issue, and a stage freed only at the next edge gave
-a 10-cycle loop (16 rows in 17 cycles with 8-row tiles). :doc:`interface`
-states the throughput for tiles of at least 8 rows.
+a 10-cycle loop (16 rows in 17 cycles with 8-row tiles). *Conversano-SMF
+interface* states the throughput for tiles of at least 8 rows.
 
 Clocks, resets and modes
 ------------------------
@@ -381,8 +385,8 @@ slices and into them are timed as the built tree will time them.
 The slice's own tree is built for a skew of 25 ps and a slew of 65 ps at SS.
 The SRAM clock pins get a buffer of their own, fed one level above the
 nearest leaf, because hung on a leaf they loaded it with up to 60 um of wire
-and made its registers 120 ps late. The slice's timing sign-off at commit
-``aa1f144`` measured the tree on the routed slice:
+and made its registers 120 ps late. The slice's whole sign-off in the
+release run measured the tree on the routed slice:
 
 .. list-table:: Slice clock tree
    :header-rows: 1
@@ -391,16 +395,16 @@ and made its registers 120 ps late. The slice's timing sign-off at commit
      - Measured
      - Limit
    * - mean arrival at the registers, SS
-     - 255 ps
+     - 247 ps
      -
    * - skew, SS
      - 34 ps
      -
    * - port registers from their mean arrival, SS
-     - 25.6 ps
+     - 24.9 ps
      - 47.2 ps
    * - clock slew, TT
-     - 41.4 ps
+     - 42.1 ps
      - 60 ps
 
 ``u_reset`` releases each reset through a two-flop synchronizer in its own
@@ -483,7 +487,7 @@ Every flop behind the registered resets uses a synchronous reset, because no
 ASAP7 scan flop has an asynchronous one. The synchronizer flops are the only
 flops with an asynchronous reset. They are not scan flops and stay out of the
 chains. What each reset does at the ports, and the first cycle after it, is
-specified in :doc:`interface`.
+specified in *Conversano-SMF interface*.
 
 Floorplan
 ---------
@@ -527,10 +531,10 @@ that replaces it after the floorplan.
      - 1,123.6
    * - cells
      - 3,520 (22,000 cells)
-     - 3,707.1 (14,022 cells)
+     - 3,719.5 (14,066 cells)
    * - total
      - 10,261.5
-     - 10,448.6
+     - 10,461.0
    * - core width
      - 112.32 um
      - 114.48 um
@@ -542,14 +546,14 @@ The cell area estimate counts about 5,900 flops per slice (4,096 in two
 transpose sets, 840 in the fill queue, 336 in the step queues, 512 in the
 read and output registers and about 100 in control) at the 0.36 um2 of a
 scan flop, and about 16,100 other cells at 0.085 um2. With 3 sets the slice
-synthesizes (``make slice-synth``) to 8,254 registers and 5,768 other cells.
+synthesizes (``make slice-synth``) to 8,284 registers and 5,782 other cells.
 The estimate gave a core width of 10,261.5 / (0.46 x 198.72) = 112.26 um,
-rounded up to 112.32 um. The synthesized slice gives 10,448.6 / (0.46 x
-198.72) = 114.30 um, rounded up to 114.48 um, and the floorplan reports
-45.9%. Tap and end cells, hold buffers
+rounded up to 112.32 um. The synthesized slice gives 10,461.0 / (0.46 x
+198.72) = 114.44 um, rounded up to 114.48 um, and the floorplan reports
+46.0%. Tap and end cells, hold buffers
 and repair raise the utilization after the floorplan. The floorplan check
-(``make slice-floorplan-check``) gives 47.0% at placement, within its two
-points, and sign-off gives 50.3% on the routed slice.
+(``make slice-floorplan-check``) gives 47.2% at placement, within its two
+points, and sign-off gives 50.7% on the routed slice in the release run.
 
 .. list-table:: Width for each value of the sizing parameter (estimate)
    :header-rows: 1
@@ -751,7 +755,7 @@ about 240 um2 and the repeaters of one channel at about 270 um2, so that a
 channel would be about a fifth full, and the control units at about 1,200 um2
 in the control strip. The placed top holds far more repeaters than that (see
 `Cell counts`_). The strip utilization check (``make strip-utilization``)
-gives 90.5% at placement for the top's cells and the slices over the top's
+gives 90.7% at placement for the top's cells and the slices over the top's
 core, against 90% within two points.
 
 The step registers of the walker and the pop registers of the operand ports
@@ -948,55 +952,59 @@ the period allows (see Timing budgets).
      - Used of 2,791
      - Estimate at 0.10
    * - ``u_slice0``
-     - 2,240
-     - 80.3%
+     - 2,260
+     - 81.0%
      - 80.5%
    * - ``u_slice1``
-     - 2,235
-     - 80.1%
+     - 2,227
+     - 79.8%
      - 80.2%
    * - ``u_slice2``
-     - 2,252
-     - 80.7%
+     - 2,226
+     - 79.8%
      - 80.1%
    * - ``u_slice3``
-     - 2,220
-     - 79.5%
+     - 2,164
+     - 77.5%
      - 80.0%
    * - ``u_slice4``
-     - 2,150
-     - 77.0%
+     - 2,146
+     - 76.9%
      - 79.9%
    * - ``u_slice5``
-     - 2,146
+     - 2,145
      - 76.9%
      - 79.8%
    * - ``u_slice6``
-     - 2,168
-     - 77.7%
+     - 2,145
+     - 76.9%
      - 79.7%
    * - ``u_slice7``
-     - 256
-     - 9.2%
+     - 264
+     - 9.5%
      - 9.5%
 
-The worst cut uses 80.7% of its usable tracks, which passes the script's 85%
-bar. The first placement, with slew repair alone, gave 78.0%. With buffering
-inside global placement every crossbar bit grew into a tree of repeaters
-whose branches crossed the same cut, and the worst cut reached 108.2%, so the
-flow keeps buffering out of global placement (run record *Top placement
-without buffering in global placement*).
+The table is the placement of the release layout. The worst cut uses 81.0% of
+its usable tracks, which passes the script's 85% bar. The first placement,
+with slew repair alone, gave 78.0%. With buffering inside global placement
+every crossbar bit grew into a tree of repeaters whose branches crossed the
+same cut, and the worst cut reached 108.2%, so the flow keeps buffering out
+of global placement (run record *Top placement without buffering in global
+placement*).
 
 The first global route of the top (``make top-grt``, on the placement of the
 table) failed with congestion. It ended with 573,184 tracks of overflow, of
 which 432,061 were on M6, with M6 at 81.6% of its resources over the whole
 die. The router found the channel between ``u_slice2`` and ``u_slice3``
 short, with 4,369 nets to cross it over 3,986 tracks. The per-cut
-count at placement therefore does not show whether the top can be routed,
-and the M6 budget stays open until a global route of the top completes.
-With M6 and M7 at 0.10 over the whole layer the global route ends with
-159,907 tracks of overflow, 80,856 on M6, and still fails (run record *Top
-global route: M6 capacity and the edge bands*).
+count at placement therefore does not show whether the top can be routed.
+With M6 and M7 at 0.10 over the whole layer the global route ended with
+159,907 tracks of overflow, 80,856 on M6, and still failed (run record *Top
+global route: M6 capacity and the edge bands*). With the slices' crossbar
+pins spread over the whole core height and one repeater per channel on
+every bus bit, the route fits (run record *Top global route: spread
+crossbar pins and repeaters in the channels*), and the top of release 1.0
+routes with no violation.
 
 Power
 -----
@@ -1033,7 +1041,7 @@ macros, 10.6 in its clock, 7.3 in its logic) and the top's own cells about
 62 mW, most of it in the crossbar wires. At 0.7 V a slice draws 71 mA and the
 whole feeder about 660 mA.
 
-The slice's power sign-off at commit ``aa1f144`` takes its activity from the
+The slice's power check in the release run takes its activity from the
 bench's ``+test=workload`` run, in which the feeder delivers 2.00 operand rows
 and 1.00 fill row per cycle, and computes the routed slice at TT.
 
@@ -1048,22 +1056,22 @@ and 1.00 fill row per cycle, and computes the routed slice at TT.
      - 67.6
    * - clock network
      - 10.6
-     - 1.1
+     - 1.3
    * - flops and logic
      - 7.3
-     - 6.2
+     - 6.4
    * - total
      - 50
-     - 74.9
+     - 75.3
 
 The check counts each macro twice over. It takes the power of the macros'
 Liberty views on the workload's activity, 35.6 mW for the eight, and adds
 the specification's 6 and 2 mW per macro, 32 mW, on top. With the
-specification's figures alone a slice takes 39.3 mW. The cells take
-7.3 mW, against 17.9 mW estimated, because the clock part came out at a tenth
-of its estimate. Sign-off counts 678 mW for the routed top at commit
-``4406641``, 605 mW in the eight slices at 75.6 mW each and 73.6 mW in the
-top's own cells.
+specification's figures alone a slice takes 39.6 mW. The cells take
+7.6 mW, against 17.9 mW estimated, because the clock part came out at an
+eighth of its estimate. The top's sign-off in the release run counts
+679.1 mW, 602.3 mW in the eight slices at the 75.29 mW of the slice's own
+run and 76.8 mW in the top's own cells.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -1119,12 +1127,12 @@ and the stacks' DRC*).
 Current
 ^^^^^^^
 
-Sign-off counts 678 mW on the routed top, 969 mA per rail. Each slice counts
-with the 75.6 mW of its own power check, 108 mA, which carries its macros'
-power twice over (see `Power`_). The top's own cells draw 73.6 mW, and of
-their 105 mA per rail each channel between two slices takes 9 to 16 mA. The
-most goes to the channel west of ``u_slice2``, which holds ``u_barriers``
-beside its tap.
+On the first routed top sign-off counts 678 mW, 969 mA per rail. Each slice
+counts with the 75.6 mW of its own power check, 108 mA, which carries its
+macros' power twice over (see `Power`_). The top's own cells draw 73.6 mW,
+and of their 105 mA per rail each channel between two slices takes 9 to
+16 mA. The most goes to the channel west of ``u_slice2``, which holds
+``u_barriers`` beside its tap.
 
 The solver hangs a macro's whole current on one node of each of its supply
 pins, at the macro's centre height. For a slice that is 101.52 um above its
@@ -1224,11 +1232,11 @@ margin does not need. The stacks in the channels, the control strip and the
 edge rows have at most seven rows of cuts, four columns on a 0.312 um
 stripe, 1.0 ohm, and carry at most 0.7 mA.
 
-With these sizes the sign-off of the rebuilt top gives 1.77% on VDD
-(12.4 mV at ``u_slice6``) and 1.74% on VSS (12.2 mV at ``u_slice5``) against
+With these sizes the top's sign-off in the release run gives 1.76% on VDD
+(12.3 mV at ``u_slice6``) and 1.74% on VSS (12.2 mV at ``u_slice5``) against
 its 2.5%. The slice's own check at the same drop points gives 0.393% on VSS
-(2.75 mV) and 0.388% on VDD, so the two levels add to at most 2.17% against
-3%.
+(2.75 mV) and 0.388% on VDD, so the worst drops of the two levels add to
+2.16% against 3%.
 
 Power grid as built
 ~~~~~~~~~~~~~~~~~~~
@@ -1294,7 +1302,7 @@ name of the slice's M4-to-M5 vias, and each took the other's shapes.
      - Grid as built
    * - static drop, VDD
      - 3.26% (22.8 mV, channel west of ``u_slice2``)
-     - 1.77% (12.4 mV, ``u_slice6``)
+     - 1.76% (12.3 mV, ``u_slice6``)
    * - static drop, VSS
      - 3.34% (23.4 mV, channel west of ``u_slice2``)
      - 1.74% (12.2 mV, ``u_slice5``)
@@ -1427,11 +1435,13 @@ through a tie cell and a buffer.
 
 The ``xbar_*_data`` inputs reach the staging macros with little delay, and
 those macros need 55 ps of hold. The slice's flow must add hold buffers there
-for the fast corner. The crossbar spans both levels, so it is also timed flat,
-from the read register in the slice to the destination register in the
-channel. Flat timing needs the routed top and has not been run.
+for the fast corner. The crossbar spans both levels, so it is also timed
+flat, from the read register in the slice to the destination register in the
+channel. Flat timing of the routed top passes in the release run, with
++5.2 ps of setup at SS and +3.4 ps of hold at FF (*Conversano-SMF project
+checks*, section "Results on the current build").
 
-The slice's timing sign-off at commit ``aa1f144`` on the routed slice with
+The slice's whole sign-off in the release run, on the routed slice with
 extracted parasitics, in both modes at SS, TT and FF, gives these worst
 slacks against the budgets:
 
@@ -1442,19 +1452,19 @@ slacks against the budgets:
      - Slack (ps)
      - Path
    * - setup, SS
-     - +33.7
+     - +40.5
      - ``pop_a_valid`` to the read enable of a ``u_stage_a`` macro
    * - output setup, SS
-     - +99.0
-     - read register to ``rd_a_data``
+     - +88.0
+     - read register to ``rd_b_data``
    * - hold, SS
-     - +10.0
-     - ``xbar_b_data`` to a transpose row
+     - +15.1
+     - scan link between two fill queue registers
    * - hold, FF
-     - +2.1
+     - +3.4
      - scan link between two transpose rows
 
-The hold margins are held by about 6,570 hold buffers, most of them on the
+The hold margins are held by about 6,700 hold buffers, most of them on the
 ``xbar_*_data`` inputs, which have a minimum input delay of 0 and feed 24
 gated transpose rows each, and on scan links between gated and free clock
 branches.
@@ -1555,7 +1565,7 @@ two timing risks of the design, both fit in one cycle.
 Measured paths
 ~~~~~~~~~~~~~~
 
-The top has been placed (``make top-report``) and taken through its clock
+The first top was placed (``make top-report``) and taken through its clock
 tree (``make top-cts``). Both stages time on estimated wires and on the
 slice's views, so their slacks are estimates. At placement the clocks are
 ideal, with the latency described under clocks, and after the tree they are
@@ -1605,16 +1615,18 @@ walker broadcast by 338 ps (run record *Top placement without buffering in
 global placement*). Timing repair with large buffers and the fenced command
 registers brought both back (run record *Top placement timing*).
 
-The routed top (commit ``4406641``, sign-off's extraction) misses setup by
-353.5 ps at SS. The worst paths are the fill port's inputs to its registers
-beside the slices (``fill_mask`` to ``u_fill/mirror``), the crossbar, up to
-198 ps on 397 tap endpoints, and the ports driven from the top's reset
-register, up to 243 ps. Eight repeater stages of about 100 ps carry the
-crossbar from ``u_slice7`` to ``u_tap0``, after the slice's 470 ps from its
-clock pin to ``rd_b_data``, where 90 ps per 250 um were estimated: at
-130 um of densely packed M6 a stage drives about 50 fF, twice the wire's
-own capacitance to ground. The run record *Top global route: spread
-crossbar pins and repeaters in the channels* has the sequence of layouts.
+The first routed top (commit ``4406641``, sign-off's extraction) missed setup
+by 353.5 ps at SS. The worst paths were the fill port's inputs to its
+registers beside the slices (``fill_mask`` to ``u_fill/mirror``), the
+crossbar, up to 198 ps on 397 tap endpoints, and the ports driven from the
+top's reset register, up to 243 ps. Eight repeater stages of about 100 ps
+carried the crossbar from ``u_slice7`` to ``u_tap0``, after the slice's 470 ps
+from its clock pin to ``rd_b_data``, where 90 ps per 250 um were estimated:
+at 130 um of densely packed M6 a stage drives about 50 fF, twice the wire's
+own capacitance to ground. The run record *Top global route: spread crossbar
+pins and repeaters in the channels* has the sequence of layouts. The passes
+below remove these misses, and the top of release 1.0 meets setup by +5.6 ps
+at SS and hold by +3.0 ps at FF.
 
 Second layout pass
 ~~~~~~~~~~~~~~~~~~
@@ -1794,9 +1806,10 @@ placement's estimated wires, the routed groups spread from -41 to +55 ps
 about the mean, and the port-path registers broke the skew bar across the
 levels. The run records give the arrivals that result.
 
-The price is latency. All registers see the clock about 930 ps after the
-pin, and the 5% derate on the clock paths that two registers do not share
-grows with it (see DR-26).
+The price is latency. At SS the registers see the clock 791 to 863 ps after
+the pin, about 820 ps on average, in the clock skew check of the release run
+(*Conversano-SMF project checks*), and the 5% derate on the clock paths
+that two registers do not share grows with it (see DR-26).
 
 The control units (APB block, register block, descriptor port, barriers,
 walker, operand ports, landing mirror and reset synchronizers) are fenced
@@ -1925,20 +1938,22 @@ Scan
    * - 0 to 7
      - ``u_slice<s>`` chains 0 to 3 in series
      - about 5,900
-     - 8,254 (2,064, 2,064, 2,063 and 2,063)
+     - 8,284 (four slice chains of 2,071)
    * - 8
      - the top's ``core_clk`` flops
      - about 3,400
-     - 3,040
+     - 5,677
    * - 9
      - the top's ``apb_clk`` flops
      - about 100
      - 54
 
-The slice's chains are those of its routed netlist, which the scan shift
-check (``make scan-shift LEVEL=slice``) passes with the traced lengths and
-polarities. The top's chains were traced in a netlist written from the
-placed top, and the top's final netlist has not been checked yet.
+The chains are those of the routed netlists. In the release run the scan
+shift check (``make scan-shift``) passes on both levels with the traced
+lengths and polarities, and each of the top's chains 0 to 7 passes the four
+chains of its slice. In the ECO revision chain 3 of the slice has 2,074
+flops, so chains 0 to 7 of the top have 8,287, and chains 8 and 9 have 5,678
+and 55.
 
 All four scan pins of a slice are on its west edge. The top joins ``scan_out``
 of one slice chain to ``scan_in`` of the next in the channel west of the slice.
@@ -1947,10 +1962,10 @@ lockup latch is needed. Chains never mix ``core_clk`` and
 ``apb_clk`` flops. The SRAMs and the reset synchronizer flops are not on a
 chain.
 
-Shift runs at 100 MHz on both clocks. The longest chain takes 8,254 cycles,
-83 us per load. ``test_mode`` holds every ``smf_clock_gate`` open, and
-because the resets are synchronous, the scan multiplexer ignores them while
-``scan_en`` is high.
+Shift runs at 100 MHz on both clocks. The longest chain takes 8,284 cycles
+(8,287 in the ECO revision), 83 us per load. ``test_mode`` holds every
+``smf_clock_gate`` open, and because the resets are synchronous, the scan
+multiplexer ignores them while ``scan_en`` is high.
 
 Cell counts
 -----------
@@ -1969,33 +1984,31 @@ are not counted.
      - Placed or routed
    * - ``smf_slice``
      - 22,000
-     - 14,022
+     - 14,066
      - about 22,500
-     - 24,132 routed
+     - 24,484 routed
    * - ``smf_top``, own cells
      - 20,000
-     - 17,178
+     - 22,617
      - about 32,000
-     - 44,376 placed, 49,542 after the clock tree
+     - 61,112 routed
    * - whole feeder
      - 196,000
-     - 129,354
+     - 135,145
      - about 212,000
-     - about 242,600
+     - 256,984
 
-The counts come from ``make slice-synth``, the slice's layout sign-off at
-commit ``aa1f144``, ``make top-synth``, ``make top-report`` and
-``make top-cts``. The whole feeder counts eight routed slices and the top
-after its clock tree.
+The counts come from the whole sign-off runs of both levels in the release
+run. The whole feeder counts eight routed slices and the routed top.
 
-The slice gains about 10,100 cells in layout. About 6,570 of them are hold
+The slice gains about 10,400 cells in layout. About 6,700 of them are hold
 buffers, most on the ``xbar_*_data`` inputs and on scan links, where the plan
-expected a few hundred. The rest are the clock tree (821 cells) and repair
-buffers.
+expected a few hundred. The rest are the clock tree (about 850 cells) and
+repair buffers.
 
 The top was estimated to add 8,400 crossbar repeaters, 3,289 port buffers and
 a few hundred repair buffers, and the design review put it at 25,600 to
-31,800 placed cells. It holds 26,675 buffers at placement, because the timing
-repair of the long nets uses far more than four repeaters per bit, and the
-placed count is well above the reviewed range. Of the top's 17,178
-synthesized cells, 3,098 are registers.
+31,800 placed cells. Its final layout holds about 38,100 buffers, about
+15,500 of them in the designed repeater chains and about 16,800 from hold
+repair, so the routed count is well above the reviewed range. Of the top's
+22,617 synthesized cells, 5,735 are registers.

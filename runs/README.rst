@@ -36,7 +36,7 @@ Area is that of the standard cells, taps and fill left out.
      - 1,774
      - not run
      - 4,850
-     - :doc:`slice_three_sets`
+     - Slice with three transpose sets
    * - slice, three sets, rows above the banks
      - final
      - +33.7
@@ -45,7 +45,7 @@ Area is that of the standard cells, taps and fill left out.
      - 3
      - 0
      - 4,612
-     - :doc:`slice_three_sets`
+     - Slice with three transpose sets
    * - top, slew repair only at placement
      - placement
      - -503
@@ -54,7 +54,7 @@ Area is that of the standard cells, taps and fill left out.
      - not run
      - not run
      - 5,026
-     - :doc:`top_first_placement`
+     - Top placement without buffering in global placement
    * - top, timing repair at placement, command registers in the middle
      - placement
      - -19.9
@@ -63,7 +63,7 @@ Area is that of the standard cells, taps and fill left out.
      - not run
      - not run
      - 7,320
-     - :doc:`top_placement_timing`
+     - Top placement timing
    * - top, clock tree without data-path timing, first global route
      - clock tree (global route fails)
      - -21.9
@@ -72,7 +72,7 @@ Area is that of the standard cells, taps and fill left out.
      - 634,086
      - not run
      - 7,186
-     - :doc:`top_clock_tree_and_route`
+     - Top clock tree and first global route
    * - top, M6 and M7 at 0.10, edge bands blocked
      - clock tree (global route fails)
      - -120.9
@@ -81,7 +81,7 @@ Area is that of the standard cells, taps and fill left out.
      - 112,388
      - not run
      - 7,603
-     - :doc:`top_route_capacity`
+     - Top global route: M6 capacity and the edge bands
    * - top, M6 and M7 at 0.10, edge bands blocked but under ``u_slice0``
      - placement (M6 budget fails)
      - -180.0
@@ -90,7 +90,7 @@ Area is that of the standard cells, taps and fill left out.
      - not run
      - not run
      - 7,640
-     - :doc:`top_route_capacity`
+     - Top global route: M6 capacity and the edge bands
    * - top, M6 and M7 at 0.10
      - clock tree (global route fails)
      - -54.4
@@ -99,7 +99,7 @@ Area is that of the standard cells, taps and fill left out.
      - 159,907
      - not run
      - 8,218
-     - :doc:`top_route_capacity`
+     - Top global route: M6 capacity and the edge bands
    * - slice, whole sign-off at ``d3ef6a7``
      - SIGNOFF PASS
      - +33.7
@@ -108,7 +108,7 @@ Area is that of the standard cells, taps and fill left out.
      - 3
      - 0
      - 4,612
-     - :doc:`slice_signoff`
+     - Slice sign-off
    * - top, whole sign-off on the clock-tree database at ``fa41818``
      - SIGNOFF FAIL (no routed layout)
      - not extracted
@@ -117,7 +117,7 @@ Area is that of the standard cells, taps and fill left out.
      - 634,086
      - no GDS
      - 7,186
-     - :doc:`top_signoff_cts`
+     - Top sign-off on the clock-tree database
    * - top, slice pins spread, crosstalk repair off
      - global route
      - +0.2 (after the tree)
@@ -126,7 +126,7 @@ Area is that of the standard cells, taps and fill left out.
      - 562
      - not run
      - not recorded
-     - :doc:`top_crossbar_channels`
+     - Top global route: spread crossbar pins and repeaters in the channels
    * - top, one repeater per channel, no repair at global route
      - detailed route (0 violations)
      - -391.1 (extracted, sign-off ``--only slack``)
@@ -135,7 +135,7 @@ Area is that of the standard cells, taps and fill left out.
      - 433
      - 0
      - 8,344
-     - :doc:`top_crossbar_channels`
+     - Top global route: spread crossbar pins and repeaters in the channels
    * - top, repeaters locked in their channels, routed repair
      - final (GDS)
      - -322.3 (extracted, sign-off ``--only slack``)
@@ -144,7 +144,7 @@ Area is that of the standard cells, taps and fill left out.
      - 433
      - 0
      - not recorded
-     - :doc:`top_crossbar_channels`
+     - Top global route: spread crossbar pins and repeaters in the channels
    * - slice, whole sign-off at ``1edb425``
      - SIGNOFF PASS
      - +44.5
@@ -153,7 +153,7 @@ Area is that of the standard cells, taps and fill left out.
      - 146, all within free tracks
      - 0
      - 4,709
-     - :doc:`signoff_routed`
+     - Sign-off of both levels after the first routed top
    * - top, whole sign-off at ``4406641``
      - SIGNOFF FAIL (DRC; setup, slew and IR open)
      - -353.5
@@ -162,7 +162,7 @@ Area is that of the standard cells, taps and fill left out.
      - 193, all within free tracks
      - 0 (router); 2,073 deck markers in 4 rules
      - 8,348
-     - :doc:`signoff_routed`
+     - Sign-off of both levels after the first routed top
    * - slice, supply bar ends of the macros off the M5 stripes, at ``9a9c4e2``
      - final; sign-off ``--only drc`` (16 seeds before, 4 after) and ``--only timing`` pass
      - +38.6
@@ -171,7 +171,7 @@ Area is that of the standard cells, taps and fill left out.
      - 120, all within free tracks
      - 0 (router); no deck rule beyond stock; M4.W.3 and M4.S.2 in the top's view 0 (614 and 68 before)
      - 4,626
-     - :doc:`slice_pin_drc`
+     - Slice DRC at the macros' supply bars
    * - slice ECO on the base of ``355681b``, first patch (count compare in the grant)
      - final
      - -277.0 (extracted)
@@ -180,7 +180,7 @@ Area is that of the standard cells, taps and fill left out.
      - not run (incremental)
      - 0
      - not recorded
-     - :doc:`eco_first_pass`
+     - ECO revision: first layout pass on the routed base
    * - slice ECO on the base of ``355681b``
      - final; sign-off by groups passes all but the die-area goal, as the base
      - +45.1
@@ -189,7 +189,7 @@ Area is that of the standard cells, taps and fill left out.
      - not run (incremental)
      - 0
      - 4,712
-     - :doc:`eco_first_pass`
+     - ECO revision: first layout pass on the routed base
    * - top ECO on the base of ``355681b``, first patch (gate on the reset register)
      - final
      - -404.4 (extracted)
@@ -198,7 +198,7 @@ Area is that of the standard cells, taps and fill left out.
      - not run (incremental)
      - 0
      - not recorded
-     - :doc:`eco_first_pass`
+     - ECO revision: first layout pass on the routed base
    * - top ECO on the base of ``355681b``
      - final; sign-off ``--only`` frozen passes, slack and electrical miss as the base
      - -351.3
@@ -207,7 +207,7 @@ Area is that of the standard cells, taps and fill left out.
      - not run (incremental)
      - 0
      - 8,355
-     - :doc:`eco_first_pass`
+     - ECO revision: first layout pass on the routed base
    * - top, second layout pass, trunk and delay buffers fixed, at global route
      - global route
      - -201.3
@@ -216,7 +216,7 @@ Area is that of the standard cells, taps and fill left out.
      - 208, all within free tracks
      - not run
      - 8,257
-     - :doc:`top_second_pass`
+     - Top second layout pass: source registers, chains and the clock trunk
    * - top, second layout pass, chains without trees of many loads, routed and repaired
      - final
      - -94.8 (repair's estimate)
@@ -225,7 +225,7 @@ Area is that of the standard cells, taps and fill left out.
      - 0
      - 0 (router)
      - 8,941
-     - :doc:`top_second_pass`
+     - Top second layout pass: source registers, chains and the clock trunk
    * - slice, whole sign-off at ``3f382f9``
      - SIGNOFF FAIL (die-area goal alone)
      - +40.5
@@ -234,7 +234,7 @@ Area is that of the standard cells, taps and fill left out.
      - within free tracks
      - 0 (router); no deck rule beyond stock
      - 4,638
-     - :doc:`signoff_second_pass`
+     - Top sign-off of the second layout pass
    * - top, whole sign-off at ``3f382f9``
      - SIGNOFF FAIL (slack, electrical open; stale pending rows of IR and DRC)
      - -166.6
@@ -243,7 +243,7 @@ Area is that of the standard cells, taps and fill left out.
      - 208, all within free tracks
      - 0 (router); no deck rule beyond stock in 471 windows
      - 8,941
-     - :doc:`signoff_second_pass`
+     - Top sign-off of the second layout pass
    * - top, grid with bump columns every 20 um and short stacks, grid of ``c745b7a`` on the ``2b4d27d`` design
      - final; sign-off ``--only ir`` 1.77% and 1.74%, ``--only drc`` no marker of the grid
      - not signed off
@@ -252,7 +252,7 @@ Area is that of the standard cells, taps and fill left out.
      - 34, all within free tracks
      - 0 (router); M4.W.3 1,197 and M4.S.2 20, in the slices
      - 8,534
-     - :doc:`top_grid`
+     - Top power grid: IR drop and the stacks' DRC
    * - top, third pass: tap bits on their registers, vias' resistance,
        end taps 60 ps later, repair rounds on OpenROAD's extraction
        (``b2e71f8``)
@@ -263,7 +263,8 @@ Area is that of the standard cells, taps and fill left out.
      - 17, all within free tracks
      - 0 (router); no deck rule beyond stock in 471 windows
      - 9,955
-     - :doc:`top_third_pass`, :doc:`signoff_third_pass`
+     - * Top third layout pass: tap bits, extraction and the last repair
+       * Sign-off of the third layout pass
    * - slice, whole sign-off at ``efff0b7`` (layout of ``3f382f9``)
      - SIGNOFF OPEN (die-area goal alone)
      - +40.5
@@ -272,7 +273,7 @@ Area is that of the standard cells, taps and fill left out.
      - within free tracks
      - 0 (router); no deck rule beyond stock
      - 4,638
-     - :doc:`signoff_third_pass`
+     - Sign-off of the third layout pass
    * - top, fourth pass: a fifth routed round that routes the detoured
        slew misses again (``a0c66d1``)
      - final; whole sign-off SIGNOFF OPEN (levels alone)
@@ -282,7 +283,7 @@ Area is that of the standard cells, taps and fill left out.
      - 17, all within free tracks
      - 0 (router); no deck rule beyond stock in 471 windows
      - 9,955
-     - :doc:`fourth_pass`
+     - Fourth layout pass: detoured hops and the ECO's placement
    * - ECO slice, fourth pass: new cells settled among their peers, hold
        checked at the new flops' scan inputs (``2a73d76``)
      - final; whole sign-off SIGNOFF OPEN (die-area goal alone)
@@ -292,7 +293,7 @@ Area is that of the standard cells, taps and fill left out.
      - not run (incremental route)
      - 0 (router); no deck rule beyond stock
      - 4,641
-     - :doc:`fourth_pass`
+     - Fourth layout pass: detoured hops and the ECO's placement
    * - ECO top, fourth pass: new cells in their peers' fence, repair
        margins, base cells held in place, detours routed again
        (``9999d6c``)
@@ -303,7 +304,7 @@ Area is that of the standard cells, taps and fill left out.
      - not run (incremental route)
      - 0 (router); no deck rule beyond stock in 471 windows
      - 9,964
-     - :doc:`fourth_pass`
+     - Fourth layout pass: detoured hops and the ECO's placement
    * - top, fifth pass: the tree balanced on global routes, hold buffers
        taken off paths that miss setup (``af1286b``)
      - final; whole sign-off SIGNOFF OPEN (levels alone)
@@ -313,7 +314,7 @@ Area is that of the standard cells, taps and fill left out.
      - 80, all within free tracks
      - 0 (router); no deck rule beyond stock in 471 windows
      - 9,590
-     - :doc:`fifth_pass`
+     - Fifth layout pass: the clock tree balanced on global routes
    * - ECO top, fifth pass: new loads on short-slack base nets behind a
        buffer, lengthened base nets routed again (``ae90ee7``)
      - final; whole sign-off SIGNOFF OPEN (levels alone)
@@ -323,7 +324,7 @@ Area is that of the standard cells, taps and fill left out.
      - not run (incremental route)
      - 0 (router); no deck rule beyond stock in 471 windows
      - 9,597
-     - :doc:`fifth_pass`
+     - Fifth layout pass: the clock tree balanced on global routes
    * - ECO slice, fifth pass: laid out again by the fifth pass's ECO stage,
        the fourth pass's DEF byte for byte (``ae90ee7``)
      - final; whole sign-off SIGNOFF OPEN (die-area goal alone)
@@ -333,7 +334,7 @@ Area is that of the standard cells, taps and fill left out.
      - not run (incremental route)
      - 0 (router); no deck rule beyond stock
      - 4,641
-     - :doc:`fifth_pass`
+     - Fifth layout pass: the clock tree balanced on global routes
    * - release 1.0: one ``make signoff`` from a clean clone, both levels of
        both revisions (``b1e1d22``); the top's row, with the layouts byte
        for byte the fifth pass's
@@ -345,4 +346,4 @@ Area is that of the standard cells, taps and fill left out.
      - as the fifth pass
      - 0 (router); no deck rule beyond stock in 471 windows
      - 9,590
-     - :doc:`release_1_0`
+     - Release 1.0: one make signoff from a clean checkout

@@ -1,15 +1,16 @@
 Fifth layout pass: the clock tree balanced on global routes
 ===========================================================
 
-The fourth pass (:doc:`fourth_pass`) left the clock skew check across the
-levels failing in both revisions: the tree was balanced on placement's
-estimated wires, and once routed its groups spread from -41 to +55 ps about
-the mean arrival at SS. Of three attempts recorded there, the third, which
-balances the groups on global routes at the tree's stage, passed the check
-at 37.0 ps but left setup -1.4 ps on a descriptor input. This pass takes
-that balance onto the main line, mends the descriptor path at its cause, and
-mends a setup miss that the new base gave the ECO top. The RTL, the
-constraints and the slice's layout are those of the fourth pass.
+The fourth pass (record "Fourth layout pass") left the clock skew check
+across the levels failing in both revisions: the tree was balanced on
+placement's estimated wires, and once routed its groups spread from -41
+to +55 ps about the mean arrival at SS. Of three attempts recorded there,
+the third, which balances the groups on global routes at the tree's
+stage, passed the check at 37.0 ps but left setup -1.4 ps on a descriptor
+input. This pass takes that balance onto the main line, mends the
+descriptor path at its cause, and mends a setup miss that the new base
+gave the ECO top. The RTL, the constraints and the slice's layout are
+those of the fourth pass.
 
 Base top: the balance on global routes
 --------------------------------------

@@ -1,14 +1,14 @@
 Fourth layout pass: detoured hops and the ECO's placement
 =========================================================
 
-The whole runs of the third pass (:doc:`signoff_third_pass`) left the base
-top with three pins over the slew limit, and the ECO top 52.1 ps short of
-setup with 37 slew misses and one clock slew miss. This pass changed the
-layout scripts alone: the RTL, the constraints and the base slice's layout
-are those of the third pass. Each layout below was judged by sign-off's
-slack, electrical and frozen checks alone (``signoff run ... --only``, in a
-folder of its own), and the last of each level by a whole run, recorded
-below.
+The whole runs of the third pass (record "Sign-off of the third layout
+pass") left the base top with three pins over the slew limit, and the ECO
+top 52.1 ps short of setup with 37 slew misses and one clock slew miss. This
+pass changed the layout scripts alone: the RTL, the constraints and the base
+slice's layout are those of the third pass. Each layout below was judged by
+sign-off's slack, electrical and frozen checks alone
+(``signoff run ... --only``, in a folder of its own), and the last of each
+level by a whole run, recorded below.
 
 Base top: a fifth round that routes detoured slew misses again
 ---------------------------------------------------------------

@@ -122,7 +122,7 @@ The slice's setup figures rest on the typical-only views of its SRAMs and
 are estimates. In the ECO top's whole run the power and IR checks counted
 each slice at the power of the ECO slice's own run (75.3 mW), since that
 run had been made on the same files just before. The earlier whole run of
-the ECO top, recorded in :doc:`fifth_pass`, counted the slices only as their
+the ECO top, which record "Fifth layout pass" describes, counted the slices only as their
 views state it (76.8 mW in all), because the ECO slice's GDS had been
 written again after its run. This run's figure of 679.25 mW replaces that
 row of ``runs/signoff.csv``, and it is the only row that the run changed.

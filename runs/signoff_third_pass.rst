@@ -1,10 +1,11 @@
 Sign-off of the third layout pass
 =================================
 
-These are the whole sign-off runs of the four configurations after the
-third layout pass (:doc:`top_third_pass`), and the project's own checks on
-them. The base slice's layout is the one built at ``3f382f9``; the pass
-changed only its hand-off views (the vias' resistance in their extraction).
+These are the whole sign-off runs of the four configurations after the third
+layout pass (record "Top third layout pass: tap bits, extraction and the
+last repair"), and the project's own checks on them. The base slice's layout
+is the one built at ``3f382f9``; the pass changed only its hand-off views
+(the vias' resistance in their extraction).
 
 .. list-table:: Whole runs
    :header-rows: 1

@@ -1,15 +1,15 @@
 Slice DRC at the macros' supply bars
 ====================================
 
-The top's whole sign-off at ``4406641`` (:doc:`signoff_routed`) drew DRC
-windows over the slice instances and found two rules beyond a stock block's
-inside them: M4.W.3 (1,208 markers, "M4 vertical width may not be an even
-integer multiple of its minimum width") and M4.S.2 (12 markers, "Min.
-horizontal spacing between M4 : 40nm", beside ``u_bank0``'s pins). They were
-put down to vertical M4 jogs in the slice's pin columns, and the slice's own
-clean DRC to its sampled windows missing them. Neither holds: the markers
-are not in the pin columns, and the slice's own DRC cannot see them in any
-window.
+The top's whole sign-off at ``4406641`` (record "Sign-off of both levels
+after the first routed top") drew DRC windows over the slice instances and
+found two rules beyond a stock block's inside them: M4.W.3 (1,208 markers,
+"M4 vertical width may not be an even integer multiple of its minimum
+width") and M4.S.2 (12 markers, "Min. horizontal spacing between M4 : 40nm",
+beside ``u_bank0``'s pins). They were put down to vertical M4 jogs in the
+slice's pin columns, and the slice's own clean DRC to its sampled windows
+missing them. Neither holds: the markers are not in the pin columns, and the
+slice's own DRC cannot see them in any window.
 
 The slice was built with ``make slice-views THREADS=4`` in a build folder
 of its own at ``acbe5b1``, and again with the fix (the three flow files of
@@ -297,18 +297,18 @@ The setup path that now limits starts at the west pin ``pop_a_valid``, which
 reaches ``u_stage_a``'s high macro 0.864 um further east. The sign-off's
 timing run (``--only timing``) passes all 8 of its checks. The one of
 ``acbe5b1`` gives the same setup and hold as the signed-off slice of
-``1edb425`` (:doc:`signoff_routed`), so that run's IR drop stands in the
-first column. The bars lost only their cut-short end vias, and the IR drop
-did not move.
+``1edb425`` (record "Sign-off of both levels after the first routed top"),
+so that run's IR drop stands in the first column. The bars lost only their
+cut-short end vias, and the IR drop did not move.
 
 Left as it was
 --------------
 
 - The top has not been rebuilt on this slice, so its ``signoff/pending``
-  row, ``README.md`` and :doc:`signoff_routed` still give the M4 markers
-  and call them jogs in the slices' pin columns; the top's next run should
-  find none inside the slices. Its M6.W.2 and V7.M7.EN.1 markers are the
-  top's own grid.
+  row, the README and record "Sign-off of both levels after the first routed
+  top" still give the M4 markers and call them jogs in the slices' pin
+  columns; the top's next run should find none inside the slices. Its M6.W.2
+  and V7.M7.EN.1 markers are the top's own grid.
 - The slice's own DRC cannot see faults that only its macros' LEF pins hide.
   Here the pads are harmless in a real SRAM, whose bars they lie on; the
   flow's check now keeps them from being drawn at all.

@@ -64,9 +64,9 @@ Notes from the report, kept as they were printed:
   u_transpose_b.write_valid stuck at 1 in 'assign row_load = write_valid'
 
 The survivor is an ungated load of one transpose row that is always
-overwritten before its set drains, so no port shows it (:doc:`../tb/README`
-gives the reasoning). The macro power counts each SRAM twice: once from its
-Liberty view and once from the specification's 6 mW and 2 mW, which the
-limits add. The IR drop is therefore pessimistic, and it still passes.
-The DRC deck ran on a fifth of the die's windows, as it does on every run of
-this size.
+overwritten before its set drains, so no port shows it (*Conversano-SMF
+testbench* gives the reasoning). The macro power counts each SRAM twice:
+once from its Liberty view and once from the specification's 6 mW and 2 mW,
+which the limits add. The IR drop is therefore pessimistic, and it still
+passes. The DRC deck ran on a fifth of the die's windows, as it does on
+every run of this size.

@@ -1,7 +1,7 @@
 Top clock tree and first global route
 =====================================
 
-The clock tree was built on the placement of :doc:`top_placement_timing`,
+The clock tree was built on the placement of record "Top placement timing",
 with the slice clock pins as sinks that carry the slice view's insertion.
 The constraints are then read again against the built tree, so that port
 delays count from the mean arrival, and setup and hold are repaired

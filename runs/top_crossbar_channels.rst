@@ -1,14 +1,14 @@
 Top global route: spread crossbar pins and repeaters in the channels
-===================================================================
+====================================================================
 
-The top's global route had failed with 159,907 tracks of overflow
-(:doc:`top_route_capacity`) because the slices' crossbar pins sat in a 66 um
-band of their west and east edges. About 1,300 nets per cut had to leave
-the band over the slices and return at every tap. The runs below took the
-top from that state to a global route with 433 tracks of overflow, all
-within free tracks, and on to detailed routing. Each ran the top from its
-synthesis at ``THREADS=8`` on cores 0 to 7, on the slice views built
-with the changes named.
+The top's global route had failed with 159,907 tracks of overflow (record
+"Top global route: M6 capacity and the edge bands") because the slices'
+crossbar pins sat in a 66 um band of their west and east edges. About 1,300
+nets per cut had to leave the band over the slices and return at every tap.
+The runs below took the top from that state to a global route with 433
+tracks of overflow, all within free tracks, and on to detailed routing. Each
+ran the top from its synthesis at ``THREADS=8`` on cores 0 to 7, on the
+slice views built with the changes named.
 
 Slice pins over the whole edge
 ------------------------------

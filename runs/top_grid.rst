@@ -2,7 +2,8 @@ Top power grid: IR drop and the stacks' DRC
 ===========================================
 
 The first whole sign-off of the routed top (commit ``4406641``, record
-:doc:`signoff_routed`) failed two items of the top's power grid::
+"Sign-off of both levels after the first routed top") failed two items of
+the top's power grid::
 
    fail drop/VDD: 3.2586 % (at most 2.5), 22.8 mV at clkbuf_leaf_86_core_clk (271.296, 87.75)
    fail drop/VSS: 3.3433 % (at most 2.5), 23.4 mV at clkbuf_leaf_86_core_clk (271.296, 88.02)
@@ -154,10 +155,10 @@ The rebuilt top's sign-off DRC on the default draw::
 No M6.W.2 or V7.M7.EN.1 marker is left, and every M4 marker lies inside a
 slice's outline, where the slice of ``2b4d27d`` puts them.
 
-The whole sign-off of the second layout pass (record
-:doc:`signoff_second_pass`), whose top carries this grid and the slice
-built since, reads 1.7644% on VDD and 1.737% on VSS at 683 mW, and its DRC
-draw of 471 windows finds no rule beyond a stock block's.
+The whole sign-off of the second layout pass (record "Top sign-off of the
+second layout pass"), whose top carries this grid and the slice built since,
+reads 1.7644% on VDD and 1.737% on VSS at 683 mW, and its DRC draw of 471
+windows finds no rule beyond a stock block's.
 
 .. list-table:: DRC draws of the rebuilt top
    :header-rows: 1
@@ -226,7 +227,8 @@ Unchecked and open
   differs (50,663 cells against 48,824). The timing figures of this grid
   are those of the second layout pass's whole sign-off.
 * The slices' own M4 markers (M4.W.3 and M4.S.2) are not part of this
-  change. The slice built since keeps them out (record :doc:`slice_pin_drc`).
+  change. The slice built since keeps them out (record "Slice DRC at the
+  macros' supply bars").
 * The grid is sized for the solver's reading, in which each slice draws its
   whole current at its centre height. A slice's real current spreads over
   the five drop rows and loads the mesh more evenly.

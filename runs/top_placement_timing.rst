@@ -1,12 +1,13 @@
 Top placement timing
 ====================
 
-The first placement of the top (see :doc:`top_first_placement`) missed setup
-at the slow corner by 503 ps on the crossbar and by 338 ps on the walker
-broadcast. Its placement stage had only repaired slew and load, so every long
-net was a chain of BUFx2 and BUFx3 cells spaced for slew. The runs below
-were made on the RTL in which each tap takes its crossbar mask and valid from
-the slice beside it, synthesized again (17,355 cells, 3,098 registers).
+The first placement of the top (record "Top placement without buffering in
+global placement") missed setup at the slow corner by 503 ps on the crossbar
+and by 338 ps on the walker broadcast. Its placement stage had only repaired
+slew and load, so every long net was a chain of BUFx2 and BUFx3 cells spaced
+for slew. The runs below were made on the RTL in which each tap takes its
+crossbar mask and valid from the slice beside it, synthesized again (17,355
+cells, 3,098 registers).
 
 What the slice view says about the clock
 ----------------------------------------

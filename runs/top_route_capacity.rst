@@ -1,16 +1,15 @@
 Top global route: M6 capacity and the edge bands
 ================================================
 
-The first global route of the top (:doc:`top_clock_tree_and_route`) ended
-with 573,184 tracks of overflow in its final table (634,086 at its 21st
-pass), 432,061 of them on M6. The congestion map
-shows two causes. The first, a global-route setting that left M6 a quarter
-short over the slices, is fixed in the flow, and the full run with it ends
-global routing with 159,907 tracks of overflow, 80,856 on M6. The second,
-repeaters and hold buffers crowding the edge bands, was fixed in two full
-runs that cut the overflow to 112,388 tracks but lost placed timing, so that
-change is not kept. The route still fails, and detailed routing was not
-started.
+The first global route of the top (record "Top clock tree and first global
+route") ended with 573,184 tracks of overflow in its final table (634,086 at
+its 21st pass), 432,061 of them on M6. The congestion map shows two causes.
+The first, a global-route setting that left M6 a quarter short over the
+slices, is fixed in the flow, and the full run with it ends global routing
+with 159,907 tracks of overflow, 80,856 on M6. The second, repeaters and
+hold buffers crowding the edge bands, was fixed in two full runs that cut
+the overflow to 112,388 tracks but lost placed timing, so that change is not
+kept. The route still fails, and detailed routing was not started.
 
 M6 capacity over the slices
 ---------------------------

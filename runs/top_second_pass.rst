@@ -3,11 +3,11 @@ Top second layout pass: source registers, chains and the clock trunk
 
 The second pass puts the crossbar's source registers, the fill port at
 mid-strip, the registered outputs and the reset copies of the RTL into the
-layout, with the designed repeater chains and clock trunk of the
-specification's "Second layout pass". Each layout below was judged at global
-route, on the global routes' parasitics at SS and FF, with the slices' views
-built from the RTL of ``13778a0``. None went on to detailed routing until
-the last rows.
+layout, with the designed repeater chains and clock trunk derived in
+*Conversano-SMF specification*, section "Second layout pass". Each layout
+below was judged at global route, on the global routes' parasitics at SS and
+FF, with the slices' views built from the RTL of ``13778a0``. None went on
+to detailed routing until the last rows.
 
 .. list-table:: Layouts at global route
    :header-rows: 1
@@ -102,7 +102,8 @@ the last rows.
      - 0 violations
      - 120 pins over their limits; this layout went to sign-off
 
-The trunk of the designed clock distribution is within 30 ps at the
-slices' clock pins on global routes, and all register groups within
-10 ps of each other on placement estimates, at a latency of about 780 ps
-at SS. The figures of the sign-off run are in :doc:`signoff_second_pass`.
+The trunk of the designed clock distribution is within 30 ps at the slices'
+clock pins on global routes, and all register groups within 10 ps of each
+other on placement estimates, at a latency of about 780 ps at SS. The
+figures of the sign-off run are in record "Top sign-off of the second layout
+pass".

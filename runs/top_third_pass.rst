@@ -1,15 +1,16 @@
 Top third layout pass: tap bits, extraction and the last repair
 ================================================================
 
-The second pass's sign-off (:doc:`signoff_second_pass`) left the crossbar
-167 ps short at SS, hold 36 ps short at FF on the read data into the source
-registers, and 184 pins over the slew limit. The causes and their fixes are
-derived in the specification's "Third layout pass". Each layout below went
-from placement to GDS with ``make top-handoff`` (eight pinned threads) and
-was judged by sign-off's slack and electrical checks alone
+The second pass's sign-off (record "Top sign-off of the second layout pass")
+left the crossbar 167 ps short at SS, hold 36 ps short at FF on the read
+data into the source registers, and 184 pins over the slew limit. The causes
+and their fixes are derived in *Conversano-SMF specification*, section
+"Third layout pass". Each layout below went from placement to GDS with
+``make top-handoff`` (eight pinned threads) and was judged by sign-off's
+slack and electrical checks alone
 (``signoff run signoff/smf_top.toml --only slack,electrical``), which time
-the routed top with sign-off's own extraction. None of these is a
-sign-off run.
+the routed top with sign-off's own extraction. None of these is a sign-off
+run.
 
 .. list-table:: Layouts of the pass, sign-off's slack and electrical checks
    :header-rows: 1
@@ -96,10 +97,11 @@ sign-off run.
      - not judged
      - 278 nets buffered, which cost the crossbar's end taps their margin
 
-The layout of ``b2e71f8`` went to the whole sign-off run
-(:doc:`signoff_third_pass`): setup +0.01 ps at SS and hold +3.1 ps at FF in
+The layout of ``b2e71f8`` went to the whole sign-off run (record "Sign-off
+of the third layout pass"): setup +0.01 ps at SS and hold +3.1 ps at FF in
 both modes, the three slew pins open. The last repair rounds are sensitive:
 between the rows above, changes that touched few nets moved the crossbar's
 end taps by up to 30 ps either way. The flow's rebuild at ``b2e71f8``, at
-eight threads, gave the same figures as the round run by hand. The three slew pins
-were left: a wider margin buffered 278 nets and cost the end taps 79 ps.
+eight threads, gave the same figures as the round run by hand. The three
+slew pins were left: a wider margin buffered 278 nets and cost the end taps
+79 ps.
