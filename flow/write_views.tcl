@@ -14,18 +14,20 @@ foreach library [concat $::env($libraries) [string map [list CORNER $corner] $::
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
 
+# Extract and write the parasitics
+# They are read back before the constraints, because the constraints' mean
+# arrival helper picks its reference pins from the wire delays it sees.
+source [file join [file dirname [file normalize [info script]]] cut_resistance.tcl]
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $views/${design}_$corner.spef
+read_spef $views/${design}_$corner.spef
+
 # Read the constraints of the views
 # The copy has no set_driving_cell, which the timing model would otherwise
 # add to every arc from the clock ports.
 set ::clock_tree_built 1
 read_sdc $views/$design.sdc
 set_propagated_clock [all_clocks]
-
-# Extract and write the parasitics
-source [file join [file dirname [file normalize [info script]]] cut_resistance.tcl]
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $views/${design}_$corner.spef
-read_spef $views/${design}_$corner.spef
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
