@@ -249,9 +249,6 @@ $(SLICE)/6_final.gds: $(SLICE)/5_route.odb scripts/gds_dates.py
 	cp $(SLICE_RESULTS)/6_final.gds $@
 	$(PYTHON) scripts/gds_dates.py $@
 
-# Hand-off views
-# Each corner is written in a session of its own, from a copy of the
-# constraints without set_driving_cell, in the functional mode.
 # Hand-off views of one level
 # Each corner is written in a session of its own, from a copy of the
 # constraints without set_driving_cell, in the functional mode. Arguments:
