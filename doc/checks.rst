@@ -335,11 +335,13 @@ and *Conversano-SMF testbench*, section "Bad inputs", describes every case.
 Results on the current build
 ----------------------------
 
-Each check was last run by the ``make signoff`` of release 1.0 (record
-"Release 1.0: one make signoff from a clean checkout"), on a clean clone of
-``b1e1d22``, whose four layouts are byte for byte those of the fifth layout
-pass (record "Fifth layout pass"). Flat timing and clock skew read each
-revision's whole runs' netlists and parasitics from that run.
+Each check was last run by the ``make signoff`` of release 1.1 (record
+"Release 1.1: the release run again, with GDS written without dates"), on
+a clean clone of ``cac6b15``, and gave the results of release 1.0's run (record
+"Release 1.0: one make signoff from a clean checkout"), whose four layouts
+are byte for byte those of the fifth layout pass (record "Fifth layout
+pass"). Flat timing and clock skew read each revision's whole runs'
+netlists and parasitics from that run.
 
 .. list-table::
    :header-rows: 1

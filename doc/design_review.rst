@@ -20,7 +20,8 @@ target unreachable, and medium when it costs throughput, margin or an
 estimate. Bench runs are named by their ``+test`` argument. All nine runs,
 and three more seeds, pass in the whole sign-off runs of both levels in the
 run of release 1.0 at commit ``b1e1d22`` (record "Release 1.0: one make
-signoff from a clean checkout"), on RTL and on the synthesized and routed
+signoff from a clean checkout"), and again in that of release 1.1 at
+``cac6b15`` with the same figures, on RTL and on the synthesized and routed
 netlists (gate-level runs), with coverage and mutants. The ``transpose``
 run checks its chains of tiles to the cycle from commit ``d3ef6a7`` on. The
 protocol models run with ``make model``. The status says whether the cover

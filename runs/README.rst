@@ -347,3 +347,16 @@ Area is that of the standard cells, taps and fill left out.
      - 0 (router); no deck rule beyond stock in 471 windows
      - 9,590
      - Release 1.0: one make signoff from a clean checkout
+   * - release 1.1: one ``make signoff`` from a clean clone (``cac6b15``),
+       GDS written without dates; the top's row, every recorded figure
+       release 1.0's
+     - final; all four whole runs SIGNOFF OPEN (the slices' die-area goal,
+       the tops' levels)
+     - +5.6 (ECO +5.7)
+     - 0
+     - +3.0 (ECO +3.1)
+     - as the fifth pass
+     - 0 (router); no deck rule beyond stock in 471 windows, and in 471
+       more of seed 5
+     - 9,590
+     - Release 1.1: the release run again, with GDS written without dates

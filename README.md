@@ -9,10 +9,10 @@ SS 0.63 V 100 C, with 64 SRAMs.
 
 ![The west end of the placed top: the control strip, channels 1 and 2 with their source-register columns, repeaters and taps, and u_slice0 and u_slice1](doc/images/smf_top.png)
 
-**Release 1.0 is commit `b1e1d22`, and no configuration is signed off.**
+**Release 1.1 is commit `cac6b15`, and no configuration is signed off.**
 One `make signoff` from a clean clone of that commit built both levels of
 both revisions and ran all four whole sign-off runs and the project's own
-checks (record [Release 1.0](runs/release_1_0.rst)). Every check of every
+checks (record [Release 1.1](runs/release_1_1.rst)). Every check of every
 configuration passes but one goal: the slice's die area, whose locked
 figure (24,121 um2) rounds the slice's own outline (118.8 x 203.04 um,
 24,121.15 um2) down. So both slices end SIGNOFF OPEN on that goal, and
@@ -23,14 +23,18 @@ revisions, and the ECO levels keep their base frozen. The project's own
 checks all pass, the clock skew and flat timing across the levels among
 them. Each open item, with its cause, is in
 [signoff/pending](signoff/pending); since no configuration's list is
-empty, no `signoff run --release` was made. The release run's layouts are
-byte for byte those of the fifth layout pass (record [Fifth layout
-pass](runs/fifth_pass.rst)), so its figures are that pass's.
+empty, no `signoff run --release` was made. Release 1.1 differs from
+release 1.0 (`b1e1d22`, record [Release 1.0](runs/release_1_0.rst)) in
+writing every GDS without dates, so that a level's GDS is the same file
+whenever it is merged again, and in the order in which the hand-off views'
+session reads its inputs; every figure that the sign-off runs record is
+release 1.0's.
 
 ## Targets and results
 
-Every figure comes from the release run at `b1e1d22`: the whole sign-off
-run of the level and revision named, or the make target named. The run
+Every figure comes from the release run of release 1.1 at `cac6b15`: the
+whole sign-off run of the level and revision named, or the make target
+named. Each equals the figure of release 1.0's run at `b1e1d22`. The run
 records are in [runs/](runs/README.rst), and
 [runs/signoff.csv](runs/signoff.csv) holds that run's recorded sign-off
 figures of all four configurations.
@@ -91,17 +95,27 @@ Closed:
   the flow code that both levels repeated (scan swap, chain steps, stage
   reports, common settings, stage rules) now shared, and the layouts
   unchanged by that.
+- release 1.1 (`cac6b15`), from one `make signoff` on a clean clone: every
+  level's GDS written without dates (the slice's GDS came out as the same
+  file on two machines), and the views' session reading the constraints
+  after the parasitics, which leaves every view byte for byte the same.
 
 Open, with each miss in [signoff/pending](signoff/pending):
 
 - the slice's die-area goal in both revisions, against a locked figure
   below its own outline; the tops' levels check follows from it, so no
-  configuration is signed off and release 1.0 carries that open item.
+  configuration is signed off and releases 1.0 and 1.1 carry that open
+  item;
+- DRC is judged on the windows that each run draws (471 of the top's
+  2,354), not on the whole die; the top passed in its whole runs' draw and
+  in three more seeds (records [Release 1.0](runs/release_1_0.rst) and
+  [Release 1.1](runs/release_1_1.rst)).
 
-In the release run the ECO top's whole run counted each slice at the
+In the release runs the ECO top's whole run counted each slice at the
 power of the ECO slice's run just before it (679.2 mW in all). The fifth
 pass's whole run of the ECO top had counted the slices only as their views
-state it, since the ECO slice's GDS had been written again after its run.
+state it, since the ECO slice's GDS had been written again after its run,
+with a new date; since release 1.1 a GDS merged again is the same file.
 
 Known weakness: one mutant of the slice survives sign-off's mutants check
 (19 of 20 control mutants caught, against a bar of 14), and no test can
@@ -135,10 +149,11 @@ the router's results repeat exactly at a fixed thread count (the ECO
 slice, first built with `THREADS=4`, came out byte for byte the same at
 `THREADS=8`). The routed top's last repair rounds run
 OpenROAD's extraction (`openroad` on the path), as sign-off does.
-Release 1.0 was made with
+Releases 1.0 and 1.1 were made with
 `make signoff CPUS=0-7 THREADS=8 SIGNOFF="taskset -c 0-7 signoff" SIGNOFF_RUN_ARGS="-j 8 --record"`
-on a clean clone, in 2 h 31 min; `SIGNOFF_RUN_ARGS` reaches each whole
-sign-off run.
+on a clean clone, release 1.0 in 2 h 31 min; `SIGNOFF_RUN_ARGS` reaches
+each whole sign-off run. `make signoff` does not write the ECO top's
+hand-off views, which no sign-off run reads; `make handoff` does.
 
 ## Documents
 
