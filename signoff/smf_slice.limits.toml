@@ -5,11 +5,11 @@ kit = "asap7"
 # planned size 22,000 cells; ceiling at twice that
 cells = 44000
 
-# outline at RTL freeze: 118.8 x 203.04 um, from 46% utilization of the
-# synthesized slice on the strip's height
+# outline at RTL freeze: 118.8 x 203.04 um (24,121.152 um2), from 46%
+# utilization of the synthesized slice on the strip's height
 [[goal]]
 figure = "die_area_um2"
-max = 24121
+max = 24121.16
 
 [limits]
 # 3% static drop shared as 0.5% in the slice and 2.5% at the top
