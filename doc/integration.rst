@@ -117,18 +117,19 @@ interface*.
 
 A core reset clears queues, barriers, credits and error flags. It does not
 clear shared memory, so data that L1 filled before the reset can be read
-afterwards by a new tile. An APB access that overlaps a core reset ends with
-``apb_slverr`` and no effect. An APB reset alone leaves the core running.
+afterwards by a new tile. An APB access to a core-domain register that
+overlaps a core reset ends as *Conversano-SMF interface* states in "Crossing
+and resets". An access to ``ID`` is not affected. An APB reset alone leaves
+the core running.
 
 The engine's port
 -----------------
 
-The operand ports have no ready signal. The engine grants rows with credits
-and must keep these rules:
+The engine grants rows with credits and must keep these rules:
 
-- Its port is reset by the same ``core_rst_n`` as the feeder, and it returns
-  credits only from the first cycle after the feeder's reset ends. A credit in
-  that cycle is counted, and credits while the feeder is in reset are ignored.
+- It returns a credit only in a cycle in which the port's ready (``opa_ready``,
+  ``opb_ready``) is high. A pulse while ready is low is lost, so after each
+  reset it waits for ready before it returns its buffer depth.
 - After reset it returns its buffer depth as one pulse per row, and it never
   holds more than 255 credits unreturned.
 - For two rows per cycle it must allow at least 8 rows in flight per operand.
@@ -183,8 +184,9 @@ with an error flag:
 
 For full throughput, place the A tile, the B tile and the rows being filled
 in three different banks, and keep the transpose flag of each operand
-unchanged along a stream. Each change of a flag costs 8 cycles on that
-operand.
+unchanged along a stream. A change of an operand's flag from 0 to 1 costs 8
+cycles on that operand's port. A change from 1 to 0 costs 8 cycles on the
+other operand's port, before the tile that follows.
 
 L1 may hold ``fill_valid`` high at any time, and a fill is taken in every
 cycle in which ``fill_ready`` is high too. ``fill_ready`` is registered. A

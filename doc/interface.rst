@@ -528,8 +528,8 @@ four-phase request and acknowledge crossing.
    * - 0x004
      - ``STATUS``
      - RO
-     - [3:0] descriptors held (0 to 8), [4] walker busy, [10:8] fills in
-       flight (0 to 6)
+     - [3:0] descriptors held (0 to 8), [4] walker busy (a tile taken and not
+       all of its A and B steps issued), [10:8] fills in flight (0 to 6)
    * - 0x008
      - ``ERROR``
      - W1C
@@ -543,6 +543,8 @@ four-phase request and acknowledge crossing.
      - ``BARRIER[b]``
      - RO
      - [19:0] pending count, [24] armed, [28] phase
+
+Bits that the table does not list read 0.
 
 Outside APB reset, ``apb_rdata`` changes only in a cycle in which
 ``apb_ready`` is high, and holds its value between accesses.
@@ -564,8 +566,11 @@ the APB side has acknowledged it, so the APB side sees every core reset,
 however short, two to three ``apb_clk`` cycles after ``core_rst_n`` falls.
 An access to a core-domain register that is in progress when the APB side
 first sees the event ends with ``apb_slverr`` = 1 and no effect. An access that
-starts after that waits until the core has left reset and the event has been
-acknowledged, and then completes normally. The core side takes no request
+starts after that, while the core is still in reset, either ends with
+``apb_slverr`` = 1 and no effect or waits until the core has left reset and
+the event has been acknowledged, and then completes normally. An access whose
+setup phase begins in R0 or later completes normally unless another core
+reset meets it. The core side takes no request
 until the APB side has acknowledged the reset event and the core has seen the
 request low after that acknowledgement. A request that the core's synchronizer
 still shows low just after a short reset is therefore not taken early, even
@@ -740,7 +745,7 @@ cycle.
      - 1, 1, 1
    * - A and B on their own banks, every fill on A's bank
      - 1, 1, 0
-     - 0.8, 1, 0.2
+     - 0.8, 0.8, 0.2
    * - A and B on one bank, every fill on that bank
      - 0.5, 0.5, 0
      - 0.4, 0.4, 0.2
