@@ -110,6 +110,8 @@ module smf_tb;
   int r0_cycle = -1;
   int first_r0 = -1;
   int fall_cycle = -1;
+  real fall_ns = 0.0;
+  real r0_ns = 0.0;
   int failures = 0;
   logic [31:0] random_state = 32'h1234_5678;
 
@@ -887,6 +889,7 @@ module smf_tb;
       rise_edges <= rise_edges + 1;
     if (starts_r0) begin
       r0_cycle <= cycle + 1;
+      r0_ns <= $realtime;
       if (first_r0 < 0)
         first_r0 <= cycle + 1;
     end
@@ -972,6 +975,7 @@ module smf_tb;
   function automatic void core_reset_assert();
     core_rst_n = 1'b0;
     fall_cycle = cycle;
+    fall_ns = $realtime;
     rise_edges <= 0;
     core_reset_flush();
     $display("[%0d] core reset asserted", cycle);

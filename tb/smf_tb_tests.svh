@@ -28,6 +28,11 @@
         depth[0] = 37;
         depth[1] = 200;
       end
+      "reset_crossing", "crossing_read", "crossing_write": begin
+        depth[0] = 37;
+        depth[1] = 200;
+        watchdog_cycles = 400000;
+      end
       "descriptors": begin
         latency = 1;
         latency_jitter = 2;
@@ -58,6 +63,12 @@
         test_apb();
         case_apb_reset_write();
       end
+      "reset_crossing": begin
+        case_crossing_read();
+        case_crossing_write();
+      end
+      "crossing_read": case_crossing_read();
+      "crossing_write": case_crossing_write();
       "transpose_change": case_transpose_change();
       "barrier_reuse": case_barrier_reuse();
       "credit_release": case_credit_release();
@@ -908,6 +919,11 @@
     int tile_tag;
     logic [31:0] data;
     logic slverr;
+    bit ended;
+    bit read_done;
+    bit after_r0;
+    int read_waits;
+    real read_start;
 
     preload(14, 256, 128, parity_b);
     preload(0, 0, 128, parity_a);
@@ -923,13 +939,44 @@
     stray_tag = push_fill(700, 8'hFF, 9, 1);
     fill_tag = push_fill(701, 8'hFF, 3);
     expect_register(REG_ID, ID_VALUE, "ID during core reset");
-    apb_read(REG_ERROR, data, slverr);
-    if (slverr !== 1'b1)
-      fail($sformatf("ERROR read during core reset: slverr %b", slverr));
-    wait_cycles(10);
-    #(period_ns * real'(random_range(10, 90)) / 100.0);
-    core_rst_n = 1'b1;
+
+    // Read ERROR after the APB side has seen the reset. The read may end with
+    // apb_slverr in reset or wait for R0, so the reset is released after it
+    // ends or after it has waited 12 APB cycles.
+    read_done = 0;
+    read_waits = 0;
+    fork
+      begin
+        @(posedge apb_clk);
+        read_start = $realtime;
+        apb_access(0, REG_ERROR, '0, data, slverr, ended, 1);
+        after_r0 = core_rst_n && rise_edges >= 3;
+        read_done = 1;
+      end
+      while (!read_done && read_waits < 12) begin
+        @(posedge apb_clk);
+        read_waits++;
+      end
+      begin
+        wait (read_done || read_waits >= 12);
+        wait_cycles(10);
+        #(period_ns * real'(random_range(10, 90)) / 100.0);
+        core_rst_n = 1'b1;
+      end
+    join
     wait_r0();
+    if (read_start < fall_ns + 3.0 * apb_period_ns)
+      fail($sformatf("bench discipline: ERROR read started %0.1f ns after the fall, before the APB side must have seen the reset",
+                     read_start - fall_ns));
+    if (slverr === 1'b0 && !after_r0)
+      fail("ERROR read during core reset: normal end before R0");
+    else if (slverr === 1'b0 && data !== {26'h0, model.error})
+      fail($sformatf("ERROR read during core reset: read %h after R0, expected %h", data,
+                     {26'h0, model.error}));
+    else if (slverr !== 1'b0 && slverr !== 1'b1)
+      fail($sformatf("ERROR read during core reset: ended %0d, slverr %b", ended, slverr));
+    $display("[%0d] ERROR read from %0.1f ns after the fall ended %s", cycle, read_start - fall_ns,
+             choose(slverr === 1'b1, "with apb_slverr in reset", "normally after R0"));
     wait_cycles(4);
     $display("[%0d] R0 was cycle %0d: ARM at %0d, fills at %0d and %0d", cycle, r0_cycle,
              desc_done[arm_tag], fill_done[stray_tag], fill_done[fill_tag]);
@@ -1658,6 +1705,252 @@
         expect_register(REG_ERROR, {26'h0, model.error}, "ERROR set again after the clear");
       end
     $display("[%0d] %0d clears ended with slverr, %0d were applied", cycle, errors, cleared);
+    clear_errors(6'h3F);
+    wait_quiet();
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // reset_crossing: STATUS reads after core resets of every length, and a clear
+  // of ERROR across two short core resets
+
+  // List the values set in hits, which rise in steps of step, as ranges
+  function automatic string value_ranges(logic [127:0] hits, int step);
+    string text;
+    int first;
+    text = "";
+    first = -1;
+    for (int value = 0; value < 128; value++)
+      if (hits[value]) begin
+        if (first < 0)
+          first = value;
+        if (value + step < 128 && hits[value + step])
+          continue;
+        if (text != "")
+          text = {text, ", "};
+        if (first == value)
+          text = {text, $sformatf("%0d", value)};
+        else
+          text = {text, $sformatf("%0d to %0d", first, value)};
+        first = -1;
+      end
+    return text;
+  endfunction
+
+  // Hold core_rst_n low for length cycles, placed so that the setup phase of
+  // a STATUS read begins offset APB cycles after the start of R0, to within
+  // half a core cycle
+  task automatic read_after_reset(int length, real offset, output logic [31:0] data,
+                                  output logic slverr, output bit ended, output real late);
+    real apb_edge;
+    real core_edge;
+    real setup;
+    real r0_at;
+    real fall_at;
+    int r0_edge;
+
+    // Pick the APB edge of the setup phase, then the core edge nearest to R0
+    @(posedge apb_clk);
+    apb_edge = $realtime;
+    @(posedge core_clk);
+    core_edge = $realtime;
+    setup = apb_edge + apb_period_ns *
+            ($floor((core_edge + real'(length + 5) * period_ns + offset * apb_period_ns -
+                     apb_edge) / apb_period_ns) + 1.0);
+    r0_edge = int'((setup - offset * apb_period_ns - core_edge) / period_ns);
+    r0_at = core_edge + real'(r0_edge) * period_ns;
+    fall_at = r0_at - (real'(length) + 2.5) * period_ns;
+
+    // Fall and rise in the middle of a cycle, so R0 starts 2 edges after the rise
+    #(fall_at - $realtime);
+    core_reset_assert();
+    #(real'(length) * period_ns);
+    core_rst_n = 1'b1;
+
+    // Raise apb_sel at the chosen edge
+    #(setup - 0.5 * apb_period_ns - $realtime);
+    apb_access(0, REG_STATUS, '0, data, slverr, ended);
+    late = setup - r0_ns;
+    if (r0_ns < r0_at - 0.01 || r0_ns > r0_at + 0.01)
+      fail($sformatf("bench discipline: R0 after a core reset of %0d cycles started at %0.3f ns, expected %0.3f ns",
+                     length, r0_ns, r0_at));
+  endtask
+
+  task automatic case_crossing_read();
+    real offsets [6];
+    logic [5:0][127:0] failed;
+    string first [6];
+    string missed;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic slverr;
+    bit ended;
+    real late;
+    int reads;
+
+    offsets = '{0.5, 1.0, 1.5, 2.0, 2.5, 3.0};
+    failed = '0;
+    reads = 0;
+    $display("[%0d] crossing read: STATUS reads 0.5 to 3 APB cycles after R0 of core resets of 5 to 103 cycles",
+             cycle);
+    wait_quiet();
+    for (int length = 5; length <= 103; length += 2) begin
+      missed = "";
+      foreach (offsets[index]) begin
+        repeat (8) @(posedge apb_clk);
+        read_after_reset(length, offsets[index], data, slverr, ended, late);
+        expected = 32'(tiles_held());
+        reads++;
+        if (ended && slverr === 1'b0 && data === expected)
+          continue;
+        if (failed[index] == '0)
+          first[index] = $sformatf("after %0d cycles, %0.2f ns after R0: ended %0d, apb_slverr %b, apb_rdata %h, expected %h",
+                                   length, late, ended, slverr, data, expected);
+        failed[index][length] = 1'b1;
+        missed = {missed, $sformatf(" %0.1f", offsets[index])};
+      end
+      if (missed == "")
+        $display("[%0d] crossing read: core reset of %0d cycles, every read ended normally", cycle,
+                 length);
+      else
+        $display("[%0d] crossing read: core reset of %0d cycles, reads at%s APB cycles after R0 failed",
+                 cycle, length, missed);
+    end
+    $display("[%0d] crossing read: %0d reads done", cycle, reads);
+
+    // Report each offset once, with the reset lengths at which it failed
+    foreach (offsets[index])
+      if (failed[index] != '0)
+        fail($sformatf("crossing read: STATUS read %0.1f APB cycles after R0 failed after core resets of %s cycles, first %s",
+                       offsets[index], value_ranges(failed[index], 2), first[index]));
+    wait_quiet();
+    check_registers();
+  endtask
+
+  // Two core resets of 1 ns, spacing ns apart, with a write of 0xFF to ERROR
+  // whose apb_sel rises select ns after the first fall, and a kind 5
+  // descriptor that sets bad_kind in the second reset's R0. The returned
+  // problem is empty when the outcome is one that the crossing allows. With
+  // exact set, the write must end with apb_slverr whatever its length.
+  task automatic write_across_resets(real spacing, real select, bit exact,
+                                     output string problem);
+    real apb_edge;
+    real setup;
+    real finish;
+    real falls [2];
+    real r0s [2];
+    logic [31:0] data;
+    logic [31:0] error;
+    logic slverr;
+    logic read_slverr;
+    bit ended;
+    bit fixed;
+    int tag;
+
+    problem = "";
+    wait_quiet();
+    repeat (8) @(posedge apb_clk);
+
+    // Place the first fall select ns before an APB edge at least one cycle ahead
+    @(posedge apb_clk);
+    apb_edge = $realtime;
+    setup = apb_edge +
+            apb_period_ns * (2.0 + $floor((select > 0.0 ? select : 0.0) / apb_period_ns));
+    falls[0] = setup - select;
+    falls[1] = falls[0] + spacing;
+    fork
+      begin
+        #(setup - 0.5 * apb_period_ns - $realtime);
+        apb_access(1, REG_ERROR, 32'hFF, data, slverr, ended);
+        finish = $realtime;
+      end
+      for (int reset = 0; reset < 2; reset++) begin
+        #(falls[reset] - $realtime);
+        core_reset_assert();
+        if (reset == 1)
+          tag = push_desc(64'h5000_0000_0000_0000);
+        #(1.0);
+        core_rst_n = 1'b1;
+        wait_r0();
+        r0s[reset] = r0_ns;
+      end
+    join
+    wait_desc(tag);
+    if (desc_done[tag] != r0_cycle)
+      fail($sformatf("bench discipline: kind 5 descriptor taken in cycle %0d, R0 was cycle %0d",
+                     desc_done[tag], r0_cycle));
+    wait_quiet();
+    apb_read(REG_ERROR, error, read_slverr);
+    $display("[%0d] crossing write: resets %0.0f ns apart, apb_sel %0.0f ns from the second fall: ended %0d after %0.0f ns, apb_slverr %b, then ERROR %h",
+             cycle, spacing, select - spacing, ended, finish - setup, slverr, error);
+
+    // A write that began before a reset's R0 and was still open four APB
+    // cycles after that reset fell was in progress when the APB side saw it
+    fixed = exact;
+    for (int reset = 0; reset < 2; reset++)
+      if (setup < r0s[reset] && finish > falls[reset] + 4.0 * apb_period_ns)
+        fixed = 1;
+    if (!ended)
+      problem = "the write did not end";
+    else if (fixed && slverr !== 1'b1)
+      problem = $sformatf("the write was in progress when the APB side saw a reset and ended %0.0f ns after apb_sel with apb_slverr %b",
+                          finish - setup, slverr);
+    else if (slverr !== 1'b0 && slverr !== 1'b1)
+      problem = $sformatf("the write ended with apb_slverr %b", slverr);
+    if (read_slverr !== 1'b0 || error !== {26'h0, model.error})
+      problem = {problem, problem == "" ? "" : ", ",
+                 $sformatf("ERROR reads %h with apb_slverr %b after the traffic settled, expected %h, so the write %s",
+                           error, read_slverr, {26'h0, model.error},
+                           choose(slverr === 1'b0, "took effect after the second reset's R0",
+                                  "ended with apb_slverr and still took effect"))};
+  endtask
+
+  task automatic case_crossing_write();
+    real shifts [7];
+    logic [6:0][127:0] failed;
+    string first;
+    string problem;
+    string ranges;
+    int writes;
+    int count;
+
+    $display("[%0d] crossing write: core resets of 1 ns 18 ns apart, apb_sel 20 ns after the first fall",
+             cycle);
+    write_across_resets(18.0, 20.0, 1, problem);
+    if (problem != "")
+      fail($sformatf("crossing write: resets 18 ns apart, apb_sel 2 ns after the second fall: %s",
+                     problem));
+
+    // Spacing of the resets against the start of the write
+    shifts = '{-16.0, -12.0, -8.0, -4.0, -2.0, 0.0, 2.0};
+    failed = '0;
+    first = "";
+    writes = 0;
+    count = 0;
+    for (int spacing = 10; spacing <= 40; spacing += 2)
+      foreach (shifts[index]) begin
+        write_across_resets(real'(spacing), real'(spacing) + shifts[index], 0, problem);
+        writes++;
+        if (problem == "")
+          continue;
+        count++;
+        failed[index][spacing] = 1'b1;
+        if (first == "")
+          first = $sformatf("resets %0d ns apart, apb_sel %0.0f ns from the second fall: %s",
+                            spacing, shifts[index], problem);
+      end
+    $display("[%0d] crossing write: %0d of %0d writes across two resets failed", cycle, count,
+             writes);
+    if (count > 0) begin
+      ranges = "";
+      foreach (shifts[index])
+        if (failed[index] != '0)
+          ranges = {ranges, ranges == "" ? "" : "; ",
+                    $sformatf("apb_sel %0.0f ns from the second fall with resets %s ns apart",
+                              shifts[index], value_ranges(failed[index], 2))};
+      fail($sformatf("crossing write: %0d of %0d writes failed: %s. First %s", count, writes,
+                     ranges, first));
+    end
     clear_errors(6'h3F);
     wait_quiet();
     check_registers();
