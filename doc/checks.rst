@@ -121,12 +121,12 @@ cycle out of both resets, and reads ``STATUS`` once, which must complete. The
 same testbench runs on the synthesized netlists and on the final ones where
 they exist, and the check says which were not run.
 
-The reset length matters. The reset event handshake of the register crossing
-runs through synchronizers without reset on both sides, and becomes known
-only after about 5 APB cycles and 3 core cycles of reset. With a 10 ns core
-clock, a 15 ns core reset left it unknown and the first APB read never ended.
-That is a property of a four-state run, since real synchronizers settle to 0
-or 1.
+The APB reset matters. The register crossing's count of core resets has no
+reset of its own. It becomes known once the registered APB reset and the APB
+side's cleared count have passed the core's synchronizers, about one APB
+cycle and four core cycles into an APB reset. A run that held only
+``core_rst_n`` would leave it unknown. That is a property of a four-state
+run, since real flops settle to 0 or 1 and the two sides then agree.
 
 Flat timing and clock skew
 --------------------------

@@ -202,8 +202,8 @@ passes, or why the finding is still open.
        APB synchronizer is never seen, and the access hangs.
      - medium
      - The core side takes no request until it has seen the request low after
-       its reset. The APB side sees every core reset as a stretched event and
-       ends the access with ``apb_slverr``.
+       its reset. The APB side sees every core reset as a step of a Gray
+       count of resets and ends the access with ``apb_slverr``.
      - ``+test=reset_core``: a short core reset in the middle of an APB
        write, applied at most once and ended. ``+test=apb``: core resets of
        0.2 ns to 5 cycles inside writes and a read
@@ -333,8 +333,8 @@ passes, or why the finding is still open.
        ``apb_slverr``, so an access reported as failed has taken effect.
      - high
      - Already in the design: the core takes no request until the APB side
-       has acknowledged the reset event and the request has been seen low
-       after that.
+       has acknowledged every core reset counted and the request has been
+       seen low after that.
      - ``+test=apb`` (its ``apb_reset_write`` case: 16 pulse positions, each
        ending with either an error and no effect or normally with the
        effect)

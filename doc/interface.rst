@@ -80,7 +80,9 @@ the APB domain (the identification register) are not affected.
 APB reset
 ~~~~~~~~~
 
-``apb_rst_n`` resets only the APB side of the register crossing.
+``apb_rst_n`` resets the APB side of the register crossing, and the core's
+count of resets follows the APB side's cleared count. A core reset that falls
+while the APB side is in reset is therefore not reported to it.
 ``apb_ready``, ``apb_slverr`` and ``apb_rdata`` are registers, which are
 cleared at the first rising edge of ``apb_clk`` after ``apb_rst_n`` falls.
 ``apb_ready`` stays low from that edge until the APB side is out of reset, in
@@ -561,21 +563,28 @@ dropped descriptor shows there for one cycle.
 Crossing and resets
 ~~~~~~~~~~~~~~~~~~~
 
-The core sets a reset event flag while it is in reset and clears it only once
-the APB side has acknowledged it, so the APB side sees every core reset,
-however short, two to three ``apb_clk`` cycles after ``core_rst_n`` falls.
+The core counts its resets in a three-bit Gray count, which it steps once in
+the first cycle of each core reset, and the APB side acknowledges every count
+that it sees. So the APB side sees every core reset, however short, once, two
+to three ``apb_clk`` cycles after ``core_rst_n`` falls. This holds when an
+earlier reset is still waiting for its acknowledgement too, as long as fewer
+than seven do. A reset that finds seven waiting, which needs resets less than
+about 5 ns apart, is counted once the first of them is acknowledged and seen
+at most six ``apb_clk`` cycles after it falls. After such a burst, read six
+``apb_clk`` cycles after the last fall for R0 below.
+
 An access to a core-domain register that is in progress when the APB side
-first sees the event ends with ``apb_slverr`` = 1 and no effect. An access that
+first sees a reset ends with ``apb_slverr`` = 1 and no effect. An access that
 starts after that, while the core is still in reset, either ends with
 ``apb_slverr`` = 1 and no effect or waits until the core has left reset and
 the event has been acknowledged, and then completes normally. An access whose
 setup phase begins in R0 or later completes normally unless another core
-reset meets it. The core side takes no request
-until the APB side has acknowledged the reset event and the core has seen the
-request low after that acknowledgement. A request that the core's synchronizer
-still shows low just after a short reset is therefore not taken early, even
-when the APB side raised it before it saw the event. An access can therefore
-neither hang nor be applied twice.
+reset meets it. The core side takes no request until the APB side has
+acknowledged every reset counted and the core has seen the request low after
+that acknowledgement. A request that the core's synchronizer still shows high
+after the acknowledgement is therefore not taken, even when the APB side
+dropped it when it saw the reset. An access can therefore not be applied
+twice, and it waits at most until the core leaves reset.
 
 An access cut short by ``apb_rst_n`` is dropped by the master. It may or may
 not have been applied, and it is never applied twice.

@@ -21,8 +21,8 @@ module smf_apb_slave (
   output logic [5:0]  request_data,
   input  logic        acknowledge,
   input  logic [21:0] response,
-  input  logic        reset_event,
-  output logic        reset_event_ack
+  input  logic [2:0]  reset_count,
+  output logic [2:0]  reset_count_seen
 );
 
   localparam logic [31:0] IDENTIFICATION = 32'h534D_4601;
@@ -38,11 +38,11 @@ module smf_apb_slave (
   logic        slverr_next;
   logic [31:0] rdata_next;
   logic        acknowledge_sync;
-  logic        event_sync;
-  logic        event_rise;
+  logic [2:0]  count_sync;
+  logic        reset_seen;
   logic [31:0] response_word;
 
-  // Synchronize the acknowledge and the core reset event
+  // Synchronize the acknowledge and the core reset count
   smf_sync u_acknowledge_sync (
     .clk(apb_clk),
     .clear_n(1'b1),
@@ -50,12 +50,14 @@ module smf_apb_slave (
     .q(acknowledge_sync)
   );
 
-  smf_sync u_event_sync (
-    .clk(apb_clk),
-    .clear_n(1'b1),
-    .d(reset_event),
-    .q(event_sync)
-  );
+  for (genvar bit_index = 0; bit_index < 3; bit_index++) begin : g_count_sync
+    smf_sync u_count_sync (
+      .clk(apb_clk),
+      .clear_n(1'b1),
+      .d(reset_count[bit_index]),
+      .q(count_sync[bit_index])
+    );
+  end
 
   // Decode the word address
   assign access = apb_sel & apb_enable;
@@ -65,16 +67,16 @@ module smf_apb_slave (
   assign core_hit = aligned && (index[4] || (index[3:2] == 2'd0 && index[1:0] != 2'd0));
   assign start = access && !waiting && !apb_ready;
 
-  // Follow the core reset event, four-phase
+  // Acknowledge each new core reset count
   always_ff @(posedge apb_clk) begin
     if (!rst_n) begin
-      reset_event_ack <= 1'b0;
+      reset_count_seen <= 3'd0;
     end else begin
-      reset_event_ack <= event_sync;
+      reset_count_seen <= count_sync;
     end
   end
 
-  assign event_rise = event_sync & ~reset_event_ack;
+  assign reset_seen = count_sync != reset_count_seen;
 
   // Unpack the core response
   assign response_word = {3'd0, response[21], 3'd0, response[20], 4'd0, response[19:0]};
@@ -87,10 +89,16 @@ module smf_apb_slave (
       ready_next = 1'b1;
       slverr_next = !identification_hit;
     end
+    // A core reset seen as the access phase begins came after the setup
+    // phase, so the access ends with an error before any request.
+    if (start && core_hit && reset_seen) begin
+      ready_next = 1'b1;
+      slverr_next = 1'b1;
+    end
     // A core reset seen during the access ends it with an error. The core
-    // side takes no request until the event is acknowledged, so the access
+    // side takes no request until the count is acknowledged, so the access
     // has had no effect.
-    if (waiting && event_rise) begin
+    if (waiting && reset_seen) begin
       ready_next = 1'b1;
       slverr_next = 1'b1;
     end else if (waiting && request && acknowledge_sync) begin
@@ -104,13 +112,13 @@ module smf_apb_slave (
       waiting <= 1'b0;
       request <= 1'b0;
     end else begin
-      if (start && core_hit) begin
+      if (start && core_hit && !reset_seen) begin
         waiting <= 1'b1;
       end
-      if (waiting && (event_rise || (request && acknowledge_sync))) begin
+      if (waiting && (reset_seen || (request && acknowledge_sync))) begin
         waiting <= 1'b0;
         request <= 1'b0;
-      end else if (waiting && !request && !acknowledge_sync && !event_sync) begin
+      end else if (waiting && !request && !acknowledge_sync) begin
         request <= 1'b1;
       end
     end
@@ -137,7 +145,7 @@ module smf_apb_slave (
   always_comb begin
     if (start && !core_hit) begin
       rdata_next = identification_hit ? IDENTIFICATION : 32'd0;
-    end else if (waiting && event_rise) begin
+    end else if ((start || waiting) && reset_seen) begin
       rdata_next = 32'd0;
     end else if (waiting && request && acknowledge_sync) begin
       rdata_next = response_word;

@@ -9,8 +9,9 @@ module smf_registers (
   input  logic [5:0]        request_data,
   output logic              acknowledge,
   output logic [21:0]       response,
-  output logic              reset_event,
-  input  logic              reset_event_ack,
+  output logic [2:0]        reset_count,
+  input  logic [2:0]        reset_count_seen,
+  input  logic              apb_reset_n,
   // Status
   input  logic [3:0]        descriptors_held,
   input  logic              walker_busy,
@@ -30,8 +31,12 @@ module smf_registers (
 );
 
   logic        request_sync;
-  logic        event_ack_sync;
-  logic        event_pending;
+  logic [2:0]  seen_sync;
+  logic        apb_running;
+  logic        counted;
+  logic        owed;
+  logic [2:0]  outstanding;
+  logic        pending;
   logic        request_seen_low;
   logic        take;
   logic [5:0]  error_flags;
@@ -40,7 +45,15 @@ module smf_registers (
   logic [21:0] read_value;
   logic [3:0]  barrier;
 
-  // Synchronize the request and the event acknowledge
+  function automatic logic [2:0] gray_to_binary(input logic [2:0] gray);
+    return {gray[2], gray[2] ^ gray[1], gray[2] ^ gray[1] ^ gray[0]};
+  endfunction
+
+  function automatic logic [2:0] binary_to_gray(input logic [2:0] binary);
+    return binary ^ (binary >> 1);
+  endfunction
+
+  // Synchronize the request, the count seen and the APB reset
   smf_sync u_request_sync (
     .clk(clk),
     .clear_n(1'b1),
@@ -48,39 +61,54 @@ module smf_registers (
     .q(request_sync)
   );
 
-  smf_sync u_event_ack_sync (
+  for (genvar bit_index = 0; bit_index < 3; bit_index++) begin : g_seen_sync
+    smf_sync u_seen_sync (
+      .clk(clk),
+      .clear_n(1'b1),
+      .d(reset_count_seen[bit_index]),
+      .q(seen_sync[bit_index])
+    );
+  end
+
+  smf_sync u_apb_reset_sync (
     .clk(clk),
     .clear_n(1'b1),
-    .d(reset_event_ack),
-    .q(event_ack_sync)
+    .d(apb_reset_n),
+    .q(apb_running)
   );
 
-  // Report every core reset to the APB side. The event handshake keeps
-  // running during reset, so a long reset still ends any waiting access, and
-  // an event is raised only after the previous acknowledge has dropped.
+  // Count every core reset once, in Gray code
+  // The count has no reset of its own. An APB reset sets it to the count
+  // that the APB side has seen, which that reset clears. A reset that finds
+  // seven counts unacknowledged is owed and counted once one is seen, since
+  // a wrapped count would hide it.
+  assign outstanding = gray_to_binary(reset_count) - gray_to_binary(seen_sync);
+  assign pending = (reset_count != seen_sync) || owed;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      event_pending <= 1'b1;
-      reset_event <= !event_ack_sync;
-    end else begin
-      if (reset_event && event_ack_sync) begin
-        event_pending <= 1'b0;
-      end
-      reset_event <= !event_ack_sync && (reset_event || event_pending);
+    counted <= !rst_n;
+    if (!apb_running) begin
+      reset_count <= seen_sync;
+      owed <= 1'b0;
+    end else if (((!rst_n && !counted) || owed) && outstanding != 3'd7) begin
+      reset_count <= binary_to_gray(gray_to_binary(reset_count) + 3'd1);
+      owed <= 1'b0;
+    end else if (!rst_n && !counted) begin
+      owed <= 1'b1;
     end
   end
 
-  // Take a request only after seeing it low once the event is acknowledged,
-  // so that a request from before the reset is never applied again
+  // Take a request only after seeing it low once every reset is seen, so
+  // that a request from before a reset is never applied again
   always_ff @(posedge clk) begin
-    if (!rst_n || event_pending) begin
+    if (pending) begin
       request_seen_low <= 1'b0;
     end else if (!request_sync) begin
       request_seen_low <= 1'b1;
     end
   end
 
-  assign take = request_sync && request_seen_low && !event_pending && !acknowledge;
+  assign take = rst_n && request_sync && request_seen_low && !pending && !acknowledge;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

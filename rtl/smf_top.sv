@@ -64,8 +64,8 @@ module smf_top
   logic [5:0]          request_data;
   logic                acknowledge;
   logic [21:0]         response;
-  logic                reset_event;
-  logic                reset_event_ack;
+  logic [2:0]          reset_count;
+  logic [2:0]          reset_count_seen;
 
   // Descriptors and barriers
   logic                arm_valid;
@@ -195,8 +195,8 @@ module smf_top
     .request_data(request_data),
     .acknowledge(acknowledge),
     .response(response),
-    .reset_event(reset_event),
-    .reset_event_ack(reset_event_ack)
+    .reset_count(reset_count),
+    .reset_count_seen(reset_count_seen)
   );
 
   // Core registers
@@ -209,8 +209,9 @@ module smf_top
     .request_data(request_data),
     .acknowledge(acknowledge),
     .response(response),
-    .reset_event(reset_event),
-    .reset_event_ack(reset_event_ack),
+    .reset_count(reset_count),
+    .reset_count_seen(reset_count_seen),
+    .apb_reset_n(apb_reset_n),
     .descriptors_held(descriptors_held),
     .walker_busy(walker_busy),
     .fills_in_flight(fills_in_flight),

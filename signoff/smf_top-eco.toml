@@ -132,13 +132,13 @@ load_ff = 5.0
 # Register crossing between apb_clk and core_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb/request", "u_apb/reset_event_ack"]
-reason = "four-phase request and reset-event acknowledge from the APB side, each through a two-flop synchronizer in the core domain"
+from = ["u_apb/request", "u_apb/reset_count_seen", "u_reset/apb_reset_n"]
+reason = "four-phase request, the Gray count of core resets seen and the registered APB reset, each bit through a two-flop synchronizer in the core domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs/acknowledge", "u_regs/reset_event"]
-reason = "four-phase acknowledge and core reset event from the core side, each through a two-flop synchronizer in the APB domain"
+from = ["u_regs/acknowledge", "u_regs/reset_count"]
+reason = "four-phase acknowledge and the Gray count of core resets, each bit through a two-flop synchronizer in the APB domain"
 
 [[crossing]]
 scheme = "qualified"

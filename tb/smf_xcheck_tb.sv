@@ -6,12 +6,10 @@ module smf_xcheck_tb;
 
   // Clocks and reset lengths
   // Both resets are held for 120 ns, 12 APB cycles and about 127 core cycles.
-  // The reset event handshake of the register crossing runs through
-  // synchronizers without reset on both sides. It becomes known only once the
-  // APB side has cleared its acknowledge, the core side has seen that and
-  // raised its event, and the APB side has seen the event, about 5 APB cycles
-  // and 3 core cycles in all. With a 10 ns core clock a 15 ns core reset left
-  // the handshake X, and the first APB read never ended.
+  // The register crossing's count of core resets has no reset. It becomes
+  // known once the APB reset and the APB side's cleared count have passed the
+  // core's synchronizers, about one APB cycle and four core cycles into the
+  // APB reset.
   real core_period_ns = 0.943;
   real apb_period_ns = 10.0;
   real reset_ns = 120.0;

@@ -1,6 +1,6 @@
 --- a/rtl/smf_barriers.sv
 +++ b/rtl/smf_barriers.sv
-@@ -17,7 +17,8 @@
+@@ -18,7 +18,8 @@
    // Errors
    output logic              arm_armed,
    output logic              arm_count_bad,
@@ -10,7 +10,7 @@
  );
  
    // Counts are kept in 16-byte units. Every accepted count is a multiple of
-@@ -91,5 +92,6 @@
+@@ -101,5 +102,6 @@
    assign arm_armed = |rejected;
    assign arm_count_bad = arm_valid && !arm_count_valid;
    assign over_landing = |over;
@@ -27,8 +27,8 @@
 +  input  logic [6:0]        request_data,
    output logic              acknowledge,
    output logic [21:0]       response,
-   output logic              reset_event,
-@@ -26,7 +26,8 @@
+   output logic [2:0]        reset_count,
+@@ -27,7 +27,8 @@
    input  logic              bad_transpose,
    input  logic              arm_armed,
    input  logic              arm_count,
@@ -38,8 +38,8 @@
  );
  
    logic        request_sync;
-@@ -34,9 +35,9 @@
-   logic        event_pending;
+@@ -39,9 +40,9 @@
+   logic        pending;
    logic        request_seen_low;
    logic        take;
 -  logic [5:0]  error_flags;
@@ -51,7 +51,7 @@
    logic [21:0] read_value;
    logic [3:0]  barrier;
  
-@@ -102,7 +103,7 @@
+@@ -130,7 +131,7 @@
      end else begin
        case (request_index[1:0])
          2'd1: read_value = {11'd0, fills_in_flight, 3'd0, walker_busy, descriptors_held};
@@ -60,7 +60,7 @@
          2'd3: read_value = {6'd0, credits_b, credits_a};
          default: read_value = 22'd0;
        endcase
-@@ -116,12 +117,12 @@
+@@ -144,12 +145,12 @@
    end
  
    // Update the sticky error flags, set winning over clear
@@ -86,8 +86,8 @@
 +  output logic [6:0]  request_data,
    input  logic        acknowledge,
    input  logic [21:0] response,
-   input  logic        reset_event,
-@@ -117,7 +117,7 @@
+   input  logic [2:0]  reset_count,
+@@ -137,7 +137,7 @@
      if (start) begin
        request_index <= index;
        request_write <= apb_write;
@@ -98,7 +98,7 @@
  
 --- a/rtl/smf_top.sv
 +++ b/rtl/smf_top.sv
-@@ -59,7 +59,7 @@
+@@ -61,7 +61,7 @@
    logic                request;
    logic [4:0]          request_index;
    logic                request_write;
@@ -106,8 +106,8 @@
 +  logic [6:0]          request_data;
    logic                acknowledge;
    logic [21:0]         response;
-   logic                reset_event;
-@@ -89,6 +89,7 @@
+   logic [2:0]          reset_count;
+@@ -91,6 +91,7 @@
    logic                arm_armed;
    logic                arm_count_bad;
    logic                over_landing;
@@ -115,7 +115,7 @@
  
    // Fills
    logic                fill_cmd_valid;
-@@ -205,7 +206,8 @@
+@@ -225,7 +226,8 @@
      .bad_transpose(bad_transpose),
      .arm_armed(arm_armed),
      .arm_count(arm_count_bad),
@@ -125,7 +125,7 @@
    );
  
    // Descriptor port and tile queue
-@@ -252,7 +254,8 @@
+@@ -273,7 +275,8 @@
      .phase(bar_phase),
      .arm_armed(arm_armed),
      .arm_count_bad(arm_count_bad),

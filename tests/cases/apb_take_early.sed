@@ -1,2 +1,2 @@
-# Take a register request without waiting for the reset event's acknowledgement
-s/assign take = request_sync \&\& request_seen_low \&\& !event_pending \&\& !acknowledge;/assign take = request_sync \&\& !acknowledge;/
+# Take a register request without waiting for every core reset's acknowledgement
+s/assign take = rst_n \&\& request_sync \&\& request_seen_low \&\& !pending \&\& !acknowledge;/assign take = rst_n \&\& request_sync \&\& !acknowledge;/
