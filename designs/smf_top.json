@@ -71,7 +71,6 @@
       "+test=reset_apb",
       "+test=apb",
       "+test=descriptors",
-      "+test=reset_crossing",
       "+test=patterns +seed=2",
       "+test=reset_core +seed=3",
       "+test=reset_apb +seed=4"

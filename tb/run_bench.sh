@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(workload patterns transpose collide barriers reset_core reset_apb apb descriptors reset_crossing)
+  runs=(workload patterns transpose collide barriers reset_core reset_apb apb descriptors)
 fi
 build=${BUILD:-build/tb}
 period=${PERIOD_NS:-0.943}

@@ -112,6 +112,7 @@ module smf_tb;
   int fall_cycle = -1;
   real fall_ns = 0.0;
   real r0_ns = 0.0;
+  real core_edge_ns = 0.0;
   int failures = 0;
   logic [31:0] random_state = 32'h1234_5678;
 
@@ -883,6 +884,8 @@ module smf_tb;
     end
     else
       desc_valid <= 1'b0;
+
+    core_edge_ns = $realtime;
 
     // Count the edges out of reset; R0 starts at the second edge after the rise
     if (core_rst_n && rise_edges < 3)

@@ -24,11 +24,11 @@
         latency = 3;
         rogue_credits = 1;
       end
-      "apb", "apb_reset_write": begin
+      "apb_reset_write": begin
         depth[0] = 37;
         depth[1] = 200;
       end
-      "reset_crossing", "crossing_read", "crossing_write": begin
+      "apb", "reset_crossing", "crossing_read", "crossing_write": begin
         depth[0] = 37;
         depth[1] = 200;
         watchdog_cycles = 400000;
@@ -62,6 +62,8 @@
       "apb": begin
         test_apb();
         case_apb_reset_write();
+        case_crossing_read();
+        case_crossing_write();
       end
       "reset_crossing": begin
         case_crossing_read();
@@ -1866,6 +1868,12 @@
       end
       for (int reset = 0; reset < 2; reset++) begin
         #(falls[reset] - $realtime);
+
+        // Keep the fall off a core clock edge, where the first edge after it is not defined
+        if (core_edge_ns + period_ns - $realtime < 0.05) begin
+          #(0.1);
+          falls[reset] = $realtime;
+        end
         core_reset_assert();
         if (reset == 1)
           tag = push_desc(64'h5000_0000_0000_0000);
