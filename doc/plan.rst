@@ -1912,6 +1912,25 @@ the three came back at 131 to 156 um. Routing all 80 long detoured nets
 again in one go is no cure: the detours are where the router fitted the
 crossbar, and the route ended with 198 markers.
 
+The descriptor port's decode registers take wide ORs and ANDs of
+``desc_data`` and ``desc_valid``, whose gates have one slow and one fast
+edge. The clock derates cost each input path about 90 ps of its setup
+budget at SS and as much of its hold at FF, which leaves these paths a
+window of a few picoseconds, and hold repair pads them with buffers, which
+delay both edges alike. The rounds can then end with a decode register missing
+setup by 14 ps while its hold is met by 1 ps, and setup repair finds no
+move that keeps hold. A last stage therefore runs on the routed and filled
+layout, on parasitics that OpenROAD extracts from it. On each path that
+misses setup it puts tied-input AND4 or OR4 gates in place of a run of hold
+buffers that does not start at a port. An AND4 rises slowly and falls
+quickly, an OR4 the other way round, so the run keeps its delay on the edge
+that hold needs and loses it on the edge that setup needs. A run takes the
+gates only where its register's setup slack gains and its hold slack stays
+positive, and the register gets the scan flop with the least hold time
+where that is needed. The stage then takes one or two hold buffers off each
+path that still misses, while the hold slack through the buffer stays 3 ps
+above the buffer's delay at FF, and routes the changed nets again.
+
 Two kinds of net are treated apart in these repairs. The taps' D nets
 carry the select of eight sources, and a hold buffer there for a near
 source delayed the far ones by up to 240 ps, so hold repair is kept off them

@@ -29,7 +29,7 @@ TOP_FLOW = $(PIN) $(FLOW) DESIGN_CONFIG=$(PROJECT)/flow/top/config.mk WORK_HOME=
            SLICE_GDS=$(abspath $(SLICE_GDS)) ROUTER_SETTINGS=$(PROJECT)/tools/router_settings.tcl
 
 .PHONY: top top-views top-synth top-floorplan top-place top-report top-m6-budget top-cts top-grt top-route \
-  top-final top-handoff top-image
+  top-timing-eco top-final top-handoff top-image
 top: top-report top-m6-budget
 
 # Check that the slice views exist
@@ -177,12 +177,29 @@ $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb tools/routed_repair.tcl flow/cut_resistan
 	$(call stage_def,$(TOP_FLOW),$(TOP_RESULTS),$(TOP),5_route,5_def)
 	cp $(TOP_RESULTS)/5_route.odb $@
 
+# Timing ECO on the routed and filled database, on parasitics extracted
+# from it, for the misses that the repair rounds leave
+TOP_ECO := $(TOP)/timing_eco
+top-timing-eco: $(TOP)/5_eco.odb
+
+$(TOP)/5_eco.odb: $(TOP)/5_route.odb flow/top/timing_eco.tcl flow/top/unbuffer_holds.tcl flow/top/extract.tcl flow/route_clean.tcl
+	$(call need,PNR_EXE,the timing ECO)
+	mkdir -p $(TOP_ECO)
+	cp $(TOP)/5_route.odb $(TOP_RESULTS)/5_route.odb
+	EXTRACT_LEFS='$(TOP_EXTRACT_LEFS)' EXTRACT_DEF=$(TOP)/5_route.def EXTRACT_SPEF=$(TOP_ECO)/5_route.spef \
+	  PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  $(PIN) $(OPENROAD_OPEN) -no_splash -no_init -threads $(THREADS) -exit flow/top/extract.tcl \
+	  > $(TOP_ECO)/extract.log 2>&1 || { tail -20 $(TOP_ECO)/extract.log; exit 1; }
+	ECO_SPEF=$(TOP_ECO)/5_route.spef TIMING_ECO_SETUP_MARGIN=5 TIMING_ECO_HOLD_MARGIN=-2 TIMING_ECO_HOLD_KEEP=1.5 TIMING_ECO_SLEW_LIMIT=300 $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/top/timing_eco.tcl RUN_LOG_NAME_STEM=5_4_timing_eco
+	cp $(TOP_RESULTS)/5_route.odb $@
+
 # Final: report, DEF, netlist and GDS with the slices merged in
 top-final: $(TOP)/6_final.gds
 
-$(TOP)/6_final.gds: $(TOP)/5_route.odb $(SLICE_GDS) scripts/gds_dates.py
+$(TOP)/6_final.gds: $(TOP)/5_eco.odb $(SLICE_GDS) scripts/gds_dates.py
 	$(call need,PNR_EXE,the final stage)
 	rm -f $(TOP_RESULTS)/6_*
+	cp $(TOP)/5_eco.odb $(TOP_RESULTS)/5_route.odb
 	$(TOP_FLOW) do-finish
 	$(TOP_FLOW) do-gds
 	for file in 6_final.def 6_final.v 6_final.sdc 6_final.odb; do cp $(TOP_RESULTS)/$$file $(TOP)/$$file; done
