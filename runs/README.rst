@@ -360,3 +360,12 @@ Area is that of the standard cells, taps and fill left out.
        more of seed 5
      - 9,590
      - Release 1.1: the release run again, with GDS written without dates
+   * - top laid out again for the mended register crossing, after the timing ECO stage
+     - final
+     - -1.3
+     - -1.3
+     - +1.3
+     - 0
+     - 0
+     - not measured
+     - Register crossing mended: the top laid out again

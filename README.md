@@ -9,57 +9,53 @@ SS 0.63 V 100 C, with 64 SRAMs.
 
 ![The west end of the placed top: the control strip, channels 1 and 2 with their source-register columns, repeaters and taps, and u_slice0 and u_slice1](doc/images/smf_top.png)
 
-**Release 1.1 is commit `cac6b15`, and no configuration is signed off.**
-One `make signoff` from a clean clone of that commit built both levels of
-both revisions and ran all four whole sign-off runs and the project's own
-checks (record [Release 1.1](runs/release_1_1.rst)). Every check of every
-configuration passes but one goal: the slice's die area, whose locked
-figure (24,121 um2) rounds the slice's own outline (118.8 x 203.04 um,
-24,121.15 um2) down. So both slices end SIGNOFF OPEN on that goal, and
-both tops SIGNOFF OPEN on their levels check alone, which reads the
-slice's verdict. Setup, hold, slew, clocks, DRC, LVS, IR drop,
-equivalence, bench, coverage and mutants pass at both levels in both
-revisions, and the ECO levels keep their base frozen. The project's own
-checks all pass, the clock skew and flat timing across the levels among
-them. Each open item, with its cause, is in
-[signoff/pending](signoff/pending); since no configuration's list is
-empty, no `signoff run --release` was made. Release 1.1 differs from
-release 1.0 (`b1e1d22`, record [Release 1.0](runs/release_1_0.rst)) in
-writing every GDS without dates, so that a level's GDS is the same file
-whenever it is merged again, and in the order in which the hand-off views'
-session reads its inputs; every figure that the sign-off runs record is
-release 1.0's.
+**The slice is signed off; the top and the ECO revision are not.** The
+register crossing now counts core resets in Gray code, so the APB side
+sees every core reset once and an access after a reset's R0 completes
+normally (interface, "Crossing and resets"); the bench's `reset_crossing`
+cases fail on the RTL before the mend and pass on it. The slice's RTL and
+layout did not change, and its whole run at commit `a978178`, under the
+corrected die-area goal of 24,121.16 um2, ends **SIGNOFF PASS**. The top
+was laid out again on the mended RTL. Sign-off's timing of that layout
+(`signoff run --only slack,electrical`) misses setup by 1.3 ps at SS on
+one register of the descriptor port, `u_desc/arm_count_valid`, whose hold
+is met by 1.3 ps; every slew is within its limit. The top's whole run and
+the ECO revision's whole runs were not made at this commit, so no figure
+below for them is of this commit unless the row says so. Record:
+[Register crossing mended](runs/crossing_mend.rst). Releases 1.0
+(`b1e1d22`) and 1.1 (`cac6b15`) remain as recorded, both with every
+configuration SIGNOFF OPEN on the old die-area goal.
 
 ## Targets and results
 
-Every figure comes from the release run of release 1.1 at `cac6b15`: the
-whole sign-off run of the level and revision named, or the make target
-named. Each equals the figure of release 1.0's run at `b1e1d22`. The run
-records are in [runs/](runs/README.rst), and
-[runs/signoff.csv](runs/signoff.csv) holds that run's recorded sign-off
-figures of all four configurations.
+Base rows marked (this commit) come from commit `a978178`: the slice's
+whole run, sign-off's timing and electrical checks of the top laid out at
+`a23e638`, and the make targets named. Every other figure is release 1.1's
+(`cac6b15`), on the top before the crossing was mended. The run records
+are in [runs/](runs/README.rst), and [runs/signoff.csv](runs/signoff.csv)
+holds the recorded sign-off figures.
 
 | Target | Specification | Base revision | ECO revision | Run |
 |---|---|---|---|---|
 | Throughput | 2 rows per cycle with fills landing | 2.00 operand rows and 1.00 fill row per cycle; 8-row tiles 2.00, 7-row 1.87, 4-row 1.33 | the same | bench `+test=workload` in each level's whole run |
 | Issue to staging write | at most 7 cycles | 7 cycles on every measured row | 7 | bench `+test=transpose` |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: die-area goal alone (24,121.15 against the locked 24,121) | SIGNOFF OPEN: the same goal | slice whole runs |
-| Slice setup at SS, 943 ps | slack >= 0, 5% OCV, 28 ps uncertainty | +40.5 ps (estimate: typical-only SRAM views) | +38.9 ps | the same runs |
-| Slice hold at FF | slack >= 0 | +3.4 ps | +3.4 ps | the same runs |
-| Slice cells | 22,000 estimated | 14,066 synthesized, 24,484 routed | 14,086 synthesized; the ECO adds 37 cells and removes 10 (0.15% of 24,492, limit 1%) | the same runs, `make eco-slice-cells` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; levels (the slice's verdict) open | SIGNOFF OPEN: 29 checks pass, frozen and equivalence among them; levels open | top whole runs |
-| Top setup at SS | slack >= 0 | +5.6 ps at SS (every corner and mode passes) | +5.7 ps | the same runs |
-| Top hold at FF | slack >= 0 | +3.0 ps | +3.1 ps | the same runs |
-| Top slew | 320 ps; clock slew 60 ps | worst 315.2 ps; clock slew 39.0 ps at TT | worst 315.3 ps; clock slew 39.0 ps | the same runs |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (this commit) | release 1.1: SIGNOFF OPEN on the old die-area goal; not run since | slice whole runs |
+| Slice setup at SS, 943 ps | slack >= 0, 5% OCV, 28 ps uncertainty | +40.5 ps (estimate: typical-only SRAM views) (this commit) | +38.9 ps | the same runs |
+| Slice hold at FF | slack >= 0 | +3.4 ps (this commit) | +3.4 ps | the same runs |
+| Slice cells | 22,000 estimated | 14,066 synthesized, 24,484 routed | 14,086 synthesized; the ECO adds 37 cells and removes 10 (0.15% of 24,492, limit 1%), also on this commit's build | the same runs, `make eco-slice-cells` |
+| Top sign-off | SIGNOFF PASS | whole run not made at this commit; release 1.1: SIGNOFF OPEN, levels open | SIGNOFF OPEN: 29 checks pass, frozen and equivalence among them; levels open | top whole runs |
+| Top setup at SS | slack >= 0 | -1.3 ps, `desc_data[6]` to `u_desc/arm_count_valid`, the only miss of 15,304 endpoints (this commit, open) | +5.7 ps | the same runs |
+| Top hold at FF | slack >= 0 | +1.3 ps (this commit) | +3.1 ps | the same runs |
+| Top slew | 320 ps; clock slew 60 ps | every pin within its limit (this commit); release 1.1: worst 315.2 ps, clock slew 39.0 ps at TT | worst 315.3 ps; clock slew 39.0 ps | the same runs |
 | Top DRC and LVS | no rule beyond a stock block's; LVS clean | pass in 471 windows, no rule beyond a stock block's; LVS traced, passes | the same | the same runs |
 | Top IR drop | 2.5% of 3% | 1.76% on VDD, 1.74% on VSS | 1.76% on VDD, 1.74% on VSS | the same runs |
 | Top outline | die at most 224,408 um2, aspect 4.8 to 5.2 | 224,408 um2 (1,060.128 x 211.68 um), aspect 5.01 | the same | the same runs, goals |
-| Top cells | 20,000 estimated | 22,617 synthesized, 61,112 placed | the ECO adds 101 cells and removes 7, moving and resizing none (0.17% of 61,120, limit 1%); proved equal to its RTL in two steps | the same runs, `make eco-top-cells eco-top-equiv` |
-| SLVT share | at most 28% | 0% (LVT only) | 0% | `make slvt-share`, `make eco-slvt-share` |
-| Strip utilization and pin places | 90% +- 2; pins on the interface's edges and places | 90.7%; every pin on its place | unchanged by the ECO | `make strip-utilization` |
-| Scan | every chain shifts, none mixes clocks | 10 chains shift through the routed netlists (8 x 8,284, 5,677 and 54 flops) | the ECO's new flops shift in the slice's chain 3 (2,074 flops, so each top chain through a slice has 8,287) and in the top's chains 8 and 9 (5,678 and 55) | `make scan-shift`, `make eco-scan-shift-slice eco-scan-shift-top` |
-| Four-state reset | no control output unknown after reset | passes on RTL, synthesized and routed netlists | passes | `make xcheck`, `make eco-xcheck` |
-| Flat timing and port-register skew across the levels | slack >= 0, skew within 47.2 ps | flat timing passes: every loaded net annotated, setup +5.2 ps at SS, hold +3.4 ps at FF; skew passes: worst 37.0 ps at SS (walker broadcast), 28.6 ps at TT, 30.7 ps at FF, every port-path register within the bar | flat timing passes: setup +5.3 ps, hold +3.4 ps; skew passes: worst 36.9 ps at SS, 29.3 ps at TT, 30.7 ps at FF | `make flat-timing clock-skew`, `make eco-flat-timing eco-clock-skew` |
+| Top cells | 20,000 estimated | 64,028 placed (this commit) | on this commit's base the ECO adds 99 cells (0.15% of 64,028, limit 1%) and is proved equal to its patched RTL | the same runs, `make eco-top-cells eco-top-equiv` | the same runs, `make eco-top-cells eco-top-equiv` |
+| SLVT share | at most 28% | 0% (LVT only) (this commit) | 0% | `make slvt-share`, `make eco-slvt-share` |
+| Strip utilization and pin places | 90% +- 2; pins on the interface's edges and places | passes, every pin on its place (this commit) | unchanged by the ECO | `make strip-utilization` |
+| Scan | every chain shifts, none mixes clocks | 10 chains shift through the routed netlists (8 x 8,284, 5,686 and 60 flops) (this commit) | the ECO's new flops shift in the slice's chain 3 (2,074 flops, so each top chain through a slice has 8,287) and in the top's chains 8 and 9 (5,678 and 55) | `make scan-shift`, `make eco-scan-shift-slice eco-scan-shift-top` |
+| Four-state reset | no control output unknown after reset | passes on RTL, synthesized and routed netlists (this commit) | passes | `make xcheck`, `make eco-xcheck` |
+| Flat timing and port-register skew across the levels | slack >= 0, skew within 47.2 ps | not run at this commit (they read the top's whole run); release 1.1: flat timing passes: every loaded net annotated, setup +5.2 ps at SS, hold +3.4 ps at FF; skew passes: worst 37.0 ps at SS (walker broadcast), 28.6 ps at TT, 30.7 ps at FF, every port-path register within the bar | flat timing passes: setup +5.3 ps, hold +3.4 ps; skew passes: worst 36.9 ps at SS, 29.3 ps at TT, 30.7 ps at FF | `make flat-timing clock-skew`, `make eco-flat-timing eco-clock-skew` |
 
 ## What is closed and what is open
 
@@ -79,8 +75,8 @@ Closed:
   rules and measure issue to staging write;
 - both levels of both revisions from RTL to GDS with every hand-off view
   (`make handoff`), the ECO revision as an ECO on the routed base;
-- every sign-off check of all four configurations but the slice's
-  die-area goal: setup and hold at every corner in both modes, slew,
+- up to release 1.1, every sign-off check of all four configurations but
+  the slice's die-area goal: setup and hold at every corner in both modes, slew,
   clocks, DRC, LVS, IR drop, routing, equivalence, bench, coverage and
   mutants, and on the ECO revision its frozen base;
 - on the ECO revision: both levels' cell counts against the 1% limit
@@ -100,16 +96,31 @@ Closed:
   file on two machines), and the views' session reading the constraints
   after the parasitics, which leaves every view byte for byte the same.
 
-Open, with each miss in [signoff/pending](signoff/pending):
+- the register crossing across core resets: the Gray count of resets,
+  the bench cases that fail on the RTL before it (`reset_crossing`, run
+  at the end of `apb`), and the slice's sign-off under the corrected
+  die-area goal, SIGNOFF PASS at `a978178`;
+- the six corrected statements of the interface and the integration notes.
 
-- the slice's die-area goal in both revisions, against a locked figure
-  below its own outline; the tops' levels check follows from it, so no
-  configuration is signed off and releases 1.0 and 1.1 carry that open
-  item;
+Open, with each sign-off miss in [signoff/pending](signoff/pending):
+
+- the top's setup at SS misses by 1.3 ps on `u_desc/arm_count_valid`
+  (hold +1.3 ps on it). The descriptor decode path has almost no window
+  between setup at SS and hold at FF on the new layout, and the new timing
+  ECO stage (`flow/top/timing_eco.tcl`, run by `make top-final`) did not
+  close it there; on the first relayout its gates gained 9.7 ps on the
+  same register;
+- the top's whole sign-off run, the flat timing and clock-skew checks
+  (which read it), and both whole runs of the ECO revision were not made
+  at this commit. The ECO revision was built on the new base (`make eco`):
+  both levels are within the 1% cell limit and proved equal to the patched
+  RTL, but its bench passed 10 of 11 runs: `reset_core` fails because the
+  run compares an `ERROR` read that waited for R0 with flags that the
+  ECO's over-arrival check sets after the read;
+- a third crossing case with bursts of up to 12 resets, which passed on
+  this RTL in a separate bench build, is not in the bench;
 - DRC is judged on the windows that each run draws (471 of the top's
-  2,354), not on the whole die; the top passed in its whole runs' draw and
-  in three more seeds (records [Release 1.0](runs/release_1_0.rst) and
-  [Release 1.1](runs/release_1_1.rst)).
+  2,354), not on the whole die.
 
 In the release runs the ECO top's whole run counted each slice at the
 power of the ECO slice's run just before it (679.2 mW in all). The fifth
