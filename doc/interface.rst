@@ -578,13 +578,11 @@ first sees a reset ends with ``apb_slverr`` = 1 and no effect. An access that
 starts after that, while the core is still in reset, either ends with
 ``apb_slverr`` = 1 and no effect or waits until the core has left reset and
 the event has been acknowledged, and then completes normally. An access whose
-setup phase begins in R0 or later completes normally unless another core
-reset meets it, provided that the reset lasted long enough for the APB
-side to see it before that setup phase (five ``core_clk`` cycles are
-enough for a setup phase half an ``apb_clk`` cycle after R0). The APB side
-sees a shorter reset after its R0, so an access whose setup phase it has
-seen by then ends with ``apb_slverr`` = 1 and no effect, as an access in
-progress does. An access counts as in progress when the APB side's
+setup phase begins in R0 or later, and after the third rising edge of
+``apb_clk`` after ``core_rst_n`` fell, completes normally unless another core
+reset meets it. After a reset so short that R0 comes before that edge, an
+access whose setup phase the APB side has sampled when it sees the reset ends
+with ``apb_slverr`` = 1 and no effect, as an access in progress does. An access counts as in progress when the APB side's
 synchronizer shows the new count at or after the ``apb_clk`` edge that
 samples the access's setup phase. The core side takes no request until the APB side has
 acknowledged every reset counted and the core has seen the request low after
