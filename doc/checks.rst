@@ -122,11 +122,11 @@ same testbench runs on the synthesized netlists and on the final ones where
 they exist, and the check says which were not run.
 
 The APB reset matters. The register crossing's count of core resets has no
-reset of its own. It becomes known once the registered APB reset and the APB
-side's cleared count have passed the core's synchronizers, about one APB
-cycle and four core cycles into an APB reset. A run that held only
-``core_rst_n`` would leave it unknown. That is a property of a four-state
-run, since real flops settle to 0 or 1 and the two sides then agree.
+reset of its own. The core clears it while both resets are held, and the APB
+side takes the cleared count from its synchronizer, about three APB cycles
+into the resets. A run that held only ``core_rst_n`` would leave it unknown.
+That is a property of a four-state run, since real flops settle to 0 or 1 and
+the APB side takes the count as seen while it is in reset.
 
 Flat timing and clock skew
 --------------------------

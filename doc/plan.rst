@@ -436,7 +436,9 @@ registers, so the copies stay apart.
      - channel k, west of ``u_slice<k>`` (channel 0 in the east part of the
        control strip)
 
-The APB side has one registered reset, ``apb_reset_n``, for ``u_apb``.
+The APB side has one registered reset, ``apb_reset_n``, for ``u_apb``. The
+core side of the register crossing follows the APB reset from the output of
+its synchronizer, one ``apb_clk`` edge ahead of ``apb_reset_n``.
 
 Every output of the top leaves a register of its own with no gate after it.
 Each loads the next state of the logic behind it, that logic's reset

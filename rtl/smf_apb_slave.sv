@@ -39,6 +39,7 @@ module smf_apb_slave (
   logic [31:0] rdata_next;
   logic        acknowledge_sync;
   logic [2:0]  count_sync;
+  logic [1:0]  leaving;
   logic        reset_seen;
   logic [31:0] response_word;
 
@@ -68,15 +69,25 @@ module smf_apb_slave (
   assign start = access && !waiting && !apb_ready;
 
   // Acknowledge each new core reset count
+  // The acknowledged count tracks the synchronizer's count in and out of
+  // reset, so an APB reset alone never shows a new count. While the APB side
+  // is in reset and for the first two edges of its R0 a new count is taken as
+  // seen without ending an access: those edges take counts sampled up to
+  // R0's first edge, which include the core's clear when both sides were in
+  // reset.
+  always_ff @(posedge apb_clk) begin
+    reset_count_seen <= count_sync;
+  end
+
   always_ff @(posedge apb_clk) begin
     if (!rst_n) begin
-      reset_count_seen <= 3'd0;
+      leaving <= 2'b11;
     end else begin
-      reset_count_seen <= count_sync;
+      leaving <= {leaving[0], 1'b0};
     end
   end
 
-  assign reset_seen = count_sync != reset_count_seen;
+  assign reset_seen = rst_n && !leaving[1] && (count_sync != reset_count_seen);
 
   // Unpack the core response
   assign response_word = {3'd0, response[21], 3'd0, response[20], 4'd0, response[19:0]};

@@ -11,7 +11,7 @@ module smf_registers (
   output logic [21:0]       response,
   output logic [2:0]        reset_count,
   input  logic [2:0]        reset_count_seen,
-  input  logic              apb_reset_n,
+  input  logic              apb_sync_n,
   // Status
   input  logic [3:0]        descriptors_held,
   input  logic              walker_busy,
@@ -53,7 +53,8 @@ module smf_registers (
     return binary ^ (binary >> 1);
   endfunction
 
-  // Synchronize the request, the count seen and the APB reset
+  // Synchronize the request, the count seen and the APB reset, taken from
+  // the APB side's synchronizer one apb_clk edge ahead of its registered reset
   smf_sync u_request_sync (
     .clk(clk),
     .clear_n(1'b1),
@@ -73,22 +74,27 @@ module smf_registers (
   smf_sync u_apb_reset_sync (
     .clk(clk),
     .clear_n(1'b1),
-    .d(apb_reset_n),
+    .d(apb_sync_n),
     .q(apb_running)
   );
 
   // Count every core reset once, in Gray code
-  // The count has no reset of its own. An APB reset sets it to the count
-  // that the APB side has seen, which that reset clears. A reset that finds
-  // seven counts unacknowledged is owed and counted once one is seen, since
-  // a wrapped count would hide it.
+  // The count steps in the first cycle of each core reset that falls while
+  // the APB side runs. While both sides are in reset it is cleared, which the
+  // APB side takes as seen until two apb_clk edges into its R0, and which
+  // makes the count known after power-up. apb_running follows the APB reset
+  // from one apb_clk edge before that R0, so a clear always reaches the APB
+  // side before R0 and a core reset that falls from R0 on is always counted,
+  // while three core_clk periods are shorter than one apb_clk period. A reset
+  // that finds seven counts unacknowledged is owed and counted once one is
+  // seen, since a wrapped count would hide it.
   assign outstanding = gray_to_binary(reset_count) - gray_to_binary(seen_sync);
   assign pending = (reset_count != seen_sync) || owed;
 
   always_ff @(posedge clk) begin
     counted <= !rst_n;
-    if (!apb_running) begin
-      reset_count <= seen_sync;
+    if (!apb_running && !rst_n) begin
+      reset_count <= 3'd0;
       owed <= 1'b0;
     end else if (((!rst_n && !counted) || owed) && outstanding != 3'd7) begin
       reset_count <= binary_to_gray(gray_to_binary(reset_count) + 3'd1);

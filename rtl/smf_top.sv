@@ -211,7 +211,7 @@ module smf_top
     .response(response),
     .reset_count(reset_count),
     .reset_count_seen(reset_count_seen),
-    .apb_reset_n(apb_reset_n),
+    .apb_sync_n(apb_sync_n),
     .descriptors_held(descriptors_held),
     .walker_busy(walker_busy),
     .fills_in_flight(fills_in_flight),

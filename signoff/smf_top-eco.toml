@@ -132,8 +132,8 @@ load_ff = 5.0
 # Register crossing between apb_clk and core_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb/request", "u_apb/reset_count_seen", "u_reset/apb_reset_n"]
-reason = "four-phase request, the Gray count of core resets seen and the registered APB reset, each bit through a two-flop synchronizer in the core domain"
+from = ["u_apb/request", "u_apb/reset_count_seen", "u_reset/u_apb_sync/q"]
+reason = "four-phase request, the Gray count of core resets seen and the APB reset from its synchronizer, each bit through a two-flop synchronizer in the core domain"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -6,10 +6,9 @@ module smf_xcheck_tb;
 
   // Clocks and reset lengths
   // Both resets are held for 120 ns, 12 APB cycles and about 127 core cycles.
-  // The register crossing's count of core resets has no reset. It becomes
-  // known once the APB reset and the APB side's cleared count have passed the
-  // core's synchronizers, about one APB cycle and four core cycles into the
-  // APB reset.
+  // The register crossing's count of core resets has no reset. The core
+  // clears it while both resets are held, and the APB side takes it as seen
+  // about three APB cycles later.
   real core_period_ns = 0.943;
   real apb_period_ns = 10.0;
   real reset_ns = 120.0;
