@@ -911,9 +911,11 @@ module smf_tb;
   bit apb_falling = 0;
   bit apb_cleared = 0;
 
+  // Restart the counts at the fall, since a reset shorter than a cycle meets no edge
   always @(negedge apb_rst_n) begin
     apb_falling = 1;
     apb_rise_edges <= 0;
+    apb_settled <= 0;
   end
 
   // The APB outputs clear at the first APB edge after apb_rst_n falls, and

@@ -28,7 +28,8 @@
         depth[0] = 37;
         depth[1] = 200;
       end
-      "apb", "reset_crossing", "crossing_read", "crossing_write": begin
+      "apb", "reset_crossing", "crossing_read", "crossing_write", "crossing_apb_read",
+      "crossing_apb_release": begin
         depth[0] = 37;
         depth[1] = 200;
         watchdog_cycles = 400000;
@@ -64,13 +65,19 @@
         case_apb_reset_write();
         case_crossing_read();
         case_crossing_write();
+        case_crossing_apb_read();
+        case_crossing_apb_release();
       end
       "reset_crossing": begin
         case_crossing_read();
         case_crossing_write();
+        case_crossing_apb_read();
+        case_crossing_apb_release();
       end
       "crossing_read": case_crossing_read();
       "crossing_write": case_crossing_write();
+      "crossing_apb_read": case_crossing_apb_read();
+      "crossing_apb_release": case_crossing_apb_release();
       "transpose_change": case_transpose_change();
       "barrier_reuse": case_barrier_reuse();
       "credit_release": case_credit_release();
@@ -1960,6 +1967,250 @@
                      ranges, first));
     end
     clear_errors(6'h3F);
+    wait_quiet();
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // crossing_apb_read, crossing_apb_release: accesses in the APB side's R0
+  // after APB resets of every phase, and core resets just after that R0 begins
+
+  // List the values set in hits as ranges, value i being first + i * step
+  function automatic string real_ranges(logic [63:0] hits, real first, real step);
+    string text;
+    int start;
+    text = "";
+    start = -1;
+    for (int index = 0; index < 64; index++)
+      if (hits[index]) begin
+        if (start < 0)
+          start = index;
+        if (index < 63 && hits[index + 1])
+          continue;
+        if (text != "")
+          text = {text, ", "};
+        if (start == index)
+          text = {text, $sformatf("%0.2f", first + real'(index) * step)};
+        else
+          text = {text, $sformatf("%0.2f to %0.2f", first + real'(start) * step,
+                                  first + real'(index) * step)};
+        start = -1;
+      end
+    return text;
+  endfunction
+
+  // Hold apb_rst_n low for width ns from offset ns after the next apb_clk
+  // edge, and return at the edge that begins the APB side's R0, the second
+  // edge after the first one that finds apb_rst_n high
+  task automatic apb_reset_pulse(real offset, real width);
+    @(posedge apb_clk);
+    #(offset);
+    apb_rst_n = 1'b0;
+    #(width);
+    apb_rst_n = 1'b1;
+    repeat (3) @(posedge apb_clk);
+    if (apb_rise_edges != 2)
+      fail($sformatf("bench discipline: APB R0 taken where the APB monitor has counted %0d edges out of reset, expected 2",
+                     apb_rise_edges));
+  endtask
+
+  // Delay a core reset of width ns until neither its fall nor its rise comes
+  // within 50 ps of a core clock edge, where the first edge after it is not
+  // defined
+  task automatic keep_reset_off_edges(real width);
+    real fall_phase;
+    real rise_phase;
+    forever begin
+      fall_phase = $realtime - core_edge_ns;
+      rise_phase = fall_phase + width - period_ns * $floor((fall_phase + width) / period_ns);
+      if (fall_phase > 0.01 && fall_phase < period_ns - 0.05 && rise_phase > 0.05 &&
+          rise_phase < period_ns - 0.05)
+        break;
+      #(0.1);
+    end
+  endtask
+
+  // Reset the core for 10 cycles, and wait until the APB side has seen and
+  // acknowledged the new count and the engine has returned its buffers
+  task automatic acknowledged_core_reset();
+    wait_quiet();
+    @(posedge core_clk);
+    #(period_ns * 0.4);
+    core_reset_assert();
+    wait_cycles(10);
+    #(period_ns * 0.5);
+    core_rst_n = 1'b1;
+    wait_r0();
+    wait_quiet();
+  endtask
+
+  task automatic case_crossing_apb_read();
+    real widths [8];
+    logic [7:0][63:0] failed;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic slverr;
+    bit ended;
+    real offset;
+    string first;
+    string ranges;
+    int reads;
+    int count;
+
+    widths = '{0.4, 0.9, 2.5, 5.0, 7.5, 10.0, 20.0, 30.0};
+    failed = '0;
+    first = "";
+    reads = 0;
+    count = 0;
+    $display("[%0d] crossing APB read: CREDIT reads in the APB side's R0 after APB resets of 0.4 to 30 ns falling 0.25 to 9.75 ns after an apb_clk edge",
+             cycle);
+    foreach (widths[width]) begin
+      for (int step = 0; step < 20; step++) begin
+        offset = 0.25 + 0.5 * real'(step);
+        acknowledged_core_reset();
+        expected = {16'h0, 8'(credits_returned[1] - rows_received[1]),
+                    8'(credits_returned[0] - rows_received[0])};
+
+        // Raise apb_sel at the edge that begins R0
+        apb_reset_pulse(offset, widths[width]);
+        apb_access(0, REG_CREDIT, '0, data, slverr, ended, 1);
+        reads++;
+        if (ended && slverr === 1'b0 && data === expected)
+          continue;
+        count++;
+        failed[width][step] = 1'b1;
+        if (first == "")
+          first = $sformatf("APB reset of %0.1f ns falling %0.2f ns after an edge: ended %0d, apb_slverr %b, apb_rdata %h, expected %h",
+                            widths[width], offset, ended, slverr, data, expected);
+      end
+      if (failed[width] == '0)
+        $display("[%0d] crossing APB read: APB resets of %0.1f ns, every read ended normally",
+                 cycle, widths[width]);
+      else
+        $display("[%0d] crossing APB read: APB resets of %0.1f ns, reads after falls %s ns after an edge failed",
+                 cycle, widths[width], real_ranges(failed[width], 0.25, 0.5));
+    end
+    $display("[%0d] crossing APB read: %0d of %0d reads failed", cycle, count, reads);
+    if (count > 0) begin
+      ranges = "";
+      foreach (widths[width])
+        if (failed[width] != '0)
+          ranges = {ranges, ranges == "" ? "" : "; ",
+                    $sformatf("APB resets of %0.1f ns falling %s ns after an edge", widths[width],
+                              real_ranges(failed[width], 0.25, 0.5))};
+      fail($sformatf("crossing APB read: %0d of %0d reads in the APB side's R0 failed: %s. First %s",
+                     count, reads, ranges, first));
+    end
+    wait_quiet();
+    check_registers();
+  endtask
+
+  // APB reset of width ns, then a write of 0xFF to ERROR or a read of ERROR
+  // that raises apb_sel 150 ps after the edge that begins the APB side's R0,
+  // and a core reset of 1 ns that falls delay ns after that edge. A kind 5
+  // descriptor taken in the core's R0 sets bad_kind. The APB side is out of
+  // reset when the core reset falls, so the access must end with apb_slverr
+  // and no effect. The returned problem is empty when it does.
+  task automatic access_at_apb_release(bit write, real width, real delay, output string problem);
+    real release_edge;
+    real fall_after;
+    real finish;
+    logic [31:0] data;
+    logic [31:0] error;
+    logic slverr;
+    logic read_slverr;
+    bit ended;
+    int tag;
+
+    problem = "";
+    wait_quiet();
+    repeat (4) @(posedge apb_clk);
+    apb_reset_pulse(3.0, width);
+    release_edge = $realtime;
+    fork
+      begin
+        #(0.15);
+        apb_access(write, REG_ERROR, 32'hFF, data, slverr, ended, 1);
+        finish = $realtime;
+      end
+      begin
+        #(delay);
+        keep_reset_off_edges(1.0);
+        fall_after = $realtime - release_edge;
+        core_reset_assert();
+        tag = push_desc(64'h5000_0000_0000_0000);
+        #(1.0);
+        core_rst_n = 1'b1;
+        wait_r0();
+      end
+    join
+    wait_desc(tag);
+    if (desc_done[tag] != r0_cycle)
+      fail($sformatf("bench discipline: kind 5 descriptor taken in cycle %0d, R0 was cycle %0d",
+                     desc_done[tag], r0_cycle));
+    wait_quiet();
+    apb_read(REG_ERROR, error, read_slverr);
+    $display("[%0d] crossing APB release: APB reset of %0.0f ns, core reset %0.2f ns after R0's edge, %s ended %0d after %0.0f ns, apb_slverr %b, then ERROR %h",
+             cycle, width, fall_after, choose(write, "write", "read"), ended,
+             finish - release_edge, slverr, error);
+
+    if (!ended)
+      problem = $sformatf("core reset %0.2f ns after R0's edge: the %s did not end", fall_after,
+                          choose(write, "write", "read"));
+    else if (slverr !== 1'b1)
+      problem = $sformatf("core reset %0.2f ns after R0's edge: the %s ended with apb_slverr %b",
+                          fall_after, choose(write, "write", "read"), slverr);
+    if (read_slverr !== 1'b0 || error !== {26'h0, model.error})
+      problem = {problem, problem == "" ? "" : ", ",
+                 $sformatf("ERROR reads %h with apb_slverr %b after the traffic settled, expected %h",
+                           error, read_slverr, {26'h0, model.error})};
+  endtask
+
+  task automatic case_crossing_apb_release();
+    real widths [3];
+    logic [1:0][2:0][63:0] failed;
+    string first [2];
+    string problem;
+    string ranges;
+    int accesses [2];
+    int count [2];
+
+    widths = '{10.0, 20.0, 30.0};
+    failed = '0;
+    $display("[%0d] crossing APB release: APB resets of 1 to 3 cycles, core resets of 1 ns falling 0.1 to 2 ns after the edge that begins the APB side's R0",
+             cycle);
+    for (int write = 1; write >= 0; write--) begin
+      first[write] = "";
+      accesses[write] = 0;
+      count[write] = 0;
+      foreach (widths[width])
+        for (int step = 0; step < 20; step++) begin
+          access_at_apb_release(write[0], widths[width], 0.1 * real'(step + 1), problem);
+          accesses[write]++;
+          if (problem == "")
+            continue;
+          count[write]++;
+          failed[write][width][step] = 1'b1;
+          if (first[write] == "")
+            first[write] = $sformatf("APB reset of %0.0f ns, %s", widths[width], problem);
+        end
+      $display("[%0d] crossing APB release: %0d of %0d %ss failed", cycle, count[write],
+               accesses[write], choose(write == 1, "write", "read"));
+    end
+
+    // Report writes and reads once each, with the falls at which they failed
+    for (int write = 1; write >= 0; write--)
+      if (count[write] > 0) begin
+        ranges = "";
+        foreach (widths[width])
+          if (failed[write][width] != '0)
+            ranges = {ranges, ranges == "" ? "" : "; ",
+                      $sformatf("APB resets of %0.0f ns with core resets %s ns after R0's edge",
+                                widths[width], real_ranges(failed[write][width], 0.1, 0.1))};
+        fail($sformatf("crossing APB release: %0d of %0d %ss failed: %s. First %s", count[write],
+                       accesses[write], choose(write == 1, "write", "read"), ranges,
+                       first[write]));
+      end
     wait_quiet();
     check_registers();
   endtask
