@@ -977,11 +977,15 @@
     if (read_start < fall_ns + 3.0 * apb_period_ns)
       fail($sformatf("bench discipline: ERROR read started %0.1f ns after the fall, before the APB side must have seen the reset",
                      read_start - fall_ns));
+
+    // Accept a flag missing from a read that ends after R0, since a transfer
+    // taken in R0 can raise it after the core took the read, but never one
+    // that the model does not hold
     if (slverr === 1'b0 && !after_r0)
       fail("ERROR read during core reset: normal end before R0");
-    else if (slverr === 1'b0 && data !== {26'h0, model.error})
-      fail($sformatf("ERROR read during core reset: read %h after R0, expected %h", data,
-                     {26'h0, model.error}));
+    else if (slverr === 1'b0 && (data & ~32'(model.error)) !== 32'h0)
+      fail($sformatf("ERROR read during core reset: read %h after R0, expected no flag outside %h",
+                     data, 32'(model.error)));
     else if (slverr !== 1'b0 && slverr !== 1'b1)
       fail($sformatf("ERROR read during core reset: ended %0d, slverr %b", ended, slverr));
     $display("[%0d] ERROR read from %0.1f ns after the fall ended %s", cycle, read_start - fall_ns,
