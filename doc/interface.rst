@@ -573,8 +573,9 @@ Crossing and resets
 
 The core counts its resets in a three-bit Gray count, which it steps once in
 the first cycle of each core reset outside an APB reset, and the APB side
-acknowledges every count that it sees. So the APB side sees every core reset, however short, once, two
-to three ``apb_clk`` cycles after ``core_rst_n`` falls. This holds when an
+acknowledges every count that it sees. So the APB side sees every core
+reset, however short, once, two to three ``apb_clk`` cycles after
+``core_rst_n`` falls. This holds when an
 earlier reset is still waiting for its acknowledgement too, as long as fewer
 than seven do. A reset that finds seven waiting, which needs resets less than
 about 5 ns apart, is counted once the first of them is acknowledged and seen
