@@ -29,7 +29,7 @@
         depth[1] = 200;
       end
       "apb", "reset_crossing", "crossing_read", "crossing_write", "crossing_apb_read",
-      "crossing_apb_release": begin
+      "crossing_apb_release", "crossing_burst": begin
         depth[0] = 37;
         depth[1] = 200;
         watchdog_cycles = 400000;
@@ -67,17 +67,20 @@
         case_crossing_write();
         case_crossing_apb_read();
         case_crossing_apb_release();
+        case_crossing_burst();
       end
       "reset_crossing": begin
         case_crossing_read();
         case_crossing_write();
         case_crossing_apb_read();
         case_crossing_apb_release();
+        case_crossing_burst();
       end
       "crossing_read": case_crossing_read();
       "crossing_write": case_crossing_write();
       "crossing_apb_read": case_crossing_apb_read();
       "crossing_apb_release": case_crossing_apb_release();
+      "crossing_burst": case_crossing_burst();
       "transpose_change": case_transpose_change();
       "barrier_reuse": case_barrier_reuse();
       "credit_release": case_credit_release();
@@ -2215,6 +2218,343 @@
                        accesses[write], choose(write == 1, "write", "read"), ranges,
                        first[write]));
       end
+    wait_quiet();
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // crossing_burst: bursts of short core resets a few ns apart, with register
+  // accesses open across them
+
+  real apb_origin = 0.0;
+
+  typedef struct {
+    real setup_ns;
+    real end_ns;
+    bit write;
+    logic [11:0] address;
+    bit ended;
+    logic slverr;
+    logic [31:0] rdata;
+  } timed_access_t;
+
+  // Time of the count-th rising edge of apb_clk after moment, which may fall on an edge
+  function automatic real apb_edge_after(real moment, int count);
+    return apb_origin + apb_period_ns * ($floor((moment - apb_origin) / apb_period_ns + 0.0001) +
+                                         real'(count));
+  endfunction
+
+  // Find the first reset that the APB side sees while an access whose setup
+  // phase it sampled at sample is certainly still open, or -1. The request
+  // reaches the core two edges after that sample, and the core can take it
+  // only out of reset, in the R0 that began at opens[pulse] before a fall,
+  // and once every reset before it can have been seen, two edges after it
+  // fell.
+  function automatic int reset_meeting(real falls [$], bit separate [$], real opens [$],
+                                       real sample);
+    real request;
+    real seen;
+    request = sample + 2.0 * apb_period_ns;
+    if (falls.size() == 0 || falls[0] >= request)
+      return -1;
+    seen = falls[0];
+    foreach (falls[pulse]) begin
+      if (!separate[pulse])
+        continue;
+      if (pulse > 0 && falls[pulse] > request &&
+          (opens[pulse] > seen ? opens[pulse] : seen) < falls[pulse])
+        return -1;
+      if (sample <= apb_edge_after(falls[pulse], 2))
+        return pulse;
+      seen = apb_edge_after(falls[pulse], 2);
+    end
+    return -1;
+  endfunction
+
+  // Begin an access at this apb_clk edge, a clear of ERROR[0] or a read
+  task automatic timed_access(bit write, logic [11:0] address, output timed_access_t access);
+    logic [31:0] rdata;
+    logic slverr;
+    bit ended;
+    access.setup_ns = $realtime;
+    access.write = write;
+    access.address = address;
+    apb_access(write, address, write ? 32'h1 : 32'h0, rdata, slverr, ended, 1);
+    access.end_ns = $realtime;
+    access.ended = ended;
+    access.slverr = slverr;
+    access.rdata = rdata;
+  endtask
+
+  // Pulse core_rst_n pulses times for width ns, gap_low to gap_high ns from fall
+  // to fall. The first fall comes phase APB cycles after the edge that begins
+  // the opening access: a clear of ERROR[0] (opening 0), a read of BARRIER[9]
+  // (opening 1), or none (opening 2), in which case a read of BARRIER[9]
+  // begins lag edges after the first edge that follows the fall. With probing
+  // set, reads of BARRIER[9], and clears while a reset is due to be seen,
+  // follow one another up to the bound, the edge from which an access must
+  // end normally. A read of ERROR begins at the first free edge from there.
+  // A kind 5 descriptor taken in the last pulse's R0 sets bad_kind.
+  task automatic burst_across_accesses(int number, int pulses, real width, real gap_low,
+                                       real gap_high, int opening, real phase, int lag, bit probing,
+                                       output string problem, output int separate_count,
+                                       output bit seven_waiting, output int accesses,
+                                       output int errors);
+    real gaps [$];
+    real falls [$];
+    real opens [$];
+    bit separate [$];
+    timed_access_t log [$];
+    timed_access_t access;
+    real first_edge;
+    real bound;
+    real sample;
+    real fell;
+    bit falls_done;
+    bit apb_done;
+    bit clear;
+    logic [31:0] expected;
+    logic [31:0] data;
+    logic slverr;
+    int tag;
+    int pulse;
+    int meeting;
+
+    problem = "";
+    separate_count = 0;
+    seven_waiting = 0;
+    falls_done = 0;
+    apb_done = 0;
+    for (pulse = 0; pulse < pulses; pulse++)
+      gaps.push_back(gap_low + 0.1 * real'(random_range(0, int'((gap_high - gap_low) * 10.0))));
+
+    // Arm barrier 9, whose register a read taken before the burst would return
+    arm(9, 16 * (number + 1));
+    repeat (2) @(posedge apb_clk);
+    apb_origin = $realtime;
+    first_edge = apb_origin + apb_period_ns;
+    fork
+      // Core resets
+      begin
+        #(first_edge + phase * apb_period_ns - $realtime);
+        for (pulse = 0; pulse < pulses; pulse++) begin
+          if (pulse > 0)
+            #(falls[pulse - 1] + gaps[pulse] - $realtime);
+          keep_reset_off_edges(width);
+
+          // A pulse that falls before the R0 of the one before it extends that reset
+          if (pulse == 0)
+            separate.push_back(1);
+          else
+            separate.push_back(r0_ns > falls[pulse - 1]);
+          if (separate[pulse])
+            separate_count++;
+          opens.push_back(r0_ns);
+          falls.push_back($realtime);
+          core_reset_assert();
+          if (pulse == pulses - 1)
+            tag = push_desc(64'h5000_0000_0000_0000);
+          #(width);
+          core_rst_n = 1'b1;
+        end
+
+        // Find the bound, not before R0. A reset is seen by the third edge
+        // after its fall, or by the sixth when it may have found seven waiting,
+        // so an access whose setup phase begins at that edge is sampled after
+        // every reset is seen.
+        fell = falls[pulses - 1];
+        bound = apb_edge_after(fell, separate_count > 7 ? 6 : 3);
+        if (bound < apb_edge_after(fell + width + 3.0 * period_ns, 1))
+          bound = apb_edge_after(fell + width + 3.0 * period_ns, 1);
+        falls_done = 1;
+        wait_r0();
+      end
+
+      // Register accesses
+      begin
+        @(posedge apb_clk);
+        if (opening < 2)
+          timed_access(opening == 0, opening == 0 ? REG_ERROR : REG_BARRIER + 12'd36, access);
+        else begin
+          repeat (lag + 1) @(posedge apb_clk);
+          timed_access(0, REG_BARRIER + 12'd36, access);
+        end
+        log.push_back(access);
+        forever begin
+          if (falls_done && $realtime > bound - 0.01)
+            break;
+          if (!probing) begin
+            @(posedge apb_clk);
+            continue;
+          end
+
+          // Clear only while a reset is still to be seen
+          clear = 0;
+          if (reset_meeting(falls, separate, opens, $realtime + apb_period_ns) >= 0)
+            clear = random_range(0, 2) == 0;
+          timed_access(clear, clear ? REG_ERROR : REG_BARRIER + 12'd36, access);
+          log.push_back(access);
+          if (random_range(0, 1) == 1)
+            @(posedge apb_clk);
+        end
+        timed_access(0, REG_ERROR, access);
+        log.push_back(access);
+        apb_done = 1;
+      end
+
+      // Note, for the report only, a reset that finds seven counts waiting
+      begin
+        while (!apb_done) begin
+          @(posedge core_clk);
+          if (dut.u_regs.owed === 1'b1)
+            seven_waiting = 1;
+        end
+      end
+    join
+    wait_desc(tag);
+    if (desc_done[tag] != r0_cycle)
+      fail($sformatf("bench discipline: kind 5 descriptor taken in cycle %0d, R0 was cycle %0d",
+                     desc_done[tag], r0_cycle));
+    if (r0_ns > bound)
+      fail($sformatf("bench discipline: R0 at %0.3f ns, after the bound at %0.3f ns", r0_ns,
+                     bound));
+
+    // Judge each access by the edge that samples its setup phase
+    accesses = log.size();
+    errors = 0;
+    foreach (log[index]) begin
+      access = log[index];
+      sample = access.setup_ns + apb_period_ns;
+      if (access.slverr === 1'b1)
+        errors++;
+      if (!access.ended) begin
+        problem = {problem, problem == "" ? "" : "; ",
+                   $sformatf("access to 0x%03h with its setup phase from %0.3f ns did not end",
+                             access.address, access.setup_ns)};
+        continue;
+      end
+      if (access.slverr !== 1'b0 && access.slverr !== 1'b1)
+        problem = {problem, problem == "" ? "" : "; ",
+                   $sformatf("access to 0x%03h ended with apb_slverr %b", access.address,
+                             access.slverr)};
+
+      // Require an error from an access open when a reset is seen
+      meeting = reset_meeting(falls, separate, opens, sample);
+      if (meeting >= 0 && access.slverr !== 1'b1) begin
+        fell = falls[meeting];
+        problem = {problem, problem == "" ? "" : "; ",
+                   $sformatf("%s with its setup phase sampled at %0.3f ns was open when the APB side saw the reset that fell at %0.3f ns, and ended at %0.3f ns with apb_slverr %b",
+                             access.write ? "clear" : "read", sample, fell, access.end_ns,
+                             access.slverr)};
+      end
+
+      // Require a normal end with the register's value from the bound on
+      expected = access.address == REG_ERROR ? {26'h0, model.error} : model.barrier_register(9);
+      if (access.setup_ns > bound - 0.01 && (access.slverr !== 1'b0 || access.rdata !== expected))
+        problem = {problem, problem == "" ? "" : "; ",
+                   $sformatf("read of 0x%03h with its setup phase from %0.3f ns, %0.1f ns after the last fall, ended with apb_slverr %b and %h, expected %h",
+                             access.address, access.setup_ns, access.setup_ns - falls[pulses - 1],
+                             access.slverr, access.rdata, expected)};
+      else if (!access.write && access.slverr === 1'b0 && access.rdata !== expected)
+        problem = {problem, problem == "" ? "" : "; ",
+                   $sformatf("read of 0x%03h with its setup phase from %0.3f ns ended normally with %h, expected %h",
+                             access.address, access.setup_ns, access.rdata, expected)};
+    end
+
+    // Check that no clear erased the flag raised in R0
+    repeat (4) @(posedge apb_clk);
+    apb_read(REG_ERROR, data, slverr);
+    if (slverr !== 1'b0 || data !== {26'h0, model.error})
+      problem = {problem, problem == "" ? "" : "; ",
+                 $sformatf("ERROR reads %h with apb_slverr %b after the burst, expected %h", data,
+                           slverr, {26'h0, model.error})};
+  endtask
+
+  task automatic case_crossing_burst();
+    real spacings [5][2];
+    real widths [3];
+    string opening_name [3];
+    string first;
+    string problem;
+    real phase;
+    int bursts;
+    int failed;
+    int waiting;
+    int long_bursts;
+    int pulses;
+    int spacing;
+    int width;
+    int opening;
+    int lag;
+    int separate_count;
+    int accesses;
+    int errors;
+    bit probing;
+    bit seven_waiting;
+
+    spacings = '{'{2.0, 6.0}, '{3.4, 4.4}, '{2.2, 3.4}, '{4.5, 6.0}, '{3.2, 3.6}};
+    widths = '{0.3, 0.6, 1.0};
+    opening_name = '{"clear open", "read open", "no access open"};
+    bursts = 72;
+    failed = 0;
+    waiting = 0;
+    long_bursts = 0;
+    first = "";
+    $display("[%0d] crossing burst: %0d bursts of 2 to 12 core resets of 0.3 to 1 ns, 2 to 6 ns apart",
+             cycle, bursts);
+    wait_quiet();
+    for (int number = 0; number < bursts; number++) begin
+      width = random_range(0, 2);
+
+      // Take resets as close as they come while each is counted, so that the
+      // last finds one to seven waiting, then long bursts and short ones
+      if (number % 3 == 0) begin
+        pulses = random_range(2, 8);
+        spacing = 4;
+      end
+      else if (number % 3 == 1) begin
+        pulses = random_range(8, 12);
+        case (random_range(0, 2))
+          0: spacing = 1;
+          1: spacing = 4;
+          default: spacing = random_range(0, 3);
+        endcase
+      end
+      else begin
+        pulses = random_range(2, 7);
+        spacing = random_range(0, 3);
+      end
+      if (spacing == 4)
+        width = 0;
+      opening = (number / 3) % 3;
+      probing = (number / 9) % 2 == 0;
+      lag = random_range(0, 3);
+      if (opening < 2)
+        phase = 0.2 + 0.1 * real'(random_range(0, 26));
+      else
+        phase = 0.1 + 0.1 * real'(random_range(0, 8));
+      burst_across_accesses(number, pulses, widths[width], spacings[spacing][0],
+                            spacings[spacing][1], opening, phase, lag, probing, problem,
+                            separate_count, seven_waiting, accesses, errors);
+      if (separate_count > 7)
+        long_bursts++;
+      if (seven_waiting)
+        waiting++;
+      $display("[%0d] crossing burst %0d: %0d resets of %0.1f ns %0.1f to %0.1f ns apart (%0d separate), %s, first fall %0.1f APB cycles in, %s: %0d accesses, %0d ended with apb_slverr%s%s",
+               cycle, number, pulses, widths[width], spacings[spacing][0], spacings[spacing][1],
+               separate_count, opening_name[opening], phase, probing ? "probes" : "quiet",
+               accesses, errors, seven_waiting ? ", a reset found seven waiting" : "",
+               problem == "" ? "" : {", FAILED: ", problem});
+      if (problem == "")
+        continue;
+      failed++;
+      if (first == "")
+        first = $sformatf("burst %0d: %s", number, problem);
+    end
+    $display("[%0d] crossing burst: %0d of %0d bursts failed, %0d had more than seven separate resets, %0d had a reset that found seven counts waiting",
+             cycle, failed, bursts, long_bursts, waiting);
+    if (failed > 0)
+      fail($sformatf("crossing burst: %0d of %0d bursts failed. First %s", failed, bursts, first));
     wait_quiet();
     check_registers();
   endtask
