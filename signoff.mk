@@ -70,7 +70,8 @@ endef
 
 bench-ready-case: | $(CHECKS)
 	$(call bench_rtl_failure,ready_late,credit_release reset_core,opb_ready 0 from R0 on)
-	@echo "1 passed, 0 failed"
+	$(call bench_rtl_failure,crossing_outstanding,crossing_burst,after the last fall$(comma) ended with apb_slverr 1)
+	@echo "2 passed, 0 failed"
 
 # Cell models for gate-level runs, derived from the kit's at run time
 CHECK_CELLS := $(CHECKS)/cells/asap7_cells.v
