@@ -2298,7 +2298,7 @@
   task automatic burst_across_accesses(int number, int pulses, real width, real gap_low,
                                        real gap_high, int opening, real phase, int lag, bit probing,
                                        output string problem, output int separate_count,
-                                       output bit seven_waiting, output int accesses,
+                                       output int accesses,
                                        output int errors);
     real gaps [$];
     real falls [$];
@@ -2322,7 +2322,6 @@
 
     problem = "";
     separate_count = 0;
-    seven_waiting = 0;
     falls_done = 0;
     apb_done = 0;
     for (pulse = 0; pulse < pulses; pulse++)
@@ -2401,15 +2400,6 @@
         log.push_back(access);
         apb_done = 1;
       end
-
-      // Note, for the report only, a reset that finds seven counts waiting
-      begin
-        while (!apb_done) begin
-          @(posedge core_clk);
-          if (dut.u_regs.owed === 1'b1)
-            seven_waiting = 1;
-        end
-      end
     join
     wait_desc(tag);
     if (desc_done[tag] != r0_cycle)
@@ -2479,7 +2469,6 @@
     real phase;
     int bursts;
     int failed;
-    int waiting;
     int long_bursts;
     int pulses;
     int spacing;
@@ -2490,14 +2479,12 @@
     int accesses;
     int errors;
     bit probing;
-    bit seven_waiting;
 
     spacings = '{'{2.0, 6.0}, '{3.4, 4.4}, '{2.2, 3.4}, '{4.5, 6.0}, '{3.2, 3.6}};
     widths = '{0.3, 0.6, 1.0};
     opening_name = '{"clear open", "read open", "no access open"};
     bursts = 72;
     failed = 0;
-    waiting = 0;
     long_bursts = 0;
     first = "";
     $display("[%0d] crossing burst: %0d bursts of 2 to 12 core resets of 0.3 to 1 ns, 2 to 6 ns apart",
@@ -2535,24 +2522,21 @@
         phase = 0.1 + 0.1 * real'(random_range(0, 8));
       burst_across_accesses(number, pulses, widths[width], spacings[spacing][0],
                             spacings[spacing][1], opening, phase, lag, probing, problem,
-                            separate_count, seven_waiting, accesses, errors);
+                            separate_count, accesses, errors);
       if (separate_count > 7)
         long_bursts++;
-      if (seven_waiting)
-        waiting++;
-      $display("[%0d] crossing burst %0d: %0d resets of %0.1f ns %0.1f to %0.1f ns apart (%0d separate), %s, first fall %0.1f APB cycles in, %s: %0d accesses, %0d ended with apb_slverr%s%s",
+      $display("[%0d] crossing burst %0d: %0d resets of %0.1f ns %0.1f to %0.1f ns apart (%0d separate), %s, first fall %0.1f APB cycles in, %s: %0d accesses, %0d ended with apb_slverr%s",
                cycle, number, pulses, widths[width], spacings[spacing][0], spacings[spacing][1],
                separate_count, opening_name[opening], phase, probing ? "probes" : "quiet",
-               accesses, errors, seven_waiting ? ", a reset found seven waiting" : "",
-               problem == "" ? "" : {", FAILED: ", problem});
+               accesses, errors, problem == "" ? "" : {", FAILED: ", problem});
       if (problem == "")
         continue;
       failed++;
       if (first == "")
         first = $sformatf("burst %0d: %s", number, problem);
     end
-    $display("[%0d] crossing burst: %0d of %0d bursts failed, %0d had more than seven separate resets, %0d had a reset that found seven counts waiting",
-             cycle, failed, bursts, long_bursts, waiting);
+    $display("[%0d] crossing burst: %0d of %0d bursts failed, %0d had more than seven separate resets",
+             cycle, failed, bursts, long_bursts);
     if (failed > 0)
       fail($sformatf("crossing burst: %0d of %0d bursts failed. First %s", failed, bursts, first));
     wait_quiet();
