@@ -25,12 +25,12 @@ gds = "$eco/top/$layout.gds"
 [frozen]
 start = "$base/smf_top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_regs/_376_", "u_regs/_377_", "u_regs/_378_", "u_regs/_379_", "u_regs/_428_", "u_regs/_462_",
-          "u_regs/_478_", "u_regs/error_flags*", "u_apb/request_data*"]
+except = ["u_regs/_0395_", "u_regs/_0401_", "u_regs/_0402_", "u_regs/_0403_", "u_regs/_0404_", "u_regs/_0405_",
+          "u_regs/_0406_", "u_regs/error_flags*", "u_apb/request_data*"]
 reason = "ECO 2 replaces the gates that updated and read ERROR and adds its bit 6 and the write data bit 6 of the crossing"
 
 # Own targets
-# The ECO adds, moves or resizes at most 1% of the base's 61,120 cells
+# The ECO adds, moves or resizes at most 1% of the base's 64,263 cells
 # (scripts/eco_cells.py counts them without filler, tap and decap cells).
 [[goal]]
 figure = "eco_changed_cells"
