@@ -335,13 +335,10 @@ and *Conversano-SMF testbench*, section "Bad inputs", describes every case.
 Results on the current build
 ----------------------------
 
-Each check was last run by the ``make signoff`` of release 1.1 (record
-"Release 1.1: the release run again, with GDS written without dates"), on
-a clean clone of ``cac6b15``, and gave the results of release 1.0's run (record
-"Release 1.0: one make signoff from a clean checkout"), whose four layouts
-are byte for byte those of the fifth layout pass (record "Fifth layout
-pass"). Flat timing and clock skew read each revision's whole runs'
-netlists and parasitics from that run.
+Each check was last run on the layouts built at commit ``6d0b1fd`` and
+their ECO revision (record "Register crossing across APB resets: the top
+laid out again"). Flat timing and clock skew read each revision's whole
+runs' netlists and parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -355,31 +352,32 @@ netlists and parasitics from that run.
        2,074, uninverted
    * - scan shift, top
      - pass
-     - chains 0 to 7 of 8,284 flops, 8 of 5,677 and 9 of 54, 8,412
-       cycles; ECO: 8,287, 5,678 and 55
+     - chains 0 to 7 of 8,284 flops, 8 of 5,686 and 9 of 62, 8,412
+       cycles; ECO: 8,287, 5,687 and 63
    * - four-state reset
      - pass
      - RTL, synthesized and routed netlists of both revisions: nothing
        unknown in 200 core and 20 APB cycles from R0, ``STATUS`` read in 6
        APB cycles
    * - flat timing
-     - pass
-     - setup +5.2 ps at SS (``u_xbar_source6/b_data[0]`` into
-       ``u_tap0``), hold +3.4 ps at FF; 47 unannotated drivers, none
-       loaded. ECO: setup +5.3 ps, hold +3.4 ps
+     - fail
+     - setup -9.3 ps at SS (``desc_data[7]`` into
+       ``u_desc/arm_count_valid``), hold +2.4 ps at FF; 48 unannotated
+       drivers, none loaded. ECO: setup -9.1 ps, hold +2.4 ps
    * - clock skew
-     - pass
-     - registers on port paths within 37.0 ps of their clock's mean
-       arrival at SS (walker broadcast into ``u_slice2``), 28.6 ps at TT
-       and 30.7 ps at FF, against 47.2 ps; ECO: 36.9 ps at SS, 29.3 ps at TT and 30.7 ps
-       at FF
+     - fail
+     - crossbar registers of ``u_xbar_copy6`` and ``u_xbar_copy7`` up to
+       51.7 ps from their clock's mean arrival at SS, 53.0 ps at TT and
+       52.7 ps at FF, against 47.2 ps (37 to 39 registers over); top ports
+       within 40.5 ps and the walker broadcast within 47.0 ps. ECO: the
+       same
    * - SLVT share
      - pass
-     - 0% of 24,484 slice cells and 61,112 top cells (ECO: 24,511 and
-       61,206)
+     - 0% of 24,484 slice cells and 64,255 top cells (ECO: 24,511 and
+       64,345)
    * - strip utilization
      - pass
-     - 90.7% at placement (cells 8,223 um2, slices 192,969 um2, core
+     - 90.7% at placement (cells 8,218 um2, slices 192,969 um2, core
        221,756 um2), every pin on its place
    * - slice floorplan
      - pass

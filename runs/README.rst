@@ -369,3 +369,21 @@ Area is that of the standard cells, taps and fill left out.
      - 0
      - not measured
      - Register crossing mended: the top laid out again
+   * - top laid out again for the crossing's APB-reset mend, after the timing ECO stage
+     - final
+     - +0.6
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 9,867
+     - Register crossing across APB resets: the top laid out again
+   * - the same with a clock ECO on the crossbar copies in channel 7 (not kept)
+     - final
+     - -1.1
+     - -1.1
+     - +3.7
+     - 0
+     - 0
+     - not measured
+     - Register crossing across APB resets: the top laid out again

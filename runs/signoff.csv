@@ -51,20 +51,20 @@ smf_top,bench_operand_rows_per_cycle_7_row_tiles,1.87
 smf_top,bench_operand_rows_per_cycle_8_row_tiles,2
 smf_top,bench_steady_end_ns,1862.9
 smf_top,bench_steady_start_ns,414.4
-smf_top,cell_area_um2,9590.05
+smf_top,cell_area_um2,9867
 smf_top,core_area_um2,221756
 smf_top,die_area_um2,224408
 smf_top,die_aspect,5.00816
-smf_top,excepted_endpoints,244
+smf_top,excepted_endpoints,264
 smf_top,exceptions,12
-smf_top,hold_slack_ns,0.002953
+smf_top,hold_slack_ns,0.00347
 smf_top,max_delays_ns,0.943
 smf_top,period_ns,0.943
-smf_top,power_mw,679.116
-smf_top,setup_slack_ns,0.005607
-smf_top,synth_cells,22617
-smf_top,timed_endpoints,34788
-smf_top,wire_length_um,2.6909e+06
+smf_top,power_mw,679.002
+smf_top,setup_slack_ns,0.000638
+smf_top,synth_cells,22850
+smf_top,timed_endpoints,34856
+smf_top,wire_length_um,2.61181e+06
 smf_top-eco,bench_cycles,5508
 smf_top-eco,bench_fill_rows_per_cycle,1
 smf_top-eco,bench_issue_to_staging_cycles,7
@@ -74,18 +74,18 @@ smf_top-eco,bench_operand_rows_per_cycle_7_row_tiles,1.87
 smf_top-eco,bench_operand_rows_per_cycle_8_row_tiles,2
 smf_top-eco,bench_steady_end_ns,1862.9
 smf_top-eco,bench_steady_start_ns,414.4
-smf_top-eco,cell_area_um2,9597.42
+smf_top-eco,cell_area_um2,9874.12
 smf_top-eco,core_area_um2,221756
 smf_top-eco,die_area_um2,224408
 smf_top-eco,die_aspect,5.00816
-smf_top-eco,eco_changed_cells,101
-smf_top-eco,excepted_endpoints,248
+smf_top-eco,eco_changed_cells,97
+smf_top-eco,excepted_endpoints,268
 smf_top-eco,exceptions,12
-smf_top-eco,hold_slack_ns,0.003116
+smf_top-eco,hold_slack_ns,0.003149
 smf_top-eco,max_delays_ns,0.943
 smf_top-eco,period_ns,0.943
-smf_top-eco,power_mw,679.25
-smf_top-eco,setup_slack_ns,0.005723
-smf_top-eco,synth_cells,22681
-smf_top-eco,timed_endpoints,34796
-smf_top-eco,wire_length_um,2.69326e+06
+smf_top-eco,power_mw,679.13
+smf_top-eco,setup_slack_ns,0.000655
+smf_top-eco,synth_cells,22750
+smf_top-eco,timed_endpoints,34864
+smf_top-eco,wire_length_um,2.61369e+06

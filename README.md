@@ -9,53 +9,59 @@ SS 0.63 V 100 C, with 64 SRAMs.
 
 ![The west end of the placed top: the control strip, channels 1 and 2 with their source-register columns, repeaters and taps, and u_slice0 and u_slice1](doc/images/smf_top.png)
 
-**The slice is signed off; the top and the ECO revision are not.** The
-register crossing now counts core resets in Gray code, so the APB side
-sees every core reset once and an access after a reset's R0 completes
-normally (interface, "Crossing and resets"); the bench's `reset_crossing`
-cases fail on the RTL before the mend and pass on it. The slice's RTL and
-layout did not change, and its whole run at commit `a978178`, under the
-corrected die-area goal of 24,121.16 um2, ends **SIGNOFF PASS**. The top
-was laid out again on the mended RTL. Sign-off's timing of that layout
-(`signoff run --only slack,electrical`) misses setup by 1.3 ps at SS on
-one register of the descriptor port, `u_desc/arm_count_valid`, whose hold
-is met by 1.3 ps; every slew is within its limit. The top's whole run and
-the ECO revision's whole runs were not made at this commit, so no figure
-below for them is of this commit unless the row says so. Record:
-[Register crossing mended](runs/crossing_mend.rst). Releases 1.0
+**Sign-off passes on all four configurations; two of the project's own
+checks fail on the top and the ECO top.** The register crossing counts core
+resets in Gray code, and the APB side now takes every count as seen while
+it is in reset and for the first two edges of its R0, so an APB reset alone
+never shows it a core reset and every core reset that falls from that R0 on
+is reported (interface, "APB reset" and "Crossing and resets"). The bench's
+crossing cases fail on the RTL before each mend and pass on it. The top was
+laid out once more on the mended RTL, and its whole run at commit `0dbba28`
+ends **SIGNOFF PASS** (29 checks, setup +0.6 ps at SS, hold +3.5 ps at FF).
+The ECO revision was built again on that base, and the ECO slice's whole
+run ends **SIGNOFF PASS**. The ECO top's whole run, at `b14dbc4` after its
+frozen list was brought to this base's cell names, ends **SIGNOFF PASS**
+too (30 checks). The project's flat timing misses setup by 9.3 ps on the
+descriptor decode register `u_desc/arm_count_valid`, and its port-register
+skew check finds 37 to 39 crossbar registers in channel 7 up to 53.0 ps
+from the mean arrival against 47.2 ps; both stay open. Record: [Register
+crossing across APB resets](runs/crossing_apb_reset.rst). Releases 1.0
 (`b1e1d22`) and 1.1 (`cac6b15`) remain as recorded, both with every
 configuration SIGNOFF OPEN on the old die-area goal.
 
 ## Targets and results
 
-Base rows marked (this commit) come from commit `a978178`: the slice's
-whole run, sign-off's timing and electrical checks of the top laid out at
-`a23e638`, and the make targets named. Every other figure is release 1.1's
-(`cac6b15`), on the top before the crossing was mended. The run records
-are in [runs/](runs/README.rst), and [runs/signoff.csv](runs/signoff.csv)
-holds the recorded sign-off figures.
+Rows marked (this layout) come from the layouts built at commit `6d0b1fd`
+and its ECO revision: the top's whole run at `0dbba28`, the ECO slice's
+whole run at `5096da2` and the ECO top's at `b14dbc4`, the slice's whole
+run on the RTL of `6d0b1fd`, the function checks of both base levels again
+at `5096da2` (after the last bench change), and the make targets named, run
+on those layouts. Every other figure is release 1.1's (`cac6b15`). The run
+records are in [runs/](runs/README.rst), and
+[runs/signoff.csv](runs/signoff.csv) holds the recorded sign-off figures.
 
 | Target | Specification | Base revision | ECO revision | Run |
 |---|---|---|---|---|
-| Throughput | 2 rows per cycle with fills landing | 2.00 operand rows and 1.00 fill row per cycle; 8-row tiles 2.00, 7-row 1.87, 4-row 1.33 | the same | bench `+test=workload` in each level's whole run |
-| Issue to staging write | at most 7 cycles | 7 cycles on every measured row | 7 | bench `+test=transpose` |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (this commit) | release 1.1: SIGNOFF OPEN on the old die-area goal; not run since | slice whole runs |
-| Slice setup at SS, 943 ps | slack >= 0, 5% OCV, 28 ps uncertainty | +40.5 ps (estimate: typical-only SRAM views) (this commit) | +38.9 ps | the same runs |
-| Slice hold at FF | slack >= 0 | +3.4 ps (this commit) | +3.4 ps | the same runs |
-| Slice cells | 22,000 estimated | 14,066 synthesized, 24,484 routed | 14,086 synthesized; the ECO adds 37 cells and removes 10 (0.15% of 24,492, limit 1%), also on this commit's build | the same runs, `make eco-slice-cells` |
-| Top sign-off | SIGNOFF PASS | whole run not made at this commit; release 1.1: SIGNOFF OPEN, levels open | SIGNOFF OPEN: 29 checks pass, frozen and equivalence among them; levels open | top whole runs |
-| Top setup at SS | slack >= 0 | -1.3 ps, `desc_data[6]` to `u_desc/arm_count_valid`, the only miss of 15,304 endpoints (this commit, open) | +5.7 ps | the same runs |
-| Top hold at FF | slack >= 0 | +1.3 ps (this commit) | +3.1 ps | the same runs |
-| Top slew | 320 ps; clock slew 60 ps | every pin within its limit (this commit); release 1.1: worst 315.2 ps, clock slew 39.0 ps at TT | worst 315.3 ps; clock slew 39.0 ps | the same runs |
-| Top DRC and LVS | no rule beyond a stock block's; LVS clean | pass in 471 windows, no rule beyond a stock block's; LVS traced, passes | the same | the same runs |
-| Top IR drop | 2.5% of 3% | 1.76% on VDD, 1.74% on VSS | 1.76% on VDD, 1.74% on VSS | the same runs |
+| Throughput | 2 rows per cycle with fills landing | 2.00 operand rows and 1.00 fill row per cycle; 8-row tiles 2.00, 7-row 1.87, 4-row 1.33 (this layout) | the same (this layout) | bench `+test=workload` in each level's whole run |
+| Issue to staging write | at most 7 cycles | 7 cycles on every measured row (this layout) | 7 (this layout) | bench `+test=transpose` |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; lock, design, bench, coverage and mutants pass again at `5096da2` (this layout) | SIGNOFF PASS, 29 checks (this layout) | slice whole runs |
+| Slice setup at SS, 943 ps | slack >= 0, 5% OCV, 28 ps uncertainty | +40.5 ps (estimate: typical-only SRAM views) (this layout) | +38.9 ps (this layout) | the same runs |
+| Slice hold at FF | slack >= 0 | +3.4 ps (this layout) | +3.4 ps (this layout) | the same runs |
+| Slice cells | 22,000 estimated | 14,066 synthesized, 24,484 routed | 14,086 synthesized; the ECO changes 37 cells (0.15% of 24,492, limit 1%) (this layout) | the same runs, `make eco-slice-cells` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; lock, design, bench, coverage and mutants pass again at `5096da2`, with 534 of 534 lines covered and 30 of 30 mutants caught (this layout) | SIGNOFF PASS, 30 checks, frozen and equivalence among them; 30 of 30 mutants caught (this layout) | top whole runs |
+| Top setup at SS | slack >= 0 | +0.6 ps, `desc_data[7]` to `u_desc/arm_count_valid` (this layout) | +0.7 ps, the same path (this layout) | the same runs |
+| Top hold at FF | slack >= 0 | +3.5 ps (this layout) | +3.1 ps (this layout) | the same runs |
+| Top slew | 320 ps; clock slew 60 ps | worst 286.6 ps; clock slew 28.2 ps at TT (this layout) | worst 286.6 ps; clock slew 28.2 ps at TT (this layout) | the same runs |
+| Top DRC and LVS | no rule beyond a stock block's; LVS clean | pass in 471 of 2,354 windows, no rule beyond a stock block's; LVS traced, passes (this layout) | the same (this layout) | the same runs |
+| Top IR drop | 2.5% of 3% | 1.76% on VDD, 1.74% on VSS (this layout) | 1.76% on VDD, 1.74% on VSS (this layout) | the same runs |
 | Top outline | die at most 224,408 um2, aspect 4.8 to 5.2 | 224,408 um2 (1,060.128 x 211.68 um), aspect 5.01 | the same | the same runs, goals |
-| Top cells | 20,000 estimated | 64,028 placed (this commit) | on this commit's base the ECO adds 99 cells (0.15% of 64,028, limit 1%) and is proved equal to its patched RTL | the same runs, `make eco-top-cells eco-top-equiv` | the same runs, `make eco-top-cells eco-top-equiv` |
-| SLVT share | at most 28% | 0% (LVT only) (this commit) | 0% | `make slvt-share`, `make eco-slvt-share` |
-| Strip utilization and pin places | 90% +- 2; pins on the interface's edges and places | passes, every pin on its place (this commit) | unchanged by the ECO | `make strip-utilization` |
-| Scan | every chain shifts, none mixes clocks | 10 chains shift through the routed netlists (8 x 8,284, 5,686 and 60 flops) (this commit) | the ECO's new flops shift in the slice's chain 3 (2,074 flops, so each top chain through a slice has 8,287) and in the top's chains 8 and 9 (5,678 and 55) | `make scan-shift`, `make eco-scan-shift-slice eco-scan-shift-top` |
-| Four-state reset | no control output unknown after reset | passes on RTL, synthesized and routed netlists (this commit) | passes | `make xcheck`, `make eco-xcheck` |
-| Flat timing and port-register skew across the levels | slack >= 0, skew within 47.2 ps | not run at this commit (they read the top's whole run); release 1.1: flat timing passes: every loaded net annotated, setup +5.2 ps at SS, hold +3.4 ps at FF; skew passes: worst 37.0 ps at SS (walker broadcast), 28.6 ps at TT, 30.7 ps at FF, every port-path register within the bar | flat timing passes: setup +5.3 ps, hold +3.4 ps; skew passes: worst 36.9 ps at SS, 29.3 ps at TT, 30.7 ps at FF | `make flat-timing clock-skew`, `make eco-flat-timing eco-clock-skew` |
+| Top cells | 20,000 estimated | 22,850 synthesized, 64,263 placed (this layout) | the ECO changes 97 cells (0.15% of 64,263, limit 1%) and is proved equal to its patched RTL (this layout) | the same runs, `make eco-top-cells eco-top-equiv` |
+| SLVT share | at most 28% | 0% (LVT only) (this layout) | 0% (this layout) | `make slvt-share`, `make eco-slvt-share` |
+| Strip utilization and pin places | 90% +- 2; pins on the interface's edges and places | 90.7%, every pin on its place (this layout) | unchanged by the ECO | `make strip-utilization` |
+| Scan | every chain shifts, none mixes clocks | 10 chains shift through the routed netlists (8 x 8,284, 5,686 and 62 flops) (this layout) | the ECO's new flops shift in the slice's chain 3 (2,074 flops, so each top chain through a slice has 8,287) and in the top's chains 8 and 9 (5,687 and 63) (this layout) | `make scan-shift`, `make eco-scan-shift-slice eco-scan-shift-top` |
+| Four-state reset | no control output unknown after reset | passes on RTL, synthesized and routed netlists (this layout) | passes (this layout) | `make xcheck`, `make eco-xcheck` |
+| Flat timing across the levels | slack >= 0 | **fails**: setup -9.3 ps at SS, `desc_data[7]` to `u_desc/arm_count_valid`; hold +2.4 ps at FF; every loaded net annotated (this layout, open) | **fails**: setup -9.1 ps on the same register; hold +2.4 ps (this layout, open) | `make flat-timing`, `make eco-flat-timing` |
+| Port-register skew across the levels | within 47.2 ps of the mean arrival | **fails**: 37 crossbar registers of `u_xbar_copy6` and `u_xbar_copy7` over, worst 51.7 ps at SS, 53.0 ps at TT, 52.7 ps at FF; top ports within 40.5 ps and the walker broadcast within 47.0 ps (this layout, open) | **fails** on the same registers by the same amounts (this layout, open) | `make clock-skew`, `make eco-clock-skew` |
 
 ## What is closed and what is open
 
@@ -82,11 +88,11 @@ Closed:
 - on the ECO revision: both levels' cell counts against the 1% limit
   (0.15% and 0.17%), their equivalence to the patched RTL, and the
   directed bench runs of both ECOs;
-- the project's own checks: scan shift through every chain of both levels
-  in both revisions, the four-state reset simulation, flat timing and the
-  port-register skew across the levels, the SLVT share, the strip's
-  utilization and pin places, the slice's floorplan check and the M6
-  budget;
+- the project's own checks up to release 1.1: scan shift through every
+  chain of both levels in both revisions, the four-state reset simulation,
+  flat timing and the port-register skew across the levels, the SLVT
+  share, the strip's utilization and pin places, the slice's floorplan
+  check and the M6 budget;
 - release 1.0 (`b1e1d22`), from one `make signoff` on a clean clone, with
   the flow code that both levels repeated (scan swap, chain steps, stage
   reports, common settings, stage rules) now shared, and the layouts
@@ -96,29 +102,49 @@ Closed:
   file on two machines), and the views' session reading the constraints
   after the parasitics, which leaves every view byte for byte the same.
 
-- the register crossing across core resets: the Gray count of resets,
-  the bench cases that fail on the RTL before it (`reset_crossing`, run
-  at the end of `apb`), and the slice's sign-off under the corrected
-  die-area goal, SIGNOFF PASS at `a978178`;
-- the six corrected statements of the interface and the integration notes.
+- the register crossing across core resets and APB resets: the Gray count
+  of core resets, which the APB side takes as seen while it is in reset and
+  for the first two edges of its R0, and the core clears only while both
+  sides are in reset; the bench cases that fail on the RTL before each
+  mend (`crossing_read`, `crossing_write`, `crossing_apb_read`,
+  `crossing_apb_release`) and the burst case that catches a mutant of the
+  core's count of outstanding resets (`crossing_burst`), all run at the end
+  of `apb`;
+- the corrected statements of the interface and the integration notes,
+  the bound for an access after a short core reset among them;
+- on the layouts of `6d0b1fd`: the slice's sign-off under the corrected
+  die-area goal, the top's whole run at `0dbba28` with setup met at SS, the
+  ECO revision's whole runs (the ECO slice at `5096da2`, the ECO top at
+  `b14dbc4`), the ECO revision's cell counts and equivalence, and its
+  bench, 11 of 11 runs, with the `reset_core` run accepting an `ERROR` read
+  that lacks a flag raised after it; the project's scan shift, four-state
+  reset, SLVT share, strip and slice floorplan checks on both revisions.
 
-Open, with each sign-off miss in [signoff/pending](signoff/pending):
+Open:
 
-- the top's setup at SS misses by 1.3 ps on `u_desc/arm_count_valid`
-  (hold +1.3 ps on it). The descriptor decode path has almost no window
-  between setup at SS and hold at FF on the new layout, and the new timing
-  ECO stage (`flow/top/timing_eco.tcl`, run by `make top-final`) did not
-  close it there; on the first relayout its gates gained 9.7 ps on the
-  same register;
-- the top's whole sign-off run, the flat timing and clock-skew checks
-  (which read it), and both whole runs of the ECO revision were not made
-  at this commit. The ECO revision was built on the new base (`make eco`):
-  both levels are within the 1% cell limit and proved equal to the patched
-  RTL, but its bench passed 10 of 11 runs: `reset_core` fails because the
-  run compares an `ERROR` read that waited for R0 with flags that the
-  ECO's over-arrival check sets after the read;
-- a third crossing case with bursts of up to 12 resets, which passed on
-  this RTL in a separate bench build, is not in the bench;
+- the project's flat timing misses setup at SS by 9.3 ps on
+  `u_desc/arm_count_valid` (five of its 20 inputs miss), where sign-off's
+  timing of the top on the slices' views meets it by 0.6 ps. Flat timing
+  sees the slices' clock about 9 ps later on the mean than their views do,
+  and the port budgets count from that mean. The register's inputs leave
+  only a few picoseconds between setup at SS and hold at FF, and a clock ECO
+  that delayed it and padded its inputs' hold did not fit;
+- the project's port-register skew check finds the crossbar copies in
+  channel 7 up to 53.0 ps early against the 47.2 ps limit, since the
+  slices' flat insertion is uneven (790.8 to 836.1 ps at SS) and sets the
+  mean. A clock delay on their four clock gates brought them within it but
+  moved the top's port reference 1.7 ps later, and sign-off's setup on
+  `u_desc/arm_count_valid` then failed by 1.1 ps, so it was not kept.
+  Closing both needs the descriptor decode to leave its register a wider
+  window, or the top's tree balanced against the slices' flat insertion,
+  and a new layout;
+- the same two checks fail on the ECO revision, which keeps the base's
+  clock tree and descriptor port;
+- the crossing's acknowledged count can move by more than one Gray step in
+  one `apb_clk` cycle during a burst of core resets, and the core
+  synchronizes it bit by bit, so a real core could sample a mix of two
+  counts for one cycle. A simulation cannot show this; it is found by
+  reasoning and not yet mended;
 - DRC is judged on the windows that each run draws (471 of the top's
   2,354), not on the whole die.
 
