@@ -180,6 +180,14 @@ outstanding-count logic survive (29 of 30). The top's last lines::
    SIGNOFF PASS smf_top: 29 passed; not applicable: frozen, antenna,
    rebuilt, faults, record
 
+The ECO top's last lines (``b14dbc4``)::
+
+   PASS  frozen       7 of 7 items passed, 240 s
+   PASS  drc          3 of 3 items passed, 1758 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS smf_top-eco: 30 passed; not applicable: antenna, rebuilt,
+   faults, record
+
 The project's scan shift (8 x 8,284, 5,686 and 62 flops), four-state
 reset, SLVT share (0%), slice floorplan and strip checks pass on the base,
 and their ECO runs on the ECO revision. Flat timing and the port-register

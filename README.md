@@ -36,7 +36,7 @@ and its ECO revision: the top's whole run at `0dbba28`, the ECO slice's
 whole run at `5096da2` and the ECO top's at `b14dbc4`, the slice's whole
 run on the RTL of `6d0b1fd`, the function checks of both base levels again
 at `5096da2` (after the last bench change), and the make targets named, run
-on those layouts. Every other figure is release 1.1's (`cac6b15`). The run
+on those layouts. Every figure in the table is of those runs. The run
 records are in [runs/](runs/README.rst), and
 [runs/signoff.csv](runs/signoff.csv) holds the recorded sign-off figures.
 
@@ -47,14 +47,14 @@ records are in [runs/](runs/README.rst), and
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; lock, design, bench, coverage and mutants pass again at `5096da2` (this layout) | SIGNOFF PASS, 29 checks (this layout) | slice whole runs |
 | Slice setup at SS, 943 ps | slack >= 0, 5% OCV, 28 ps uncertainty | +40.5 ps (estimate: typical-only SRAM views) (this layout) | +38.9 ps (this layout) | the same runs |
 | Slice hold at FF | slack >= 0 | +3.4 ps (this layout) | +3.4 ps (this layout) | the same runs |
-| Slice cells | 22,000 estimated | 14,066 synthesized, 24,484 routed | 14,086 synthesized; the ECO changes 37 cells (0.15% of 24,492, limit 1%) (this layout) | the same runs, `make eco-slice-cells` |
+| Slice cells | 22,000 estimated | 14,066 synthesized, 24,484 routed (this layout) | 14,086 synthesized; the ECO changes 37 cells (0.15% of 24,492, limit 1%) (this layout) | the same runs, `make eco-slice-cells` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; lock, design, bench, coverage and mutants pass again at `5096da2`, with 534 of 534 lines covered and 30 of 30 mutants caught (this layout) | SIGNOFF PASS, 30 checks, frozen and equivalence among them; 30 of 30 mutants caught (this layout) | top whole runs |
 | Top setup at SS | slack >= 0 | +0.6 ps, `desc_data[7]` to `u_desc/arm_count_valid` (this layout) | +0.7 ps, the same path (this layout) | the same runs |
 | Top hold at FF | slack >= 0 | +3.5 ps (this layout) | +3.1 ps (this layout) | the same runs |
 | Top slew | 320 ps; clock slew 60 ps | worst 286.6 ps; clock slew 28.2 ps at TT (this layout) | worst 286.6 ps; clock slew 28.2 ps at TT (this layout) | the same runs |
 | Top DRC and LVS | no rule beyond a stock block's; LVS clean | pass in 471 of 2,354 windows, no rule beyond a stock block's; LVS traced, passes (this layout) | the same (this layout) | the same runs |
 | Top IR drop | 2.5% of 3% | 1.76% on VDD, 1.74% on VSS (this layout) | 1.76% on VDD, 1.74% on VSS (this layout) | the same runs |
-| Top outline | die at most 224,408 um2, aspect 4.8 to 5.2 | 224,408 um2 (1,060.128 x 211.68 um), aspect 5.01 | the same | the same runs, goals |
+| Top outline | die at most 224,408 um2, aspect 4.8 to 5.2 | 224,408 um2 (1,060.128 x 211.68 um), aspect 5.01 (this layout) | the same (this layout) | the same runs, goals |
 | Top cells | 20,000 estimated | 22,850 synthesized, 64,263 placed (this layout) | the ECO changes 97 cells (0.15% of 64,263, limit 1%) and is proved equal to its patched RTL (this layout) | the same runs, `make eco-top-cells eco-top-equiv` |
 | SLVT share | at most 28% | 0% (LVT only) (this layout) | 0% (this layout) | `make slvt-share`, `make eco-slvt-share` |
 | Strip utilization and pin places | 90% +- 2; pins on the interface's edges and places | 90.7%, every pin on its place (this layout) | unchanged by the ECO | `make strip-utilization` |
@@ -120,7 +120,8 @@ Closed:
   that lacks a flag raised after it; the project's scan shift, four-state
   reset, SLVT share, strip and slice floorplan checks on both revisions.
 
-Open:
+Open ([signoff/pending](signoff/pending) holds no row, since every sign-off
+item passes; the first three misses are of the project's own checks):
 
 - the project's flat timing misses setup at SS by 9.3 ps on
   `u_desc/arm_count_valid` (five of its 20 inputs miss), where sign-off's
