@@ -200,9 +200,16 @@ ECO_TOP_RESULTS := $(ECO_TOP_ORFS)/results/asap7/smf_top/eco
 ECO_TOP_SLICE_VIEWS := SLICE_LEF=$(abspath $(ECO_SLICE_VIEWS))/smf_slice.lef \
   SLICE_LIB_SLOW=$(abspath $(ECO_SLICE_VIEWS))/smf_slice_slow.lib \
   SLICE_LIB_FAST=$(abspath $(ECO_SLICE_VIEWS))/smf_slice_fast.lib SLICE_GDS=$(abspath $(ECO_SLICE_VIEWS))/smf_slice.gds
+# The routed base holds RVT and SLVT cells from its flavour ECO, so every
+# stage here reads those flavours beside the LVT ones, as the base's last
+# stages do.
 ECO_TOP_FLOW = $(PIN) $(FLOW) DESIGN_CONFIG=$(PROJECT)/flow/top/config.mk WORK_HOME=$(ECO_TOP_ORFS) \
   FLOW_VARIANT=eco FLOORPLAN_DIR=$(ECO_TOP)/floorplan $(ECO_TOP_SLICE_VIEWS) \
-  ROUTER_SETTINGS=$(PROJECT)/tools/router_settings.tcl
+  ROUTER_SETTINGS=$(PROJECT)/tools/router_settings.tcl \
+  MACRO_LIBS_SLOW='$(abspath $(ECO_SLICE_VIEWS))/smf_slice_slow.lib $(call top_vt_libs,SS)' \
+  MACRO_LIBS_FAST='$(abspath $(ECO_SLICE_VIEWS))/smf_slice_fast.lib $(call top_vt_libs,FF)' \
+  ADDITIONAL_LEFS='$(abspath $(ECO_SLICE_VIEWS))/smf_slice.lef $(TOP_VT_LEFS)' \
+  ADDITIONAL_GDS='$(abspath $(ECO_SLICE_VIEWS))/smf_slice.gds $(TOP_VT_GDS)'
 
 # The top's ECO repairs on global routes with margins (slew in percent,
 # setup in ps), since its nets cross the control strip, where the estimate
@@ -236,7 +243,7 @@ $(ECO_TOP)/synth/smf_top.v: $(ECO_TOP)/synth.hash
 
 $(ECO_TOP)/patch.eco: $(ECO_TOP)/synth/smf_top.v $(ECO_TOP_BASE)/6_final.gds scripts/eco_patch.py scripts/netlist.py
 	$(PIN) $(PYTHON) scripts/eco_patch.py --routed $(ECO_TOP_BASE)/6_final.v --synthesized $< \
-	  --liberty $(ECO_LIBERTY) $(ECO_SLICE_VIEWS)/smf_slice_slow.lib --macros $(SLICE_MACROS) smf_slice \
+	  --liberty $(ECO_LIBERTY) $(call top_vt_libs,SS) $(ECO_SLICE_VIEWS)/smf_slice_slow.lib --macros $(SLICE_MACROS) smf_slice \
 	  --skip-ports scan_out --out $@
 
 $(ECO_TOP)/layout.hash: FORCE | $(ECO_TOP)/patch.eco $(ECO_TOP_BASE)/views/smf_top.gds
@@ -265,7 +272,7 @@ ECO_TOP_VIEWS := $(ECO_TOP)/views
 eco-top-views: $(ECO_TOP_VIEWS)/smf_top.gds
 
 $(ECO_TOP_VIEWS)/smf_top.gds: $(ECO_TOP)/6_final.gds flow/write_views.tcl flow/cut_resistance.tcl $(TOP_SDC)
-	$(call write_views,$(ECO_TOP_VIEWS),smf_top,$(TOP_SDC),eco-top-views,$(ECO_TOP_FLOW),$(ECO_TOP),$(abspath $(ECO_SLICE_VIEWS))/smf_slice_CORNER.lib)
+	$(call write_views,$(ECO_TOP_VIEWS),smf_top,$(TOP_SDC),eco-top-views,$(ECO_TOP_FLOW),$(ECO_TOP),$(abspath $(ECO_SLICE_VIEWS))/smf_slice_CORNER.lib $(TOP_VT_VIEW_LIBS))
 
 # Top: cells against the 1% limit
 .PHONY: eco-top-cells
@@ -281,7 +288,7 @@ eco-top-cells: $(ECO_TOP)/6_final.gds
 # tied low, which the layout's netlist leaves out, so it becomes a wire in
 # the copy. Both resets are named, because the reset synchronizers' flops
 # power up free and the ports follow them.
-ECO_TOP_LIBERTY := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
+ECO_TOP_LIBERTY := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) $(call top_vt_libs,SS) \
   $(ECO_SLICE_VIEWS)/smf_slice_slow.lib
 ECO_TOP_EQUIV_JOB := control_rule: off; reset: {core_rst_n: 0, apb_rst_n: 0}; reset_cycles: 8; \
   unset_registers: chosen_after_reset

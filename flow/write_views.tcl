@@ -7,9 +7,12 @@ set design $::env(VIEW_DESIGN)
 
 # Read this corner's libraries alone, then the level's macros of the corner
 # With several corners loaded, every view gets the slow corner's clock to
-# output, which would hide hold misses at the level above.
+# output, which would hide hold misses at the level above. In the list of
+# further libraries, CORNER stands for the corner and KIT_CORNER for the
+# kit's name of it.
 set libraries [dict get {slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
-foreach library [concat $::env($libraries) [string map [list CORNER $corner] $::env(VIEW_MACRO_LIBS)]] {
+set kit_corner [dict get {slow SS typical TT fast FF} $corner]
+foreach library [concat $::env($libraries) [string map [list KIT_CORNER $kit_corner CORNER $corner] $::env(VIEW_MACRO_LIBS)]] {
   read_liberty $library
 }
 read_db $::env(RESULTS_DIR)/6_final.odb

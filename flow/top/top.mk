@@ -29,7 +29,7 @@ TOP_FLOW = $(PIN) $(FLOW) DESIGN_CONFIG=$(PROJECT)/flow/top/config.mk WORK_HOME=
            SLICE_GDS=$(abspath $(SLICE_GDS)) ROUTER_SETTINGS=$(PROJECT)/tools/router_settings.tcl
 
 .PHONY: top top-views top-synth top-floorplan top-place top-report top-m6-budget top-cts top-grt top-route \
-  top-timing-eco top-final top-handoff top-image
+  top-timing-eco top-vt-eco top-final top-handoff top-image
 top: top-report top-m6-budget
 
 # Check that the slice views exist
@@ -193,17 +193,59 @@ $(TOP)/5_eco.odb: $(TOP)/5_route.odb flow/top/timing_eco.tcl flow/top/unbuffer_h
 	ECO_SPEF=$(TOP_ECO)/5_route.spef TIMING_ECO_SETUP_MARGIN=5 TIMING_ECO_HOLD_MARGIN=-2 TIMING_ECO_HOLD_KEEP=1.5 TIMING_ECO_SLEW_LIMIT=300 $(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/top/timing_eco.tcl RUN_LOG_NAME_STEM=5_4_timing_eco
 	cp $(TOP_RESULTS)/5_route.odb $@
 
+# Flavour swaps on the routed database, for the skew and port budgets that
+# flat timing across both levels reads (flow/top/vt_eco.tcl). The stages
+# from here on, and the ECO revision's, read the kit's RVT and SLVT
+# abstracts, Liberty and layouts beside the LVT ones; the stages before
+# never see them, so their cells stay LVT.
+TOP_VT_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+TOP_VT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+top_vt_libs = $(foreach vt,RVT SLVT,$(foreach kind,AO OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz)
+TOP_VT_FLOW_VARS = MACRO_LIBS_SLOW='$(abspath $(SLICE_LIB_SLOW)) $(call top_vt_libs,SS)' \
+  MACRO_LIBS_FAST='$(abspath $(SLICE_LIB_FAST)) $(call top_vt_libs,FF)' \
+  ADDITIONAL_LEFS='$(abspath $(SLICE_LEF)) $(TOP_VT_LEFS)' ADDITIONAL_GDS='$(abspath $(SLICE_GDS)) $(TOP_VT_GDS)'
+TOP_VT_FLOW = $(TOP_FLOW) $(TOP_VT_FLOW_VARS)
+# The views' list, with KIT_CORNER for the kit's name of each corner
+TOP_VT_VIEW_LIBS = $(call top_vt_libs,KIT_CORNER)
+# Delay buffers that become RVT ahead of each clock gate. The project's
+# clock skew check on the layout of 6d0b1fd found the registers behind
+# these gates up to 5.8 ps (u_xbar_copy6/u_gate_b) and 0.1 ps (u_xbar_copy7)
+# beyond 47.2 ps before the flat mean, and those of u_xbar_copy6/u_gate_a
+# 1.0 ps inside it, at FF, where an RVT BUFx2 here adds about 2 ps (4 to
+# 6 ps at SS). The setup margin on input paths covers the 9.9 ps by which
+# flat timing read the descriptor decode's worst input path below the top
+# on its slices' views, and 5 ps beside.
+TOP_VT_ECO_VARS := VT_ECO_CLOCK_DELAYS='u_xbar_copy6/u_gate_b/u_cell 5 u_xbar_copy6/u_gate_a/u_cell 2 \
+  u_xbar_copy7/u_gate_a/u_cell 3 u_xbar_copy7/u_gate_b/u_cell 3' VT_ECO_PORT_MARGIN=15 VT_ECO_HOLD_FLOOR=3
+
+top-vt-eco: $(TOP)/5_vt.odb
+
+$(TOP)/5_vt.odb: $(TOP)/5_eco.odb flow/top/vt_eco.tcl flow/top/extract.tcl flow/write_def.tcl
+	$(call need,PNR_EXE,the flavour ECO)
+	mkdir -p $(TOP_ECO)
+	cp $(TOP)/5_eco.odb $(TOP_RESULTS)/5_eco.odb
+	$(TOP_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/write_def.tcl RUN_LOG_NAME_STEM=5_5_def \
+	  DB_IN=$(TOP_RESULTS)/5_eco.odb DEF_OUT=$(TOP_ECO)/5_eco.def
+	EXTRACT_LEFS='$(TOP_EXTRACT_LEFS)' EXTRACT_DEF=$(TOP_ECO)/5_eco.def EXTRACT_SPEF=$(TOP_ECO)/5_eco.spef \
+	  PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  $(PIN) $(OPENROAD_OPEN) -no_splash -no_init -threads $(THREADS) -exit flow/top/extract.tcl \
+	  > $(TOP_ECO)/extract_5_eco.log 2>&1 || { tail -20 $(TOP_ECO)/extract_5_eco.log; exit 1; }
+	VT_ECO_SPEF=$(TOP_ECO)/5_eco.spef VT_ECO_LEFS='$(TOP_VT_LEFS)' $(TOP_VT_ECO_VARS) \
+	  $(TOP_VT_FLOW) run RUN_SCRIPT=$(PROJECT)/flow/top/vt_eco.tcl RUN_LOG_NAME_STEM=5_5_vt_eco
+	cp $(TOP_RESULTS)/5_vt.odb $@
+
 # Final: report, DEF, netlist and GDS with the slices merged in
 top-final: $(TOP)/6_final.gds
 
-$(TOP)/6_final.gds: $(TOP)/5_eco.odb $(SLICE_GDS) scripts/gds_dates.py
+$(TOP)/6_final.gds: $(TOP)/5_vt.odb $(SLICE_GDS) scripts/gds_dates.py
 	$(call need,PNR_EXE,the final stage)
 	rm -f $(TOP_RESULTS)/6_*
-	cp $(TOP)/5_eco.odb $(TOP_RESULTS)/5_route.odb
-	$(TOP_FLOW) do-finish
-	$(TOP_FLOW) do-gds
+	cp $(TOP)/5_vt.odb $(TOP_RESULTS)/5_route.odb
+	$(TOP_VT_FLOW) do-finish
+	$(TOP_VT_FLOW) do-gds
 	for file in 6_final.def 6_final.v 6_final.sdc 6_final.odb; do cp $(TOP_RESULTS)/$$file $(TOP)/$$file; done
-	$(call stage_report,$(TOP_FLOW),flow/top/report_stage.tcl,6_final,6_report,$(TOP)/6_final.rpt)
+	$(call stage_report,$(TOP_VT_FLOW),flow/top/report_stage.tcl,6_final,6_report,$(TOP)/6_final.rpt)
 	cp $(TOP_RESULTS)/6_final.gds $@
 	$(PYTHON) scripts/gds_dates.py $@
 
@@ -212,7 +254,7 @@ TOP_VIEWS := $(TOP)/views
 top-handoff: $(TOP_VIEWS)/smf_top.gds
 
 $(TOP_VIEWS)/smf_top.gds: $(TOP)/6_final.gds flow/write_views.tcl flow/cut_resistance.tcl $(TOP_SDC)
-	$(call write_views,$(TOP_VIEWS),smf_top,$(TOP_SDC),top-handoff,$(TOP_FLOW),$(TOP),$(abspath $(SLICE_VIEWS))/smf_slice_CORNER.lib)
+	$(call write_views,$(TOP_VIEWS),smf_top,$(TOP_SDC),top-handoff,$(TOP_VT_FLOW),$(TOP),$(abspath $(SLICE_VIEWS))/smf_slice_CORNER.lib $(TOP_VT_VIEW_LIBS))
 
 # Layout picture
 top-image: $(TOP)/smf_top.png
