@@ -205,7 +205,7 @@ ECO_TOP_SLICE_VIEWS := SLICE_LEF=$(abspath $(ECO_SLICE_VIEWS))/smf_slice.lef \
 # stages do.
 ECO_TOP_FLOW = $(PIN) $(FLOW) DESIGN_CONFIG=$(PROJECT)/flow/top/config.mk WORK_HOME=$(ECO_TOP_ORFS) \
   FLOW_VARIANT=eco FLOORPLAN_DIR=$(ECO_TOP)/floorplan $(ECO_TOP_SLICE_VIEWS) \
-  ROUTER_SETTINGS=$(PROJECT)/tools/router_settings.tcl \
+  ROUTER_SETTINGS=$(PROJECT)/tools/router_settings.tcl FILL_CELLS='$(TOP_VT_FILL_CELLS)' \
   MACRO_LIBS_SLOW='$(abspath $(ECO_SLICE_VIEWS))/smf_slice_slow.lib $(call top_vt_libs,SS)' \
   MACRO_LIBS_FAST='$(abspath $(ECO_SLICE_VIEWS))/smf_slice_fast.lib $(call top_vt_libs,FF)' \
   ADDITIONAL_LEFS='$(abspath $(ECO_SLICE_VIEWS))/smf_slice.lef $(TOP_VT_LEFS)' \

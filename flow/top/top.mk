@@ -202,7 +202,10 @@ TOP_VT_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DI
 TOP_VT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 top_vt_libs = $(foreach vt,RVT SLVT,$(foreach kind,AO OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_$(1)_nldm_211120.lib.gz) \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz)
-TOP_VT_FLOW_VARS = MACRO_LIBS_SLOW='$(abspath $(SLICE_LIB_SLOW)) $(call top_vt_libs,SS)' \
+# Fill placement matches each free gap to its neighbours' flavour, so it
+# takes the fill and decap cells of all three.
+TOP_VT_FILL_CELLS := $(foreach vt,L R SL,$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
+TOP_VT_FLOW_VARS = FILL_CELLS='$(TOP_VT_FILL_CELLS)' MACRO_LIBS_SLOW='$(abspath $(SLICE_LIB_SLOW)) $(call top_vt_libs,SS)' \
   MACRO_LIBS_FAST='$(abspath $(SLICE_LIB_FAST)) $(call top_vt_libs,FF)' \
   ADDITIONAL_LEFS='$(abspath $(SLICE_LEF)) $(TOP_VT_LEFS)' ADDITIONAL_GDS='$(abspath $(SLICE_GDS)) $(TOP_VT_GDS)'
 TOP_VT_FLOW = $(TOP_FLOW) $(TOP_VT_FLOW_VARS)

@@ -205,4 +205,12 @@ foreach endpoint [input_endpoints $margin] {
 puts "vt_eco: [llength $swapped] clock buffers to RVT, $taken cells to SLVT"
 report_worst_slack -max
 report_worst_slack -min
+
+# Fill the free sites again
+# Fill placement takes each gap's flavour from its neighbours, so that no
+# narrow strip of another flavour's implant stands beside a swapped cell.
+remove_fillers
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
 write_db $::env(RESULTS_DIR)/5_vt.odb
