@@ -335,10 +335,12 @@ and *Conversano-SMF testbench*, section "Bad inputs", describes every case.
 Results on the current build
 ----------------------------
 
-Each check was last run on the layouts built at commit ``6d0b1fd`` and
-their ECO revision (record "Register crossing across APB resets: the top
-laid out again"). Flat timing and clock skew read each revision's whole
-runs' netlists and parasitics.
+Each check was last run on the top laid out at commit ``6d0b1fd`` with its
+flavour ECO at ``5d9f273``, the slice unchanged since release 1.1, and their
+ECO revision (record "Flavour ECO on the top: flat timing and port-register
+skew"); the slice's scan shift and floorplan checks ran on the same slice
+layout before. Flat timing and clock skew read each revision's whole runs'
+netlists and parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -360,21 +362,20 @@ runs' netlists and parasitics.
        unknown in 200 core and 20 APB cycles from R0, ``STATUS`` read in 6
        APB cycles
    * - flat timing
-     - fail
-     - setup -9.3 ps at SS (``desc_data[7]`` into
+     - pass
+     - setup +11.1 ps at SS (``desc_data[11]`` into
        ``u_desc/arm_count_valid``), hold +2.4 ps at FF; 48 unannotated
-       drivers, none loaded. ECO: setup -9.1 ps, hold +2.4 ps
+       drivers, none loaded. ECO: setup +11.0 ps, hold +2.4 ps
    * - clock skew
-     - fail
-     - crossbar registers of ``u_xbar_copy6`` and ``u_xbar_copy7`` up to
-       51.7 ps from their clock's mean arrival at SS, 53.0 ps at TT and
-       52.7 ps at FF, against 47.2 ps (37 to 39 registers over); top ports
-       within 40.5 ps and the walker broadcast within 47.0 ps. ECO: the
-       same
+     - pass
+     - registers on port paths within 40.4 ps of their clock's mean
+       arrival, crossbar within 46.4 ps (``u_xbar_copy7/a_valid`` at FF),
+       walker broadcast within 46.9 ps (SS), against 47.2 ps. ECO:
+       top ports within 45.1 ps (SS), crossbar within 46.5 ps (FF), walker broadcast within 46.8 ps (SS)
    * - SLVT share
      - pass
-     - 0% of 24,484 slice cells and 64,255 top cells (ECO: 24,511 and
-       64,345)
+     - 0% of 24,484 slice cells, 0.01% of 64,255 top cells (4 SLVT, 13
+       RVT); ECO: 0% of 24,511 and 0.01% of 64,345 (4 SLVT, 14 RVT)
    * - strip utilization
      - pass
      - 90.7% at placement (cells 8,218 um2, slices 192,969 um2, core

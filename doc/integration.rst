@@ -327,6 +327,13 @@ every corner. Liberty arcs through an SRAM path are therefore estimates.
      - ``smf_top.def``
      - the routed top, with the slices placed as fixed blocks
 
+The slice's cells are all LVT. The top's are LVT but for 13 RVT delay
+buffers ahead of the clock gates of the crossbar copies in channel 7 and 4
+SLVT cells on the descriptor decode's inputs, which a flavour ECO on the
+routed top put in (in both revisions; the ECO revision's repair added one
+RVT hold cell). A flow that reads the top's netlist, DEF or GDS therefore
+needs the kit's RVT and SLVT Liberty, LEF and GDS beside the LVT ones.
+
 Revisions
 ---------
 

@@ -387,3 +387,12 @@ Area is that of the standard cells, taps and fill left out.
      - 0
      - not measured
      - Register crossing across APB resets: the top laid out again
+   * - the same layout with the flavour ECO: 13 RVT clock delay buffers, 4 SLVT cells on the decode's inputs
+     - final
+     - +19.3
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 9,867
+     - Flavour ECO on the top: flat timing and port-register skew

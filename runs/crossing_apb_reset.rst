@@ -132,7 +132,9 @@ the same files as those that sign-off read (sha256 ``95c66f465b40...`` and
 ``0b3456b63fed...``). Both checks stay open. Closing them needs the
 descriptor decode to leave its register a wider window, or the top's clock
 tree balanced against the slices' flat insertion rather than their views,
-and a new layout.
+and a new layout. (A later flavour ECO on this same routed layout closed
+both: record "Flavour ECO on the top: flat timing and port-register
+skew".)
 
 Sign-off
 --------

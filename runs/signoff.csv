@@ -57,11 +57,11 @@ smf_top,die_area_um2,224408
 smf_top,die_aspect,5.00816
 smf_top,excepted_endpoints,264
 smf_top,exceptions,12
-smf_top,hold_slack_ns,0.00347
+smf_top,hold_slack_ns,0.003724
 smf_top,max_delays_ns,0.943
 smf_top,period_ns,0.943
-smf_top,power_mw,679.002
-smf_top,setup_slack_ns,0.000638
+smf_top,power_mw,679.001
+smf_top,setup_slack_ns,0.019309
 smf_top,synth_cells,22850
 smf_top,timed_endpoints,34856
 smf_top,wire_length_um,2.61181e+06
@@ -81,11 +81,11 @@ smf_top-eco,die_aspect,5.00816
 smf_top-eco,eco_changed_cells,97
 smf_top-eco,excepted_endpoints,268
 smf_top-eco,exceptions,12
-smf_top-eco,hold_slack_ns,0.003149
+smf_top-eco,hold_slack_ns,0.003719
 smf_top-eco,max_delays_ns,0.943
 smf_top-eco,period_ns,0.943
-smf_top-eco,power_mw,679.13
-smf_top-eco,setup_slack_ns,0.000655
+smf_top-eco,power_mw,679.129
+smf_top-eco,setup_slack_ns,0.019342
 smf_top-eco,synth_cells,22750
 smf_top-eco,timed_endpoints,34864
-smf_top-eco,wire_length_um,2.61369e+06
+smf_top-eco,wire_length_um,2.6137e+06

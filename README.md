@@ -9,36 +9,40 @@ SS 0.63 V 100 C, with 64 SRAMs.
 
 ![The west end of the placed top: the control strip, channels 1 and 2 with their source-register columns, repeaters and taps, and u_slice0 and u_slice1](doc/images/smf_top.png)
 
-**Sign-off passes on all four configurations; two of the project's own
-checks fail on the top and the ECO top.** The register crossing counts core
-resets in Gray code, and the APB side now takes every count as seen while
-it is in reset and for the first two edges of its R0, so an APB reset alone
-never shows it a core reset and every core reset that falls from that R0 on
-is reported (interface, "APB reset" and "Crossing and resets"). The bench's
-crossing cases fail on the RTL before each mend and pass on it. The top was
-laid out once more on the mended RTL, and its whole run at commit `0dbba28`
-ends **SIGNOFF PASS** (29 checks, setup +0.6 ps at SS, hold +3.5 ps at FF).
-The ECO revision was built again on that base, and the ECO slice's whole
-run ends **SIGNOFF PASS**. The ECO top's whole run, at `b14dbc4` after its
-frozen list was brought to this base's cell names, ends **SIGNOFF PASS**
-too (30 checks). The project's flat timing misses setup by 9.3 ps on the
-descriptor decode register `u_desc/arm_count_valid`, and its port-register
-skew check finds 37 to 39 crossbar registers in channel 7 up to 53.0 ps
-from the mean arrival against 47.2 ps; both stay open. Record: [Register
-crossing across APB resets](runs/crossing_apb_reset.rst). Releases 1.0
-(`b1e1d22`) and 1.1 (`cac6b15`) remain as recorded, both with every
-configuration SIGNOFF OPEN on the old die-area goal.
+**Sign-off passes on all four configurations, and the project's own
+checks pass on both revisions.** The register crossing counts core resets
+in Gray code, and the APB side takes every count as seen while it is in
+reset and for the first two edges of its R0, so an APB reset alone never
+shows it a core reset and every core reset that falls from that R0 on is
+reported (interface, "APB reset" and "Crossing and resets"). The bench's
+crossing cases fail on the RTL before each mend and pass on it. The top
+was laid out once more on the mended RTL (commit `6d0b1fd`), and a flavour
+ECO on its routed database (`make top-vt-eco`, commit `5d9f273`) then made
+13 delay buffers ahead of the clock gates of the crossbar copies in
+channel 7 RVT and 4 cells of the descriptor decode's input paths SLVT,
+with no wire moved, because the project's flat timing and port-register
+skew checks had failed on the routed top. On that layout the top's whole
+run at `5d9f273` ends **SIGNOFF PASS** (29 checks, setup +19.3 ps at SS,
+hold +3.7 ps at FF), flat timing across both levels passes (setup +11.1 ps
+at SS, hold +2.4 ps at FF) and every register on a port, crossbar or
+broadcast path lies within 46.9 ps of the flat mean arrival (limit 47.2
+ps). The ECO revision was built again on that base, and the ECO top's
+whole run at `5d9f273` ends **SIGNOFF PASS** (30 checks, setup +19.3 ps,
+hold +3.7 ps), with its flat timing and skew passing too. Record:
+[Flavour ECO on the top](runs/flavour_eco.rst). Releases 1.0 (`b1e1d22`)
+and 1.1 (`cac6b15`) remain as recorded, both with every configuration
+SIGNOFF OPEN on the old die-area goal.
 
 ## Targets and results
 
-Rows marked (this layout) come from the layouts built at commit `6d0b1fd`
-and its ECO revision: the top's whole run at `0dbba28`, the ECO slice's
-whole run at `5096da2` and the ECO top's at `b14dbc4`, the slice's whole
-run on the RTL of `6d0b1fd`, the function checks of both base levels again
-at `5096da2` (after the last bench change), and the make targets named, run
-on those layouts. Every figure in the table is of those runs. The run
-records are in [runs/](runs/README.rst), and
-[runs/signoff.csv](runs/signoff.csv) holds the recorded sign-off figures.
+Rows marked (this layout) come from the top laid out at commit `6d0b1fd`
+with its flavour ECO at `5d9f273`, the slice unchanged since release 1.1,
+and their ECO revision: the top's whole run at `5d9f273`, the ECO top's at
+`5d9f273`, the ECO slice's whole run at `5096da2`, the slice's whole run on
+the RTL of `6d0b1fd`, and the make targets named, run on those layouts.
+Every figure in the table is of those runs. The run records are in
+[runs/](runs/README.rst), and [runs/signoff.csv](runs/signoff.csv) holds
+the recorded sign-off figures.
 
 | Target | Specification | Base revision | ECO revision | Run |
 |---|---|---|---|---|
@@ -48,20 +52,20 @@ records are in [runs/](runs/README.rst), and
 | Slice setup at SS, 943 ps | slack >= 0, 5% OCV, 28 ps uncertainty | +40.5 ps (estimate: typical-only SRAM views) (this layout) | +38.9 ps (this layout) | the same runs |
 | Slice hold at FF | slack >= 0 | +3.4 ps (this layout) | +3.4 ps (this layout) | the same runs |
 | Slice cells | 22,000 estimated | 14,066 synthesized, 24,484 routed (this layout) | 14,086 synthesized; the ECO changes 37 cells (0.15% of 24,492, limit 1%) (this layout) | the same runs, `make eco-slice-cells` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; lock, design, bench, coverage and mutants pass again at `5096da2`, with 534 of 534 lines covered and 30 of 30 mutants caught (this layout) | SIGNOFF PASS, 30 checks, frozen and equivalence among them; 30 of 30 mutants caught (this layout) | top whole runs |
-| Top setup at SS | slack >= 0 | +0.6 ps, `desc_data[7]` to `u_desc/arm_count_valid` (this layout) | +0.7 ps, the same path (this layout) | the same runs |
-| Top hold at FF | slack >= 0 | +3.5 ps (this layout) | +3.1 ps (this layout) | the same runs |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with 534 of 534 lines covered and 30 of 30 mutants caught (this layout) | SIGNOFF PASS, 30 checks, frozen and equivalence among them, with 544 of 544 lines covered and 30 of 30 mutants caught (this layout) | top whole runs |
+| Top setup at SS | slack >= 0 | +19.3 ps, `desc_data[11]` to `u_desc/arm_count_valid` (this layout) | +19.3 ps (this layout) | the same runs |
+| Top hold at FF | slack >= 0 | +3.7 ps (this layout) | +3.7 ps (this layout) | the same runs |
 | Top slew | 320 ps; clock slew 60 ps | worst 286.6 ps; clock slew 28.2 ps at TT (this layout) | worst 286.6 ps; clock slew 28.2 ps at TT (this layout) | the same runs |
-| Top DRC and LVS | no rule beyond a stock block's; LVS clean | pass in 471 of 2,354 windows, no rule beyond a stock block's; LVS traced, passes (this layout) | the same (this layout) | the same runs |
+| Top DRC and LVS | no rule beyond a stock block's; LVS clean | pass in 471 of 2,354 windows, among them the three that hold the 17 RVT and SLVT cells, no rule beyond a stock block's; LVS traced, passes (this layout) | pass in 471 of 2,354 windows, among them those that hold its 18 RVT and SLVT cells, no rule beyond a stock block's; LVS traced, passes (this layout) | the same runs |
 | Top IR drop | 2.5% of 3% | 1.76% on VDD, 1.74% on VSS (this layout) | 1.76% on VDD, 1.74% on VSS (this layout) | the same runs |
 | Top outline | die at most 224,408 um2, aspect 4.8 to 5.2 | 224,408 um2 (1,060.128 x 211.68 um), aspect 5.01 (this layout) | the same (this layout) | the same runs, goals |
-| Top cells | 20,000 estimated | 22,850 synthesized, 64,263 placed (this layout) | the ECO changes 97 cells (0.15% of 64,263, limit 1%) and is proved equal to its patched RTL (this layout) | the same runs, `make eco-top-cells eco-top-equiv` |
-| SLVT share | at most 28% | 0% (LVT only) (this layout) | 0% (this layout) | `make slvt-share`, `make eco-slvt-share` |
+| Top cells | 20,000 estimated | 22,850 synthesized, 64,263 placed, 13 of them RVT and 4 SLVT (this layout) | the ECO changes 97 cells (0.15% of 64,263, limit 1%), one of them an RVT hold cell, and is proved equal to its patched RTL (this layout) | the same runs, `make eco-top-cells eco-top-equiv` |
+| SLVT share | at most 28% | slice 0%, top 0.01% (4 of 64,255 cells; 13 RVT), chip 0.00% (this layout) | top 0.01% (4 of 64,345; 14 RVT) (this layout) | `make slvt-share`, `make eco-slvt-share` |
 | Strip utilization and pin places | 90% +- 2; pins on the interface's edges and places | 90.7%, every pin on its place (this layout) | unchanged by the ECO | `make strip-utilization` |
 | Scan | every chain shifts, none mixes clocks | 10 chains shift through the routed netlists (8 x 8,284, 5,686 and 62 flops) (this layout) | the ECO's new flops shift in the slice's chain 3 (2,074 flops, so each top chain through a slice has 8,287) and in the top's chains 8 and 9 (5,687 and 63) (this layout) | `make scan-shift`, `make eco-scan-shift-slice eco-scan-shift-top` |
 | Four-state reset | no control output unknown after reset | passes on RTL, synthesized and routed netlists (this layout) | passes (this layout) | `make xcheck`, `make eco-xcheck` |
-| Flat timing across the levels | slack >= 0 | **fails**: setup -9.3 ps at SS, `desc_data[7]` to `u_desc/arm_count_valid`; hold +2.4 ps at FF; every loaded net annotated (this layout, open) | **fails**: setup -9.1 ps on the same register; hold +2.4 ps (this layout, open) | `make flat-timing`, `make eco-flat-timing` |
-| Port-register skew across the levels | within 47.2 ps of the mean arrival | **fails**: 37 crossbar registers of `u_xbar_copy6` and `u_xbar_copy7` over, worst 51.7 ps at SS, 53.0 ps at TT, 52.7 ps at FF; top ports within 40.5 ps and the walker broadcast within 47.0 ps (this layout, open) | **fails** on the same registers by the same amounts (this layout, open) | `make clock-skew`, `make eco-clock-skew` |
+| Flat timing across the levels | slack >= 0 | setup +11.1 ps at SS, `desc_data[11]` to `u_desc/arm_count_valid`; hold +2.4 ps at FF; every loaded net annotated (this layout) | setup +11.0 ps at SS, the same path; hold +2.4 ps at FF (this layout) | `make flat-timing`, `make eco-flat-timing` |
+| Port-register skew across the levels | within 47.2 ps of the mean arrival | top ports within 40.4 ps, crossbar within 46.4 ps (FF), walker broadcast within 46.9 ps (SS) (this layout) | top ports within 45.1 ps (SS), crossbar within 46.5 ps (FF), walker broadcast within 46.8 ps (SS) (this layout) | `make clock-skew`, `make eco-clock-skew` |
 
 ## What is closed and what is open
 
@@ -112,35 +116,31 @@ Closed:
   of `apb`;
 - the corrected statements of the interface and the integration notes,
   the bound for an access after a short core reset among them;
-- on the layouts of `6d0b1fd`: the slice's sign-off under the corrected
-  die-area goal, the top's whole run at `0dbba28` with setup met at SS, the
-  ECO revision's whole runs (the ECO slice at `5096da2`, the ECO top at
-  `b14dbc4`), the ECO revision's cell counts and equivalence, and its
-  bench, 11 of 11 runs, with the `reset_core` run accepting an `ERROR` read
-  that lacks a flag raised after it; the project's scan shift, four-state
-  reset, SLVT share, strip and slice floorplan checks on both revisions.
+- on the top of `6d0b1fd` with its flavour ECO (`5d9f273`): the slice's
+  sign-off under the corrected die-area goal (slice unchanged), the top's
+  whole run at `5d9f273`, the ECO revision built again on that base with
+  its cell counts and equivalence, the ECO slice's whole run at `5096da2`
+  and the ECO top's at `5d9f273`, and the ECO revision's bench, 11 of 11
+  runs on its RTL (run at `b14dbc4`; the RTL has not changed since), with
+  the `reset_core` run accepting an `ERROR` read that lacks a flag raised
+  after it;
+- on the same layouts, the project's own checks on both revisions: flat
+  timing across both levels and the port-register skew, which failed on
+  the routed top before its flavour ECO, scan shift, four-state reset,
+  SLVT share, strip and slice floorplan checks.
 
 Open ([signoff/pending](signoff/pending) holds no row, since every sign-off
-item passes; the first three misses are of the project's own checks):
+item passes):
 
-- the project's flat timing misses setup at SS by 9.3 ps on
-  `u_desc/arm_count_valid` (five of its 20 inputs miss), where sign-off's
-  timing of the top on the slices' views meets it by 0.6 ps. Flat timing
-  sees the slices' clock about 9 ps later on the mean than their views do,
-  and the port budgets count from that mean. The register's inputs leave
-  only a few picoseconds between setup at SS and hold at FF, and a clock ECO
-  that delayed it and padded its inputs' hold did not fit;
-- the project's port-register skew check finds the crossbar copies in
-  channel 7 up to 53.0 ps early against the 47.2 ps limit, since the
-  slices' flat insertion is uneven (790.8 to 836.1 ps at SS) and sets the
-  mean. A clock delay on their four clock gates brought them within it but
-  moved the top's port reference 1.7 ps later, and sign-off's setup on
-  `u_desc/arm_count_valid` then failed by 1.1 ps, so it was not kept.
-  Closing both needs the descriptor decode to leave its register a wider
-  window, or the top's tree balanced against the slices' flat insertion,
-  and a new layout;
-- the same two checks fail on the ECO revision, which keeps the base's
-  clock tree and descriptor port;
+- the flavour ECO's clock delays are a table in `flow/top/top.mk`, taken
+  from the skew check's run on the layout of `6d0b1fd`, and its setup
+  margin on input paths (15 ps) from the difference that flat timing read
+  on that layout. A new layout of the top needs both measured again. The
+  skew margins left are small: the walker broadcast's latest register lies
+  46.9 ps after the mean at SS (ECO: 46.8 ps), `u_xbar_copy7/a_valid`,
+  which no gate delays, 46.4 ps before it at FF (ECO: 46.5 ps), and on the
+  ECO revision a top port's register 45.1 ps after it at SS, against
+  47.2 ps;
 - the crossing's acknowledged count can move by more than one Gray step in
   one `apb_clk` cycle during a burst of core resets, and the core
   synchronizes it bit by bit, so a real core could sample a mix of two
@@ -182,10 +182,12 @@ The test command, which CI runs, is `make -j4 ci THREADS=4`.
 | `bash tb/run_bench.sh` | the bench runs in Verilator |
 | `make pictures` | the layout pictures of this page |
 
-The layouts in the table were built with `THREADS=8` on pinned cores;
-the router's results repeat exactly at a fixed thread count (the ECO
-slice, first built with `THREADS=4`, came out byte for byte the same at
-`THREADS=8`). The routed top's last repair rounds run
+The layouts in the table were built with `THREADS=8` on pinned cores,
+but for the top's flavour ECO, final stage and views, which ran with
+`THREADS=14` (the flavour ECO made the same swaps with `THREADS=8`); the
+router's results repeat exactly at a fixed thread count (the ECO slice,
+first built with `THREADS=4`, and the ECO top of this base, first built
+with `THREADS=5`, came out byte for byte the same at `THREADS=8`). The routed top's last repair rounds run
 OpenROAD's extraction (`openroad` on the path), as sign-off does.
 Releases 1.0 and 1.1 were made with
 `make signoff CPUS=0-7 THREADS=8 SIGNOFF="taskset -c 0-7 signoff" SIGNOFF_RUN_ARGS="-j 8 --record"`
