@@ -338,9 +338,8 @@ Results on the current build
 Each check was last run on the top laid out at commit ``6d0b1fd`` with its
 flavour ECO at ``5d9f273``, the slice unchanged since release 1.1, and their
 ECO revision (record "Flavour ECO on the top: flat timing and port-register
-skew"); the slice's scan shift and floorplan checks ran on the same slice
-layout before. Flat timing and clock skew read each revision's whole runs'
-netlists and parasitics.
+skew"), all at commit ``562042d`` or the commit before it. Flat timing and
+clock skew read each revision's whole runs' netlists and parasitics.
 
 .. list-table::
    :header-rows: 1

@@ -121,7 +121,7 @@ Closed:
   whole run at `5d9f273`, the ECO revision built again on that base with
   its cell counts and equivalence, the ECO slice's whole run at `5096da2`
   and the ECO top's at `5d9f273`, and the ECO revision's bench, 11 of 11
-  runs on its RTL (run at `b14dbc4`; the RTL has not changed since), with
+  runs on its RTL (run again at `562042d`), with
   the `reset_core` run accepting an `ERROR` read that lacks a flag raised
   after it;
 - on the same layouts, the project's own checks on both revisions: flat
