@@ -212,11 +212,12 @@ TOP_VT_FLOW = $(TOP_FLOW) $(TOP_VT_FLOW_VARS)
 # The views' list, with KIT_CORNER for the kit's name of each corner
 TOP_VT_VIEW_LIBS = $(call top_vt_libs,KIT_CORNER)
 # Delay buffers that become RVT ahead of each clock gate. The project's
-# clock skew check on the layout of 6d0b1fd found the registers behind
-# these gates up to 5.8 ps (u_xbar_copy6/u_gate_b) and 0.1 ps (u_xbar_copy7)
-# beyond 47.2 ps before the flat mean, and those of u_xbar_copy6/u_gate_a
-# 1.0 ps inside it, at FF, where an RVT BUFx2 here adds about 2 ps (4 to
-# 6 ps at SS). The setup margin on input paths covers the 9.9 ps by which
+# clock skew check on the layout of 6d0b1fd, before this stage, found the
+# registers behind u_xbar_copy6/u_gate_b up to 5.8 ps beyond 47.2 ps before
+# the flat mean (at TT; 5.6 ps at FF), those behind the gates of
+# u_xbar_copy7 0.1 ps beyond it at FF, and those behind
+# u_xbar_copy6/u_gate_a 1.0 ps inside it at FF. An RVT BUFx2 here adds
+# about 2 ps at FF, 3.5 ps at TT and 6 ps at SS. The setup margin on input paths covers the 9.9 ps by which
 # flat timing read the descriptor decode's worst input path below the top
 # on its slices' views, and 5 ps beside.
 TOP_VT_ECO_VARS := VT_ECO_CLOCK_DELAYS='u_xbar_copy6/u_gate_b/u_cell 5 u_xbar_copy6/u_gate_a/u_cell 2 \

@@ -2,15 +2,15 @@
 #
 # Flat timing across both levels sees the slices' registers clocked about
 # 9 ps later on the mean than the top on the slices' timing views does, and
-# the port budgets and the port-register skew count from that mean. Two
-# groups of the top's registers then fall outside their limits while the
-# top alone meets them:
-# - the crossbar copies in channel 7 lie up to 53 ps before the flat mean
+# the port budgets and the port-register skew count from that mean. Without
+# this stage, two groups of the top's registers fall outside their limits
+# while the top alone meets them (on the layout of 6d0b1fd):
+# - the crossbar copies in channel 7 lay up to 53 ps before the flat mean
 #   against 47.2 ps (5% of the period): each of their four clock gates
 #   stands behind a chain of BUFx2 delay buffers from the tree's balance,
 #   and this stage takes some of each chain to the RVT flavour, which is
 #   slower on the same footprint;
-# - the descriptor decode's input paths miss setup by up to 9.3 ps: this
+# - the descriptor decode's input paths missed setup by up to 9.3 ps: this
 #   stage takes cells of their worst paths to the SLVT flavour, one at a
 #   time, while the hold slack of every register that each cell feeds keeps
 #   the stage's floor.
