@@ -164,6 +164,11 @@ and the SLVT share (4 SLVT and 14 RVT of 64,345, 0.01%) pass. The ECO
 slice's layout and views did not change, and its whole run at ``5096da2``
 stands.
 
+At commit ``828dc68``, which changed only the stage's comments, ``make
+top-vt-eco top-final top-handoff CPUS=0-13 THREADS=14`` ran again and wrote
+the same DEF, GDS and views byte for byte (DEF sha256 ``dfc5a78836ed...``,
+GDS ``1fe3b6104c5e...``, the files that both whole runs read).
+
 What stays open: the stage's clock delays and its setup margin are
 measured on this layout, and a new layout of the top needs them measured
 again; and the skew margins left are under 1 ps in places (above).
