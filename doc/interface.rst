@@ -84,13 +84,13 @@ APB reset
 alone never shows the APB side a core reset. A core reset that falls while
 ``apb_rst_n`` is low, or later but before the rising edge of ``apb_clk`` that
 begins the APB side's R0, is not reported to the APB side, and one that falls
-less than a ``core_clk`` cycle before that edge may or may not be. An access
+less than two ``core_clk`` cycles before that edge may or may not be; one that
+is reported ends an access as "Crossing and resets" states. An access
 in progress across such a reset is cut short by the APB reset, and an access
 whose setup phase begins in the APB side's R0 or later waits until the core
 has left reset and then completes normally. Every core reset that falls at or
 after that edge is reported as "Crossing and resets" states. These bounds hold
-while three ``core_clk`` periods are shorter than one ``apb_clk`` period, as
-at the rated clocks.
+under the clock condition in "Crossing and resets".
 ``apb_ready``, ``apb_slverr`` and ``apb_rdata`` are registers, which are
 cleared at the first rising edge of ``apb_clk`` after ``apb_rst_n`` falls.
 ``apb_ready`` stays low from that edge until the APB side is out of reset, in
@@ -575,10 +575,12 @@ The core counts its resets in a three-bit Gray count, which it steps once in
 the first cycle of each core reset outside an APB reset, and the APB side
 acknowledges every count that it sees. So the APB side sees every core
 reset, however short, once, two to three ``apb_clk`` cycles after
-``core_rst_n`` falls. This holds when an
-earlier reset is still waiting for its acknowledgement too, as long as fewer
-than seven do. A reset that finds seven waiting, which needs resets less than
-about 5 ns apart, is counted once the first of them is acknowledged and seen
+``core_rst_n`` falls. The figures in ``apb_clk`` cycles in this section, and
+the bounds in "APB reset", hold while three ``core_clk`` periods are shorter
+than one ``apb_clk`` period, as at the rated clocks. A reset is seen in
+that time even while earlier resets wait for their acknowledgement, as long
+as fewer than seven do. A reset that finds seven waiting, which needs resets
+less than about 5 ns apart, is counted once the first of them is acknowledged and seen
 at most six ``apb_clk`` cycles after it falls. After such a burst, read six
 ``apb_clk`` cycles after the last fall for R0 below.
 

@@ -196,3 +196,35 @@ and their ECO runs on the ECO revision. Flat timing and the port-register
 skew fail on both revisions, as above (ECO: setup -9.1 ps, the same
 crossbar registers). DRC is judged on the 471 windows that each top run
 draws, not on the whole die.
+
+Corrections to the interface
+----------------------------
+
+Two statements of the interface about this crossing were corrected later,
+with no change to the RTL (unchanged since ``6d0b1fd``) or to any layout.
+The cases that showed them were run in the simulator outside the bench.
+They were not run again for this record, and the bench holds no case for
+them.
+
+- "APB reset" gave one ``core_clk`` cycle before the edge that begins the
+  APB side's R0 as the window in which a core reset may or may not be
+  reported. With ``core_clk`` at 943 ps and ``apb_clk`` at 10 ns, core
+  resets falling 0.95 to 1.80 ns before that edge were reported, and reads
+  of ``CREDIT`` and W1C writes to ``ERROR`` whose setup phase began 150 ps
+  after the edge ended with ``apb_slverr`` = 1 and no effect (31 in one
+  run). No reset falling 1.89 ns or more before the edge gave an error. The
+  core's synchronizer clears at once, the registered reset follows at the
+  first rising edge of ``core_clk``, and the count steps at the second, so
+  a reset falling less than two cycles before the APB side's edge can step
+  the count after it. The window is now two ``core_clk`` cycles, and a
+  reset reported in it ends an access as "Crossing and resets" states.
+- "Crossing and resets" gave its figures in ``apb_clk`` cycles without the
+  clock condition, which stood only in "APB reset". With ``core_clk`` at
+  10.1 ns and ``apb_clk`` at 10 ns, a read of ``BARRIER[10]`` whose setup
+  phase began 3.36 ``apb_clk`` cycles after a short core reset fell, after
+  R0 and after the third edge, ended with ``apb_slverr`` = 1, because the
+  count stepped up to two slow core cycles after the fall and the APB side
+  saw it at the fourth edge. The condition, three ``core_clk`` periods
+  shorter than one ``apb_clk`` period, now stands once in "Crossing and
+  resets" and covers the bounds of "APB reset" too. The rated clocks meet
+  it.

@@ -115,7 +115,9 @@ Closed:
   core's count of outstanding resets (`crossing_burst`), all run at the end
   of `apb`;
 - the corrected statements of the interface and the integration notes,
-  the bound for an access after a short core reset among them;
+  the bound for an access after a short core reset among them, the window
+  of two core cycles before the APB side's R0, and the clock condition that
+  the crossing's figures in APB cycles rest on;
 - on the top of `6d0b1fd` with its flavour ECO (`5d9f273`): the slice's
   sign-off under the corrected die-area goal (slice unchanged), the top's
   whole run at `5d9f273`, the ECO revision built again on that base with
